@@ -1,5 +1,5 @@
 Core units and their interfaces
-===============================
+-------------------------------
 
 The core runs on core_clk alone. Its units pass work through valid/ready
 streams: a transfer happens in a cycle where both valid and ready are high,
@@ -8,7 +8,7 @@ ready is low. Every unit resets with the core domain reset (rst_n, asserted
 asynchronously, released synchronously).
 
 Packet flow
------------
+~~~~~~~~~~~
 
 =============  =====================================================  ==========================
 Unit           Work                                                    Output
@@ -34,7 +34,7 @@ trace          one record per dispatched packet and per sequence       records t
 =============  =====================================================  ==========================
 
 Context stream (ingress to lookup)
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ============  =====  ==========================================================
 Signal        Width  Meaning
@@ -49,7 +49,7 @@ The ingress unit offers a context only after the frame's last beat is in the
 frame store, so the frame is whole when the packet is dispatched.
 
 Dispatch stream (lookup to dispatch)
-------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==============  =====  ========================================================
 Signal          Width  Meaning
@@ -67,7 +67,7 @@ disp_engines    45     engine_result_t for tree, flow and destination
 ==============  =====  ========================================================
 
 Table write port (host port to lookup)
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The update engine asks for a window with upd_req. The lookup unit stops
 issue, waits until every issued packet has passed the merge's action-table
@@ -95,7 +95,7 @@ rb_word         72     the codeword as stored
 ==============  =====  ========================================================
 
 Frame store port (ingress to dispatch)
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==============  =====  ========================================================
 Signal          Width  Meaning

@@ -1,0 +1,263 @@
+Specification
+=============
+
+The napier-np slice classifies every packet from four gigabit Ethernet ports
+and sends it down exactly one of three paths: bypass to an egress port, to
+the CPU, or drop. The CPU is stood in for by software on a host behind a USB
+FIFO bridge, which also carries register access, rule-table updates and trace
+readout. Within a flow, packets leave in the order they arrived, across both
+the bypass and the CPU path.
+
+The prototype is one image for an LFE5U-85F-7 in the CABGA554 package. The
+slice core is written for an ASIC and runs on one 50 MHz clock. Memories,
+clock gates and dividers go through technology wrappers that the prototype
+maps to block RAM, clock enables and PLL outputs. The bridges around the core
+(four RGMII MACs, the USB bridge and the SDRAM controller) are specific to
+the prototype. The core domain is cycle-equivalent to the slice RTL simulated
+with behavioural memories.
+
+The formats seen at the pins, the host port, the registers and the tables
+are in the interface document. This specification gives the behaviour.
+
+Data path
+---------
+
+A frame arrives on an RGMII port and is checked by the receive MAC in its own
+125 MHz receive clock. The receive bridge stores it whole and commits it only
+at a good end of frame, so a frame with a bad FCS, a runt, an oversize frame
+or a frame cut short by loss of link never reaches the core. The ingress unit
+reads committed frames from the four bridges in round-robin order, one whole
+frame at a time, onto the 128-bit ingress bus. It writes each frame into the
+frame store in 64-byte cells while the parser reads the first six beats and
+builds the packet context. The tagger gives the packet its order domain and
+the next sequence number of that domain.
+
+Every packet is looked up in four engines at once. The two tree walkers take
+packets alternately. The flow probe matches the IPv4 5-tuple and the
+destination probe the IPv4 destination address. IPv6 packets are classified
+by the trees alone. The merge reads the action words of the engines' rules
+and retires packets in ingress order. The dispatcher sends each packet down
+one path, and the egress reorder releases packets in order within their
+domain to the per-port egress queues. The egress bus interleaves beats of up
+to four frames, one per port, into the transmit bridges, and each transmit
+MAC starts a frame only when the whole frame is in its bridge.
+
+Frames are stored and forwarded with their FCS and leave unmodified. A frame
+is counted in 64-byte cells wherever it is stored, so a 65-byte frame takes
+two cells.
+
+.. include:: spec/units.rst
+
+Rates
+-----
+
+Line rate is 1.488 Mpps per port of 64-byte frames, each of which occupies
+84 byte times on the wire with its preamble and minimum gap (672 ns). Four
+ports give 5.95 Mpps. Line rate is sustained whenever the load offered to
+each egress port is within that port's transmit rate. Load above it is
+dropped at the egress queue and counted.
+
+================================  ===========================================
+Quantity                          Derivation
+================================  ===========================================
+core bus                          128 bits x 50 MHz = 6.4 Gb/s
+beats for 64-byte frames          4 beats x 5.95 Mpps = 23.8 M beats/s
+core cycles per packet            50 MHz / 5.95 Mpps = 8.4
+beats for 65-byte frames          5 beats x 4 x 1.471 Mpps = 29.4 M beats/s
+64-bit bridge read side           64 bits x 50 MHz = 400 MB/s, against
+                                  4 x 1.471 Mpps x 72 bytes = 423 MB/s
+                                  for 65-byte frames in whole 64-bit words,
+                                  so the receive bridge is 128 bits wide
+walker cycles per packet          (12 levels + 2) / 2 walkers = 7, against
+                                  8.4, a margin of 17%
+================================  ===========================================
+
+A 65-byte frame has an 85-byte wire time, 1.471 Mpps per port. The rates
+hold for receive clocks within 100 ppm of 125 MHz.
+
+Rule updates cost the lookup drain and one cycle per staged word. With 5,000
+transactions of 16 words a second and the drain bound D of the lookup
+chapter, the cost is 5,000 x (D + 16) cycles a second. For D = 40 that is
+280,000 cycles, 0.56% of the core's cycles, which the walkers' 17% margin
+absorbs. The context ring of 128 packets holds the packets that arrive during
+one window. A transaction is limited to 256 words, so one window lasts at
+most D + 256 cycles, during which 5.95 Mpps bring at most
+(D + 256) / 8.4 packets. For D = 40 that is 36 packets.
+
+Frame store
+-----------
+
+The frame store holds 512 cells of 64 bytes (2,048 rows of 128 bits). It is
+shared by fixed shares, each counted in cells.
+
+=============================  =======  =========================================
+Share                          Cells    Use
+=============================  =======  =========================================
+in flight                      64       frames between ingress and dispatch
+holds                          192      bypass frames held behind an outstanding
+                                        CPU packet, and released held frames
+                                        until egress reads them
+egress queues                  4 x 64   frames that were never held, per port
+=============================  =======  =========================================
+
+A hold on a fully loaded port ends in a standing backlog in that port's
+egress queue or in counted egress drops, because the port has no spare
+transmit rate to drain the released frames.
+
+Order is kept without loss while each flow's rate times its CPU round trip
+stays under the domain hold limit of 128 cells. For 64-byte frames that is
+86 us for a flow at line rate (128 / 1.488 Mpps) and 1.28 ms for a flow at
+100 kpps. The timeout resets to 1 ms. Test traffic for exact order checks
+stays inside these limits, and separate tests drive past each one and check
+the counters.
+
+.. include:: spec/order.rst
+
+CPU path and host port
+----------------------
+
+The USB bridge runs at up to 60 MB/s raw and about 40 MB/s in practice. The
+CPU path is given 16 MB/s in each direction, message framing and tags
+included. Test traffic sends at most 2% of packets to the CPU, 119 kpps at
+5.95 Mpps, which leaves 134 bytes a packet. A CPU frame message to the host
+adds 13 bytes (type, length, tag and rule number) and a return 12, so frames
+up to 121 bytes fit in both directions. Test traffic for exact checks keeps
+CPU frames at 118 bytes or less. The remaining 8 MB/s carries updates: 5,000
+transactions a second of 16 table writes (14 bytes each) with a begin and a
+commit need about 1.2 MB/s.
+
+The to-host queue holds 16 KB (256 cells), about 1 ms of the CPU budget. A
+CPU packet that finds it full, or finds no return cells to reserve, is
+dropped and counted as a CPU-queue drop. The returned-frame area holds
+another 256 cells. The bridge keeps at least a quarter of its bus turns for
+host-to-device traffic, so commits and returns are never starved by the
+to-host stream.
+
+Rule updates
+------------
+
+The host opens a transaction with a begin message that carries a
+transaction number, sends up to 256 table writes, and closes it with a commit
+that repeats the number and gives the word count. The update engine stages
+the words in its own RAM and computes the check bits of each. On a matching
+commit it asks the lookup unit for a window. The lookup unit stops issuing
+new lookups and waits until every issued packet has passed the merge's
+action-table reads. The engine then writes the staged words through the
+write ports of the tables, one a cycle, and the generation is incremented as
+the window closes. A packet therefore sees the whole old set of tables or
+the whole new one, and its generation travels in its context, its trace
+record and its CPU tag.
+
+The drain waits for the merge's action reads and not only for the walkers
+because a packet whose tree result comes from the old table must also take
+the old action word. The drain bound is derived in the lookup chapter.
+
+=======================================  =====================================
+Event                                    Outcome
+=======================================  =====================================
+commit with another transaction number   refused (status 1), staging discarded
+commit with another word count           refused (status 2), staging discarded
+more than 256 writes                     staging overflow, refused at commit
+                                         (status 3)
+commit without an open transaction       refused (status 4)
+abort                                    staging discarded, counted
+begin while a transaction is open        the open one is discarded, counted
+USB or host port reset before the        staging discarded; a later commit is
+commit is accepted                       refused (status 4 or 1)
+USB or host port reset after the         the write phase completes; the
+commit is accepted                       status message is lost with the
+                                         reset, and the host reads the
+                                         generation register instead
+core reset during the write phase        the staging RAM and the
+                                         commit-in-progress flag are kept; the
+                                         whole transaction is written again
+                                         before lookups reopen
+=======================================  =====================================
+
+A table readback is served inside a window, so it never returns half of a
+transaction.
+
+Memories and ECC
+----------------
+
+Every memory goes through the technology wrapper tw_ram_sdp (one write port
+and one read port registered at the address) or tw_ram_2c (the same with the
+two ports on different clocks). The behavioural versions are used in RTL
+simulation, and the ECP5 versions map to DP16KD or PDPW16KD block RAM. Both
+power up to zero, which is an empty table. A read and a write to the same
+address in one cycle are not allowed, and the behavioural model stops the
+simulation on one.
+
+==========================================  =========  ======================  ===
+Memory                                      Unit       Organization            EBR
+==========================================  =========  ======================  ===
+receive bridge FIFOs                        MAC        512 x 144 per port      16
+transmit bridge FIFOs                       MAC        512 x 72 per port       8
+context ring                                lookup     512 x 144               4
+action table                                lookup     2,048 x 72              8
+tree nodes, a private copy per walker       lookup     1,024 x 144 each        16
+flow table                                  lookup     3,072 x 144             24
+destination table                           lookup     6,144 x 72              24
+to-host queue and returned frames           dispatch   2,048 x 128             16
+frame store                                 dispatch   2,048 x 128             16
+domain state and hold entries               ingress,   4,096 domains, 1,024    14
+                                            dispatch   hold slots
+trace record FIFO                           trace      512 x 288               8
+update staging and host message FIFOs       host port  256 words and frames    8
+rule packet counters                        stats      2,048 x 36              4
+port and global counters                    stats      512 x 36                1
+==========================================  =========  ======================  ===
+
+The total is 167 EBR of 208, 80% of the device. The requirements estimate
+148. The difference comes from the receive FIFO width (derived under Rates),
+the domain state and the action table. The later byte counters add 4 EBR.
+
+Every table word is a (72,64) SECDED codeword. The hash probes correct a
+single error in a pipeline stage before the key compare. The walkers use the
+raw node and check its syndrome in parallel, so ECC stays out of the walk
+loop. On a single error the walker computes the step again from the
+registered, corrected node outside the loop and feeds the result in as a
+third source of the next address, which costs two cycles. The corrected row
+is handed to the update engine, which writes it back in its next window.
+Reading the memory again would return the same error, so the walker never
+replays a read. A double error sets the engine's error bit, and the merge
+sends the packet to the CPU with the error flag. Both kinds are counted per
+table and can fire a trace trigger. The inject registers make the update
+engine store one chosen word with flipped bits.
+
+Statistics
+----------
+
+Port, global and rule counters are 36 bits wide and are kept in block RAM.
+Each counter is incremented by a read-modify-write, and increments that
+arrive in one cycle for one counter memory are queued in the order they
+arrive. A host read of a counter is served in a cycle without a pending
+increment to that memory, so it returns the value before or after an
+increment, never a torn value, and no increment is lost. The addresses are
+in the interface document.
+
+Trace
+-----
+
+The trace unit writes one 32-byte record per dispatched packet and one per
+sequence fault and late return into an asynchronous FIFO of 512 records.
+The SDRAM controller writes the records as a ring of 1,048,576 records in
+32 MB. A full FIFO drops records, and the next record written is a gap record
+with the count, so the datapath never waits for the trace.
+
+Records arrive at up to 5.95 Mpps x 32 bytes = 190 MB/s. The 32-bit SDR
+SDRAM at 100 MHz moves 400 MB/s, or 280 MB/s at 70% efficiency after
+refresh, activation and bus turns, which leaves a margin of 47%. The ring
+holds about 176 ms at the worst-case rate.
+
+A trigger matches a rule number, an ingress port, a sequence fault or an ECC
+event. After the trigger the trace writes the post-trigger count of records
+and stops. The host reads the ring after the stop with trace read messages.
+
+.. include:: spec/ingress.rst
+
+.. include:: spec/lookup.rst
+
+.. include:: spec/mac.rst
+
+.. include:: spec/clocks.rst

@@ -1,0 +1,349 @@
+module egress
+  import np_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 256
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // descriptors from the dispatcher
+  input  logic                    enq_valid,
+  output logic                    enq_ready,
+  input  logic [1:0]              enq_port,
+  input  logic [CELL_W-1:0]       enq_head,
+  input  logic [LEN_W-1:0]        enq_length,
+
+  // per-port queue state for the dispatcher's cap check
+  output logic [PORTS-1:0][8:0]   queue_cells,
+
+  // frame store reads
+  output logic                    rd_en,
+  output logic [CELL_W+1:0]       rd_addr,
+  input  logic [BEAT_W-1:0]       rd_data,
+  output logic                    link_re,
+  output logic [CELL_W-1:0]       link_raddr,
+  input  logic [CELL_W-1:0]       link_rdata,
+
+  // chains to free after transmission or flush
+  output logic                    free_valid,
+  input  logic                    free_ready,
+  output logic [CELL_W-1:0]       free_head,
+  output logic [5:0]              free_cells,
+
+  // transmit bridges
+  output logic [PORTS-1:0]        tx_wr,
+  output logic [BEAT_W-1:0]       tx_data,
+  output logic                    tx_sop,
+  output logic                    tx_eop,
+  output logic [3:0]              tx_bytes,
+  input  logic [PORTS-1:0][9:0]   tx_free,
+  input  logic [PORTS-1:0]        tx_in_reset,
+
+  // events
+  output logic [PORTS-1:0]        sent,
+  output logic [PORTS-1:0]        flushed,
+  output logic [LEN_W-1:0]        event_length
+);
+
+  localparam int QW = $clog2(QUEUE_DEPTH);
+
+  function automatic logic [5:0] cells_of(input logic [LEN_W-1:0] length);
+    return 6'((length + 11'd63) >> 6);
+  endfunction
+
+  // descriptor queues, one region of a shared memory per port
+  typedef struct packed {
+    logic [CELL_W-1:0] head;
+    logic [LEN_W-1:0]  length;
+  } desc_t;
+
+  logic                   dq_we, dq_re;
+  logic [QW+1:0]          dq_waddr, dq_raddr;
+  desc_t                  dq_wdata, dq_rdata;
+
+  tw_ram_sdp #(.WIDTH($bits(desc_t)), .DEPTH(PORTS * QUEUE_DEPTH)) desc_ram (
+    .clk, .we(dq_we), .waddr(dq_waddr), .wdata(dq_wdata),
+    .re(dq_re), .raddr(dq_raddr), .rdata(dq_rdata)
+  );
+
+  logic [PORTS-1:0][QW-1:0] q_head, q_tail;
+  logic [PORTS-1:0][QW:0]   q_count;
+
+  assign enq_ready = q_count[enq_port] != (QW+1)'(QUEUE_DEPTH);
+  assign dq_we     = enq_valid && enq_ready;
+  assign dq_waddr  = {enq_port, q_tail[enq_port]};
+  assign dq_wdata  = '{head: enq_head, length: enq_length};
+
+  // next descriptor of each port, fetched ahead
+  logic [PORTS-1:0] next_valid, next_fetching;
+  desc_t [PORTS-1:0] next_desc;
+  logic [1:0]        fetch_port, fetch_port_d;
+  logic              fetch;
+
+  always_comb begin
+    fetch      = 1'b0;
+    fetch_port = '0;
+    for (int i = PORTS - 1; i >= 0; i--) begin
+      if (!next_valid[i] && !next_fetching[i] && q_count[i] != '0) begin
+        fetch      = 1'b1;
+        fetch_port = 2'(i);
+      end
+    end
+  end
+
+  assign dq_re    = fetch;
+  assign dq_raddr = {fetch_port, q_head[fetch_port]};
+
+  logic       link_re_d;
+  logic [1:0] link_port_d;
+
+  // active frame per port
+  logic [PORTS-1:0]              active;
+  logic [PORTS-1:0][CELL_W-1:0]  cur_head, cur_cell, nxt_cell;
+  logic [PORTS-1:0][1:0]         cur_beat;
+  logic [PORTS-1:0][LEN_W-1:0]   cur_left, cur_length;
+  logic [PORTS-1:0]              last_pick;
+
+  // start a frame when the bridge can hold it whole
+  logic [PORTS-1:0] start, flush;
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      flush[i] = next_valid[i] && tx_in_reset[i] && !active[i];
+      start[i] = next_valid[i] && !tx_in_reset[i] && !active[i] &&
+                 tx_free[i] > 10'((next_desc[i].length + 11'd7) >> 3) + 10'd4;
+    end
+  end
+
+  logic done_valid;
+  logic can_done;
+
+  // one beat a cycle, a port at most every other cycle
+  logic             pick;
+  logic [1:0]       pick_port;
+  logic [1:0]       rr;
+
+  always_comb begin
+    pick      = 1'b0;
+    pick_port = rr;
+    for (int k = PORTS - 1; k >= 0; k--) begin
+      automatic logic [1:0] p = 2'(rr + k);
+      if (active[p] && !last_pick[p] && !tx_in_reset[p] &&
+          (cur_left[p] > 16 || can_done)) begin
+        pick      = 1'b1;
+        pick_port = p;
+      end
+    end
+  end
+
+  logic pick_eop;
+  assign pick_eop = cur_left[pick_port] <= 16;
+
+  assign rd_en      = pick;
+  assign rd_addr    = {cur_cell[pick_port], cur_beat[pick_port]};
+  assign link_re    = pick && cur_beat[pick_port] == 2'd0;
+  assign link_raddr = cur_cell[pick_port];
+
+  // frames that finish or are flushed queue their chains for the free engine
+  logic [CELL_W-1:0] done_head;
+  logic [5:0]        done_cells;
+  logic              done_flush;
+  logic [1:0]        done_port;
+  logic [LEN_W-1:0]  done_length;
+  logic              aborting;
+  logic [1:0]        abort_port;
+
+  always_comb begin
+    aborting   = 1'b0;
+    abort_port = '0;
+    for (int i = PORTS - 1; i >= 0; i--) begin
+      if (active[i] && tx_in_reset[i]) begin
+        aborting   = 1'b1;
+        abort_port = 2'(i);
+      end
+    end
+  end
+
+  logic finish;
+  assign finish = pick && pick_eop;
+
+  logic flush_any;
+  logic [1:0] flush_port;
+  always_comb begin
+    flush_any  = 1'b0;
+    flush_port = '0;
+    for (int i = PORTS - 1; i >= 0; i--) begin
+      if (flush[i]) begin
+        flush_any  = 1'b1;
+        flush_port = 2'(i);
+      end
+    end
+  end
+
+  // completion has priority, then an abandoned frame, then a queued one
+  assign can_done = !done_valid || free_ready;
+
+  logic take_finish, take_abort, take_flush;
+  assign take_finish = finish;
+  assign take_abort  = !finish && aborting && can_done;
+  assign take_flush  = !finish && !aborting && flush_any && can_done;
+
+  assign free_valid = done_valid;
+  assign free_head  = done_head;
+  assign free_cells = done_cells;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+      done_head  <= '0;
+      done_cells <= '0;
+      done_flush <= 1'b0;
+      done_port  <= '0;
+      done_length <= '0;
+    end else begin
+      if (free_ready) done_valid <= 1'b0;
+      if (take_finish || take_abort || take_flush) begin
+        done_valid <= 1'b1;
+        done_flush <= !take_finish;
+        if (take_finish) begin
+          done_head  <= cur_head[pick_port];
+          done_cells <= cells_of(cur_length[pick_port]);
+          done_port  <= pick_port;
+          done_length <= cur_length[pick_port];
+        end else if (take_abort) begin
+          done_head  <= cur_head[abort_port];
+          done_cells <= cells_of(cur_length[abort_port]);
+          done_port  <= abort_port;
+          done_length <= cur_length[abort_port];
+        end else begin
+          done_head  <= next_desc[flush_port].head;
+          done_cells <= cells_of(next_desc[flush_port].length);
+          done_port  <= flush_port;
+          done_length <= next_desc[flush_port].length;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_head        <= '0;
+      q_tail        <= '0;
+      q_count       <= '0;
+      next_valid    <= '0;
+      next_fetching <= '0;
+      fetch_port_d  <= '0;
+      active        <= '0;
+      cur_head      <= '0;
+      cur_cell      <= '0;
+      nxt_cell      <= '0;
+      cur_beat      <= '0;
+      cur_left      <= '0;
+      cur_length    <= '0;
+      last_pick     <= '0;
+      rr            <= '0;
+      next_desc     <= '0;
+    end else begin
+      fetch_port_d <= fetch_port;
+      if (fetch) next_fetching[fetch_port] <= 1'b1;
+      if (next_fetching != 0) begin
+        next_fetching[fetch_port_d] <= 1'b0;
+        next_valid[fetch_port_d]    <= 1'b1;
+        next_desc[fetch_port_d]     <= dq_rdata;
+      end
+
+      for (int i = 0; i < PORTS; i++) begin
+        automatic logic push = dq_we && enq_port == 2'(i);
+        automatic logic popq = fetch && fetch_port == 2'(i);
+        if (push) q_tail[i] <= q_tail[i] + 1'b1;
+        if (popq) q_head[i] <= q_head[i] + 1'b1;
+        q_count[i] <= q_count[i] + (push ? (QW+1)'(1) : '0) - (popq ? (QW+1)'(1) : '0);
+
+        if (start[i]) begin
+          active[i]     <= 1'b1;
+          next_valid[i] <= 1'b0;
+          cur_head[i]   <= next_desc[i].head;
+          cur_cell[i]   <= next_desc[i].head;
+          cur_beat[i]   <= '0;
+          cur_left[i]   <= next_desc[i].length;
+          cur_length[i] <= next_desc[i].length;
+        end
+        if (take_flush && flush_port == 2'(i)) next_valid[i] <= 1'b0;
+        if (take_abort && abort_port == 2'(i)) active[i] <= 1'b0;
+      end
+
+      last_pick <= '0;
+      if (pick) begin
+        last_pick[pick_port] <= 1'b1;
+        rr                   <= pick_port + 1'b1;
+        cur_beat[pick_port]  <= cur_beat[pick_port] + 1'b1;
+        cur_left[pick_port]  <= cur_left[pick_port] - 11'd16;
+        if (cur_beat[pick_port] == 2'd3) cur_cell[pick_port] <= nxt_cell[pick_port];
+        if (pick_eop) active[pick_port] <= 1'b0;
+      end
+      // the link read in the first beat of a cell lands the next cycle
+      if (link_re_d) nxt_cell[link_port_d] <= link_rdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_re_d   <= 1'b0;
+      link_port_d <= '0;
+    end else begin
+      link_re_d   <= link_re;
+      link_port_d <= pick_port;
+    end
+  end
+
+  // cells charged to each port's queue, from dispatch to the end of egress
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) queue_cells <= '0;
+    else for (int i = 0; i < PORTS; i++) begin
+      automatic logic [8:0] add = (dq_we && enq_port == 2'(i)) ? 9'(cells_of(enq_length)) : 9'd0;
+      automatic logic [8:0] sub = (done_valid && free_ready && done_port == 2'(i)) ? 9'(done_cells) : 9'd0;
+      queue_cells[i] <= queue_cells[i] + add - sub;
+    end
+  end
+
+  // beat to the bridge one cycle after the read
+  logic             beat_valid;
+  logic [1:0]       beat_port;
+  logic             beat_sop, beat_eop;
+  logic [3:0]       beat_bytes;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_port  <= '0;
+      beat_sop   <= 1'b0;
+      beat_eop   <= 1'b0;
+      beat_bytes <= '0;
+    end else begin
+      beat_valid <= pick;
+      beat_port  <= pick_port;
+      beat_sop   <= cur_left[pick_port] == cur_length[pick_port];
+      beat_eop   <= pick_eop;
+      beat_bytes <= pick_eop ? cur_left[pick_port][3:0] : 4'd0;
+    end
+  end
+
+  always_comb begin
+    tx_wr = '0;
+    if (beat_valid) tx_wr[beat_port] = 1'b1;
+  end
+  assign tx_data  = rd_data;
+  assign tx_sop   = beat_sop;
+  assign tx_eop   = beat_eop;
+  assign tx_bytes = beat_bytes;
+
+  always_comb begin
+    sent    = '0;
+    flushed = '0;
+    if (done_valid && free_ready) begin
+      if (done_flush) flushed[done_port] = 1'b1;
+      else sent[done_port] = 1'b1;
+    end
+  end
+  assign event_length = done_length;
+
+endmodule

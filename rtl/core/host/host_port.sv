@@ -1,0 +1,386 @@
+module host_port
+  import np_pkg::*;
+  import ecc_secded_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          por_n,
+
+  // usb byte streams
+  input  logic          usb_rx_valid,
+  output logic          usb_rx_ready,
+  input  logic [7:0]    usb_rx_data,
+  output logic          usb_tx_valid,
+  input  logic          usb_tx_ready,
+  output logic [7:0]    usb_tx_data,
+  input  logic          usb_in_reset,
+
+  // status
+  input  logic [3:0]    link_up,
+  input  logic [3:0]    clk_alive,
+  input  logic          pll_lock,
+  input  logic [7:0]    domain_in_reset,
+  input  logic [7:0]    gen,
+
+  // control registers
+  output logic [7:0]    domain_reset_req,
+  output logic [19:0]   timeout,
+  output logic [7:0]    domain_hold_limit,
+  output logic [7:0]    total_hold_limit,
+  output logic [7:0]    egress_cap,
+  output logic [7:0]    trace_control,
+  output logic [11:0]   trace_rule,
+  output logic [31:0]   trace_post,
+  input  logic [3:0]    trace_status,
+  input  logic [31:0]   trace_index,
+
+  // counter reads
+  output logic          cnt_rd_req,
+  output logic [15:0]   cnt_rd_addr,
+  input  logic          cnt_rd_valid,
+  input  logic [35:0]   cnt_rd_data,
+
+  // events to count
+  output logic          msg_discarded,
+  output logic          commit_applied,
+  output logic          commit_refused,
+  output logic          txn_discarded,
+  output logic          wb_applied,
+
+  // ecc write-backs from the lookup unit
+  input  logic          wb_valid,
+  output logic          wb_ready,
+  input  logic [1:0]    wb_table,
+  input  logic [12:0]   wb_addr,
+  input  logic [71:0]   wb_word,
+
+  // table write port of the lookup unit
+  output logic          upd_req,
+  input  logic          upd_grant,
+  output logic          upd_we,
+  output logic [1:0]    upd_table,
+  output logic [12:0]   upd_addr,
+  output logic [71:0]   upd_word,
+  output logic [1:0]    upd_walkers,
+  output logic          upd_bump_gen,
+  output logic          rb_req,
+  output logic [1:0]    rb_table,
+  output logic [12:0]   rb_addr,
+  input  logic          rb_valid,
+  input  logic [71:0]   rb_word
+);
+
+  localparam logic [7:0] MSG_REG_WRITE = 8'h01, MSG_REG_READ = 8'h02,
+                         MSG_BEGIN = 8'h10, MSG_TABLE_WRITE = 8'h11,
+                         MSG_COMMIT = 8'h12, MSG_ABORT = 8'h13,
+                         MSG_READBACK = 8'h14, MSG_CPU_RETURN = 8'h20,
+                         MSG_CPU_DISCARD = 8'h21, MSG_TRACE_READ = 8'h30;
+
+  localparam logic [7:0] REPLY_REG = 8'h81, REPLY_COMMIT = 8'h90,
+                         REPLY_TABLE = 8'h94, REPLY_EVENT = 8'hC0;
+
+  localparam logic [7:0] EVENT_DISCARDED = 8'd1, EVENT_UNSUPPORTED = 8'd2;
+
+  // the host port restarts on its own reset, a usb reset or a core reset
+  logic port_reset;
+  logic soft_reset;
+  assign port_reset = usb_in_reset || soft_reset;
+
+  typedef enum logic [3:0] {
+    S_TYPE, S_LEN0, S_LEN1, S_PAYLOAD, S_EXEC, S_WAIT_REG, S_WAIT_ENGINE,
+    S_WAIT_READBACK, S_REPLY
+  } state_e;
+
+  state_e        state;
+  logic [7:0]    msg_type;
+  logic [15:0]   msg_length;
+  logic [15:0]   received;
+  logic [7:0]    payload [16];
+  logic [7:0]    reply [16];
+  logic [4:0]    reply_length;
+  logic [4:0]    reply_index;
+
+  // payload fields
+  wire [15:0] f_addr16  = {payload[1], payload[0]};
+  wire [31:0] f_data32  = {payload[5], payload[4], payload[3], payload[2]};
+  wire [15:0] f_txn     = {payload[1], payload[0]};
+  wire [15:0] f_count   = {payload[3], payload[2]};
+  wire [1:0]  f_table   = payload[0][1:0];
+  wire [12:0] f_waddr   = {payload[2][4:0], payload[1]};
+  wire [63:0] f_data64  = {payload[10], payload[9], payload[8], payload[7],
+                           payload[6], payload[5], payload[4], payload[3]};
+
+  function automatic logic [15:0] expected_length(logic [7:0] kind);
+    case (kind)
+      MSG_REG_WRITE:   return 16'd6;
+      MSG_REG_READ:    return 16'd3;
+      MSG_BEGIN:       return 16'd2;
+      MSG_TABLE_WRITE: return 16'd11;
+      MSG_COMMIT:      return 16'd4;
+      MSG_ABORT:       return 16'd2;
+      MSG_READBACK:    return 16'd4;
+      MSG_CPU_DISCARD: return 16'd8;
+      MSG_TRACE_READ:  return 16'd6;
+      default:         return 16'hFFFF;
+    endcase
+  endfunction
+
+  wire known     = msg_type inside {MSG_REG_WRITE, MSG_REG_READ, MSG_BEGIN, MSG_TABLE_WRITE,
+                                    MSG_COMMIT, MSG_ABORT, MSG_READBACK};
+  wire length_ok = msg_length == expected_length(msg_type);
+  wire built     = known && length_ok;
+  wire unsupported = msg_type inside {MSG_CPU_RETURN, MSG_CPU_DISCARD, MSG_TRACE_READ};
+
+  assign usb_rx_ready = !port_reset && (state inside {S_TYPE, S_LEN0, S_LEN1, S_PAYLOAD});
+
+  wire take = usb_rx_valid && usb_rx_ready;
+
+  // engine strobes
+  logic e_begin, e_write, e_commit, e_abort, e_readback;
+  logic status_valid, readback_done, engine_busy, inject_used;
+  logic [15:0] status_txn;
+  logic [7:0]  status_code;
+  logic [71:0] readback_word;
+
+  // registers
+  logic [2:0]  inject_control;
+  logic [71:0] inject_pattern;
+  logic [3:0]  counter_high;
+  logic [31:0] reg_rdata;
+  logic        reg_rvalid;
+
+  wire exec = state == S_EXEC;
+
+  // transaction messages wait while a commit is being written
+  wire engine_free = !engine_busy;
+
+  assign e_begin    = exec && built && msg_type == MSG_BEGIN && engine_free;
+  assign e_write    = exec && built && msg_type == MSG_TABLE_WRITE && engine_free;
+  assign e_commit   = exec && built && msg_type == MSG_COMMIT && engine_free;
+  assign e_abort    = exec && built && msg_type == MSG_ABORT && engine_free;
+  assign e_readback = exec && built && msg_type == MSG_READBACK && engine_free;
+
+  // register access
+  wire reg_write = exec && built && msg_type == MSG_REG_WRITE;
+  wire reg_read  = exec && built && msg_type == MSG_REG_READ;
+  wire is_counter = (f_addr16 >= 16'h0020 && f_addr16 < 16'h0040) ||
+                    (f_addr16 >= 16'h0100 && f_addr16 < 16'h0180) ||
+                    (f_addr16 >= 16'h1000 && f_addr16 < 16'h1800);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timeout           <= 20'd50_000;
+      domain_hold_limit <= 8'd128;
+      total_hold_limit  <= 8'd192;
+      egress_cap        <= 8'd64;
+      inject_control    <= '0;
+      inject_pattern    <= '0;
+      trace_control     <= '0;
+      trace_rule        <= '0;
+      trace_post        <= '0;
+      domain_reset_req  <= '0;
+      soft_reset        <= 1'b0;
+    end else begin
+      domain_reset_req <= '0;
+      soft_reset       <= 1'b0;
+      if (inject_used) inject_control[0] <= 1'b0;
+      if (reg_write) begin
+        case (f_addr16)
+          16'h0003: begin
+            domain_reset_req <= f_data32[7:0];
+            soft_reset       <= f_data32[8];
+          end
+          16'h0004: timeout <= f_data32 > 32'd1_000_000 ? 20'd1_000_000 :
+                               (f_data32 == 0 ? 20'd1 : f_data32[19:0]);
+          16'h0005: domain_hold_limit <= f_data32 > 32'd128 ? 8'd128 : f_data32[7:0];
+          16'h0006: total_hold_limit  <= f_data32 > 32'd192 ? 8'd192 : f_data32[7:0];
+          16'h0007: egress_cap        <= f_data32 > 32'd64 ? 8'd64 : f_data32[7:0];
+          16'h0008: inject_control    <= f_data32[2:0];
+          16'h0009: inject_pattern[31:0]  <= f_data32;
+          16'h000A: inject_pattern[63:32] <= f_data32;
+          16'h000B: inject_pattern[71:64] <= f_data32[7:0];
+          16'h0010: trace_control     <= f_data32[7:0];
+          16'h0011: trace_rule        <= f_data32[11:0];
+          16'h0012: trace_post        <= f_data32;
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  assign cnt_rd_req  = reg_read && is_counter;
+  assign cnt_rd_addr = f_addr16;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata    <= '0;
+      reg_rvalid   <= 1'b0;
+      counter_high <= '0;
+    end else begin
+      reg_rvalid <= 1'b0;
+      if (reg_read && !is_counter) begin
+        reg_rvalid <= 1'b1;
+        case (f_addr16)
+          16'h0000: reg_rdata <= 32'h4E50_0100;
+          16'h0001: reg_rdata <= {15'd0, domain_in_reset, pll_lock, clk_alive, link_up};
+          16'h0002: reg_rdata <= {24'd0, gen};
+          16'h0004: reg_rdata <= {12'd0, timeout};
+          16'h0005: reg_rdata <= {24'd0, domain_hold_limit};
+          16'h0006: reg_rdata <= {24'd0, total_hold_limit};
+          16'h0007: reg_rdata <= {24'd0, egress_cap};
+          16'h0008: reg_rdata <= {29'd0, inject_control};
+          16'h0009: reg_rdata <= inject_pattern[31:0];
+          16'h000A: reg_rdata <= inject_pattern[63:32];
+          16'h000B: reg_rdata <= {24'd0, inject_pattern[71:64]};
+          16'h000C: reg_rdata <= {28'd0, counter_high};
+          16'h0010: reg_rdata <= {24'd0, trace_control};
+          16'h0011: reg_rdata <= {20'd0, trace_rule};
+          16'h0012: reg_rdata <= trace_post;
+          16'h0013: reg_rdata <= {28'd0, trace_status};
+          16'h0014: reg_rdata <= trace_index;
+          default:  reg_rdata <= '0;
+        endcase
+      end
+      if (cnt_rd_valid) begin
+        reg_rvalid   <= 1'b1;
+        reg_rdata    <= cnt_rd_data[31:0];
+        counter_high <= cnt_rd_data[35:32];
+      end
+    end
+  end
+
+  // message parser and replies
+  integer i;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state        <= S_TYPE;
+      msg_type     <= '0;
+      msg_length   <= '0;
+      received     <= '0;
+      reply_length <= '0;
+      reply_index  <= '0;
+      for (i = 0; i < 16; i++) begin
+        payload[i] <= '0;
+        reply[i]   <= '0;
+      end
+    end else if (port_reset) begin
+      state <= S_TYPE;
+    end else begin
+      case (state)
+        S_TYPE: if (take) begin
+          msg_type <= usb_rx_data;
+          state    <= S_LEN0;
+        end
+        S_LEN0: if (take) begin
+          msg_length[7:0] <= usb_rx_data;
+          state           <= S_LEN1;
+        end
+        S_LEN1: if (take) begin
+          msg_length[15:8] <= usb_rx_data;
+          received         <= '0;
+          state            <= {usb_rx_data, msg_length[7:0]} == 16'd0 ? S_EXEC : S_PAYLOAD;
+        end
+        S_PAYLOAD: if (take) begin
+          if (received < 16'd16) payload[received[3:0]] <= usb_rx_data;
+          received <= received + 1'b1;
+          if (received + 1'b1 == msg_length) state <= S_EXEC;
+        end
+        S_EXEC: begin
+          if (!built) begin
+            reply[0] <= REPLY_EVENT;
+            reply[1] <= 8'd5;
+            reply[2] <= 8'd0;
+            reply[3] <= unsupported && length_ok ? EVENT_UNSUPPORTED : EVENT_DISCARDED;
+            reply[4] <= msg_type;
+            reply[5] <= msg_length[7:0];
+            reply[6] <= msg_length[15:8];
+            reply[7] <= 8'd0;
+            reply_length <= 5'd8;
+            reply_index  <= '0;
+            state        <= S_REPLY;
+          end else begin
+            case (msg_type)
+              MSG_REG_WRITE: state <= S_TYPE;
+              MSG_REG_READ:  state <= S_WAIT_REG;
+              MSG_BEGIN, MSG_TABLE_WRITE, MSG_ABORT:
+                if (engine_free) state <= S_TYPE;
+              MSG_COMMIT: if (engine_free) state <= S_WAIT_ENGINE;
+              MSG_READBACK: if (engine_free) state <= S_WAIT_READBACK;
+              default: state <= S_TYPE;
+            endcase
+          end
+        end
+        S_WAIT_REG: if (reg_rvalid) begin
+          reply[0] <= REPLY_REG;
+          reply[1] <= 8'd5;
+          reply[2] <= 8'd0;
+          reply[3] <= payload[2];
+          reply[4] <= reg_rdata[7:0];
+          reply[5] <= reg_rdata[15:8];
+          reply[6] <= reg_rdata[23:16];
+          reply[7] <= reg_rdata[31:24];
+          reply_length <= 5'd8;
+          reply_index  <= '0;
+          state        <= S_REPLY;
+        end
+        S_WAIT_ENGINE: if (status_valid) begin
+          reply[0] <= REPLY_COMMIT;
+          reply[1] <= 8'd4;
+          reply[2] <= 8'd0;
+          reply[3] <= status_txn[7:0];
+          reply[4] <= status_txn[15:8];
+          reply[5] <= status_code;
+          reply[6] <= gen;
+          reply_length <= 5'd7;
+          reply_index  <= '0;
+          state        <= S_REPLY;
+        end
+        S_WAIT_READBACK: if (readback_done) begin
+          reply[0] <= REPLY_TABLE;
+          reply[1] <= 8'd11;
+          reply[2] <= 8'd0;
+          reply[3] <= payload[3];
+          for (i = 0; i < 9; i++) reply[4 + i] <= readback_word[8*i +: 8];
+          reply[13] <= ecc_is_double(ecc_syndrome(readback_word)) ? 8'd2 :
+                       ecc_is_single(ecc_syndrome(readback_word)) ? 8'd1 : 8'd0;
+          reply_length <= 5'd14;
+          reply_index  <= '0;
+          state        <= S_REPLY;
+        end
+        S_REPLY: if (usb_tx_ready) begin
+          reply_index <= reply_index + 1'b1;
+          if (reply_index + 1'b1 == reply_length) state <= S_TYPE;
+        end
+        default: state <= S_TYPE;
+      endcase
+    end
+  end
+
+  assign usb_tx_valid = state == S_REPLY && !port_reset;
+  assign usb_tx_data  = reply[reply_index[3:0]];
+
+  assign msg_discarded  = exec && !built;
+
+  logic txn_discard;
+  update_engine engine (
+    .clk, .rst_n, .por_n, .port_reset,
+    .begin_valid(e_begin), .begin_txn(f_txn),
+    .write_valid(e_write), .write_table(f_table), .write_addr(f_waddr), .write_data(f_data64),
+    .commit_valid(e_commit), .commit_txn(f_txn), .commit_count(f_count),
+    .abort_valid(e_abort),
+    .readback_valid(e_readback), .readback_table(f_table), .readback_addr(f_waddr),
+    .status_valid, .status_txn, .status_code,
+    .readback_done, .readback_word,
+    .busy(engine_busy), .discarded(txn_discard),
+    .inject_arm(inject_control[0]), .inject_walkers(inject_control[2:1]),
+    .inject_pattern, .inject_used,
+    .wb_valid, .wb_ready, .wb_table, .wb_addr, .wb_word, .wb_applied,
+    .upd_req, .upd_grant, .upd_we, .upd_table, .upd_addr, .upd_word, .upd_walkers,
+    .upd_bump_gen, .rb_req, .rb_table, .rb_addr, .rb_valid, .rb_word
+  );
+
+  assign commit_applied = status_valid && status_code == 8'd0;
+  assign commit_refused = status_valid && status_code != 8'd0;
+  assign txn_discarded  = txn_discard;
+
+endmodule

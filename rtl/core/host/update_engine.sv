@@ -1,0 +1,278 @@
+module update_engine
+  import np_pkg::*;
+  import ecc_secded_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          por_n,        // power-on reset: staging survives core resets
+  input  logic          port_reset,   // host port or USB reset: discard what is not committed
+
+  // transaction messages
+  input  logic          begin_valid,
+  input  logic [15:0]   begin_txn,
+  input  logic          write_valid,
+  input  logic [1:0]    write_table,
+  input  logic [12:0]   write_addr,
+  input  logic [63:0]   write_data,
+  input  logic          commit_valid,
+  input  logic [15:0]   commit_txn,
+  input  logic [15:0]   commit_count,
+  input  logic          abort_valid,
+  input  logic          readback_valid,
+  input  logic [1:0]    readback_table,
+  input  logic [12:0]   readback_addr,
+
+  // outcome to the host port
+  output logic          status_valid,
+  output logic [15:0]   status_txn,
+  output logic [7:0]    status_code,
+  output logic          readback_done,
+  output logic [71:0]   readback_word,
+  output logic          busy,
+  output logic          discarded,
+
+  // error injection
+  input  logic          inject_arm,
+  input  logic [1:0]    inject_walkers,
+  input  logic [71:0]   inject_pattern,
+  output logic          inject_used,
+
+  // ecc write-backs from the lookup unit
+  input  logic          wb_valid,
+  output logic          wb_ready,
+  input  logic [1:0]    wb_table,
+  input  logic [12:0]   wb_addr,
+  input  logic [71:0]   wb_word,
+  output logic          wb_applied,
+
+  // table write port of the lookup unit
+  output logic          upd_req,
+  input  logic          upd_grant,
+  output logic          upd_we,
+  output logic [1:0]    upd_table,
+  output logic [12:0]   upd_addr,
+  output logic [71:0]   upd_word,
+  output logic [1:0]    upd_walkers,
+  output logic          upd_bump_gen,
+  output logic          rb_req,
+  output logic [1:0]    rb_table,
+  output logic [12:0]   rb_addr,
+  input  logic          rb_valid,
+  input  logic [71:0]   rb_word
+);
+
+  localparam int STAGE_DEPTH = 256;
+
+  typedef struct packed {
+    logic [1:0]  table_;
+    logic [12:0] addr;
+    logic [71:0] word;
+  } staged_t;
+
+  // staging
+  logic          st_we, st_re;
+  logic [7:0]    st_waddr, st_raddr;
+  staged_t       st_wdata, st_rdata;
+
+  tw_ram_sdp #(.WIDTH($bits(staged_t)), .DEPTH(STAGE_DEPTH)) staging (
+    .clk, .we(st_we), .waddr(st_waddr), .wdata(st_wdata),
+    .re(st_re), .raddr(st_raddr), .rdata(st_rdata)
+  );
+
+  // transaction state, kept through core resets so that an accepted commit
+  // is written whole even when the core is reset in its write phase
+  logic          open;
+  logic [15:0]   txn;
+  logic [8:0]    count;
+  logic          overflow;
+  logic          committing;
+  logic [15:0]   committing_txn;
+
+  typedef enum logic [2:0] {
+    IDLE, REQUEST, WRITE, LAST, READBACK, WRITEBACK, RELEASE
+  } state_e;
+
+  state_e        state;
+  logic [8:0]    index;
+  logic          rb_pending;
+  logic [1:0]    rb_table_q;
+  logic [12:0]   rb_addr_q;
+  logic          inject_second;
+
+  wire accept_commit = commit_valid && open && !overflow && commit_txn == txn &&
+                       commit_count == 16'(count) && !committing;
+
+  assign st_we    = write_valid && open && !committing && count < 9'(STAGE_DEPTH);
+  assign st_waddr = count[7:0];
+  assign st_wdata = '{table_: write_table, addr: write_addr, word: ecc_encode(write_data)};
+
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
+      open           <= 1'b0;
+      txn            <= '0;
+      count          <= '0;
+      overflow       <= 1'b0;
+      committing     <= 1'b0;
+      committing_txn <= '0;
+    end else begin
+      if (port_reset && !committing) begin
+        open <= 1'b0;
+      end else if (begin_valid && !committing) begin
+        open     <= 1'b1;
+        txn      <= begin_txn;
+        count    <= '0;
+        overflow <= 1'b0;
+      end else if (write_valid && open && !committing) begin
+        if (count < 9'(STAGE_DEPTH)) count <= count + 1'b1;
+        else overflow <= 1'b1;
+      end else if (commit_valid && !committing) begin
+        open <= 1'b0;
+        if (accept_commit) begin
+          committing     <= 1'b1;
+          committing_txn <= txn;
+        end
+      end else if (abort_valid && !committing) begin
+        open <= 1'b0;
+      end
+      if (state == RELEASE && committing) committing <= 1'b0;
+    end
+  end
+
+  // a refused commit is answered in the next cycle, an accepted one when
+  // its window closes
+  logic        refuse_valid;
+  logic [15:0] refuse_txn;
+  logic [7:0]  refuse_code;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refuse_valid <= 1'b0;
+      refuse_txn   <= '0;
+      refuse_code  <= '0;
+    end else begin
+      refuse_valid <= commit_valid && !committing && !accept_commit;
+      refuse_txn   <= commit_txn;
+      if (!open)                           refuse_code <= 8'd4;
+      else if (commit_txn != txn)          refuse_code <= 8'd1;
+      else if (overflow)                   refuse_code <= 8'd3;
+      else                                 refuse_code <= 8'd2;
+    end
+  end
+
+  always_comb begin
+    status_valid = refuse_valid;
+    status_txn   = refuse_txn;
+    status_code  = refuse_code;
+    if (state == RELEASE && committing) begin
+      status_valid = 1'b1;
+      status_txn   = committing_txn;
+      status_code  = 8'd0;
+    end
+  end
+
+  assign discarded = (port_reset && open && !committing) ||
+                     (begin_valid && open && !committing) ||
+                     (abort_valid && open && !committing);
+
+  // window sequencing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state             <= IDLE;
+      index             <= '0;
+      rb_pending        <= 1'b0;
+      rb_table_q        <= '0;
+      rb_addr_q         <= '0;
+      inject_second     <= 1'b0;
+    end else begin
+      if (readback_valid) begin
+        rb_pending <= 1'b1;
+        rb_table_q <= readback_table;
+        rb_addr_q  <= readback_addr;
+      end
+
+      case (state)
+        IDLE: if (committing || rb_pending || wb_valid) begin
+          state <= REQUEST;
+        end
+        REQUEST: if (upd_grant) begin
+          index <= '0;
+          if (committing) state <= WRITE;
+          else if (rb_pending) state <= READBACK;
+          else state <= WRITEBACK;
+        end
+        WRITE: begin
+          // the staged word read in this cycle is written in the next
+          if (double_first) inject_second <= 1'b1;
+          else begin
+            inject_second <= 1'b0;
+            if (index == count) state <= LAST;
+            else index <= index + 1'b1;
+          end
+        end
+        LAST: state <= RELEASE;
+        READBACK: if (rb_valid) begin
+          rb_pending <= 1'b0;
+          state      <= RELEASE;
+        end
+        WRITEBACK: state <= RELEASE;
+        RELEASE: state <= IDLE;
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // writes: a staged word one cycle after its read
+  logic          write_now;
+  logic          inject_now;
+  logic          partial;
+  logic          double_first;
+
+  assign write_now    = state == WRITE && index != 0;
+  assign inject_now   = inject_arm && index == 9'd1;
+  assign partial      = inject_walkers == 2'b01 || inject_walkers == 2'b10;
+  assign double_first = write_now && inject_now && partial && !inject_second &&
+                        st_rdata.table_ == 2'(TABLE_TREE);
+
+  // the clean copy of a partly injected tree word takes a second cycle
+  assign st_re    = state == WRITE && index < count && !double_first;
+  assign st_raddr = index[7:0];
+
+  always_comb begin
+    upd_we       = 1'b0;
+    upd_table    = st_rdata.table_;
+    upd_addr     = st_rdata.addr;
+    upd_word     = st_rdata.word;
+    upd_walkers  = 2'b11;
+    upd_bump_gen = 1'b0;
+    if (write_now) begin
+      upd_we = 1'b1;
+      if (inject_now) begin
+        upd_word = inject_second ? st_rdata.word : st_rdata.word ^ inject_pattern;
+        if (partial && st_rdata.table_ == 2'(TABLE_TREE))
+          upd_walkers = inject_second ? ~inject_walkers : inject_walkers;
+      end
+    end else if (state == WRITEBACK) begin
+      upd_we      = 1'b1;
+      upd_table   = wb_table;
+      upd_addr    = wb_addr;
+      upd_word    = wb_word;
+    end
+    if (state == LAST) upd_bump_gen = 1'b1;
+  end
+
+  assign inject_used = write_now && inject_now && !double_first;
+
+  assign wb_ready   = state == WRITEBACK;
+  assign wb_applied = state == WRITEBACK && wb_valid;
+
+  assign upd_req  = state == REQUEST || state == WRITE || state == LAST ||
+                    state == READBACK || state == WRITEBACK;
+  assign rb_req   = state == READBACK;
+  assign rb_table = rb_table_q;
+  assign rb_addr  = rb_addr_q;
+
+  assign readback_done = state == READBACK && rb_valid;
+  assign readback_word = rb_word;
+  assign busy          = state != IDLE || committing;
+
+endmodule
