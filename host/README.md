@@ -1,0 +1,212 @@
+# nphost
+
+`nphost` is the host library of the slice. It speaks the host port protocol, compiles rule
+sets into the four table images and checks compiled images against a brute-force matcher.
+It needs Python 3.11 and its standard library. The checks import the bit-exact model
+`npmodel` from `model/` beside `host/`, which `nphost.check` adds to the path when it is not
+installed. Formats follow the interface document (sections Host port, Table images, CPU tag and
+Trace record).
+
+## Modules
+
+| Module | Contents |
+|---|---|
+| `nphost.framing` | one dataclass per host message, `encode`, `decode`, streaming `Decoder`, `CpuTag` |
+| `nphost.trace` | `TraceRecord` pack and unpack, readout decoding, gap and trigger selection |
+| `nphost.device` | `Host` over a byte link, `SocketLink`, `PipeLink` |
+| `nphost.rules` | `Rule`, `RuleSet`, the JSON and text rule formats, the engine of a rule |
+| `nphost.linear` | `LinearMatcher`, the reference semantics of a rule set |
+| `nphost.compiler` | `compile(ruleset) -> Image`, `diff`, hash rows and entry packing |
+| `nphost.check` | image lookups through the model's engines and merge, `compare` |
+| `nphost.gen` | frame builders, random frames of every parser case, random rule sets and keys |
+
+## Framing
+
+Every message class has `TYPE`, its fields in payload order and `encode()`. `framing.decode(data)`
+takes one whole message. `Decoder(direction, strict=False).feed(chunk)` takes chunks of any size
+and returns the whole messages seen so far. `direction` is `"to_host"`, `"to_device"` or `None`.
+A message with an unknown type or an impossible length is skipped with its payload and returned
+as `Discarded(type, payload, reason)`, as the device does. With `strict=True` the decoder raises
+`FramingError` instead.
+
+| Type | Class | Fields |
+|---|---|---|
+| 0x01 | `RegisterWrite` | address, data |
+| 0x02 | `RegisterRead` | address, tag |
+| 0x10 | `Begin` | transaction |
+| 0x11 | `TableWrite` | table, address, data |
+| 0x12 | `Commit` | transaction, count |
+| 0x13 | `Abort` | transaction |
+| 0x14 | `TableReadback` | table, address, tag |
+| 0x20 | `CpuReturn` | tag, port, frame |
+| 0x21 | `CpuDiscard` | tag |
+| 0x30 | `TraceRead` | first, count |
+| 0x81 | `RegisterData` | tag, data |
+| 0x90 | `CommitStatus` | transaction, status, generation |
+| 0x94 | `TableData` | tag, data, check, status (`codeword` property) |
+| 0xA0 | `CpuFrame` | tag, rule, frame |
+| 0xB0 | `TraceData` | first, records (bytes, 32 per record) |
+| 0xC0 | `Event` | code, argument |
+
+CPU tags are carried as 64-bit integers. `CpuTag(slot, epoch, domain, sequence, generation,
+port, error, no_match)` has `pack()`, `to_bytes()` and `CpuTag.unpack(int or 8 bytes)`, which
+rejects bits [63:58] set. `TraceRecord` has the fields of the trace record under the same names
+(`sequence`, `slot`, `flags`, `dest_rule` and so on), `to_bytes()` giving bytes 0 to 31 and
+`TraceRecord.from_bytes(data, index)`.
+
+## Trace readout
+
+`trace.decode(messages)` turns trace data messages into records, each with its ring `index`.
+`trace.gaps(records)` and `trace.triggers(records)` select gap records and the trigger record,
+and `trace.lost(records)` sums the gap counts. `trace.readout_range(write_index, wrapped)` gives
+the first record and count of a stopped capture, and `trace.chunks(first, count)` splits a
+readout into requests of at most 2,047 records, since a reply payload is limited to 65,535
+bytes. The ring size defaults to 2^20 records (`trace.RING_RECORDS`).
+
+## Device access
+
+`Host(link, timeout=5.0)` works over any object with `send(bytes)` and `recv(timeout) -> bytes`,
+where `recv` returns an empty string when nothing arrived. A testbench that runs the RTL in
+the same process implements `recv` by stepping the simulation. One that delivers bytes from a
+callback calls `Host.feed(data)`. Every call that expects an answer raises `DeviceError` after
+`timeout` seconds.
+
+| Method | Action |
+|---|---|
+| `write_register(address, data)` | register write |
+| `read_register(address)` | register read, matched by tag |
+| `read_counter(address)` | counter read, then counter high for bits [35:32] |
+| `begin(transaction=None)` | opens a transaction, numbering them from 1 when not given |
+| `table_write(table, address, data)` | one staged word |
+| `commit(transaction, count, check=True)` | waits for the commit status, raises `CommitError` unless applied |
+| `abort(transaction)` | abort message |
+| `write_words(words)` | one transaction of up to 256 `(table, address, data)` writes |
+| `load_image(image, previous=None)` | writes `diff(previous, image)` in transactions of up to 256 words |
+| `read_table(table, address)` | table readback, returns `TableData` |
+| `receive_cpu(timeout=None)` | next CPU frame as `(CpuTag, rule, frame)`, or `None` |
+| `return_frame(tag, port, frame)`, `discard_frame(tag)` | CPU return and discard |
+| `read_trace(first, count)`, `read_capture()` | trace readout as `TraceRecord` lists |
+
+Events and discarded messages collect in `Host.events` and `Host.discarded`. Note that an
+image change is atomic only when it fits one transaction. A full image has up to 16,384 words,
+so `load_image` of a whole image is a sequence of commits.
+
+## Rules
+
+A `Rule` has a `number` (1 to 2,047), a `priority` (0 to 255, higher wins), an `action`
+(`bypass`, `cpu` or `drop`), an egress `port` for bypass, and match fields. The fields
+`in_port`, `vlan`, `ethertype`, `proto`, `dscp`, `sport`, `dport` and `tcp_flags` take an
+exact value or an inclusive `(lo, hi)` range, or `None` for any value. `src` and `dst` take an
+IPv4 or IPv6 prefix (a string or an `ipaddress` network, host bits zero). `kind` (`ipv4` or
+`ipv6`) follows from the addresses, and can be given alone. A kind matches on the EtherType
+(0x0800 or 0x86DD). An IPv4 prefix is tested on slot 8 or 12 alone, because slots 9 to 11 and
+13 to 15 are zero for every IPv4 packet.
+
+A rule matches a key when every given field matches. A field that the packet does not carry
+holds the absent value 0x0001_0000 and never matches a given field. The result is the matching
+rule of highest priority. Ties go to the flow table, then the tree, then the destination table,
+and within an engine to the lowest rule number. `LinearMatcher(ruleset).match(slots)` returns
+the winning number or 0.
+
+The engine of a rule (`Rule.engine`) follows from its shape:
+
+| Engine | Shape |
+|---|---|
+| `flow` | IPv4, /32 source and destination, exact source and destination port, protocol exactly 6 or 17, nothing else |
+| `dest` | IPv4, /32 destination other than 0.0.0.0, nothing else |
+| `tree` | every other rule |
+
+A destination rule on 0.0.0.0 goes to the tree, because the destination table is not probed
+for malformed IPv4, whose destination slot reads zero.
+
+Rule sets are stored as JSON or as text. `RuleSet.load(path)` accepts both and
+`RuleSet.dump(path)` writes text for a `.txt` name and JSON otherwise. In JSON every rule is an
+object whose keys are the field names, with a range as a two-element list.
+
+```
+{"rules": [
+  {"number": 1, "priority": 20, "action": "bypass", "port": 2, "src": "10.1.0.7/32",
+   "dst": "10.2.0.9/32", "proto": 6, "sport": 40000, "dport": 443},
+  {"number": 2, "priority": 5, "action": "drop", "dst": "192.168.0.0/16", "dport": [0, 1023]}
+]}
+```
+
+In text every line holds one rule as key and value pairs, with ranges written `lo-hi`, numbers
+in decimal or with `0x`, and `#` starting a comment.
+
+```
+number 2 priority 5 action drop dst 192.168.0.0/16 dport 0-1023
+number 3 priority 9 action cpu ethertype 0x88CC in_port 2-3
+```
+
+## Compiler
+
+`compile(ruleset)` returns an `Image`, a dictionary `{table: {word address: data}}` of the
+non-zero 64-bit words, with `stats` and `warnings`. `Image.to_json()` writes it as
+`{"tables": {"0": {"1": "0x..."}}, "stats": {...}}`, which `npmodel.tables.Tables.from_image`
+reads. The action table holds one word per rule with the valid bit set.
+
+Flow and destination rules go to their two-choice tables. A key whose two rows are full is
+placed by the shortest chain of moves found by a breadth-first search over at most 2,000 rows,
+or the compile fails with `CompileError` naming the rule. Of several rules with one key only the
+best is placed, and the others are listed in `warnings`. At one entry a row the tables hold
+about half their rows (1,536 flow and 3,072 destination keys) before insertions start to fail.
+
+Tree rules are built into a decision tree of 4-ary nodes. A group of four siblings shares the
+two slots chosen by its parent, and each sibling holds its own two thresholds. The builder works
+level by level. For each group it scores the candidate slot pairs by the rule edges left in the
+children after cutting, summed and weighted toward the largest child, and cuts only on rule
+edges. Two equal slots give a three-way split on one slot, and a threshold of 0 is a test that
+always passes. A region becomes a leaf when its best rule covers it, so every leaf gives the best
+tree rule for every key in it. Nodes with equal rules, bounds and tests share one child group.
+Three weightings are tried in turn. A tree that needs more than 12 node reads or more than 254
+inner nodes (rows 8 to 1,023) fails with `CompileError`. The header is row 0, the root is row 4,
+and rows 5 to 7 stay zero.
+
+The tree is exact over every key that the parser can produce. The builder takes the port slot
+as 0 to 3 and the other header fields as their width or absent, and lets a range that ends at
+the top of a narrow field (VLAN, protocol, DSCP, TCP flags) run up to 0xFFFF, so that only the
+absent value needs a cut of its own.
+
+## Command line
+
+```
+python3 -m nphost compile RULES.json -o IMAGE.json
+python3 -m nphost check RULES.json [--packets N] [--keys N] [--seed S]
+python3 -m nphost generate RULES.json [--seed S] [--flows N] [--dests N] [--trees N] [--ipv6 SHARE]
+```
+
+`check` compiles the rule set and compares the image with the linear matcher, first on random
+key vectors fed straight to the model's engines and merge, then on random frames parsed by
+`npmodel.packet.parse`. Most keys and frames are aimed inside or at the edge of a rule. The
+exit status is 1 on any mismatch or compile error. `generate` writes a random rule set of
+exact flow rules, destination rules and ACL-like tree rules.
+
+The unit tests run with `python3 -m unittest discover host/tests`.
+
+## Figures
+
+Full-size sets, each of 1,200 flow, 800 destination and 12 tree rules (2,012 rules), made with
+`python3 -m nphost generate R.json --seed S --flows 1200 --dests 800 --trees 12` and
+`python3 -m nphost check R.json --seed S` (20,000 keys and 20,000 frames each):
+
+| Seed | Tree rows | Depth | Inner nodes | Flow moves | Compile | Mismatches |
+|---|---|---|---|---|---|---|
+| 1 | 320 | 10 | 88 | 66 | 0.08 s | 0 |
+| 2 | 332 | 12 | 85 | 70 | 0.12 s | 0 |
+| 3 | 372 | 10 | 100 | 42 | 0.08 s | 0 |
+
+Tree size against the number of random ACL-like tree rules (20% IPv6), made with
+`python3 -m nphost generate T.json --seed S --flows 0 --dests 0 --trees N` and
+`python3 -m nphost compile T.json -o I.json` for seeds 1 to 5:
+
+| Tree rules | Fit | Rows | Depth | Compile |
+|---|---|---|---|---|
+| 10 | 5 of 5 | 156 to 228 | 8 to 9 | 0.02 s |
+| 20 | 4 of 5 | 324 to 684 | 9 to 12 | 0.05 to 0.6 s |
+| 30 | 0 of 5 | | | 0.6 to 1.4 s |
+| 50 | 0 of 5 | | | 1.8 to 2.7 s |
+
+These rules are random boxes over two to five fields with random priorities, so most of them
+overlap in several slots, and the tree holds about 20 of them. Rule sets whose tree rules
+differ in one or two fields fit far more.
