@@ -11,13 +11,10 @@ module tw_ram_sdp #(
   output logic [WIDTH-1:0]         rdata
 );
 
-  // inferred as DP16KD or PDPW16KD with the output register unused
+  // inferred as DP16KD or PDPW16KD with the output register unused. No
+  // initial value is given, so every INITVAL is zero as at EBR power-up.
   (* ram_style = "block", no_rw_check *)
   logic [WIDTH-1:0] mem [DEPTH];
-
-  initial begin
-    for (int i = 0; i < DEPTH; i++) mem[i] = '0;
-  end
 
   always_ff @(posedge clk) begin
     if (we) mem[waddr] <= wdata;

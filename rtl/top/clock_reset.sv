@@ -1,0 +1,160 @@
+module clock_reset #(
+  parameter int BUTTON_HOLD_LOG2 = 16,
+  parameter int HOST_STRETCH     = 16,
+  parameter int ALIVE_TIMEOUT    = 64
+) (
+  input  logic       osc_clk,
+  input  logic       button_n,
+  input  logic [3:0] rx_clk,
+  input  logic       usb_clk,
+
+  output logic       tx_clk,
+  output logic       core_clk,
+  output logic       mem_clk,
+  output logic       sdram_clk_shifted,
+
+  output logic [3:0] rx_rst_n,
+  output logic       tx_rst_n,
+  output logic       core_rst_n,
+  output logic       core_por_n,
+  output logic       mem_rst_n,
+  output logic       usb_rst_n,
+
+  input  logic [7:0] domain_reset_req,
+  output logic [7:0] domain_in_reset,
+  output logic       pll_locked,
+  output logic       board_ready,
+  output logic [3:0] rx_clk_alive
+);
+
+  localparam int RX0 = 0, TX = 4, CORE = 5, MEM = 6, USB = 7;
+
+  // pll: 25 MHz in, VCO 500 MHz
+  logic pll_clkop, pll_clkos, pll_lock;
+
+  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "50",
+     FREQUENCY_PIN_CLKOS2 = "100", FREQUENCY_PIN_CLKOS3 = "100", ICP_CURRENT = "12",
+     LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
+    .DPHASE_SOURCE("DISABLED"),
+    .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"), .OUTDIVIDER_MUXC("DIVC"),
+    .OUTDIVIDER_MUXD("DIVD"),
+    .CLKI_DIV(1), .FEEDBK_PATH("CLKOP"), .CLKFB_DIV(5),
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(4), .CLKOP_CPHASE(3), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(10), .CLKOS_CPHASE(9), .CLKOS_FPHASE(0),
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(5), .CLKOS2_CPHASE(4), .CLKOS2_FPHASE(0),
+    // three VCO periods (6 ns, 216 degrees) late for the SDRAM clock pin
+    .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(5), .CLKOS3_CPHASE(7), .CLKOS3_FPHASE(0)
+  ) pll (
+    .CLKI(osc_clk), .CLKFB(pll_clkop), .RST(1'b0), .STDBY(1'b0),
+    .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
+    .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(pll_clkop), .CLKOS(pll_clkos), .CLKOS2(mem_clk), .CLKOS3(sdram_clk_shifted),
+    .LOCK(pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  assign tx_clk = pll_clkop;
+
+  // board reset: PLL out of lock or button, held for 2^16 oscillator cycles after both clear
+  logic board_arst_n, osc_rst_n;
+  logic [BUTTON_HOLD_LOG2:0] hold;
+
+  assign board_arst_n = pll_lock && button_n;
+
+  tw_sync osc_reset (.clk(osc_clk), .rst_n(board_arst_n), .d(1'b1), .q(osc_rst_n));
+
+  always_ff @(posedge osc_clk or negedge osc_rst_n) begin
+    if (!osc_rst_n)                    hold <= '0;
+    else if (!hold[BUTTON_HOLD_LOG2])  hold <= hold + 1'b1;
+  end
+
+  always_ff @(posedge osc_clk or negedge osc_rst_n) begin
+    if (!osc_rst_n) board_ready <= 1'b0;
+    else            board_ready <= hold[BUTTON_HOLD_LOG2];
+  end
+
+  // core clock from the memory clock, which the prototype takes from the PLL
+  logic mem_board_rst_n;
+
+  tw_sync mem_board_reset (.clk(mem_clk), .rst_n(board_ready), .d(1'b1), .q(mem_board_rst_n));
+
+  tw_clk_div core_divider (.clk(mem_clk), .rst_n(mem_board_rst_n), .pll_clk(pll_clkos), .div_clk(core_clk));
+
+  // host reset requests, stretched in flops that only the board reset clears,
+  // so a request for the core domain outlives the core reset it causes
+  logic core_board_rst_n;
+  logic [7:0] host_reset;
+  localparam int SW = $clog2(HOST_STRETCH + 1);
+  logic [7:0][SW-1:0] stretch;
+
+  tw_sync core_board_reset (.clk(core_clk), .rst_n(board_ready), .d(1'b1), .q(core_board_rst_n));
+
+  for (genvar d = 0; d < 8; d++) begin : host_request
+    always_ff @(posedge core_clk or negedge core_board_rst_n) begin
+      if (!core_board_rst_n) begin
+        stretch[d]    <= '0;
+        host_reset[d] <= 1'b0;
+      end else begin
+        if (domain_reset_req[d])  stretch[d] <= SW'(HOST_STRETCH);
+        else if (stretch[d] != 0) stretch[d] <= stretch[d] - 1'b1;
+        host_reset[d] <= domain_reset_req[d] || stretch[d] > SW'(1);
+      end
+    end
+  end
+
+  // domain resets: asserted at once, released on the domain's own clock
+  logic [7:0] domain_clk, domain_arst_n, domain_rst_n;
+
+  assign domain_clk = {usb_clk, mem_clk, core_clk, tx_clk, rx_clk};
+
+  for (genvar d = 0; d < 8; d++) begin : domain_reset
+    assign domain_arst_n[d] = board_ready && !host_reset[d];
+    tw_sync release_sync (.clk(domain_clk[d]), .rst_n(domain_arst_n[d]), .d(1'b1), .q(domain_rst_n[d]));
+  end
+
+  assign rx_rst_n   = domain_rst_n[RX0+3:RX0];
+  assign tx_rst_n   = domain_rst_n[TX];
+  assign core_rst_n = domain_rst_n[CORE];
+  assign core_por_n = core_board_rst_n;
+  assign mem_rst_n  = domain_rst_n[MEM];
+  assign usb_rst_n  = domain_rst_n[USB];
+
+  // status seen from the core
+  logic [7:0] domain_in_reset_n;
+
+  tw_sync #(.WIDTH(8)) in_reset_sync (.clk(core_clk), .rst_n(core_board_rst_n), .d(domain_rst_n), .q(domain_in_reset_n));
+  tw_sync lock_sync (.clk(core_clk), .rst_n(core_board_rst_n), .d(pll_lock), .q(pll_locked));
+
+  assign domain_in_reset = ~domain_in_reset_n;
+
+  // receive clock monitor: a toggle every four receive cycles, watched from the core
+  for (genvar p = 0; p < 4; p++) begin : clock_monitor
+    logic [2:0] divider;
+    logic       toggle_seen, toggle_last;
+    logic [$clog2(ALIVE_TIMEOUT+1)-1:0] quiet;
+    localparam int QW = $clog2(ALIVE_TIMEOUT + 1);
+
+    always_ff @(posedge rx_clk[p] or negedge rx_rst_n[p]) begin
+      if (!rx_rst_n[p]) divider <= '0;
+      else              divider <= divider + 1'b1;
+    end
+
+    tw_sync toggle_sync (.clk(core_clk), .rst_n(core_board_rst_n), .d(divider[2]), .q(toggle_seen));
+
+    always_ff @(posedge core_clk or negedge core_board_rst_n) begin
+      if (!core_board_rst_n) begin
+        toggle_last     <= 1'b0;
+        quiet           <= QW'(ALIVE_TIMEOUT);
+        rx_clk_alive[p] <= 1'b0;
+      end else begin
+        toggle_last <= toggle_seen;
+        if (toggle_seen != toggle_last) quiet <= '0;
+        else if (quiet != QW'(ALIVE_TIMEOUT)) quiet <= quiet + 1'b1;
+        rx_clk_alive[p] <= quiet != QW'(ALIVE_TIMEOUT);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,190 @@
+module napier_top (
+  input  logic        osc_25m,
+  input  logic        button_n,
+  output logic [3:0]  led,
+
+  input  logic        rgmii0_rxc,
+  input  logic        rgmii0_rx_ctl,
+  input  logic [3:0]  rgmii0_rxd,
+  output logic        rgmii0_txc,
+  output logic        rgmii0_tx_ctl,
+  output logic [3:0]  rgmii0_txd,
+  input  logic        rgmii1_rxc,
+  input  logic        rgmii1_rx_ctl,
+  input  logic [3:0]  rgmii1_rxd,
+  output logic        rgmii1_txc,
+  output logic        rgmii1_tx_ctl,
+  output logic [3:0]  rgmii1_txd,
+  input  logic        rgmii2_rxc,
+  input  logic        rgmii2_rx_ctl,
+  input  logic [3:0]  rgmii2_rxd,
+  output logic        rgmii2_txc,
+  output logic        rgmii2_tx_ctl,
+  output logic [3:0]  rgmii2_txd,
+  input  logic        rgmii3_rxc,
+  input  logic        rgmii3_rx_ctl,
+  input  logic [3:0]  rgmii3_rxd,
+  output logic        rgmii3_txc,
+  output logic        rgmii3_tx_ctl,
+  output logic [3:0]  rgmii3_txd,
+  output logic        mdc,
+  inout  wire         mdio,
+  output logic        phy_reset_n,
+
+  input  logic        usb_clkout,
+  inout  wire  [7:0]  usb_d,
+  input  logic        usb_rxf_n,
+  input  logic        usb_txe_n,
+  output logic        usb_rd_n,
+  output logic        usb_wr_n,
+  output logic        usb_oe_n,
+  output logic        usb_siwu_n,
+
+  output logic        sdram_clk,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [3:0]  sdram_dqm,
+  inout  wire  [31:0] sdram_dq
+);
+
+  // clocks and resets
+  logic [3:0] rx_clk, rx_rst_n, rx_clk_alive;
+  logic       tx_clk, core_clk, mem_clk, sdram_clk_shifted;
+  logic       tx_rst_n, core_rst_n, core_por_n, mem_rst_n, usb_rst_n;
+  logic [7:0] domain_reset_req, domain_in_reset;
+  logic       pll_locked, board_ready;
+
+  clock_reset clocks (
+    .osc_clk(osc_25m), .button_n(button_n), .rx_clk(rx_clk), .usb_clk(usb_clkout),
+    .tx_clk(tx_clk), .core_clk(core_clk), .mem_clk(mem_clk), .sdram_clk_shifted(sdram_clk_shifted),
+    .rx_rst_n(rx_rst_n), .tx_rst_n(tx_rst_n), .core_rst_n(core_rst_n), .core_por_n(core_por_n),
+    .mem_rst_n(mem_rst_n),
+    .usb_rst_n(usb_rst_n), .domain_reset_req(domain_reset_req), .domain_in_reset(domain_in_reset),
+    .pll_locked(pll_locked), .board_ready(board_ready), .rx_clk_alive(rx_clk_alive)
+  );
+
+  // ethernet ports
+  logic [3:0]       rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl;
+  logic [3:0][3:0]  rgmii_rxd, rgmii_txd;
+
+  assign rgmii_rxc    = {rgmii3_rxc, rgmii2_rxc, rgmii1_rxc, rgmii0_rxc};
+  assign rgmii_rx_ctl = {rgmii3_rx_ctl, rgmii2_rx_ctl, rgmii1_rx_ctl, rgmii0_rx_ctl};
+  assign rgmii_rxd    = {rgmii3_rxd, rgmii2_rxd, rgmii1_rxd, rgmii0_rxd};
+  assign {rgmii3_txc, rgmii2_txc, rgmii1_txc, rgmii0_txc}             = rgmii_txc;
+  assign {rgmii3_tx_ctl, rgmii2_tx_ctl, rgmii1_tx_ctl, rgmii0_tx_ctl} = rgmii_tx_ctl;
+  assign {rgmii3_txd, rgmii2_txd, rgmii1_txd, rgmii0_txd}             = rgmii_txd;
+
+  logic [3:0]         rx_avail, rx_rd, rx_sop, rx_eop, rx_in_reset, rx_link_up, rx_event_valid;
+  logic [3:0][127:0]  rx_data, tx_data;
+  logic [3:0][3:0]    rx_bytes, tx_bytes;
+  logic [3:0][10:0]   rx_len;
+  logic [3:0][2:0]    rx_event_code;
+  logic [3:0]         tx_wr, tx_sop, tx_eop, tx_in_reset, tx_link_up;
+  logic [3:0][9:0]    tx_free;
+
+  for (genvar p = 0; p < 4; p++) begin : port
+    logic [3:0] rxd_rise, rxd_fall, txd_rise, txd_fall;
+    logic       rxctl_rise, rxctl_fall, txctl_rise, txctl_fall;
+
+    rgmii_io pins (
+      .rgmii_rxc(rgmii_rxc[p]), .rgmii_rx_ctl(rgmii_rx_ctl[p]), .rgmii_rxd(rgmii_rxd[p]),
+      .rgmii_txc(rgmii_txc[p]), .rgmii_tx_ctl(rgmii_tx_ctl[p]), .rgmii_txd(rgmii_txd[p]),
+      .rx_clk(rx_clk[p]), .rxd_rise(rxd_rise), .rxd_fall(rxd_fall),
+      .rxctl_rise(rxctl_rise), .rxctl_fall(rxctl_fall),
+      .tx_clk(tx_clk), .tx_rst_n(tx_rst_n), .txd_rise(txd_rise), .txd_fall(txd_fall),
+      .txctl_rise(txctl_rise), .txctl_fall(txctl_fall)
+    );
+
+    rgmii_mac_port mac (
+      .rx_clk(rx_clk[p]), .rx_rst_n(rx_rst_n[p]),
+      .rxd_ddr_rise(rxd_rise), .rxd_ddr_fall(rxd_fall), .rxctl_rise(rxctl_rise), .rxctl_fall(rxctl_fall),
+      .tx_clk(tx_clk), .tx_rst_n(tx_rst_n),
+      .txd_rise(txd_rise), .txd_fall(txd_fall), .txctl_rise(txctl_rise), .txctl_fall(txctl_fall),
+      .core_clk(core_clk), .core_rst_n(core_rst_n),
+      .rx_avail(rx_avail[p]), .rx_rd(rx_rd[p]), .rx_data(rx_data[p]), .rx_sop(rx_sop[p]),
+      .rx_eop(rx_eop[p]), .rx_bytes(rx_bytes[p]), .rx_len(rx_len[p]), .rx_in_reset(rx_in_reset[p]),
+      .rx_link_up(rx_link_up[p]), .rx_event_valid(rx_event_valid[p]), .rx_event_code(rx_event_code[p]),
+      .tx_wr(tx_wr[p]), .tx_data(tx_data[p]), .tx_sop(tx_sop[p]), .tx_eop(tx_eop[p]),
+      .tx_bytes(tx_bytes[p]), .tx_free(tx_free[p]), .tx_in_reset(tx_in_reset[p]),
+      .tx_link_up(tx_link_up[p])
+    );
+  end
+
+  // phy management, MDC at rest and MDIO released
+  assign mdc = 1'b0;
+
+  BB mdio_pad (.I(1'b0), .T(1'b1), .O(), .B(mdio));
+
+  assign phy_reset_n = board_ready;
+
+  // usb fifo chip
+  logic [7:0] usb_d_out;
+  logic       usb_d_oe;
+  logic       usb_rx_valid, usb_rx_ready, usb_tx_valid, usb_tx_ready, usb_in_reset;
+  logic [7:0] usb_rx_data, usb_tx_data;
+
+  logic [7:0] usb_d_in;
+
+  for (genvar i = 0; i < 8; i++) begin : usb_data_pad
+    BB pad (.I(usb_d_out[i]), .T(!usb_d_oe), .O(usb_d_in[i]), .B(usb_d[i]));
+  end
+
+  usb_fifo_bridge usb (
+    .usb_clk(usb_clkout), .usb_rst_n(usb_rst_n),
+    .pad_d_in(usb_d_in), .pad_d_out(usb_d_out), .pad_d_oe(usb_d_oe),
+    .pad_rxf_n(usb_rxf_n), .pad_txe_n(usb_txe_n), .pad_rd_n(usb_rd_n), .pad_wr_n(usb_wr_n),
+    .pad_oe_n(usb_oe_n), .pad_siwu_n(usb_siwu_n),
+    .core_clk(core_clk), .core_rst_n(core_rst_n),
+    .usb_rx_valid(usb_rx_valid), .usb_rx_data(usb_rx_data), .usb_rx_ready(usb_rx_ready),
+    .usb_tx_valid(usb_tx_valid), .usb_tx_data(usb_tx_data), .usb_tx_ready(usb_tx_ready),
+    .usb_in_reset(usb_in_reset)
+  );
+
+  // slice core
+  logic         trace_valid, trace_ready;
+  logic [255:0] trace_data;
+  logic [3:0]   status_led;
+
+  napier_core core (
+    .clk(core_clk), .rst_n(core_rst_n), .por_n(core_por_n),
+    .pll_locked(pll_locked), .domain_in_reset(domain_in_reset),
+    .rx_avail(rx_avail), .rx_rd(rx_rd), .rx_data(rx_data), .rx_sop(rx_sop), .rx_eop(rx_eop),
+    .rx_bytes(rx_bytes), .rx_len(rx_len), .rx_in_reset(rx_in_reset), .rx_link_up(rx_link_up),
+    .rx_event_valid(rx_event_valid), .rx_event_code(rx_event_code),
+    .tx_wr(tx_wr), .tx_data(tx_data), .tx_sop(tx_sop), .tx_eop(tx_eop), .tx_bytes(tx_bytes),
+    .tx_free(tx_free), .tx_in_reset(tx_in_reset), .tx_link_up(tx_link_up),
+    .rx_clk_alive(rx_clk_alive),
+    .usb_rx_valid(usb_rx_valid), .usb_rx_data(usb_rx_data), .usb_rx_ready(usb_rx_ready),
+    .usb_tx_valid(usb_tx_valid), .usb_tx_data(usb_tx_data), .usb_tx_ready(usb_tx_ready),
+    .usb_in_reset(usb_in_reset),
+    .domain_reset_req(domain_reset_req),
+    .trace_valid(trace_valid), .trace_data(trace_data), .trace_ready(trace_ready),
+    .status_led(status_led)
+  );
+
+  assign led = status_led;
+
+  // trace memory: the trace stream is refused and the SDRAM held deselected
+  // with CKE low until its controller is placed here
+  assign trace_ready = 1'b0;
+  assign sdram_cke   = 1'b0;
+  assign sdram_cs_n  = 1'b1;
+  assign sdram_ras_n = 1'b1;
+  assign sdram_cas_n = 1'b1;
+  assign sdram_we_n  = 1'b1;
+  assign sdram_ba    = '0;
+  assign sdram_a     = '0;
+  assign sdram_dqm   = '1;
+
+  for (genvar i = 0; i < 32; i++) begin : sdram_data_pad
+    BB pad (.I(1'b0), .T(1'b1), .O(), .B(sdram_dq[i]));
+  end
+
+  ODDRX1F sdram_clock (.D0(1'b1), .D1(1'b0), .SCLK(sdram_clk_shifted), .RST(1'b0), .Q(sdram_clk));
+
+endmodule

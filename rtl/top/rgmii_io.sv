@@ -1,0 +1,51 @@
+module rgmii_io (
+  input  logic       rgmii_rxc,
+  input  logic       rgmii_rx_ctl,
+  input  logic [3:0] rgmii_rxd,
+  output logic       rgmii_txc,
+  output logic       rgmii_tx_ctl,
+  output logic [3:0] rgmii_txd,
+
+  output logic       rx_clk,
+  output logic [3:0] rxd_rise,
+  output logic [3:0] rxd_fall,
+  output logic       rxctl_rise,
+  output logic       rxctl_fall,
+
+  input  logic       tx_clk,
+  input  logic       tx_rst_n,
+  input  logic [3:0] txd_rise,
+  input  logic [3:0] txd_fall,
+  input  logic       txctl_rise,
+  input  logic       txctl_fall
+);
+
+  // the PHY delays RXC, so the data is sampled on the clock as received
+  assign rx_clk = rgmii_rxc;
+
+  // receive
+  for (genvar i = 0; i < 4; i++) begin : rxd_ddr
+    IDDRX1F rxd_in (.D(rgmii_rxd[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
+  end
+
+  IDDRX1F rxctl_in (.D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(1'b0), .Q0(rxctl_rise), .Q1(rxctl_fall));
+
+  // transmit, idle while the transmit domain is in reset
+  logic [3:0] send_rise, send_fall;
+  logic       send_ctl_rise, send_ctl_fall;
+
+  assign send_rise     = tx_rst_n ? txd_rise : 4'h0;
+  assign send_fall     = tx_rst_n ? txd_fall : 4'h0;
+  assign send_ctl_rise = tx_rst_n && txctl_rise;
+  assign send_ctl_fall = tx_rst_n && txctl_fall;
+
+  for (genvar i = 0; i < 4; i++) begin : txd_ddr
+    ODDRX1F txd_out (.D0(send_rise[i]), .D1(send_fall[i]), .SCLK(tx_clk), .RST(1'b0), .Q(rgmii_txd[i]));
+  end
+
+  ODDRX1F txctl_out (.D0(send_ctl_rise), .D1(send_ctl_fall), .SCLK(tx_clk), .RST(1'b0), .Q(rgmii_tx_ctl));
+
+  // TXC leaves edge-aligned with the data through the same cell type, the PHY adds the delay
+  ODDRX1F txc_out (.D0(1'b1), .D1(1'b0), .SCLK(tx_clk), .RST(1'b0), .Q(rgmii_txc));
+
+endmodule
