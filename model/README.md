@@ -1,0 +1,142 @@
+# npmodel
+
+npmodel is the bit-exact reference model of the napier-np slice in pure Python 3.11 (standard
+library only). It reads the same table images as the hardware and gives, for every packet, its
+context, its lookup results, its path and its place in the egress order of its port. The lookup
+half (parser, hashes, ECC, tree walk, hash probes, merge) is exact to the bit. The dispatch half
+(tagger, reorder, host returns, timeouts, egress queues, counters) is a transaction-level model in
+which a frame is looked up and dispatched at the time it is given to the core. All times are in
+core cycles (50 MHz).
+
+Run the self-checks with `python3 model/tests_smoke.py` and the command line with
+`PYTHONPATH=model python3 -m npmodel classify FRAMES [--tables IMAGE.json]`. FRAMES is a JSON list of
+`{"port", "frame", "time"}` objects or a text file of `port hex-frame [time]` lines. The image is
+the host compiler's JSON (`{"tables": {"0": {"address": "0x..."}}}`) or the same map keyed by table
+name. Frames are given with their FCS.
+
+## Modules
+
+| Module | Contents |
+|---|---|
+| `ecc` | `encode(data) -> int` (72-bit codeword), `decode(word) -> (data, status)` with status `'clean'`, `'single'` (data corrected) or `'double'`, `syndrome(word) -> (s, p)`, `correct(word) -> (codeword, status)` |
+| `crc` | `crc32(bits, nbits, poly)` (most significant bit first, init 0, no reflection, no final XOR), `crc32_bits` (the same one bit at a time), `h0`, `h1`, `bucket_row(h, k)`, `domain_key(ctx)`, `domain_of(ctx)` |
+| `packet` | `Context(port, length, flags, slots, domain, dst_mac, src_mac)`, `parse(frame, port) -> Context`, slot and flag numbers |
+| `tables` | `Tables` with `tree[walker][row]` (144-bit rows), `flow[row]` (144-bit), `dest[row]` and `action[rule]` (72-bit); `write_word(table, word_addr, data64, walkers=0b11, flip=0)`, `write_codeword`, `read_word(table, word_addr, walker=0)`, `load_image`, `from_json`; `flow_rows(key104)`, `dest_rows(addr)`; word packers `node_words`, `flow_words`, `dest_word`, `action_word` |
+| `engines` | `Result(valid, error, rule)`; `walk(tables, walker, key_slots) -> (Result, LookupInfo)`; `flow_probe(tables, ctx, info=None)` and `dest_probe(tables, ctx, info=None)` return `None` when the packet is not probed |
+| `merge` | `Decision(path, port, rule, error, no_match, engines, priority, source)`; `merge(tables, ctx, tree, flow, dest, info=None)` |
+| `order` | `Reorder`: dispatch, hold entries, drop tokens, host return and discard, timeout FIFO, egress queues |
+| `slice` | `Slice`: `classify`, `ingress`, `host_return`, `host_discard`, `host_fetch`, `advance`, `set_link`, `egress`, transactions, readback, registers, counters, trace records, `pack_tag`, `unpack_tag`, `pack_trace` |
+| `cli` | `python3 -m npmodel classify` |
+
+`LookupInfo` holds `rows` (also `nodes`, the rows read in order, the tree header first),
+`singles` (row and corrected row for each row with a corrected word), `single_words` and
+`double_words`. `ActionInfo` holds the action words read by the merge.
+
+## Slice
+
+| Call | Effect |
+|---|---|
+| `Slice(tables=None, cycles_per_byte=Fraction(2, 5), auto_fetch=True)` | a slice after reset; `cycles_per_byte=None` gives an egress that reads every frame at once |
+| `classify(frame, port, walker)` | `(ctx, decision, infos)` against the current tables, with no change of state |
+| `ingress(frame, port, time)` | looks up and dispatches one committed frame; returns a `Packet` with `seq`, `walker`, `generation`, `path` (after the queue checks), `drop_reason`, `slot` and `tag` |
+| `host_fetch()` | the CPU frame messages not yet fetched; with `auto_fetch` their to-host cells are freed at dispatch, otherwise here |
+| `host_return(tag, port, frame, time)` | `'matched'`, `'late'`, `'dropped'` (matched, no return cells for a longer frame) or `'late-dropped'` |
+| `host_discard(tag, time)` | `'matched'` or `'late'` |
+| `advance(time)` | timeouts and egress reads up to time |
+| `egress[port]` | `EgressRecord(time, frame, kind, domain, seq, packet)` in egress order, kind `direct`, `held`, `returned` or `late` |
+| `begin(n)`, `write(table, addr, data)`, `commit(n, count) -> (status, generation)`, `abort(n)`, `reset_host()` | transactions with the commit status codes of the interface |
+| `readback(table, addr) -> (codeword, status)` | table readback; table 0 reads all ones (status 2) because the walker copies have no read port |
+| `read_register(addr)`, `write_register(addr, value)` | control registers, inject registers and every counter, with the counter high latch |
+| `trace` | one dict per trace record (`pack_trace` gives the 256-bit word) |
+| `reset_core(time=0)` | core domain reset: registers, counters, generation, domain and hold state; tables and staging are kept |
+
+Packets alternate between walker 0 and walker 1 in ingress order, starting with walker 0 after
+a core reset. Calls must come in time order, and an ingress before the model time is refused.
+
+## Decisions
+
+The interface leaves the following open. The model takes the choice given here. The parser
+and lookup points agree with the ingress and lookup chapters of the specification.
+
+### Parser
+
+- "The frame" in the bounds checks is the frame without its FCS, and only the first 96 bytes are
+  read.
+- Only TPID 0x8100 is a tag. The tag flag and VLAN slot need the whole tag and the EtherType after
+  it within the frame. A frame too short for an EtherType has slot 2 absent.
+- The TCP flags slot is absent when the flags byte lies past the frame, even with the ports present.
+- Parse flag 4 (TCP) is set for well-formed IPv4 or IPv6 with protocol 6, fragments included, with or
+  without ports.
+- The domain key of a non-IP or malformed IP packet takes bits [15:0] of slot 2 as its EtherType.
+
+### Lookups
+
+- The tree header (row 0) is read on every walk and its ECC is checked, but it does not count
+  toward the 12 node reads. The 12th node read after the header must be a leaf.
+- A double error in either word of any row read is an engine error, also when the other candidate
+  row of a hash probe matches. A result with the error bit has valid and rule zero.
+- Both candidate rows of a probe are always read and counted for ECC.
+- The walker counters count nodes. A node with a corrected word counts one single error, and a
+  node with an uncorrectable word counts one double error and no single error. The probe and
+  action-table counters count codewords.
+- Corrected words are written back before the next packet is looked up: every corrected tree
+  node (to its own walker copy), the first corrected codeword of each probe and the first corrected
+  action word. Each is one write-back applied. The RTL writes back in its next window, so packets
+  already in flight can count the same error again, and tests of the single-error counters must
+  allow for it. Write-backs are never lost in the model.
+
+### Merge
+
+- An action word is read for every valid result. An action word that is not valid, has a double
+  error or holds action 3 makes the packet an error, also when its result would not have won.
+- A valid result on rule 0 is an error (its action word is never read).
+- An error packet goes to the CPU with rule 0. The decision port is zero except for a bypass.
+- Rule counters count the winning rule, and rule 0 counts packets without a match. Error packets
+  are counted in the engine-error counter only.
+
+### Order
+
+The order logic follows the order-protocol message model: hold entries and CPU slots share the
+1,024 hold slots, a drop token is a count on the last entry of its domain, and a timeout turns its
+slot into a skipped entry that leaves in order. In addition:
+
+- Free hold slots are taken from a FIFO that starts as 0 to 1,023. A slot's epoch starts at 0 and
+  is incremented each time the slot is freed.
+- A CPU packet expires when it has been out longer than the timeout register, so a return at exactly
+  dispatch time plus timeout is still matched.
+- A CPU dispatch needs a free slot, room in the timeout FIFO (1,024), room in the to-host queue
+  (256 cells) and return cells (256) for the frame's own cells. Without any of them it is a CPU-queue
+  drop. To-host cells are freed when the host reads the frame.
+- A matched return longer than its reservation takes the difference from the return cells, and
+  without room it is a returned-frame drop that leaves its slot as a discard.
+- A late return needs return cells for its frame, or it is a returned-frame drop. A discard that
+  does not match is counted as a late return and traced, with nothing forwarded.
+- A held frame is charged to its domain until it is released and to the total hold until egress reads
+  it. Returned and late frames hold return cells until egress reads them.
+- The egress cap applies only to frames that were never held. A frame released to a port without
+  link is dropped and counted whatever its kind.
+- Egress reads a frame when its transmission starts, at 1 Gb/s with 20 bytes of preamble and gap
+  per frame.
+- The bypass counter counts every bypass decision that is not a hold-overflow drop, including frames
+  dropped by the egress queue, so packets read equal bypass plus CPU plus the three dispatch drop
+  counters.
+- The trace drop reason is 1 rule, 2 CPU queue, 3 hold overflow, 4 egress queue full, 5 link down,
+  6 returned frame.
+
+### Host port
+
+- An abort needs the open transaction's number, otherwise it is ignored. A table write with no open
+  transaction or an address outside its table is a discarded host message.
+- A refused commit is counted only as refused. A begin over an open transaction and a reset of the
+  host side count one aborted transaction.
+- The inject registers flip the first word applied by the next commit. For a tree word the copies
+  chosen by control bits 1 and 2 take the flipped word and the other copy the clean one.
+- Register writes above a field's range are clamped to its maximum, and a timeout of 0 to 1.
+- Tree words are applied as whole rows. A tree word whose partner (the other word of its row) is
+  not the next staged write is dropped and counted in `tree_lone`, which has no register.
+
+## Not modelled
+
+Cycle timing, the frame store's in-flight share and the ingress arbiter, receive errors and
+link-loss counters, resets of single domains, trace triggers, the trace ring and gap records,
+ECC-event trace records and the later byte counters.
