@@ -62,13 +62,18 @@ class Image(dict):
 
 
 def diff(old, new) -> list:
-    """(table, address, data) writes that turn image old into image new, zeros included."""
+    """(table, address, data) writes that turn image old into image new, zeros included.
+
+    A tree row is written whole, word 0 then word 1, because the lookup unit
+    takes tree words in row pairs."""
     out = []
     for table in sorted(set(old) | set(new)):
         before, after = old.get(table, {}), new.get(table, {})
-        for address in sorted(set(before) | set(after)):
-            if before.get(address, 0) != after.get(address, 0):
-                out.append((table, address, after.get(address, 0)))
+        changed = sorted(a for a in set(before) | set(after) if before.get(a, 0) != after.get(a, 0))
+        if table == 0:
+            changed = sorted({2 * (a // 2) + word for a in changed for word in (0, 1)})
+        for address in changed:
+            out.append((table, address, after.get(address, 0)))
     return out
 
 

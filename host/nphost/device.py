@@ -189,11 +189,17 @@ class Host:
 
     def load_image(self, image, previous=None) -> list:
         """Write the words that differ from previous (an empty table if None), in transactions
-        of up to 256 words. Only a change that fits one transaction is atomic."""
+        of up to 256 words that never split a tree row. Only a change that fits one
+        transaction is atomic."""
         writes = diff(previous or {}, image)
-        statuses = []
-        for start in range(0, len(writes), TRANSACTION_WORDS):
-            statuses.append(self.write_words(writes[start:start + TRANSACTION_WORDS]))
+        statuses, start = [], 0
+        while start < len(writes):
+            end = min(start + TRANSACTION_WORDS, len(writes))
+            table, address, _ = writes[end - 1]
+            if end < len(writes) and table == 0 and address % 2 == 0:
+                end -= 1
+            statuses.append(self.write_words(writes[start:end]))
+            start = end
         return statuses
 
     def read_table(self, table: int, address: int) -> TableData:
