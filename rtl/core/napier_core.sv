@@ -1,0 +1,325 @@
+module napier_core
+  import np_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        por_n,
+
+  // receive bridges
+  input  logic [PORTS-1:0]            rx_avail,
+  output logic [PORTS-1:0]            rx_rd,
+  input  logic [PORTS-1:0][127:0]     rx_data,
+  input  logic [PORTS-1:0]            rx_sop,
+  input  logic [PORTS-1:0]            rx_eop,
+  input  logic [PORTS-1:0][3:0]       rx_bytes,
+  input  logic [PORTS-1:0][10:0]      rx_len,
+  input  logic [PORTS-1:0]            rx_in_reset,
+  input  logic [PORTS-1:0]            rx_link_up,
+  input  logic [PORTS-1:0]            rx_event_valid,
+  input  logic [PORTS-1:0][2:0]       rx_event_code,
+  input  logic [PORTS-1:0]            rx_clk_alive,
+
+  // transmit bridges
+  output logic [PORTS-1:0]            tx_wr,
+  output logic [PORTS-1:0][127:0]     tx_data,
+  output logic [PORTS-1:0]            tx_sop,
+  output logic [PORTS-1:0]            tx_eop,
+  output logic [PORTS-1:0][3:0]       tx_bytes,
+  input  logic [PORTS-1:0][9:0]       tx_free,
+  input  logic [PORTS-1:0]            tx_in_reset,
+  input  logic [PORTS-1:0]            tx_link_up,
+
+  // usb bridge
+  input  logic                        usb_rx_valid,
+  input  logic [7:0]                  usb_rx_data,
+  output logic                        usb_rx_ready,
+  output logic                        usb_tx_valid,
+  output logic [7:0]                  usb_tx_data,
+  input  logic                        usb_tx_ready,
+  input  logic                        usb_in_reset,
+
+  // board
+  input  logic                        pll_locked,
+  input  logic [7:0]                  domain_in_reset,
+  output logic [7:0]                  domain_reset_req,
+
+  // trace records
+  output logic                        trace_valid,
+  output logic [255:0]                trace_data,
+  input  logic                        trace_ready,
+
+  output logic [3:0]                  status_led
+);
+
+  // ingress
+  logic              fs_alloc_valid, fs_alloc_ready;
+  logic [CELL_W-1:0] fs_alloc_cell;
+  logic              fs_we;
+  logic [CELL_W+1:0] fs_waddr;
+  logic [BEAT_W-1:0] fs_wdata;
+  logic              fs_link_we;
+  logic [CELL_W-1:0] fs_link_cell, fs_link_next;
+  logic              fs_abort;
+  logic [CELL_W-1:0] fs_abort_head;
+  logic [5:0]        fs_abort_cells;
+  logic              ctx_valid, ctx_ready;
+  context_t          ctx;
+  logic [PORTS-1:0]  rx_frame_taken;
+  logic              fs_ready, stats_ready;
+
+  ingress_top ingress (
+    .clk, .rst_n,
+    .rx_avail(rx_avail & {PORTS{fs_ready && stats_ready}}), .rx_rd, .rx_data, .rx_sop, .rx_eop,
+    .rx_bytes, .rx_len, .rx_in_reset, .rx_link_up, .rx_clk_alive,
+    .fs_alloc_valid, .fs_alloc_ready, .fs_alloc_cell,
+    .fs_we, .fs_waddr, .fs_wdata, .fs_link_we, .fs_link_cell, .fs_link_next,
+    .fs_abort, .fs_abort_head, .fs_abort_cells,
+    .ctx_valid, .ctx_ready, .ctx,
+    .rx_frame_taken
+  );
+
+  // lookup and merge
+  logic                 disp_valid, disp_ready;
+  path_e                disp_path;
+  logic [1:0]           disp_port;
+  logic [RULE_W-1:0]    disp_rule;
+  logic                 disp_error, disp_no_match;
+  context_t             disp_ctx;
+  logic [GEN_W-1:0]     disp_gen;
+  engine_result_t [2:0] disp_engines;
+
+  logic                 upd_req, upd_grant, upd_we, upd_bump_gen;
+  logic [1:0]           upd_table, upd_walkers;
+  logic [12:0]          upd_addr;
+  logic [71:0]          upd_word;
+  logic [GEN_W-1:0]     gen;
+  logic                 rb_req, rb_valid;
+  logic [1:0]           rb_table;
+  logic [12:0]          rb_addr;
+  logic [71:0]          rb_word;
+  logic                 wb_valid, wb_ready;
+  logic [1:0]           wb_table, wb_walkers;
+  logic [12:0]          wb_addr;
+  logic [71:0]          wb_word;
+
+  logic [1:0] count_single_tree, count_single_dest, count_single_action;
+  logic [1:0] count_double_tree, count_double_dest, count_double_action;
+  logic [2:0] count_single_flow, count_double_flow, count_wb_lost;
+  logic       count_no_match, count_error, count_tree_lone;
+
+  lookup_top lookup (
+    .clk, .rst_n,
+    .ctx_valid, .ctx_ready, .ctx,
+    .disp_valid, .disp_ready, .disp_path, .disp_port, .disp_rule, .disp_error,
+    .disp_no_match, .disp_ctx, .disp_gen, .disp_engines,
+    .upd_req, .upd_grant, .upd_we, .upd_table, .upd_addr, .upd_word, .upd_walkers,
+    .upd_bump_gen, .gen, .rb_req, .rb_table, .rb_addr, .rb_valid, .rb_word,
+    .wb_valid, .wb_ready, .wb_table, .wb_walkers, .wb_addr, .wb_word,
+    .count_single_tree, .count_single_flow, .count_single_dest, .count_single_action,
+    .count_double_tree, .count_double_flow, .count_double_dest, .count_double_action,
+    .count_no_match, .count_error, .count_wb_lost, .count_tree_lone
+  );
+
+  // dispatch
+  logic [7:0]               egress_cap;
+  logic [PORTS-1:0][8:0]    queue_cells;
+  logic                     enq_valid, enq_ready;
+  logic [1:0]               enq_port;
+  logic [CELL_W-1:0]        enq_head;
+  logic [LEN_W-1:0]         enq_length;
+  logic                     drop_free_valid, drop_free_ready;
+  logic [CELL_W-1:0]        drop_free_head;
+  logic [5:0]               drop_free_cells;
+  logic                     retire;
+  logic [5:0]               retire_cells;
+  logic                     out_bypass, out_rule_drop, out_cpu_dropped;
+  logic [PORTS-1:0]         out_queue_full, out_link_down, out_in_reset;
+
+  dispatch dispatcher (
+    .clk, .rst_n,
+    .disp_valid, .disp_ready, .disp_path, .disp_port, .disp_ctx,
+    .egress_cap, .queue_cells, .tx_link_up, .tx_in_reset,
+    .enq_valid, .enq_ready, .enq_port, .enq_head, .enq_length,
+    .free_valid(drop_free_valid), .free_ready(drop_free_ready),
+    .free_head(drop_free_head), .free_cells(drop_free_cells),
+    .retire, .retire_cells,
+    .out_bypass, .out_rule_drop, .out_cpu_dropped, .out_queue_full, .out_link_down,
+    .out_in_reset
+  );
+
+  // egress
+  logic                     rd_en, link_re;
+  logic [CELL_W+1:0]        rd_addr;
+  logic [BEAT_W-1:0]        rd_data;
+  logic [CELL_W-1:0]        link_raddr, link_rdata;
+  logic                     sent_free_valid, sent_free_ready;
+  logic [CELL_W-1:0]        sent_free_head;
+  logic [5:0]               sent_free_cells;
+  logic [BEAT_W-1:0]        egress_data;
+  logic                     egress_sop, egress_eop;
+  logic [3:0]               egress_bytes;
+  logic [PORTS-1:0]         sent, flushed;
+  logic [LEN_W-1:0]         sent_length;
+
+  egress egress_bus (
+    .clk, .rst_n,
+    .enq_valid, .enq_ready, .enq_port, .enq_head, .enq_length,
+    .queue_cells,
+    .rd_en, .rd_addr, .rd_data, .link_re, .link_raddr, .link_rdata,
+    .free_valid(sent_free_valid), .free_ready(sent_free_ready),
+    .free_head(sent_free_head), .free_cells(sent_free_cells),
+    .tx_wr, .tx_data(egress_data), .tx_sop(egress_sop), .tx_eop(egress_eop),
+    .tx_bytes(egress_bytes), .tx_free, .tx_in_reset,
+    .sent, .flushed, .event_length(sent_length)
+  );
+
+  for (genvar p = 0; p < PORTS; p++) begin : tx_fanout
+    assign tx_data[p]  = egress_data;
+    assign tx_sop[p]   = egress_sop;
+    assign tx_eop[p]   = egress_eop;
+    assign tx_bytes[p] = egress_bytes;
+  end
+
+  // chains to free: egress completions first, then dispatch drops
+  logic              free_valid, free_ready;
+  logic [CELL_W-1:0] free_head;
+  logic [5:0]        free_cells;
+
+  assign free_valid      = sent_free_valid || drop_free_valid;
+  assign free_head       = sent_free_valid ? sent_free_head : drop_free_head;
+  assign free_cells      = sent_free_valid ? sent_free_cells : drop_free_cells;
+  assign sent_free_ready = free_ready;
+  assign drop_free_ready = free_ready && !sent_free_valid;
+
+  fstore frame_store (
+    .clk, .rst_n,
+    .fs_alloc_valid, .fs_alloc_ready, .fs_alloc_cell,
+    .fs_we, .fs_waddr, .fs_wdata, .fs_link_we, .fs_link_cell, .fs_link_next,
+    .fs_abort, .fs_abort_head, .fs_abort_cells,
+    .retire, .retire_cells,
+    .rd_en, .rd_addr, .rd_data, .link_re, .link_raddr, .link_rdata,
+    .free_valid, .free_ready, .free_head, .free_cells,
+    .ready(fs_ready), .free_count()
+  );
+
+  // host port
+  logic        cnt_rd_req, cnt_rd_valid;
+  logic [15:0] cnt_rd_addr;
+  logic [35:0] cnt_rd_data;
+  logic        msg_discarded, commit_applied, commit_refused, txn_discarded, wb_applied;
+  logic [19:0] timeout;
+  logic [7:0]  domain_hold_limit, total_hold_limit, trace_control;
+  logic [11:0] trace_rule;
+  logic [31:0] trace_post;
+
+  host_port host (
+    .clk, .rst_n, .por_n,
+    .usb_rx_valid, .usb_rx_ready, .usb_rx_data, .usb_tx_valid, .usb_tx_ready, .usb_tx_data,
+    .usb_in_reset,
+    .link_up(rx_link_up), .clk_alive(rx_clk_alive), .pll_lock(pll_locked),
+    .domain_in_reset, .gen,
+    .domain_reset_req, .timeout, .domain_hold_limit, .total_hold_limit, .egress_cap,
+    .trace_control, .trace_rule, .trace_post, .trace_status('0), .trace_index('0),
+    .cnt_rd_req, .cnt_rd_addr, .cnt_rd_valid, .cnt_rd_data,
+    .msg_discarded, .commit_applied, .commit_refused, .txn_discarded, .wb_applied,
+    .wb_valid, .wb_ready, .wb_table, .wb_walkers, .wb_addr, .wb_word,
+    .upd_req, .upd_grant, .upd_we, .upd_table, .upd_addr, .upd_word, .upd_walkers,
+    .upd_bump_gen, .rb_req, .rb_table, .rb_addr, .rb_valid, .rb_word
+  );
+
+  // counters
+  localparam int GLOBALS    = 29;
+  localparam int PER_PORT   = 14;
+  localparam int SOURCES    = GLOBALS + PORTS * PER_PORT;
+
+  function automatic logic [SOURCES-1:0][8:0] counter_index();
+    logic [SOURCES-1:0][8:0] index;
+    for (int g = 0; g < GLOBALS; g++) index[g] = 9'(g);
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < PER_PORT; c++)
+        index[GLOBALS + PER_PORT * p + c] = 9'(64 + 32 * p + c);
+    return index;
+  endfunction
+
+  logic [SOURCES-1:0]       ev_valid;
+  logic [SOURCES-1:0][10:0] ev_amount;
+  logic [PORTS-1:0]         link_was_up;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) link_was_up <= '0;
+    else link_was_up <= rx_link_up;
+  end
+
+  always_comb begin
+    ev_valid  = '0;
+    ev_amount = '0;
+
+    // global counters, at 0x0020 + index
+    ev_valid[0]  = out_bypass;
+    ev_valid[2]  = out_rule_drop;
+    ev_valid[3]  = out_cpu_dropped;
+    ev_valid[10] = count_no_match;
+    ev_valid[11] = count_error;
+    ev_valid[12] = commit_applied;
+    ev_valid[13] = commit_refused;
+    ev_valid[14] = txn_discarded;
+    ev_valid[15] = msg_discarded;
+    ev_valid[16] = count_single_tree[0];
+    ev_valid[17] = count_single_tree[1];
+    ev_valid[18] = count_single_flow != 0;
+    ev_amount[18] = 11'(count_single_flow);
+    ev_valid[19] = count_single_dest != 0;
+    ev_amount[19] = 11'(count_single_dest);
+    ev_valid[20] = count_single_action != 0;
+    ev_amount[20] = 11'(count_single_action);
+    ev_valid[21] = count_double_tree != 0;
+    ev_amount[21] = 11'(count_double_tree);
+    ev_valid[22] = count_double_flow != 0;
+    ev_amount[22] = 11'(count_double_flow);
+    ev_valid[23] = count_double_dest != 0;
+    ev_amount[23] = 11'(count_double_dest);
+    ev_valid[24] = count_double_action != 0;
+    ev_amount[24] = 11'(count_double_action);
+    ev_valid[25] = wb_applied;
+    ev_valid[26] = count_wb_lost != 0;
+    ev_amount[26] = 11'(count_wb_lost);
+    ev_valid[28] = rx_frame_taken != 0;
+    ev_amount[28] = 11'($countones(rx_frame_taken));
+
+    // port counters, at 0x0100 + 32 x port + index
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int b = GLOBALS + PER_PORT * p;
+      ev_valid[b + 0]  = rx_event_valid[p] && rx_event_code[p] == 3'd0;
+      ev_valid[b + 1]  = rx_rd[p] && rx_avail[p] && rx_sop[p];
+      ev_amount[b + 1] = rx_len[p];
+      ev_valid[b + 2]  = rx_event_valid[p] && rx_event_code[p] == 3'd1;
+      ev_valid[b + 3]  = rx_event_valid[p] && rx_event_code[p] == 3'd2;
+      ev_valid[b + 4]  = rx_event_valid[p] && rx_event_code[p] == 3'd3;
+      ev_valid[b + 5]  = rx_event_valid[p] && rx_event_code[p] == 3'd4;
+      ev_valid[b + 6]  = rx_event_valid[p] && rx_event_code[p] == 3'd5;
+      ev_valid[b + 7]  = rx_event_valid[p] && rx_event_code[p] == 3'd6;
+      ev_valid[b + 8]  = sent[p];
+      ev_valid[b + 9]  = sent[p];
+      ev_amount[b + 9] = sent_length;
+      ev_valid[b + 10] = out_queue_full[p];
+      ev_valid[b + 11] = out_link_down[p];
+      ev_valid[b + 12] = out_in_reset[p] || flushed[p];
+      ev_valid[b + 13] = link_was_up[p] && !rx_link_up[p];
+    end
+  end
+
+  stats #(.SOURCES(SOURCES), .INDEX(counter_index())) counters (
+    .clk, .rst_n,
+    .ev_valid, .ev_amount,
+    .rule_valid(disp_valid && disp_ready && !disp_error), .rule_index(disp_rule),
+    .rd_req(cnt_rd_req), .rd_addr(cnt_rd_addr), .rd_valid(cnt_rd_valid), .rd_data(cnt_rd_data),
+    .ready(stats_ready)
+  );
+
+  // trace capture is not built in this release
+  assign trace_valid = 1'b0;
+  assign trace_data  = '0;
+
+  assign status_led = rx_link_up;
+
+endmodule
