@@ -23,10 +23,12 @@ module tw_ram_sdp #(
     if (re) rdata <= mem[raddr];
   end
 
+`ifndef SYNTHESIS
   // a read and a write of one address in one cycle is illegal on every target
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (we && re && waddr == raddr)
       $fatal(1, "%m: read and write of address %0d in the same cycle", raddr);
   end
+`endif
 
 endmodule
