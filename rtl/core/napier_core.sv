@@ -241,6 +241,16 @@ module napier_core
     return index;
   endfunction
 
+  function automatic logic [SOURCES-1:0] counter_wide();
+    logic [SOURCES-1:0] wide = '0;
+    for (int g = 18; g <= 28; g++) wide[g] = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      wide[GLOBALS + PER_PORT * p + 1] = 1'b1;
+      wide[GLOBALS + PER_PORT * p + 9] = 1'b1;
+    end
+    return wide;
+  endfunction
+
   logic [SOURCES-1:0]       ev_valid;
   logic [SOURCES-1:0][10:0] ev_amount;
   logic [PORTS-1:0]         link_was_up;
@@ -308,7 +318,7 @@ module napier_core
     end
   end
 
-  stats #(.SOURCES(SOURCES), .INDEX(counter_index())) counters (
+  stats #(.SOURCES(SOURCES), .INDEX(counter_index()), .WIDE(counter_wide())) counters (
     .clk, .rst_n,
     .ev_valid, .ev_amount,
     .rule_valid(disp_valid && disp_ready && !disp_error), .rule_index(disp_rule),

@@ -3,7 +3,10 @@ module stats
 #(
   parameter int SOURCES = 8,
   // counter index of each source in the 512-entry counter memory
-  parameter logic [SOURCES-1:0][8:0] INDEX = '0
+  parameter logic [SOURCES-1:0][8:0] INDEX = '0,
+  // sources whose amount can exceed one per cycle keep 16-bit sums, the
+  // others 7 bits, enough for one event a cycle over a whole scan
+  parameter logic [SOURCES-1:0]      WIDE  = '0
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -37,28 +40,16 @@ module stats
   end
   assign ready = !sweeping;
 
-  // pending increments per source, flushed one a cycle
+  // pending increments per source; a scan visits one source a cycle and
+  // moves its sum into the counter memory, so a source waits at most
+  // SOURCES cycles, which the 16-bit sums cover at line rate
+  localparam int SW = $clog2(SOURCES);
+
   logic [SOURCES-1:0][15:0] pending;
-  logic [SOURCES-1:0]       nonzero;
-  logic                     flush;
-  logic [$clog2(SOURCES)-1:0] flush_source, rr;
+  logic [SW-1:0]            scan;
 
-  always_comb begin
-    for (int i = 0; i < SOURCES; i++) nonzero[i] = pending[i] != 0;
-    flush        = 1'b0;
-    flush_source = rr;
-    for (int k = SOURCES - 1; k >= 0; k--) begin
-      automatic int s = (int'(rr) + k) % SOURCES;  // verilator lint_off UNUSEDSIGNAL
-      if (nonzero[s]) begin
-        flush        = 1'b1;
-        flush_source = ($clog2(SOURCES))'(s);
-      end
-    end
-  end
-
-  // host reads take the read port in a cycle without a flush read
   logic main_host, rule_host;
-  logic host_main_addr, host_rule_addr;
+  logic host_main_addr;
   logic [8:0]  host_main_index;
 
   always_comb begin
@@ -71,21 +62,29 @@ module stats
       host_main_addr  = 1'b1;
       host_main_index = 9'(rd_addr - 16'h0100 + 16'd64);
     end
-    host_rule_addr = rd_addr >= 16'h1000 && rd_addr < 16'h1800;
   end
 
   logic        read_pending;
   logic [15:0] read_addr;
+  logic        read_main;
+  logic [8:0]  read_main_index;
+  logic        read_rule;
+
+  assign read_rule = read_addr >= 16'h1000 && read_addr < 16'h1800;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pending <= 1'b0;
-      read_addr    <= '0;
+      read_pending    <= 1'b0;
+      read_addr       <= '0;
+      read_main       <= 1'b0;
+      read_main_index <= '0;
     end else begin
       if (rd_req) begin
-        read_pending <= 1'b1;
-        read_addr    <= rd_addr;
-      end else if (main_host || rule_host || (read_pending && !host_main_addr && !host_rule_addr)) begin
+        read_pending    <= 1'b1;
+        read_addr       <= rd_addr;
+        read_main       <= host_main_addr;
+        read_main_index <= host_main_index;
+      end else if (main_host || rule_host || (read_pending && !read_main && !read_rule)) begin
         read_pending <= 1'b0;
       end
     end
@@ -105,20 +104,19 @@ module stats
   logic [8:0]  f_index;
   logic [15:0] f_amount;
 
-  wire main_index_busy = f_valid && f_index == host_main_index;
-  assign main_host = read_pending && host_main_addr && !sweeping && !main_index_busy;
+  // a host read takes the cycle unless its counter is being written
+  assign main_host = read_pending && read_main && !sweeping &&
+                     !(f_valid && f_index == read_main_index);
 
-  // a source whose counter is being written waits a cycle; its increments
-  // keep collecting meanwhile
-  wire flush_go = flush && !sweeping && !main_host &&
-                  !(f_valid && f_index == INDEX[flush_source]);
+  logic flush_go;
+  assign flush_go = !sweeping && !main_host;
 
   assign m_re    = flush_go || main_host;
-  assign m_raddr = main_host ? host_main_index : INDEX[flush_source];
+  assign m_raddr = main_host ? read_main_index : INDEX[scan];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rr       <= '0;
+      scan     <= '0;
       pending  <= '0;
       f_valid  <= 1'b0;
       f_index  <= '0;
@@ -126,13 +124,14 @@ module stats
     end else begin
       for (int i = 0; i < SOURCES; i++) begin
         automatic logic [15:0] add = ev_valid[i] ? (ev_amount[i] == 0 ? 16'd1 : 16'(ev_amount[i])) : 16'd0;
-        if (flush_go && flush_source == ($clog2(SOURCES))'(i)) pending[i] <= add;
+        if (flush_go && scan == SW'(i)) pending[i] <= add;
         else pending[i] <= pending[i] + add;
+        if (!WIDE[i]) pending[i][15:7] <= '0;
       end
       f_valid  <= flush_go;
-      f_index  <= INDEX[flush_source];
-      f_amount <= pending[flush_source];
-      if (flush_go) rr <= flush_source + 1'b1;
+      f_index  <= INDEX[scan];
+      f_amount <= pending[scan];
+      if (flush_go) scan <= scan == SW'(SOURCES - 1) ? '0 : scan + 1'b1;
     end
   end
 
@@ -165,7 +164,7 @@ module stats
   wire q_go     = q_valid && !sweeping && !q_same;
   wire conflict = w_valid && w_index == q_index;
 
-  assign rule_host = read_pending && host_rule_addr && !sweeping && !q_go &&
+  assign rule_host = read_pending && read_rule && !sweeping && !q_go &&
                      !(w_valid && w_index == 11'(read_addr - 16'h1000));
 
   assign r_re    = (q_go && !conflict) || rule_host;
@@ -213,7 +212,7 @@ module stats
     end else begin
       main_host_d <= main_host;
       rule_host_d <= rule_host;
-      miss_d      <= read_pending && !host_main_addr && !host_rule_addr && !rd_req;
+      miss_d      <= read_pending && !read_main && !read_rule && !rd_req;
     end
   end
 
