@@ -1,0 +1,274 @@
+module tree_walker
+  import np_pkg::*;
+  import ecc_secded_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic [511:0] req_key,
+  input  logic [6:0]   req_tag,
+
+  output logic         res_valid,
+  output logic [6:0]   res_tag,
+  output logic         res_match,
+  output logic [11:0]  res_rule,
+  output logic         res_error,
+
+  input  logic         hold,
+  output logic         idle,
+  input  logic         tw_we,
+  input  logic [9:0]   tw_addr,
+  input  logic [143:0] tw_data,
+
+  output logic         wb_valid,
+  input  logic         wb_ready,
+  output logic [9:0]   wb_addr,
+  output logic [143:0] wb_data,
+  output logic         wb_lost,
+
+  output logic         ecc_single,
+  output logic         ecc_double
+);
+
+  typedef struct packed {
+    logic [7:0]  check1;
+    node_word1_t word1;
+    logic [7:0]  check0;
+    node_word0_t word0;
+  } tree_node_t;
+
+  function automatic logic [31:0] key_slot(logic [511:0] key, logic [3:0] slot);
+    return key[32*slot +: 32];
+  endfunction
+
+  logic         running;
+  logic         pending_valid;
+  logic [511:0] pending_key;
+  logic [6:0]   pending_tag;
+  logic         walk_active;
+  logic [511:0] walk_key;
+  logic [6:0]   walk_tag;
+
+  logic         read_enable;
+  logic [9:0]   read_addr;
+  tree_node_t   node;
+  logic         read_valid;
+  logic         read_header;
+  logic [3:0]   read_level;
+  logic [9:0]   read_row;
+  logic [31:0]  operand_a;
+  logic [31:0]  operand_b;
+
+  logic         check_valid;
+  logic [3:0]   check_level;
+  logic [9:0]   check_row;
+  tree_node_t   check_node;
+  logic [7:0]   check_syndrome0;
+  logic [7:0]   check_syndrome1;
+  logic [31:0]  check_operand_a;
+  logic [31:0]  check_operand_b;
+
+  logic         replay_valid;
+  logic [9:0]   replay_addr;
+  logic [3:0]   replay_level;
+
+  // node memory
+  tw_ram_sdp #(.WIDTH(144), .DEPTH(1024)) nodes (
+    .clk   (clk),
+    .we    (tw_we),
+    .waddr (tw_addr),
+    .wdata (tw_data),
+    .re    (read_enable),
+    .raddr (read_addr),
+    .rdata (node)
+  );
+
+  // check stage on the registered node
+  tree_node_t   corrected;
+  logic         check_single;
+  logic         check_double;
+  logic         check_leaf;
+  logic         check_header;
+  logic         check_fault;
+  logic         finish;
+  logic         replay;
+  logic         redirect;
+  logic [1:0]   replay_outcome;
+
+  assign corrected    = check_node ^ {ecc_flip(check_syndrome1), ecc_flip(check_syndrome0)};
+  assign check_double = ecc_is_double(check_syndrome0) || ecc_is_double(check_syndrome1);
+  assign check_single = !check_double && (ecc_is_single(check_syndrome0) || ecc_is_single(check_syndrome1));
+  assign check_leaf   = corrected.word1.leaf;
+  assign check_header = check_level == 4'd0;
+  assign check_fault  = check_double || (!check_leaf && check_level == 4'(MAX_DEPTH));
+  assign finish       = check_valid && (check_fault || check_leaf);
+  assign replay       = check_valid && check_single && !finish;
+  assign redirect     = finish || replay;
+
+  assign replay_outcome[0] = check_operand_a >= corrected.word0.thr_a;
+  assign replay_outcome[1] = check_operand_b >= corrected.word0.thr_b;
+
+  // walk loop
+  // The loop runs on the raw node and is cancelled one cycle later by the
+  // check stage, so ECC stays out of this path. The header step ignores the
+  // compare because the root is always the first of its four rows.
+  logic       start;
+  logic       step;
+  logic [1:0] outcome;
+  logic [9:0] other_addr;
+
+  assign start   = pending_valid && (!walk_active || finish);
+  assign step    = read_valid && !redirect;
+  assign outcome = {operand_b >= node.word0.thr_b, operand_a >= node.word0.thr_a};
+
+  assign other_addr  = replay_valid ? replay_addr : 10'd0;
+  assign read_addr   = step ? {node.word1.child_base, outcome & {2{!read_header}}} : other_addr;
+  assign read_enable = step || replay_valid || start;
+
+  // request side
+  assign req_ready = running && !pending_valid && !hold;
+  assign idle      = !walk_active && !pending_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running       <= 1'b0;
+      pending_valid <= 1'b0;
+      walk_active   <= 1'b0;
+    end else begin
+      running <= 1'b1;
+      if (req_valid && req_ready) pending_valid <= 1'b1;
+      else if (start)             pending_valid <= 1'b0;
+      walk_active <= start || (walk_active && !finish);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_valid && req_ready) begin
+      pending_key <= req_key;
+      pending_tag <= req_tag;
+    end
+    if (start) begin
+      walk_key <= pending_key;
+      walk_tag <= pending_tag;
+    end
+  end
+
+  // read stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid   <= 1'b0;
+      replay_valid <= 1'b0;
+    end else begin
+      read_valid   <= read_enable;
+      replay_valid <= replay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_row <= read_addr;
+    if (step) begin
+      read_level  <= read_level + 4'd1;
+      read_header <= 1'b0;
+    end else if (replay_valid) begin
+      read_level  <= replay_level;
+      read_header <= 1'b0;
+    end else begin
+      read_level  <= 4'd0;
+      read_header <= 1'b1;
+    end
+
+    if (replay) begin
+      operand_a <= key_slot(walk_key, corrected.word1.child_slot_a);
+      operand_b <= key_slot(walk_key, corrected.word1.child_slot_b);
+    end else if (step) begin
+      operand_a <= key_slot(walk_key, node.word1.child_slot_a);
+      operand_b <= key_slot(walk_key, node.word1.child_slot_b);
+    end
+
+    if (replay) begin
+      replay_addr  <= {corrected.word1.child_base, replay_outcome & {2{!check_header}}};
+      replay_level <= check_level + 4'd1;
+    end
+  end
+
+  // check stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) check_valid <= 1'b0;
+    else        check_valid <= read_valid && !redirect;
+  end
+
+  always_ff @(posedge clk) begin
+    check_level     <= read_level;
+    check_row       <= read_row;
+    check_node      <= node;
+    check_syndrome0 <= ecc_syndrome(node[71:0]);
+    check_syndrome1 <= ecc_syndrome(node[143:72]);
+    check_operand_a <= operand_a;
+    check_operand_b <= operand_b;
+  end
+
+  // results
+  logic hit;
+
+  assign hit = !check_fault && !check_header && corrected.word1.match;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid  <= 1'b0;
+      res_tag    <= '0;
+      res_match  <= 1'b0;
+      res_rule   <= '0;
+      res_error  <= 1'b0;
+      ecc_single <= 1'b0;
+      ecc_double <= 1'b0;
+    end else begin
+      res_valid  <= finish;
+      ecc_single <= check_valid && check_single;
+      ecc_double <= check_valid && check_double;
+      if (finish) begin
+        res_tag   <= walk_tag;
+        res_match <= hit;
+        res_rule  <= hit ? corrected.word1.rule : 12'd0;
+        res_error <= check_fault;
+      end
+    end
+  end
+
+  // write-back of a corrected row
+  // A table write to the held row drops the request, because the row has
+  // been rewritten and the corrected copy is stale.
+  logic wb_request;
+  logic wb_overwritten;
+
+  assign wb_request     = check_valid && check_single;
+  assign wb_overwritten = tw_we && tw_addr == wb_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+      wb_lost  <= 1'b0;
+    end else begin
+      wb_lost <= wb_request && wb_valid && !wb_ready;
+      if (wb_request && (!wb_valid || wb_ready)) wb_valid <= 1'b1;
+      else if (wb_ready || wb_overwritten)        wb_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_request && (!wb_valid || wb_ready)) begin
+      wb_addr <= check_row;
+      wb_data <= corrected;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // table writes are legal only while the walker is idle
+  always @(posedge clk) begin
+    if (running && tw_we && !idle)
+      $error("%m: table write to row %0d while the walker is busy", tw_addr);
+  end
+`endif
+
+endmodule
