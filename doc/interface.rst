@@ -52,28 +52,30 @@ A field that the frame does not carry holds the absent value 0x0001_0000,
 which lies outside the range of every 16-bit or 8-bit field, so a rule on
 such a field never matches an absent one by accident.
 
-====  ==============================  ==========================================
-Slot  Field                           Value
-====  ==============================  ==========================================
-0     ingress port                    0 to 3
-1     VLAN identifier                 [11:0] of the outer 802.1Q tag, absent if
-                                      untagged
-2     EtherType                       after at most one 802.1Q tag
-3     IP protocol or IPv6 next header [7:0], absent for non-IP or malformed IP
-4     DSCP                            [5:0], absent for non-IP or malformed IP
-5     L4 source port                  [15:0], absent unless present (below)
-6     L4 destination port             [15:0], absent unless present
-7     TCP flags                       [7:0] of the flags byte, absent unless
-                                      TCP with L4 present
-8-11  source address                  IPv4 in slot 8 and zero in 9 to 11;
-                                      IPv6 bits [127:96] in slot 8 down to
-                                      [31:0] in slot 11; zero for non-IP
-12-15 destination address             as the source address, slots 12 to 15
-====  ==============================  ==========================================
+======  ================================  ==========================================
+Slot    Field                             Value
+======  ================================  ==========================================
+0       ingress port                      0 to 3
+1       VLAN identifier                   [11:0] of the outer 802.1Q tag, absent if
+                                          untagged
+2       EtherType                         after at most one 802.1Q tag
+3       IP protocol or IPv6 next header   [7:0], absent for non-IP or malformed IP
+4       DSCP                              [5:0], absent for non-IP or malformed IP
+5       L4 source port                    [15:0], absent unless present (below)
+6       L4 destination port               [15:0], absent unless present
+7       TCP flags                         [7:0] of the flags byte, absent unless
+                                          TCP with L4 present
+8-11    source address                    IPv4 in slot 8 and zero in 9 to 11;
+                                          IPv6 bits [127:96] in slot 8 down to
+                                          [31:0] in slot 11; zero for non-IP
+12-15   destination address               as the source address, slots 12 to 15
+======  ================================  ==========================================
 
 L4 ports are present when the packet is well-formed IPv4 or IPv6, the
 protocol (IPv4) or next header (IPv6) is TCP (6) or UDP (17), the packet is
-not a non-first fragment, and the ports lie within the frame. IPv6 extension
+not a non-first fragment, and the ports lie within the frame. Within the
+frame means before the FCS and within the first 96 bytes. TCP flags are
+present when, in addition, the flags byte lies within the frame. IPv6 extension
 headers are not followed: a packet whose next header is not TCP or UDP has
 its ports absent. An IPv4 packet is a fragment when MF is set or the fragment
 offset is non-zero, and a non-first fragment when the offset is non-zero.
@@ -82,7 +84,7 @@ An IPv4 packet is malformed when its version is not 4, IHL is under 5, the
 total length is under 4 x IHL, or the header runs past the frame or past the
 96 parsed bytes. An IPv6 packet is malformed when its version is not 6 or its
 fixed header runs past the frame. A malformed packet keeps slots 0 to 2 and
-has slots 3 to 7 absent and 8 to 15 zero.
+has slots 3 to 7 absent and 8 to 15 zero. Its order domain uses kind 0x00.
 
 The parse flags travel with the key in the packet context.
 
@@ -93,7 +95,7 @@ Bit  Flag
 1    IPv4, well-formed
 2    IPv6, well-formed
 3    L4 ports present
-4    TCP
+4    TCP (well-formed IP with protocol 6, fragments included)
 5    IPv4 fragment (first or not)
 6    malformed IP header
 7    reserved, zero
@@ -177,9 +179,15 @@ threshold b) as unsigned compares and goes to row 4 x child base + 2b + a.
 Row 0 is the header. Only its child base, slots and leaf bit are used. If the
 header's leaf bit is set the tree is empty and every walk ends in no match.
 Otherwise the root is row 4 x child base, compared on the header's slots. A
-walk ends at the first leaf. A walk that reads 12 nodes without reaching a
-leaf ends with the error bit set, as does a double ECC error in any node read.
-A zero table therefore gives error results until the first commit.
+walk ends at the first leaf. A walk that reads 12 nodes after the header
+without reaching a leaf ends with the error bit set, as does a double ECC
+error in any node read. A zero table therefore gives error results until the
+first commit.
+
+The two words of a tree row are written together: word 0 and word 1 of one
+row follow each other in a transaction, in either order. A tree word whose
+partner is not the next tree write of the transaction is dropped and counted
+(counter 0x003D). The host library always writes tree rows whole.
 
 Flow entry
 ~~~~~~~~~~
@@ -298,9 +306,11 @@ Type    Message             Payload
 ======  ==================  ==================================================
 
 Commit status is 0 applied, 1 transaction number mismatch, 2 word count
-mismatch, 3 staging overflow, 4 no open transaction, 5 discarded by reset.
-Table data status is 0 clean, 1 single error (the codeword as stored), 2
-double error.
+mismatch, 3 staging overflow, 4 no open transaction. Table data status is 0
+clean, 1 single error (the codeword as stored), 2 double error. An event
+carries code 1 for a discarded message and code 2 for a message that this
+release does not serve, with the message type in bits [7:0] of the argument
+and its payload length in bits [23:8].
 
 CPU tag
 ~~~~~~~
@@ -341,31 +351,34 @@ Trace record
 
 A trace record is 32 bytes, sent as bytes 0 to 31 of the 256-bit word below.
 
-===========  ===============  ===============================================
-Bits         Field            Use
-===========  ===============  ===============================================
-[31:0]       timestamp        core cycles, free running
-[35:32]      kind             0 packet, 1 sequence fault (timeout), 2 late
-                              return, 3 gap, 4 ECC event
-[37:36]      port             ingress port (egress port for a return)
-[39:38]      path             0 bypass, 1 CPU, 2 drop
-[51:40]      rule             winning rule, 0 for no match
-[59:52]      generation       table generation seen by the lookup
+===========  =================  ===============================================
+Bits         Field              Use
+===========  =================  ===============================================
+[31:0]       timestamp          core cycles, free running
+[35:32]      kind               0 packet, 1 sequence fault (timeout), 2 late
+                                return, 3 gap, 4 ECC event
+[37:36]      port               ingress port (egress port for a return)
+[39:38]      path               0 bypass, 1 CPU, 2 drop
+[51:40]      rule               winning rule, 0 for no match
+[59:52]      generation         table generation seen by the lookup
 [71:60]      domain
 [87:72]      sequence
-[98:88]      length           frame length in bytes with FCS
-[108:99]     hold slot        CPU path and sequence faults
+[98:88]      length             frame length in bytes with FCS
+[108:99]     hold slot          CPU path and sequence faults
 [116:109]    parse flags
-[119:117]    engine valid     bit 0 tree, 1 flow, 2 destination
-[122:120]    engine error     as engine valid
-[126:123]    drop reason      as the drop counters, 0 if not dropped
-[127]        trigger          the record that fired the trigger
+[119:117]    engine valid       bit 0 tree, 1 flow, 2 destination
+[122:120]    engine error       as engine valid
+[126:123]    drop reason        0 not dropped, 1 rule, 2 CPU queue, 3 hold
+                                overflow, 4 egress queue full, 5 link down,
+                                6 returned frame without room, 7 transmit
+                                domain in reset
+[127]        trigger            the record that fired the trigger
 [139:128]    tree rule
 [151:140]    flow rule
 [163:152]    destination rule
-[195:164]    gap count        records lost before this gap record
+[195:164]    gap count          records lost before this gap record
 [255:196]    zero
-===========  ===============  ===============================================
+===========  =================  ===============================================
 
 Registers
 ---------

@@ -6,50 +6,50 @@ Unused addresses read as zero and ignore writes.
 Control and status
 ~~~~~~~~~~~~~~~~~~
 
-=======  ==================  ====  =========  ====================================
-Address  Name                Type  Reset      Description
-=======  ==================  ====  =========  ====================================
-0x0000   id                  RO    0x4E500100 identifies the image
-0x0001   status              RO    --         [3:0] link up per port, [7:4] receive
-                                              clock present per port, [8] PLL lock,
-                                              [16:9] domain in reset (as
-                                              domain reset bits 7 to 0)
-0x0002   generation          RO    0          [7:0] table generation, incremented
-                                              by every applied commit
-0x0003   domain reset        WO    --         writing 1 to a bit resets one domain
-                                              alone: [3:0] receive ports 0 to 3,
-                                              [4] transmit, [5] core, [6] memory,
-                                              [7] USB, [8] host port
-0x0004   timeout             RW    50,000     CPU hold timeout in core cycles
-                                              (1 ms), 1 to 1,000,000; larger
-                                              writes are clamped to 1,000,000
-0x0005   domain hold limit   RW    128        cells one domain may hold, 0 to 128
-0x0006   total hold limit    RW    192        cells all domains may hold, 0 to 192
-0x0007   egress cap          RW    64         cells of never-held frames in each
-                                              port's egress queue, 0 to 64
-0x0008   inject control      RW    0          [0] arm, [1] walker copy 0, [2]
-                                              walker copy 1; the next table word
-                                              applied by a commit is stored XOR the
-                                              inject pattern, then [0] clears
-0x0009   inject pattern 0    RW    0          codeword bits [31:0] to flip
-0x000A   inject pattern 1    RW    0          codeword bits [63:32] to flip
-0x000B   inject pattern 2    RW    0          [7:0] codeword bits [71:64] to flip
-0x000C   counter high        RO    0          [3:0] bits [35:32] of the last
-                                              counter read
-0x0010   trace control       RW    0          [0] run, [1] stop (write 1), [2]
-                                              trigger on rule, [3] trigger on port,
-                                              [4] trigger on sequence fault, [5]
-                                              trigger on ECC event, [7:6] port
-0x0011   trace rule          RW    0          [11:0] trigger rule
-0x0012   trace post count    RW    0          records written after the trigger
-0x0013   trace status        RO    0          [0] running, [1] triggered, [2]
-                                              stopped, [3] wrapped
-0x0014   trace write index   RO    0          record index of the next write
-0x0018   MDIO command        WO    --         [31:30] 1 write, 2 read, [29:25]
-                                              PHY address, [24:20] register,
-                                              [15:0] write data
-0x0019   MDIO status         RO    0          [16] busy, [15:0] read data
-=======  ==================  ====  =========  ====================================
+=======  ==================  ====  ===========  ====================================
+Address  Name                Type  Reset        Description
+=======  ==================  ====  ===========  ====================================
+0x0000   id                  RO    0x4E500100   identifies the image
+0x0001   status              RO    --           [3:0] link up per port, [7:4] receive
+                                                clock present per port, [8] PLL lock,
+                                                [16:9] domain in reset (as
+                                                domain reset bits 7 to 0)
+0x0002   generation          RO    0            [7:0] table generation, incremented
+                                                by every applied commit
+0x0003   domain reset        WO    --           writing 1 to a bit resets one domain
+                                                alone: [3:0] receive ports 0 to 3,
+                                                [4] transmit, [5] core, [6] memory,
+                                                [7] USB, [8] host port
+0x0004   timeout             RW    50,000       CPU hold timeout in core cycles
+                                                (1 ms), 1 to 1,000,000; larger
+                                                writes are clamped to 1,000,000
+0x0005   domain hold limit   RW    128          cells one domain may hold, 0 to 128
+0x0006   total hold limit    RW    192          cells all domains may hold, 0 to 192
+0x0007   egress cap          RW    64           cells of never-held frames in each
+                                                port's egress queue, 0 to 64
+0x0008   inject control      RW    0            [0] arm, [1] walker copy 0, [2]
+                                                walker copy 1; the next table word
+                                                applied by a commit is stored XOR the
+                                                inject pattern, then [0] clears
+0x0009   inject pattern 0    RW    0            codeword bits [31:0] to flip
+0x000A   inject pattern 1    RW    0            codeword bits [63:32] to flip
+0x000B   inject pattern 2    RW    0            [7:0] codeword bits [71:64] to flip
+0x000C   counter high        RO    0            [3:0] bits [35:32] of the last
+                                                counter read
+0x0010   trace control       RW    0            [0] run, [1] stop (write 1), [2]
+                                                trigger on rule, [3] trigger on port,
+                                                [4] trigger on sequence fault, [5]
+                                                trigger on ECC event, [7:6] port
+0x0011   trace rule          RW    0            [11:0] trigger rule
+0x0012   trace post count    RW    0            records written after the trigger
+0x0013   trace status        RO    0            [0] running, [1] triggered, [2]
+                                                stopped, [3] wrapped
+0x0014   trace write index   RO    0            record index of the next write
+0x0018   MDIO command        WO    --           [31:30] 1 write, 2 read, [29:25]
+                                                PHY address, [24:20] register,
+                                                [15:0] write data
+0x0019   MDIO status         RO    0            [16] busy, [15:0] read data
+=======  ==================  ====  ===========  ====================================
 
 Global counters
 ~~~~~~~~~~~~~~~
@@ -86,6 +86,7 @@ Address  Counter
 0x003A   ECC write-backs lost
 0x003B   trace records lost
 0x003C   packets read from the receive bridges
+0x003D   tree words dropped without their partner
 =======  ==========================================
 
 Port counters

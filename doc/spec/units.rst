@@ -10,28 +10,28 @@ asynchronously, released synchronously).
 Packet flow
 ~~~~~~~~~~~
 
-=============  =====================================================  ==========================
-Unit           Work                                                    Output
-=============  =====================================================  ==========================
-ingress        round-robin arbiter over the four receive bridges,      context stream, frame
-               one whole frame at a time; parser (first six beats);    store writes
+=============  =======================================================  ==========================
+Unit           Work                                                      Output
+=============  =======================================================  ==========================
+ingress        round-robin arbiter over the four receive bridges,        context stream, frame
+               one whole frame at a time; parser (first six beats);      store writes
                order-domain hash; tagger (sequence number per domain);
                frame store writes in 64-byte cells
-lookup         context ring of 128 contexts; issue to the two tree     dispatch stream
+lookup         context ring of 128 contexts; issue to the two tree       dispatch stream
                walkers alternately and to both hash probes; action
                table; result merge in ingress order; commit window
-dispatch       one path per packet; CPU copy into the packet buffer;   egress descriptors, host
-               reorder with holds, drop tokens and timeouts            frames, frees
-egress         per-port egress queues capped in cells; beat-           transmit bridge writes
+dispatch       one path per packet; CPU copy into the packet buffer;     egress descriptors, host
+               reorder with holds, drop tokens and timeouts              frames, frees
+egress         per-port egress queues capped in cells; beat-             transmit bridge writes
                interleaved egress bus; frame reads from the frame
                store or the packet buffer
-host port      message framing on the USB byte streams; register       register bus, table
-               bus; update engine with staging and commit; table       writes, CPU returns
+host port      message framing on the USB byte streams; register         register bus, table
+               bus; update engine with staging and commit; table         writes, CPU returns
                readback; CPU frames both ways
-statistics     port, global and rule counters in block RAM             register reads
-trace          one record per dispatched packet and per sequence       records to the memory
-               fault; triggers; gap records                            domain
-=============  =====================================================  ==========================
+statistics     port, global and rule counters in block RAM               register reads
+trace          one record per dispatched packet and per sequence         records to the memory
+               fault; triggers; gap records                              domain
+=============  =======================================================  ==========================
 
 Context stream (ingress to lookup)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

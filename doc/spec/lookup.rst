@@ -1,0 +1,333 @@
+Lookup unit
+===========
+
+The lookup unit takes the context stream from the ingress unit, looks every
+packet up in the two tree walkers and the two hash probes, merges the engine
+results with the action table and hands the packets to the dispatcher in
+ingress order. It also owns the table write port, on which the update engine
+applies a transaction between lookups, and collects the ECC write-back
+requests of all engines.
+
+The unit runs on core_clk and resets with the core domain reset. Its streams
+follow the conventions of the section "Core units and their interfaces". The
+top level is lookup_top.
+
+=================  ============================================================
+Module             Contents
+=================  ============================================================
+lookup_ring        context ring of 128 contexts, intake, read port arbiter
+lookup_issue       issue register, walker alternation, probe selection
+lookup_probe       hash probe with its table, one instance for the flow table
+                   and one for the destination table
+tree_walker        two instances, each with its own copy of the tree nodes
+lookup_merge       result FIFOs, action table, merge, dispatch register
+lookup_window      commit window, table writes, readback, generation
+lookup_writeback   ECC write-back requests toward the update engine
+lookup_fifo        register FIFO for engine results
+=================  ============================================================
+
+Packet flow
+-----------
+
+Context ring
+~~~~~~~~~~~~
+
+A context (context_t, 576 bits) is stored as four rows of 144 bits in one
+512 x 144 memory (tw_ram_sdp, 4 EBR). Row r of ring index i is at address
+4i + r and holds context bits [144r+143:144r]. The ring index of a packet is
+its tag on the walker interface.
+
+The ring accepts a context when it holds fewer than 128 and its write port is
+free. Row 0 is written in the cycle of the transfer and rows 1 to 3 in the
+three cycles after it, so ctx_ready is low for three cycles after every
+transfer and the ring takes at most one context every four cycles. A context
+becomes visible to issue after its last row is written. A slot is released
+when the merge decides its packet, after the merge has read its four rows.
+
+The read port serves four-row bursts for issue and for the merge, alternating
+when both wait. When issue is empty and waits for exactly the context being
+written, it takes the rows from the write side instead (snooping), so in
+steady state the read port carries only the merge's four rows per packet.
+Issue reads the ring only while a backlog of contexts waits.
+
+Issue
+~~~~~
+
+Issue holds one packet in a register of the key and parse flags. It offers
+the packet to walker 0 when the tag is even and walker 1 when it is odd, which
+is ingress order alternately. An offer is made only while no commit window is
+requested and fewer than 8 packets are between issue and the merge decision.
+Once made, the offer stays until the walker takes it.
+
+In the cycle the walker takes the packet, both probes take it too. The flow
+probe is enabled when parse flags 1 (IPv4, well-formed) and 3 (L4 ports
+present) are set, which covers TCP and UDP without non-first fragments. The
+destination probe is enabled for every packet with flag 1. IPv6 and other
+packets pass the probes disabled, and a disabled probe returns neither valid
+nor error.
+
+======================  =======================================================
+Probe key               Source
+======================  =======================================================
+flow key (104 bits)     slot 8, slot 12, slot 5 [15:0], slot 6 [15:0],
+                        slot 3 [7:0], most significant first
+destination key         slot 12
+======================  =======================================================
+
+Hash probes
+~~~~~~~~~~~
+
+Each probe is a fixed pipeline that takes one packet a cycle and never
+stalls. Its table is split into the two choices, each a memory per codeword
+of the row, so both candidate rows are read in the same cycle.
+
+=======  ======================================================================
+Stage    Work
+=======  ======================================================================
+1        key registered
+2        h0 and h1 (CRC-32 and CRC-32C over the key, most significant bit first,
+         initial value zero), each bit the parity of a constant set of key bits
+3        rows (3h) >> (32 - k), registered as the table read address
+4        table read
+5        raw codewords registered
+6        single errors corrected, double errors flagged, counts and write-back
+7        key compare in registered pieces (flow 4 x 26 bits, destination
+         2 x 16 bits), valid bit and rule registered
+8        result: error if either row had a double error, else choice 0 if it
+         matches, else choice 1 if it matches
+=======  ======================================================================
+
+================  =============  =====  ==========================  ==========
+Probe             Memories       k      Row in half                 EBR
+================  =============  =====  ==========================  ==========
+flow              4 x 1536 x 72  9      (3 x h) >> 23, 0 to 1,535   24
+destination       2 x 3072 x 72  10     (3 x h) >> 22, 0 to 3,071   24
+================  =============  =====  ==========================  ==========
+
+A row hits when its valid bit is set, its key equals the packet's and neither
+of its codewords has a double error. The result reaches the merge's probe FIFO
+eight cycles after issue.
+
+Merge
+~~~~~
+
+Walker results enter one FIFO per walker and probe results one common FIFO,
+each in the order of issue, so the head packet of the ring finds its tree
+result at the head of the FIFO of walker tag[0] and its probe results at the
+head of the probe FIFO. At most 8 packets are between issue and decision, so
+the FIFOs (8 entries) never overflow and the walkers need no backpressure.
+
+When the head packet has all its results, the merge takes a ring burst for
+its context and, in the same cycles, reads the action words of its valid
+results from the action table (2,048 x 72, 8 EBR) in the tie order flow,
+tree, destination. A result on rule 0 is not read, and no action word is read
+when any engine reported an error. Each word is registered, then corrected,
+and the decision follows when the fourth context row is in.
+
+=================================================  ===========================
+Condition, first that applies                      Dispatch
+=================================================  ===========================
+any engine error                                   CPU, error, rule 0
+a valid result on rule 0, or whose action word     CPU, error, rule 0
+has a double error, the valid bit clear or the
+reserved action 3
+no valid result                                    CPU, no match, rule 0
+otherwise                                          action of the highest
+                                                   priority, ties to flow, then
+                                                   tree, then destination
+=================================================  ===========================
+
+disp_port is the action word's port for a bypass and 0 otherwise. The merge
+decides six cycles after its ring grant and loads the dispatch register, or
+waits until the register is free. It can take the next grant one cycle after
+the decision, so it retires at most one packet every seven cycles. disp_gen is the
+generation at the decision, which equals the generation at issue because no
+window opens while a packet is between issue and decision. disp_engines holds
+engine_result_t for the tree in [13:0], the flow probe in [27:14] and the
+destination probe in [41:28].
+
+Commit window
+-------------
+
+================  =============================================================
+State             Behaviour
+================  =============================================================
+open              lookups run, upd_grant low
+drain             entered the cycle after upd_req is seen, no new offer to a
+                  walker, packets already issued run to their decision
+grant             entered when no packet is between issue and decision, no
+                  offer is pending and both walkers are idle, upd_grant high
+================  =============================================================
+
+While upd_grant is high, every cycle with upd_we writes one codeword. The flow
+table takes word address 2 x row + word, the destination table the row, and
+the action table the rule number. The window ends in the first granted cycle
+with upd_req low. The generation is incremented at that edge if upd_bump_gen
+was high with any word of the window, and issue reopens in the next cycle.
+No decision can occur inside a window, so every packet reads the action words
+of the same generation as its engine results.
+
+Tree words are written to the walker copies selected by upd_walkers as whole
+rows, because the walker write port has no word enable. The unit holds a tree
+word until its partner arrives. Word 0 and word 1 of one row, with the same
+upd_walkers, must be written in consecutive writes (idle cycles between them
+are allowed), in either order. A tree word whose partner does not follow as
+the next write, or that is still held when the window ends, is dropped and
+pulses count_tree_lone.
+
+A readback (rb_req with rb_table and rb_addr) is accepted in any granted
+cycle without upd_we. rb_valid is high three cycles later with the codeword
+as stored. The walker copies have no read port, so a readback of table 0
+returns the word 0x3 (data bits 0 and 1 set, check bits zero), which decodes
+as a double error.
+
+======================  =============================================================
+Request pair            Outcome
+======================  =============================================================
+upd_we and rb_req in    not allowed, the write takes the shared address
+one cycle
+two writes to one word  the later write stands
+write-back and staged   a write-back request still held by the unit when upd_grant
+write of one word       rises is discarded and counted lost, so a corrected old word
+                        never lands after a newer write
+======================  =============================================================
+
+Drain bound
+~~~~~~~~~~~
+
+A 12-level walk takes 14 cycles from its start to the start of the next walk
+(13 node reads and the check stage), and its result follows one cycle later.
+Each corrected node adds 2 cycles of replay. With r corrected nodes a walk
+takes W = 14 + 2r cycles.
+
+When the drain starts, walker w can hold an active walk and a pending packet,
+and issue can hold an offer to it that cannot be withdrawn. These three run in
+series, so the last result is ready within 3W + 1 cycles. The merge then needs
+one cycle from the FIFO, up to 4 cycles behind the one issue burst that may
+hold the ring read port, and at most 7 cycles to its decision. The merge also
+retires in order at 7 cycles a packet, and at most 8 packets are in flight.
+The grant follows two cycles after the last decision.
+
+    T_drain <= max(3W + 1 + 1 + 4 + 7, 8 x 7 + 4) + 2
+
+Without ECC errors (W = 14) the bound is max(55, 60) + 2 = 62 cycles. With
+every node of the three walks corrected (r = 13, W = 40) it is 135 cycles. The
+testbench fails a window whose upd_grant is seen more than 137 cycles after it
+raised upd_req, which adds the cycle before the unit samples upd_req and the
+cycle in which the testbench samples upd_grant. The probes finish eight cycles
+after issue and never set the bound. The longest drain seen in the unit
+testbench runs (seeds 1 to 5) was 29 cycles.
+
+A window of n words therefore takes at most T_drain + n + 1 cycles, and a
+256-word transaction at most 392 cycles with every node corrected or 319
+without errors. At 5.95 Mpps that is 47 or 38 packets, well inside the
+128-context ring.
+
+Rates
+-----
+
+=============================  ===============  ================================
+Resource                       Cycles a packet  Limit at 50 MHz
+=============================  ===============  ================================
+ring write port                4                12.5 Mpps
+ring read port, no backlog     4                12.5 Mpps
+ring read port, backlog        8                6.25 Mpps
+two walkers, 12 levels         7                7.14 Mpps
+merge                          7                7.14 Mpps
+action table read port         up to 3          16.7 Mpps
+=============================  ===============  ================================
+
+Line rate is 5.95 Mpps, one packet every 8.4 cycles. With a backlog in the
+ring every packet costs eight cycles of the read port, so the backlog of a
+burst or a window drains at 1/8 - 1/8.4 packets a cycle when traffic
+continues at line rate. A burst of packets every four cycles is absorbed by
+the ring, 128 contexts deep. In the unit testbench at line rate, with bursts
+of eight packets four cycles apart and six commit windows (seeds 3 and 5,
+3,000 packets each), the ring held at most 25 contexts and the source never
+waited. With a source that never pauses and no dispatch stalls (seed 2) the
+unit retired a packet every 8.30 cycles outside the windows, with the tree
+rows of one walker copy corrected on most walks.
+
+ECC write-back port
+-------------------
+
+Each engine that corrects a codeword asks for it to be written back. The
+unit keeps one request per source (walker 0, walker 1, flow, destination,
+action) and offers them one codeword at a time to the update engine, which
+applies those it took in its next window before the staged words. A walker
+request carries a row and is offered as word 0 then word 1, adjacent, so it
+follows the pairing rule of tree writes. A probe offers only the first
+corrected word of a packet, and the merge only the first corrected action
+word. A request that finds its source's slot full, or arrives while a window
+is open, is dropped, and the slots are cleared when upd_grant rises. Every
+dropped request is counted by count_wb_lost. The error stays in the table and
+is corrected again by the next lookup that reads it.
+
+============  =====  ==========================================================
+Signal        Width  Meaning
+============  =====  ==========================================================
+wb_valid      1      a corrected codeword is offered
+wb_ready      1      the update engine takes it
+wb_table      2      table number
+wb_walkers    2      for the tree table, the walker copy that reported it
+wb_addr       13     word address as on the table write port
+wb_word       72     corrected codeword
+============  =====  ==========================================================
+
+Counter increments
+------------------
+
+The counters of the statistics unit add these values every cycle.
+
+=====================  =====  ===================================================
+Signal                 Width  Counts
+=====================  =====  ===================================================
+count_single_tree      2      nodes corrected, bit w for walker w
+count_double_tree      2      nodes with a double error, both walkers
+count_single_flow      3      flow codewords corrected
+count_double_flow      3      flow codewords with a double error
+count_single_dest      2      destination codewords corrected
+count_double_dest      2      destination codewords with a double error
+count_single_action    2      action codewords corrected
+count_double_action    2      action codewords with a double error
+count_no_match         1      packets dispatched without a match
+count_error            1      packets dispatched with the error flag
+count_wb_lost          3      write-back requests dropped
+count_tree_lone        1      tree words dropped for want of a partner
+=====================  =====  ===================================================
+
+Resources
+---------
+
+=====================  ==============  =====
+Memory                 Organization    EBR
+=====================  ==============  =====
+context ring           512 x 144       4
+flow table             4 x 1536 x 72   24
+destination table      2 x 3072 x 72   24
+action table           2048 x 72       8
+=====================  ==============  =====
+
+The walkers add 8 EBR each. Out-of-context figures are kept in the run record
+of the lookup unit.
+
+Verification
+------------
+
+The unit testbench (tests/unit/lookup) drives random contexts built from
+frames by the reference parser, with random gaps and dispatch stalls, and
+applies seven commits through the table write port while traffic runs. The
+first commit loads a random image: 2,047 action words, a breadth-first tree
+with one chain that runs to the depth limit and past it, flow and destination
+entries in both choices. Each later commit changes action words and flow
+rules and stores one single and one double error in the flow, destination and
+action tables and in a tree row of one walker copy.
+
+The expected result of every packet is computed by the reference model
+(npmodel engines and merge) for every generation, and the testbench checks
+each dispatched packet against the generation it reports, its context, the
+ingress order and a generation that never decreases. It also checks the ECC
+counters against the model's counts, every write-back word against the
+corrected word of the generation being read, every readback, the drain bound
+and that no merge decision falls inside a window. A wrong expected rule for
+one packet (+corrupt) makes the run fail.

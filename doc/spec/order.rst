@@ -1,0 +1,510 @@
+Egress order protocol
+=====================
+
+Every packet gets a sequence number in its order domain at the ingress tagger, and the egress
+reorder lets the packets of a domain leave in that order. A bypass packet that finds nothing
+outstanding ahead of it in its domain leaves at once. A packet behind an outstanding CPU packet is
+held until the CPU packet comes back, is discarded by the host or times out. A dropped packet
+leaves a drop token, which takes no hold entry and is consumed in its place in the order.
+
+The protocol is kept in four tables of the reorder (domain state, hold entries with their links,
+the free list of hold slots and the timeout FIFO) and in the tag that goes to the host with each
+CPU packet. All of them are read and written by one read-modify-write pipeline.
+
+Sequence numbers and tags
+-------------------------
+
+The tagger keeps the next sequence number of each of the 4,096 domains and increments it for
+every packet, whatever path the packet takes later. Sequence numbers are 16 bits and wrap. They
+are only compared for equality, and the distance from the oldest unresolved packet of a domain to
+the newest is kept under half the sequence space by the timeout limit (see Timeout).
+
+A CPU packet goes to the host with a tag, and the host returns or discards it with the same tag.
+
+.. list-table:: CPU tag
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - slot
+     - 10
+     - hold slot of the packet (1,024 slots)
+   * - domain
+     - 12
+     - order domain
+   * - sequence
+     - 16
+     - sequence number in the domain
+   * - generation
+     - as the table generation
+     - table generation the packet was classified with, not used for ordering
+   * - epoch
+     - 16
+     - dispatch number of the packet
+
+The epoch is the reorder's count of CPU dispatches, modulo 2^16. Its low 10 bits are the
+position of the packet's timeout FIFO entry, so two live timeout entries never carry the same
+epoch. A return or discard is matched only when the slot holds an outstanding CPU packet whose
+epoch, domain and sequence number all equal those of the tag. Any other tag is a late return (or a
+late discard). A late tag can be matched wrongly only if it comes back after 2^16 further CPU
+dispatches and its domain and sequence number also repeat, so the host must drop a tag that is
+older than 100 ms instead of returning it (2^16 dispatches take at least 330 ms at the CPU path's
+16 MB/s with 80-byte messages).
+
+Hold entries and drop tokens
+----------------------------
+
+Each domain has a singly linked list of hold entries, oldest first. An entry is an outstanding CPU
+packet, a returned CPU frame waiting for the packets ahead of it, a held bypass frame, or a void
+entry (a CPU packet that was discarded or skipped while not at the head). The head of a non-empty
+list is an outstanding CPU packet, or the release of the packets at the head is in progress.
+
+A drop token never takes an entry. A run of drop tokens is stored as a count on the entry before
+it. The count of the tail entry lives in the domain state (tail drops) and moves into the tail's
+link when the next entry is appended, so a token costs only a domain-state update. A token that
+arrives when the list is empty only advances the expected sequence number. Without this rule,
+1,360 drop tokens behind one CPU packet would exhaust the 1,024 slots.
+
+.. list-table:: Domain state (4,096 words, reorder)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - expected
+     - 16
+     - sequence number of the next packet to leave, or of the next to arrive when the list is empty
+   * - held cells
+     - 8
+     - cells of held bypass frames in the list (limit 128)
+   * - list valid
+     - 1
+     - the list is not empty
+   * - head, tail
+     - 10 each
+     - first and last hold entry
+   * - tail drops
+     - 15
+     - drop tokens after the tail entry
+
+.. list-table:: Hold entry (1,024 words)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - kind
+     - 3
+     - free, outstanding, returned, held, void
+   * - domain
+     - 12
+     - order domain, compared by the tag check
+   * - sequence
+     - 16
+     - sequence number
+   * - epoch
+     - 16
+     - dispatch number (outstanding, returned and void entries)
+   * - frame
+     - 9
+     - first frame-store cell of a held frame, or first returned-frame cell
+   * - cells
+     - 5
+     - frame length in 64-byte cells (a 1,522-byte frame takes 24)
+   * - port
+     - 2
+     - egress port
+
+.. list-table:: Link (1,024 words, written only when a successor is appended)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - next
+     - 10
+     - next entry of the list
+   * - drops
+     - 15
+     - drop tokens between this entry and the next
+
+The link of the tail is never read. Whether an entry has a successor is decided by comparing it
+with the tail in the domain state, so a link does not have to be cleared when its slot is freed.
+
+Count widths follow from the timeout limit. No domain can receive more than the whole ingress
+rate, 5.95 Mpps, so in the longest timeout (5 ms) at most 29,750 packets of one domain can be
+unresolved. That is under 2^15, which bounds both the span of sequence numbers in a list and any
+run of drop tokens, so 15-bit counts and 16-bit sequence numbers never wrap inside a list.
+
+Dispatch outcomes at the reorder
+--------------------------------
+
+The dispatcher hands every packet to the reorder in ingress order with its path. The reorder
+applies the first rule of the table below that fits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Condition
+     - Result
+   * - drop
+     - always
+     - drop token, counted by the dispatcher's reason
+   * - bypass
+     - domain list empty, egress cap not exceeded
+     - sent to its port's egress queue at once
+   * - bypass
+     - domain list empty, egress cap exceeded
+     - egress drop (counted), drop token
+   * - bypass
+     - list not empty, free slot, domain held cells + frame cells <= 128, total held cells +
+       frame cells <= 192
+     - held entry appended to the list
+   * - bypass
+     - list not empty, any of these fails
+     - hold-overflow drop (counted), drop token
+   * - CPU
+     - to-host queue has room, free slot, returned-frame area has room for the frame, timeout FIFO
+       not full
+     - outstanding entry appended, return cells reserved, timeout entry pushed, frame and tag
+       sent to the host
+   * - CPU
+     - any of these fails
+     - CPU-queue drop (counted), drop token
+
+Return-cell reservation
+-----------------------
+
+A CPU packet reserves the cells of its returned frame in the returned-frame area (256 cells of 64
+bytes in the packet buffer) when it is dispatched. The reservation is freed when the returned
+frame has been read by egress, when the host discards the packet, or when the packet times out. A
+return that is matched therefore always has room, and it is never blocked by returned frames that
+wait behind an earlier outstanding packet. A late return takes cells only if they are free, and
+otherwise is a counted late-return drop.
+
+Since every outstanding packet holds at least one cell of the area, at most 256 CPU packets are
+outstanding at once.
+
+Return, discard and release
+---------------------------
+
+.. list-table:: Host message at the reorder
+   :header-rows: 1
+
+   * - Message
+     - Slot state
+     - Result
+   * - return
+     - matched, head of its list
+     - frame leaves, head retired, release of the following entries starts
+   * - return
+     - matched, not at the head
+     - entry becomes returned, frame waits in the returned-frame area
+   * - discard
+     - matched, head of its list
+     - return cells freed, host discard counted, head retired, release starts
+   * - discard
+     - matched, not at the head
+     - entry becomes void, return cells freed, host discard counted
+   * - return
+     - not matched
+     - late return: sent at once with the late flag and counted, or late-return drop
+   * - discard
+     - not matched
+     - late discard, counted
+
+Retiring the head sets the expected sequence number to the head's sequence number plus one plus
+its drop count, frees the slot and makes the next entry the head. The release then walks the list
+one entry per pipeline operation. A held frame goes to its port's egress queue, a returned frame
+goes to the queue from the returned-frame area, and a void entry is consumed. Each one is retired
+like the head. The walk stops at the next outstanding entry or at the end of the list.
+
+A packet that arrives while a release is in progress finds a non-empty list, so it is appended
+behind the entries still to be released, never sent ahead of them.
+
+Timeout
+-------
+
+Every CPU dispatch pushes one entry (slot, domain, dispatch time) into the timeout FIFO, and the
+entry's epoch is its FIFO position. Dispatch order is time order, so the comparator at the FIFO
+head always sees the oldest entry. An entry is live while its slot holds an outstanding packet
+with the entry's epoch. A stale head entry is popped without effect. A live head entry whose age
+reaches the timeout expires.
+
+Expiry skips exactly its own slot: the packet's return cells are freed, a timeout is counted, a
+sequence-fault trace record is written and the entry becomes void. If it is the head of its list,
+it is retired and the release starts. If it is not the head, the release of the packets ahead of
+it is still in progress (every outstanding packet ahead of it was dispatched earlier and has
+already expired), and the walk consumes it when it gets there. Every packet held behind a skipped
+packet arrived after that packet was dispatched, so no packet is held longer than the timeout plus
+the release walk.
+
+.. list-table:: Timeout FIFO entry (1,024 entries)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - slot
+     - 10
+     - hold slot
+   * - domain
+     - 12
+     - order domain, so that expiry needs no second read
+   * - dispatch time
+     - 14
+     - time of dispatch in microseconds, compared modulo 2^14
+
+A return or discard does not remove the entry, which goes stale through the epoch and is popped
+when it reaches the head. The FIFO is 1,024 entries deep. Stale entries stay at most one timeout,
+and the CPU path carries at most 200 kpps, so 1,000 entries are in use at the longest timeout. A
+CPU packet that finds the FIFO full is a CPU-queue drop.
+
+.. list-table:: Order registers
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Reset
+     - Meaning
+   * - order timeout
+     - 13
+     - 1,000
+     - timeout in microseconds, 1 to 5,000, and a larger value written is held at 5,000
+   * - domain hold limit
+     - 8
+     - 128
+     - cells held per domain
+   * - total hold limit
+     - 8
+     - 192
+     - cells held in all domains
+
+The 5,000 us limit keeps a domain at the whole ingress rate (5.95 Mpps) to 29,750 packets, under
+half the sequence space (32,768). A flow at line rate (1.488 Mpps) sends 7,440 packets in that
+time.
+
+Egress caps and charging
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Charged to
+     - Until
+   * - bypass, never held
+     - its port's egress cap (64 cells per port)
+     - egress has read it
+   * - held, then released
+     - the total hold budget (192 cells); the domain's 128 cells are freed at release
+     - egress has read it
+   * - returned or late-returned CPU frame
+     - the returned-frame area (256 cells)
+     - egress has read it
+
+A frame released from a hold is never dropped for the egress cap. A port without link drops what
+reaches its queue, counts it as an egress drop, and frees the charge as if egress had read it.
+Each port's descriptor queue must hold every frame that can be charged to it at once: 64 cells of
+never-held frames, 192 cells of released holds and 256 cells of returned frames, which is 512
+descriptors per port.
+
+Read-modify-write pipeline
+--------------------------
+
+Every change to the reorder's tables is an operation that goes through one three-stage pipeline.
+One operation is issued per core cycle, chosen in this order: a dispatch arrival, a release step,
+a host message, a timeout expiry. Arrivals come at most once every four cycles (a 64-byte frame
+takes four beats), so the others get at least three cycles in four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1, read
+     - Reads the domain state of the operation's domain and, for a host message, a timeout or a
+       release step, the hold entry and link of its slot. The reads are registered.
+   * - 2, modify
+     - Applies the forwarding below, decides the outcome, allocates a slot from the head of the
+       free list, pushes the timeout FIFO and the to-host tag, and requests the next release step.
+   * - 3, write
+     - Writes the domain state, at most one hold entry and at most one link, and pushes a freed
+       slot onto the free list.
+
+There are no stalls. Two forwarding paths keep every read as new as the last write to the same
+address:
+
+- In stage 1, when stage 3 writes the address that is read in the same cycle, the write data is
+  taken instead of the memory, and the memory is not read. This also keeps the memories free of a
+  read and a write to one address in one cycle, which they do not allow.
+- In stage 2, when stage 3 writes the address that was read, the write data replaces the read
+  data. This covers an operation that was one cycle ahead.
+
+Both paths compare the domain for the domain state and the slot for the hold entry and the link.
+When both apply, stage 2's replacement is the newer one. The free list is popped in stage 2 and
+pushed in stage 3, so a slot freed by one operation can be allocated by the next but one.
+
+The tagger's next-sequence table is read, incremented and written in the same way in the tagger,
+one packet at a time.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - return and timeout of the same slot in the same cycle
+     - The return is issued first. It is matched and leaves in order, and the timeout operation
+       one cycle later reads the entry through forwarding, finds it no longer outstanding and has
+       no effect. A timeout issued in an earlier cycle wins instead, and the return is then a late
+       return. A packet is never both delivered in order and skipped.
+   * - return and a new dispatch into the same domain
+     - The arrival reads the domain state written by the return through forwarding. If the list
+       became empty it leaves at once behind the returned frame, otherwise it is appended.
+   * - release step and a new arrival in the same domain
+     - The arrival sees a non-empty list until the step that retires the tail has written, and is
+       appended behind the entries still to be released. The cost is a slot and hold cells for
+       a packet that would otherwise have left at once.
+
+Model checking
+--------------
+
+The protocol and the pipeline are checked with two Rumur models before the reorder RTL is
+written, at the smallest size at which requests collide. ``make model`` runs both, and ``make -C
+formal faults`` plants the faults listed in ``formal/faults.txt`` and requires each to be caught.
+The run record for model checking holds the state counts and times.
+
+.. list-table:: Model sizes
+   :header-rows: 1
+
+   * - Item
+     - Message model
+     - Pipeline model
+   * - domains, hold slots
+     - 2, 3
+     - 2, 3
+   * - sequence space, unresolved packets per domain
+     - 6, 3
+     - 5, 3
+   * - domain, total hold limits (cells)
+     - 1, 2
+     - 1, 2
+   * - returned-frame area, egress cap (cells)
+     - 2, 1
+     - 2, not modelled
+   * - timeout FIFO, tags at the host
+     - 2, 2
+     - 2, 2
+   * - epochs
+     - 3
+     - 3
+   * - frame size
+     - one cell
+     - one cell
+
+The message model treats tagging, dispatch and the reorder's arrival step as one atomic step and
+every host message, expiry, release step and egress read as another. The pipeline model runs the
+issue arbiter, the three stages and the memories cycle by cycle, with the forwarding paths above
+and no others. Its arbiter takes any ready request in any cycle, so every fixed priority is
+covered.
+
+Both models check:
+
+- ownership: every hold entry in use has exactly one owner (a domain head or one predecessor),
+  free slots are not referenced, and every outstanding entry has a live timeout entry;
+- data: a matched return or discard belongs to the packet that holds the slot, and an expiry
+  applies to the packet that pushed the entry;
+- order: when a packet leaves in order, every earlier packet of its domain has left, was dropped
+  and counted, or was skipped by a timeout, and every held, outstanding or token packet is
+  consumed exactly at the expected sequence number;
+- no uncounted loss: every packet is in exactly one place (in flight, a hold entry, the host, an
+  egress queue) until it leaves or is counted once, and the cell charges add up;
+- deadlock: every state has an enabled rule.
+
+The pipeline model also checks that stage 2 always sees the same domain state, hold entry and
+link as an atomic execution of the operations in issue order, and that the memories equal that
+state whenever the pipeline is empty.
+
+The models leave out the following, which is checked elsewhere or follows from the numbers above:
+
+- the widths. Sequence numbers, counts and epochs are small, and the models bound the span of a
+  domain instead of its timing, which stands for the timeout limit;
+- time. Expiry is a nondeterministic event at the oldest timeout entry;
+- frames of more than one cell in the final runs, the table generation and the ports;
+- the host's 100 ms bound on late tags, which the models state as a guard that no epoch is reused
+  while a tag or timeout entry still carries it;
+- egress in the pipeline model, where frames leave at stage 2 and charges other than holds and
+  return cells are not kept;
+- the tagger's own read-modify-write of the next sequence number;
+- deadlock as a liveness property. A check that the models can always drain to an empty state ran
+  past five minutes on the message model and was removed; every state having an enabled rule is
+  checked, together with the live timeout entry of every outstanding packet.
+
+Findings
+--------
+
+- A timeout can expire while the release of the packets ahead of it in its domain is still in
+  progress. Requiring the expired slot to be the head failed in the message model (case
+  ``timeout-behind-release``), so expiry makes the entry void in place.
+- A long run of drop tokens behind one outstanding packet is bounded only by the timeout. The
+  model's count overflowed when the span was not bounded (case ``drop-run-behind-cpu``), which is
+  why the count width is derived from the timeout limit.
+- A timeout entry popped in the cycle a new CPU packet takes an epoch still carries its epoch. In
+  the pipeline model an epoch reused in that cycle expired the new packet (case
+  ``timeout-in-flight-slot-reuse``). The 16-bit dispatch number cannot repeat within the FIFO
+  depth plus the pipeline, so the epoch of an entry in flight is never reused.
+
+Directed test cases
+-------------------
+
+Each counterexample found by the models is kept as a directed test of the tagger and reorder in
+``tests/cases/order/``, one YAML file per case, so that the RTL is run through the same sequence.
+
+.. code-block:: yaml
+
+   name: timeout-behind-release
+   origin: message model, assertion "timeout of a slot behind its head"
+   config: {timeout_cycles: 50000, domain_hold_limit: 128, total_hold_limit: 192}
+   events:
+     - {at: 0, ingress: {packet: C0, flow: 1, domain: 7, cells: 1, port: 1}}
+     - {at: 40, dispatch: {packet: C0, path: cpu}}
+     - {at: 50040, expire: {packet: C0}}
+   expect:
+     egress: {1: [B1, C2-late]}
+     counters: {timeout: 2, late_return: 1}
+
+.. list-table:: Test case fields
+   :header-rows: 1
+
+   * - Key
+     - Meaning
+   * - name, origin
+     - case name and the model run and check it comes from
+   * - config
+     - register values: ``timeout_cycles`` (core cycles, the testbench sets the timeout register
+       to match), hold limits in cells, optional ``egress_cap`` and ``return_cells``
+   * - events
+     - list in time order, each with ``at`` (core cycle) and one action
+   * - ingress
+     - packet name, flow, domain, cells and port. The tagger gives it the next sequence number
+   * - dispatch
+     - path of a packet: ``bypass``, ``cpu`` or ``drop``
+   * - return, discard
+     - host message with the packet's tag. ``tag: stale`` sends the tag of an earlier use of the
+       slot
+   * - expire
+     - the cycle at which the packet's timeout entry must expire (dispatch cycle plus the
+       timeout), checked by the testbench
+   * - expect.egress
+     - per port, the packet names in egress order. A ``-late`` suffix marks the late flag
+   * - expect.counters
+     - every counter that must be non-zero at the end, all others must be zero. Names:
+       ``timeout``, ``late_return``, ``late_return_drop``, ``late_discard``, ``host_discard``,
+       ``hold_overflow``, ``cpu_queue_drop``, ``egress_drop``, ``policy_drop``
+   * - expect.trace
+     - optional count of sequence-fault trace records
