@@ -328,6 +328,11 @@ The expected result of every packet is computed by the reference model
 each dispatched packet against the generation it reports, its context, the
 ingress order and a generation that never decreases. It also checks the ECC
 counters against the model's counts, every write-back word against the
-corrected word of the generation being read, every readback, the drain bound
-and that no merge decision falls inside a window. A wrong expected rule for
-one packet (+corrupt) makes the run fail.
+corrected word of the generation being read, every readback, the drain bound,
+that no merge decision falls inside a window and that each walker answers in
+request order. One option adds a tree word without its partner to the last
+commit and expects exactly one count_tree_lone. A wrong expected rule for one
+packet (+corrupt) makes the run fail.
+
+The testbench does not reset the unit during traffic, and it does not drive
+upd_we and rb_req in one cycle.
