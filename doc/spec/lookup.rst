@@ -168,18 +168,20 @@ No decision can occur inside a window, so every packet reads the action words
 of the same generation as its engine results.
 
 Tree words are written to the walker copies selected by upd_walkers as whole
-rows, because the walker write port has no word enable. The unit holds a tree
-word until its partner arrives. Word 0 and word 1 of one row, with the same
-upd_walkers, must be written in consecutive writes (idle cycles between them
-are allowed), in either order. A tree word whose partner does not follow as
-the next write, or that is still held when the window ends, is dropped and
-pulses count_tree_lone.
+rows, because the walker write port has no word enable. The unit holds one
+tree word for each walker copy until its partner arrives, so one copy can
+take a flipped word and the other a clean one. Word 0 and word 1 of one row
+must be consecutive tree writes to the same copy (idle cycles and writes to
+the other copy alone may come between them), in either order. A tree word
+whose partner is not the next tree write to its copy, or that is still held
+when another table is written or the window ends, is dropped and pulses
+count_tree_lone.
 
 A readback (rb_req with rb_table and rb_addr) is accepted in any granted
 cycle without upd_we. rb_valid is high three cycles later with the codeword
-as stored. The walker copies have no read port, so a readback of table 0
-returns the word 0x3 (data bits 0 and 1 set, check bits zero), which decodes
-as a double error.
+as stored. A readback of table 0 reads the row from walker copy 0 through the
+walker's read port, which the walker lends while it is held idle, and returns
+the addressed word of that row.
 
 ======================  =============================================================
 Request pair            Outcome

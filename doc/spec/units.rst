@@ -63,7 +63,7 @@ disp_error      1      an engine reported an error (path is CPU)
 disp_no_match   1      no valid result (path is CPU)
 disp_ctx        576    the packet's context
 disp_gen        8      table generation seen by the lookups
-disp_engines    45     engine_result_t for tree, flow and destination
+disp_engines    42     engine_result_t for tree, flow and destination
 ==============  =====  ========================================================
 
 Table write port (host port to lookup)

@@ -416,9 +416,7 @@ class Slice:
     def readback(self, table: int, word_addr: int) -> tuple[int, int]:
         """Table readback: (codeword as stored, status 0 clean, 1 single, 2 double)."""
         Tables.check_address(table, word_addr)
-        # the walker copies have no read port
-        if table == TREE:
-            return (1 << 72) - 1, 2
+        # a tree readback reads walker copy 0
         codeword = self.tables.read_word(table, word_addr)
         _, status = ecc.decode(codeword)
         return codeword, {'clean': 0, 'single': 1, 'double': 2}[status]

@@ -18,6 +18,10 @@ module tree_walker
 
   input  logic         hold,
   output logic         idle,
+  input  logic         rb_re,
+  input  logic [9:0]   rb_addr,
+  output logic [143:0] rb_row,
+
   input  logic         tw_we,
   input  logic [9:0]   tw_addr,
   input  logic [143:0] tw_data,
@@ -123,9 +127,11 @@ module tree_walker
   assign step    = read_valid && !redirect;
   assign outcome = {operand_b >= node.word0.thr_b, operand_a >= node.word0.thr_a};
 
-  assign other_addr  = replay_valid ? replay_addr : 10'd0;
+  // a table readback uses the read port only while the walker is held idle
+  assign other_addr  = replay_valid ? replay_addr : rb_re ? rb_addr : 10'd0;
   assign read_addr   = step ? {node.word1.child_base, outcome & {2{!read_header}}} : other_addr;
-  assign read_enable = step || replay_valid || start;
+  assign read_enable = step || replay_valid || start || rb_re;
+  assign rb_row      = node;
 
   // request side
   assign req_ready = running && !pending_valid && !hold;
@@ -161,7 +167,7 @@ module tree_walker
       read_valid   <= 1'b0;
       replay_valid <= 1'b0;
     end else begin
-      read_valid   <= read_enable;
+      read_valid   <= read_enable && !rb_re;
       replay_valid <= replay;
     end
   end

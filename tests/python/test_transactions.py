@@ -135,14 +135,19 @@ def test_tree_words_reach_both_copies():
         assert stored(model, 7, walker) == secded_encode(0xABCDEF)
 
 
-def test_tree_readback_all_ones():
-    """Lookup unit, Commit window: a readback of table 0 returns all ones, a double error."""
+def test_tree_readback_reads_copy_0():
+    """Interface, Collisions and lookup unit, Commit window: a readback of table 0 returns
+    the codeword stored in walker copy 0, with its status."""
     model = Slice()
     stage(model, 1, [(TREE, 6, 0x1234), (TREE, 7, 0xABCDEF)])
     model.commit(1, 2)
-    ones = (1 << 72) - 1
-    assert readback(model, TREE, 7) == (ones, 2)
-    assert readback(model, TREE, 0) == (ones, 2)
+    assert readback(model, TREE, 7) == (secded_encode(0xABCDEF), 0)
+    assert readback(model, TREE, 6) == (secded_encode(0x1234), 0)
+    model.write_register(PATTERN0, 0x3)
+    model.write_register(INJECT, 0b011)
+    stage(model, 2, [(TREE, 6, 0x55), (TREE, 7, 0x66)])
+    model.commit(2, 2)
+    assert readback(model, TREE, 6) == (flip(secded_encode(0x55), 0, 1), 2)
 
 
 def test_all_ones_is_a_codeword():
@@ -151,14 +156,6 @@ def test_all_ones_is_a_codeword():
     ones = (1 << 72) - 1
     assert secded_encode((1 << 64) - 1) == ones
     assert ecc.decode(ones) == ((1 << 64) - 1, "clean")
-
-
-def test_tree_readback_word_decodes_as_double():
-    """Lookup unit, Commit window: the readback word of table 0 decodes as a double error."""
-    from npmodel import ecc
-    model = Slice()
-    codeword, _ = model.readback(TREE, 0)
-    assert ecc.decode(codeword)[1] == "double"
 
 
 @pytest.mark.parametrize("writes", [

@@ -131,8 +131,11 @@ module lookup_top
   logic [CTX_W-1:0]  res_tag [2];
   logic [RULE_W-1:0] res_rule [2];
   logic [1:0]        tw_we;
-  logic [9:0]        tw_addr;
-  logic [143:0]      tw_data;
+  logic [1:0][9:0]   tw_addr;
+  logic [1:0][143:0] tw_data;
+  logic              tree_rb_re;
+  logic [9:0]        tree_rb_addr;
+  logic [1:0][143:0] tree_rb_row;
   logic [1:0]        walker_idle;
   logic [1:0]        walker_wb_valid;
   logic [9:0]        walker_wb_addr [2];
@@ -154,8 +157,11 @@ module lookup_top
       .res_rule   (res_rule[w]),
       .res_error  (res_error[w]),
       .tw_we      (tw_we[w]),
-      .tw_addr    (tw_addr),
-      .tw_data    (tw_data),
+      .tw_addr    (tw_addr[w]),
+      .tw_data    (tw_data[w]),
+      .rb_re      (tree_rb_re && w == 0),
+      .rb_addr    (tree_rb_addr),
+      .rb_row     (tree_rb_row[w]),
       .idle       (walker_idle[w]),
       .hold       (granted),
       .wb_valid   (walker_wb_valid[w]),
@@ -312,6 +318,9 @@ module lookup_top
     .tw_we        (tw_we),
     .tw_addr      (tw_addr),
     .tw_data      (tw_data),
+    .tree_rb_re   (tree_rb_re),
+    .tree_rb_addr (tree_rb_addr),
+    .tree_rb_row  (tree_rb_row[0]),
     .table_we     (table_we),
     .table_re     (table_re),
     .table_addr   (table_addr),

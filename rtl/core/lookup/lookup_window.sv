@@ -29,10 +29,13 @@ module lookup_window
   output logic [71:0]        rb_word,
   output logic               tree_lone,
 
-  // tree rows to the walker copies
+  // tree rows to the walker copies, and readback of copy 0
   output logic [1:0]         tw_we,
-  output logic [9:0]         tw_addr,
-  output logic [143:0]       tw_data,
+  output logic [1:0][9:0]    tw_addr,
+  output logic [1:0][143:0]  tw_data,
+  output logic               tree_rb_re,
+  output logic [9:0]         tree_rb_addr,
+  input  logic [143:0]       tree_rb_row,
 
   // flow, destination and action tables
   output logic [2:0]         table_we,
@@ -71,12 +74,12 @@ module lookup_window
           if (inflight == '0 && !offering && &walkers_idle)
             state <= GRANT;
         default: begin
-          if (upd_we && upd_bump_gen)
+          if (upd_bump_gen)
             bump <= 1'b1;
           if (release_window) begin
             state <= OPEN;
             bump  <= 1'b0;
-            if (bump || (upd_we && upd_bump_gen))
+            if (bump || upd_bump_gen)
               gen <= gen + 1'b1;
           end
         end
@@ -99,56 +102,63 @@ module lookup_window
       table_re[rb_table - 2'd1] = 1'b1;
   end
 
-  // tree words are paired into rows; a word whose partner does not follow is dropped
-  logic        pending;
-  logic [9:0]  pending_row;
-  logic        pending_word;
-  logic [1:0]  pending_walkers;
-  logic [71:0] pending_data;
-  logic        tree_write;
-  logic        partner;
+  // tree words are paired into rows per walker copy, so that a copy can take
+  // a flipped word and the other a clean one; a word whose partner is not the
+  // next tree write to its copy, or that is held when another table is
+  // written or the window closes, is dropped
+  logic              tree_write;
+  logic [1:0]        pending, pending_word, partner, lone;
+  logic [1:0][9:0]   pending_row;
+  logic [1:0][71:0]  pending_data;
 
   assign tree_write = write && upd_table == TABLE_TREE[1:0];
-  assign partner    = pending && pending_row == upd_addr[10:1] &&
-                      pending_word != upd_addr[0] && pending_walkers == upd_walkers;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      partner[w] = tree_write && upd_walkers[w] && pending[w] &&
+                   pending_row[w] == upd_addr[10:1] && pending_word[w] != upd_addr[0];
+      lone[w]    = pending[w] && ((tree_write && upd_walkers[w] && !partner[w]) ||
+                                  (write && !tree_write) || release_window);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending   <= 1'b0;
+      pending   <= '0;
       tw_we     <= '0;
       tree_lone <= 1'b0;
     end else begin
-      tw_we     <= '0;
-      tree_lone <= 1'b0;
-      if (tree_write && partner) begin
-        pending <= 1'b0;
-        tw_we   <= upd_walkers;
-      end else if (tree_write) begin
-        pending   <= 1'b1;
-        tree_lone <= pending;
-      end else if (pending && (write || release_window)) begin
-        pending   <= 1'b0;
-        tree_lone <= 1'b1;
+      tw_we     <= partner;
+      tree_lone <= |lone;
+      for (int w = 0; w < 2; w++) begin
+        if (partner[w]) pending[w] <= 1'b0;
+        else if (tree_write && upd_walkers[w]) pending[w] <= 1'b1;
+        else if (lone[w]) pending[w] <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tree_write && !partner) begin
-      pending_row     <= upd_addr[10:1];
-      pending_word    <= upd_addr[0];
-      pending_walkers <= upd_walkers;
-      pending_data    <= upd_word;
-    end
-    if (tree_write && partner) begin
-      tw_addr <= pending_row;
-      tw_data <= upd_addr[0] ? {upd_word, pending_data} : {pending_data, upd_word};
+    for (int w = 0; w < 2; w++) begin
+      if (tree_write && upd_walkers[w] && !partner[w]) begin
+        pending_row[w]  <= upd_addr[10:1];
+        pending_word[w] <= upd_addr[0];
+        pending_data[w] <= upd_word;
+      end
+      if (partner[w]) begin
+        tw_addr[w] <= pending_row[w];
+        tw_data[w] <= upd_addr[0] ? {upd_word, pending_data[w]} : {pending_data[w], upd_word};
+      end
     end
   end
 
-  // readback, three cycles after the request
-  logic       read1, read2;
+  // readback, three cycles after the request; a tree readback reads copy 0
+  logic       read1, read2, read_word1;
   logic [1:0] read_table1, read_table2;
+  logic [71:0] tree_word;
+
+  assign tree_rb_re   = granted && rb_req && rb_table == TABLE_TREE[1:0];
+  assign tree_rb_addr = rb_addr[10:1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -162,13 +172,14 @@ module lookup_window
     end
   end
 
-  // the walker copies have no read port, so a tree readback returns a word that
-  // decodes as uncorrectable
   always_ff @(posedge clk) begin
     read_table1 <= rb_table;
     read_table2 <= read_table1;
+    read_word1  <= rb_addr[0];
+    if (read1)
+      tree_word <= read_word1 ? tree_rb_row[143:72] : tree_rb_row[71:0];
     if (read2)
-      rb_word <= read_table2 == TABLE_TREE[1:0] ? 72'h3 : table_rdata[read_table2 - 2'd1];
+      rb_word <= read_table2 == TABLE_TREE[1:0] ? tree_word : table_rdata[read_table2 - 2'd1];
   end
 
 endmodule

@@ -19,8 +19,6 @@ from npmodel.packet import parse  # noqa: E402
 from npmodel.tables import (ACTION, DEST, DEST_HALF, FLOW, FLOW_HALF, TREE, Tables, action_word,  # noqa: E402
                             dest_rows, dest_word, flow_rows, flow_words, node_words)
 
-# a tree readback returns this word, which decodes as a double error
-TREE_READBACK = 0x3
 
 
 # frames
@@ -287,14 +285,15 @@ def main():
         for words in commits:
             handle.write(f'{len(words):x}\n')
 
-    # readbacks after each commit: a few written words of the flow, destination and action tables
+    # readbacks after each commit: a few written words of the flow, destination and action
+    # tables, and the tree header word of walker copy 0
     with open(os.path.join(args.out, 'readback.hex'), 'w') as handle:
         for number, words in enumerate(commits):
             picks = [w for w in words if w[0] != TREE]
             picks = rng.sample(picks, min(4, len(picks)))
             picks.append((TREE, 2 * header_base, 1, None))
             for table, addr, walkers, _ in picks:
-                expect = TREE_READBACK if table == TREE else images[number + 1].read_word(table, addr)
+                expect = images[number + 1].read_word(table, addr)
                 handle.write(f'{number:x} {table:x} {addr:x} {expect:018x}\n')
 
     # write-back words: every word of a row that holds a corrected word, per generation

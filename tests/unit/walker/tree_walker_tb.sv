@@ -27,6 +27,9 @@ module tree_walker_tb;
   logic         wb_lost;
   logic         ecc_single;
   logic         ecc_double;
+  logic         rb_re   = 1'b0;
+  logic [9:0]   rb_addr = '0;
+  logic [143:0] rb_row;
 
   always #10 clk = ~clk;
 
