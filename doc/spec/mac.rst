@@ -179,10 +179,12 @@ Transmit path
 Transmit bridge
 ~~~~~~~~~~~~~~~
 
-The transmit FIFO is a ``tw_ram_2c`` of 512 rows of 72 bits (two EBR),
-written on ``core_clk`` and read on ``tx_clk``. Each 128-bit beat becomes two
-rows, the low half in the cycle of ``tx_wr`` and the high half in the next
-cycle. An eop beat of eight bytes or fewer writes only one row. This is why
+The transmit FIFO is a ``tw_ram_2c`` of 512 rows of 72 bits (two EBR) with
+its output register (``OUTREG = 1``), written on ``core_clk`` and read on
+``tx_clk``. A row read in one cycle is shown from the second cycle after it
+and held until the second cycle after the next read. Each 128-bit beat
+becomes two rows, the low half in the cycle of ``tx_wr`` and the high half in
+the next cycle. An eop beat of eight bytes or fewer writes only one row. This is why
 the core may write at most one beat every two cycles, which still gives
 400 MB/s. The FIFO holds 4,096 bytes, and a frame of 1,522 bytes takes 191
 rows.
@@ -357,28 +359,29 @@ The port was synthesized alone with yosys ``synth_ecp5`` and placed and
 routed with ``nextpnr-ecp5 --85k --package CABGA554 --speed 7
 --out-of-context --placer static``, with ``rx_clk`` and ``tx_clk``
 constrained to 167 MHz and ``core_clk`` to 67 MHz, a third above their
-operating frequencies. The figures are from run 11 of the MAC out-of-context
-timing record, and ``make -C tests/unit/mac ooc`` repeats the run.
+operating frequencies. The figures are from run 12 of the MAC out-of-context
+timing record, seeds 1 to 3, and ``make -C tests/unit/mac ooc SEED=n``
+repeats one seed. The clock figures give the lowest of the three seeds.
 
 ==============  ==========  ===========  ======================================
 Item            Result      Target       Note
 ==============  ==========  ===========  ======================================
-LUT4            808         2,000        686 logic, 116 in 58 CCU2C, 4 RAM
-flip-flops      1,013
-EBR             6           6            4 receive, 2 transmit
-rx_clk          176.0 MHz   167 MHz      met
-core_clk        150.7 MHz   67 MHz       met
-tx_clk          163.7 MHz   167 MHz      missed, EBR output (below)
+LUT4            808         2,000        686 logic, 116 in 58 CCU2C, 6 RAM
+flip-flops      944
+EBR             6           6            4 receive, 2 transmit with OUTREG
+rx_clk          179.3 MHz   167 MHz      met on all three seeds, up to 192.0
+core_clk        157.4 MHz   67 MHz       met on all three seeds
+tx_clk          177.8 MHz   167 MHz      met on all three seeds, up to 194.8
 ==============  ==========  ===========  ======================================
 
-The transmit clock misses its target on the path from the transmit FIFO's
-EBR output to the register that takes the row. The EBR is used without its
-output register, as ``tw_ram_2c`` defines it, and its clock-to-output time
-is 5.05 ns of the 5.99 ns period, so the path passes or fails with the length
-of one route (1.06 ns in this run). At the operating 125 MHz it has 1.9 ns
-of slack. With the EBR output register enabled, which ``tw_ram_2c`` does not
-offer, the same design reached 191 MHz on the transmit clock in a trial run,
-so the fix lies in the memory wrapper rather than in the MAC.
+The transmit FIFO's EBR takes 5.05 ns from its clock to its data output
+when its output register is unused, which left one route of the 5.99 ns
+cycle and missed the target on the transmit clock (163.7 MHz in run 11). The
+block's own output register now takes the row, and no clock's worst path
+starts at an EBR output in run 12. The transmit clock is limited by the
+transmit MAC's end-of-row decode and frame start, the receive clock by the
+bridge's row and free-row checks. Both are fabric logic with routing about
+two thirds of the path.
 
 Verification
 ------------
@@ -423,11 +426,21 @@ In the reset phases a frame may be missing only if it was in a FIFO when the
 flush began or was on the line during a reset. Any other missing, repeated,
 reordered or altered frame fails the test.
 
+The memory wrapper with its output register has a testbench of its own
+(``tb_ram_outreg``), run in Icarus on the behavioural wrapper and on the ECP5
+wrapper with a model of the DP16KD 512 x 36 mode. It writes every row and
+checks 4,000 reads with random idle cycles, each row in the second cycle
+after its read and while it is held. ``bram_pins.py`` compares the data and
+address pins of the hand-placed blocks with those yosys gives the inferred
+memory. The MAC testbench also passes with the ECP5 wrapper and the model.
+
 Known limits
 ------------
 
-* The transmit clock misses the out-of-context target of 167 MHz (163.7 MHz),
-  as given above.
+* The transmit FIFO's blocks are placed by hand in the ECP5 memory wrapper,
+  because yosys does not map the EBR output register. Their pin order is that
+  of the yosys mapping, checked against it and against the project's own cell
+  model, but no vendor model of DP16KD was available to simulate them.
 * A flush discards committed frames that the core has not read. The core
   sees ``rx_in_reset`` but no count of them.
 * Frames that start while the receive side is stopped by a core reset are

@@ -35,7 +35,7 @@ module mac_tx_bridge (
   logic [8:0]  ram_waddr, ram_raddr;
   logic [71:0] ram_wdata, ram_rdata;
 
-  tw_ram_2c #(.WIDTH(72), .DEPTH(512)) ram (
+  tw_ram_2c #(.WIDTH(72), .DEPTH(512), .OUTREG(1'b1)) ram (
     .wclk(core_clk), .we(ram_we), .waddr(ram_waddr), .wdata(ram_wdata),
     .rclk(tx_clk), .re(row_read), .raddr(ram_raddr), .rdata(ram_rdata)
   );
@@ -134,17 +134,10 @@ module mac_tx_bridge (
   assign frame_ready = !read_stop && write_tx != read;
   assign ram_raddr   = read[8:0];
 
-  // the block output is registered once more because its clock-to-output
-  // time leaves too little of the 125 MHz cycle for the row logic
-  logic fetched;
-
-  always_ff @(posedge tx_clk) begin
-    fetched <= row_read;
-    if (fetched) begin
-      row_data <= ram_rdata[63:0];
-      row_eop  <= ram_rdata[70];
-      row_last <= ram_rdata[66:64];
-    end
-  end
+  // the block's own output register holds each row from the second cycle
+  // after its read until the cycle after the next read
+  assign row_data = ram_rdata[63:0];
+  assign row_eop  = ram_rdata[70];
+  assign row_last = ram_rdata[66:64];
 
 endmodule

@@ -1,6 +1,7 @@
 module tw_ram_2c #(
-  parameter int WIDTH = 72,
-  parameter int DEPTH = 512
+  parameter int WIDTH  = 72,
+  parameter int DEPTH  = 512,
+  parameter bit OUTREG = 1'b0
 ) (
   input  logic                     wclk,
   input  logic                     we,
@@ -13,10 +14,11 @@ module tw_ram_2c #(
 );
 
   logic [WIDTH-1:0] mem [DEPTH];
+  logic [WIDTH-1:0] word;
 
   initial begin
     for (int i = 0; i < DEPTH; i++) mem[i] = '0;
-    rdata = '0;
+    word = '0;
   end
 
   always_ff @(posedge wclk) begin
@@ -24,7 +26,20 @@ module tw_ram_2c #(
   end
 
   always_ff @(posedge rclk) begin
-    if (re) rdata <= mem[raddr];
+    if (re) word <= mem[raddr];
+  end
+
+  // output register, loaded every cycle
+  if (OUTREG) begin : output_register
+    logic [WIDTH-1:0] held;
+
+    initial held = '0;
+
+    always_ff @(posedge rclk) held <= word;
+
+    assign rdata = held;
+  end else begin : no_output_register
+    assign rdata = word;
   end
 
 endmodule

@@ -5,19 +5,21 @@ import pytest
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
-BINARY = os.path.join(ROOT, "build", "mac", "sim", "Vtb_mac")
-RESET = os.path.join(ROOT, "build", "mac", "sim", "tb_mac_reset.vvp")
+BUILD = os.environ.get("MAC_BUILD", os.path.join(ROOT, "build", "mac", "sim"))
+BINARY = os.path.join(BUILD, "Vtb_mac")
+RESET = os.path.join(BUILD, "tb_mac_reset.vvp")
+RAM = {kind: os.path.join(BUILD, f"ram_{kind}.vvp") for kind in ("behav", "ecp5")}
 
 
 @pytest.fixture(scope="module")
 def binary():
-    subprocess.run(["make", "-C", HERE, BINARY], check=True, capture_output=True)
+    subprocess.run(["make", "-C", HERE, f"BUILD={BUILD}", BINARY], check=True, capture_output=True)
     return BINARY
 
 
 @pytest.fixture(scope="module")
 def reset_image():
-    subprocess.run(["make", "-C", HERE, RESET], check=True, capture_output=True)
+    subprocess.run(["make", "-C", HERE, f"BUILD={BUILD}", RESET], check=True, capture_output=True)
     return RESET
 
 
@@ -45,3 +47,27 @@ def test_mac_port_known_after_reset(reset_image):
 def test_mac_port_reset_check_catches_unknown(reset_image):
     code, output = run("vvp", "-n", reset_image, "+plant")
     assert code != 0 and "unknown control output" in output, output
+
+
+@pytest.mark.parametrize("kind", ["behav", "ecp5"])
+def test_ram_output_register(kind):
+    subprocess.run(["make", "-C", HERE, f"BUILD={BUILD}", RAM[kind]], check=True, capture_output=True)
+    code, output = run("vvp", "-n", RAM[kind])
+    assert code == 0 and "PASS" in output, output
+    code, output = run("vvp", "-n", RAM[kind], "+plant")
+    assert code != 0 and "ERROR row 37" in output, output
+
+
+def test_ram_block_pins(tmp_path):
+    code, output = run("python3", os.path.join(HERE, "bram_pins.py"))
+    assert code == 0 and "PASS" in output, output
+
+    # the check must see two read data bits swapped
+    wrapper = os.path.join(ROOT, "rtl", "tech", "ecp5", "tw_ram_2c.sv")
+    text = open(wrapper).read()
+    swapped = text.replace(".DOA0(dout[0]), .DOA1(dout[1])", ".DOA0(dout[1]), .DOA1(dout[0])")
+    assert swapped != text
+    planted = tmp_path / "tw_ram_2c.sv"
+    planted.write_text(swapped)
+    code, output = run("python3", os.path.join(HERE, "bram_pins.py"), "--wrapper", str(planted))
+    assert code != 0 and "DOA0" in output, output

@@ -1,0 +1,71 @@
+(* blackbox *)
+module DP16KD #(
+  parameter DATA_WIDTH_A = 18,
+  parameter DATA_WIDTH_B = 18,
+  parameter REGMODE_A = "NOREG",
+  parameter REGMODE_B = "NOREG",
+  parameter RESETMODE = "SYNC",
+  parameter ASYNC_RESET_RELEASE = "SYNC",
+  parameter CSDECODE_A = "0b000",
+  parameter CSDECODE_B = "0b000",
+  parameter WRITEMODE_A = "NORMAL",
+  parameter WRITEMODE_B = "NORMAL",
+  parameter GSR = "ENABLED"
+) (
+  input  DIA0, DIA1, DIA2, DIA3, DIA4, DIA5, DIA6, DIA7, DIA8,
+  input  DIA9, DIA10, DIA11, DIA12, DIA13, DIA14, DIA15, DIA16, DIA17,
+  input  ADA0, ADA1, ADA2, ADA3, ADA4, ADA5, ADA6, ADA7, ADA8,
+  input  ADA9, ADA10, ADA11, ADA12, ADA13, CEA, OCEA, CLKA, WEA,
+  input  RSTA, CSA0, CSA1, CSA2, DIB0, DIB1, DIB2, DIB3, DIB4,
+  input  DIB5, DIB6, DIB7, DIB8, DIB9, DIB10, DIB11, DIB12, DIB13,
+  input  DIB14, DIB15, DIB16, DIB17, ADB0, ADB1, ADB2, ADB3, ADB4,
+  input  ADB5, ADB6, ADB7, ADB8, ADB9, ADB10, ADB11, ADB12, ADB13,
+  input  CEB, OCEB, CLKB, WEB, RSTB, CSB0, CSB1, CSB2,
+  output DOA0, DOA1, DOA2, DOA3, DOA4, DOA5, DOA6, DOA7, DOA8,
+  output DOA9, DOA10, DOA11, DOA12, DOA13, DOA14, DOA15, DOA16, DOA17,
+  output DOB0, DOB1, DOB2, DOB3, DOB4, DOB5, DOB6, DOB7, DOB8,
+  output DOB9, DOB10, DOB11, DOB12, DOB13, DOB14, DOB15, DOB16, DOB17
+);
+
+  // 512 x 36 mode only, with the pin order of the yosys mapping: written
+  // lanes on DIA then DIB, read data on DOA then DOB
+  wire [35:0] write_data   = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+                              DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
+  wire [3:0]  write_lanes  = {ADA3, ADA2, ADA1, ADA0};
+  wire [8:0]  write_row    = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5};
+  wire [8:0]  read_row     = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5};
+
+  reg  [35:0] mem [0:511];
+  reg  [35:0] latch, held;
+  wire [35:0] read_data = REGMODE_B == "OUTREG" ? held : latch;
+
+  integer i, lane;
+  initial begin
+    if (DATA_WIDTH_A != 36 || DATA_WIDTH_B != 36 || REGMODE_A != REGMODE_B)
+      $fatal(1, "DP16KD model: only the 512 x 36 mode with one REGMODE is modelled");
+    for (i = 0; i < 512; i = i + 1) mem[i] = 36'd0;
+    latch = 36'd0;
+    held  = 36'd0;
+  end
+
+  always @(posedge CLKA) begin
+    if (CEA && WEA) begin
+      for (lane = 0; lane < 4; lane = lane + 1)
+        if (write_lanes[lane]) mem[write_row][9*lane +: 9] <= write_data[9*lane +: 9];
+    end
+  end
+
+  always @(posedge CLKB) begin
+    if (CEB) latch <= mem[read_row];
+    if (OCEB) held <= latch;
+  end
+
+  always @(posedge CLKB) begin
+    if (RSTA || RSTB || {CSA2, CSA1, CSA0, CSB2, CSB1, CSB0} != 6'd0 || WEB)
+      $fatal(1, "DP16KD model: reset, chip select and port B writes are not modelled");
+  end
+
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0,
+          DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = read_data;
+
+endmodule

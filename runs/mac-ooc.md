@@ -1,6 +1,6 @@
 # MAC port out-of-context timing
 
-`rgmii_mac_port` alone, yosys `synth_ecp5` and `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static`, with `rx_clk` and `tx_clk` constrained to 167 MHz and `core_clk` to 67 MHz (a third above 125 MHz and 50 MHz). `make -C tests/unit/mac ooc` runs it. nextpnr exits with an error while any clock misses, so the make target fails in run 11 as it stands.
+`rgmii_mac_port` alone, yosys `synth_ecp5` and `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static`, with `rx_clk` and `tx_clk` constrained to 167 MHz and `core_clk` to 67 MHz (a third above 125 MHz and 50 MHz). `make -C tests/unit/mac ooc SEED=n` runs one seed, and the three seeds of run 12 ran side by side with `--threads 1` after the netlist was made once. nextpnr exits with an error while any clock misses, so the make target failed in run 11 and passes in run 12.
 
 ## Runs
 
@@ -20,7 +20,7 @@ Post-route figures in MHz. Each row changed only the RTL named.
 | 10 | commit publish from a flag instead of a compare | 169.6 | 166.7 | 146.6 | tx: EBR output |
 | 11 | plain synchronizers moved to `tw_sync`, event count update rewritten | 176.0 | 163.7 | 150.7 | tx: EBR output |
 
-Run 11 is the tree as delivered: 686 LUT4, 58 CCU2C, 1 TRELLIS_DPR16X4, 1,013 flip-flops, 6 DP16KD (808 LUT4 in nextpnr's count with carry and RAM LUTs).
+Runs 1 to 11 used the default seed. Run 11 is the tree before the output register was added: 686 LUT4, 58 CCU2C, 1 TRELLIS_DPR16X4, 1,013 flip-flops, 6 DP16KD (808 LUT4 in nextpnr's count with carry and RAM LUTs).
 
 ## Receive clock
 
@@ -41,6 +41,39 @@ The EBR is used without its output register, which is how `tw_ram_2c` is defined
 
 At the operating 125 MHz the path has 1.9 ns of slack.
 
+## Run 12: output register in the memory wrapper
+
+`tw_ram_2c` has an `OUTREG` parameter, zero by default so that the receive FIFO and the trace FIFO keep their one-cycle read. With `OUTREG = 1` the read takes two cycles, and each row is held from the second cycle after its read until the second cycle after the next one. The behavioral wrapper adds a register loaded every cycle from the read latch. yosys 0.69 maps no EBR output register (its ECP5 block RAM library sets `REGMODE` to `NOREG`), so the ECP5 wrapper places one DP16KD per 36 bits in its 512 x 36 mode with `REGMODE_A` and `REGMODE_B` set to `OUTREG` and `OCEA`, `OCEB` tied high. The pins follow the yosys 512 x 36 mapping that the inferred blocks use.
+
+The transmit bridge sets `OUTREG = 1` and drops the fabric row register that run 2 had put after the block. That register took the row in the second cycle after the read, exactly as the block's own register now does, so the transmit MAC sees the same timing and needed no change. The netlist has the two transmit blocks at `REGMODE_A = REGMODE_B = "OUTREG"`, the four receive blocks at `NOREG`, and 69 fewer flip-flops (944 against 1,013: the 68 row bits and the fetch flag). The LUT count is unchanged.
+
+The same netlist flow, run 11 RTL and run 12 RTL, seeds 1 to 3 side by side (MHz):
+
+| RTL | Seed | rx_clk | tx_clk | core_clk | Result |
+|---|---|---|---|---|---|
+| run 11 | 1 | 165.4 | 165.8 | 152.0 | fail, tx and rx |
+| run 11 | 2 | 179.1 | 167.1 | 145.2 | pass |
+| run 11 | 3 | 180.5 | 162.9 | 152.5 | fail, tx |
+| run 12 | 1 | 192.0 | 193.0 | 160.2 | pass |
+| run 12 | 2 | 185.0 | 177.8 | 159.4 | pass |
+| run 12 | 3 | 179.3 | 194.8 | 157.4 | pass |
+
+```
+Info: Max frequency for clock   'tx_clk': 177.75 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'core_clk': 159.39 MHz (PASS at 67.00 MHz)
+Info: Max frequency for clock   'rx_clk': 184.98 MHz (PASS at 167.00 MHz)
+```
+
+No EBR output starts a worst path any more. The transmit clock is now limited by fabric logic in the transmit MAC: the state and byte count through the end-of-row decode into the enable of the row shift register (5.13 and 5.18 ns in seeds 3 and 1), and the read pointer through the `frame_ready` compare into the start of a frame (5.63 ns in seed 2).
+
+The receive clock has no path of this kind. Its FIFO write port is registered and its read side runs on `core_clk`, where the worst path (read pointer, `rx_avail` and the next-address adder into the receive block's read address, 6.2 to 6.4 ns) has more than twice the margin needed. The rx_clk worst paths are fabric logic, with routing 3.3 to 3.7 ns of 5.2 to 5.6 ns: the receive MAC's byte index through the row compare carry chain into the enables of the bridge's frame state (seeds 1 and 3), and the commit pointer through the free-row adder into `room_empty` (seed 2). Its spread over the seeds (179 to 192 MHz here, 157 to 184 MHz over runs 6 to 11) is placement. Taking a registered first-byte flag from the receive MAC would remove the index compare from the first of these paths, and it was not tried.
+
+## Checks of the hand-placed blocks
+
+No simulation model of DP16KD is installed: the yosys ECP5 cell library declares it as a blackbox. `tests/unit/mac/dp16kd_model.sv` therefore models the 512 x 36 mode from the yosys mapping and the documented output register, and is read as a blackbox for synthesis. `tb_ram_outreg` writes all 512 rows and makes 4,000 reads with idle cycles between them, and checks every row in the second cycle after its read and while it is held. It passes on the behavioral wrapper and on the ECP5 wrapper with the model. It fails with `+plant` (one bit of one expected row flipped), and fails on the behavioral wrapper built with `OUTREG = 0`. `bram_pins.py` synthesizes the ECP5 wrapper both ways at 144 and 72 bits and compares the data and address pins of every block. It passes, and fails with DOA0 and DOA1 swapped in a copy of the wrapper. The MAC unit testbench also passes with the ECP5 wrapper and the model in place of the behavioral wrapper (both clock offsets, Verilator).
+
+These checks show that the placed blocks are wired as yosys wires its own blocks and behave as the model says. They do not show what the silicon does. nextpnr's own lowering of PDPW16KD puts DO[17:0] on DOB rather than DOA, so the two tools disagree about which output pins carry the low half of a 36-bit read, and neither was checked against the device. Every inferred block in the design depends on the yosys order too, so a fault there would show in every memory.
+
 ## Not checked
 
-Only the static placer and the default seed were run. Hold was not checked, because these runs print no hold analysis. The RGMII pin timing is outside an out-of-context run.
+Hold was not checked, because these runs print no hold analysis. The RGMII pin timing is outside an out-of-context run. The full-design flow reads `syn/ecp5_cells.sv`, which does not declare DP16KD yet. An elaboration of `napier_top` with read_slang stops at the unknown DP16KD, and gets past it when a declaration is supplied, so the top-level synthesis needs that declaration. The top level was not synthesized or placed with this change.
