@@ -265,7 +265,9 @@ module napier_core
     ev_amount = '0;
 
     // global counters, at 0x0020 + index
-    ev_valid[0]  = out_bypass;
+    // a bypass dropped at the egress queue counts as bypass too, so that packets
+    // read equal bypass, CPU and the dispatch drops together
+    ev_valid[0]  = out_bypass || out_queue_full != 0 || out_link_down != 0 || out_in_reset != 0;
     ev_valid[2]  = out_rule_drop;
     ev_valid[3]  = out_cpu_dropped;
     ev_valid[10] = count_no_match;

@@ -327,9 +327,11 @@ module egress
     end
   end
 
+  // the read runs a cycle ahead of the write, so a beat whose port went into
+  // reset in between is dropped here
   always_comb begin
     tx_wr = '0;
-    if (beat_valid) tx_wr[beat_port] = 1'b1;
+    if (beat_valid && !tx_in_reset[beat_port]) tx_wr[beat_port] = 1'b1;
   end
   assign tx_data  = rd_data;
   assign tx_sop   = beat_sop;

@@ -89,10 +89,16 @@ module fstore
     end
   end
 
-  // abort requests wait in one register for the free engine
+  // abort requests wait for the free engine in a queue of four, one per
+  // receive port, because a second abort can arrive during a long walk
+  localparam int ABORTS = 4;
+
   logic              abort_pending;
   logic [CELL_W-1:0] abort_head;
   logic [5:0]        abort_cells;
+  logic [CELL_W-1:0] abort_head_q  [ABORTS];
+  logic [5:0]        abort_cells_q [ABORTS];
+  logic [2:0]        abort_count;
 
   // free engine walks one chain a cell a cycle
   logic              walking;
@@ -106,19 +112,38 @@ module fstore
   assign take_free  = !sweeping && !walking && !abort_pending && free_valid;
   assign free_ready = take_free;
 
+  logic abort_push;
+  assign abort_push    = fs_abort && fs_abort_cells != 0;
+  assign abort_pending = abort_count != 0;
+  assign abort_head    = abort_head_q[0];
+  assign abort_cells   = abort_cells_q[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      abort_pending <= 1'b0;
-      abort_head    <= '0;
-      abort_cells   <= '0;
-    end else if (fs_abort && fs_abort_cells != 0) begin
-      abort_pending <= 1'b1;
-      abort_head    <= fs_abort_head;
-      abort_cells   <= fs_abort_cells;
-    end else if (take_abort) begin
-      abort_pending <= 1'b0;
+      abort_count <= '0;
+      for (int i = 0; i < ABORTS; i++) begin
+        abort_head_q[i]  <= '0;
+        abort_cells_q[i] <= '0;
+      end
+    end else begin
+      if (take_abort)
+        for (int i = 0; i < ABORTS - 1; i++) begin
+          abort_head_q[i]  <= abort_head_q[i + 1];
+          abort_cells_q[i] <= abort_cells_q[i + 1];
+        end
+      if (abort_push) begin
+        abort_head_q[abort_count - 3'(take_abort)]  <= fs_abort_head;
+        abort_cells_q[abort_count - 3'(take_abort)] <= fs_abort_cells;
+      end
+      abort_count <= abort_count + 3'(abort_push) - 3'(take_abort);
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst_n && abort_push && !take_abort && abort_count == 3'(ABORTS))
+      $error("%m: abort queue overflow, cells lost");
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -146,6 +171,9 @@ module fstore
 
   logic [CELL_W-1:0] push_value;
   assign push_value = walk_first ? walk_cell : chain_rdata;
+
+  logic [6:0] inflight;
+  logic       inflight_ok;
 
   // one-entry output register in front of the list
   logic              out_valid;
@@ -190,8 +218,6 @@ module fstore
   end
 
   // in-flight share
-  logic [6:0] inflight;
-  logic       inflight_ok;
 
   assign inflight_ok = inflight < 7'(INFLIGHT_CELLS);
 

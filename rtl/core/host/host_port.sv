@@ -51,6 +51,7 @@ module host_port
   input  logic          wb_valid,
   output logic          wb_ready,
   input  logic [1:0]    wb_table,
+  input  logic [1:0]    wb_walkers,
   input  logic [12:0]   wb_addr,
   input  logic [71:0]   wb_word,
 
@@ -88,7 +89,7 @@ module host_port
 
   typedef enum logic [3:0] {
     S_TYPE, S_LEN0, S_LEN1, S_PAYLOAD, S_EXEC, S_WAIT_REG, S_WAIT_ENGINE,
-    S_WAIT_READBACK, S_REPLY
+    S_WAIT_READBACK, S_STATUS, S_REPLY
   } state_e;
 
   state_e        state;
@@ -99,6 +100,8 @@ module host_port
   logic [7:0]    reply [16];
   logic [4:0]    reply_length;
   logic [4:0]    reply_index;
+  logic [15:0]   status_txn_q;
+  logic [7:0]    status_code_q;
 
   // payload fields
   wire [15:0] f_addr16  = {payload[1], payload[0]};
@@ -259,6 +262,8 @@ module host_port
       received     <= '0;
       reply_length <= '0;
       reply_index  <= '0;
+      status_txn_q <= '0;
+      status_code_q <= '0;
       for (i = 0; i < 16; i++) begin
         payload[i] <= '0;
         reply[i]   <= '0;
@@ -324,12 +329,19 @@ module host_port
           state        <= S_REPLY;
         end
         S_WAIT_ENGINE: if (status_valid) begin
+          status_txn_q  <= status_txn;
+          status_code_q <= status_code;
+          state         <= S_STATUS;
+        end
+        // the generation moves when the window closes, one cycle after
+        // the status
+        S_STATUS: begin
           reply[0] <= REPLY_COMMIT;
           reply[1] <= 8'd4;
           reply[2] <= 8'd0;
-          reply[3] <= status_txn[7:0];
-          reply[4] <= status_txn[15:8];
-          reply[5] <= status_code;
+          reply[3] <= status_txn_q[7:0];
+          reply[4] <= status_txn_q[15:8];
+          reply[5] <= status_code_q;
           reply[6] <= gen;
           reply_length <= 5'd7;
           reply_index  <= '0;
@@ -374,7 +386,7 @@ module host_port
     .busy(engine_busy), .discarded(txn_discard),
     .inject_arm(inject_control[0]), .inject_walkers(inject_control[2:1]),
     .inject_pattern, .inject_used,
-    .wb_valid, .wb_ready, .wb_table, .wb_addr, .wb_word, .wb_applied,
+    .wb_valid, .wb_ready, .wb_table, .wb_walkers, .wb_addr, .wb_word, .wb_applied,
     .upd_req, .upd_grant, .upd_we, .upd_table, .upd_addr, .upd_word, .upd_walkers,
     .upd_bump_gen, .rb_req, .rb_table, .rb_addr, .rb_valid, .rb_word
   );

@@ -41,6 +41,7 @@ module update_engine
   input  logic          wb_valid,
   output logic          wb_ready,
   input  logic [1:0]    wb_table,
+  input  logic [1:0]    wb_walkers,
   input  logic [12:0]   wb_addr,
   input  logic [71:0]   wb_word,
   output logic          wb_applied,
@@ -94,10 +95,14 @@ module update_engine
 
   state_e        state;
   logic [8:0]    index;
+  logic          write_now;
+  logic          inject_now;
+  logic          partial;
   logic          rb_pending;
   logic [1:0]    rb_table_q;
   logic [12:0]   rb_addr_q;
-  logic          inject_second;
+  logic          split, replay;
+  logic          split_now;
 
   wire accept_commit = commit_valid && open && !overflow && commit_txn == txn &&
                        commit_count == 16'(count) && !committing;
@@ -174,15 +179,57 @@ module update_engine
                      (begin_valid && open && !committing) ||
                      (abort_valid && open && !committing);
 
+  // ecc write-backs are taken only outside a window and wait here, because the
+  // lookup unit drops what it still holds when upd_grant rises. A tree row is
+  // taken whole before a window is asked for.
+  localparam int WB_DEPTH = 4;
+
+  logic [1:0]   wb_table_q   [WB_DEPTH];
+  logic [1:0]   wb_walkers_q [WB_DEPTH];
+  logic [12:0]  wb_addr_q    [WB_DEPTH];
+  logic [71:0]  wb_word_q    [WB_DEPTH];
+  logic [2:0]   wb_count;
+  logic [1:0]   wb_index;
+  logic         pair_open;
+  logic         wb_take, wb_row_start, wb_last;
+
+  assign wb_row_start = wb_table == 2'(TABLE_TREE) && !wb_addr[0];
+  assign wb_ready     = state == IDLE &&
+                        (wb_row_start ? wb_count <= 3'(WB_DEPTH - 2) : wb_count < 3'(WB_DEPTH));
+  assign wb_take      = wb_valid && wb_ready;
+  assign wb_last      = 3'(wb_index) + 3'd1 == wb_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_count  <= '0;
+      pair_open <= 1'b0;
+    end else begin
+      if (wb_take) pair_open <= wb_row_start;
+      if (wb_take) wb_count <= wb_count + 1'b1;
+      else if (state == WRITEBACK && wb_last) wb_count <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_take) begin
+      wb_table_q[wb_count[1:0]]   <= wb_table;
+      wb_walkers_q[wb_count[1:0]] <= wb_walkers;
+      wb_addr_q[wb_count[1:0]]    <= wb_addr;
+      wb_word_q[wb_count[1:0]]    <= wb_word;
+    end
+  end
+
   // window sequencing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state             <= IDLE;
       index             <= '0;
+      wb_index          <= '0;
       rb_pending        <= 1'b0;
       rb_table_q        <= '0;
       rb_addr_q         <= '0;
-      inject_second     <= 1'b0;
+      split             <= 1'b0;
+      replay            <= 1'b0;
     end else begin
       if (readback_valid) begin
         rb_pending <= 1'b1;
@@ -191,22 +238,31 @@ module update_engine
       end
 
       case (state)
-        IDLE: if (committing || rb_pending || wb_valid) begin
+        IDLE: if ((committing || rb_pending || wb_count != 0) && !pair_open && !wb_take) begin
           state <= REQUEST;
         end
         REQUEST: if (upd_grant) begin
-          index <= '0;
-          if (committing) state <= WRITE;
+          index    <= '0;
+          wb_index <= '0;
+          split    <= 1'b0;
+          replay   <= 1'b0;
+          if (wb_count != 0) state <= WRITEBACK;
+          else if (committing) state <= WRITE;
           else if (rb_pending) state <= READBACK;
-          else state <= WRITEBACK;
+          else state <= RELEASE;
         end
+        // the staged word read in this cycle is written in the next. A tree row
+        // injected into one walker copy is written twice, flipped to that copy
+        // and clean to the other, because the copies take whole rows.
         WRITE: begin
-          // the staged word read in this cycle is written in the next
-          if (double_first) inject_second <= 1'b1;
-          else begin
-            inject_second <= 1'b0;
-            if (index == count) state <= LAST;
-            else index <= index + 1'b1;
+          if (index == 9'd1 && !replay) split <= split_now;
+          if (split && !replay && index == 9'd2) begin
+            replay <= 1'b1;
+            index  <= '0;
+          end else if (index == count) begin
+            state <= LAST;
+          end else begin
+            index <= index + 1'b1;
           end
         end
         LAST: state <= RELEASE;
@@ -214,7 +270,15 @@ module update_engine
           rb_pending <= 1'b0;
           state      <= RELEASE;
         end
-        WRITEBACK: state <= RELEASE;
+        // write-backs go before the staged words, so a committed word wins
+        WRITEBACK: begin
+          wb_index <= wb_index + 1'b1;
+          if (wb_last) begin
+            if (committing) state <= WRITE;
+            else if (rb_pending) state <= READBACK;
+            else state <= RELEASE;
+          end
+        end
         RELEASE: state <= IDLE;
         default: state <= IDLE;
       endcase
@@ -222,19 +286,14 @@ module update_engine
   end
 
   // writes: a staged word one cycle after its read
-  logic          write_now;
-  logic          inject_now;
-  logic          partial;
-  logic          double_first;
 
-  assign write_now    = state == WRITE && index != 0;
-  assign inject_now   = inject_arm && index == 9'd1;
-  assign partial      = inject_walkers == 2'b01 || inject_walkers == 2'b10;
-  assign double_first = write_now && inject_now && partial && !inject_second &&
-                        st_rdata.table_ == 2'(TABLE_TREE);
 
-  // the clean copy of a partly injected tree word takes a second cycle
-  assign st_re    = state == WRITE && index < count && !double_first;
+  assign write_now  = state == WRITE && index != 0;
+  assign inject_now = inject_arm && index == 9'd1 && !replay;
+  assign partial    = inject_walkers != 2'b11;
+  assign split_now  = inject_now && partial && st_rdata.table_ == 2'(TABLE_TREE) && count > 9'd1;
+
+  assign st_re    = state == WRITE && index < count;
   assign st_raddr = index[7:0];
 
   always_comb begin
@@ -246,24 +305,26 @@ module update_engine
     upd_bump_gen = 1'b0;
     if (write_now) begin
       upd_we = 1'b1;
-      if (inject_now) begin
-        upd_word = inject_second ? st_rdata.word : st_rdata.word ^ inject_pattern;
-        if (partial && st_rdata.table_ == 2'(TABLE_TREE))
-          upd_walkers = inject_second ? ~inject_walkers : inject_walkers;
-      end
+      if (inject_now) upd_word = st_rdata.word ^ inject_pattern;
+      if (split_now || (split && (index == 9'd2 || (replay && index == 9'd1))))
+        upd_walkers = replay ? ~inject_walkers : inject_walkers;
     end else if (state == WRITEBACK) begin
       upd_we      = 1'b1;
-      upd_table   = wb_table;
-      upd_addr    = wb_addr;
-      upd_word    = wb_word;
+      upd_table   = wb_table_q[wb_index];
+      upd_walkers = wb_walkers_q[wb_index];
+      upd_addr    = wb_addr_q[wb_index];
+      upd_word    = wb_word_q[wb_index];
     end
+    // the bump goes with the last word, and alone for an empty transaction
+    if (write_now && index == count && !(split && !replay && index == 9'd2)) upd_bump_gen = 1'b1;
     if (state == LAST) upd_bump_gen = 1'b1;
   end
 
-  assign inject_used = write_now && inject_now && !double_first;
+  assign inject_used = write_now && inject_now;
 
-  assign wb_ready   = state == WRITEBACK;
-  assign wb_applied = state == WRITEBACK && wb_valid;
+  // a tree row counts once, at its second word
+  assign wb_applied = state == WRITEBACK &&
+                      !(wb_table_q[wb_index] == 2'(TABLE_TREE) && !wb_addr_q[wb_index][0]);
 
   assign upd_req  = state == REQUEST || state == WRITE || state == LAST ||
                     state == READBACK || state == WRITEBACK;

@@ -104,63 +104,65 @@ module lookup_ring
     snoop_data <= ram_wdata;
   end
 
-  // read bursts of four rows, alternating between issue and merge
-  logic           reading;
-  logic [1:0]     read_row;
-  logic           read_merge;
-  logic           last_merge;
-  logic [CTX_W-1:0] read_index;
-  logic           free;
+  // two copies of the ring, one read port each for issue and merge
+  logic           issue_reading, merge_reading;
+  logic [1:0]     issue_row, merge_row;
+  logic [CTX_W-1:0] issue_index, merge_index;
+  logic [143:0]   issue_ram_data;
+  logic           issue_row_valid;
+  logic [1:0]     issue_row_q;
 
-  assign free        = !reading || read_row == 2'd3;
-  assign merge_grant = free && merge_want && (!issue_want || !last_merge);
-  assign issue_grant = (free && issue_want && !merge_grant) || snoop_start;
-
-  logic           ram_re;
-  logic [8:0]     ram_raddr;
-
-  assign ram_re    = reading;
-  assign ram_raddr = {read_index, read_row};
+  assign merge_grant = merge_want && (!merge_reading || merge_row == 2'd3);
+  assign issue_grant = (issue_want && (!issue_reading || issue_row == 2'd3)) || snoop_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reading    <= 1'b0;
-      read_row   <= '0;
-      read_merge <= 1'b0;
-      last_merge <= 1'b0;
-      read_index <= '0;
-      row_issue  <= 1'b0;
-      row_merge  <= 1'b0;
-      row_number <= '0;
+      issue_reading <= 1'b0;
+      merge_reading <= 1'b0;
+      issue_row     <= '0;
+      merge_row     <= '0;
+      issue_index   <= '0;
+      merge_index   <= '0;
+      issue_row_valid <= 1'b0;
+      row_merge     <= 1'b0;
+      row_number    <= '0;
+      issue_row_q   <= '0;
     end else begin
-      row_issue  <= (reading && !read_merge) || snoop_start || snooping;
-      row_merge  <= reading && read_merge;
-      row_number <= read_row;
-      if (merge_grant || (issue_grant && !snoop_start)) begin
-        reading    <= 1'b1;
-        read_row   <= 2'd0;
-        read_merge <= merge_grant;
-        last_merge <= merge_grant;
-        read_index <= merge_grant ? retire_count[CTX_W-1:0] : issue_count[CTX_W-1:0];
-      end else if (reading) begin
-        read_row <= read_row + 2'd1;
-        if (read_row == 2'd3)
-          reading <= 1'b0;
+      issue_row_valid <= issue_reading;
+      row_merge       <= merge_reading;
+      row_number      <= merge_row;
+      issue_row_q     <= issue_row;
+      if (issue_grant && !snoop_start) begin
+        issue_reading <= 1'b1;
+        issue_row     <= '0;
+        issue_index   <= issue_count[CTX_W-1:0];
+      end else if (issue_reading) begin
+        issue_row <= issue_row + 2'd1;
+        if (issue_row == 2'd3) issue_reading <= 1'b0;
+      end
+      if (merge_grant) begin
+        merge_reading <= 1'b1;
+        merge_row     <= '0;
+        merge_index   <= retire_count[CTX_W-1:0];
+      end else if (merge_reading) begin
+        merge_row <= merge_row + 2'd1;
+        if (merge_row == 2'd3) merge_reading <= 1'b0;
       end
     end
   end
 
-  assign issue_row_number = snoop_valid ? snoop_row : row_number;
-  assign issue_row_data   = snoop_valid ? snoop_data : row_data;
+  assign row_issue        = issue_row_valid || snoop_valid;
+  assign issue_row_number = snoop_valid ? snoop_row : issue_row_q;
+  assign issue_row_data   = snoop_valid ? snoop_data : issue_ram_data;
 
-  tw_ram_sdp #(.WIDTH(144), .DEPTH(512)) ring (
-    .clk   (clk),
-    .we    (ram_we),
-    .waddr (ram_waddr),
-    .wdata (ram_wdata),
-    .re    (ram_re),
-    .raddr (ram_raddr),
-    .rdata (row_data)
+  tw_ram_sdp #(.WIDTH(144), .DEPTH(512)) ring_issue (
+    .clk(clk), .we(ram_we), .waddr(ram_waddr), .wdata(ram_wdata),
+    .re(issue_reading), .raddr({issue_index, issue_row}), .rdata(issue_ram_data)
+  );
+
+  tw_ram_sdp #(.WIDTH(144), .DEPTH(512)) ring_merge (
+    .clk(clk), .we(ram_we), .waddr(ram_waddr), .wdata(ram_wdata),
+    .re(merge_reading), .raddr({merge_index, merge_row}), .rdata(row_data)
   );
 
 endmodule

@@ -178,7 +178,9 @@ module lookup_top
   // the merge pairs results by order alone, so each walker must answer in request order
   logic [CTX_W-1:0] expected_tag [2][$];
   always_ff @(posedge clk)
-    if (rst_n)
+    if (!rst_n)
+      for (int w = 0; w < 2; w++) expected_tag[w].delete();
+    else
       for (int w = 0; w < 2; w++) begin
         if (req_valid[w] && req_ready[w])
           expected_tag[w].push_back(req_tag);

@@ -1,0 +1,45 @@
+#!/bin/sh
+# usage: build.sh [overlay folder]; prints the path of the simulator
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+overlay=${1:-${TBTOP_OVERLAY:-}}
+
+sources=$(make -s --no-print-directory -f syn/files.mk -f - print <<'MK'
+print:
+	@echo $(RTL_SIM)
+MK
+)
+
+# files of the overlay folder stand in for the RTL files of the same name
+if [ -n "$overlay" ]; then
+  replaced=""
+  for file in $sources; do
+    name=$(basename "$file")
+    if [ -f "$overlay/$name" ]; then
+      replaced="$replaced $overlay/$name"
+      echo "overlay: $overlay/$name replaces $file" >&2
+    else
+      replaced="$replaced $file"
+    fi
+  done
+  sources=$replaced
+fi
+
+# line coverage goes into a build of its own
+coverage=""
+[ -n "${TBTOP_COVERAGE:-}" ] && coverage="--coverage-line -CFLAGS -DTB_COVERAGE"
+
+tb="tb/top/tb_top.sv tb/top/tb_main.cpp tb/top/build.sh"
+key=$( (verilator --version; echo "$coverage"; cat $sources $tb) | sha256sum | cut -c1-16)
+build=$root/build/tbtop/obj-$key
+
+if [ ! -x "$build/Vtb_top" ]; then
+  mkdir -p "$build"
+  verilator --cc --exe --build --timing -O3 -j 3 --top-module tb_top --timescale 1ns/1ps $coverage \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    -CFLAGS "-O2 -std=c++17" -Mdir "$build" -o Vtb_top \
+    $sources tb/top/tb_top.sv tb/top/tb_main.cpp > "$build/verilate.log" 2>&1 \
+    || { tail -40 "$build/verilate.log" >&2; exit 1; }
+fi
+echo "$build/Vtb_top"

@@ -1,0 +1,578 @@
+#include <cmath>
+#include <cstdarg>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <iostream>
+#include <memory>
+#include <random>
+#include <sstream>
+#include <string>
+#include <vector>
+
+#include "Vtb_top.h"
+#include "svdpi.h"
+#include "verilated.h"
+#ifdef TB_COVERAGE
+#include "verilated_cov.h"
+#endif
+
+typedef uint64_t ps_t;
+static const ps_t NEVER = ~ps_t(0);
+
+static VerilatedContext* context_p;
+static Vtb_top* top;
+static FILE* dispatch_file;
+static FILE* tx_file;
+static FILE* rx_file;
+static FILE* error_file;
+static FILE* event_file;
+static long error_count;
+
+static void error(const char* format, ...) __attribute__((format(printf, 1, 2)));
+static void error(const char* format, ...) {
+  va_list args;
+  va_start(args, format);
+  fprintf(error_file, "%llu ", (unsigned long long)context_p->time());
+  vfprintf(error_file, format, args);
+  fprintf(error_file, "\n");
+  va_end(args);
+  error_count++;
+}
+
+static uint32_t crc32(const uint8_t* data, size_t length) {
+  uint32_t crc = 0xFFFFFFFF;
+  for (size_t i = 0; i < length; i++) {
+    crc ^= data[i];
+    for (int b = 0; b < 8; b++) crc = (crc >> 1) ^ (0xEDB88320 & -(crc & 1));
+  }
+  return ~crc;
+}
+
+static std::vector<uint8_t> from_hex(const std::string& text) {
+  std::vector<uint8_t> bytes;
+  for (size_t i = 0; i + 1 < text.size(); i += 2)
+    bytes.push_back((uint8_t)std::stoi(text.substr(i, 2), nullptr, 16));
+  return bytes;
+}
+
+static std::string to_hex(const std::vector<uint8_t>& bytes) {
+  static const char* digits = "0123456789abcdef";
+  std::string text;
+  text.reserve(bytes.size() * 2);
+  for (uint8_t b : bytes) {
+    text += digits[b >> 4];
+    text += digits[b & 15];
+  }
+  return text;
+}
+
+// dpi probes from tb_top
+
+extern "C" void tb_dispatch(int port, int length, int domain, int seq, int head, int path,
+                            int out_port, int rule, int error_flag, int no_match, int generation,
+                            long long engines, int flags) {
+  fprintf(dispatch_file, "%llu %d %d %d %d %d %d %d %d %d %d %d %llx %d\n",
+          (unsigned long long)context_p->time(), port, length, domain, seq, head, path, out_port,
+          rule, error_flag, no_match, generation, (unsigned long long)engines, flags);
+}
+
+extern "C" void tb_event(int kind, int a, int b) {
+  fprintf(event_file, "%llu %d %d %d\n", (unsigned long long)context_p->time(), kind, a, b);
+}
+
+// clock with a frequency offset that moves linearly from one value to another
+
+struct Drift {
+  double nominal = 8000.0;
+  double ppm_start = 0, ppm_end = 0;
+  double ramp = 1e9;
+
+  double half(double now) const {
+    double share = now >= ramp ? 1.0 : now / ramp;
+    double ppm = ppm_start + (ppm_end - ppm_start) * share;
+    return nominal / (1.0 + ppm * 1e-6) / 2.0;
+  }
+};
+
+// receive side of one PHY: RGMII with the clock delayed inside the PHY, so every
+// data change sits midway between two clock edges
+
+struct Frame {
+  ps_t not_before;
+  int error_at;
+  std::vector<uint8_t> bytes;
+  long index;
+};
+
+struct PhyRx {
+  int port = 0;
+  Drift drift;
+  double edge = 0;
+  int phase = 0;
+  bool running = true;
+  bool link = true;
+  int down_for = 0;
+  int cut_pending = 0;
+  bool clock_level = false;
+  std::deque<Frame> queue;
+  Frame current;
+  bool in_frame = false;
+  size_t position = 0;
+  int gap = 0;
+  uint8_t byte = 0;
+  bool dv = false, er = false;
+  ps_t frame_start = 0;
+
+  ps_t next_time() const {
+    if (!running) return NEVER;
+    double quarter = drift.half(edge) / 2.0;
+    return (ps_t)llround(phase == 0 || phase == 2 ? edge - quarter : edge);
+  }
+
+  void status_byte() {
+    dv = false;
+    er = false;
+    byte = link && down_for == 0 ? 0xDD : 0x00;
+    if (down_for > 0) down_for--;
+  }
+
+  void next_byte(ps_t now) {
+    // a loss asked for in mid-frame strikes 30 bytes into the next frame
+    if (cut_pending && in_frame && position == 30) {
+      int kind = cut_pending;
+      cut_pending = 0;
+      drop_link(now);
+      if (kind == 2) {
+        running = false;
+        link = true;
+        top->rxc &= ~(1 << port);
+        status_byte();
+        return;
+      }
+    }
+    if (in_frame) {
+      size_t at = position++;
+      byte = current.bytes[at];
+      dv = true;
+      er = current.error_at >= 0 && (size_t)current.error_at + 8 == at;
+      if (position == current.bytes.size()) {
+        in_frame = false;
+        gap = 12;
+        fprintf(rx_file, "%d %ld %llu %llu ok\n", port, current.index,
+                (unsigned long long)frame_start, (unsigned long long)now);
+      }
+      return;
+    }
+    if (gap > 0) {
+      gap--;
+      status_byte();
+      return;
+    }
+    if (link && down_for == 0 && !queue.empty() && queue.front().not_before <= now) {
+      current = queue.front();
+      queue.pop_front();
+      std::vector<uint8_t> wire(7, 0x55);
+      wire.push_back(0xD5);
+      wire.insert(wire.end(), current.bytes.begin(), current.bytes.end());
+      current.bytes = wire;
+      in_frame = true;
+      position = 0;
+      frame_start = now;
+      next_byte(now);
+      return;
+    }
+    status_byte();
+  }
+
+  void drop_link(ps_t now) {
+    link = false;
+    if (in_frame) {
+      in_frame = false;
+      gap = 12;
+      fprintf(rx_file, "%d %ld %llu %llu cut\n", port, current.index,
+              (unsigned long long)frame_start, (unsigned long long)now);
+    }
+  }
+
+  // returns true when a clock edge was driven
+  bool fire(ps_t now) {
+    bool edge_now = phase == 1 || phase == 3;
+    if (phase == 0) {
+      next_byte(now);
+      set_data(byte & 15, dv);
+    } else if (phase == 2) {
+      set_data(byte >> 4, dv ^ er);
+    } else {
+      clock_level = phase == 1;
+      if (clock_level) top->rxc |= 1 << port;
+      else top->rxc &= ~(1 << port);
+      edge += drift.half(edge);
+    }
+    phase = (phase + 1) & 3;
+    return edge_now;
+  }
+
+  void set_data(int nibble, bool control) {
+    top->rxd = (top->rxd & ~(0xF << (4 * port))) | (nibble << (4 * port));
+    if (control) top->rx_ctl |= 1 << port;
+    else top->rx_ctl &= ~(1 << port);
+  }
+};
+
+// transmit side of one PHY: both TXC edges, with the data sampled after the PHY's
+// internal delay, which is after the eval of the edge in a zero-delay model
+
+struct PhyTx {
+  int port = 0;
+  bool last_clock = false;
+  int low_nibble = 0;
+  bool enable = false;
+  bool in_frame = false;
+  long idle = 1000;
+  std::vector<uint8_t> bytes;
+  ps_t start = 0;
+  long frames = 0;
+
+  void sample(ps_t now) {
+    bool clock = (top->txc >> port) & 1;
+    if (clock == last_clock) return;
+    last_clock = clock;
+    int nibble = (top->txd >> (4 * port)) & 15;
+    bool control = (top->tx_ctl >> port) & 1;
+    if (clock) {
+      low_nibble = nibble;
+      enable = control;
+      return;
+    }
+    bool error_bit = enable ^ control;
+    if (error_bit) error("tx port %d TX_ER with TX_EN %d", port, enable);
+    if (enable) {
+      if (!in_frame) {
+        if (idle < 12 && frames > 0) error("tx port %d gap of %ld bytes", port, idle);
+        in_frame = true;
+        bytes.clear();
+        start = now;
+      }
+      bytes.push_back((uint8_t)(low_nibble | nibble << 4));
+      idle = 0;
+    } else {
+      if (in_frame) finish();
+      idle++;
+    }
+  }
+
+  void finish() {
+    in_frame = false;
+    frames++;
+    size_t preamble = 0;
+    while (preamble < bytes.size() && bytes[preamble] == 0x55) preamble++;
+    if (preamble != 7 || preamble >= bytes.size() || bytes[preamble] != 0xD5) {
+      error("tx port %d bad preamble (%zu bytes of 0x55)", port, preamble);
+      fprintf(tx_file, "%d %llu bad %s\n", port, (unsigned long long)start, to_hex(bytes).c_str());
+      return;
+    }
+    std::vector<uint8_t> frame(bytes.begin() + preamble + 1, bytes.end());
+    bool good = frame.size() >= 8;
+    if (good) {
+      uint32_t fcs = crc32(frame.data(), frame.size() - 4);
+      uint32_t seen = frame[frame.size() - 4] | frame[frame.size() - 3] << 8 |
+                      frame[frame.size() - 2] << 16 | (uint32_t)frame[frame.size() - 1] << 24;
+      good = fcs == seen;
+    }
+    if (!good) error("tx port %d bad FCS, %zu bytes", port, frame.size());
+    fprintf(tx_file, "%d %llu %s %s\n", port, (unsigned long long)start, good ? "ok" : "fcs",
+            to_hex(frame).c_str());
+  }
+};
+
+// FT232H-style chip in synchronous 245 FIFO mode; outputs change 5 ns after CLKOUT rises
+
+struct UsbChip {
+  Drift drift;
+  double edge = 0;
+  int phase = 0;
+  std::deque<uint8_t> to_device;
+  std::vector<uint8_t> to_host;
+  bool rxf_n = true, txe_n = true, drive = false;
+  std::mt19937 random{1};
+  double read_gap = 0, write_gap = 0;
+  int read_hold = 0, write_hold = 0;
+
+  ps_t next_time() const {
+    double offset = phase == 1 ? 5000.0 : 0.0;
+    return (ps_t)llround(edge + offset);
+  }
+
+  bool fire(ps_t now) {
+    (void)now;
+    if (phase == 0) {
+      bool rd_n = top->usb_rd_n, wr_n = top->usb_wr_n, oe_n = top->usb_oe_n;
+      if (!rd_n && oe_n) error("usb RD# low with OE# high");
+      if (!rd_n && !oe_n && !rxf_n) {
+        if (to_device.empty()) error("usb read of an empty FIFO");
+        else to_device.pop_front();
+      }
+      if (!wr_n && !txe_n) {
+        to_host.push_back(top->usb_d_seen);
+      }
+      top->usb_clkout = 1;
+      edge += drift.half(edge);
+      phase = 1;
+      return true;
+    }
+    if (phase == 1) {
+      std::uniform_real_distribution<double> uniform(0.0, 1.0);
+      if (read_hold > 0) read_hold--;
+      else if (read_gap > 0 && uniform(random) < read_gap) read_hold = 1 + (random() % 8);
+      if (write_hold > 0) write_hold--;
+      else if (write_gap > 0 && uniform(random) < write_gap) write_hold = 1 + (random() % 8);
+      rxf_n = to_device.empty() || read_hold > 0;
+      txe_n = to_host.size() >= 65536 || write_hold > 0;
+      drive = !top->usb_oe_n;
+      top->usb_rxf_n = rxf_n;
+      top->usb_txe_n = txe_n;
+      top->chip_d = to_device.empty() ? 0 : to_device.front();
+      top->chip_d_oe = drive;
+      phase = 2;
+      return true;
+    }
+    top->usb_clkout = 0;
+    edge += drift.half(edge);
+    phase = 0;
+    return true;
+  }
+};
+
+struct Oscillator {
+  Drift drift;
+  double edge = 0;
+  bool level = false;
+
+  ps_t next_time() const { return (ps_t)llround(edge); }
+
+  bool fire(ps_t) {
+    level = !level;
+    top->osc_25m = level;
+    edge += drift.half(edge);
+    return true;
+  }
+};
+
+static PhyRx rx[4];
+static PhyTx tx[4];
+static UsbChip usb;
+static Oscillator osc;
+static long frame_index;
+
+static long core_cycles;
+static bool core_last;
+
+static void after_eval(ps_t now) {
+  if (top->core_clk_seen && !core_last) core_cycles++;
+  core_last = top->core_clk_seen;
+  for (auto& port : tx) port.sample(now);
+  if (top->fpga_d_oe && usb.drive) error("usb bus driven by both sides");
+}
+
+static void run_until(ps_t stop) {
+  while (!context_p->gotFinish()) {
+    ps_t design = top->eventsPending() ? top->nextTimeSlot() : NEVER;
+    ps_t next = design;
+    for (auto& port : rx) next = std::min(next, port.next_time());
+    next = std::min(next, usb.next_time());
+    next = std::min(next, osc.next_time());
+    if (next > stop) {
+      context_p->time(stop);
+      return;
+    }
+    context_p->time(next);
+    bool eval = next == design;
+    for (auto& port : rx)
+      if (port.next_time() == next) eval |= port.fire(next);
+    if (usb.next_time() == next) eval |= usb.fire(next);
+    if (osc.next_time() == next) eval |= osc.fire(next);
+    if (eval) {
+      top->eval();
+      after_eval(next);
+    }
+  }
+}
+
+static void add_frame(std::istringstream& in) {
+  int port, error_at;
+  unsigned long long not_before;
+  std::string hex;
+  in >> port >> not_before >> error_at >> hex;
+  rx[port & 3].queue.push_back(Frame{not_before, error_at, from_hex(hex), frame_index++});
+}
+
+static void flush_files() {
+  fflush(dispatch_file);
+  fflush(tx_file);
+  fflush(rx_file);
+  fflush(error_file);
+  fflush(event_file);
+}
+
+int main(int argc, char** argv) {
+  std::string out = ".";
+  for (int i = 1; i + 1 < argc; i++)
+    if (!strcmp(argv[i], "--out")) out = argv[i + 1];
+
+  context_p = new VerilatedContext;
+  context_p->commandArgs(argc, argv);
+  context_p->timeunit(-12);
+  context_p->timeprecision(-12);
+  top = new Vtb_top{context_p};
+
+  dispatch_file = fopen((out + "/dispatch.txt").c_str(), "w");
+  tx_file = fopen((out + "/tx.txt").c_str(), "w");
+  rx_file = fopen((out + "/rx.txt").c_str(), "w");
+  error_file = fopen((out + "/errors.txt").c_str(), "w");
+  event_file = fopen((out + "/events.txt").c_str(), "w");
+
+  osc.drift.nominal = 40000.0;
+  osc.edge = 1000;
+  usb.drift.nominal = 1e6 / 60.0;
+  usb.edge = 3000;
+  for (int p = 0; p < 4; p++) {
+    rx[p].port = p;
+    rx[p].edge = 2000 + 1700 * p;
+    tx[p].port = p;
+  }
+  top->button_n = 1;
+  top->usb_rxf_n = 1;
+  top->usb_txe_n = 1;
+  top->rxd = 0xDDDD;
+  top->eval();
+
+  std::string line;
+  while (std::getline(std::cin, line)) {
+    std::istringstream in(line);
+    std::string command;
+    in >> command;
+    if (command == "run") {
+      unsigned long long stop;
+      in >> stop;
+      run_until(stop);
+      flush_files();
+      std::string bytes = to_hex(usb.to_host);
+      usb.to_host.clear();
+      printf("ok %llu %ld %s\n", (unsigned long long)context_p->time(), error_count,
+             bytes.empty() ? "-" : bytes.c_str());
+    } else if (command == "usb") {
+      std::string hex;
+      in >> hex;
+      for (uint8_t b : from_hex(hex)) usb.to_device.push_back(b);
+      printf("ok\n");
+    } else if (command == "frame") {
+      add_frame(in);
+      printf("ok\n");
+    } else if (command == "load") {
+      std::string path;
+      in >> path;
+      FILE* file = fopen(path.c_str(), "r");
+      if (!file) {
+        printf("error cannot open %s\n", path.c_str());
+      } else {
+        std::string text;
+        char buffer[65536];
+        size_t got;
+        while ((got = fread(buffer, 1, sizeof buffer, file)) > 0) text.append(buffer, got);
+        fclose(file);
+        std::istringstream lines(text);
+        long count = 0;
+        while (std::getline(lines, line)) {
+          std::istringstream frame_line(line);
+          std::string word;
+          frame_line >> word;
+          if (word == "frame") {
+            add_frame(frame_line);
+            count++;
+          }
+        }
+        printf("ok %ld\n", count);
+      }
+    } else if (command == "ppm") {
+      std::string which;
+      double start, end, ramp;
+      in >> which >> start >> end >> ramp;
+      Drift* drift = which == "osc" ? &osc.drift : which == "usb" ? &usb.drift
+                                                                   : &rx[std::stoi(which) & 3].drift;
+      drift->ppm_start = start;
+      drift->ppm_end = end;
+      drift->ramp = ramp;
+      printf("ok\n");
+    } else if (command == "phase") {
+      int port;
+      double edge;
+      in >> port >> edge;
+      rx[port & 3].edge = std::max(edge, (double)context_p->time() + 2000.0);
+      rx[port & 3].phase = 0;
+      printf("ok\n");
+    } else if (command == "usbgap") {
+      in >> usb.read_gap >> usb.write_gap;
+      printf("ok\n");
+    } else if (command == "link") {
+      int port, up;
+      in >> port >> up;
+      if (up) rx[port & 3].link = true;
+      else rx[port & 3].drop_link(context_p->time());
+      printf("ok\n");
+    } else if (command == "cut") {
+      int port;
+      std::string kind;
+      in >> port >> kind;
+      rx[port & 3].cut_pending = kind == "clock" ? 2 : 1;
+      printf("ok\n");
+    } else if (command == "clock") {
+      int port, on;
+      in >> port >> on;
+      PhyRx& phy = rx[port & 3];
+      if (!on) {
+        phy.running = false;
+        top->rxc &= ~(1 << port);
+        phy.drop_link(context_p->time());
+        phy.link = true;
+      } else if (!phy.running) {
+        // a PHY whose clock comes back reports link down for a while first
+        phy.running = true;
+        phy.down_for = 16;
+        phy.phase = 0;
+        phy.edge = context_p->time() + 4000;
+      }
+      printf("ok\n");
+    } else if (command == "button") {
+      int level;
+      in >> level;
+      top->button_n = level;
+      printf("ok\n");
+    } else if (command == "status") {
+      printf("status %llu", (unsigned long long)context_p->time());
+      for (auto& port : rx) printf(" %zu", port.queue.size() + (port.in_frame ? 1 : 0));
+      for (auto& port : tx) printf(" %ld", port.frames);
+      printf(" %zu %ld core %ld led %x cells %d %d\n", usb.to_device.size(), error_count,
+             core_cycles, top->led, top->cells_free, top->cells_in_flight);
+    } else if (command == "quit") {
+      flush_files();
+      printf("bye %llu %ld\n", (unsigned long long)context_p->time(), error_count);
+      fflush(stdout);
+      break;
+    } else {
+      printf("error unknown command %s\n", command.c_str());
+    }
+    fflush(stdout);
+  }
+
+  top->final();
+  flush_files();
+#ifdef TB_COVERAGE
+  context_p->coveragep()->write((out + "/coverage.dat").c_str());
+#endif
+  delete top;
+  delete context_p;
+  return 0;
+}
