@@ -217,24 +217,23 @@ because the memory read is registered.
 What each reset does
 --------------------
 
-=========  ===========================================  =================================================
-Domain     Inside the domain                            At the ports of the other domains
-=========  ===========================================  =================================================
-receive p  receive MAC and bridge write side cleared,   core sees rx_in_reset[p] and no frame from the
-           an uncommitted frame is discarded            port until the flush ends
-transmit   transmit MACs cleared, TX_CTL and TXD held   core sees tx_in_reset and flushes the egress
-           low, TXC keeps running                       queues; the PHY stays out of reset
-core       the whole core, its register bus and         each bridge flushes from the core side, the
-           counters                                     MACs and the USB bridge see the far side in
-                                                        reset and stop
-memory     SDRAM controller (not built)                 trace records are dropped and counted as a gap
-USB        bridge bus logic cleared, RD#, WR#, OE# and  core sees usb_in_reset, discards a partial host
-           SIWU# high, data bus released                message; the chip keeps its buffered data
-=========  ===========================================  =================================================
+=========  =============================================  =================================================
+Domain     Inside the domain                              At the ports of the other domains
+=========  =============================================  =================================================
+receive p  receive MAC and bridge write side cleared,     core sees rx_in_reset[p] and no frame from the
+           an uncommitted frame is discarded              port until the flush ends
+transmit   transmit MACs cleared, TX_CTL and TXD held     core sees tx_in_reset and flushes the egress
+           low, TXC keeps running                         queues; the PHY stays out of reset
+core       the whole core, its register bus and           each bridge flushes from the core side, the
+           counters                                       MACs and the USB bridge see the far side in
+                                                          reset and stop
+memory     SDRAM controller and the memory side of the     the trace unit drops records and reports them
+           trace FIFO; the ring index and contents kept    in one gap record; a cut burst is written again
+USB        bridge bus logic cleared, RD#, WR#, OE# and    core sees usb_in_reset, discards a partial host
+           SIWU# high, data bus released                  message; the chip keeps its buffered data
+=========  =============================================  =================================================
 
-Until the SDRAM controller is built, sdram_cke is low, sdram_cs_n and the
-command lines are high, DQ is released, trace_ready is low and sdram_clk runs
-from CLKOS3. Until an MDIO master is added, mdc rests low and mdio is
+Until an MDIO master is added, mdc rests low and mdio is
 released.
 
 USB FIFO bridge
@@ -263,9 +262,10 @@ packet at once.
 SDRAM clock
 -----------
 
-The controller will launch commands and write data from I/O registers on
-mem_clk, and sdram_clk leaves through an ODDRX1F on CLKOS3. The two output
-paths have the same cell type and length, so at the SDRAM pins the clock lags
+The controller launches commands and write data from I/O registers on
+mem_clk, and sdram_clk leaves through an ODDRX1F on CLKOS3. The commands leave
+through OFS1P3DX and OFS1P3BX cells and the clock through the ODDRX1F, both
+in the I/O cell next to the pad, so at the SDRAM pins the clock lags
 the command by the PLL phase φ plus a skew s. The SDRAM figures are those of a
 common 143 MHz part and are assumed, as are the FPGA and board figures.
 

@@ -43,10 +43,19 @@ module napier_core
   input  logic [7:0]                  domain_in_reset,
   output logic [7:0]                  domain_reset_req,
 
-  // trace records
+  // trace records and readout, to the memory domain
   output logic                        trace_valid,
   output logic [255:0]                trace_data,
+  output logic [19:0]                 trace_index,
   input  logic                        trace_ready,
+  output logic                        trace_req_valid,
+  input  logic                        trace_req_ready,
+  output logic [35:0]                 trace_req_data,
+  input  logic                        trace_req_in_reset,
+  input  logic                        trace_word_valid,
+  output logic                        trace_word_ready,
+  input  logic [31:0]                 trace_word_data,
+  input  logic                        trace_word_in_reset,
 
   output logic [3:0]                  status_led
 );
@@ -211,6 +220,14 @@ module napier_core
   logic [7:0]  domain_hold_limit, total_hold_limit, trace_control;
   logic [11:0] trace_rule;
   logic [31:0] trace_post;
+  logic [3:0]  trace_status;
+  logic [31:0] trace_write_index;
+  logic [2:0]  trace_lost;
+  logic        trace_read_valid, trace_read_ready, trace_read_abort;
+  logic [31:0] trace_read_first;
+  logic [15:0] trace_read_count;
+  logic        trace_msg_valid, trace_msg_last, trace_msg_ready;
+  logic [7:0]  trace_msg_data;
 
   host_port host (
     .clk, .rst_n, .por_n,
@@ -219,7 +236,9 @@ module napier_core
     .link_up(rx_link_up), .clk_alive(rx_clk_alive), .pll_lock(pll_locked),
     .domain_in_reset, .gen,
     .domain_reset_req, .timeout, .domain_hold_limit, .total_hold_limit, .egress_cap,
-    .trace_control, .trace_rule, .trace_post, .trace_status('0), .trace_index('0),
+    .trace_control, .trace_rule, .trace_post, .trace_status, .trace_index(trace_write_index),
+    .trace_read_valid, .trace_read_ready, .trace_read_first, .trace_read_count, .trace_read_abort,
+    .trace_msg_valid, .trace_msg_data, .trace_msg_last, .trace_msg_ready,
     .cnt_rd_req, .cnt_rd_addr, .cnt_rd_valid, .cnt_rd_data,
     .msg_discarded, .commit_applied, .commit_refused, .txn_discarded, .wb_applied,
     .wb_valid, .wb_ready, .wb_table, .wb_walkers, .wb_addr, .wb_word,
@@ -295,6 +314,8 @@ module napier_core
     ev_valid[25] = wb_applied;
     ev_valid[26] = count_wb_lost != 0;
     ev_amount[26] = 11'(count_wb_lost);
+    ev_valid[27] = trace_lost != 0;
+    ev_amount[27] = 11'(trace_lost);
     ev_valid[28] = rx_frame_taken != 0;
     ev_amount[28] = 11'($countones(rx_frame_taken));
 
@@ -328,9 +349,55 @@ module napier_core
     .ready(stats_ready)
   );
 
-  // trace capture is not built in this release
-  assign trace_valid = 1'b0;
-  assign trace_data  = '0;
+  // trace: the outcome of each dispatched packet, with the drop reason codes
+  // of the trace chapter
+  path_e      trace_path;
+  logic [3:0] trace_drop;
+
+  always_comb begin
+    trace_path = PATH_DROP;
+    trace_drop = 4'd0;
+    if (out_bypass)           trace_path = PATH_BYPASS;
+    else if (out_rule_drop)   trace_drop = 4'd1;
+    else if (out_cpu_dropped) trace_drop = 4'd2;
+    else if (out_in_reset != 0)   trace_drop = 4'd6;
+    else if (out_link_down != 0)  trace_drop = 4'd5;
+    else if (out_queue_full != 0) trace_drop = 4'd4;
+  end
+
+  trace_record_t trace_record;
+
+  trace_capture trace (
+    .clk, .rst_n,
+    .trace_control, .trace_rule, .trace_post, .trace_status, .trace_index(trace_write_index),
+    .lost(trace_lost),
+    .pkt_valid(disp_valid && disp_ready), .pkt_path(trace_path), .pkt_drop_reason(trace_drop),
+    .pkt_slot('0), .pkt_rule(disp_rule), .pkt_gen(disp_gen), .pkt_ctx(disp_ctx),
+    .pkt_engines(disp_engines),
+    .fault_valid(1'b0), .fault_late(1'b0), .fault_port('0), .fault_path(PATH_BYPASS),
+    .fault_drop_reason('0), .fault_gen('0), .fault_domain('0), .fault_seq('0), .fault_slot('0),
+    .fault_length('0),
+    .ecc_single({count_single_action != 0, count_single_dest != 0, count_single_flow != 0,
+                 count_single_tree != 0}),
+    .ecc_double({count_double_action != 0, count_double_dest != 0, count_double_flow != 0,
+                 count_double_tree != 0}),
+    .rec_valid(trace_valid), .rec_data(trace_record), .rec_index(trace_index),
+    .rec_ready(trace_ready)
+  );
+
+  assign trace_data = trace_record;
+
+  trace_readout readout (
+    .clk, .rst_n,
+    .read_valid(trace_read_valid), .read_ready(trace_read_ready), .read_first(trace_read_first),
+    .read_count(trace_read_count), .read_abort(trace_read_abort),
+    .msg_valid(trace_msg_valid), .msg_data(trace_msg_data), .msg_last(trace_msg_last),
+    .msg_ready(trace_msg_ready),
+    .req_valid(trace_req_valid), .req_ready(trace_req_ready), .req_data(trace_req_data),
+    .req_in_reset(trace_req_in_reset),
+    .word_valid(trace_word_valid), .word_ready(trace_word_ready), .word_data(trace_word_data),
+    .word_in_reset(trace_word_in_reset)
+  );
 
   assign status_led = rx_link_up;
 

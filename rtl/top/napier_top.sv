@@ -148,6 +148,11 @@ module napier_top (
   // slice core
   logic         trace_valid, trace_ready;
   logic [255:0] trace_data;
+  logic [19:0]  trace_index;
+  logic         trace_req_valid, trace_req_ready, trace_req_in_reset;
+  logic [35:0]  trace_req_data;
+  logic         trace_word_valid, trace_word_ready, trace_word_in_reset;
+  logic [31:0]  trace_word_data;
   logic [3:0]   status_led;
 
   napier_core core (
@@ -163,28 +168,47 @@ module napier_top (
     .usb_tx_valid(usb_tx_valid), .usb_tx_data(usb_tx_data), .usb_tx_ready(usb_tx_ready),
     .usb_in_reset(usb_in_reset),
     .domain_reset_req(domain_reset_req),
-    .trace_valid(trace_valid), .trace_data(trace_data), .trace_ready(trace_ready),
+    .trace_valid(trace_valid), .trace_data(trace_data), .trace_index(trace_index),
+    .trace_ready(trace_ready),
+    .trace_req_valid(trace_req_valid), .trace_req_ready(trace_req_ready),
+    .trace_req_data(trace_req_data), .trace_req_in_reset(trace_req_in_reset),
+    .trace_word_valid(trace_word_valid), .trace_word_ready(trace_word_ready),
+    .trace_word_data(trace_word_data), .trace_word_in_reset(trace_word_in_reset),
     .status_led(status_led)
   );
 
   assign led = status_led;
 
-  // trace memory: the trace stream is refused and the SDRAM held deselected
-  // with CKE low until its controller is placed here
-  assign trace_ready = 1'b0;
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_ba    = '0;
-  assign sdram_a     = '0;
-  assign sdram_dqm   = '1;
+  // trace memory
+  logic        mem_cke, mem_cs_n, mem_ras_n, mem_cas_n, mem_we_n, mem_dq_oe;
+  logic [1:0]  mem_ba;
+  logic [12:0] mem_a;
+  logic [3:0]  mem_dqm;
+  logic [31:0] mem_dq_out, mem_dq_in;
 
-  for (genvar i = 0; i < 32; i++) begin : sdram_data_pad
-    BB pad (.I(1'b0), .T(1'b1), .O(), .B(sdram_dq[i]));
-  end
+  trace_mem trace_memory (
+    .core_clk(core_clk), .core_rst_n(core_rst_n), .core_por_n(core_por_n),
+    .mem_clk(mem_clk), .mem_rst_n(mem_rst_n),
+    .trace_valid(trace_valid), .trace_ready(trace_ready), .trace_data(trace_data),
+    .trace_index(trace_index),
+    .req_valid(trace_req_valid), .req_ready(trace_req_ready), .req_data(trace_req_data),
+    .req_in_reset(trace_req_in_reset),
+    .word_valid(trace_word_valid), .word_ready(trace_word_ready), .word_data(trace_word_data),
+    .word_in_reset(trace_word_in_reset),
+    .sdram_cke(mem_cke), .sdram_cs_n(mem_cs_n), .sdram_ras_n(mem_ras_n),
+    .sdram_cas_n(mem_cas_n), .sdram_we_n(mem_we_n), .sdram_ba(mem_ba), .sdram_a(mem_a),
+    .sdram_dqm(mem_dqm), .sdram_dq_out(mem_dq_out), .sdram_dq_oe(mem_dq_oe),
+    .sdram_dq_in(mem_dq_in), .sdram_ready()
+  );
 
-  ODDRX1F sdram_clock (.D0(1'b1), .D1(1'b0), .SCLK(sdram_clk_shifted), .RST(1'b0), .Q(sdram_clk));
+  sdram_phy sdram_pins (
+    .mem_clk(mem_clk), .sdram_clk_shifted(sdram_clk_shifted),
+    .cke(mem_cke), .cs_n(mem_cs_n), .ras_n(mem_ras_n), .cas_n(mem_cas_n), .we_n(mem_we_n),
+    .ba(mem_ba), .a(mem_a), .dqm(mem_dqm), .dq_out(mem_dq_out), .dq_oe(mem_dq_oe),
+    .dq_in(mem_dq_in),
+    .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
+    .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
+    .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq)
+  );
 
 endmodule

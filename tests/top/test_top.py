@@ -636,11 +636,10 @@ def test_registers_and_messages(simulator, run_dir):
     host.link.send(bytes([0x55, 2, 0, 1, 2]))
     host.link.send(bytes([0x01, 3, 0, 1, 2, 3]))
     host.send(framing.CpuDiscard(5))
-    host.send(framing.TraceRead(0, 4))
     host.read_register(0x0000)
     events = list(host.events)[before:]
-    assert [e.code for e in events] == [1, 1, 2, 2], events
-    model.count("host_messages_discarded", 4)
+    assert [e.code for e in events] == [1, 1, 2], events
+    model.count("host_messages_discarded", 3)
 
     generator = Generator(seed=20)
     bench.queue([bench.send(p, generator.frame_for_rule(rules[30])) for p in range(4)])

@@ -34,6 +34,17 @@ module host_port
   input  logic [3:0]    trace_status,
   input  logic [31:0]   trace_index,
 
+  // trace readout
+  output logic          trace_read_valid,
+  input  logic          trace_read_ready,
+  output logic [31:0]   trace_read_first,
+  output logic [15:0]   trace_read_count,
+  output logic          trace_read_abort,
+  input  logic          trace_msg_valid,
+  input  logic [7:0]    trace_msg_data,
+  input  logic          trace_msg_last,
+  output logic          trace_msg_ready,
+
   // counter reads
   output logic          cnt_rd_req,
   output logic [15:0]   cnt_rd_addr,
@@ -89,7 +100,7 @@ module host_port
 
   typedef enum logic [3:0] {
     S_TYPE, S_LEN0, S_LEN1, S_PAYLOAD, S_EXEC, S_WAIT_REG, S_WAIT_ENGINE,
-    S_WAIT_READBACK, S_STATUS, S_REPLY
+    S_WAIT_READBACK, S_STATUS, S_REPLY, S_TRACE
   } state_e;
 
   state_e        state;
@@ -129,10 +140,10 @@ module host_port
   endfunction
 
   wire known     = msg_type inside {MSG_REG_WRITE, MSG_REG_READ, MSG_BEGIN, MSG_TABLE_WRITE,
-                                    MSG_COMMIT, MSG_ABORT, MSG_READBACK};
+                                    MSG_COMMIT, MSG_ABORT, MSG_READBACK, MSG_TRACE_READ};
   wire length_ok = msg_length == expected_length(msg_type);
   wire built     = known && length_ok;
-  wire unsupported = msg_type inside {MSG_CPU_RETURN, MSG_CPU_DISCARD, MSG_TRACE_READ};
+  wire unsupported = msg_type inside {MSG_CPU_RETURN, MSG_CPU_DISCARD};
 
   assign usb_rx_ready = !port_reset && (state inside {S_TYPE, S_LEN0, S_LEN1, S_PAYLOAD});
 
@@ -311,6 +322,7 @@ module host_port
                 if (engine_free) state <= S_TYPE;
               MSG_COMMIT: if (engine_free) state <= S_WAIT_ENGINE;
               MSG_READBACK: if (engine_free) state <= S_WAIT_READBACK;
+              MSG_TRACE_READ: if (trace_read_ready) state <= S_TRACE;
               default: state <= S_TYPE;
             endcase
           end
@@ -359,6 +371,8 @@ module host_port
           reply_index  <= '0;
           state        <= S_REPLY;
         end
+        // the answer is one or more trace data messages sent back to back
+        S_TRACE: if (trace_msg_valid && usb_tx_ready && trace_msg_last) state <= S_TYPE;
         S_REPLY: if (usb_tx_ready) begin
           reply_index <= reply_index + 1'b1;
           if (reply_index + 1'b1 == reply_length) state <= S_TYPE;
@@ -368,8 +382,15 @@ module host_port
     end
   end
 
-  assign usb_tx_valid = state == S_REPLY && !port_reset;
-  assign usb_tx_data  = reply[reply_index[3:0]];
+  assign usb_tx_valid = !port_reset && (state == S_REPLY || (state == S_TRACE && trace_msg_valid));
+  assign usb_tx_data  = state == S_TRACE ? trace_msg_data : reply[reply_index[3:0]];
+
+  // trace readout
+  assign trace_read_valid = exec && built && msg_type == MSG_TRACE_READ;
+  assign trace_read_first = {payload[3], payload[2], payload[1], payload[0]};
+  assign trace_read_count = {payload[5], payload[4]};
+  assign trace_read_abort = port_reset;
+  assign trace_msg_ready  = state == S_TRACE && !port_reset && usb_tx_ready;
 
   assign msg_discarded  = exec && !built;
 

@@ -83,7 +83,11 @@ module tw_async_fifo #(
   logic [PW-1:0] wr_level;
 
   assign wr_clear    = (wr_state == STOP && wr_sees_rd[1]) || wr_state == CLEAR || wr_state == LEAVE;
-  assign wr_level    = wr_ptr - from_gray(rd_gray_seen);
+  // the far pointer is decoded a cycle early, which only delays it and so
+  // keeps both counts conservative
+  logic [PW-1:0] rd_seen_bin;
+  always_ff @(posedge wr_clk) rd_seen_bin <= from_gray(rd_gray_seen);
+  assign wr_level    = wr_ptr - rd_seen_bin;
   assign wr_in_reset = wr_state != RUN;
   assign wr_ready    = wr_state == RUN && wr_level != PW'(DEPTH);
   assign wr_used     = wr_state == RUN ? wr_level : '0;
@@ -123,7 +127,9 @@ module tw_async_fifo #(
   logic [PW-1:0] rd_stored;
 
   assign rd_clear    = (rd_state == STOP && rd_sees_wr[1]) || rd_state == CLEAR || rd_state == LEAVE;
-  assign rd_stored   = from_gray(wr_gray_seen) - rd_ptr;
+  logic [PW-1:0] wr_seen_bin;
+  always_ff @(posedge rd_clk) wr_seen_bin <= from_gray(wr_gray_seen);
+  assign rd_stored   = wr_seen_bin - rd_ptr;
   assign rd_fetch    = rd_state == RUN && rd_stored != '0 && (!out_valid || rd_ready);
   assign rd_in_reset = rd_state != RUN;
   assign rd_valid    = out_valid && rd_state == RUN;

@@ -1,0 +1,2 @@
+ctx.addClock("core_clk", 67)
+ctx.addClock("mem_clk", 133)
