@@ -23,6 +23,7 @@ Address  Name                Type  Reset        Description
 0x0004   timeout             RW    50,000       CPU hold timeout in core cycles
                                                 (1 ms), 1 to 1,000,000; larger
                                                 writes are clamped to 1,000,000
+                                                and 0 is taken as 1
 0x0005   domain hold limit   RW    128          cells one domain may hold, 0 to 128
 0x0006   total hold limit    RW    192          cells all domains may hold, 0 to 192
 0x0007   egress cap          RW    64           cells of never-held frames in each

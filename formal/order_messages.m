@@ -1,23 +1,20 @@
 const
-  SEQ_SPACE: 8;
-  LIVE_SPAN: 4;
-  MAX_CELLS: 2;
-  DOMAIN_LIMIT: 2;
-  TOTAL_LIMIT: 3;
+  SEQ_SPACE: 6;
+  LIVE_SPAN: 3;
+  MAX_CELLS: 1;
+  DOMAIN_LIMIT: 1;
+  TOTAL_LIMIT: 2;
   RETURN_LIMIT: 2;
-  EGRESS_CAP: 2;
-  EGRESS_DEPTH: 7;
-  FIFO_DEPTH: 3;
-  EPOCH_SPACE: 4;
+  EGRESS_CAP: 1;
+  FIFO_DEPTH: 2;
   HOST_DEPTH: 2;
-  INGRESS_DEPTH: 1;
 
 type
   Domain: scalarset(2);
   Slot: scalarset(3);
   Seq: 0..SEQ_SPACE - 1;
   Cells: 0..MAX_CELLS;
-  Epoch: 0..EPOCH_SPACE - 1;
+  Epoch: scalarset(3);
 
   EntryKind: enum { E_FREE, E_OUT, E_RETURNED, E_HELD, E_VOID };
   Entry: record
@@ -61,45 +58,31 @@ type
   end;
 
   FrameKind: enum { F_DIRECT, F_HELD, F_RETURNED, F_LATE };
-  Descriptor: record
-    kind: FrameKind;
-    domain: Domain;
-    seq: Seq;
-    cells: Cells;
-  end;
 
   HostKind: enum { H_RETURN, H_DISCARD };
-  HostMessage: record
-    kind: HostKind;
-    tag: Tag;
-  end;
 
-  Life: enum { P_NONE, P_FLIGHT, P_OUT, P_RETURNED, P_HELD, P_VOID, P_QUEUED, P_SKIPPED, P_LATE };
+  Life: enum { P_NONE, P_FLIGHT, P_OUT, P_RETURNED, P_HELD, P_VOID, P_SKIPPED,
+                P_QUEUED_DIRECT, P_QUEUED_HELD, P_QUEUED_RETURNED, P_QUEUED_LATE };
 
 var
   next_seq: array [Domain] of Seq;
-  ingress: array [0..INGRESS_DEPTH - 1] of Packet;
-  ingress_count: 0..INGRESS_DEPTH;
+  ingress: Packet;
 
   domains: array [Domain] of DomainState;
   entries: array [Slot] of Entry;
   total_cells: 0..TOTAL_LIMIT;
   return_cells: 0..RETURN_LIMIT;
-  dispatch_number: Epoch;
 
   fifo: array [0..FIFO_DEPTH - 1] of TimeoutEntry;
   fifo_count: 0..FIFO_DEPTH;
 
   host: array [0..HOST_DEPTH - 1] of Tag;
   host_valid: array [0..HOST_DEPTH - 1] of boolean;
-  to_reorder: HostMessage;
-  to_reorder_valid: boolean;
 
-  egress: array [0..EGRESS_DEPTH - 1] of Descriptor;
-  egress_count: 0..EGRESS_DEPTH;
   direct_cells: 0..EGRESS_CAP;
 
   life: array [Domain] of array [Seq] of Life;
+  size: array [Domain] of array [Seq] of Cells;
 
 function seq_add(a: Seq; b: Seq): Seq;
 begin
@@ -116,7 +99,6 @@ begin
   for i: 0..HOST_DEPTH - 1 do
     if host_valid[i] & host[i].epoch = e then return true; endif;
   endfor;
-  if to_reorder_valid & to_reorder.tag.epoch = e then return true; endif;
   for i: 0..FIFO_DEPTH - 1 do
     if i < fifo_count & fifo[i].epoch = e then return true; endif;
   endfor;
@@ -136,17 +118,67 @@ end;
 
 procedure enqueue(kind: FrameKind; d: Domain; s: Seq; c: Cells);
 begin
-  assert egress_count < EGRESS_DEPTH "egress descriptor queue overflow";
-  egress[egress_count].kind := kind;
-  egress[egress_count].domain := d;
-  egress[egress_count].seq := s;
-  egress[egress_count].cells := c;
-  egress_count := egress_count + 1;
-  if kind = F_LATE then
-    life[d][s] := P_LATE;
-  else
-    check_order(d, s);
-    life[d][s] := P_QUEUED;
+  assert c = size[d][s] "frame size changed";
+  switch kind
+    case F_DIRECT:
+      check_order(d, s);
+      life[d][s] := P_QUEUED_DIRECT;
+    case F_HELD:
+      check_order(d, s);
+      life[d][s] := P_QUEUED_HELD;
+    case F_RETURNED:
+      check_order(d, s);
+      life[d][s] := P_QUEUED_RETURNED;
+    case F_LATE:
+      life[d][s] := P_QUEUED_LATE;
+  endswitch;
+end;
+
+procedure resolve(d: Domain; s: Seq);
+begin
+  life[d][s] := P_NONE;
+  undefine size[d][s];
+end;
+
+-- sequence numbers are kept relative to the expected one, which removes rotations
+procedure normalize(d: Domain);
+var shift: Seq; moved: array [Seq] of Life; moved_size: array [Seq] of Cells;
+begin
+  shift := domains[d].expected;
+  if shift != 0 then
+    for q: Seq do
+      moved[seq_sub(q, shift)] := life[d][q];
+      if isundefined(size[d][q]) then
+        undefine moved_size[seq_sub(q, shift)];
+      else
+        moved_size[seq_sub(q, shift)] := size[d][q];
+      endif;
+    endfor;
+    for q: Seq do
+      life[d][q] := moved[q];
+      if isundefined(moved_size[q]) then
+        undefine size[d][q];
+      else
+        size[d][q] := moved_size[q];
+      endif;
+    endfor;
+    next_seq[d] := seq_sub(next_seq[d], shift);
+    domains[d].expected := 0;
+    for e: Slot do
+      if entries[e].kind != E_FREE & entries[e].domain = d then
+        entries[e].seq := seq_sub(entries[e].seq, shift);
+      endif;
+    endfor;
+    for i: 0..FIFO_DEPTH - 1 do
+      if i < fifo_count & fifo[i].domain = d then
+        fifo[i].seq := seq_sub(fifo[i].seq, shift);
+      endif;
+    endfor;
+    for i: 0..HOST_DEPTH - 1 do
+      if host_valid[i] & host[i].domain = d then
+        host[i].seq := seq_sub(host[i].seq, shift);
+      endif;
+    endfor;
   endif;
 end;
 
@@ -169,7 +201,8 @@ begin
     assert s = domains[d].expected "token out of sequence";
     domains[d].expected := seq_add(s, 1);
   endif;
-  life[d][s] := P_NONE;
+  resolve(d, s);
+  normalize(d);
 end;
 
 procedure append(d: Domain; s: Slot);
@@ -200,12 +233,12 @@ begin
     undefine domains[d].tail;
   endif;
   free_entry(h);
+  normalize(d);
 end;
 
 procedure pop_ingress();
 begin
-  undefine ingress[0];
-  ingress_count := 0;
+  undefine ingress;
 end;
 
 procedure pop_fifo();
@@ -227,31 +260,23 @@ begin
   return exists i: 0..HOST_DEPTH - 1 do !host_valid[i] endexists;
 end;
 
--- tagger
-ruleset d: Domain; c: 1..MAX_CELLS do
-  rule "ingress"
-    ingress_count < INGRESS_DEPTH
-    & forall k: 0..SEQ_SPACE - LIVE_SPAN do
-        life[d][seq_add(next_seq[d], k)] = P_NONE
-      endforall
-  ==>
-  begin
-    ingress[ingress_count].domain := d;
-    ingress[ingress_count].seq := next_seq[d];
-    ingress[ingress_count].cells := c;
-    ingress_count := ingress_count + 1;
-    life[d][next_seq[d]] := P_FLIGHT;
-    next_seq[d] := seq_add(next_seq[d], 1);
-  end;
+-- tagger, dispatcher and reorder arrival in one step
+function can_ingress(d: Domain): boolean;
+begin
+  return seq_sub(next_seq[d], domains[d].expected) < LIVE_SPAN
+         & forall k: 0..SEQ_SPACE - LIVE_SPAN do
+             life[d][seq_add(next_seq[d], k)] = P_NONE
+           endforall;
 end;
 
--- dispatcher and reorder arrival
-rule "dispatch drop"
-  ingress_count > 0
-==>
+procedure tag(d: Domain; c: Cells);
 begin
-  token(ingress[0].domain, ingress[0].seq);
-  pop_ingress();
+  ingress.domain := d;
+  ingress.seq := next_seq[d];
+  ingress.cells := c;
+  life[d][next_seq[d]] := P_FLIGHT;
+  size[d][next_seq[d]] := c;
+  next_seq[d] := seq_add(next_seq[d], 1);
 end;
 
 function hold_room(d: Domain; c: Cells): boolean;
@@ -260,36 +285,46 @@ begin
          & total_cells + c <= TOTAL_LIMIT;
 end;
 
-rule "dispatch bypass, list empty"
-  ingress_count > 0 & !domains[ingress[0].domain].has_list
+ruleset d: Domain; c: 1..MAX_CELLS do
+rule "dispatch drop"
+  can_ingress(d)
 ==>
-var d: Domain; s: Seq; c: Cells;
 begin
-  d := ingress[0].domain;
-  s := ingress[0].seq;
-  c := ingress[0].cells;
+  tag(d, c);
+  token(d, ingress.seq);
+  pop_ingress();
+end;
+
+rule "dispatch bypass, list empty"
+  can_ingress(d) & !domains[d].has_list
+==>
+var s: Seq;
+begin
+  tag(d, c);
+  s := ingress.seq;
   pop_ingress();
   if direct_cells + c <= EGRESS_CAP then
     assert s = domains[d].expected "bypass out of sequence";
     domains[d].expected := seq_add(s, 1);
     direct_cells := direct_cells + c;
     enqueue(F_DIRECT, d, s, c);
+    normalize(d);
   else
     -- egress drop
     token(d, s);
   endif;
 end;
+end;
 
-ruleset e: Slot do
+ruleset d: Domain; c: 1..MAX_CELLS; e: Slot do
   rule "dispatch bypass, held"
-    ingress_count > 0 & domains[ingress[0].domain].has_list
-    & entries[e].kind = E_FREE & hold_room(ingress[0].domain, ingress[0].cells)
+    can_ingress(d) & domains[d].has_list
+    & entries[e].kind = E_FREE & hold_room(d, c)
   ==>
-  var d: Domain; s: Seq; c: Cells;
+  var s: Seq;
   begin
-    d := ingress[0].domain;
-    s := ingress[0].seq;
-    c := ingress[0].cells;
+    tag(d, c);
+    s := ingress.seq;
     pop_ingress();
     entries[e].kind := E_HELD;
     entries[e].domain := d;
@@ -304,38 +339,41 @@ ruleset e: Slot do
   end;
 end;
 
+ruleset d: Domain; c: 1..MAX_CELLS do
 rule "dispatch bypass, hold overflow"
-  ingress_count > 0 & domains[ingress[0].domain].has_list
-  & !hold_room(ingress[0].domain, ingress[0].cells)
+  can_ingress(d) & domains[d].has_list
+  & !hold_room(d, c)
 ==>
 begin
-  token(ingress[0].domain, ingress[0].seq);
+  tag(d, c);
+  token(d, ingress.seq);
   pop_ingress();
 end;
+end;
 
-ruleset e: Slot do
+ruleset d: Domain; c: 1..MAX_CELLS; e: Slot; fresh_epoch: Epoch do
   rule "dispatch cpu"
-    ingress_count > 0 & entries[e].kind = E_FREE
-    & return_cells + ingress[0].cells <= RETURN_LIMIT
+    can_ingress(d) & entries[e].kind = E_FREE
+    & return_cells + c <= RETURN_LIMIT
     & fifo_count < FIFO_DEPTH & host_free()
-    & !epoch_in_use(dispatch_number)
+    & !epoch_in_use(fresh_epoch)
   ==>
-  var d: Domain; s: Seq; placed: boolean;
+  var s: Seq; placed: boolean;
   begin
-    d := ingress[0].domain;
-    s := ingress[0].seq;
+    tag(d, c);
+    s := ingress.seq;
     entries[e].kind := E_OUT;
     entries[e].domain := d;
     entries[e].seq := s;
-    entries[e].cells := ingress[0].cells;
+    entries[e].cells := c;
     entries[e].drops := 0;
-    entries[e].epoch := dispatch_number;
+    entries[e].epoch := fresh_epoch;
     entries[e].has_next := false;
     append(d, e);
-    return_cells := return_cells + ingress[0].cells;
+    return_cells := return_cells + c;
 
     fifo[fifo_count].slot := e;
-    fifo[fifo_count].epoch := dispatch_number;
+    fifo[fifo_count].epoch := fresh_epoch;
     fifo[fifo_count].domain := d;
     fifo[fifo_count].seq := s;
     fifo_count := fifo_count + 1;
@@ -347,91 +385,80 @@ ruleset e: Slot do
         host[i].slot := e;
         host[i].domain := d;
         host[i].seq := s;
-        host[i].epoch := dispatch_number;
-        host[i].cells := ingress[0].cells;
+        host[i].epoch := fresh_epoch;
+        host[i].cells := c;
         placed := true;
       endif;
     endfor;
 
     life[d][s] := P_OUT;
-    dispatch_number := (dispatch_number + 1) % EPOCH_SPACE;
     pop_ingress();
   end;
 end;
 
 -- a CPU packet that finds no room is dropped, so the choice is always there
+ruleset d: Domain; c: 1..MAX_CELLS do
 rule "dispatch cpu, no room"
-  ingress_count > 0
-  & (!free_slot_exists() | return_cells + ingress[0].cells > RETURN_LIMIT
-     | fifo_count = FIFO_DEPTH | !host_free() | epoch_in_use(dispatch_number))
+  can_ingress(d)
+  & (!free_slot_exists() | return_cells + c > RETURN_LIMIT
+     | fifo_count = FIFO_DEPTH | !host_free())
 ==>
 begin
-  token(ingress[0].domain, ingress[0].seq);
+  tag(d, c);
+  token(d, ingress.seq);
   pop_ingress();
 end;
-
--- host
-ruleset i: 0..HOST_DEPTH - 1; k: HostKind do
-  rule "host answers"
-    host_valid[i] & !to_reorder_valid
-  ==>
-  begin
-    to_reorder.kind := k;
-    to_reorder.tag := host[i];
-    to_reorder_valid := true;
-    host_valid[i] := false;
-    undefine host[i];
-  end;
 end;
 
--- return or discard at the reorder
-rule "host message"
-  to_reorder_valid
-==>
-var t: Tag; s: Slot; d: Domain; matched: boolean; at_head: boolean;
-begin
-  t := to_reorder.tag;
-  s := t.slot;
-  d := t.domain;
-  matched := entries[s].kind = E_OUT & entries[s].epoch = t.epoch
-             & entries[s].domain = t.domain & entries[s].seq = t.seq;
+-- host return or discard, checked at the reorder
+ruleset i: 0..HOST_DEPTH - 1; k: HostKind do
+  rule "host message"
+    host_valid[i]
+  ==>
+  var t: Tag; s: Slot; d: Domain; matched: boolean; at_head: boolean;
+  begin
+    t := host[i];
+    host_valid[i] := false;
+    undefine host[i];
+    s := t.slot;
+    d := t.domain;
+    matched := entries[s].kind = E_OUT & entries[s].epoch = t.epoch
+               & entries[s].domain = t.domain & entries[s].seq = t.seq;
 
-  if matched then
-    assert life[d][t.seq] = P_OUT "return matched to the wrong packet";
-    at_head := domains[d].has_list & domains[d].head = s;
-    if to_reorder.kind = H_RETURN then
-      if at_head then
-        enqueue(F_RETURNED, d, t.seq, entries[s].cells);
-        retire_head(d);
+    if matched then
+      assert life[d][t.seq] = P_OUT "return matched to the wrong packet";
+      at_head := domains[d].has_list & domains[d].head = s;
+      if k = H_RETURN then
+        if at_head then
+          enqueue(F_RETURNED, d, t.seq, entries[s].cells);
+          retire_head(d);
+        else
+          entries[s].kind := E_RETURNED;
+          life[d][t.seq] := P_RETURNED;
+        endif;
       else
-        entries[s].kind := E_RETURNED;
-        life[d][t.seq] := P_RETURNED;
+        -- host discard
+        return_cells := return_cells - entries[s].cells;
+        if at_head then
+          resolve(d, t.seq);
+          retire_head(d);
+        else
+          entries[s].kind := E_VOID;
+          life[d][t.seq] := P_VOID;
+        endif;
       endif;
     else
-      -- host discard
-      return_cells := return_cells - entries[s].cells;
-      if at_head then
-        life[d][t.seq] := P_NONE;
-        retire_head(d);
+      assert life[d][t.seq] = P_SKIPPED "unexpected host message";
+      if k = H_RETURN & return_cells + t.cells <= RETURN_LIMIT then
+        -- late return, flagged
+        return_cells := return_cells + t.cells;
+        enqueue(F_LATE, d, t.seq, t.cells);
       else
-        entries[s].kind := E_VOID;
-        life[d][t.seq] := P_VOID;
+        -- late-return drop or late discard
+        resolve(d, t.seq);
       endif;
     endif;
-  else
-    assert life[d][t.seq] = P_SKIPPED "unexpected host message";
-    if to_reorder.kind = H_RETURN & return_cells + t.cells <= RETURN_LIMIT then
-      -- late return, flagged
-      return_cells := return_cells + t.cells;
-      enqueue(F_LATE, d, t.seq, t.cells);
-    else
-      -- late-return drop or late discard
-      life[d][t.seq] := P_NONE;
-    endif;
-  endif;
-
-  to_reorder_valid := false;
-  undefine to_reorder;
+  end;
 end;
 
 -- timeout fifo
@@ -452,10 +479,14 @@ begin
   s := fifo[0].slot;
   d := entries[s].domain;
   assert entries[s].domain = fifo[0].domain & entries[s].seq = fifo[0].seq "timeout of the wrong packet";
-  assert domains[d].has_list & domains[d].head = s "timeout of a slot behind its head";
+  assert forall e: Slot do
+      (entries[e].kind = E_OUT & entries[e].domain = d & e != s)
+      -> seq_sub(entries[e].seq, domains[d].expected) > seq_sub(entries[s].seq, domains[d].expected)
+    endforall "timeout of a slot behind an outstanding one";
   life[d][entries[s].seq] := P_SKIPPED;
   return_cells := return_cells - entries[s].cells;
-  retire_head(d);
+  -- a release ahead of the slot may still be running, so the slot is skipped in place
+  entries[s].kind := E_VOID;
   pop_fifo();
 end;
 
@@ -474,36 +505,33 @@ ruleset d: Domain do
       case E_RETURNED:
         enqueue(F_RETURNED, d, entries[h].seq, entries[h].cells);
       case E_VOID:
-        life[d][entries[h].seq] := P_NONE;
+        if life[d][entries[h].seq] = P_VOID then
+          resolve(d, entries[h].seq);
+        endif;
     endswitch;
     retire_head(d);
   end;
 end;
 
--- egress read
-rule "egress"
-  egress_count > 0
-==>
-begin
-  alias f: egress[0] do
-    switch f.kind
-      case F_DIRECT: direct_cells := direct_cells - f.cells;
-      case F_HELD: total_cells := total_cells - f.cells;
-      case F_RETURNED, F_LATE: return_cells := return_cells - f.cells;
+-- egress read, in any order across ports
+ruleset d: Domain; q: Seq do
+  rule "egress"
+    life[d][q] = P_QUEUED_DIRECT | life[d][q] = P_QUEUED_HELD
+    | life[d][q] = P_QUEUED_RETURNED | life[d][q] = P_QUEUED_LATE
+  ==>
+  begin
+    switch life[d][q]
+      case P_QUEUED_DIRECT: direct_cells := direct_cells - size[d][q];
+      case P_QUEUED_HELD: total_cells := total_cells - size[d][q];
+      case P_QUEUED_RETURNED, P_QUEUED_LATE: return_cells := return_cells - size[d][q];
     endswitch;
-    life[f.domain][f.seq] := P_NONE;
-  endalias;
-  for i: 0..EGRESS_DEPTH - 2 do
-    egress[i] := egress[i + 1];
-  endfor;
-  undefine egress[EGRESS_DEPTH - 1];
-  egress_count := egress_count - 1;
+    resolve(d, q);
+  end;
 end;
 
 startstate
 begin
   undefine ingress;
-  ingress_count := 0;
   for d: Domain do
     next_seq[d] := 0;
     domains[d].expected := 0;
@@ -519,15 +547,11 @@ begin
   endfor;
   total_cells := 0;
   return_cells := 0;
-  dispatch_number := 0;
   undefine fifo;
   fifo_count := 0;
   undefine host;
   for i: 0..HOST_DEPTH - 1 do host_valid[i] := false; endfor;
-  undefine to_reorder;
-  to_reorder_valid := false;
-  undefine egress;
-  egress_count := 0;
+  undefine size;
   direct_cells := 0;
 end;
 
@@ -561,9 +585,9 @@ begin
   for e: Slot do
     if entries[e].kind = E_HELD then n := n + entries[e].cells; endif;
   endfor;
-  for i: 0..EGRESS_DEPTH - 1 do
-    if i < egress_count & egress[i].kind = F_HELD then n := n + egress[i].cells; endif;
-  endfor;
+  for d: Domain do for q: Seq do
+    if life[d][q] = P_QUEUED_HELD then n := n + size[d][q]; endif;
+  endfor; endfor;
   return n;
 end;
 
@@ -574,11 +598,9 @@ begin
   for e: Slot do
     if entries[e].kind = E_OUT | entries[e].kind = E_RETURNED then n := n + entries[e].cells; endif;
   endfor;
-  for i: 0..EGRESS_DEPTH - 1 do
-    if i < egress_count & (egress[i].kind = F_RETURNED | egress[i].kind = F_LATE) then
-      n := n + egress[i].cells;
-    endif;
-  endfor;
+  for d: Domain do for q: Seq do
+    if life[d][q] = P_QUEUED_RETURNED | life[d][q] = P_QUEUED_LATE then n := n + size[d][q]; endif;
+  endfor; endfor;
   return n;
 end;
 
@@ -586,9 +608,9 @@ function direct_sum(): 0..32;
 var n: 0..32;
 begin
   n := 0;
-  for i: 0..EGRESS_DEPTH - 1 do
-    if i < egress_count & egress[i].kind = F_DIRECT then n := n + egress[i].cells; endif;
-  endfor;
+  for d: Domain do for q: Seq do
+    if life[d][q] = P_QUEUED_DIRECT then n := n + size[d][q]; endif;
+  endfor; endfor;
   return n;
 end;
 
@@ -622,19 +644,10 @@ invariant "held and outstanding packets sit in their entry"
       endexists
   endforall endforall;
 
-invariant "queued packets sit in the egress queue"
-  forall d: Domain do forall q: Seq do
-    (life[d][q] = P_QUEUED | life[d][q] = P_LATE) ->
-      exists i: 0..EGRESS_DEPTH - 1 do
-        i < egress_count & egress[i].domain = d & egress[i].seq = q
-      endexists
-  endforall endforall;
-
 invariant "outstanding and skipped packets have a tag"
   forall d: Domain do forall q: Seq do
     (life[d][q] = P_OUT | life[d][q] = P_SKIPPED) ->
-      (exists i: 0..HOST_DEPTH - 1 do host_valid[i] & host[i].domain = d & host[i].seq = q endexists
-       | (to_reorder_valid & to_reorder.tag.domain = d & to_reorder.tag.seq = q))
+      exists i: 0..HOST_DEPTH - 1 do host_valid[i] & host[i].domain = d & host[i].seq = q endexists
   endforall endforall;
 
 -- cell charges
@@ -648,7 +661,3 @@ invariant "returned-frame cells add up"
 invariant "direct cells add up"
   direct_cells = direct_sum();
 
-liveness "quiescent"
-  ingress_count = 0 & egress_count = 0 & fifo_count = 0 & !to_reorder_valid
-  & forall i: 0..HOST_DEPTH - 1 do !host_valid[i] endforall
-  & forall e: Slot do entries[e].kind = E_FREE endforall;

@@ -15,42 +15,14 @@ Sequence numbers and tags
 -------------------------
 
 The tagger keeps the next sequence number of each of the 4,096 domains and increments it for
-every packet, whatever path the packet takes later. Sequence numbers are 16 bits and wrap. They
-are only compared for equality, and the distance from the oldest unresolved packet of a domain to
-the newest is kept under half the sequence space by the timeout limit (see Timeout).
+every packet, whatever path the packet takes later. Sequence numbers are 16 bits, wrap, and are
+only compared for equality and advanced modulo 2^16.
 
-A CPU packet goes to the host with a tag, and the host returns or discards it with the same tag.
-
-.. list-table:: CPU tag
-   :header-rows: 1
-
-   * - Field
-     - Bits
-     - Meaning
-   * - slot
-     - 10
-     - hold slot of the packet (1,024 slots)
-   * - domain
-     - 12
-     - order domain
-   * - sequence
-     - 16
-     - sequence number in the domain
-   * - generation
-     - as the table generation
-     - table generation the packet was classified with, not used for ordering
-   * - epoch
-     - 16
-     - dispatch number of the packet
-
-The epoch is the reorder's count of CPU dispatches, modulo 2^16. Its low 10 bits are the
-position of the packet's timeout FIFO entry, so two live timeout entries never carry the same
-epoch. A return or discard is matched only when the slot holds an outstanding CPU packet whose
-epoch, domain and sequence number all equal those of the tag. Any other tag is a late return (or a
-late discard). A late tag can be matched wrongly only if it comes back after 2^16 further CPU
-dispatches and its domain and sequence number also repeat, so the host must drop a tag that is
-older than 100 ms instead of returning it (2^16 dispatches take at least 330 ms at the CPU path's
-16 MB/s with 80-byte messages).
+A CPU packet goes to the host with the CPU tag of the interface document (section CPU tag), and
+the host returns or discards it with the same tag. The slot epoch in the tag is an 8-bit count
+kept per hold slot and incremented at every reuse of the slot. A return or discard is matched only
+when the slot holds an outstanding CPU packet whose epoch, domain and sequence number all equal
+those of the tag. Any other tag is a late return (or a late discard).
 
 Hold entries and drop tokens
 ----------------------------
@@ -85,7 +57,7 @@ arrives when the list is empty only advances the expected sequence number. Witho
      - 10 each
      - first and last hold entry
    * - tail drops
-     - 15
+     - 17
      - drop tokens after the tail entry
 
 .. list-table:: Hold entry (1,024 words)
@@ -104,8 +76,11 @@ arrives when the list is empty only advances the expected sequence number. Witho
      - 16
      - sequence number
    * - epoch
-     - 16
-     - dispatch number (outstanding, returned and void entries)
+     - 8
+     - slot epoch, incremented at every reuse of the slot
+   * - dispatch time
+     - 15
+     - time of dispatch of a CPU packet, as in the timeout FIFO
    * - frame
      - 9
      - first frame-store cell of a held frame, or first returned-frame cell
@@ -115,6 +90,10 @@ arrives when the list is empty only advances the expected sequence number. Witho
    * - port
      - 2
      - egress port
+
+The fields come to 70 bits, more than the 64 data bits of a table word, so the frame, cells and
+port fields (16 bits) are kept in a separate frame word of the same slot, written at allocation
+and read only by the release. The tag check and the timeout read only the first word.
 
 .. list-table:: Link (1,024 words, written only when a successor is appended)
    :header-rows: 1
@@ -126,16 +105,19 @@ arrives when the list is empty only advances the expected sequence number. Witho
      - 10
      - next entry of the list
    * - drops
-     - 15
+     - 17
      - drop tokens between this entry and the next
 
 The link of the tail is never read. Whether an entry has a successor is decided by comparing it
 with the tail in the domain state, so a link does not have to be cleared when its slot is freed.
 
-Count widths follow from the timeout limit. No domain can receive more than the whole ingress
-rate, 5.95 Mpps, so in the longest timeout (5 ms) at most 29,750 packets of one domain can be
-unresolved. That is under 2^15, which bounds both the span of sequence numbers in a list and any
-run of drop tokens, so 15-bit counts and 16-bit sequence numbers never wrap inside a list.
+Count widths follow from the timeout limit of 1,000,000 core cycles (20 ms). A domain can receive
+the whole ingress rate, 5.95 Mpps, so a run of drop tokens behind one outstanding packet can reach
+119,000 within the longest timeout, which needs 17 bits. A flow at line rate (1.488 Mpps) sends
+29,760 packets in 20 ms, under half the sequence space. A domain that collects flows from several
+ports can exceed the whole sequence space within the longest timeout. The reorder still works,
+because it never orders by sequence number, but trace records of that domain then repeat
+sequence numbers.
 
 Dispatch outcomes at the reorder
 --------------------------------
@@ -227,11 +209,14 @@ behind the entries still to be released, never sent ahead of them.
 Timeout
 -------
 
-Every CPU dispatch pushes one entry (slot, domain, dispatch time) into the timeout FIFO, and the
-entry's epoch is its FIFO position. Dispatch order is time order, so the comparator at the FIFO
-head always sees the oldest entry. An entry is live while its slot holds an outstanding packet
-with the entry's epoch. A stale head entry is popped without effect. A live head entry whose age
-reaches the timeout expires.
+Every CPU dispatch pushes one entry (slot, epoch, domain, dispatch time) into the timeout FIFO.
+Dispatch order is time order, so the comparator at the FIFO head always sees the oldest entry. An
+entry is live while its slot holds an outstanding packet with the entry's epoch and dispatch time.
+A stale head entry is popped without effect. A live head entry whose age reaches the timeout
+expires. Comparing the dispatch time as well keeps the check exact when the 8-bit epoch of a busy
+slot wraps within one timeout: the slot cannot carry two CPU packets dispatched within 64 cycles,
+because the host round trip is far longer. An entry expires in the first unit in which its age
+reaches the timeout, so expiry is up to 64 cycles late.
 
 Expiry skips exactly its own slot: the packet's return cells are freed, a timeout is counted, a
 sequence-fault trace record is written and the entry becomes void. If it is the head of its list,
@@ -250,41 +235,23 @@ the release walk.
    * - slot
      - 10
      - hold slot
+   * - epoch
+     - 8
+     - slot epoch at dispatch
    * - domain
      - 12
      - order domain, so that expiry needs no second read
    * - dispatch time
-     - 14
-     - time of dispatch in microseconds, compared modulo 2^14
+     - 15
+     - time of dispatch in units of 64 core cycles, compared modulo 2^15 (the longest timeout,
+       1,000,000 cycles, is 15,625 units)
 
-A return or discard does not remove the entry, which goes stale through the epoch and is popped
-when it reaches the head. The FIFO is 1,024 entries deep. Stale entries stay at most one timeout,
-and the CPU path carries at most 200 kpps, so 1,000 entries are in use at the longest timeout. A
-CPU packet that finds the FIFO full is a CPU-queue drop.
-
-.. list-table:: Order registers
-   :header-rows: 1
-
-   * - Register
-     - Bits
-     - Reset
-     - Meaning
-   * - order timeout
-     - 13
-     - 1,000
-     - timeout in microseconds, 1 to 5,000, and a larger value written is held at 5,000
-   * - domain hold limit
-     - 8
-     - 128
-     - cells held per domain
-   * - total hold limit
-     - 8
-     - 192
-     - cells held in all domains
-
-The 5,000 us limit keeps a domain at the whole ingress rate (5.95 Mpps) to 29,750 packets, under
-half the sequence space (32,768). A flow at line rate (1.488 Mpps) sends 7,440 packets in that
-time.
+A return or discard does not remove the entry, which goes stale and is popped when it reaches the
+head. The FIFO is 1,024 entries of 45 bits. Stale entries stay at most one timeout, and the CPU
+path carries at most 200 kpps (16 MB/s with 80-byte messages), so 1,024 entries cover a timeout
+of 5 ms. A CPU packet that finds the FIFO full is a CPU-queue drop, so longer timeouts at the
+full CPU rate end in counted CPU-queue drops. The timeout, hold limits and
+egress cap are the registers of the same names in the interface document.
 
 Egress caps and charging
 ------------------------
@@ -316,8 +283,9 @@ Read-modify-write pipeline
 
 Every change to the reorder's tables is an operation that goes through one three-stage pipeline.
 One operation is issued per core cycle, chosen in this order: a dispatch arrival, a release step,
-a host message, a timeout expiry. Arrivals come at most once every four cycles (a 64-byte frame
-takes four beats), so the others get at least three cycles in four.
+a timeout expiry, a host message. At line rate a packet arrives every 8.4 cycles on average, so
+the other sources get most cycles, and each source waits in a small queue in front of the
+arbiter.
 
 .. list-table::
    :header-rows: 1
@@ -359,17 +327,18 @@ Collisions
    * - Requests
      - Outcome
    * - return and timeout of the same slot in the same cycle
-     - The return is issued first. It is matched and leaves in order, and the timeout operation
-       one cycle later reads the entry through forwarding, finds it no longer outstanding and has
-       no effect. A timeout issued in an earlier cycle wins instead, and the return is then a late
-       return. A packet is never both delivered in order and skipped.
+     - The timeout is issued first and skips the slot. The return, one cycle later, reads the
+       entry through forwarding, finds it void and is a late return. A return issued in an earlier
+       cycle is matched instead, and the timeout operation then finds the entry stale. A packet is
+       never both delivered in order and skipped.
    * - return and a new dispatch into the same domain
      - The arrival reads the domain state written by the return through forwarding. If the list
        became empty it leaves at once behind the returned frame, otherwise it is appended.
    * - release step and a new arrival in the same domain
      - The arrival sees a non-empty list until the step that retires the tail has written, and is
-       appended behind the entries still to be released. The cost is a slot and hold cells for
-       a packet that would otherwise have left at once.
+       appended behind the entries still to be released. It takes a slot and hold cells, so it is
+       a hold-overflow drop if the limits are reached, although it would otherwise have left at
+       once.
 
 Model checking
 --------------
@@ -387,7 +356,7 @@ The run record for model checking holds the state counts and times.
      - Pipeline model
    * - domains, hold slots
      - 2, 3
-     - 2, 3
+     - 2, 2
    * - sequence space, unresolved packets per domain
      - 6, 3
      - 5, 3
@@ -396,13 +365,13 @@ The run record for model checking holds the state counts and times.
      - 1, 2
    * - returned-frame area, egress cap (cells)
      - 2, 1
-     - 2, not modelled
+     - 1, not modelled
    * - timeout FIFO, tags at the host
      - 2, 2
-     - 2, 2
+     - 2, 1
    * - epochs
-     - 3
-     - 3
+     - 3, any unused one
+     - 2 per slot, counted at each reuse
    * - frame size
      - one cell
      - one cell
@@ -436,8 +405,9 @@ The models leave out the following, which is checked elsewhere or follows from t
   domain instead of its timing, which stands for the timeout limit;
 - time. Expiry is a nondeterministic event at the oldest timeout entry;
 - frames of more than one cell in the final runs, the table generation and the ports;
-- the host's 100 ms bound on late tags, which the models state as a guard that no epoch is reused
-  while a tag or timeout entry still carries it;
+- epoch wrap. The models reuse no epoch while a tag or timeout entry still carries it, which
+  stands for the dispatch-time compare on the timeout FIFO and, for late tags, for the domain and
+  sequence compare;
 - egress in the pipeline model, where frames leave at stage 2 and charges other than holds and
   return cells are not kept;
 - the tagger's own read-modify-write of the next sequence number;
@@ -454,10 +424,10 @@ Findings
 - A long run of drop tokens behind one outstanding packet is bounded only by the timeout. The
   model's count overflowed when the span was not bounded (case ``drop-run-behind-cpu``), which is
   why the count width is derived from the timeout limit.
-- A timeout entry popped in the cycle a new CPU packet takes an epoch still carries its epoch. In
-  the pipeline model an epoch reused in that cycle expired the new packet (case
-  ``timeout-in-flight-slot-reuse``). The 16-bit dispatch number cannot repeat within the FIFO
-  depth plus the pipeline, so the epoch of an entry in flight is never reused.
+- A timeout entry popped in the cycle a new CPU packet takes its slot still carries its epoch. In
+  the pipeline model, with epochs drawn from a small shared set, an epoch reused in that cycle
+  expired the new packet (case ``timeout-in-flight-slot-reuse``). With the per-slot epoch and the
+  dispatch-time compare the new occupant never matches an entry in flight.
 
 Directed test cases
 -------------------
@@ -467,16 +437,20 @@ Each counterexample found by the models is kept as a directed test of the tagger
 
 .. code-block:: yaml
 
-   name: timeout-behind-release
-   origin: message model, assertion "timeout of a slot behind its head"
-   config: {timeout_cycles: 50000, domain_hold_limit: 128, total_hold_limit: 192}
+   name: return-and-timeout-same-cycle
+   origin: collision of a return and the expiry of the same slot, settled by the issue order (timeout first)
+   config: {timeout_cycles: 50000}
    events:
-     - {at: 0, ingress: {packet: C0, flow: 1, domain: 7, cells: 1, port: 1}}
-     - {at: 40, dispatch: {packet: C0, path: cpu}}
-     - {at: 50040, expire: {packet: C0}}
+     - {at: 0, ingress: {packet: A0, flow: 1, domain: 2, cells: 1, port: 0}}
+     - {at: 4, ingress: {packet: A1, flow: 1, domain: 2, cells: 1, port: 0}}
+     - {at: 40, dispatch: {packet: A0, path: cpu}}
+     - {at: 44, dispatch: {packet: A1, path: bypass}}
+     - {at: 50040, return: {packet: A0}}
+     - {at: 50040, expire: {packet: A0}}
    expect:
-     egress: {1: [B1, C2-late]}
-     counters: {timeout: 2, late_return: 1}
+     egress: {0: [A1, A0-late]}
+     counters: {timeout: 1, late_return: 1}
+     trace: {sequence_fault: 1}
 
 .. list-table:: Test case fields
    :header-rows: 1
@@ -487,7 +461,9 @@ Each counterexample found by the models is kept as a directed test of the tagger
      - case name and the model run and check it comes from
    * - config
      - register values: ``timeout_cycles`` (core cycles, the testbench sets the timeout register
-       to match), hold limits in cells, optional ``egress_cap`` and ``return_cells``
+       to match) and the hold limits in cells. ``hold_slots`` and ``return_cells`` shrink the hold
+       slots and the returned-frame area through the reorder's size parameters, so that a slot is
+       reused or the area fills within a short test
    * - events
      - list in time order, each with ``at`` (core cycle) and one action
    * - ingress
@@ -503,8 +479,13 @@ Each counterexample found by the models is kept as a directed test of the tagger
    * - expect.egress
      - per port, the packet names in egress order. A ``-late`` suffix marks the late flag
    * - expect.counters
-     - every counter that must be non-zero at the end, all others must be zero. Names:
-       ``timeout``, ``late_return``, ``late_return_drop``, ``late_discard``, ``host_discard``,
-       ``hold_overflow``, ``cpu_queue_drop``, ``egress_drop``, ``policy_drop``
+     - order counters that must be non-zero at the end, and every other order counter must be
+       zero: ``timeout`` (timeouts), ``late_return`` (late returns), ``late_return_drop``
+       (returned-frame drops), ``late_discard``, ``host_discard`` (discards matched to their
+       slot), ``hold_overflow`` (hold-overflow drops), ``cpu_queue_drop`` (CPU-queue drops),
+       ``egress_drop`` and ``policy_drop`` (drops by rule), with the interface document's counter
+       in parentheses
    * - expect.trace
      - optional count of sequence-fault trace records
+   * - expect.hold_slots_peak
+     - optional largest number of hold slots in use at once
