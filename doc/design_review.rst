@@ -27,8 +27,8 @@ First review
      - high
      - One timeout entry per outstanding CPU packet, pushed at dispatch.
        Expiry skips exactly that slot.
-     - Order-protocol model (message model). Not yet covered at the top
-       level.
+     - Order-protocol message model. Top level: not yet covered (CPU path
+       not built).
    * - R2
      - A line-rate flow switching from CPU to bypass with a 1 ms round trip
        needs 1,488 held cells against a 256-cell limit, and a forced release
@@ -37,7 +37,8 @@ First review
      - Holds counted in cells with limits of 128 per domain and 192 in all.
        A packet that would pass either is a counted hold-overflow drop. No
        forced release.
-     - Order-protocol model. Not yet covered at the top level.
+     - Order-protocol message model. Top level: not yet covered (CPU path
+       not built).
    * - R3
      - A released backlog on a line-rate port drains only at the clock
        difference, and two backlogs fill the frame store so every port
@@ -45,7 +46,8 @@ First review
      - high
      - Fixed frame-store shares (holds 192, egress queues 4 x 64, in flight
        64 cells) and a counted egress-queue drop.
-     - Not yet covered.
+     - Not yet covered (holds not built). The egress unit bench covers the
+       per-port cap and its counted drop.
    * - R4
      - An unmatched line-rate flow sends 119 MB/s to a host port that carries
        40 MB/s, and large CPU frames exceed the byte budget.
@@ -53,28 +55,33 @@ First review
      - CPU path budget of 16 MB/s each way with tags, 16 KB to-host queue,
        counted CPU-queue drop, a quarter of the bridge turns kept for
        host-to-device traffic.
-     - Not yet covered.
+     - Not yet covered (CPU path not built).
    * - R5
      - A single ECC error in the root node is replayed by reading the same
        word again, forever, and ingress stops on every port.
      - high
      - The walker computes the step from the registered, corrected node as a
        third next-address source and requests a write-back.
-     - Walker unit testbench. Not yet covered at the top level.
+     - Walker unit bench (single errors on walked rows, replay cycles,
+       write-back row). Top level: test_ecc_single, test_ecc_single_one_copy,
+       test_ecc_tables.
    * - R6
      - A double error in a tree node made the walker result invalid, so a
        packet that policy drops was bypassed without an error flag.
      - medium
      - Each engine returns an error bit, and the merge sends any packet with
        an error bit to the CPU with the error flag.
-     - Not yet covered.
+     - Python tests test_r6_double_error_goes_to_cpu. Top level:
+       test_ecc_double.
    * - R7
      - A core reset clears one side of a Gray-coded bridge FIFO, and stale
        frames and fragments are delivered again.
      - high
      - FIFO pointers stay out of the domain resets and are cleared by a
        two-sided flush handshake.
-     - Bridge unit testbenches. Not yet covered at the top level.
+     - Dual-clock FIFO bench (each side reset about 100 times a run) and the
+       MAC bench's three reset phases. Top level: test_receive_reset_in_traffic,
+       test_transmit_reset_in_traffic, test_core_reset_in_traffic.
    * - R8
      - A USB reset in the middle of a transaction left staged words that the
        next commit applied with its own.
@@ -82,28 +89,23 @@ First review
      - Begin and commit carry a transaction number, the commit a word count.
        A mismatch, an abort or a reset of the USB domain or host port clears
        the staging.
-     - Not yet covered.
+     - Host unit bench (USB and host-port reset in a transaction). Top level:
+       test_reset_in_transaction.
    * - R9
      - A 144-bit flow row had room for one bit of priority and no DSCP field.
      - medium
      - Table entries carry the rule number only, and an action table of
        2,048 words holds priority, action, port and DSCP.
-     - Not yet covered.
+     - Python tests test_priority_wins and test_ties; lookup unit bench (ties
+       across engines against npmodel).
    * - R10
      - 4,096 rule counters filled the statistics RAM and left no room for
        port counters.
      - medium
      - 2,048 rule counters and one EBR of port counters, four EBR left for
        byte counters.
-     - Not yet covered.
-
-Second review
--------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 33 8 34 20
-
+     - Top level: every case reads every port, global and rule counter at the
+       end and compares it with npmodel.
    * - Row
      - Failing case
      - Severity
@@ -116,14 +118,16 @@ Second review
      - high
      - A run of drop tokens is kept as a count on the held entry or CPU slot
        before it. A packet that finds no free entry is a counted drop.
-     - Order-protocol model. Not yet covered at the top level.
+     - Order-protocol message model (drop-run-behind-cpu case). Not yet
+       covered at the top level (holds not built).
    * - S2
      - Non-first IPv4 fragments carry no ports, hash into another order
        domain than the first fragment and overtake it uncounted.
      - high
      - The order domain of an IP packet is chosen by its address pair alone.
        Non-first fragments have their ports absent and skip the flow table.
-     - Reference model and its tests. Not yet covered at the top level.
+     - Python tests test_fragments_share_domain and the non-first fragment
+       cases; ingress unit bench against npmodel.
    * - S3
      - Returned CPU frames waiting for an earlier return fill the 256
        returned-frame cells, so the earlier return cannot be stored and
@@ -132,7 +136,8 @@ Second review
      - Return cells are reserved at CPU dispatch and freed when the frame
        leaves, is discarded or is abandoned. No room is a counted CPU-queue
        drop.
-     - Order-protocol model. Not yet covered at the top level.
+     - Order-protocol message model. Not yet covered at the top level (CPU
+       path not built).
    * - S4
      - Five held 1,518-byte frames (120 cells, within the hold limit) are
        released at once into a 64-cell egress queue, and three are dropped
@@ -140,7 +145,8 @@ Second review
      - medium
      - Released frames stay charged to the hold budget until egress reads
        them. The egress cap applies only to frames never held.
-     - Order-protocol model. Not yet covered at the top level.
+     - Order-protocol message model. Not yet covered at the top level (holds
+       not built).
    * - S5
      - A reset during the write phase of a commit leaves part of a
        transaction in the tables.
@@ -149,7 +155,9 @@ Second review
        does. The staging RAM and a commit-in-progress flag stay out of the
        core reset, and a core reset during the write phase writes the whole
        transaction again before lookups reopen.
-     - Not yet covered.
+     - Host unit bench (USB reset in the write phase, and a core reset in the
+       write phase with the power-on reset held). Not yet covered at the top
+       level.
    * - S6
      - The drain before a commit ended when the walkers were idle, before the
        merge had read the action words, so a packet combined an old tree
@@ -158,4 +166,5 @@ Second review
      - The write phase starts only after every issued packet has passed the
        merge's action-table reads. The drain bound includes those reads and
        the walker's ECC replays.
-     - Not yet covered.
+     - Lookup unit bench (commits during traffic; no packet sees a mix of
+       generations or takes an action word inside a window).
