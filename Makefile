@@ -14,8 +14,8 @@ test:
 	$(PYTHON) tests/run.py
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --timing \
-	  --top-module napier_top $(RTL_SIM)
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps \
+	  --top-module napier_top syn/lint.vlt $(RTL_SIM)
 
 # synthesis and packing of the whole image
 synth: $(BUILD)/synth/napier.json

@@ -132,8 +132,8 @@ module fstore
           abort_cells_q[i] <= abort_cells_q[i + 1];
         end
       if (abort_push) begin
-        abort_head_q[abort_count - 3'(take_abort)]  <= fs_abort_head;
-        abort_cells_q[abort_count - 3'(take_abort)] <= fs_abort_cells;
+        abort_head_q[2'(abort_count - 3'(take_abort))]  <= fs_abort_head;
+        abort_cells_q[2'(abort_count - 3'(take_abort))] <= fs_abort_cells;
       end
       abort_count <= abort_count + 3'(abort_push) - 3'(take_abort);
     end

@@ -177,6 +177,7 @@ module lookup_top
 `ifndef SYNTHESIS
   // the merge pairs results by order alone, so each walker must answer in request order
   logic [CTX_W-1:0] expected_tag [2][$];
+  // verilator lint_off SYNCASYNCNET
   always_ff @(posedge clk)
     if (!rst_n)
       for (int w = 0; w < 2; w++) expected_tag[w].delete();
@@ -190,6 +191,7 @@ module lookup_top
           void'(expected_tag[w].pop_front());
         end
       end
+  // verilator lint_on SYNCASYNCNET
 `endif
 
   // hash probes
