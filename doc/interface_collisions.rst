@@ -24,12 +24,14 @@
      - The timeout wins. The slot is skipped and counted as a timeout, and
        the return is a late return.
    * - A host return against a new dispatch into the same domain
-     - Both are applied in one read-modify-write of the domain state. The new
-       packet is held if any older packet of the domain is still
-       outstanding, and released in order otherwise.
+     - The two are applied as consecutive operations of the reorder pipeline,
+       the arrival after the return, and the arrival sees the domain state
+       that the return wrote. It leaves at once behind the returned frame if
+       nothing else is outstanding in the domain, and is held otherwise.
    * - A hold release against a new arrival in the same domain
-     - The release of the domain's held entries goes first. The new arrival
-       leaves after them, or is held behind a later outstanding CPU packet.
+     - The arrival is appended behind the entries still to be released and
+       leaves after them. It takes hold cells while it waits, so it is a
+       hold-overflow drop if a hold limit is reached.
    * - Two table writes of one transaction to one word
      - The later write in the transaction wins.
    * - A register write and a host-initiated domain reset of the unit behind it

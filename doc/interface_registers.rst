@@ -21,8 +21,8 @@ Address  Name                Type  Reset        Description
                                                 [4] transmit, [5] core, [6] memory,
                                                 [7] USB, [8] host port
 0x0004   timeout             RW    50,000       CPU hold timeout in core cycles
-                                                (1 ms), 1 to 1,000,000; larger
-                                                writes are clamped to 1,000,000
+                                                (1 ms), 1 to 275,000; larger
+                                                writes are clamped to 275,000
                                                 and 0 is taken as 1
 0x0005   domain hold limit   RW    128          cells one domain may hold, 0 to 128
 0x0006   total hold limit    RW    192          cells all domains may hold, 0 to 192
@@ -61,10 +61,11 @@ Address  Counter
 0x0020   bypass packets
 0x0021   CPU packets sent to the host
 0x0022   drops by rule
-0x0023   CPU-queue drops (queue full or no return cells)
+0x0023   CPU-queue drops (queue full, no return cells, no hold slot or
+         timeout FIFO full)
 0x0024   hold-overflow drops
 0x0025   timeouts
-0x0026   late returns
+0x0026   late returns and late discards
 0x0027   returns matched to their slot
 0x0028   discards matched to their slot
 0x0029   returned-frame drops (late return without room)
