@@ -3,6 +3,7 @@ PYTHON ?= python3
 STAGE  := $(PYTHON) tools/stage.py
 
 include syn/files.mk
+include tb/top/top.mk
 
 DEVICE := --85k --package CABGA554 --speed 7
 LPF    := constraints/napier.lpf
