@@ -41,8 +41,8 @@ $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/napier.json $(LPF)
 	mkdir -p $(dir $@)
 	$(STAGE) pnr-seed$* --in $< $(LPF) --out $@ -- \
 	  nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $* \
-	    --textcfg $(dir $@)napier.config --report $@ --detailed-timing-report \
-	    --log $(dir $@)nextpnr.log
+	    --textcfg $(dir $@)napier.config --write $(dir $@)routed.json --report $@ \
+	    --detailed-timing-report --log $(dir $@)nextpnr.log
 
 model:
 	$(MAKE) -C formal model
