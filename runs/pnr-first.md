@@ -1,6 +1,6 @@
 # First full-device place and route
 
-The first place and route of the whole image ran on commit 1c0f9c3's RTL
+The first place and route of the whole image ran on the RTL of commit 25abcd5
 (synthesis started from the tree of that commit, before the CPU path and the
 reorder were built), with `make -j4 pnr`: nextpnr-ecp5 0.11.1, `--placer
 static`, seeds 1 to 4 side by side, every clock constrained in the LPF, no
