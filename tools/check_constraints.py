@@ -1,0 +1,184 @@
+#!/usr/bin/env python3
+"""Compare the clock constraints and the device of the flow with the specification.
+
+The LPF, the clock plan (clocks.csv, and the clock pins of pins.csv) and the
+Makefile's DEVICE setting are each checked against the clock table of the
+specification (Clocks and resets, Clocks) and the device named in its opening
+section.
+"""
+
+import argparse
+import csv
+import io
+import os
+import re
+import sys
+
+import docutils.core
+import docutils.nodes
+
+
+class CheckError(Exception):
+    pass
+
+
+def read(path):
+    try:
+        with open(path) as f:
+            return f.read()
+    except OSError as e:
+        raise CheckError(f"cannot read {path}: {e.strerror}")
+
+
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        raise CheckError(f"{where}: bad frequency '{text}'")
+
+
+def spec_clocks(path):
+    """Rows of the clock table as {clock: (mhz, first word of the source)}."""
+    warnings = io.StringIO()
+    tree = docutils.core.publish_doctree(
+        read(path), source_path=path,
+        settings_overrides={"warning_stream": warnings, "report_level": 2, "halt_level": 5})
+    if warnings.getvalue():
+        raise CheckError(f"{path} does not parse: {warnings.getvalue().strip()}")
+    sections = [s for s in tree.findall(docutils.nodes.section)
+                if s.next_node(docutils.nodes.title).astext() == "Clocks"]
+    if len(sections) != 1:
+        raise CheckError(f"{path}: expected one section 'Clocks', found {len(sections)}")
+    table = sections[0].next_node(docutils.nodes.table)
+    if table is None:
+        raise CheckError(f"{path}: section 'Clocks' has no table")
+    rows = [[entry.astext() for entry in row.findall(docutils.nodes.entry)]
+            for row in table.findall(docutils.nodes.row)]
+    header, body = rows[0], rows[1:]
+    if header[:3] != ["Clock", "Frequency", "Source"]:
+        raise CheckError(f"{path}: clock table header is {header}")
+    clocks = {}
+    for clock, frequency, source, *_ in body:
+        match = re.fullmatch(r"([\d.]+) MHz", frequency)
+        if match is None:
+            raise CheckError(f"{path}: clock {clock} has frequency '{frequency}'")
+        if clock in clocks:
+            raise CheckError(f"{path}: clock {clock} listed twice")
+        clocks[clock] = (float(match.group(1)), source.split()[0].rstrip(","))
+    if not clocks:
+        raise CheckError(f"{path}: clock table is empty")
+    return clocks
+
+
+def spec_device(path):
+    text = read(path)
+    device = re.search(r"\bLFE5U-(\d+)F-(\d)\b", text)
+    package = re.search(r"\b(CABGA\d+|CSFBGA\d+)\b", text)
+    if device is None or package is None:
+        raise CheckError(f"{path}: no device and package named")
+    return {"size": device.group(1), "speed": device.group(2), "package": package.group(1)}
+
+
+def lpf_frequencies(path):
+    frequencies = {}
+    for line_number, line in enumerate(read(path).splitlines(), start=1):
+        statement = line.split("#")[0].strip()
+        if not statement.upper().startswith("FREQUENCY"):
+            continue
+        match = re.fullmatch(r'FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+([\d.]+)\s+MHZ\s*;',
+                             statement, re.I)
+        if match is None:
+            raise CheckError(f"{path}:{line_number}: cannot parse '{statement}'")
+        name = match.group(2)
+        if name in frequencies:
+            raise CheckError(f"{path}:{line_number}: second FREQUENCY for {name}")
+        frequencies[name] = (float(match.group(3)), f"{path}:{line_number}")
+    return frequencies
+
+
+def plan_frequencies(clocks_path, pins_path):
+    frequencies = {}
+    for path, name_column in ((clocks_path, "net"), (pins_path, "signal")):
+        for line_number, row in enumerate(csv.DictReader(io.StringIO(read(path))), start=2):
+            where = f"{path}:{line_number}"
+            if row.get(name_column) is None or row.get("mhz") is None:
+                raise CheckError(f"{where}: no {name_column} or mhz field")
+            if path == pins_path and row.get("role") not in ("clock", "pll"):
+                continue
+            frequencies[row[name_column]] = (number(row["mhz"], where), where)
+    return frequencies
+
+
+def makefile_device(path):
+    match = re.search(r"^DEVICE\s*:?=\s*(.*)$", read(path), re.M)
+    if match is None:
+        raise CheckError(f"{path}: no DEVICE setting")
+    flags = match.group(1)
+    size = re.search(r"--(\d+)k\b", flags)
+    package = re.search(r"--package\s+(\S+)", flags)
+    speed = re.search(r"--speed\s+(\d)", flags)
+    if size is None or package is None or speed is None:
+        raise CheckError(f"{path}: DEVICE '{flags}' lacks the size, package or speed")
+    return {"size": size.group(1), "speed": speed.group(1), "package": package.group(1)}
+
+
+def compare(clocks, constrained, what):
+    """Every clock of the table constrained once at its frequency, nothing else constrained."""
+    errors = []
+    claimed = set()
+    for clock, (mhz, source) in clocks.items():
+        names = [n for n in dict.fromkeys((clock, source)) if n in constrained]
+        if not names:
+            errors.append(f"{what} has no frequency for clock {clock} ({mhz:g} MHz)")
+            continue
+        if len(names) > 1:
+            errors.append(f"{what} constrains clock {clock} twice ({', '.join(names)})")
+        for name in names:
+            claimed.add(name)
+            value, where = constrained[name]
+            if abs(value - mhz) > 1e-6:
+                errors.append(f"{where}: {name} at {value:g} MHz, the specification gives "
+                              f"{clock} {mhz:g} MHz")
+    for name, (value, where) in constrained.items():
+        if name not in claimed:
+            errors.append(f"{where}: {name} at {value:g} MHz is not a clock of the specification")
+    return errors
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--root", default=root, help="tree whose files are checked")
+    arguments = parser.parse_args()
+    tree = arguments.root
+    paths = {name: os.path.join(tree, path) for name, path in (
+        ("clocks_rst", "doc/spec/clocks.rst"), ("spec", "doc/spec.rst"),
+        ("lpf", "constraints/napier.lpf"), ("clocks", "constraints/clocks.csv"),
+        ("pins", "constraints/pins.csv"), ("makefile", "Makefile"))}
+
+    errors = []
+    try:
+        clocks = spec_clocks(paths["clocks_rst"])
+        errors += compare(clocks, lpf_frequencies(paths["lpf"]), "the LPF")
+        errors += compare(clocks, plan_frequencies(paths["clocks"], paths["pins"]), "the clock plan")
+        wanted = spec_device(paths["spec"])
+        flow = makefile_device(paths["makefile"])
+        for key in ("size", "package", "speed"):
+            if flow[key] != wanted[key]:
+                errors.append(f"{paths['makefile']}: DEVICE {key} is {flow[key]}, "
+                              f"the specification names {wanted[key]}")
+    except CheckError as e:
+        errors.append(str(e))
+
+    if errors:
+        for error in errors:
+            print(f"check_constraints: error: {error}")
+        print(f"check_constraints: {len(errors)} error(s)")
+        return 1
+    print(f"check_constraints: {len(clocks)} clocks of the specification constrained at their "
+          f"frequencies, device LFE5U-{flow['size']}F-{flow['speed']} {flow['package']}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
