@@ -14,6 +14,7 @@ $(BUILD)/tb_mac_reset.vvp: $(RTL) tb_mac_reset.sv
 	iverilog -g2012 -o $@ -s tb_mac_reset $(RTL) tb_mac_reset.sv
 
 $(BUILD)/Vtb_mac: $(RTL) tb_mac.sv
+	mkdir -p $(BUILD)
 	verilator --binary --timing -O2 --timescale 1ps/1fs --output-split-cfuncs 0 -Wno-fatal -Wno-lint -Wno-style --top-module tb_mac \
 	  --Mdir $(BUILD) -o Vtb_mac $(RTL) tb_mac.sv
 
