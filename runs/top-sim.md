@@ -60,6 +60,7 @@ on each port.
 |---|---|---|---|---|---|---|
 | minimum frames | as written, one read port | 37,601 of 40,000 | 599 or 600 per port | 9.50 | 7.07 ms | 27.5 s |
 | minimum frames | two read ports (trial in the build folder) | 40,000 of 40,000 | none | 8.41 | 6.97 ms | 30.6 s |
+| two read ports, in the tree (commit 95e3cb2) | 40,000 of 40,000 | none | | 6.97 ms | 30.1 s |
 | mixed sizes | as written | 8,000 of 8,000 | none | | 9.81 ms | 32.7 s |
 
 With one read port the dispatch rate stayed at 8.40 core cycles a packet until 2.51 ms and was
@@ -78,6 +79,12 @@ and one frame per port overflowed at the end of traffic (ports 1 to 3). At 80% l
 stops at the first walker result after the sweep, because the order assertion in lookup_top keeps
 the tags of requests that the reset discarded. With that assertion cleared in reset both core
 reset cases passed, and the line-rate one needed the two-port ring as well.
+
+`make sim-long` on commit 95e3cb2, from a clean worktree, passed both long
+cases: 10,000 minimum frames on each port with 280,100 checks and no failure,
+every packet's path, rule and order equal to the model and every frame bit
+for bit, and 2,000 mixed-size frames on each port with 56,100 checks and no
+failure.
 
 ## Faults found and their fixes
 
