@@ -54,10 +54,53 @@ every result and is not committed.
 
 ## Status
 
-Figures come from commit STATUS_COMMIT unless a row names another run.
+Figures come from the commits and runs named in each row; the run records
+are in runs/.
 
 ### Met
 
+| Target | Figure | Source |
+|---|---|---|
+| Bypass at line rate on four ports | 10,000 minimum frames a port, 40,000 of 40,000 delivered, every packet and frame equal to the model, with receive clocks drifting within 100 ppm | `make sim-long` on 95e3cb2, runs/top-sim.md |
+| Tree walker loop out of context, 67 MHz | 91.1, 92.5, 92.8 MHz on three seeds | runs/walker-ooc.md |
+| Units out of context, a third above their clocks | ingress 101.5 to 107.3 MHz, lookup 73.4 to 78.3, MAC rx 179 to 192 / tx 178 to 195 / core 157 to 160, trace core 78.7 to 87 and mem 134.8 to 141.4, counters 94 | runs/*-ooc.md |
+| Order protocol model-checked before its RTL | two Rumur models, no error, seven planted faults caught | runs/model-checking.md |
+| Every pin placed with its I/O standard | 129 pins in banks 2, 3, 6 and 7, checked against the device database | tools/pinplan.py, doc/interface_pins.rst |
+| Rule compiler equal to a linear matcher | three sets of about 2,000 rules, 20,000 frames each, no mismatch | tests/python/test_compiler.py |
+
 ### Open
 
+| Target | State |
+|---|---|
+| core_clk at 50 MHz on the full device | 42.8 to 49.5 MHz on the first run, limited by the combinational dispatcher (runs/pnr-first.md) |
+| CPU path, reorder holds, timeouts and late returns | being built; the message and pipeline models are done |
+| Hold on the committed seed and one of three others, all four reported | seed 3 of the first run did not finish routing in the time given |
+| Line coverage of 90% by the top-level testbench | 96.8% of the instrumented lines before the CPU path (runs/top-sim.md); not yet rerun |
+| Netlist smoke test and cycle equivalence of the core | not built |
+| Four-state reset run of the whole image in Icarus | not run; the MAC has its own four-state reset check |
+| Clock crossings bounded in the routed delays | the crossing list is in the clocks chapter; routed bounds not yet extracted |
+| MDIO master | not built; MDC rests low and MDIO is released |
+| Later change: per-rule byte counters and DSCP remark | not built |
+
 ## Known issues
+
+1. The tree compiler fits about 20 random multi-field rules in 1,024 rows
+   of twelve levels; rule sets with more tree rules are refused with an
+   error (host/README.md).
+2. An image change of more than 256 words is written in several
+   transactions, and packets between them can see a mix of tables.
+3. A table write with a table number above 3 is taken modulo 4, and word
+   addresses past a table's size are not refused.
+4. The flush of a receive bridge drops committed frames whose good-frame
+   events were already counted, so after a reset the receive counters can
+   exceed the packets read by the core.
+5. The SDRAM read capture uses fabric flip-flops next to the pads, so the
+   read window margins are not shown until routed delays are extracted.
+6. The hand-placed DP16KD blocks of the transmit FIFO were checked against a
+   written cell model and against yosys's own mapping, not against a vendor
+   model; yosys and nextpnr disagree on the output bit order of PDPW16KD.
+7. The RGMII receive and USB output timing budgets rest on assumed figures
+   (doc/spec/clocks.rst); the clock network delay from a PCLK pin is not in
+   the device database.
+8. The message model of the order protocol runs in 240 to 255 s against a
+   five-minute limit.
