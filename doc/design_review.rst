@@ -167,4 +167,5 @@ First review
        merge's action-table reads. The drain bound includes those reads and
        the walker's ECC replays.
      - Lookup unit bench (commits during traffic; no packet sees a mix of
-       generations or takes an action word inside a window).
+       generations or takes an action word inside a window). Top level:
+       test_commit_reuses_rule_numbers, which a copy with the old drain fails.
