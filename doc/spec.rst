@@ -258,6 +258,8 @@ and stops. The host reads the ring after the stop with trace read messages.
 
 .. include:: spec/lookup.rst
 
+.. include:: spec/dispatch.rst
+
 .. include:: spec/trace.rst
 
 .. include:: spec/mac.rst

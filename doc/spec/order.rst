@@ -340,6 +340,59 @@ Collisions
        a hold-overflow drop if the limits are reached, although it would otherwise have left at
        once.
 
+Rules added for the RTL
+-----------------------
+
+The RTL needs the following rules, which the sections above do not give. The
+models do not cover them. The reorder unit testbench runs every directed case
+below and random traffic against its order, ownership and accounting checks,
+and the dispatch outcomes with the egress cap are checked by the egress unit
+testbench. The random returns carry frames of 1 to 3 cells whatever was sent.
+No testbench fills the to-host queue.
+
+- The read stage is split into a read and a latch stage, so the pipeline has
+  four stages (read, latch, modify, write). The block RAM clock-to-output time
+  of 5 ns and the modify logic together missed the 67 MHz out-of-context
+  target by 5 ns (run record for dispatch timing). The latch stage takes the
+  write stage's data when the write stage writes the address being latched,
+  which is a third forwarding path beside the two above. Without it an
+  operation two cycles behind another of its domain reads the old state
+  (case ``same-domain-two-cycles-apart``, which the testbench runs with this
+  path removed as a planted fault).
+- Host messages and expiries are issued only while the release queue is empty
+  and no operation in the latch or modify stage can request a release step.
+  Otherwise a late return presented in the cycle of an expiry is issued
+  between the retire of the head and the release of the entries behind it,
+  and its frame leaves ahead of them (case ``return-and-timeout-same-cycle``).
+  The release queue then holds at most one request.
+- The expiry compare is registered. The expiry request is the registered
+  result, ignored in the cycle after an expiry is issued because it still
+  describes the old head. Age counts from the end of the dispatch unit, so an
+  entry is due 1 to 64 cycles after its packet's age reaches the timeout.
+- An arrival is offered to the arbiter only when the queues behind the write
+  stage (frames to free, CPU frames to copy) have room for every arrival in
+  the pipeline, because the write stage cannot wait.
+- A hold entry also keeps the frame's length in bytes, which egress needs,
+  and its cells (the reservation of an outstanding packet, the charge of a
+  held or returned frame). For an outstanding packet it keeps the ingress
+  port and the generation, which its sequence-fault record carries.
+- The free list carries each slot with the epoch of its next use, so an
+  allocation in stage 2 needs no read of the slot.
+- A matched return whose frame needs more cells than its reservation takes
+  the difference if the returned-frame area has it. Otherwise the frame is
+  dropped and counted as a matched return and a returned-frame drop, and the
+  slot is retired or made void as by a discard. A smaller frame gives back the
+  rest of its reservation at once.
+- A late discard is counted as a late return and written as a late-return
+  trace record.
+- The egress cap check adds a direct frame that the write stage enqueues in
+  the same cycle to the port's charge.
+- The expected sequence number is not stored, because no decision reads it.
+  The lists alone keep the order, and the testbench tracks the number.
+- The to-host queue's room is counted in 16-byte rows, one header row per
+  message and the frame's rows, 1,024 in all, so a message of a 64-byte
+  frame takes five rows of the 16 KB.
+
 Model checking
 --------------
 

@@ -129,57 +129,85 @@ module napier_core
     .count_no_match, .count_error, .count_wb_lost, .count_tree_lone
   );
 
-  // dispatch
+  // dispatch and reorder
   logic [7:0]               egress_cap;
   logic [PORTS-1:0][8:0]    queue_cells;
-  logic                     enq_valid, enq_ready;
+  logic                     enq_valid;
+  dispatch_pkg::desc_t      enq;
   logic [1:0]               enq_port;
-  logic [CELL_W-1:0]        enq_head;
-  logic [LEN_W-1:0]         enq_length;
+  logic                     held_read, returned_read;
+  logic [5:0]               read_cells;
+  logic                     msg_valid, msg_ready, answer_valid, answer_store;
+  dispatch_pkg::host_msg_t  msg;
+  logic                     copy_valid, copy_ready;
+  dispatch_pkg::copy_job_t  copy;
+  logic                     host_sent;
+  logic [6:0]               host_sent_rows;
   logic                     drop_free_valid, drop_free_ready;
   logic [CELL_W-1:0]        drop_free_head;
   logic [5:0]               drop_free_cells;
   logic                     retire;
   logic [5:0]               retire_cells;
-  logic                     out_bypass, out_rule_drop, out_cpu_dropped;
-  logic [PORTS-1:0]         out_queue_full, out_link_down, out_in_reset;
+  logic                     outcome_valid, fault_valid;
+  dispatch_pkg::outcome_t   outcome;
+  dispatch_pkg::fault_t     fault;
+  dispatch_pkg::order_events_t order_events;
+  logic [19:0]              timeout;
+  logic [7:0]               domain_hold_limit, total_hold_limit;
 
   dispatch dispatcher (
     .clk, .rst_n,
-    .disp_valid, .disp_ready, .disp_path, .disp_port, .disp_ctx,
-    .egress_cap, .queue_cells, .tx_link_up, .tx_in_reset,
-    .enq_valid, .enq_ready, .enq_port, .enq_head, .enq_length,
+    .disp_valid, .disp_ready, .disp_path, .disp_port, .disp_rule, .disp_error, .disp_no_match,
+    .disp_ctx, .disp_gen, .disp_engines,
+    .timeout, .domain_hold_limit, .total_hold_limit, .egress_cap,
+    .queue_cells, .tx_link_up, .tx_in_reset,
+    .enq_valid, .enq, .enq_port, .held_read, .returned_read, .read_cells,
+    .msg_valid, .msg_ready, .msg, .answer_valid, .answer_store,
+    .copy_valid, .copy_ready, .copy, .host_sent, .host_sent_rows,
     .free_valid(drop_free_valid), .free_ready(drop_free_ready),
     .free_head(drop_free_head), .free_cells(drop_free_cells),
     .retire, .retire_cells,
-    .out_bypass, .out_rule_drop, .out_cpu_dropped, .out_queue_full, .out_link_down,
-    .out_in_reset
+    .outcome_valid, .outcome, .fault_valid, .fault, .events(order_events)
   );
 
   // egress
+  logic                     egress_rd_en, egress_link_re, egress_may_read;
+  logic [CELL_W+1:0]        egress_rd_addr;
+  logic [CELL_W-1:0]        egress_link_raddr;
   logic                     rd_en, link_re;
   logic [CELL_W+1:0]        rd_addr;
   logic [BEAT_W-1:0]        rd_data;
   logic [CELL_W-1:0]        link_raddr, link_rdata;
+  logic                     pb_rd_en, pb_link_re, pb_writing;
+  logic [10:0]              pb_rd_addr;
+  logic [BEAT_W-1:0]        pb_rd_data;
+  logic [7:0]               pb_link_raddr, pb_link_rdata, pb_writing_head;
+  logic                     pb_free_valid, pb_free_ready;
+  logic [7:0]               pb_free_head;
+  logic [5:0]               pb_free_cells;
   logic                     sent_free_valid, sent_free_ready;
   logic [CELL_W-1:0]        sent_free_head;
   logic [5:0]               sent_free_cells;
   logic [BEAT_W-1:0]        egress_data;
   logic                     egress_sop, egress_eop;
   logic [3:0]               egress_bytes;
-  logic [PORTS-1:0]         sent, flushed;
+  logic [PORTS-1:0]         sent, flushed, flushed_link;
   logic [LEN_W-1:0]         sent_length;
 
   egress egress_bus (
     .clk, .rst_n,
-    .enq_valid, .enq_ready, .enq_port, .enq_head, .enq_length,
-    .queue_cells,
-    .rd_en, .rd_addr, .rd_data, .link_re, .link_raddr, .link_rdata,
+    .enq_valid, .enq_port, .enq,
+    .queue_cells, .tx_link_up, .held_read, .returned_read, .read_cells,
+    .may_read(egress_may_read), .rd_en(egress_rd_en), .rd_addr(egress_rd_addr), .rd_data,
+    .link_re(egress_link_re), .link_raddr(egress_link_raddr), .link_rdata,
+    .pb_rd_en, .pb_rd_addr, .pb_rd_data, .pb_link_re, .pb_link_raddr, .pb_link_rdata,
+    .pb_writing, .pb_writing_head,
     .free_valid(sent_free_valid), .free_ready(sent_free_ready),
     .free_head(sent_free_head), .free_cells(sent_free_cells),
+    .pb_free_valid, .pb_free_ready, .pb_free_head, .pb_free_cells,
     .tx_wr, .tx_data(egress_data), .tx_sop(egress_sop), .tx_eop(egress_eop),
     .tx_bytes(egress_bytes), .tx_free, .tx_in_reset,
-    .sent, .flushed, .event_length(sent_length)
+    .sent, .flushed, .flushed_link, .event_length(sent_length)
   );
 
   for (genvar p = 0; p < PORTS; p++) begin : tx_fanout
@@ -189,16 +217,57 @@ module napier_core
     assign tx_bytes[p] = egress_bytes;
   end
 
-  // chains to free: egress completions first, then dispatch drops
+  // cpu path and packet buffer
+  logic              copy_rd_en, copy_link_re;
+  logic [CELL_W+1:0] copy_rd_addr;
+  logic [CELL_W-1:0] copy_link_raddr;
+  logic              copy_free_valid, copy_free_ready;
+  logic [CELL_W-1:0] copy_free_head;
+  logic [5:0]        copy_free_cells;
+  logic              cpu_tx_valid, cpu_tx_ready, cpu_tx_last, cpu_restart;
+  logic [7:0]        cpu_tx_data;
+  logic              ret_valid, ret_ready, ret_discard, ret_byte_valid, ret_byte_ready, ret_abort;
+  logic [63:0]       ret_tag;
+  logic [1:0]        ret_port;
+  logic [10:0]       ret_length;
+  logic [7:0]        ret_byte;
+
+  cpu_path cpu (
+    .clk, .rst_n,
+    .copy_valid, .copy_ready, .copy,
+    .fs_busy(egress_may_read), .fs_rd_en(copy_rd_en), .fs_rd_addr(copy_rd_addr), .fs_rd_data(rd_data),
+    .fs_link_re(copy_link_re), .fs_link_raddr(copy_link_raddr), .fs_link_rdata(link_rdata),
+    .fs_free_valid(copy_free_valid), .fs_free_ready(copy_free_ready),
+    .fs_free_head(copy_free_head), .fs_free_cells(copy_free_cells),
+    .host_valid(cpu_tx_valid), .host_ready(cpu_tx_ready), .host_data(cpu_tx_data),
+    .host_last(cpu_tx_last), .host_restart(cpu_restart), .host_sent, .host_sent_rows,
+    .ret_valid, .ret_ready, .ret_discard, .ret_tag, .ret_port, .ret_length,
+    .ret_byte_valid, .ret_byte_ready, .ret_byte, .ret_abort,
+    .msg_valid, .msg_ready, .msg, .answer_valid, .answer_store,
+    .pb_rd_en, .pb_rd_addr, .pb_rd_data, .pb_link_re, .pb_link_raddr, .pb_link_rdata,
+    .pb_writing, .pb_writing_head,
+    .pb_free_valid, .pb_free_ready, .pb_free_head, .pb_free_cells
+  );
+
+  // frame store reads: egress first, the cpu copy in the cycles it leaves
+  assign rd_en      = egress_rd_en || copy_rd_en;
+  assign rd_addr    = egress_rd_en ? egress_rd_addr : copy_rd_addr;
+  assign link_re    = egress_link_re || copy_link_re;
+  assign link_raddr = egress_link_re ? egress_link_raddr : copy_link_raddr;
+
+  // chains to free: egress completions, then dispatch drops, then copied frames
   logic              free_valid, free_ready;
   logic [CELL_W-1:0] free_head;
   logic [5:0]        free_cells;
 
-  assign free_valid      = sent_free_valid || drop_free_valid;
-  assign free_head       = sent_free_valid ? sent_free_head : drop_free_head;
-  assign free_cells      = sent_free_valid ? sent_free_cells : drop_free_cells;
+  assign free_valid      = sent_free_valid || drop_free_valid || copy_free_valid;
+  assign free_head       = sent_free_valid ? sent_free_head :
+                           drop_free_valid ? drop_free_head : copy_free_head;
+  assign free_cells      = sent_free_valid ? sent_free_cells :
+                           drop_free_valid ? drop_free_cells : copy_free_cells;
   assign sent_free_ready = free_ready;
   assign drop_free_ready = free_ready && !sent_free_valid;
+  assign copy_free_ready = free_ready && !sent_free_valid && !drop_free_valid;
 
   fstore frame_store (
     .clk, .rst_n,
@@ -216,8 +285,7 @@ module napier_core
   logic [15:0] cnt_rd_addr;
   logic [35:0] cnt_rd_data;
   logic        msg_discarded, commit_applied, commit_refused, txn_discarded, wb_applied;
-  logic [19:0] timeout;
-  logic [7:0]  domain_hold_limit, total_hold_limit, trace_control;
+  logic [7:0]  trace_control;
   logic [11:0] trace_rule;
   logic [31:0] trace_post;
   logic [3:0]  trace_status;
@@ -239,6 +307,9 @@ module napier_core
     .trace_control, .trace_rule, .trace_post, .trace_status, .trace_index(trace_write_index),
     .trace_read_valid, .trace_read_ready, .trace_read_first, .trace_read_count, .trace_read_abort,
     .trace_msg_valid, .trace_msg_data, .trace_msg_last, .trace_msg_ready,
+    .cpu_tx_valid, .cpu_tx_ready, .cpu_tx_data, .cpu_tx_last, .cpu_restart,
+    .ret_valid, .ret_ready, .ret_discard, .ret_tag, .ret_port, .ret_length,
+    .ret_byte_valid, .ret_byte_ready, .ret_byte, .ret_abort,
     .cnt_rd_req, .cnt_rd_addr, .cnt_rd_valid, .cnt_rd_data,
     .msg_discarded, .commit_applied, .commit_refused, .txn_discarded, .wb_applied,
     .wb_valid, .wb_ready, .wb_table, .wb_walkers, .wb_addr, .wb_word,
@@ -286,9 +357,16 @@ module napier_core
     // global counters, at 0x0020 + index
     // a bypass dropped at the egress queue counts as bypass too, so that packets
     // read equal bypass, CPU and the dispatch drops together
-    ev_valid[0]  = out_bypass || out_queue_full != 0 || out_link_down != 0 || out_in_reset != 0;
-    ev_valid[2]  = out_rule_drop;
-    ev_valid[3]  = out_cpu_dropped;
+    ev_valid[0]  = order_events.bypass;
+    ev_valid[1]  = order_events.cpu;
+    ev_valid[2]  = order_events.rule_drop;
+    ev_valid[3]  = order_events.cpu_queue_drop;
+    ev_valid[4]  = order_events.hold_overflow;
+    ev_valid[5]  = order_events.timeout;
+    ev_valid[6]  = order_events.late;
+    ev_valid[7]  = order_events.returned;
+    ev_valid[8]  = order_events.discarded;
+    ev_valid[9]  = order_events.return_drop;
     ev_valid[10] = count_no_match;
     ev_valid[11] = count_error;
     ev_valid[12] = commit_applied;
@@ -334,9 +412,9 @@ module napier_core
       ev_valid[b + 8]  = sent[p];
       ev_valid[b + 9]  = sent[p];
       ev_amount[b + 9] = sent_length;
-      ev_valid[b + 10] = out_queue_full[p];
-      ev_valid[b + 11] = out_link_down[p];
-      ev_valid[b + 12] = out_in_reset[p] || flushed[p];
+      ev_valid[b + 10] = order_events.queue_full[p];
+      ev_valid[b + 11] = order_events.link_down[p] || flushed_link[p];
+      ev_valid[b + 12] = order_events.in_reset[p] || flushed[p];
       ev_valid[b + 13] = link_was_up[p] && !rx_link_up[p];
     end
   end
@@ -349,34 +427,29 @@ module napier_core
     .ready(stats_ready)
   );
 
-  // trace: the outcome of each dispatched packet, with the drop reason codes
-  // of the trace chapter
-  path_e      trace_path;
-  logic [3:0] trace_drop;
+  // trace: every dispatched packet with its outcome, and the reorder's faults
+  trace_record_t trace_record;
+  context_t      outcome_ctx;
 
   always_comb begin
-    trace_path = PATH_DROP;
-    trace_drop = 4'd0;
-    if (out_bypass)           trace_path = PATH_BYPASS;
-    else if (out_rule_drop)   trace_drop = 4'd1;
-    else if (out_cpu_dropped) trace_drop = 4'd2;
-    else if (out_in_reset != 0)   trace_drop = 4'd6;
-    else if (out_link_down != 0)  trace_drop = 4'd5;
-    else if (out_queue_full != 0) trace_drop = 4'd4;
+    outcome_ctx        = '0;
+    outcome_ctx.port   = outcome.arrival.in_port;
+    outcome_ctx.domain = outcome.arrival.domain;
+    outcome_ctx.seq    = outcome.arrival.seq;
+    outcome_ctx.length = outcome.arrival.length;
+    outcome_ctx.flags  = outcome.arrival.flags;
   end
-
-  trace_record_t trace_record;
 
   trace_capture trace (
     .clk, .rst_n,
     .trace_control, .trace_rule, .trace_post, .trace_status, .trace_index(trace_write_index),
     .lost(trace_lost),
-    .pkt_valid(disp_valid && disp_ready), .pkt_path(trace_path), .pkt_drop_reason(trace_drop),
-    .pkt_slot('0), .pkt_rule(disp_rule), .pkt_gen(disp_gen), .pkt_ctx(disp_ctx),
-    .pkt_engines(disp_engines),
-    .fault_valid(1'b0), .fault_late(1'b0), .fault_port('0), .fault_path(PATH_BYPASS),
-    .fault_drop_reason('0), .fault_gen('0), .fault_domain('0), .fault_seq('0), .fault_slot('0),
-    .fault_length('0),
+    .pkt_valid(outcome_valid), .pkt_path(outcome.path), .pkt_drop_reason(outcome.reason),
+    .pkt_slot(outcome.slot), .pkt_rule(outcome.arrival.rule), .pkt_gen(outcome.arrival.gen),
+    .pkt_ctx(outcome_ctx), .pkt_engines(outcome.arrival.engines),
+    .fault_valid, .fault_late(fault.late), .fault_port(fault.port), .fault_path(PATH_CPU),
+    .fault_drop_reason(fault.reason), .fault_gen(fault.gen), .fault_domain(fault.domain),
+    .fault_seq(fault.seq), .fault_slot(fault.slot), .fault_length(fault.length),
     .ecc_single({count_single_action != 0, count_single_dest != 0, count_single_flow != 0,
                  count_single_tree != 0}),
     .ecc_double({count_double_action != 0, count_double_dest != 0, count_double_flow != 0,

@@ -45,6 +45,25 @@ module host_port
   input  logic          trace_msg_last,
   output logic          trace_msg_ready,
 
+  // cpu frames to the host
+  input  logic          cpu_tx_valid,
+  output logic          cpu_tx_ready,
+  input  logic [7:0]    cpu_tx_data,
+  input  logic          cpu_tx_last,
+  output logic          cpu_restart,
+
+  // cpu returns and discards
+  output logic          ret_valid,
+  input  logic          ret_ready,
+  output logic          ret_discard,
+  output logic [63:0]   ret_tag,
+  output logic [1:0]    ret_port,
+  output logic [10:0]   ret_length,
+  output logic          ret_byte_valid,
+  input  logic          ret_byte_ready,
+  output logic [7:0]    ret_byte,
+  output logic          ret_abort,
+
   // counter reads
   output logic          cnt_rd_req,
   output logic [15:0]   cnt_rd_addr,
@@ -91,7 +110,7 @@ module host_port
   localparam logic [7:0] REPLY_REG = 8'h81, REPLY_COMMIT = 8'h90,
                          REPLY_TABLE = 8'h94, REPLY_EVENT = 8'hC0;
 
-  localparam logic [7:0] EVENT_DISCARDED = 8'd1, EVENT_UNSUPPORTED = 8'd2;
+  localparam logic [7:0] EVENT_DISCARDED = 8'd1;
 
   // the host port restarts on its own reset, a usb reset or a core reset
   logic port_reset;
@@ -100,7 +119,7 @@ module host_port
 
   typedef enum logic [3:0] {
     S_TYPE, S_LEN0, S_LEN1, S_PAYLOAD, S_EXEC, S_WAIT_REG, S_WAIT_ENGINE,
-    S_WAIT_READBACK, S_STATUS, S_REPLY, S_TRACE
+    S_WAIT_READBACK, S_STATUS, S_REPLY, S_TRACE, S_RET_ISSUE, S_RET_FRAME
   } state_e;
 
   state_e        state;
@@ -140,14 +159,19 @@ module host_port
   endfunction
 
   wire known     = msg_type inside {MSG_REG_WRITE, MSG_REG_READ, MSG_BEGIN, MSG_TABLE_WRITE,
-                                    MSG_COMMIT, MSG_ABORT, MSG_READBACK, MSG_TRACE_READ};
+                                    MSG_COMMIT, MSG_ABORT, MSG_READBACK, MSG_TRACE_READ,
+                                    MSG_CPU_DISCARD};
+  // a return carries a frame of 1 to 1,522 bytes after its tag and port
+  wire return_ok = msg_type == MSG_CPU_RETURN && msg_length >= 16'd10 && msg_length <= 16'd1531;
   wire length_ok = msg_length == expected_length(msg_type);
   wire built     = known && length_ok;
-  wire unsupported = msg_type inside {MSG_CPU_RETURN, MSG_CPU_DISCARD};
 
-  assign usb_rx_ready = !port_reset && (state inside {S_TYPE, S_LEN0, S_LEN1, S_PAYLOAD});
+  assign usb_rx_ready = !port_reset && (state inside {S_TYPE, S_LEN0, S_LEN1, S_PAYLOAD} ||
+                                        (state == S_RET_FRAME && ret_byte_ready));
 
   wire take = usb_rx_valid && usb_rx_ready;
+
+  logic cpu_owner, cpu_start, cpu_active, fsm_tx_ready;
 
   // engine strobes
   logic e_begin, e_write, e_commit, e_abort, e_readback;
@@ -300,13 +324,20 @@ module host_port
           if (received < 16'd16) payload[received[3:0]] <= usb_rx_data;
           received <= received + 1'b1;
           if (received + 1'b1 == msg_length) state <= S_EXEC;
+          else if (return_ok && received == 16'd8) state <= S_RET_ISSUE;
+        end
+        // the tag goes to the reorder before the frame bytes follow
+        S_RET_ISSUE: if (ret_ready) state <= S_RET_FRAME;
+        S_RET_FRAME: if (take) begin
+          received <= received + 1'b1;
+          if (received + 1'b1 == msg_length) state <= S_TYPE;
         end
         S_EXEC: begin
           if (!built) begin
             reply[0] <= REPLY_EVENT;
             reply[1] <= 8'd5;
             reply[2] <= 8'd0;
-            reply[3] <= unsupported && length_ok ? EVENT_UNSUPPORTED : EVENT_DISCARDED;
+            reply[3] <= EVENT_DISCARDED;
             reply[4] <= msg_type;
             reply[5] <= msg_length[7:0];
             reply[6] <= msg_length[15:8];
@@ -323,6 +354,7 @@ module host_port
               MSG_COMMIT: if (engine_free) state <= S_WAIT_ENGINE;
               MSG_READBACK: if (engine_free) state <= S_WAIT_READBACK;
               MSG_TRACE_READ: if (trace_read_ready) state <= S_TRACE;
+              MSG_CPU_DISCARD: if (ret_ready) state <= S_TYPE;
               default: state <= S_TYPE;
             endcase
           end
@@ -372,8 +404,8 @@ module host_port
           state        <= S_REPLY;
         end
         // the answer is one or more trace data messages sent back to back
-        S_TRACE: if (trace_msg_valid && usb_tx_ready && trace_msg_last) state <= S_TYPE;
-        S_REPLY: if (usb_tx_ready) begin
+        S_TRACE: if (trace_msg_valid && fsm_tx_ready && trace_msg_last) state <= S_TYPE;
+        S_REPLY: if (fsm_tx_ready) begin
           reply_index <= reply_index + 1'b1;
           if (reply_index + 1'b1 == reply_length) state <= S_TYPE;
         end
@@ -382,15 +414,44 @@ module host_port
     end
   end
 
-  assign usb_tx_valid = !port_reset && (state == S_REPLY || (state == S_TRACE && trace_msg_valid));
-  assign usb_tx_data  = state == S_TRACE ? trace_msg_data : reply[reply_index[3:0]];
+  // A cpu frame message starts only between replies and then owns the byte
+  // stream to its last byte.
+  assign cpu_start    = !cpu_owner && cpu_tx_valid && !(state inside {S_REPLY, S_TRACE});
+  assign cpu_active   = cpu_owner || cpu_start;
+  assign fsm_tx_ready = usb_tx_ready && !cpu_active;
+  assign cpu_tx_ready = !port_reset && cpu_active && usb_tx_ready;
+  assign cpu_restart  = port_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) cpu_owner <= 1'b0;
+    else if (port_reset) cpu_owner <= 1'b0;
+    else if (cpu_tx_valid && cpu_tx_ready && cpu_tx_last) cpu_owner <= 1'b0;
+    else if (cpu_start) cpu_owner <= 1'b1;
+  end
+
+  assign usb_tx_valid = !port_reset && (cpu_active ? cpu_tx_valid :
+                        (state == S_REPLY || (state == S_TRACE && trace_msg_valid)));
+  assign usb_tx_data  = cpu_active ? cpu_tx_data :
+                        state == S_TRACE ? trace_msg_data : reply[reply_index[3:0]];
+
+  // cpu returns and discards
+  assign ret_valid      = !port_reset && (state == S_RET_ISSUE ||
+                                          (exec && built && msg_type == MSG_CPU_DISCARD));
+  assign ret_discard    = state != S_RET_ISSUE;
+  assign ret_tag        = {payload[7], payload[6], payload[5], payload[4],
+                           payload[3], payload[2], payload[1], payload[0]};
+  assign ret_port       = payload[8][1:0];
+  assign ret_length     = 11'(msg_length - 16'd9);
+  assign ret_byte_valid = !port_reset && state == S_RET_FRAME && usb_rx_valid;
+  assign ret_byte       = usb_rx_data;
+  assign ret_abort      = port_reset;
 
   // trace readout
   assign trace_read_valid = exec && built && msg_type == MSG_TRACE_READ;
   assign trace_read_first = {payload[3], payload[2], payload[1], payload[0]};
   assign trace_read_count = {payload[5], payload[4]};
   assign trace_read_abort = port_reset;
-  assign trace_msg_ready  = state == S_TRACE && !port_reset && usb_tx_ready;
+  assign trace_msg_ready  = state == S_TRACE && !port_reset && fsm_tx_ready;
 
   assign msg_discarded  = exec && !built;
 

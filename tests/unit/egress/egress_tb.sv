@@ -2,6 +2,7 @@
 
 module egress_tb;
   import np_pkg::*;
+  import dispatch_pkg::*;
 
   localparam int CELLS = 1 << CELL_W;
   localparam int BRIDGE_ROWS = 512;
@@ -44,15 +45,20 @@ module egress_tb;
   logic [PORTS-1:0][8:0] queue_cells;
   logic [PORTS-1:0]     tx_link_up = '1;
   logic [PORTS-1:0]     tx_in_reset = '0;
-  logic                 enq_valid, enq_ready;
+  logic                 enq_valid;
+  desc_t                enq;
   logic [1:0]           enq_port;
-  logic [CELL_W-1:0]    enq_head;
-  logic [LEN_W-1:0]     enq_length;
   logic                 drop_free_valid, drop_free_ready;
   logic [CELL_W-1:0]    drop_free_head;
   logic [5:0]           drop_free_cells;
-  logic                 out_bypass, out_rule_drop, out_cpu_dropped;
-  logic [PORTS-1:0]     out_queue_full, out_link_down, out_in_reset;
+  logic                 held_read, returned_read;
+  logic [5:0]           read_cells;
+  logic                 msg_ready, answer_valid, answer_store, copy_valid;
+  copy_job_t            copy;
+  logic                 outcome_valid, fault_valid;
+  outcome_t             outcome;
+  fault_t               fault;
+  order_events_t        order_events;
 
   // egress
   logic                 sent_free_valid, sent_free_ready;
@@ -63,30 +69,38 @@ module egress_tb;
   logic                 tx_sop, tx_eop;
   logic [3:0]           tx_bytes;
   logic [PORTS-1:0][9:0] tx_free = '0;
-  logic [PORTS-1:0]     sent, flushed;
+  logic [PORTS-1:0]     sent, flushed, flushed_link;
   logic [LEN_W-1:0]     event_length;
 
+  // The bench has no host, so it sends no packet to the CPU path, which the
+  // reorder testbench and the top-level tests cover.
   dispatch dispatcher (
     .clk, .rst_n,
-    .disp_valid, .disp_ready, .disp_path, .disp_port, .disp_ctx,
-    .egress_cap, .queue_cells, .tx_link_up, .tx_in_reset,
-    .enq_valid, .enq_ready, .enq_port, .enq_head, .enq_length,
+    .disp_valid, .disp_ready, .disp_path, .disp_port, .disp_rule('0), .disp_error(1'b0),
+    .disp_no_match(1'b0), .disp_ctx, .disp_gen('0), .disp_engines('0),
+    .timeout(20'd50_000), .domain_hold_limit(8'd128), .total_hold_limit(8'd192), .egress_cap,
+    .queue_cells, .tx_link_up, .tx_in_reset,
+    .enq_valid, .enq, .enq_port, .held_read, .returned_read, .read_cells,
+    .msg_valid(1'b0), .msg_ready, .msg('0), .answer_valid, .answer_store,
+    .copy_valid, .copy_ready(1'b1), .copy, .host_sent(1'b0), .host_sent_rows('0),
     .free_valid(drop_free_valid), .free_ready(drop_free_ready),
     .free_head(drop_free_head), .free_cells(drop_free_cells),
     .retire, .retire_cells,
-    .out_bypass, .out_rule_drop, .out_cpu_dropped, .out_queue_full, .out_link_down,
-    .out_in_reset
+    .outcome_valid, .outcome, .fault_valid, .fault, .events(order_events)
   );
 
   egress egress_bus (
     .clk, .rst_n,
-    .enq_valid, .enq_ready, .enq_port, .enq_head, .enq_length,
-    .queue_cells,
-    .rd_en, .rd_addr, .rd_data, .link_re, .link_raddr, .link_rdata,
+    .enq_valid, .enq_port, .enq,
+    .queue_cells, .tx_link_up, .held_read, .returned_read, .read_cells,
+    .may_read(), .rd_en, .rd_addr, .rd_data, .link_re, .link_raddr, .link_rdata,
+    .pb_rd_en(), .pb_rd_addr(), .pb_rd_data('0), .pb_link_re(), .pb_link_raddr(),
+    .pb_link_rdata('0), .pb_writing(1'b0), .pb_writing_head('0),
     .free_valid(sent_free_valid), .free_ready(sent_free_ready),
     .free_head(sent_free_head), .free_cells(sent_free_cells),
+    .pb_free_valid(), .pb_free_ready(1'b1), .pb_free_head(), .pb_free_cells(),
     .tx_wr, .tx_data, .tx_sop, .tx_eop, .tx_bytes, .tx_free, .tx_in_reset,
-    .sent, .flushed, .event_length
+    .sent, .flushed, .flushed_link, .event_length
   );
 
   // the core's free arbitration: egress completions first, then dispatch drops
@@ -143,7 +157,7 @@ module egress_tb;
 
   // traffic knobs
   int  frame_min = 64, frame_max = 1522, small_percent = 50;
-  int  path_drop_percent = 10, path_cpu_percent = 5;
+  int  path_drop_percent = 10, path_cpu_percent = 0;
   int  dispatch_latency = 10, dispatch_gap_max = 6, dispatch_gap_min = 0;
   int  abort_percent = 0;
   int  drain_percent = 100;
@@ -159,7 +173,11 @@ module egress_tb;
   int  inflight_cells = 0;
   int  allocated = 0;
 
-  // dispatch side
+  // dispatch side; the outcome of a packet is decided in the reorder's stage 2
+  // and reported a cycle later
+  int    awaiting [$];
+  string expected_kind [$];
+  int    queue_seen [PORTS];
   int  dispatch_queue [$];
   int  dispatch_ready_at [$];
   int  dispatch_wait = 0;
@@ -238,7 +256,10 @@ module egress_tb;
       #1;
       settle_ingress();
       settle_dispatch();
+      decide_outcome();
+      settle_outcome();
       monitor_egress();
+      track_queue_cells();
       step_bridges();
     end
     cycle++;
@@ -330,47 +351,79 @@ module egress_tb;
   endtask
 
   task automatic settle_dispatch();
-    int id, p, n;
-    string expect_kind, got_kind;
+    int id, n;
     if (!(disp_valid && disp_ready)) return;
     id = dispatch_queue.pop_front();
     void'(dispatch_ready_at.pop_front());
     dispatch_wait = $urandom_range(dispatch_gap_max, dispatch_gap_min);
-    p = frames[id].port;
     n = cells_of(frames[id].length);
     if (!retire || int'(retire_cells) != n) fail($sformatf("retire %0d of %0d cells for frame %0d",
                                                            retire, retire_cells, id));
     inflight_cells -= n;
+    awaiting.push_back(id);
+  endtask
 
-    if (frames[id].path == PATH_DROP) expect_kind = "rule drop";
-    else if (frames[id].path == PATH_CPU) expect_kind = "cpu drop";
-    else if (tx_in_reset[p]) expect_kind = "in reset";
-    else if (!tx_link_up[p]) expect_kind = "link down";
-    else if (charge[p] + n > int'(egress_cap)) expect_kind = "queue full";
-    else expect_kind = "bypass";
+  // the expected outcome, from the queue charge that the reorder sees in stage 2:
+  // the charge register of the cycle and a direct frame enqueued in the same cycle
+  task automatic decide_outcome();
+    int id, p, n, cells;
+    string kind;
+    if (!(dispatcher.order.s1_valid && int'(dispatcher.order.s1_op.kind) < 3)) return;
+    id = awaiting[expected_kind.size()];
+    p = frames[id].port;
+    n = cells_of(frames[id].length);
+    cells = queue_seen[p];
+    if (enq_valid && enq.kind == DESC_DIRECT && enq_port == 2'(p)) cells += cells_of(int'(enq.length));
+    if (frames[id].path == PATH_DROP) kind = "rule drop";
+    else if (tx_in_reset[p]) kind = "in reset";
+    else if (!tx_link_up[p]) kind = "link down";
+    else if (cells + n > int'(egress_cap)) kind = "queue full";
+    else kind = "bypass";
+    if (plant == 1 && id == 100) kind = "link down";
+    expected_kind.push_back(kind);
+  endtask
 
-    got_kind = "none";
-    if ($countones({out_bypass, out_rule_drop, out_cpu_dropped, out_queue_full, out_link_down,
-                    out_in_reset}) != 1)
-      got_kind = $sformatf("outcome pulses %b %b %b %b %b %b", out_bypass, out_rule_drop,
-                           out_cpu_dropped, out_queue_full, out_link_down, out_in_reset);
-    else if (out_bypass) got_kind = "bypass";
-    else if (out_rule_drop) got_kind = "rule drop";
-    else if (out_cpu_dropped) got_kind = "cpu drop";
-    else if (out_queue_full[p]) got_kind = "queue full";
-    else if (out_link_down[p]) got_kind = "link down";
-    else if (out_in_reset[p]) got_kind = "in reset";
-    if (plant == 1 && id == 100) expect_kind = "link down";
+  task automatic track_queue_cells();
+    for (int p = 0; p < PORTS; p++) begin
+      if (enq_valid && enq.kind == DESC_DIRECT && enq_port == 2'(p))
+        queue_seen[p] += cells_of(int'(enq.length));
+      if (sent[p] || flushed[p] || flushed_link[p]) queue_seen[p] -= cells_of(int'(event_length));
+    end
+  endtask
+
+  task automatic settle_outcome();
+    int id, p, n;
+    string expect_kind, got_kind;
+    if (!outcome_valid) return;
+    id = awaiting.pop_front();
+    expect_kind = expected_kind.pop_front();
+    p = frames[id].port;
+    n = cells_of(frames[id].length);
+    if (outcome.arrival.head != CELL_W'(frame_cells[id][0]))
+      fail($sformatf("frame %0d: outcome of another packet", id));
+    case (outcome.reason)
+      REASON_NONE:        got_kind = outcome.path == PATH_BYPASS ? "bypass" : "none";
+      REASON_RULE:        got_kind = "rule drop";
+      REASON_EGRESS_FULL: got_kind = "queue full";
+      REASON_LINK_DOWN:   got_kind = "link down";
+      REASON_TX_RESET:    got_kind = "in reset";
+      default:            got_kind = $sformatf("drop reason %0d", outcome.reason);
+    endcase
+    if ((got_kind == "queue full" && !order_events.queue_full[p]) ||
+        (got_kind == "link down" && !order_events.link_down[p]) ||
+        (got_kind == "in reset" && !order_events.in_reset[p]) ||
+        (got_kind == "rule drop" && !order_events.rule_drop))
+      fail($sformatf("frame %0d: %s without its counter pulse", id, got_kind));
     if (got_kind != expect_kind)
       fail($sformatf("frame %0d to port %0d (%0d cells, charge %0d, cap %0d): %s, expected %s",
-                     id, p, n, charge[p], egress_cap, got_kind, expect_kind));
+                     id, p, n, queue_seen[p], egress_cap, got_kind, expect_kind));
 
     case (got_kind)
       "bypass": begin
         count_bypass++;
         charge[p] += n;
         pending[p].push_back(id);
-        if (!enq_valid || !enq_ready || enq_port != 2'(p))
+        if (!enq_valid || enq_port != 2'(p))
           fail($sformatf("frame %0d bypassed without its enqueue", id));
       end
       "rule drop": count_rule_drop++;
@@ -505,7 +558,7 @@ module egress_tb;
   task automatic wait_idle(string label, int limit = 200000);
     int waited = 0;
     while (ingress_queue.size() > 0 || cur >= 0 || dispatch_queue.size() > 0 ||
-           pending[0].size() + pending[1].size() + pending[2].size() + pending[3].size() > 0) begin
+           awaiting.size() > 0 || pending[0].size() + pending[1].size() + pending[2].size() + pending[3].size() > 0) begin
       @(posedge clk);
       if (++waited > limit) begin
         fail($sformatf("%s: traffic did not drain (%0d to ingress, %0d to dispatch, %0d %0d %0d %0d queued)",
@@ -562,7 +615,8 @@ module egress_tb;
       at += $urandom_range(30);
       new_frame($urandom_range(PORTS - 1), random_path(), random_length(), at);
     end
-    while (ingress_queue.size() > 0 || cur >= 0 || dispatch_queue.size() > 0) begin
+    while (ingress_queue.size() > 0 || cur >= 0 || dispatch_queue.size() > 0 ||
+           awaiting.size() > 0) begin
       @(negedge clk);
       if (events && $urandom_range(999) < 3) begin
         int p = $urandom_range(PORTS - 1);
@@ -621,7 +675,6 @@ module egress_tb;
     // mixed lengths and paths, links and transmit resets toggling
     small_percent = 40;
     path_drop_percent = 10;
-    path_cpu_percent = 5;
     abort_percent = 3;
     void'($value$plusargs("abort=%d", abort_percent));
     begin
@@ -685,6 +738,8 @@ module egress_tb;
     ingress_queue.delete();
     dispatch_queue.delete();
     dispatch_ready_at.delete();
+    awaiting.delete();
+    expected_kind.delete();
     cur = -1;
     inflight_cells = 0;
     dispatch_wait = 0;
@@ -693,6 +748,7 @@ module egress_tb;
       received[p].delete();
       received_data[p].delete();
       charge[p] = 0;
+      queue_seen[p] = 0;
       bridge_reset(p);
     end
     last_write_port = -1;

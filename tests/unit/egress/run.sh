@@ -18,7 +18,8 @@ if [ $mode != run ]; then
 
   verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module egress_tb \
     -Mdir "$build/obj" -o egress_tb \
-    rtl/core/np_pkg.sv rtl/tech/behav/tw_ram_sdp.sv rtl/core/egress/fstore.sv \
+    rtl/core/np_pkg.sv rtl/core/egress/dispatch_pkg.sv rtl/tech/behav/tw_ram_sdp.sv \
+    rtl/core/egress/sa_fifo.sv rtl/core/egress/reorder.sv rtl/core/egress/fstore.sv \
     rtl/core/egress/dispatch.sv rtl/core/egress/egress.sv \
     tests/unit/egress/egress_tb.sv > "$build/verilate.log" 2>&1 \
     || { tail -30 "$build/verilate.log"; exit 1; }

@@ -53,8 +53,34 @@ module host_tb;
   logic [12:0] rb_addr;
   logic        rb_valid = 1'b0;
   logic [71:0] rb_word = '0;
+  logic        cpu_tx_valid = 1'b0, cpu_tx_ready, cpu_tx_last = 1'b0, cpu_restart;
+  logic [7:0]  cpu_tx_data = '0;
+  logic        ret_valid, ret_ready = 1'b1, ret_discard;
+  logic [63:0] ret_tag;
+  logic [1:0]  ret_port;
+  logic [10:0] ret_length;
+  logic        ret_byte_valid, ret_byte_ready = 1'b1, ret_abort;
+  logic [7:0]  ret_byte;
 
   host_port dut (.*);
+
+  // cpu returns and discards as the cpu path takes them
+  int          cpu_requests = 0, cpu_discards = 0;
+  logic [63:0] cpu_tag_seen;
+  logic [1:0]  cpu_port_seen;
+  logic [10:0] cpu_length_seen;
+  byte unsigned cpu_bytes [$];
+
+  always @(posedge clk) begin
+    if (ret_valid && ret_ready) begin
+      cpu_requests++;
+      if (ret_discard) cpu_discards++;
+      cpu_tag_seen    = ret_tag;
+      cpu_port_seen   = ret_port;
+      cpu_length_seen = ret_length;
+    end
+    if (ret_byte_valid && ret_byte_ready) cpu_bytes.push_back(ret_byte);
+  end
 
   longint cycle = 0;
   int     errors = 0;
@@ -614,6 +640,60 @@ module host_tb;
                      n_discarded - discarded));
   endtask
 
+  // a return and a discard reach the cpu path whole, with no reply, and a cpu
+  // frame message from the cpu path leaves between replies
+  task automatic cpu_messages();
+    byte unsigned payload [$];
+    logic [63:0] tag = {$urandom, $urandom};
+    message_t m;
+    int requests = cpu_requests;
+    cpu_bytes.delete();
+    for (int i = 0; i < 8; i++) payload.push_back(tag[8 * i +: 8]);
+    payload.push_back(8'd2);
+    for (int i = 0; i < 70; i++) payload.push_back(8'(i * 7));
+    send(8'h20, payload);
+    wait_sent();
+    quiet(10);
+    if (cpu_requests != requests + 1 || cpu_tag_seen != tag || cpu_port_seen != 2'd2 ||
+        cpu_length_seen != 11'd70 || cpu_discards != 0)
+      fail($sformatf("CPU return: %0d requests, tag %h, port %0d, length %0d",
+                     cpu_requests - requests, cpu_tag_seen, cpu_port_seen, cpu_length_seen));
+    if (cpu_bytes.size() != 70) fail($sformatf("CPU return: %0d frame bytes", cpu_bytes.size()));
+    else foreach (cpu_bytes[i])
+      if (cpu_bytes[i] != 8'(i * 7)) fail($sformatf("CPU return: frame byte %0d differs", i));
+    send(8'h21, payload[0:7]);
+    wait_sent();
+    quiet(10);
+    if (cpu_requests != requests + 2 || cpu_discards != 1 || cpu_tag_seen != tag)
+      fail("CPU discard not passed on");
+    check_reg(16'h0000, 32'h4E50_0100, "after the CPU messages");
+
+    // a cpu frame message offered while a read waits for its reply
+    send(8'h02, '{8'h00, 8'h00, 8'h5A});
+    fork
+      begin
+        @(negedge clk);
+        cpu_tx_valid = 1'b1;
+        for (int i = 0; i < 13; i++) begin
+          cpu_tx_data = i == 0 ? 8'hA0 : i == 1 ? 8'd10 : i == 2 ? 8'd0 : 8'(i);
+          cpu_tx_last = i == 12;
+          do @(posedge clk); while (!cpu_tx_ready);
+          @(negedge clk);
+        end
+        cpu_tx_valid = 1'b0;
+        cpu_tx_last  = 1'b0;
+      end
+    join_none
+    receive(m, "CPU frame message");
+    if (m.kind != 8'hA0 || m.payload.size() != 10 || m.payload[9] != 8'd12)
+      fail($sformatf("CPU frame message: 0x%02h of %0d bytes", m.kind, m.payload.size()));
+    receive(m, "read beside a CPU frame");
+    if (m.kind != 8'h81 || m.payload.size() != 5 || m.payload[0] != 8'h5A)
+      fail($sformatf("read beside a CPU frame: reply 0x%02h of %0d bytes", m.kind,
+                     m.payload.size()));
+    $display("cpu messages: %0d errors", errors);
+  endtask
+
   function automatic bit same(write_t a, write_t b);
     return a.table_ == b.table_ && a.addr == b.addr && a.word == b.word && a.walkers == b.walkers;
   endfunction
@@ -750,10 +830,10 @@ module host_tb;
     bad_message(8'h12, 3, "commit of 3 bytes");
     bad_message(8'hE0, 300, "unknown type of 300 bytes");
     bad_message(8'h10, 40, "begin of 40 bytes");
-    // the CPU path is not built in this release, so these known messages are
-    // taken whole and answered with an event as well
-    bad_message(8'h20, 8 + 1 + 64, "CPU return");
-    bad_message(8'h21, 8, "CPU discard");
+    bad_message(8'h20, 9, "CPU return without a frame");
+    bad_message(8'h20, 9 + 1523, "CPU return of a 1,523-byte frame");
+    bad_message(8'h21, 9, "CPU discard of 9 bytes");
+    cpu_messages();
     bad_message(8'h30, 5, "trace read of 5 bytes");
 
     // trace read: the request goes to the trace unit and its message to the host
