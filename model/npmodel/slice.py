@@ -462,7 +462,7 @@ class Slice:
     def write_register(self, address: int, value: int) -> None:
         value &= 0xFFFFFFFF
         if address == 0x0004:
-            self.timeout = min(max(value, 1), 1_000_000)
+            self.timeout = min(max(value, 1), 275_000)
         elif address == 0x0005:
             self.domain_hold_limit = min(value, 128)
         elif address == 0x0006:

@@ -239,10 +239,10 @@ def test_register_reset_values():
 
 
 def test_timeout_clamped():
-    """Interface, Registers: timeout writes above 1,000,000 are clamped to 1,000,000."""
+    """Interface, Registers: timeout writes above 275,000 are clamped to 275,000."""
     model = Slice()
     model.write_register(0x0004, 2_000_000)
-    assert model.read_register(0x0004) == 1_000_000
+    assert model.read_register(0x0004) == 275_000
     model.write_register(0x0004, 12_345)
     assert model.read_register(0x0004) == 12_345
 

@@ -228,7 +228,7 @@ module host_port
             domain_reset_req <= f_data32[7:0];
             soft_reset       <= f_data32[8];
           end
-          16'h0004: timeout <= f_data32 > 32'd1_000_000 ? 20'd1_000_000 :
+          16'h0004: timeout <= f_data32 > 32'd275_000 ? 20'd275_000 :
                                (f_data32 == 0 ? 20'd1 : f_data32[19:0]);
           16'h0005: domain_hold_limit <= f_data32 > 32'd128 ? 8'd128 : f_data32[7:0];
           16'h0006: total_hold_limit  <= f_data32 > 32'd192 ? 8'd192 : f_data32[7:0];

@@ -743,8 +743,8 @@ module host_tb;
 
     // writes, clamping and ignored writes; a timeout of zero is taken to read as 1
     begin
-      logic [31:0] cases [$] = '{32'd0, 32'd1, 32'd777, 32'd1_000_000, 32'd1_000_001, 32'hFFFF_FFFF};
-      logic [31:0] clamp [$] = '{32'd1, 32'd1, 32'd777, 32'd1_000_000, 32'd1_000_000, 32'd1_000_000};
+      logic [31:0] cases [$] = '{32'd0, 32'd1, 32'd777, 32'd275_000, 32'd275_001, 32'hFFFF_FFFF};
+      logic [31:0] clamp [$] = '{32'd1, 32'd1, 32'd777, 32'd275_000, 32'd275_000, 32'd275_000};
       foreach (cases[i]) begin
         reg_write(16'h0004, cases[i]);
         check_reg(16'h0004, clamp[i], $sformatf("timeout after writing %0d", cases[i]));
