@@ -27,8 +27,8 @@ First review
      - high
      - One timeout entry per outstanding CPU packet, pushed at dispatch.
        Expiry skips exactly that slot.
-     - Order-protocol message model. Top level: not yet covered (CPU path
-       not built).
+     - Order-protocol message model; test_r1_two_cpu_packets_one_flow on the
+       model and on the image.
    * - R2
      - A line-rate flow switching from CPU to bypass with a 1 ms round trip
        needs 1,488 held cells against a 256-cell limit, and a forced release
@@ -37,8 +37,8 @@ First review
      - Holds counted in cells with limits of 128 per domain and 192 in all.
        A packet that would pass either is a counted hold-overflow drop. No
        forced release.
-     - Order-protocol message model. Top level: not yet covered (CPU path
-       not built).
+     - Order-protocol message model; test_r2_flow_switches_cpu_to_bypass at 50
+       and 200 us round trips, on the model and on the image.
    * - R3
      - A released backlog on a line-rate port drains only at the clock
        difference, and two backlogs fill the frame store so every port
@@ -46,8 +46,9 @@ First review
      - high
      - Fixed frame-store shares (holds 192, egress queues 4 x 64, in flight
        64 cells) and a counted egress-queue drop.
-     - Not yet covered (holds not built). The egress unit bench covers the
-       per-port cap and its counted drop.
+     - test_r3_hold_on_a_line_rate_port on the model and on the image (egress
+       drops checked as a range on the image, runs/top-sim.md); the egress
+       unit bench covers the per-port cap.
    * - R4
      - An unmatched line-rate flow sends 119 MB/s to a host port that carries
        40 MB/s, and large CPU frames exceed the byte budget.
@@ -55,7 +56,8 @@ First review
      - CPU path budget of 16 MB/s each way with tags, 16 KB to-host queue,
        counted CPU-queue drop, a quarter of the bridge turns kept for
        host-to-device traffic.
-     - Not yet covered (CPU path not built).
+     - test_r4_unmatched_line_rate_flow and test_cpu_budget on the image;
+       test_r4_unmatched_line_rate_flow on the model.
    * - R5
      - A single ECC error in the root node is replayed by reading the same
        word again, forever, and ingress stops on every port.
@@ -118,8 +120,8 @@ First review
      - high
      - A run of drop tokens is kept as a count on the held entry or CPU slot
        before it. A packet that finds no free entry is a counted drop.
-     - Order-protocol message model (drop-run-behind-cpu case). Not yet
-       covered at the top level (holds not built).
+     - Order-protocol message model (drop-run-behind-cpu case);
+       test_s1_drop_tokens_behind_a_timeout on the model and on the image.
    * - S2
      - Non-first IPv4 fragments carry no ports, hash into another order
        domain than the first fragment and overtake it uncounted.
@@ -136,8 +138,8 @@ First review
      - Return cells are reserved at CPU dispatch and freed when the frame
        leaves, is discarded or is abandoned. No room is a counted CPU-queue
        drop.
-     - Order-protocol message model. Not yet covered at the top level (CPU
-       path not built).
+     - Order-protocol message model; test_s3_returns_never_blocked on the model
+       and on the image.
    * - S4
      - Five held 1,518-byte frames (120 cells, within the hold limit) are
        released at once into a 64-cell egress queue, and three are dropped
@@ -145,8 +147,8 @@ First review
      - medium
      - Released frames stay charged to the hold budget until egress reads
        them. The egress cap applies only to frames never held.
-     - Order-protocol message model. Not yet covered at the top level (holds
-       not built).
+     - Order-protocol message model; test_s4_long_frames_released_on_an_idle_port
+       on the model and on the image.
    * - S5
      - A reset during the write phase of a commit leaves part of a
        transaction in the tables.
