@@ -62,8 +62,8 @@ Drop   Reason
 3      hold limit of the domain or of all domains
 4      egress queue full
 5      egress port without link
-6      transmit domain in reset
-7      returned frame without room (late return)
+6      returned frame without room (late return)
+7      transmit domain in reset
 8-15   reserved
 =====  ==================================================
 

@@ -310,9 +310,9 @@ class Slice:
         packet = entry.packet
         self.trace.append({
             'timestamp': int(time), 'kind': 1, 'port': packet.port if packet else 0, 'path': 1,
-            'rule': packet.decision.rule if packet else 0, 'generation': packet.generation if packet else 0,
+            'rule': 0, 'generation': packet.generation if packet else 0,
             'domain': entry.domain, 'seq': entry.seq, 'length': len(entry.frame), 'slot': slot,
-            'flags': packet.ctx.flags if packet else 0,
+            'flags': 0,
         })
 
     def _trace_late(self, fields: dict, port: int, frame: bytes, time) -> None:

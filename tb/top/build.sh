@@ -30,7 +30,8 @@ fi
 coverage=""
 [ -n "${TBTOP_COVERAGE:-}" ] && coverage="--coverage-line -CFLAGS -DTB_COVERAGE"
 
-tb="tb/top/tb_top.sv tb/top/tb_main.cpp tb/top/build.sh"
+tb_sources="tests/unit/sdram/sdram_model.sv tb/top/tb_top.sv tb/top/tb_main.cpp"
+tb="$tb_sources tb/top/build.sh"
 key=$( (verilator --version; echo "$coverage"; cat $sources $tb) | sha256sum | cut -c1-16)
 build=$root/build/tbtop/obj-$key
 
@@ -39,7 +40,7 @@ if [ ! -x "$build/Vtb_top" ]; then
   verilator --cc --exe --build --timing -O3 -j 3 --top-module tb_top --timescale 1ns/1ps $coverage \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     -CFLAGS "-O2 -std=c++17" -Mdir "$build" -o Vtb_top \
-    $sources tb/top/tb_top.sv tb/top/tb_main.cpp > "$build/verilate.log" 2>&1 \
+    $sources $tb_sources > "$build/verilate.log" 2>&1 \
     || { tail -40 "$build/verilate.log" >&2; exit 1; }
 fi
 echo "$build/Vtb_top"

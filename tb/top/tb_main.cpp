@@ -79,6 +79,11 @@ extern "C" void tb_dispatch(int port, int length, int domain, int seq, int head,
           rule, error_flag, no_match, generation, (unsigned long long)engines, flags);
 }
 
+extern "C" void tb_error(const char* what) {
+  error("%s", what);
+  fflush(error_file);
+}
+
 extern "C" void tb_event(int kind, int a, int b) {
   fprintf(event_file, "%llu %d %d %d\n", (unsigned long long)context_p->time(), kind, a, b);
 }

@@ -31,7 +31,12 @@ module tb_top (
 
   wire [7:0]  usb_d;
   wire        mdio;
-  wire [31:0] sdram_dq;
+
+  logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [12:0] sdram_a;
+  logic [3:0]  sdram_dqm;
+  wire  [31:0] sdram_dq;
 
   // the chip drives the bus only while OE# is low
   assign usb_d = chip_d_oe ? chip_d : 8'bz;
@@ -50,9 +55,71 @@ module tb_top (
     .rgmii3_txc(txc[3]), .rgmii3_tx_ctl(tx_ctl[3]), .rgmii3_txd(txd[15:12]),
     .mdc(), .mdio, .phy_reset_n(),
     .usb_clkout, .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
-    .sdram_clk(), .sdram_cke(), .sdram_cs_n(), .sdram_ras_n(), .sdram_cas_n(), .sdram_we_n(),
-    .sdram_ba(), .sdram_a(), .sdram_dqm(), .sdram_dq
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
   );
+
+  import "DPI-C" function void tb_error(input string what);
+
+  // sdram on the board: 4.5 ns clock-to-pad on every output and 0.5 ns of trace each way
+  localparam real T_OUT = 5.0, T_BACK = 0.5;
+
+  logic        dev_clk, dev_cke, dev_cs_n, dev_ras_n, dev_cas_n, dev_we_n;
+  logic [1:0]  dev_ba;
+  logic [12:0] dev_a;
+  logic [3:0]  dev_dqm;
+  logic [31:0] fpga_drive_value, fpga_drive_delayed, model_out, model_out_delayed, lane_drive;
+  logic        fpga_drives, fpga_drives_delayed, model_oe, model_oe_delayed;
+
+  always @(sdram_clk)   dev_clk   <= #(T_OUT) sdram_clk;
+  always @(sdram_cke)   dev_cke   <= #(T_OUT) sdram_cke;
+  always @(sdram_cs_n)  dev_cs_n  <= #(T_OUT) sdram_cs_n;
+  always @(sdram_ras_n) dev_ras_n <= #(T_OUT) sdram_ras_n;
+  always @(sdram_cas_n) dev_cas_n <= #(T_OUT) sdram_cas_n;
+  always @(sdram_we_n)  dev_we_n  <= #(T_OUT) sdram_we_n;
+  always @(sdram_ba)    dev_ba    <= #(T_OUT) sdram_ba;
+  always @(sdram_a)     dev_a     <= #(T_OUT) sdram_a;
+  always @(sdram_dqm)   dev_dqm   <= #(T_OUT) sdram_dqm;
+
+  for (genvar i = 0; i < 32; i++) begin : dq_lane
+    assign fpga_drive_value[i] = dut.sdram_pins.data_pad[i].out_bit;
+    assign lane_drive[i]       = dut.sdram_pins.data_pad[i].drive;
+  end
+  assign fpga_drives = lane_drive[0];
+
+  always @(fpga_drive_value) fpga_drive_delayed  <= #(T_OUT) fpga_drive_value;
+  always @(fpga_drives)      fpga_drives_delayed <= #(T_OUT) fpga_drives;
+  always @(model_out)        model_out_delayed   <= #(T_BACK) model_out;
+  always @(model_oe)         model_oe_delayed    <= #(T_BACK) model_oe;
+
+  assign sdram_dq = model_oe_delayed ? model_out_delayed : 'z;
+
+  sdram_model sdram (
+    .clk(dev_clk), .cke(dev_cke), .cs_n(dev_cs_n), .ras_n(dev_ras_n), .cas_n(dev_cas_n),
+    .we_n(dev_we_n), .ba(dev_ba), .a(dev_a), .dqm(dev_dqm),
+    .dq_in(fpga_drive_delayed), .dq_driven(fpga_drives_delayed),
+    .dq_out(model_out), .dq_oe(model_oe)
+  );
+
+  // a timing fault of the SDRAM ends the run, since every later word is suspect
+  always @(sdram.errors)
+    if (sdram.errors != 0) begin
+      tb_error($sformatf("sdram timing: %0d faults", sdram.errors));
+      $fatal(1, "sdram model reports a timing fault");
+    end
+
+  // the sdram clock edge at the device follows every pin edge
+  int sdram_pin_edges = 0, sdram_device_edges = 0;
+  always @(posedge sdram_clk) sdram_pin_edges++;
+  always @(posedge dev_clk) sdram_device_edges++;
+
+  always @(posedge dut.mem_clk) begin
+    if (lane_drive != {32{fpga_drives}}) tb_error("sdram data enables differ between lanes");
+    if (fpga_drives && model_oe_delayed) tb_error("sdram bus contention at the FPGA pins");
+    if (fpga_drives_delayed && model_oe) tb_error("sdram bus contention at the SDRAM pins");
+    if (sdram_pin_edges - sdram_device_edges > 1 || sdram_device_edges > sdram_pin_edges)
+      tb_error("sdram clock at the device lost an edge");
+  end
 
   // the board reset hold of 2^16 oscillator cycles is cut short to save simulated time:
   // the counter is forced to its end value once it has started
@@ -79,6 +146,9 @@ module tb_top (
   // core domain reset release
   always @(posedge dut.core_rst_n) tb_event(5, 0, 0);
 
+  logic [63:0] answer_tag;
+  assign answer_tag = 64'(dut.core.cpu.msg.tag);
+
   always @(posedge dut.core_clk) begin
     if (dut.core_rst_n && dut.core.disp_valid && dut.core.disp_ready)
       tb_dispatch(int'(dut.core.disp_ctx.port), int'(dut.core.disp_ctx.length),
@@ -96,6 +166,9 @@ module tb_top (
     for (int p = 0; p < 4; p++)
       if (dut.core_rst_n && dut.rx_event_valid[p] && dut.rx_event_code[p] != 0)
         tb_event(4, p, int'(dut.rx_event_code[p]));
+    // a host return or discard reaches the reorder
+    if (dut.core_rst_n && dut.core.cpu.msg_valid && dut.core.cpu.msg_ready)
+      tb_event(6, int'(answer_tag[31:0]), int'(answer_tag[63:32]));
   end
 
 endmodule

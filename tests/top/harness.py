@@ -4,12 +4,14 @@ import time
 import zlib
 from collections import Counter, defaultdict
 from dataclasses import dataclass, field
+from fractions import Fraction
 
 from nphost import framing
 from nphost.compiler import diff
 from nphost.device import Host
 from npmodel.engines import LookupInfo, dest_probe, flow_probe, walk
 from npmodel.merge import ActionInfo, merge
+from npmodel.order import RETURN_CELLS, TO_HOST_CELLS, cells
 from npmodel.packet import parse
 from npmodel.slice import GLOBAL_COUNTERS, PORT_COUNTERS, Slice
 from npmodel.tables import DEST, FLOW
@@ -18,6 +20,10 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 NS = 1000
 US = 1000 * NS
 BYTE_PS = 8000
+CORE_PS = 20_000
+ORDER_COUNTERS = ("cpu", "cpu_queue_drops", "hold_overflow_drops", "timeouts", "late_returns",
+                  "returns_matched", "discards_matched", "returned_frame_drops", "bypass")
+EGRESS_COUNTERS = ("tx_frames", "tx_bytes", "egress_full", "egress_link_down", "egress_tx_reset")
 
 
 def build(overlay=None) -> str:
@@ -48,6 +54,8 @@ class Simulator:
         self.errors = 0
         self.pending = bytearray()
         self.wall = time.monotonic()
+        # called after every step while a CPU host is attached
+        self.hook = None
 
     def command(self, line: str) -> str:
         self.process.stdin.write(line + "\n")
@@ -56,17 +64,25 @@ class Simulator:
         if not answer:
             raise RuntimeError(f"simulator ended on '{line[:40]}'")
         if not answer.startswith(("ok", "status", "bye")):
-            # an assertion or $fatal of the design prints before the simulator stops
+            # an assertion or $fatal of the design prints before the simulator stops; stdin
+            # is closed first so that a simulator still running ends and the read returns
+            self.process.stdin.close()
             rest = self.process.stdout.read(4000)
             raise RuntimeError(f"simulator at {self.now} ps: {answer}{rest}")
         return answer.strip()
 
     def run(self, until: int):
-        words = self.command(f"run {int(until)}").split()
-        self.now = int(words[1])
-        self.errors = int(words[2])
-        if words[3] != "-":
-            self.pending += bytes.fromhex(words[3])
+        while True:
+            target = until if self.hook is None else min(until, self.now + self.step)
+            words = self.command(f"run {int(target)}").split()
+            self.now = int(words[1])
+            self.errors = int(words[2])
+            if words[3] != "-":
+                self.pending += bytes.fromhex(words[3])
+            if self.hook is not None:
+                self.hook()
+            if self.now >= until:
+                return
 
     def advance(self, duration: int):
         self.run(self.now + duration)
@@ -81,6 +97,7 @@ class Simulator:
         return [int(w) for w in words[2:6]], [int(w) for w in words[6:10]]
 
     def close(self):
+        self.hook = None
         if self.process.poll() is None:
             try:
                 self.command("quit")
@@ -176,6 +193,20 @@ class Bench:
         self.by_port = defaultdict(list)
         self.expected_link_loss = [0] * 4
         self.cells = None
+        self.cpu = None
+        self.counters_read_at = None
+
+    def attach_cpu(self, policy):
+        """Software on the host port that takes every CPU frame as the simulation runs and
+        answers it as policy(received) says."""
+        from cpu_host import CpuHost
+        self.cpu = CpuHost(self, policy)
+        self.sim.hook = self._serve_cpu
+        return self.cpu
+
+    def _serve_cpu(self):
+        self.cpu._collect()
+        self.cpu._answer()
 
     # set-up
 
@@ -245,6 +276,9 @@ class Bench:
 
     def drain(self, limit=20_000 * US, settle=20 * US):
         """Run until every port has sent its frames and egress has been quiet for a while."""
+        if self.cpu is not None:
+            self.cpu.drain(limit, max(settle, 50 * US))
+            return
         deadline = self.sim.now + limit
         last, quiet_since = None, self.sim.now
         while self.sim.now < deadline:
@@ -263,6 +297,7 @@ class Bench:
     def read_counters(self, addresses):
         """Counter reads pipelined through the host port, low word then the high latch."""
         values = {}
+        self.counters_read_at = self.sim.now
         addresses = list(addresses)
         for start in range(0, len(addresses), 60):
             tags = []
@@ -311,6 +346,26 @@ class Bench:
         return dispatch, tx, errors, events
 
 
+class OrderReplay(Slice):
+    """The model's dispatch, holds, returns, timeouts and egress queues, fed with the decisions
+    the checker has found and the run's own dispatch and answer times."""
+
+    def __init__(self, registers: Slice):
+        super().__init__(cycles_per_byte=Fraction(2, 5), auto_fetch=False)
+        self.copy_registers(registers)
+        self.lookup = None
+
+    def copy_registers(self, registers: Slice):
+        for name in ("timeout", "domain_hold_limit", "total_hold_limit", "egress_cap"):
+            setattr(self, name, getattr(registers, name))
+
+    def classify(self, frame, port, walker):
+        return self.lookup
+
+    def _ecc(self, infos):
+        pass
+
+
 class Checker:
     """Compares one run with the model: paths, order, frames and counters."""
 
@@ -328,6 +383,11 @@ class Checker:
         self.tx_cut = defaultdict(int)
         self.lost = defaultdict(list)
         self.epoch_of = []
+        self.packets = []
+        self.replay = None
+        # CPU packets that the image dropped at the to-host queue, whose occupancy depends on
+        # bridge timing the model does not keep, are taken as such when this is set
+        self.follow_cpu_drops = False
 
     def fail_summary(self, limit=12):
         # counter mismatches first, since a lost frame shifts every later packet
@@ -420,6 +480,7 @@ class Checker:
                                      f"generation {generation}): got/model {differ}")
             self.expected.append((sent, decision, generation))
             self.epoch_of.append(epoch)
+            self.packets.append((packet, sent, ctx, decision))
             if decision.path == "bypass":
                 egress[decision.port].append(sent)
         for port in range(4):
@@ -429,6 +490,16 @@ class Checker:
             check.expect(taken[port] == len(good[port]),
                          f"port {port}: {len(good[port])} good frames, {taken[port]} dispatched")
         check.counts["packets"] = len(self.dispatch)
+
+        # with CPU packets, the order replay gives the egress frames and the order counters
+        if bench.cpu is not None or any(d.path == "cpu" for _, d, _ in self.expected):
+            self._replay()
+            self._cpu_frames()
+            self._replay_egress()
+            self._free_cells()
+            if counters is not None:
+                self.counters(counters, ecc_tolerance or {})
+            return check
 
         # egress: every bypass frame, bit for bit, in dispatch order per port
         for port in range(4):
@@ -447,15 +518,181 @@ class Checker:
                     break
             check.counts["tx_frames"] += len(got)
 
-        # every frame-store cell is back on the free list or held by ingress as a spare
-        if bench.cells is not None:
-            free, in_flight = bench.cells
-            check.expect(free + in_flight == 512 and in_flight <= 2,
-                         f"frame store after the run: {free} cells free, {in_flight} in flight")
-
+        self._free_cells()
         if counters is not None:
             self.counters(counters, ecc_tolerance or {})
         return check
+
+    def _free_cells(self):
+        # every frame-store cell is back on the free list or held by ingress as a spare
+        if self.bench.cells is not None:
+            free, in_flight = self.bench.cells
+            self.check.expect(free + in_flight == 512 and in_flight <= 2,
+                              f"frame store after the run: {free} cells free, "
+                              f"{in_flight} in flight")
+
+    def _replay(self):
+        """Feeds the model's reorder with every dispatched packet at its dispatch time, with
+        the lookup found above, and with the host's answers at the time they reach the core."""
+        bench = self.bench
+        cpu = bench.cpu
+        sent_answers = cpu.sent if cpu else []
+        received = cpu.received if cpu else []
+        # an answer takes effect when its tag reaches the reorder, which the testbench reports
+        arrivals = defaultdict(list)
+        for moment, kind, low, high in self.events:
+            if kind == 6:
+                arrivals[(high & 0xFFFFFFFF) << 32 | (low & 0xFFFFFFFF)].append(moment)
+        events = [(Fraction(p["time"], CORE_PS), 0, n) for n, (p, _, _, _) in enumerate(self.packets)]
+        for n, answer in enumerate(sent_answers):
+            times = arrivals.get(answer.tag.pack())
+            if self.check.expect(bool(times), f"answer to {answer.tag} never reached the reorder"):
+                events.append((Fraction(times.pop(0), CORE_PS), 1, n))
+        check_left = sum(map(len, arrivals.values()))
+        self.check.expect(not check_left, f"{check_left} answers at the reorder that the host "
+                                          f"never sent")
+        # to-host cells are freed as each frame reaches the host
+        events += [(Fraction(r.time, CORE_PS), 2, n) for n, r in enumerate(received)]
+        events.sort()
+        reached = Counter((r.tag.domain, r.tag.sequence) for r in received)
+        replay = OrderReplay(bench.model)
+        egress = [[] for _ in range(4)]
+        by_key = {}
+        self.replayed = []
+        epoch = 0
+        for moment, kind, number in events:
+            if kind == 2:
+                if replay.to_host:
+                    replay.order.host_fetched(len(replay.to_host.pop(0).frame))
+                continue
+            if kind == 1:
+                answer = sent_answers[number]
+                original = answer.received.tag
+                target = by_key.get((original.domain, original.sequence))
+                # an answer to no CPU packet of the replay keeps its own tag and is late
+                tag = target.tag if target is not None and target.tag is not None else original.pack()
+                if answer.kind == "return":
+                    replay.host_return(tag, answer.port, answer.frame, moment)
+                else:
+                    replay.host_discard(tag, moment)
+                continue
+            packet, sent, ctx, decision = self.packets[number]
+            if self.epoch_of[number] != epoch:
+                # a core reset empties the reorder and starts the counters again
+                replay.advance(moment)
+                for port in range(4):
+                    egress[port] += [r.frame for r in replay.egress[port]]
+                epoch = self.epoch_of[number]
+                replay.reset_core(moment)
+                replay.copy_registers(bench.model)
+                by_key.clear()
+            replay.generation = packet["generation"]
+            replay.lookup = (ctx, decision, None)
+            forced = None
+            if self.follow_cpu_drops and decision.path == "cpu":
+                # the image's choice stands, whether the packet found the to-host queue or the
+                # returned-frame area full or not
+                state = replay.order
+                forced = (state.to_host_cells, state.return_cells)
+                size = cells(len(sent.frame))
+                taken = reached[ctx.domain, packet["seq"]] > 0
+                room = (forced[0] + size <= TO_HOST_CELLS and forced[1] + size <= RETURN_CELLS)
+                self.check.counts["cpu_choices_followed"] += room != taken
+                state.to_host_cells = 0 if taken else 1 << 20
+                state.return_cells = min(forced[1], RETURN_CELLS - size)
+            result = replay.ingress(sent.frame, sent.port, moment)
+            if forced is not None:
+                taken = size if result.path == "cpu" else 0
+                state.to_host_cells = forced[0] + taken
+                # the image had room, so the model's area is taken as full at most
+                state.return_cells = min(forced[1] + taken, max(forced[1], RETURN_CELLS))
+            by_key[ctx.domain, result.seq] = result
+            self.replayed.append(result)
+        end = bench.counters_read_at if bench.counters_read_at is not None else bench.sim.now
+        replay.advance(Fraction(end, CORE_PS))
+        for port in range(4):
+            egress[port] += [r.frame for r in replay.egress[port]]
+        self.replay = replay
+        self.replay_egress = egress
+
+    def _cpu_frames(self):
+        """Every CPU packet of the replay reached the host once, bit for bit, with its tag."""
+        check = self.check
+        cpu = self.bench.cpu
+        received = defaultdict(list)
+        for message in (cpu.received if cpu else []):
+            received[message.tag.domain, message.tag.sequence].append(message)
+        expected = 0
+        for (packet, sent, ctx, decision), result in zip(self.packets, self.replayed):
+            copies = received.pop((packet["domain"], packet["seq"]), [])
+            if result.path != "cpu":
+                check.expect(not copies, f"frame {sent.index}: {result.path} in the model, "
+                                         f"but reached the host")
+                continue
+            expected += 1
+            if not check.expect(len(copies) == 1, f"frame {sent.index}: CPU packet reached the "
+                                                  f"host {len(copies)} times"):
+                continue
+            tag = copies[0].tag
+            check.expect(copies[0].frame == sent.frame,
+                         f"frame {sent.index}: differs at the host ({len(copies[0].frame)} "
+                         f"against {len(sent.frame)} bytes)")
+            want = dict(generation=packet["generation"], port=sent.port,
+                        error=int(decision.error), no_match=int(decision.no_match),
+                        rule=decision.rule)
+            got = dict(generation=tag.generation, port=tag.port, error=tag.error,
+                       no_match=tag.no_match, rule=copies[0].rule)
+            differ = {k: (got[k], want[k]) for k in want if got[k] != want[k]}
+            check.expect(not differ, f"frame {sent.index}: CPU tag got/model {differ}")
+            check.expect(tag.slot < 1024, f"frame {sent.index}: slot {tag.slot}")
+        check.expect(not received, f"{sum(map(len, received.values()))} CPU frames at the host "
+                                   f"match no dispatched packet")
+        check.counts["cpu_frames"] = expected
+
+    def _replay_egress(self):
+        """Per port the frames on the wire are the replay's, bit for bit. Within each order
+        domain they leave in the replay's order, and the frames of domains that never sent a
+        packet to the CPU keep the replay's order among themselves. Frames of different
+        domains may otherwise interleave by a few places, because the replay knows the answer
+        times only to within the bridge latency."""
+        check = self.check
+        held = {ctx.domain for _, _, ctx, decision in self.packets if decision.path == "cpu"}
+        for port in range(4):
+            want = self.replay_egress[port]
+            got = [frame for _, _, frame in self.tx[port]]
+            if port in self.tx_lossy:
+                self._tx_subsequence(port, self.tx[port],
+                                     [Sent(0, port, frame) for frame in want])
+                continue
+            bad = [state for _, state, _ in self.tx[port] if state != "ok"]
+            check.expect(not bad, f"tx port {port}: {len(bad)} frames not ok")
+            check.counts["tx_frames"] += len(got)
+            extra, missing = Counter(got) - Counter(want), Counter(want) - Counter(got)
+            check.expect(not extra and not missing,
+                         f"tx port {port}: {len(got)} frames, model {len(want)}, "
+                         f"{sum(extra.values())} not in the model, "
+                         f"{sum(missing.values())} missing")
+            got_domains, want_domains = self._by_domain(got, port), self._by_domain(want, port)
+            for domain in sorted(set(got_domains) | set(want_domains)):
+                mine, model = got_domains.get(domain, []), want_domains.get(domain, [])
+                first = next((n for n, (a, b) in enumerate(zip(mine, model)) if a != b),
+                             min(len(mine), len(model)))
+                check.expect(mine == model, f"tx port {port} domain {domain}: order differs from "
+                                            f"the model at frame {first}")
+            steady = [f for f in got if self._domain(f, port) not in held]
+            check.expect(steady == [f for f in want if self._domain(f, port) not in held],
+                         f"tx port {port}: frames of domains without CPU packets out of order")
+
+    @staticmethod
+    def _domain(frame, port):
+        return parse(frame, port).domain
+
+    @classmethod
+    def _by_domain(cls, frames, port):
+        groups = defaultdict(list)
+        for frame in frames:
+            groups[cls._domain(frame, port)].append(frame)
+        return groups
 
     def _tx_subsequence(self, port, got, want):
         # after a transmit reset the frames that do leave are whole, unchanged and in
@@ -522,14 +759,20 @@ class Checker:
             elif decision.path == "drop":
                 globals_["rule_drops"] += 1
             else:
-                # the CPU path is not built in this release, so CPU packets are CPU-queue drops
-                globals_["cpu_queue_drops"] += 1
+                globals_["cpu"] += 1
         model = bench.model
         for name in ("commits_applied", "commits_refused", "transactions_aborted",
                      "host_messages_discarded"):
             globals_[name] = model.counter(name)
         for port in range(4):
             ports[port]["link_loss"] = bench.expected_link_loss[port]
+        if self.replay is not None:
+            # paths after the reorder, CPU answers and egress come from the replay
+            for name in ORDER_COUNTERS:
+                globals_[name] = self.replay.counter(name)
+            for port in range(4):
+                for name in EGRESS_COUNTERS:
+                    ports[port][name] = self.replay.port_counter(port, name)
         return globals_, ports, rules
 
     def counters(self, values, ecc_tolerance):

@@ -2,12 +2,16 @@ import json
 import os
 import random
 import time
+from collections import Counter
 
 import pytest
 
+from cpu_host import Answer, Received
+from cpu_host import Sent as AnswerSent
 from harness import BYTE_PS, US, Bench, Checker, fcs
 from nphost.compiler import compile as compile_rules
 from nphost.compiler import diff
+from nphost.framing import CpuTag
 from nphost.gen import Generator
 from nphost.rules import Rule, RuleSet
 
@@ -34,14 +38,26 @@ def minimum_frames(generator, count):
     return frames
 
 
+def answer_all(received):
+    """Host software for the cases that are not about the CPU path: two CPU frames in three
+    are returned on the port after their ingress port and the third is discarded, 10 to 30 us
+    after it reached the host."""
+    tag = received.tag
+    delay = (10 + 5 * (tag.sequence % 5)) * US
+    if tag.sequence % 3 == 2:
+        return Answer("discard", delay)
+    return Answer("return", delay, (tag.port + 1) % 4)
+
+
 def finish(bench, run_dir, rule_numbers, tolerance=None, started=None, lossy=None,
-           tx_lossy=None):
+           tx_lossy=None, follow_cpu_drops=False):
     values = bench.read_counters(Checker.counter_addresses(rule_numbers))
     simulated = bench.sim.now
     result = bench.finish()
     checker = Checker(bench, *result)
     checker.lossy = dict(lossy or {})
     checker.tx_lossy = dict(tx_lossy or {})
+    checker.follow_cpu_drops = follow_cpu_drops
     check = checker.run(values, tolerance)
     summary = dict(check.counts)
     summary.update(failures=len(check.failures), simulated_us=simulated / US,
@@ -49,6 +65,7 @@ def finish(bench, run_dir, rule_numbers, tolerance=None, started=None, lossy=Non
                    sent=len(bench.sent), generation_changes=checker.generation_changes[:20],
                    lost={port: len(frames) for port, frames in checker.lost.items()},
                    cells=bench.cells,
+                   cpu_answers=dict(Counter(a.kind for a in bench.cpu.sent)) if bench.cpu else None,
                    counters={f"0x{a:04X}": v for a, v in sorted(values.items()) if v},
                    first_failures=check.failures[:40])
     with open(os.path.join(run_dir, "summary.json"), "w") as file:
@@ -142,6 +159,7 @@ def test_mix(simulator, run_dir):
     bench.sim.command("usbgap 0.05 0.05")
     bench.start()
     bench.load(compile_rules(rules))
+    bench.attach_cpu(answer_all)
     generator = Generator(seed=4)
     lines = []
     for port in range(4):
@@ -156,6 +174,9 @@ def test_mix(simulator, run_dir):
     kinds = {(decision.error, decision.no_match) for _, decision, _ in checker.expected}
     assert paths == {"bypass", "cpu", "drop"}, paths
     assert (False, True) in kinds
+    answers = Counter(answer.kind for answer in bench.cpu.sent)
+    assert values[0x0021] == len(bench.cpu.received) == sum(answers.values()) > 0
+    assert answers["return"] > 0 and answers["discard"] > 0, answers
 
 
 def test_bad_frames(simulator, run_dir):
@@ -343,6 +364,7 @@ def test_ecc_double(simulator, run_dir):
     ])
     image = compile_rules(rules)
     bench.load(image)
+    bench.attach_cpu(answer_all)
     inject(bench, 0b11 << 7, 0b11)
     bench.commit(root_rewrite(image))
 
@@ -362,7 +384,9 @@ def test_ecc_double(simulator, run_dir):
     tolerance = {"ecc_double_walkers": (40, 40)}
     checker, values = finish(bench, run_dir, [310, 1020], tolerance, started)
     errors = [d for _, d, _ in checker.expected if d.error]
-    assert len(errors) == 40 and values[0x2B] == 40 and values[0x23] == 40
+    assert len(errors) == 40 and values[0x2B] == 40 and values[0x21] == 40
+    received = bench.cpu.received
+    assert [(r.tag.error, r.tag.no_match, r.rule) for r in received] == [(1, 0, 0)] * 40
     assert all(d.path == "drop" and d.rule == 310 for _, d, _ in checker.expected[40:])
 
 
@@ -572,8 +596,6 @@ def test_egress_overload(simulator, run_dir):
 def test_registers_and_messages(simulator, run_dir):
     """Registers, refused commits, aborts, readback and malformed host messages, against the
     model where it defines the outcome."""
-    from nphost import framing
-
     started = time.monotonic()
     bench = Bench(simulator, run_dir)
     bench.start()
@@ -631,20 +653,26 @@ def test_registers_and_messages(simulator, run_dir):
         codeword, state = model.readback(table, address)
         assert (reply.codeword, reply.status) == (codeword, state), (table, address)
 
-    # malformed and unsupported messages are discarded with an event
+    # malformed and unsupported messages are discarded with an event, and a discard whose tag
+    # matches no outstanding packet is taken as a late return
+    cpu = bench.attach_cpu(answer_all)
     before = len(host.events)
     host.link.send(bytes([0x55, 2, 0, 1, 2]))
     host.link.send(bytes([0x01, 3, 0, 1, 2, 3]))
-    host.send(framing.CpuDiscard(5))
+    stray = CpuTag(slot=5)
+    host.discard_frame(stray)
+    cpu.sent.append(AnswerSent(bench.sim.now, "discard", stray, 0, b"",
+                               Received(bench.sim.now, stray, 0, b"")))
     host.read_register(0x0000)
     events = list(host.events)[before:]
-    assert [e.code for e in events] == [1, 1, 2], events
-    model.count("host_messages_discarded", 3)
+    assert [e.code for e in events] == [1, 1], events
+    model.count("host_messages_discarded", 2)
 
     generator = Generator(seed=20)
     bench.queue([bench.send(p, generator.frame_for_rule(rules[30])) for p in range(4)])
     bench.drain()
-    finish(bench, run_dir, [r.number for r in rules], started=started)
+    checker, values = finish(bench, run_dir, [r.number for r in rules], started=started)
+    assert values[0x0026] == 1 and values[0x0028] == 0
 
 
 def mixed_sizes(simulator, run_dir, count, seed):
@@ -697,6 +725,13 @@ def test_update_storm(simulator, run_dir):
     image = compile_rules(rules)
     bench.load(image)
 
+    def policy(received):
+        # most CPU frames are discarded, so the returns leave the commits room on the bridge
+        answer = answer_all(received)
+        return answer if received.tag.sequence % 6 == 0 else Answer("discard", answer.delay)
+
+    bench.attach_cpu(policy)
+
     generator = Generator(seed=23)
     lines = []
     for port in range(4):
@@ -727,7 +762,9 @@ def test_update_storm(simulator, run_dir):
         bench.sim.advance(rng.randrange(5, 25) * US)
     bench.drain()
     numbers = set(numbers) | {300 + step for step in range(20)}
-    checker, values = finish(bench, run_dir, numbers, started=started)
+    # over half the packets go to the CPU, far past the bridge's share, so the to-host queue
+    # fills and which packets find it full depends on the bridge timing
+    checker, values = finish(bench, run_dir, numbers, started=started, follow_cpu_drops=True)
     assert len(checker.generation_changes) >= 15, checker.generation_changes
 
 
@@ -740,6 +777,7 @@ def test_ecc_tables(simulator, run_dir):
     rules = RuleSet.load(os.path.join(CASES, "mix_rules.txt"))
     image = compile_rules(rules)
     bench.load(image)
+    bench.attach_cpu(answer_all)
 
     flow_address = next(a - 1 for a, d in image[1].items() if a % 2 and d >> 41 & 0xFFF == 2)
     dest_address = next(a for a, d in image[2].items() if d >> 33 & 0xFFF == 10)

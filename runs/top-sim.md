@@ -1,49 +1,95 @@
 # Top-level simulation
 
 Runs of the top-level testbench (tb/top, tests/top) in Verilator 5.046 on the whole image with
-behavioural memories. A fresh build takes 19 s of wall time on three cores (45 s of CPU time).
-The short cases together take 25 to 30 s after it (`python3 -m pytest tests/top`, 21 passed and
-3 known failures).
+behavioural memories and the SDRAM model behind the memory pins. A fresh build takes 31 s of
+wall time on three cores (70 s of CPU time). The short cases together take 174 to 189 s after
+it in two runs (`python3 -m pytest tests/top`, 55 passed and 1 known failure), the order and CPU-path cases of
+`test_cpu_path.py` and the review cases included.
 
 ## Short cases
 
 Figures from the last run of the work tree. Checks are the individual comparisons of the checker
-(packet fields, frames, counters). Every case also checks that the frame store holds all its
-cells again at the end.
+(packet fields, frames, CPU frames and tags, counters). Every case also checks that the frame
+store holds all its cells again at the end. CPU frames are those that reached the host.
 
-| Case | Frames sent | Packets | Frames out | Checks | Simulated | Wall | Result |
-|---|---|---|---|---|---|---|---|
-| minimal, one port, one bypass rule | 8 | 8 | 8 | 153 | 246 us | 0.6 s | pass |
-| line rate, four ports, 300 each | 1,200 | 1,200 | 1,200 | 8,500 | 478 us | 1.5 s | pass |
-| line rate, four ports in phase, 1,500 each | 6,000 | 5,871 | 5,871 | 39,267 | 1,363 us | 3.5 s | known failure |
-| mixed sizes 64 to 1,522 bytes at line rate | 480 | 480 | 480 | 3,460 | 968 us | 2.7 s | pass |
-| VLAN, IPv4, IPv6, TCP and UDP mix | 480 | 480 | 288 | 3,089 | 913 us | 2.6 s | pass |
-| bad FCS, runts, RX_ER, oversize | 240 | 120 | 120 | 940 | 347 us | 1.1 s | pass |
-| two ports into one at line rate | 1,000 | 1,000 | 876 | 6,474 | 498 us | 1.7 s | pass, 124 egress drops counted |
-| updates committed during traffic | 1,600 | 1,600 | 1,446 | 10,993 | 519 us | 2.3 s | pass |
-| twenty updates with USB stalls | 1,600 | 1,600 | 266 | 8,665 | 1,725 us | 6.8 s | pass |
-| empty transaction | 20 | 20 | 20 | 240 | 255 us | 0.8 s | pass |
-| registers, refused commits, readback, bad messages | 4 | 4 | 0 | 133 | 501 us | 1.6 s | pass |
-| USB reset inside a transaction, in traffic | 600 | 600 | 600 | 4,316 | 463 us | 1.5 s | pass |
-| host-port reset inside a transaction, in traffic | 600 | 600 | 600 | 4,316 | 463 us | 1.5 s | pass |
-| single ECC error, both walker copies | 600 | 600 | 600 | 4,302 | 421 us | 1.6 s | pass |
-| single ECC error, walker copy 0 | 160 | 160 | 158 | 1,218 | 316 us | 0.9 s | pass |
-| double ECC error on the path of a drop rule | 60 | 60 | 0 | 398 | 291 us | 0.7 s | pass |
-| single errors in flow, destination and action words, double in an action word | 164 | 164 | 160 | 1,253 | 525 us | 1.7 s | pass |
-| link loss and clock stop in mid-frame | 600 | 598 | 598 | 4,286 | 462 us | 1.8 s | pass |
-| receive domain reset at line rate | 800 | 798 | 598 | 5,285 | 383 us | 1.3 s | pass, 2 frames lost on the reset port |
-| five receive resets with long frames | 324 | 316 | 316 | 2,309 | 518 us | 1.7 s | pass, 6 lost, one ingress abort |
-| transmit domain reset at line rate | 800 | 800 | 792 | 4,887 | 382 us | 1.5 s | pass, 3 cut on the wire, 3 dropped |
-| core reset at line rate | 1,600 | | | | | | known failure |
-| core reset at 80% load | 1,600 | | | | | | known failure |
+| Case | Frames sent | Packets | Frames out | CPU frames | Checks | Simulated | Wall | Result |
+|---|---|---|---|---|---|---|---|---|
+| minimal, one port, one bypass rule | 8 | 8 | 8 | | 153 | 248 us | 1.2 s | pass |
+| line rate, four ports, 300 each | 1,200 | 1,200 | 1,200 | | 8,500 | 448 us | 2.8 s | pass |
+| line rate, four ports in phase, 1,500 each | 6,000 | 6,000 | 6,000 | | 42,100 | 1,258 us | 6.0 s | pass |
+| mixed sizes 64 to 1,522 bytes at line rate | 480 | 480 | 480 | | 3,460 | 968 us | 4.5 s | pass |
+| VLAN, IPv4, IPv6, TCP and UDP mix | 480 | 480 | 413 | 149 | 3,917 | 1,133 us | 6.9 s | pass |
+| bad FCS, runts, RX_ER, oversize | 240 | 120 | 120 | | 940 | 348 us | 1.9 s | pass |
+| two ports into one at line rate | 1,000 | 1,000 | 876 | | 6,474 | 498 us | 2.4 s | pass, 124 egress drops counted |
+| updates committed during traffic | 1,600 | 1,600 | 1,449 | | 10,999 | 518 us | 3.0 s | pass |
+| twenty updates with USB stalls | 1,600 | 1,600 | 569 | 250 | 11,177 | 2,791 us | 14.7 s | pass |
+| empty transaction | 20 | 20 | 20 | | 240 | 256 us | 1.3 s | pass |
+| registers, refused commits, readback, bad messages, a stray discard | 4 | 4 | 4 | 4 | 168 | 566 us | 2.9 s | pass |
+| USB reset inside a transaction, in traffic | 600 | 600 | 600 | | 4,316 | 464 us | 2.4 s | pass |
+| host-port reset inside a transaction, in traffic | 600 | 600 | 600 | | 4,316 | 464 us | 2.6 s | pass |
+| single ECC error, both walker copies | 600 | 600 | 600 | | 4,302 | 422 us | 1.7 s | pass |
+| single ECC error, walker copy 0 | 160 | 160 | 158 | | 1,218 | 317 us | 1.9 s | pass |
+| double ECC error on the path of a drop rule | 60 | 60 | 27 | 40 | 632 | 447 us | 1.7 s | pass |
+| single errors in flow, destination and action words, double in an action word | 164 | 164 | 163 | 4 | 1,175 | 620 us | 3.1 s | pass |
+| link loss and clock stop in mid-frame | 600 | 598 | 598 | | 4,286 | 463 us | 2.2 s | pass |
+| receive domain reset at line rate | 800 | 798 | 598 | | 5,285 | 383 us | 1.6 s | pass, 2 frames lost on the reset port |
+| five receive resets with long frames | 324 | 316 | 316 | | 2,309 | 518 us | 2.2 s | pass |
+| transmit domain reset at line rate | 800 | 800 | 791 | | 4,887 | 383 us | 2.4 s | pass |
+| core reset at line rate | 1,600 | 1,589 | 1,582 | | 9,619 | 597 us | 3.4 s | pass |
+| core reset at 80% load | 1,600 | 1,589 | 1,584 | | 9,625 | 607 us | 2.8 s | pass |
 
-The mix case sent 288 packets to bypass, 43 to a drop rule and 149 to the CPU path (148 without a
-match), and the CPU-queue drop counter read 149. In the update case the generation changed at
-packets 123, 382 and 640 of 1,600, and in the storm case at 20 packets. The ECC table case
-counted one corrected flow word, one destination word, two action words, four double errors
-in action words and three write-backs. A checker test plants six faults in the results of a
-short run (a flipped bit in a frame, two frames swapped, a lost packet, a counter one off, a
-model rule with another port, a testbench error line) and passes only if each one is reported.
+The mix case sent 288 packets to bypass, 43 to a drop rule and 149 to the CPU path. All 149
+reached the host, which returned 125 and discarded 24, with no CPU-queue drop and no timeout.
+In the update case the generation changed at packets 123, 383 and 635 of 1,600, and in the
+storm case at 20 packets. The storm case sends 713 packets to the CPU path, far past the
+bridge's share, so 463 were CPU-queue drops and 118 timed out behind the to-host stream, and
+the checker followed the image's choice of which packets found the to-host queue full (277 of
+the 713 differ from the model's own estimate of the queue). The ECC table case counted one
+corrected flow word, one destination word, two action words, four double errors in action
+words and three write-backs. A checker test plants six faults in the results of a short run (a
+flipped bit in a frame, two frames swapped, a lost packet, a counter one off, a model rule with
+another port, a testbench error line) and passes only if each one is reported.
+
+## CPU path and trace memory in the short cases
+
+The CPU path and the egress reorder landed in the RTL with commit 55b8be8. The cases of
+`test_top.py` had been written when CPU packets were dropped and counted as CPU-queue drops,
+and their checker compared every port's frames in dispatch order. Once CPU packets went to
+the host, unanswered, they held the later bypass frames of their order domain until the 1 ms
+timeout, which reordered each port's frames against that checker, and the mix, double ECC and
+storm cases failed. The trace case of `test_cpu_path.py` failed because the SDRAM pins of the
+testbench were open and the ring read back as zeros.
+
+The cases that send packets to the CPU path now run host software on the USB port that
+returns two CPU frames in three to the port after their ingress port and discards the third,
+10 to 30 us after the host has read it (the storm case discards five in six, so that the
+returns leave the commits room on the bridge). The checker replays the model's reorder with
+the run's dispatch times, host read times and the times at which the answers reached the
+reorder, which the testbench now reports, and checks order per domain as described in the
+testbench README. The SDRAM model of the SDRAM unit tests is placed behind the memory pins
+with the board delays of those tests, and a timing fault of the model ends the run.
+
+| Case | Before | After |
+|---|---|---|
+| mix | counter cpu (0x0021) reads 149, model 0, and frames out of per-port order | pass, 149 CPU frames answered |
+| double ECC error | CPU-queue drops 0, expected 40 | pass, 40 CPU frames with the error flag and rule 0 |
+| update storm | counter cpu and per-port order | pass |
+| trace records | all trace records read zero | fails on the sequence-fault record, see below |
+| whole short run | 52 passed, 4 failed, 211 s | 55 passed, 1 failed, 174 to 189 s |
+
+The trace case now reads back every packet record as the model predicts, but the two
+sequence-fault records differ in two fields. The image writes rule 0 and parse flags 0, as the
+specification's Trace chapter (Records) states for a sequence-fault record, while the model
+(`Slice.trace_fault`) fills in the rule and parse flags of the packet that timed out (rule 1,
+flags 26). With the model's record changed to rule 0 and flags 0 the case passed in a trial
+run, so the fault lies in the model and the case stays failing until it is changed.
+
+The new checks were each seen to fail once. A build with the SDRAM model's tRCD raised to
+30 ns stopped at the first ACT after initialization with `tRCD: 20.00 ns after the last, under
+30.00` and an error line. On a short run of the mix rules, six planted faults were each
+reported: two frames of a held domain swapped, two frames of domains without CPU packets
+swapped, an answer missing at the reorder, a flipped bit in a CPU frame at the host, the
+timeout counter one off and a returned frame missing on the wire.
 
 Line coverage of the short cases (`make sim-coverage`): verilator_coverage counts 1,980 of 2,093
 line points (94.0%, testbench wrapper and primitive models included), and the RTL files alone
@@ -86,6 +132,12 @@ every packet's path, rule and order equal to the model and every frame bit
 for bit, and 2,000 mixed-size frames on each port with 56,100 checks and no
 failure.
 
+`make sim-long` on the work tree after commit cefc5d1, with the SDRAM model in the testbench,
+passed both long cases in 60 s of wall time: 40,000 of 40,000 minimum frames delivered with
+280,100 checks in 6,968 us simulated (29.4 s), and 8,000 mixed-size frames with 56,100 checks
+in 9,813 us simulated (29.7 s). The trace capture is not started in these cases, so the SDRAM
+sees only its initialization and refreshes.
+
 ## Faults found and their fixes
 
 | Fault | Run that showed it | Fix |
@@ -97,13 +149,17 @@ failure.
 | a tree word injected into one walker copy was split into words with different copy masks, which the walker copies drop | one-copy case: 0 corrected nodes | update engine writes the row twice, flipped to the chosen copy and clean to the other |
 | packets with an engine error were counted in rule counter 0 | double ECC case: rule 0 read 40, model 0 | napier_core counts rules only for packets without an error |
 | a bypass dropped at the egress queue was not counted as bypass, against the identity packets read = bypass + CPU + dispatch drops | transmit reset case: bypass 798, model 800 | napier_core counts the egress-queue drops of bypass packets in the bypass counter |
-| lookup ring throughput with a backlog | long run and the in-phase case | open, in the lookup unit |
-| lookup_top order assertion kept across a core reset | core reset at 80% load | open, in the lookup unit |
+| lookup ring throughput with a backlog | long run and the in-phase case | two read ports in the ring (commit 95e3cb2); the in-phase case passes in the last run |
+| lookup_top order assertion kept across a core reset | core reset at 80% load | both core reset cases pass in the last run |
+| the checker compared every port's frames in dispatch order and counted CPU packets as CPU-queue drops | mix, double ECC and storm cases after the CPU path landed | host software answers CPU frames and the checker replays the reorder, order checked per domain |
+| the testbench left the SDRAM pins open | trace case: every record read zero | the SDRAM model of the unit tests behind the pins |
+| the model's sequence-fault trace record carries the rule and parse flags of the packet | trace case: rule 0 and flags 0 read, model 1 and 26 | open, in `npmodel.slice` |
 
 ## Not covered
 
-The CPU path, host returns, timeouts and hold limits (reviews R1 to R4) are not built in this
-release, so CPU decisions are checked only as CPU-queue drops. The trace unit and the SDRAM are
-not exercised. Resets of the memory domain are not run, and no case places a transfer in the
+Line coverage was not measured again after the SDRAM model and the CPU host were added. The
+cross-domain interleaving of egress frames around a returned frame is not checked, because the
+replay does not model the bridge latency of the frame bytes. Only the trace case reads the
+trace ring. Resets of the memory domain are not run, and no case places a transfer in the
 exact first cycle after a reset ends. MDIO is not used. Flow-table choice 1 entries and hash
 collisions are exercised only as far as the rule sets of the cases place them.
