@@ -127,6 +127,8 @@ module napier_top (
   logic       usb_d_oe;
   logic       usb_rx_valid, usb_rx_ready, usb_tx_valid, usb_tx_ready, usb_in_reset;
   logic [7:0] usb_rx_data, usb_tx_data;
+  logic       bridge_rx_valid, bridge_rx_ready, bridge_tx_valid, bridge_tx_ready;
+  logic [7:0] bridge_rx_data, bridge_tx_data;
 
   logic [7:0] usb_d_in;
 
@@ -140,9 +142,22 @@ module napier_top (
     .pad_rxf_n(usb_rxf_n), .pad_txe_n(usb_txe_n), .pad_rd_n(usb_rd_n), .pad_wr_n(usb_wr_n),
     .pad_oe_n(usb_oe_n), .pad_siwu_n(usb_siwu_n),
     .core_clk(core_clk), .core_rst_n(core_rst_n),
-    .usb_rx_valid(usb_rx_valid), .usb_rx_data(usb_rx_data), .usb_rx_ready(usb_rx_ready),
-    .usb_tx_valid(usb_tx_valid), .usb_tx_data(usb_tx_data), .usb_tx_ready(usb_tx_ready),
+    .usb_rx_valid(bridge_rx_valid), .usb_rx_data(bridge_rx_data), .usb_rx_ready(bridge_rx_ready),
+    .usb_tx_valid(bridge_tx_valid), .usb_tx_data(bridge_tx_data), .usb_tx_ready(bridge_tx_ready),
     .usb_in_reset(usb_in_reset)
+  );
+
+  // register slices between the core and the bridge, which sit far apart on the die
+  stream_slice #(.WIDTH(8)) usb_rx_slice (
+    .clk(core_clk), .rst_n(core_rst_n), .flush(usb_in_reset),
+    .in_valid(bridge_rx_valid), .in_ready(bridge_rx_ready), .in_data(bridge_rx_data),
+    .out_valid(usb_rx_valid), .out_ready(usb_rx_ready), .out_data(usb_rx_data)
+  );
+
+  stream_slice #(.WIDTH(8)) usb_tx_slice (
+    .clk(core_clk), .rst_n(core_rst_n), .flush(usb_in_reset),
+    .in_valid(usb_tx_valid), .in_ready(usb_tx_ready), .in_data(usb_tx_data),
+    .out_valid(bridge_tx_valid), .out_ready(bridge_tx_ready), .out_data(bridge_tx_data)
   );
 
   // slice core

@@ -34,10 +34,21 @@ module rgmii_io (
   logic [3:0] send_rise, send_fall;
   logic       send_ctl_rise, send_ctl_fall;
 
-  assign send_rise     = tx_rst_n ? txd_rise : 4'h0;
-  assign send_fall     = tx_rst_n ? txd_fall : 4'h0;
-  assign send_ctl_rise = tx_rst_n && txctl_rise;
-  assign send_ctl_fall = tx_rst_n && txctl_fall;
+  // a register stage next to the pads, because the MAC's transmit logic can
+  // sit far from its port's pins
+  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      send_rise     <= 4'h0;
+      send_fall     <= 4'h0;
+      send_ctl_rise <= 1'b0;
+      send_ctl_fall <= 1'b0;
+    end else begin
+      send_rise     <= txd_rise;
+      send_fall     <= txd_fall;
+      send_ctl_rise <= txctl_rise;
+      send_ctl_fall <= txctl_fall;
+    end
+  end
 
   for (genvar i = 0; i < 4; i++) begin : txd_ddr
     ODDRX1F txd_out (.D0(send_rise[i]), .D1(send_fall[i]), .SCLK(tx_clk), .RST(1'b0), .Q(rgmii_txd[i]));
