@@ -270,7 +270,9 @@ Host port
 The host port is a byte stream in each direction over the USB FIFO bridge.
 Every message is a type byte, a 16-bit payload length and the payload. A
 message with an unknown type or an impossible length is discarded with its
-payload, counted, and answered by an error event.
+payload, counted, and answered by an error event. So is a table write or
+table readback whose table number or word address lies outside the tables,
+and a table write without an open transaction.
 
 Host to device
 ~~~~~~~~~~~~~~

@@ -164,7 +164,22 @@ module host_port
   // a return carries a frame of 1 to 1,522 bytes after its tag and port
   wire return_ok = msg_type == MSG_CPU_RETURN && msg_length >= 16'd10 && msg_length <= 16'd1531;
   wire length_ok = msg_length == expected_length(msg_type);
-  wire built     = known && length_ok;
+
+  // a table word outside its table, or a table write without an open
+  // transaction, is discarded like a malformed message
+  function automatic logic [15:0] table_words(logic [7:0] number);
+    case (number)
+      8'd0, 8'd3: return 16'd2048;
+      8'd1, 8'd2: return 16'd6144;
+      default:    return 16'd0;
+    endcase
+  endfunction
+
+  logic txn_open;
+  wire  table_ok  = !(msg_type inside {MSG_TABLE_WRITE, MSG_READBACK}) ||
+                    {payload[2], payload[1]} < table_words(payload[0]);
+  wire  orphan    = msg_type == MSG_TABLE_WRITE && !txn_open;
+  wire  built     = known && length_ok && table_ok && !orphan;
 
   assign usb_rx_ready = !port_reset && (state inside {S_TYPE, S_LEN0, S_LEN1, S_PAYLOAD} ||
                                         (state == S_RET_FRAME && ret_byte_ready));
@@ -465,7 +480,7 @@ module host_port
     .readback_valid(e_readback), .readback_table(f_table), .readback_addr(f_waddr),
     .status_valid, .status_txn, .status_code,
     .readback_done, .readback_word,
-    .busy(engine_busy), .discarded(txn_discard),
+    .busy(engine_busy), .discarded(txn_discard), .txn_open,
     .inject_arm(inject_control[0]), .inject_walkers(inject_control[2:1]),
     .inject_pattern, .inject_used,
     .wb_valid, .wb_ready, .wb_table, .wb_walkers, .wb_addr, .wb_word, .wb_applied,

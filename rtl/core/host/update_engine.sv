@@ -29,6 +29,7 @@ module update_engine
   output logic          readback_done,
   output logic [71:0]   readback_word,
   output logic          busy,
+  output logic          txn_open,
   output logic          discarded,
 
   // error injection
@@ -335,5 +336,6 @@ module update_engine
   assign readback_done = state == READBACK && rb_valid;
   assign readback_word = rb_word;
   assign busy          = state != IDLE || committing;
+  assign txn_open      = open;
 
 endmodule

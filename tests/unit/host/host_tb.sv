@@ -1186,6 +1186,10 @@ module host_tb;
             if (open) begin
               if (staged.size() < 256) staged.push_back(body[i]);
               else overflow = 1;
+            end else begin
+              // a table write without an open transaction is discarded with an event
+              receive(m, "orphan table write");
+              if (m.kind != 8'hC0) fail($sformatf("orphan table write %0d: reply 0x%02h", n, m.kind));
             end
           end
         end else if (pick < 80) begin

@@ -89,18 +89,16 @@ are in runs/.
    error (host/README.md).
 2. An image change of more than 256 words is written in several
    transactions, and packets between them can see a mix of tables.
-3. A table write with a table number above 3 is taken modulo 4, and word
-   addresses past a table's size are not refused.
-4. The flush of a receive bridge drops committed frames whose good-frame
+3. The flush of a receive bridge drops committed frames whose good-frame
    events were already counted, so after a reset the receive counters can
    exceed the packets read by the core.
-5. The SDRAM read capture uses fabric flip-flops next to the pads, so the
+4. The SDRAM read capture uses fabric flip-flops next to the pads, so the
    read window margins are not shown until routed delays are extracted.
-6. The hand-placed DP16KD blocks of the transmit FIFO were checked against a
+5. The hand-placed DP16KD blocks of the transmit FIFO were checked against a
    written cell model and against yosys's own mapping, not against a vendor
    model; yosys and nextpnr disagree on the output bit order of PDPW16KD.
-7. The RGMII receive and USB output timing budgets rest on assumed figures
+6. The RGMII receive and USB output timing budgets rest on assumed figures
    (doc/spec/clocks.rst); the clock network delay from a PCLK pin is not in
    the device database.
-8. The message model of the order protocol runs in 240 to 255 s against a
+7. The message model of the order protocol runs in 240 to 255 s against a
    five-minute limit.
