@@ -36,6 +36,7 @@ pack: $(BUILD)/synth/napier.json
 # full place and route, one core a seed, seeds side by side
 pnr: $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/report.json)
 	$(PYTHON) tools/pnr_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
+	$(PYTHON) tools/crossings.py $(BUILD)/pnr/seed1/nextpnr.log
 
 $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/napier.json $(LPF)
 	mkdir -p $(dir $@)
