@@ -163,3 +163,10 @@ replay does not model the bridge latency of the frame bytes. Only the trace case
 trace ring. Resets of the memory domain are not run, and no case places a transfer in the
 exact first cycle after a reset ends. MDIO is not used. Flow-table choice 1 entries and hash
 collisions are exercised only as far as the rule sets of the cases place them.
+
+## Line coverage with the CPU path
+
+`make sim-coverage` on commit 7668b71 ran the 56 short cases (56 passed,
+272 s) with Verilator line coverage: 3,298 of 3,429 RTL lines with coverage
+points, 96.2%. Lines that Verilator does not instrument (elaboration-time
+functions, declarations) are not in the count.
