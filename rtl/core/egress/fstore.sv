@@ -217,6 +217,13 @@ module fstore
     end
   end
 
+`ifndef SYNTHESIS
+  // the free list is a ring, so its tail must stay count entries past its head
+  always_ff @(posedge clk)
+    if (rst_n && !sweeping && list_tail != CELL_W'(list_head + list_count[CELL_W-1:0]))
+      $fatal(1, "%m: free list tail %0d, head %0d, count %0d", list_tail, list_head, list_count);
+`endif
+
   // in-flight share
 
   assign inflight_ok = inflight < 7'(INFLIGHT_CELLS);

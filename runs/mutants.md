@@ -115,3 +115,16 @@ budget on a shared machine.
 The walker and MAC Makefiles under tests/unit do not create their build
 folders, and Verilator cannot write into a missing parent folder. The copies
 therefore get build/walker and build/mac made for them.
+
+## M001 survived once
+
+A clean CI run on commit 7668b71 found M001 (the reset of the free list's
+tail deleted) no longer caught by the egress bench, after the bench was
+reworked for the CPU path. The mutant is not equivalent: after a core reset
+the sweep writes cells 0 to 511 at addresses 0 to 511 while the tail wraps
+back to its old value, so the ring's tail no longer lies count entries past
+its head, and after about 512 allocations a cell is handed out twice. The
+post-reset traffic of the bench no longer ran long enough to see that. The
+frame store now checks the ring invariant (tail = head + count) in
+simulation on every cycle, and `tools/mutants.py run M001` reports it
+caught by the egress bench again (20.3 s; the clean copy passes in 18.1 s).
