@@ -208,9 +208,17 @@ rule packet counters                        stats      2,048 x 36              4
 port and global counters                    stats      512 x 36                1
 ==========================================  =========  ======================  ===
 
-The total is 167 EBR of 208, 80% of the device. The requirements estimate
-148. The difference comes from the receive FIFO width (derived under Rates),
-the domain state and the action table. The later byte counters add 4 EBR.
+The plan's total is 167 EBR of 208, 80% of the device. The requirements
+estimate 148. The difference comes from the receive FIFO width (derived under
+Rates), the domain state and the action table. The later byte counters add 4
+EBR.
+
+The built image uses 181 EBR (third full-device run). The lookup unit keeps a
+second copy of the context ring (4 EBR) so that issue and merge each have a
+read port, because one port shared by both fell to 9.5 cycles a packet once a
+backlog formed. The reorder's tables take 22 EBR where the plan gave 14 with
+the tagger's sequence table, mostly the domain state of 4,096 words of 46 bits
+(12 EBR); the dispatch chapter gives the breakdown.
 
 Every table word is a (72,64) SECDED codeword. The hash probes correct a
 single error in a pipeline stage before the key compare. The walkers use the

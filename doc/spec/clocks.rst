@@ -137,8 +137,8 @@ usb_clk to core          host bytes                  tw_async_fifo, 32 x 8, 6-bi
 core to usb_clk          device bytes                tw_async_fifo, 32 x 8, 6-bit Gray pointers
 both ways, per FIFO      flush state                 2-bit Gray state in tw_sync, one bit
                                                      changes per step
-core to mem_clk          trace records               trace FIFO of the SDRAM controller (not
-                                                     built)
+core to mem_clk          trace records               trace FIFO of the trace unit, Gray
+                                                     pointers (trace chapter)
 osc_25m to all           board reset                 asserted asynchronously, released through
                                                      tw_sync in each domain
 core to all              host reset requests         registered, asserted asynchronously,
@@ -154,25 +154,29 @@ seen correctly as long as the skew between its bits, from the source flops to
 the first stage, stays under one destination period.
 
 nextpnr reports the longest path between every pair of clocks, which bounds
-every crossing of that pair. The figures below come from a routed board build
-with a placeholder core that loops each port back (nextpnr-ecp5 0.11.1, seed
-1). They must be taken again from the full image.
+every crossing of that pair. tools/crossings.py compares each with one period
+of the faster clock. The figures below come from the committed seed of the
+third full-device run (place-and-route record, third run).
 
-==================  =================  ==========  ===========================
-From                To                 Longest     Path
-==================  =================  ==========  ===========================
-usb_clk             core_clk           1.10 ns     flush state to tw_sync
-core_clk            usb_clk            1.85 ns     reset release
-core_clk            rx_clk[0..3]       1.99 ns     reset release
-core_clk            tx_clk             2.22 ns     reset release
-core_clk            mem_clk            1.85 ns     reset release
-rx_clk[0..3]        core_clk           1.30 ns     MAC receive bridge
-tx_clk              core_clk           1.58 ns     MAC transmit bridge pointer
-mem_clk             core_clk           1.09 ns     domain in reset
-osc_25m             any domain         3.22 ns     board reset release
-==================  =================  ==========  ===========================
+==================  =================  ==========  ==========
+From                To                 Longest     Bound
+==================  =================  ==========  ==========
+core_clk            mem_clk            3.40 ns     10.00 ns
+core_clk            rx_clk[0..3]       1.91 ns     8.00 ns
+core_clk            tx_clk             1.95 ns     8.00 ns
+core_clk            usb_clk            1.77 ns     16.67 ns
+mem_clk             core_clk           1.36 ns     10.00 ns
+rx_clk[0..3]        core_clk           1.63 ns     8.00 ns
+tx_clk              core_clk           1.47 ns     8.00 ns
+usb_clk             core_clk           1.46 ns     16.67 ns
+osc_25m             rx_clk[0..3]       7.04 ns     8.00 ns
+osc_25m             any other domain   6.03 ns     8.00 ns
+==================  =================  ==========  ==========
 
-The longest is under half of the shortest destination period (8 ns).
+Every crossing of data or a Gray pointer is under a quarter of its bound. The
+longest paths, from the oscillator domain, carry the board reset release,
+which is asserted asynchronously and released through a synchronizer in each
+domain.
 
 Bridge FIFO flush
 -----------------
