@@ -61,26 +61,30 @@ are in runs/.
 
 | Target | Figure | Source |
 |---|---|---|
-| Bypass at line rate on four ports | 10,000 minimum frames a port, 40,000 of 40,000 delivered, every packet and frame equal to the model, with receive clocks drifting within 100 ppm | `make sim-long` on 95e3cb2, runs/top-sim.md |
-| Tree walker loop out of context, 67 MHz | 91.1, 92.5, 92.8 MHz on three seeds | runs/walker-ooc.md |
-| Units out of context, a third above their clocks | ingress 101.5 to 107.3 MHz, lookup 73.4 to 78.3, MAC rx 179 to 192 / tx 178 to 195 / core 157 to 160, trace core 78.7 to 87 and mem 134.8 to 141.4, counters 94 | runs/*-ooc.md |
+| Every clock met on the committed seed and on one of three others, hold too, all four reported | seeds 1, 3 and 4 meet every clock with no hold violation; core_clk 54.8 to 62.1 MHz, tx_clk 142.9 to 157.5, receive clocks 122.6 to 180.2, mem_clk 120.8 to 137.2, usb 103.2 to 114.5 | third place and route, RTL of 7668b71, runs/pnr-final.md |
+| Tree walk loop in one 50 MHz cycle on the full device | 16.35 ns on the committed seed, the worst core path | runs/pnr-final.md |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every pair under one period of the faster clock, the longest data crossing 3.40 ns against 10 ns | doc/spec/clocks.rst, tools/crossings.py |
+| Bypass at line rate on four ports | 10,000 minimum frames a port, 40,000 of 40,000 delivered, every packet and frame equal to the model, receive clocks drifting within 100 ppm | `make sim-long`, runs/top-sim.md |
+| Per-flow order across bypass and CPU paths, timeouts, late returns and hold limits | all order cases and review rows R1 to R4, S1, S3, S4 pass on the image and the model | tests/top/test_cpu_path.py, tests/python/test_order_cases.py |
+| Tree walker out of context, 67 MHz | 91.1, 92.5, 92.8 MHz on three seeds | runs/walker-ooc.md |
+| Units out of context, a third above their clocks | ingress 101.5 to 107.3 MHz, lookup 73.4 to 78.3, dispatch and reorder 71.1 to 77.5, MAC rx 179 to 192 / tx 178 to 195 / core 157 to 160, trace core 78.7 to 87 and mem 134.8 to 141.4, counters 94 | runs/*-ooc.md |
 | Order protocol model-checked before its RTL | two Rumur models, no error, seven planted faults caught | runs/model-checking.md |
-| Every pin placed with its I/O standard | 129 pins in banks 2, 3, 6 and 7, checked against the device database | tools/pinplan.py, doc/interface_pins.rst |
+| Every pin with its pin and I/O standard | 129 pins in banks 2, 3, 6 and 7, checked against the device database | tools/pinplan.py, doc/interface_pins.rst |
 | Rule compiler equal to a linear matcher | three sets of about 2,000 rules, 20,000 frames each, no mismatch | tests/python/test_compiler.py |
+| Line coverage of 90% by the top-level testbench | 96.2% of the lines Verilator instruments (3,298 of 3,429), 56 short cases | `make sim-coverage` on 7668b71, runs/top-sim.md |
+| CI plants faults and catches each | four rows, one in the constraints, each caught | runs/mutants.md |
 
 ### Open
 
 | Target | State |
 |---|---|
-| core_clk at 50 MHz on the full device | 42.8 to 49.5 MHz on the first run, limited by the combinational dispatcher (runs/pnr-first.md) |
-| CPU path, reorder holds, timeouts and late returns | being built; the message and pipeline models are done |
-| Hold on the committed seed and one of three others, all four reported | seed 3 of the first run did not finish routing in the time given |
-| Line coverage of 90% by the top-level testbench | 96.8% of the instrumented lines before the CPU path (runs/top-sim.md); not yet rerun |
-| Netlist smoke test and cycle equivalence of the core | not built |
-| Four-state reset run of the whole image in Icarus | not run; the MAC has its own four-state reset check |
-| Clock crossings bounded in the routed delays | the crossing list is in the clocks chapter; routed bounds not yet extracted |
+| Netlist smoke test | see runs/netlist-and-fourstate.md |
+| Four-state reset run of the whole image in Icarus | see runs/netlist-and-fourstate.md |
+| Cycle equivalence of the core against the RTL with behavioural memories | not built |
+| Reset during a commit's write phase at the top level (S5) | covered by the host unit bench only; the window cannot be reached through the host port |
 | MDIO master | not built; MDC rests low and MDIO is released |
 | Later change: per-rule byte counters and DSCP remark | not built |
+| Block RAM within the plan's 167 | the image uses 181 of 208 (the specification, Memories and ECC) |
 
 ## Known issues
 
@@ -102,3 +106,15 @@ are in runs/.
    the device database.
 7. The message model of the order protocol runs in 240 to 255 s against a
    five-minute limit.
+8. Seed 2 of the third place and route misses rgmii3_rxc by 2.4 MHz (a
+   receive MAC to bridge path with 6.5 ns of routing), and routing takes up
+   to 1,445 s a seed.
+9. The reorder pipeline has a fourth stage and a third forwarding path that
+   the Rumur pipeline model does not cover; the reorder bench checks them,
+   and the order chapter lists every rule the RTL added.
+10. The reorder's tables carry no ECC.
+11. The host port does not enforce the 16 MB/s CPU budget; the 16 KB to-host
+    queue alone bounds the CPU stream.
+12. The model counts to-host queue room in 64-byte cells and the RTL in
+    16-byte rows, so the two differ on which CPU packets find the queue full
+    under overload; the top-level checker follows the image's choice there.
