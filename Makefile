@@ -4,6 +4,8 @@ STAGE  := $(PYTHON) tools/stage.py
 
 include syn/files.mk
 include tb/top/top.mk
+include syn/netlist/netlist.mk
+include tb/fourstate/fourstate.mk
 
 DEVICE := --85k --package CABGA554 --speed 7
 LPF    := constraints/napier.lpf

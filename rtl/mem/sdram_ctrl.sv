@@ -219,7 +219,7 @@ module sdram_ctrl #(
     end
   end
 
-  assign command      = slot ? next_command : (phase == INIT_WAIT ? CMD_INHIBIT : CMD_NOP);
+  assign command      = command_e'(slot ? next_command : (phase == INIT_WAIT ? CMD_INHIBIT : CMD_NOP));
   assign command_bank = next_bank;
   assign command_addr = next_addr;
   assign do_write     = slot && next_write;

@@ -73,13 +73,14 @@ are in runs/.
 | Rule compiler equal to a linear matcher | three sets of about 2,000 rules, 20,000 frames each, no mismatch | tests/python/test_compiler.py |
 | Line coverage of 90% by the top-level testbench | 96.2% of the lines Verilator instruments (3,298 of 3,429), 56 short cases | `make sim-coverage` on 7668b71, runs/top-sim.md |
 | CI plants faults and catches each | four rows, one in the constraints, each caught | runs/mutants.md |
+| Smoke test on the synthesized netlist | all 56 short top-level cases pass on the core's generic yosys netlist (not the ECP5-mapped one, whose block RAM cells have no simulation model here) | `make sim-netlist`, runs/netlist-and-fourstate.md |
+| Four-state run shows no unknown control output after reset | 211,089 checks over 40 us in Icarus, no X or Z; a planted X is caught | `make sim-fourstate`, runs/netlist-and-fourstate.md |
 
 ### Open
 
 | Target | State |
 |---|---|
-| Netlist smoke test | see runs/netlist-and-fourstate.md |
-| Four-state reset run of the whole image in Icarus | see runs/netlist-and-fourstate.md |
+| Four-state reset run of the core RTL in Icarus | the core RTL does not parse in Icarus 13 (52 lines in 17 files, listed in runs/netlist-and-fourstate.md), so the four-state run takes the core as its generic yosys netlist |
 | Cycle equivalence of the core against the RTL with behavioural memories | not built |
 | Reset during a commit's write phase at the top level (S5) | covered by the host unit bench only; the window cannot be reached through the host port |
 | MDIO master | not built; MDC rests low and MDIO is released |

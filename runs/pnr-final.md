@@ -4,7 +4,8 @@ The third run placed and routed the RTL of commit 7668b71 with `make -j4
 pnr`: nextpnr-ecp5 0.11.1, `--placer static`, seeds 1 to 4 side by side,
 every clock constrained in the LPF, no allow-fail or allow-unconstrained
 option. Seed 1 is the committed seed. Later commits change the RTL only in
-simulation-only code, which synthesis leaves out.
+simulation-only code, which synthesis leaves out, and by one enum cast on the
+SDRAM controller's command, which adds no logic.
 
 | | LUT4 (comb) | FF | DP16KD | I/O |
 |---|---|---|---|---|
