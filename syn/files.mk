@@ -5,8 +5,8 @@ RTL_CORE  := $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/core/*.sv rtl/core/*/
 RTL_MEM   := $(sort $(wildcard rtl/mem/*.sv))
 RTL_MAC   := $(sort $(wildcard rtl/mac/*.sv))
 RTL_TOP   := $(sort $(wildcard rtl/top/*.sv))
-TECH_ECP5 := $(sort $(wildcard rtl/tech/ecp5/*.sv))
-TECH_SIM  := $(sort $(wildcard rtl/tech/behav/*.sv))
+TECH_ECP5 := $(sort $(wildcard rtl/tech/ecp5/*.sv rtl/tech/common/*.sv))
+TECH_SIM  := $(sort $(wildcard rtl/tech/behav/*.sv rtl/tech/common/*.sv))
 
 RTL_SYN   := $(RTL_PKG) $(TECH_ECP5) $(RTL_CORE) $(RTL_MEM) $(RTL_MAC) $(RTL_TOP)
 RTL_SIM   := $(RTL_PKG) $(TECH_SIM) $(RTL_CORE) $(RTL_MEM) $(RTL_MAC) $(RTL_TOP) sim/ecp5_models.sv

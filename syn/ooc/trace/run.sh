@@ -10,7 +10,7 @@ yosys -q -l "$out/synth.log" -p "\
     $root/rtl/core/np_pkg.sv \
     $root/rtl/tech/ecp5/tw_sync.sv \
     $root/rtl/tech/ecp5/tw_ram_2c.sv \
-    ${ASYNC_FIFO:-$root/rtl/tech/ecp5/tw_async_fifo.sv} \
+    ${ASYNC_FIFO:-$root/rtl/tech/common/tw_async_fifo.sv} \
     $root/rtl/core/trace/trace_capture.sv \
     $root/rtl/core/trace/trace_readout.sv \
     $root/rtl/mem/trace_fifo.sv \

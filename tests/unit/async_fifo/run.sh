@@ -4,7 +4,7 @@ set -eu
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD_DIR:-$root/build/board}/async_fifo
 mkdir -p "$out"
-sources="$root/rtl/tech/behav/tw_sync.sv $root/rtl/tech/behav/tw_async_fifo.sv $root/tests/unit/async_fifo/tb_async_fifo.sv"
+sources="$root/rtl/tech/behav/tw_sync.sv $root/rtl/tech/common/tw_async_fifo.sv $root/tests/unit/async_fifo/tb_async_fifo.sv"
 
 iverilog -g2012 -o "$out/tb.vvp" $sources
 status=0

@@ -10,7 +10,7 @@ controller=${CONTROLLER_RTL:-$root/rtl/mem/sdram_ctrl.sv}
 
 verilator --binary --timing -timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_trace_sdram -Mdir "$out/obj" \
-  "$root/rtl/tech/behav/tw_sync.sv" "$root/rtl/tech/behav/tw_async_fifo.sv" \
+  "$root/rtl/tech/behav/tw_sync.sv" "$root/rtl/tech/common/tw_async_fifo.sv" \
   "$root/rtl/tech/behav/tw_ram_2c.sv" "$root/sim/ecp5_models.sv" \
   "$root/rtl/core/trace/trace_readout.sv" "$root/rtl/mem/trace_fifo.sv" "$controller" \
   "$root/rtl/mem/trace_mem.sv" "$root/rtl/mem/sdram_phy.sv" \

@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD_DIR:-$root/build/board}/usb_bridge
 mkdir -p "$out"
 iverilog -g2012 -o "$out/tb.vvp" "$root/sim/ecp5_models.sv" "$root/rtl/tech/behav/tw_sync.sv" \
-  "$root/rtl/tech/behav/tw_async_fifo.sv" "$root/rtl/top/usb_fifo_bridge.sv" \
+  "$root/rtl/tech/common/tw_async_fifo.sv" "$root/rtl/top/usb_fifo_bridge.sv" \
   "$root/tests/unit/usb_bridge/tb_usb_fifo_bridge.sv"
 status=0
 for seed in 1 2 3; do

@@ -156,6 +156,7 @@ module tw_async_fifo #(
     if (rd_fetch) rd_data <= mem[rd_ptr[DEPTH_LOG2-1:0]];
   end
 
+`ifndef SYNTHESIS
   // pointer agreement
   always @(posedge wr_clk) begin
     if (wr_state == RUN && wr_level > PW'(DEPTH))
@@ -166,5 +167,6 @@ module tw_async_fifo #(
     if (rd_state == RUN && rd_stored > PW'(DEPTH))
       $error("%m: read side sees %0d words in a %0d-word FIFO", rd_stored, DEPTH);
   end
+`endif
 
 endmodule
