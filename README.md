@@ -27,7 +27,8 @@ and closes with a line `N passed, N failed`. A skipped test counts as failed.
 | rtl/core | the slice core: ingress, lookup, tree walker, dispatch and egress, host port, statistics |
 | rtl/mac | RGMII MAC with receive and transmit speed bridges |
 | rtl/top | FPGA top level, clocks and resets, RGMII I/O cells, USB FIFO bridge |
-| rtl/tech | technology wrappers, behavioural (`behav`) and ECP5 (`ecp5`) |
+| rtl/mem | trace record FIFO, SDRAM controller and its pin cells |
+| rtl/tech | technology wrappers, behavioural (`behav`) and ECP5 (`ecp5`), and the dual-clock FIFO that both use (`common`) |
 | sim | simulation models of the ECP5 primitives used by the top level |
 | constraints | pin plan inputs and the generated LPF |
 | model | the bit-exact Python reference model (`npmodel`) |
@@ -48,6 +49,10 @@ and closes with a line `N passed, N failed`. A skipped test counts as failed.
 | `make pack` | nextpnr-ecp5 packing for the device |
 | `make pnr` | place and route on four seeds side by side, then a summary |
 | `make model` | the Rumur order-protocol models |
+| `make sim-long` | the full-length line-rate runs of the top-level testbench |
+| `make sim-coverage` | line coverage of the short top-level cases |
+| `make sim-netlist` | the short top-level cases on the core's synthesized netlist |
+| `make sim-fourstate` | the four-state reset run in Icarus, and its planted X |
 
 Stages are redone when the content of their inputs changes. `build/` holds
 every result and is not committed.
