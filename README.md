@@ -30,6 +30,7 @@ and closes with a line `N passed, N failed`. A skipped test counts as failed.
 | rtl/mem | trace record FIFO, SDRAM controller and its pin cells |
 | rtl/tech | technology wrappers, behavioural (`behav`) and ECP5 (`ecp5`), and the dual-clock FIFO that both use (`common`) |
 | sim | simulation models of the ECP5 primitives used by the top level |
+| tb | the top-level Verilator testbench and the Icarus four-state bench |
 | constraints | pin plan inputs and the generated LPF |
 | model | the bit-exact Python reference model (`npmodel`) |
 | host | the host library, rule compiler and linear matcher (`nphost`) |
