@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, each working concrete cases through it. The
-findings below were shown by a failing case. Each fix is in the
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it. Every finding below was shown
+by a failing case. Each fix is in the
 specification, and the last column names the test or run that covers it.
 "Not yet covered" means that the test does not exist yet. The second set of
 rows comes from a later review of the plan and the specification.
