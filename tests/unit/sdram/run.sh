@@ -8,7 +8,7 @@ out=${BUILD_DIR:-$root/build/trace}/sdram
 mkdir -p "$out"
 controller=${CONTROLLER_RTL:-$root/rtl/mem/sdram_ctrl.sv}
 
-verilator --binary --timing -timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary -j 3 --timing -timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_trace_sdram -Mdir "$out/obj" \
   "$root/rtl/tech/behav/tw_sync.sv" "$root/rtl/tech/common/tw_async_fifo.sv" \
   "$root/rtl/tech/behav/tw_ram_2c.sv" "$root/sim/ecp5_models.sv" \
@@ -20,7 +20,7 @@ verilator --binary --timing -timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 if [ "${1:-}" = long ]; then
   runs="20.0:1:+long"
 else
-  runs="20.0:1: 19.93:2:"
+  runs=${SDRAM_RUNS:-"20.0:1: 19.93:2:"}
 fi
 
 status=0

@@ -35,7 +35,7 @@ def test_trace_sdram_catches_planted_fault(name, good, bad, message):
     planted = os.path.join(build, "sdram_ctrl.sv")
     with open(planted, "w") as target:
         target.write(text.replace(good, bad))
-    code, output = run({"BUILD_DIR": build, "CONTROLLER_RTL": planted})
+    code, output = run({"BUILD_DIR": build, "CONTROLLER_RTL": planted, "SDRAM_RUNS": "20.0:1:"})
     assert code != 0 and "FAIL" in output, output
     with open(os.path.join(build, "sdram", "period20.0_seed1.log")) as log:
         assert message in log.read()

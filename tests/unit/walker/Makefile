@@ -26,15 +26,15 @@ planted: $(build)/ram/tw_ram_sdp_tb $(build)/ecc/ecc_tb $(build)/tb/tree_walker_
 
 $(build)/ram/tw_ram_sdp_tb: $(root)/rtl/tech/behav/tw_ram_sdp.sv tw_ram_sdp_tb.sv
 	mkdir -p $(dir $@)
-	verilator --binary --timing -Wno-INITIALDLY -Wno-TIMESCALEMOD --Mdir $(build)/ram -o tw_ram_sdp_tb $^ --top-module tw_ram_sdp_tb
+	verilator --binary -j 3 --timing -Wno-INITIALDLY -Wno-TIMESCALEMOD --Mdir $(build)/ram -o tw_ram_sdp_tb $^ --top-module tw_ram_sdp_tb
 
 $(build)/ecc/ecc_tb: $(root)/rtl/core/ecc_secded.sv ecc_tb.sv
 	mkdir -p $(dir $@)
-	verilator --binary --timing -Wno-DECLFILENAME --Mdir $(build)/ecc -o ecc_tb $^ --top-module ecc_tb
+	verilator --binary -j 3 --timing -Wno-DECLFILENAME --Mdir $(build)/ecc -o ecc_tb $^ --top-module ecc_tb
 
 $(build)/tb/tree_walker_tb: $(rtl) tree_walker_tb.sv
 	mkdir -p $(dir $@)
-	verilator --binary --timing -Wno-DECLFILENAME -Wno-INITIALDLY -Wno-TIMESCALEMOD --Mdir $(build)/tb -o tree_walker_tb $^ --top-module tree_walker_tb
+	verilator --binary -j 3 --timing -Wno-DECLFILENAME -Wno-INITIALDLY -Wno-TIMESCALEMOD --Mdir $(build)/tb -o tree_walker_tb $^ --top-module tree_walker_tb
 
 clean:
 	rm -rf $(build)/ram $(build)/ecc $(build)/tb
