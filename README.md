@@ -78,6 +78,7 @@ are in runs/.
 | Every pin with its pin and I/O standard | 129 pins in banks 2, 3, 6 and 7, checked against the device database | tools/pinplan.py, doc/interface_pins.rst |
 | Rule compiler equal to a linear matcher | three sets of about 2,000 rules, 20,000 frames each, no mismatch | tests/python/test_compiler.py |
 | Line coverage of 90% by the top-level testbench | 96.2% of the lines Verilator instruments (3,298 of 3,429), 56 short cases | `make sim-coverage` on 7668b71, runs/top-sim.md |
+| CI from a clean checkout | `.ci/run` with an empty HOME: 559 passed, 0 failed in 15 min 10 s | commit b1329ea |
 | CI plants faults and catches each | four rows, one in the constraints, each caught | runs/mutants.md |
 | Smoke test on the synthesized netlist | all 56 short top-level cases pass on the core's generic yosys netlist (not the ECP5-mapped one, whose block RAM cells have no simulation model here) | `make sim-netlist`, runs/netlist-and-fourstate.md |
 | Four-state run shows no unknown control output after reset | 211,089 checks over 40 us in Icarus, no X or Z; a planted X is caught | `make sim-fourstate`, runs/netlist-and-fourstate.md |
