@@ -146,8 +146,7 @@ check bits. A word is addressed by table number and word address.
 =====  =====================  ==========  =====================================
 Table  Name                   Words       Word address
 =====  =====================  ==========  =====================================
-0      tree nodes             2,048       2 x row + word (row 0 to 1,023),
-                                          written to both walker copies
+0      tree nodes             4,096       2 x row + word (row 0 to 2,047)
 1      flow table             6,144       2 x row + word (row 0 to 3,071)
 2      destination table      6,144       row (0 to 6,143)
 3      action table           2,048       rule number (0 to 2,047)
@@ -156,33 +155,41 @@ Table  Name                   Words       Word address
 Tree node
 ~~~~~~~~~
 
-A node row holds two words. The key slot that a node compares is chosen by
-its parent, so the slot select stays out of the walk loop.
+A node row holds two words. Both walkers read the same 2,048 rows. The key
+slot and the kind of test that a node makes are chosen by its parent, so the
+slot select and the test decode stay out of the walk loop.
 
 =========  ===========  =========================================================
 Word       Bits         Field
 =========  ===========  =========================================================
 0          [31:0]       threshold a
 0          [63:32]      threshold b
-1          [7:0]        child base; the children are rows 4 x base + 0 to 3
-1          [11:8]       slot compared by every child against its threshold a
-1          [15:12]      slot compared by every child against its threshold b
-1          [16]         leaf
-1          [17]         match (leaf only)
-1          [29:18]      rule number (leaf with match only)
-1          [63:30]      zero
+1          [8:0]        child base; the children are rows 4 x base + 0 to 3
+1          [12:9]       slot tested by every child against its threshold a
+1          [16:13]      slot tested by every child against its threshold b
+1          [22:17]      length of the test a of every child
+1          [28:23]      length of the test b of every child
+1          [29]         leaf
+1          [30]         match (leaf only)
+1          [42:31]      rule number (leaf with match only)
+1          [63:43]      zero
 =========  ===========  =========================================================
 
-A step computes a = (key[slot a] >= threshold a) and b = (key[slot b] >=
-threshold b) as unsigned compares and goes to row 4 x child base + 2b + a.
+A test of length 0 is a range test, and a = (key[slot a] >= threshold a) as
+an unsigned compare. A test of length L from 1 to 63 is a prefix test. It
+keeps the first min(L, 32) bits of the slot, counted from the most
+significant, clears the others and gives a = 1 when the result equals
+threshold a. A threshold with a bit set below the prefix therefore never
+gives a = 1. Test b is formed in the same way from slot b, its length and
+threshold b. A step goes to row 4 x child base + 2b + a.
 
-Row 0 is the header. Only its child base, slots and leaf bit are used. If the
-header's leaf bit is set the tree is empty and every walk ends in no match.
-Otherwise the root is row 4 x child base, compared on the header's slots. A
-walk ends at the first leaf. A walk that reads 12 nodes after the header
-without reaching a leaf ends with the error bit set, as does a double ECC
-error in any node read. A zero table therefore gives error results until the
-first commit.
+Row 0 is the header. Only its child base, slots, lengths and leaf bit are
+used. If the header's leaf bit is set the tree is empty and every walk ends in
+no match. Otherwise the root is row 4 x child base, tested with the header's
+slots and lengths. A walk ends at the first leaf. A walk that reads 12 nodes
+after the header without reaching a leaf ends with the error bit set, as does
+a double ECC error in any node read. A zero table therefore gives error
+results until the first commit.
 
 The two words of a tree row are written together: word 0 and word 1 of one
 row follow each other in a transaction, in either order. A tree word whose

@@ -29,8 +29,7 @@ Address  Name                Type  Reset        Description
 0x0006   total hold limit    RW    192          cells all domains may hold, 0 to 192
 0x0007   egress cap          RW    64           cells of never-held frames in each
                                                 port's egress queue, 0 to 64
-0x0008   inject control      RW    0            [0] arm, [1] walker copy 0, [2]
-                                                walker copy 1; the next table word
+0x0008   inject control      RW    0            [0] arm; the next table word
                                                 applied by a commit is stored XOR the
                                                 inject pattern, then [0] clears
 0x0009   inject pattern 0    RW    0            codeword bits [31:0] to flip
