@@ -275,11 +275,17 @@ Host port
 ---------
 
 The host port is a byte stream in each direction over the USB FIFO bridge.
-Every message is a type byte, a 16-bit payload length and the payload. A
-message with an unknown type or an impossible length is discarded with its
-payload, counted, and answered by an error event. So is a table write or
-table readback whose table number or word address lies outside the tables,
-and a table write without an open transaction.
+Every message is a type byte, a 16-bit payload length and the payload. A type
+byte of 0x00 is an idle byte. It has no length or payload and is ignored in
+both directions. A message with an unknown type or an impossible length is
+discarded, counted, and answered by an error event. Its payload is discarded
+with it when the length is at most the longest payload of its direction,
+1,531 bytes toward the device and 32,772 toward the host. Otherwise only its
+three header bytes are discarded and the next byte is read as a type byte.
+The host library reads the device's stream by the same rules. A table write or table readback whose table number or
+word address lies outside the tables, and a table write without an open
+transaction, are discarded with their payload, counted and answered in the
+same way.
 
 Host to device
 ~~~~~~~~~~~~~~
@@ -298,6 +304,7 @@ Type    Message             Payload
 0x20    CPU return          CPU tag (8), egress port (1), frame
 0x21    CPU discard         CPU tag (8)
 0x30    trace read          first record (4), record count (2)
+0x03    sync                tag (4)
 ======  ==================  ==================================================
 
 Device to host
@@ -313,6 +320,7 @@ Type    Message             Payload
 0xA0    CPU frame           CPU tag (8), rule number (2), frame
 0xB0    trace data          first record (4), records (32 each)
 0xC0    event               code (1), argument (4)
+0x83    sync reply          tag (4)
 ======  ==================  ==================================================
 
 Commit status is 0 applied, 1 transaction number mismatch, 2 word count
@@ -321,6 +329,27 @@ clean, 1 single error (the codeword as stored), 2 double error. An event
 carries code 1 for a discarded message and code 2 for a message that this
 release does not serve, with the message type in bits [7:0] of the argument
 and its payload length in bits [23:8].
+
+Alignment
+~~~~~~~~~
+
+A lost byte, or a reset of the USB domain, the host port or the core while
+bytes are in flight, can leave either side reading payload bytes as a header.
+The host restores alignment in both directions without a board reset.
+
+1. The host sends at least 1,534 idle bytes and then a sync message with a
+   tag of its choice.
+2. When the device reads the sync message, it completes the message that it
+   is sending, then sends 32,776 idle bytes and a sync reply with the same tag.
+3. The host reads the stream by the rules above, discarding what it cannot
+   parse, until it reads the sync reply with its tag.
+
+A run of 1,534 idle bytes ends any message that the device can be reading,
+because no payload that it reads is longer than 1,531 bytes, and every byte
+after the run is read as an idle byte or a type byte. The run of 32,776 does
+the same for the host, whose longest payload is the 32,772 bytes of a trace
+data message. Bytes read out of alignment can form a valid message, such as a
+register write, because messages carry no check sequence.
 
 CPU tag
 ~~~~~~~
