@@ -54,8 +54,29 @@ $(PNR_SEEDS): pnr-seed%: synth
 	    --write $(BUILD)/pnr/seed$*/routed.json --report $(BUILD)/pnr/seed$*/report.json \
 	    --detailed-timing-report --log $(BUILD)/pnr/seed$*/nextpnr.log
 
+# bitstream of the committed seed, for a master SPI boot from flash. It packs the routed
+# result as it stands and never starts place and route. The seed's stamp is an input, so a
+# configuration left behind by an earlier run is not packed after the latest run failed.
+.PHONY: bitstream
+ECPPACK_OPTIONS := --compress --freq 38.8
+
+bitstream:
+	mkdir -p $(BUILD)/bitstream
+	$(STAGE) bitstream --in $(BUILD)/pnr/seed1/napier.config $(BUILD)/stamps/pnr-seed1 \
+	  --out $(BUILD)/bitstream/napier.bit -- \
+	  ecppack $(ECPPACK_OPTIONS) --input $(BUILD)/pnr/seed1/napier.config --bit $(BUILD)/bitstream/napier.bit
+	ecpunpack $(BUILD)/bitstream/napier.bit /dev/null > $(BUILD)/bitstream/unpack.log 2>&1
+
 model:
 	$(MAKE) -C formal model
+
+# every full-size target from a clean checkout and an empty build folder, summary in
+# build/release; RELEASE_JOBS counts the cores of the targets, and the testbench builds
+# take up to three more, one build at a time
+RELEASE_JOBS ?= 12
+
+release:
+	$(PYTHON) tools/release.py --jobs $(RELEASE_JOBS)
 
 clean-stamps:
 	rm -rf $(BUILD)/stamps

@@ -285,6 +285,55 @@ twelve routed seeds, and the read enable path from that block missed tx_clk
 (runs/pnr-fourth.md, runs/pnr-fifth.md). The placement of the committed seed
 is drawn in runs/placement.png.
 
+Configuration
+-------------
+
+The device configures itself from a serial NOR flash in master SPI mode, with
+the mode pins strapped for it on the board. ``make bitstream`` packs the
+routed configuration of the committed seed (seed 1) with ecppack into
+build/bitstream/napier.bit. The file is written to the flash from address 0
+as it stands, so no separate flash image is made, and there is one image with
+no multi-boot. Bitstreams are build products and are not committed.
+
+================  ==========================================================
+ecppack option    Reason
+================  ==========================================================
+``--compress``    the bitstream shrinks to 55%, and the load time with it
+``--freq 38.8``   the master clock reads the flash at 38.8 MHz instead of
+                  the default 2.4 MHz
+no ``--spimode``  the standard read command (03h) on one data line, which
+                  every serial NOR flash accepts
+================  ==========================================================
+
+The standard read command is assumed to be specified up to 50 MHz, since no
+flash part is fixed, and 38.8 MHz is the fastest ecppack setting below it. The
+tolerance of the device's master clock is not in any document on this machine,
+so the margin to 50 MHz is not shown. A faster read (fast read at 62 MHz, or
+dual or quad output) needs a chosen flash and its data sheet.
+
+The image places no signal in bank 8, which holds the configuration port's SPI
+pins (CSSPIN at AA2, MOSI at AE2 and MISO at AD2 in the Trellis I/O database),
+so they are left to the configuration logic.
+
+Configuration loads every flip-flop with its REGSET value (Configuration reset)
+and writes every block RAM in use with zeros, so the tables start empty. The
+configuration text of the committed seed of the sixth full-device place and
+route holds 181 block RAM initializations, all zero.
+
+``make bitstream`` fails when seed 1's configuration or the stamp of its last
+successful run is missing, when ecppack fails, or when ecpunpack cannot decode
+the packed file, which checks the CRC of every frame. It never starts place
+and route. The figures below are from the configuration of seed 1 of the sixth
+full-device place and route (RTL of commit c6d2335), packed with ecppack
+1.4-12-ge821bcb. No device has been configured with it.
+
+==========================  ============  ==============  ================
+Options                     Size (bytes)  Frames decoded  Load at 38.8 MHz
+==========================  ============  ==============  ================
+``--compress --freq 38.8``  1,285,737     13,294          0.27 s
+``--freq 38.8``             2,347,283     not decoded     0.48 s
+==========================  ============  ==============  ================
+
 .. include:: spec/ingress.rst
 
 .. include:: spec/lookup.rst
