@@ -309,7 +309,7 @@ if LONG:
     def test_planted_fault_caught(run_dir, name, path, good, bad, case, message):
         text = open(os.path.join(ROOT, path)).read()
         assert text.count(good) == 1, good
-        overlay = os.path.join(ROOT, "build", "trace", "planted_top", name)
+        overlay = os.path.join(run_dir, "planted_rtl")
         shutil.rmtree(overlay, ignore_errors=True)
         os.makedirs(overlay)
         with open(os.path.join(overlay, os.path.basename(path)), "w") as planted:
