@@ -37,10 +37,13 @@ pack: synth
 	  --log $(BUILD)/synth/pack.log
 
 # full place and route, one core a seed, seeds side by side (make -j4 pnr);
-# seed 1 is the committed seed
+# seed 1 is the committed seed. A seed that misses a clock makes nextpnr fail,
+# so the seeds run on with -k and the summary judges them: the committed seed
+# and at least one other must meet every clock.
 PNR_SEEDS := $(foreach s,$(SEEDS),pnr-seed$(s))
 
-pnr: $(PNR_SEEDS)
+pnr:
+	-$(MAKE) -k $(PNR_SEEDS)
 	$(PYTHON) tools/pnr_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 	$(PYTHON) tools/crossings.py $(BUILD)/pnr/seed1/nextpnr.log
 

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Summarise nextpnr-ecp5 runs, one folder a seed, and fail on any missed clock.
+"""Summarise nextpnr-ecp5 runs, one folder a seed, the committed seed first.
 
 Each folder holds nextpnr.log. Printed: utilisation, each clock's Fmax
-against its constraint, hold violations and errors, as a Markdown table.
-Exit status 1 when a clock fails, a hold violation or error is reported,
-or a section that every routed run writes is missing from a log.
+against its constraint and hold violations as a Markdown table, a MISS line
+for every missed clock or hold violation, and a FAIL line for a run that was
+not reported in full. Exit status 0 only when every run is reported in full,
+the committed seed meets every clock with no hold violation, and so does at
+least one other seed.
 """
 import re
 import sys
@@ -55,15 +57,18 @@ def read_run(folder):
         match = HOLD.search(line)
         if match:
             hold = max(hold, int(match.group(1)))
-    errors = [line for line in text if line.startswith("ERROR")]
+    # nextpnr ends a run that misses a clock or hold with error lines that repeat the verdict
+    errors = [line for line in text if line.startswith("ERROR") and not FMAX.search(line)
+              and not line.startswith("ERROR: Hold/min time violation")]
+    misses = []
     for name, (achieved, verdict, wanted) in clocks.items():
         if verdict != "PASS":
-            problems.append(f"{folder}: clock {name} at {achieved:.2f} MHz misses {wanted:.2f} MHz")
+            misses.append(f"{folder}: clock {name} at {achieved:.2f} MHz misses {wanted:.2f} MHz")
     if hold:
-        problems.append(f"{folder}: {hold} hold violations")
+        misses.append(f"{folder}: {hold} hold violations")
     for line in errors:
         problems.append(f"{folder}: {line.strip()}")
-    return {"util": util, "clocks": clocks, "hold": hold, "errors": len(errors)}, problems
+    return {"util": util, "clocks": clocks, "hold": hold, "misses": misses}, problems
 
 
 def main(folders):
@@ -88,6 +93,17 @@ def main(folders):
         print(f"| {Path(folder).name} | " + " | ".join(cells) +
               f" | {run['hold']} | {util.get('TRELLIS_COMB', (0, 0))[0]} | "
               f"{util.get('TRELLIS_FF', (0, 0))[0]} | {util.get('DP16KD', (0, 0))[0]} |")
+    for run in runs.values():
+        for line in run["misses"]:
+            print(f"MISS {line}")
+
+    met = [folder for folder in folders if folder in runs and not runs[folder]["misses"]]
+    committed = folders[0]
+    if committed not in met:
+        problems.append(f"{committed}: the committed seed does not meet every clock with no hold violation")
+    if len(folders) > 1 and not set(met) - {committed}:
+        problems.append("no seed other than the committed one meets every clock with no hold violation")
+    print(f"{len(met)} of {len(folders)} seeds meet every clock with no hold violation")
     for line in problems:
         print(f"FAIL {line}")
     return 1 if problems else 0

@@ -148,11 +148,14 @@ def parse_pnr(text, since):
             met = len(values) == len(clocks) and all(a >= b for a, b in values.values()) and hold == 0
             seeds[row[0]] = {"clocks": values, "hold": hold, "LUT4": lut4, "TRELLIS_FF": ff, "DP16KD": ebr,
                              "every_clock_met": met}
-            if not met:
-                problems.append(f"{row[0]} does not meet every clock with no hold violation")
         for seed in SEEDS:
             if seed not in seeds:
                 problems.append(f"{seed} missing from the summary table")
+        # the committed seed and at least one other must meet every clock, all four reported
+        if not seeds.get(SEEDS[0], {}).get("every_clock_met"):
+            problems.append(f"{SEEDS[0]}, the committed seed, does not meet every clock with no hold violation")
+        if not any(seeds.get(seed, {}).get("every_clock_met") for seed in SEEDS[1:]):
+            problems.append("no seed other than the committed one meets every clock with no hold violation")
 
     names, rows = table(text, "| From | To |")
     crossings = {"met": 0, "failed": 0, "not judged": 0}

@@ -22,12 +22,30 @@ def test_clean_run_passes():
 
 
 @pytest.mark.parametrize("name, message", [
-    ("slow", "misses 125.00 MHz"),
+    ("slow", "MISS"),
     ("hold", "3 hold violations"),
     ("unrouted", "routing did not complete"),
     ("missing", "no nextpnr.log"),
 ])
 def test_bad_run_fails(name, message):
     result = summary("good", name)
+    assert result.returncode == 1
+    assert message in result.stdout
+
+
+def test_one_other_seed_is_enough():
+    result = summary("good", "slow", "hold", "good2")
+    assert result.returncode == 0, result.stdout
+    assert "misses 125.00 MHz" in result.stdout
+    assert "2 of 4 seeds meet" in result.stdout
+
+
+@pytest.mark.parametrize("names, message", [
+    (("slow", "good", "good2", "hold"), "the committed seed does not meet"),
+    (("good", "slow", "hold", "slow"), "no seed other than the committed one"),
+    (("good", "good2", "slow", "unrouted"), "routing did not complete"),
+])
+def test_rule_of_the_seeds(names, message):
+    result = summary(*names)
     assert result.returncode == 1
     assert message in result.stdout

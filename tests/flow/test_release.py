@@ -37,12 +37,14 @@ def release(folder, *args, jobs=3):
     return result, record
 
 
-def replace(name, old, new):
+def replace(name, *pairs):
     def edit(folder):
         path = folder / name
         text = path.read_text()
-        assert old in text, old
-        path.write_text(text.replace(old, new))
+        for old, new in zip(pairs[::2], pairs[1::2]):
+            assert old in text, old
+            text = text.replace(old, new)
+        path.write_text(text)
     return edit
 
 
@@ -72,11 +74,13 @@ def test_clean_run_passes(tmp_path):
 @pytest.mark.parametrize("edit, target, message", [
     (replace("Makefile", "\tcat $(OUTPUT)/sim-netlist.txt", "\tfalse"), "sim-netlist", "make exited with 2"),
     (replace("output/pnr.txt", "| seed4 | 56.5", "| seed5 | 56.5"), "pnr", "seed4 missing"),
+    (replace("output/pnr.txt", "| seed2 | 62.7", "| seed2 | 42.7", "| seed3 | 58.8", "| seed3 | 48.8",
+             "| seed4 | 56.5", "| seed4 | 46.5"), "pnr", "no seed other than the committed one"),
     (replace("output/pnr.txt", "| From | To |", "| from | to |"), "pnr", "no crossing table"),
     (replace("output/pnr.txt", "| 6.54 | 8.00 | met |", "| 8.54 | 8.00 | FAIL |"), "pnr",
      "crossing osc_25m to rgmii1_rxc: FAIL"),
     (replace("output/pnr.txt", "| 0 | 32963 | 22558 | 181 |\n| seed2", "| 3 | 32963 | 22558 | 181 |\n| seed2"),
-     "pnr", "seed1 does not meet every clock"),
+     "pnr", "seed1, the committed seed, does not meet every clock"),
     (replace("output/sim-coverage.txt", "97.1%   3291", "85.0%   2881"), "sim-coverage", "under 90.0%"),
     (replace("output/sim-coverage.txt", "all RTL lines", "every RTL line"), "sim-coverage",
      "no line coverage total"),
