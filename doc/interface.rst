@@ -275,53 +275,67 @@ Host port
 ---------
 
 The host port is a byte stream in each direction over the USB FIFO bridge.
-Every message is a type byte, a 16-bit payload length and the payload. A type
-byte of 0x00 is an idle byte. It has no length or payload and is ignored in
-both directions. A message with an unknown type or an impossible length is
-discarded, counted, and answered by an error event. Its payload is discarded
-with it when the length is at most the longest payload of its direction,
-1,531 bytes toward the device and 32,772 toward the host. Otherwise only its
-three header bytes are discarded and the next byte is read as a type byte.
-The host library reads the device's stream by the same rules. A table write or table readback whose table number or
-word address lies outside the tables, and a table write without an open
-transaction, are discarded with their payload, counted and answered in the
-same way.
+Every message is a type byte, a 16-bit payload length and the payload. The
+tables below give the payload length that each type allows. A type byte of
+0x00 is an idle byte. It has no length or payload, is ignored in both
+directions and is not counted.
+
+A message with an unknown type or a length that its type does not allow is
+discarded and counted (counter 0x002F). Its payload is discarded with it when
+the length is at most the longest payload of its direction, 1,531 bytes
+toward the device and 32,772 toward the host. Otherwise only its three header
+bytes are discarded and the next byte is read as a type byte. A table write
+or table readback whose table number or word address lies outside the
+tables, and a table write without an open transaction, are discarded with
+their payload and counted in the same way. The host library reads the
+device's stream by the same rules.
+
+Every discarded message raises an event. Up to four events wait to be sent
+in a queue of their own, outside the to-host queue, and the port goes on
+reading while they wait. An event raised while four wait is dropped and
+counted (counter 0x0040), so misaligned bytes read as headers never hold up
+the host's messages or flood the to-host stream. A reset of the USB domain or
+the host port drops the waiting events that have not started and counts
+them in the same way. Between two such resets, counter 0x002F therefore
+equals the events sent plus counter 0x0040.
 
 Host to device
 ~~~~~~~~~~~~~~
 
-======  ==================  ==================================================
-Type    Message             Payload
-======  ==================  ==================================================
-0x01    register write      address (2), data (4)
-0x02    register read       address (2), tag (1)
-0x10    begin               transaction number (2)
-0x11    table write         table (1), word address (2), data (8)
-0x12    commit              transaction number (2), word count (2, bit 15
-                            holds, below)
-0x13    abort               transaction number (2)
-0x14    table readback      table (1), word address (2), tag (1)
-0x20    CPU return          CPU tag (8), egress port (1), frame
-0x21    CPU discard         CPU tag (8)
-0x30    trace read          first record (4), record count (2)
-0x03    sync                tag (4)
-======  ==================  ==================================================
+======  ==================  ============  ========================================
+Type    Message             Length        Payload
+======  ==================  ============  ========================================
+0x01    register write      6             address (2), data (4)
+0x02    register read       3             address (2), tag (1)
+0x03    sync                4             tag (4)
+0x10    begin               2             transaction number (2)
+0x11    table write         11            table (1), word address (2), data (8)
+0x12    commit              4             transaction number (2), word count (2,
+                                          bit 15 holds, below)
+0x13    abort               2             transaction number (2)
+0x14    table readback      4             table (1), word address (2), tag (1)
+0x20    CPU return          10 to 1,531   CPU tag (8), egress port (1), frame
+0x21    CPU discard         8             CPU tag (8)
+0x30    trace read          6             first record (4), record count (2)
+======  ==================  ============  ========================================
 
 Device to host
 ~~~~~~~~~~~~~~
 
-======  ==================  ==================================================
-Type    Message             Payload
-======  ==================  ==================================================
-0x81    register data       tag (1), data (4)
-0x90    commit status       transaction number (2), status (1), generation (1)
-0x94    table data          tag (1), codeword (9: data 8, check bits 1),
-                            status (1)
-0xA0    CPU frame           CPU tag (8), rule number (2), frame
-0xB0    trace data          first record (4), records (32 each)
-0xC0    event               code (1), argument (4)
-0x83    sync reply          tag (4)
-======  ==================  ==================================================
+======  ==================  ============  ========================================
+Type    Message             Length        Payload
+======  ==================  ============  ========================================
+0x81    register data       5             tag (1), data (4)
+0x83    sync reply          4             tag (4)
+0x90    commit status       4             transaction number (2), status (1),
+                                          generation (1)
+0x94    table data          11            tag (1), codeword (9: data 8, check
+                                          bits 1), status (1)
+0xA0    CPU frame           11 to 1,532   CPU tag (8), rule number (2), frame
+0xB0    trace data          4 + 32 n,     first record (4), records (32 each)
+                            n 0 to 1,024
+0xC0    event               5             code (1), argument (4)
+======  ==================  ============  ========================================
 
 Commit status is 0 applied, 1 transaction number mismatch, 2 word count
 mismatch, 3 staging overflow, 4 no open transaction. Table data status is 0
@@ -329,6 +343,11 @@ clean, 1 single error (the codeword as stored), 2 double error. An event
 carries code 1 for a discarded message and code 2 for a message that this
 release does not serve, with the message type in bits [7:0] of the argument
 and its payload length in bits [23:8].
+
+A message that has started owns the to-host stream until its last byte. A
+reply to a host message goes out as soon as the stream is free. Waiting
+events and CPU frame messages take turns after that, one message each, so an
+event can arrive after the replies to later messages.
 
 Alignment
 ~~~~~~~~~
@@ -338,11 +357,14 @@ bytes are in flight, can leave either side reading payload bytes as a header.
 The host restores alignment in both directions without a board reset.
 
 1. The host sends at least 1,534 idle bytes and then a sync message with a
-   tag of its choice.
+   tag that it has not used before.
 2. When the device reads the sync message, it completes the message that it
-   is sending, then sends 32,776 idle bytes and a sync reply with the same tag.
+   is sending and then sends the waiting events. It then sends 32,776 idle
+   bytes and a sync reply with the same tag. It reads no message and starts
+   no CPU frame message until the reply has been sent.
 3. The host reads the stream by the rules above, discarding what it cannot
-   parse, until it reads the sync reply with its tag.
+   parse, until it reads the sync reply with its tag. A reply with another
+   tag belongs to an earlier sync and is ignored.
 
 A run of 1,534 idle bytes ends any message that the device can be reading,
 because no payload that it reads is longer than 1,531 bytes, and every byte
@@ -350,6 +372,17 @@ after the run is read as an idle byte or a type byte. The run of 32,776 does
 the same for the host, whose longest payload is the 32,772 bytes of a trace
 data message. Bytes read out of alignment can form a valid message, such as a
 register write, because messages carry no check sequence.
+
+The port reads no message while it sends the answer to a trace read. A sync
+that follows a trace read is therefore read after the whole answer, and the
+run never splits it. A sync whose length is not 4 is discarded like any other
+message. A reset of the USB domain or the host port during the run ends the
+sync without a reply, and the host sends a new one.
+
+The run takes at least 546 us at the bridge's 60 MB/s. No CPU frame leaves
+and no return is read in that time, so CPU packets can be dropped for a full
+to-host queue and holds behind CPU packets can time out. Both are counted as
+usual.
 
 CPU tag
 ~~~~~~~

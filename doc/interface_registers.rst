@@ -105,6 +105,7 @@ Address  Counter
 0x003D   tree words dropped without their partner
 0x003E   single ECC errors, reorder tables
 0x003F   double ECC errors, reorder tables
+0x0040   host port events dropped (Host port)
 =======  ==========================================
 
 Port counters
@@ -131,7 +132,9 @@ c    Counter
 10   egress drops, queue full
 11   egress drops, link down
 12   egress drops, transmit domain in reset
-13   loss-of-link events
+13   loss-of-link events, those for a wrong speed or duplex included
+14   changes of the in-band status to link up at a speed other than
+     1000 Mb/s or at half duplex
 ===  ==========================================================
 
 Rule counters

@@ -291,7 +291,10 @@ A reset of the USB or core domain discards the bytes that the bridge has
 already read ahead of the host port (its FIFO holds 32), and these resets and a
 reset of the host port cut a message that is crossing to the host. A host that
 requests such a reset therefore sends nothing more until the reset is over
-(20 us is enough) and then drops any partial message it has received.
+(20 us is enough) and then restores alignment with the sync exchange
+(interface, Host port, Alignment). A transaction that is open without an
+accepted commit is discarded by any of these resets. A USB or host port reset
+counts it as aborted, while a core reset clears the counters with it.
 
 Reset cases
 ~~~~~~~~~~~

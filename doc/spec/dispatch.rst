@@ -193,17 +193,21 @@ the last byte is taken. A reset of
 the host port or of the USB domain restarts the message in progress from its
 first byte.
 
-The host port sends a CPU frame message only between its own replies. Once
+The host port sends a CPU frame message only between its own replies, and
+takes turns with waiting events (interface document, Host port). Once
 started, the message owns the byte stream until its last byte, and a reply
-waits for it.
+waits for it. From a sync until its reply no CPU frame message starts, so
+the to-host queue does not drain during the sync's idle run.
 
 Returns and discards
 ~~~~~~~~~~~~~~~~~~~~
 
 The host port passes a return (0x20) on after its first nine payload bytes,
 the tag and the egress port. A return carries a frame of 1 to 1,522 bytes. A
-shorter or longer one is discarded with its payload, counted and answered by
-an event, as is a discard (0x21) whose length is not 8.
+shorter one is discarded with its payload, counted and answered by an event,
+as is a discard (0x21) whose length is not 8. A longer one has a length over
+1,531, the longest payload toward the device, so only its header is
+discarded and the bytes after it are read as messages.
 
 The return writer takes a returned-frame cell for the frame's head if the
 area has a free one, and issues the return to the reorder with the tag, the

@@ -67,9 +67,13 @@ Receive MAC
 ~~~~~~~~~~~
 
 The receive MAC registers the DDR inputs and works on one byte per cycle.
-Between frames, with RX_DV and RX_ER both low, RXD carries the PHY's in-band
-status, and bit 0 is taken as the link state. The speed and duplex bits are
-not checked. A frame begins at the SFD (0xD5) after any number of 0x55
+Between frames, with RX_DV and RX_ER both low, RXD[3:0] of the rising edge
+carries the PHY's in-band status: the link in bit 0, the speed in bits 2:1
+(2'b10 for 1000 Mb/s) and the duplex in bit 3 (1 for full duplex). The link
+is taken as up only for a status of 0xD, link up at 1000 Mb/s full duplex.
+Any other status is taken as link down, so a PHY that has negotiated 10 or
+100 Mb/s or half duplex has its port flushed as for a lost link rather than
+run at the wrong rate. A frame begins at the SFD (0xD5) after any number of 0x55
 bytes, including none. Any other byte with RX_DV high before the SFD makes
 the MAC ignore the burst until RX_DV falls. The frame ends when RX_DV falls.
 
@@ -84,7 +88,8 @@ that holds gives the code.
 ====  ============  ============================================================
 Code  Event         Condition
 ====  ============  ============================================================
-4     cut           the first status after the frame reports link down, or the
+4     cut           the first status after the frame reports link down or a
+                    speed or duplex other than 1000 Mb/s full duplex, or the
                     frame was cut by a reset of the receive domain, or the
                     bridge was stopped by a flush while the frame was written
 6     RX_ER         RX_ER was high with RX_DV during the frame
@@ -98,6 +103,11 @@ Code  Event         Condition
 
 Only code 0 commits the frame. Every other frame is discarded whole, and the
 write pointer never moves past it.
+
+Event 7 belongs to no frame. It is raised once each time the status changes
+to link up at a speed other than 1000 Mb/s or at half duplex, from link up
+at 1000 Mb/s full duplex, from link down or from the reset of the receive
+domain. A change from one wrong speed or duplex to another raises no event.
 
 Receive bridge
 ~~~~~~~~~~~~~~
@@ -162,22 +172,29 @@ the same cycle. Last rows are at least four reads apart, so one cycle of wait
 is enough. A frame that a flush drops therefore raises no event.
 
 The other events wait in a four-entry queue on the receive side and cross to
-the core one at a time as a held code and a toggle. The round trip is about three
-core cycles and three receive cycles (about 85 ns). A frame with preamble,
-one byte and the 12-byte gap takes 168 ns, so the queue never fills under a
-legal stream and no event is lost. Events still queued when the receive
-domain is reset are lost, and so are events that were in flight when a flush
-began, because the core is then in reset or the receive side has already
-been reset.
+the core one at a time as a held code and a toggle. An event enters the
+queue in the cycle after it is decided, which keeps the frame checks off the
+queue's write enable. Event 7 comes from a status byte, which can be the
+first byte after a frame, so it can meet that frame's end event. It then
+waits in a flag of its own and enters the queue one cycle later. The round
+trip is about three core cycles and four receive cycles (about 90 ns). A
+frame with preamble, one byte and the 12-byte gap takes 168 ns, so the queue
+never fills under a legal stream and no event is lost. A PHY changes its
+status only when it negotiates the link again, so event 7 does not change
+this. Events still queued when the receive domain is reset are lost, and so
+are events that were in flight when a flush began, because the core is then
+in reset or the receive side has already been reset.
 
 Link and receive clock
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``rx_link_up`` is the in-band link bit, synchronized to the core, while a
-receive clock watch sees the clock running. The receive side toggles a bit
+``rx_link_up`` is the in-band link state (up only at 1000 Mb/s full
+duplex), synchronized to the core, while a receive clock watch sees the clock
+running. The receive side toggles a bit
 every eight receive cycles, and the core declares the clock missing after 15
 core cycles (300 ns) without a change. A reset of the receive domain clears
-the link bit. ``tx_link_up`` is the same signal.
+the link state, and a PHY that still reports a wrong speed or duplex after
+the reset raises event 7 again. ``tx_link_up`` is the same signal.
 
 Transmit path
 -------------
@@ -365,29 +382,31 @@ The port was synthesized alone with yosys ``synth_ecp5`` and placed and
 routed with ``nextpnr-ecp5 --85k --package CABGA554 --speed 7
 --out-of-context --placer static``, with ``rx_clk`` and ``tx_clk``
 constrained to 167 MHz and ``core_clk`` to 67 MHz, a third above their
-operating frequencies. The figures are from run 12 of the MAC out-of-context
+operating frequencies. The figures are from run 13 of the MAC out-of-context
 timing record, seeds 1 to 3, and ``make -C tests/unit/mac ooc SEED=n``
 repeats one seed. The clock figures give the lowest of the three seeds.
 
 ==============  ==========  ===========  ======================================
 Item            Result      Target       Note
 ==============  ==========  ===========  ======================================
-LUT4            808         2,000        686 logic, 116 in 58 CCU2C, 6 RAM
-flip-flops      944
+LUT4            818         2,000        696 logic, 116 in 58 CCU2C, 6 RAM
+flip-flops      954
 EBR             6           6            4 receive, 2 transmit with OUTREG
-rx_clk          179.3 MHz   167 MHz      met on all three seeds, up to 192.0
-core_clk        157.4 MHz   67 MHz       met on all three seeds
-tx_clk          177.8 MHz   167 MHz      met on all three seeds, up to 194.8
+rx_clk          173.7 MHz   167 MHz      met on all three seeds, up to 193.5
+core_clk        133.1 MHz   67 MHz       met on all three seeds
+tx_clk          176.8 MHz   167 MHz      met on all three seeds, up to 189.4
 ==============  ==========  ===========  ======================================
 
 The transmit FIFO's EBR takes 5.05 ns from its clock to its data output
 when its output register is unused, which left one route of the 5.99 ns
 cycle and missed the target on the transmit clock (163.7 MHz in run 11). The
 block's own output register now takes the row, and no clock's worst path
-starts at an EBR output in run 12. The transmit clock is limited by the
+starts at an EBR output since run 12. The transmit clock is limited by the
 transmit MAC's end-of-row decode and frame start, the receive clock by the
-bridge's row and free-row checks. Both are fabric logic with routing about
-two thirds of the path.
+bridge's free-row check and the byte index into the row assembly. Both are
+fabric logic with routing about two thirds of the path. The receive MAC
+gives the bridge a registered first-byte flag, because the 11-bit compare of
+the byte index with zero in its place missed 167 MHz on one seed in run 13.
 
 Verification
 ------------
@@ -417,6 +436,11 @@ overflow                140 frames with the reader stopped: 128 delivered, 12
 receive reset           reset in mid-frame, one cut event, a frame starting in the
                         first cycle after the reset is delivered, pops offered
                         during the flush are ignored
+in-band speed and       status 0xB (100 Mb/s), 0x5 (half duplex), 0x9 (10 Mb/s)
+duplex                  and 0x0 between frames: rx_link_up low for each and high
+                        again at 0xD; a frame sent under 0xB and a frame
+                        followed by 0x5 are cut; exactly three events 7, one
+                        in the cycle of a cut event
 receive clock loss      clock stopped in mid-frame with the domain in reset,
                         rx_link_up falls, one cut event, later frames delivered
 core reset              reset in mid-traffic both ways; every frame committed or
@@ -430,7 +454,10 @@ four-state reset        Icarus, all domains reset with the line idle: no unknown
 
 In the reset phases a frame may be missing only if it was in a FIFO when the
 flush began or was on the line during a reset. Any other missing, repeated,
-reordered or altered frame fails the test.
+reordered or altered frame fails the test. The testbench must fail on a copy
+of the receive MAC that takes the link bit alone as the link state, and on a
+copy of the bridge that loses event 7 when it meets a frame's end event.
+Only the first is built in CI (``test_mac.py``).
 
 The memory wrapper with its output register has a testbench of its own
 (``tb_ram_outreg``), run in Icarus on the behavioural wrapper and on the ECP5
@@ -451,6 +478,7 @@ Known limits
   sees ``rx_in_reset`` but no count of them.
 * Frames that start while the receive side is stopped by a core reset are
   dropped without an event.
-* The in-band speed and duplex bits are not checked.
+* The in-band status is read from the rising-edge nibble only. The
+  falling-edge nibble of a status byte is not compared with it.
 * The receive clock watch needs the top level to hold ``rx_rst_n`` while the
   clock is missing. The MAC cannot detect a stopped clock by itself.

@@ -1,3 +1,4 @@
+import os
 import select
 import time
 from collections import deque
@@ -5,8 +6,8 @@ from collections import deque
 from . import framing, plan, trace
 from .compiler import TABLE_WORDS, Image
 from .framing import (Abort, Begin, CommitStatus, CpuDiscard, CpuFrame, CpuReturn, CpuTag,
-                      Decoder, Discarded, Event, RegisterData, RegisterRead, RegisterWrite,
-                      TableData, TableReadback, TableWrite, TraceData, TraceRead)
+                      Decoder, Discarded, Event, RegisterData, RegisterRead, RegisterWrite, Sync,
+                      SyncReply, TableData, TableReadback, TableWrite, TraceData, TraceRead)
 
 TRANSACTION_WORDS = 256
 COMMIT_HOLD = 0x8000
@@ -95,6 +96,9 @@ class Host:
         self.cpu_frames = deque()
         self.events = deque()
         self.discarded = []
+        self.sync_replies = []
+        # a random start keeps the tags of a new session apart from those of an earlier one
+        self.sync_tag = int.from_bytes(os.urandom(4), "little")
         # the tables as this host last wrote them, empty after power-up
         self.image = Image()
         self.plan = None
@@ -120,6 +124,8 @@ class Host:
                 self.events.append(message)
             elif isinstance(message, Discarded):
                 self.discarded.append(message)
+            elif isinstance(message, SyncReply):
+                self.sync_replies.append(message.tag)
 
     def poll(self, timeout=0.0):
         recv = getattr(self.link, "recv", None)
@@ -138,6 +144,25 @@ class Host:
             if left <= 0:
                 raise DeviceError(f"no {what} within {self.timeout} s")
             self.poll(min(left, 0.05))
+
+    def sync(self, tag=None, timeout=None) -> int:
+        """Restore alignment in both directions (Interface, Host port, Alignment): idle bytes
+        that end any message the device can be reading, a sync with a fresh tag (or the one
+        given), then the device's stream read by the same rules until the sync reply with that
+        tag. Messages decoded before the reply stay in their queues, although bytes read out
+        of alignment can form one. Returns the tag."""
+        if tag is None:
+            self.sync_tag = (self.sync_tag + 1) & 0xFFFFFFFF
+            tag = self.sync_tag
+        seen = len(self.sync_replies)
+        self.link.send(bytes(framing.IDLE_RUN_TO_DEVICE) + Sync(tag).encode())
+        saved, self.timeout = self.timeout, self.timeout if timeout is None else timeout
+        try:
+            self._wait(lambda: True if tag in self.sync_replies[seen:] else None,
+                       f"sync reply with tag 0x{tag:08X}")
+        finally:
+            self.timeout = saved
+        return tag
 
     def _next_tag(self) -> int:
         self.tag = (self.tag + 1) & 0xFF

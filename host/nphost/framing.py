@@ -10,6 +10,16 @@ class FramingError(ValueError):
 
 MAX_PAYLOAD = 0xFFFF
 MAX_FRAME = 1522
+RECORDS_PER_MESSAGE = 1024
+
+# alignment (Interface, Host port): a type byte of zero is an idle byte, and a
+# discarded header whose length exceeds the longest payload of its direction
+# is dropped alone
+IDLE = 0x00
+LONGEST_TO_DEVICE = 9 + MAX_FRAME
+LONGEST_TO_HOST = 4 + 32 * RECORDS_PER_MESSAGE
+IDLE_RUN_TO_DEVICE = LONGEST_TO_DEVICE + 3
+IDLE_RUN_TO_HOST = LONGEST_TO_HOST + 4
 
 
 def _fields(cls):
@@ -21,6 +31,7 @@ class Message:
     TYPE: ClassVar[int] = -1
     FORMAT: ClassVar[str] = ""
     TAIL: ClassVar[str | None] = None
+    TAIL_LENGTHS: ClassVar[tuple] = (0, MAX_PAYLOAD)
 
     def payload(self) -> bytes:
         names = _fields(self)
@@ -44,7 +55,8 @@ class Message:
     def length_ok(cls, length: int) -> bool:
         if cls.TAIL is None:
             return length == cls.fixed_length()
-        return length >= cls.fixed_length()
+        low, high = cls.TAIL_LENGTHS
+        return low <= length - cls.fixed_length() <= high
 
     @classmethod
     def from_payload(cls, payload: bytes):
@@ -120,6 +132,7 @@ class CpuReturn(Message):
     TYPE = 0x20
     FORMAT = "QB"
     TAIL = "frame"
+    TAIL_LENGTHS = (1, MAX_FRAME)
     tag: int
     port: int
     frame: bytes
@@ -138,6 +151,13 @@ class TraceRead(Message):
     FORMAT = "IH"
     first: int
     count: int
+
+
+@dataclass
+class Sync(Message):
+    TYPE = 0x03
+    FORMAT = "I"
+    tag: int
 
 
 # device to host
@@ -178,6 +198,7 @@ class CpuFrame(Message):
     TYPE = 0xA0
     FORMAT = "QH"
     TAIL = "frame"
+    TAIL_LENGTHS = (1, MAX_FRAME)
     tag: int
     rule: int
     frame: bytes
@@ -193,7 +214,7 @@ class TraceData(Message):
 
     @classmethod
     def length_ok(cls, length):
-        return length >= 4 and (length - 4) % 32 == 0
+        return 4 <= length <= LONGEST_TO_HOST and (length - 4) % 32 == 0
 
 
 @dataclass
@@ -205,17 +226,29 @@ class Event(Message):
 
 
 @dataclass
+class SyncReply(Message):
+    TYPE = 0x83
+    FORMAT = "I"
+    tag: int
+
+
+@dataclass
 class Discarded:
-    """A message the decoder could not accept: unknown type or impossible length."""
+    """A message the decoder could not accept: unknown type or impossible length. With
+    header_only the length exceeded the longest payload of the direction, so only the three
+    header bytes were dropped and payload is empty."""
     type: int
     payload: bytes
     reason: str
+    length: int = 0
+    header_only: bool = False
 
 
 TO_DEVICE = {cls.TYPE: cls for cls in (RegisterWrite, RegisterRead, Begin, TableWrite, Commit,
-                                        Abort, TableReadback, CpuReturn, CpuDiscard, TraceRead)}
+                                        Abort, TableReadback, CpuReturn, CpuDiscard, TraceRead,
+                                        Sync)}
 TO_HOST = {cls.TYPE: cls for cls in (RegisterData, CommitStatus, TableData, CpuFrame,
-                                      TraceData, Event)}
+                                      TraceData, Event, SyncReply)}
 ALL = {**TO_DEVICE, **TO_HOST}
 
 COMMIT_STATUS = {0: "applied", 1: "transaction number mismatch", 2: "word count mismatch",
@@ -246,33 +279,58 @@ def decode(data: bytes, types=ALL):
 class Decoder:
     """Streaming decoder; feed() takes byte chunks of any size and returns whole messages.
 
-    direction selects the accepted types ('to_host', 'to_device' or None for both). A message
-    with an unknown type or impossible length is skipped with its payload and returned as a
-    Discarded record, as the device does, unless strict is set, when FramingError is raised.
+    direction selects the accepted types ('to_host', 'to_device' or None for both) and the
+    longest payload. The stream is read as the device reads it: an idle byte where a type byte
+    is due is skipped and counted in idle. A message with an unknown type or impossible length
+    is returned as a Discarded record, or raises FramingError when strict is set. Its payload
+    goes with it when the length is at most the longest payload of the direction, and
+    otherwise only its three header bytes are dropped.
     """
+
+    LONGEST = {"to_host": LONGEST_TO_HOST, "to_device": LONGEST_TO_DEVICE, None: LONGEST_TO_HOST}
 
     def __init__(self, direction=None, strict=False):
         self.types = {"to_host": TO_HOST, "to_device": TO_DEVICE, None: ALL}[direction]
+        self.longest = self.LONGEST[direction]
         self.strict = strict
         self.buffer = bytearray()
         self.discarded = 0
+        self.idle = 0
 
     def feed(self, chunk) -> list:
         self.buffer += chunk
         out = []
-        while len(self.buffer) >= 3:
-            kind, length = struct.unpack_from("<BH", self.buffer)
-            if len(self.buffer) < 3 + length:
+        while self.buffer:
+            if self.buffer[0] == IDLE:
+                run = len(self.buffer) - len(self.buffer.lstrip(bytes([IDLE])))
+                del self.buffer[:run]
+                self.idle += run
+                continue
+            if len(self.buffer) < 3:
                 break
-            payload = bytes(self.buffer[3:3 + length])
-            del self.buffer[:3 + length]
-            try:
-                out.append(decode_payload(kind, payload, self.types))
-            except FramingError as error:
-                if self.strict:
-                    raise
-                self.discarded += 1
-                out.append(Discarded(kind, payload, str(error)))
+            kind, length = struct.unpack_from("<BH", self.buffer)
+            cls = self.types.get(kind)
+            if cls is None:
+                reason = f"unknown message type 0x{kind:02X}"
+            elif not cls.length_ok(length):
+                reason = f"{cls.__name__}: impossible length {length}"
+            else:
+                if len(self.buffer) < 3 + length:
+                    break
+                out.append(cls.from_payload(bytes(self.buffer[3:3 + length])))
+                del self.buffer[:3 + length]
+                continue
+            if self.strict:
+                raise FramingError(reason)
+            if length > self.longest:
+                del self.buffer[:3]
+                out.append(Discarded(kind, b"", reason, length, True))
+            else:
+                if len(self.buffer) < 3 + length:
+                    break
+                out.append(Discarded(kind, bytes(self.buffer[3:3 + length]), reason, length))
+                del self.buffer[:3 + length]
+            self.discarded += 1
         return out
 
     def pending(self) -> int:

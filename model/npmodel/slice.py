@@ -31,12 +31,12 @@ GLOBAL_COUNTERS = {
     'ecc_double_walkers': 0x35, 'ecc_double_flow': 0x36, 'ecc_double_dest': 0x37,
     'ecc_double_action': 0x38, 'writebacks_applied': 0x39, 'writebacks_lost': 0x3A,
     'trace_lost': 0x3B, 'packets_read': 0x3C, 'tree_words_dropped': 0x3D, 'ecc_single_reorder': 0x3E,
-    'ecc_double_reorder': 0x3F,
+    'ecc_double_reorder': 0x3F, 'host_events_dropped': 0x40,
 }
 
 PORT_COUNTERS = ['rx_frames', 'rx_bytes', 'fcs_errors', 'runts', 'oversize', 'cut', 'rx_overflows',
                  'rx_er', 'tx_frames', 'tx_bytes', 'egress_full', 'egress_link_down',
-                 'egress_tx_reset', 'link_loss']
+                 'egress_tx_reset', 'link_loss', 'wrong_mode']
 
 DROP_COUNTERS = {order.DROP_RULE: 'rule_drops', order.DROP_CPU_QUEUE: 'cpu_queue_drops',
                  order.DROP_HOLD_OVERFLOW: 'hold_overflow_drops'}
@@ -141,6 +141,10 @@ class Slice:
 
     def reset_core(self, time=0) -> None:
         """Core domain reset: registers, counters, domain and hold state; tables and staging stay."""
+        # an accepted commit is applied at once here, so only an open transaction is left to discard
+        self.transaction = None
+        self.staged = []
+        self.staging_overflow = False
         self.generation = 0
         self.holding = False
         self.timeout = 50_000

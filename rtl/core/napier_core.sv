@@ -293,6 +293,7 @@ module napier_core
   logic [15:0] cnt_rd_addr;
   logic [35:0] cnt_rd_data;
   logic        msg_discarded, commit_applied, commit_refused, txn_discarded, wb_applied;
+  logic [2:0]  events_dropped;
   logic [7:0]  trace_control;
   logic [11:0] trace_rule;
   logic [31:0] trace_post;
@@ -325,7 +326,7 @@ module napier_core
     .ret_valid, .ret_ready, .ret_discard, .ret_tag, .ret_port, .ret_length,
     .ret_byte_valid, .ret_byte_ready, .ret_byte, .ret_abort,
     .cnt_rd_req, .cnt_rd_addr, .cnt_rd_valid, .cnt_rd_data,
-    .msg_discarded, .commit_applied, .commit_refused, .txn_discarded, .wb_applied,
+    .msg_discarded, .events_dropped, .commit_applied, .commit_refused, .txn_discarded, .wb_applied,
     .wb_valid, .wb_ready, .wb_table, .wb_walkers, .wb_addr, .wb_word,
     .upd_req, .upd_grant, .upd_we, .upd_table, .upd_addr, .upd_word, .upd_walkers,
     .upd_bump_gen, .rb_req, .rb_table, .rb_addr, .rb_valid, .rb_word
@@ -340,8 +341,8 @@ module napier_core
   );
 
   // counters
-  localparam int GLOBALS    = 32;
-  localparam int PER_PORT   = 14;
+  localparam int GLOBALS    = 33;
+  localparam int PER_PORT   = 15;
   localparam int SOURCES    = GLOBALS + PORTS * PER_PORT;
 
   function automatic logic [SOURCES-1:0][8:0] counter_index();
@@ -436,6 +437,8 @@ module napier_core
     ev_amount[30] = 11'(order_ecc_single);
     ev_valid[31] = order_ecc_double != 0;
     ev_amount[31] = 11'(order_ecc_double);
+    ev_valid[32]  = events_dropped != 0;
+    ev_amount[32] = 11'(events_dropped);
 
     // port counters, at 0x0100 + 32 x port + index
     for (int p = 0; p < PORTS; p++) begin
@@ -456,6 +459,7 @@ module napier_core
       ev_valid[b + 11] = order_events.link_down[p] || flushed_link[p];
       ev_valid[b + 12] = order_events.in_reset[p] || flushed[p];
       ev_valid[b + 13] = link_was_up[p] && !rx_link_up[p];
+      ev_valid[b + 14] = rx_event_valid[p] && rx_event_code[p] == 3'd7;
     end
   end
 

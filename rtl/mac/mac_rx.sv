@@ -9,10 +9,12 @@ module mac_rx (
   output logic        byte_valid,
   output logic [7:0]  byte_data,
   output logic [10:0] byte_index,
+  output logic        byte_first,
   output logic        frame_end,
   output logic [2:0]  end_code,
   output logic [10:0] frame_length,
-  output logic        link
+  output logic        link,
+  output logic        mode_event
 );
 
   localparam logic [31:0] RESIDUE = 32'hDEBB_20E3;
@@ -41,13 +43,16 @@ module mac_rx (
   state_e      state;
   logic [10:0] count;
   logic [31:0] crc, crc_next;
-  logic        error_seen, oversize;
+  logic        error_seen, oversize, wrong_mode;
 
   mac_crc32 crc32 (.crc(crc), .data(data), .next(crc_next));
 
   wire start  = valid && data == 8'hD5 && (state == IDLE || state == PREAMBLE);
   wire ending = state == DATA && !valid;
-  wire cut    = status && !data[0];
+  // in-band status between frames: link in bit 0, speed in bits 2:1, duplex
+  // in bit 3. Any state but link up at 1000 Mb/s full duplex is link down.
+  wire status_ok = data[0] && data[2:1] == 2'b10 && data[3];
+  wire cut       = status && !status_ok;
 
   logic [2:0] code;
   always_comb begin
@@ -67,8 +72,14 @@ module mac_rx (
       error_seen <= 1'b0;
       oversize   <= 1'b0;
       link       <= 1'b0;
+      wrong_mode <= 1'b0;
+      mode_event <= 1'b0;
     end else begin
-      if (status) link <= data[0];
+      mode_event <= status && data[0] && !status_ok && !wrong_mode;
+      if (status) begin
+        link       <= status_ok;
+        wrong_mode <= data[0] && !status_ok;
+      end
 
       case (state)
         IDLE, PREAMBLE: begin
@@ -117,6 +128,7 @@ module mac_rx (
       byte_valid   <= 1'b0;
       byte_data    <= '0;
       byte_index   <= '0;
+      byte_first   <= 1'b1;
       frame_end    <= 1'b0;
       end_code     <= '0;
       frame_length <= '0;
@@ -124,6 +136,7 @@ module mac_rx (
       byte_valid   <= state == DATA && valid && !oversize && count != 11'd1522;
       byte_data    <= data;
       byte_index   <= count;
+      byte_first   <= count == '0;
       frame_end    <= ending || (recovered && in_frame);
       end_code     <= ending ? code : 3'd4;
       frame_length <= count;

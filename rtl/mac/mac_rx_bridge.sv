@@ -4,9 +4,11 @@ module mac_rx_bridge (
   input  logic         byte_valid,
   input  logic [7:0]   byte_data,
   input  logic [10:0]  byte_index,
+  input  logic         byte_first,
   input  logic         frame_end,
   input  logic [2:0]   end_code,
   input  logic [10:0]  frame_length,
+  input  logic         mode_event,
 
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -25,6 +27,7 @@ module mac_rx_bridge (
   localparam logic [2:0] EVENT_GOOD     = 3'd0;
   localparam logic [2:0] EVENT_CUT      = 3'd4;
   localparam logic [2:0] EVENT_OVERFLOW = 3'd5;
+  localparam logic [2:0] EVENT_MODE     = 3'd7;
 
   // flush handshake, receive side leads
   logic write_stop, write_clear, write_busy, read_stop, read_clear;
@@ -79,8 +82,10 @@ module mac_rx_bridge (
 
   // frame assembly
   wire [3:0] lane      = byte_index[3:0];
-  wire       full      = byte_index == '0 ? room_empty || settling : next_row_full;
-  wire       first     = byte_valid && byte_index == '0;
+  // byte_first is byte_index == 0, registered in the MAC to keep the compare
+  // off the frame state enables
+  wire       full      = byte_first ? room_empty || settling : next_row_full;
+  wire       first     = byte_valid && byte_first;
   wire       writing   = active && !disturbed && !overflow && !write_stop;
 
   logic [2:0] code;
@@ -165,13 +170,30 @@ module mac_rx_bridge (
     end
   end
 
-  // events queue while a transfer is in flight
+  // events queue while a transfer is in flight. An event enters the queue in
+  // the cycle after it is decided, which keeps the frame checks off the
+  // queue's write enable. A speed or duplex event that meets a frame's report
+  // waits one cycle more.
   logic [2:0] queue [4];
   logic [1:0] queue_head, queue_tail;
   logic [2:0] queue_count;
-  logic       event_ready;
+  logic       event_ready, event_new, mode_pending;
+  logic [2:0] event_code;
   wire        event_send = queue_count != '0;
   wire        event_pop  = event_send && event_ready;
+  wire        push       = event_new && queue_count != 3'd4;
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      event_new    <= 1'b0;
+      event_code   <= '0;
+      mode_pending <= 1'b0;
+    end else begin
+      event_new    <= report || mode_event || mode_pending;
+      event_code   <= report ? code : EVENT_MODE;
+      mode_pending <= (mode_event || mode_pending) && report;
+    end
+  end
 
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
@@ -179,8 +201,8 @@ module mac_rx_bridge (
       queue_tail  <= '0;
       queue_count <= '0;
     end else begin
-      if (report && queue_count != 3'd4) begin
-        queue[queue_tail] <= code;
+      if (push) begin
+        queue[queue_tail] <= event_code;
         queue_tail        <= queue_tail + 1'b1;
         if (!event_pop) queue_count <= queue_count + 1'b1;
       end else if (event_pop) begin

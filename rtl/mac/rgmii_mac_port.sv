@@ -39,7 +39,7 @@ module rgmii_mac_port (
 );
 
   // receive
-  logic        byte_valid, frame_end, link;
+  logic        byte_valid, byte_first, frame_end, link, mode_event;
   logic [7:0]  byte_data;
   logic [10:0] byte_index, frame_length;
   logic [2:0]  end_code;
@@ -47,11 +47,13 @@ module rgmii_mac_port (
   mac_rx rx (
     .clk(rx_clk), .rst_n(rx_rst_n),
     .rxd_rise(rxd_ddr_rise), .rxd_fall(rxd_ddr_fall), .rxctl_rise, .rxctl_fall,
-    .byte_valid, .byte_data, .byte_index, .frame_end, .end_code, .frame_length, .link
+    .byte_valid, .byte_data, .byte_index, .byte_first, .frame_end, .end_code, .frame_length, .link,
+    .mode_event
   );
 
   mac_rx_bridge rx_bridge (
-    .rx_clk, .rx_rst_n, .byte_valid, .byte_data, .byte_index, .frame_end, .end_code, .frame_length,
+    .rx_clk, .rx_rst_n, .byte_valid, .byte_data, .byte_index, .byte_first, .frame_end, .end_code,
+    .frame_length, .mode_event,
     .core_clk, .core_rst_n, .rx_avail, .rx_rd, .rx_data, .rx_sop, .rx_eop, .rx_bytes, .rx_len,
     .rx_in_reset, .rx_event_valid, .rx_event_code
   );

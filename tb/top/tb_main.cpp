@@ -140,6 +140,12 @@ struct PhyRx {
   int aim_point = -1;
   bool aim_hold = false, aim_go = false;
   long rising_edges = 0, release_edge = 0;
+  // in-band status while the link is up: link, 1000 Mb/s, full duplex
+  int inband = 0xD;
+  // the MAC cuts a frame unless the status after it reports link up at 1000 Mb/s
+  // full duplex, so a frame's outcome waits for the byte after it
+  bool end_pending = false;
+  ps_t end_time = 0;
 
   ps_t next_time() const {
     if (!running) return NEVER;
@@ -150,11 +156,23 @@ struct PhyRx {
   void status_byte() {
     dv = false;
     er = false;
-    byte = link && down_for == 0 ? 0xDD : 0x00;
+    byte = link && down_for == 0 ? inband * 0x11 : 0x00;
     if (down_for > 0) down_for--;
   }
 
+  void end_frame(bool good) {
+    end_pending = false;
+    fprintf(rx_file, "%d %ld %llu %llu %s\n", port, current.index,
+            (unsigned long long)frame_start, (unsigned long long)end_time, good ? "ok" : "cut");
+  }
+
   void next_byte(ps_t now) {
+    bool ending = end_pending;
+    produce_byte(now);
+    if (ending && end_pending) end_frame((byte & 15) == 0xD);
+  }
+
+  void produce_byte(ps_t now) {
     // a loss asked for in mid-frame strikes 30 bytes into the next frame
     if (cut_pending && in_frame && position == 30) {
       int kind = cut_pending;
@@ -191,8 +209,8 @@ struct PhyRx {
       if (position == current.bytes.size()) {
         in_frame = false;
         gap = 12;
-        fprintf(rx_file, "%d %ld %llu %llu ok\n", port, current.index,
-                (unsigned long long)frame_start, (unsigned long long)now);
+        end_pending = true;
+        end_time = now;
       }
       return;
     }
@@ -209,6 +227,7 @@ struct PhyRx {
   }
 
   void start_frame(ps_t now) {
+    if (end_pending) end_frame(true);
     current = queue.front();
     queue.pop_front();
     std::vector<uint8_t> wire(7, 0x55);
@@ -218,7 +237,7 @@ struct PhyRx {
     in_frame = true;
     position = 0;
     frame_start = now;
-    next_byte(now);
+    produce_byte(now);
   }
 
   void drop_link(ps_t now) {
@@ -340,6 +359,8 @@ struct UsbChip {
   int aim_point = -1;
   size_t aim_after = 0;
   bool aim_hold = false, aim_go = false;
+  // one byte lost in each direction after the given number of bytes has passed
+  long drop_to_device = -1, drop_to_host = -1;
 
   ps_t next_time() const {
     double offset = phase == 1 ? 5000.0 : 0.0;
@@ -355,9 +376,16 @@ struct UsbChip {
         if (to_device.empty()) error("usb read of an empty FIFO");
         else to_device.pop_front();
         if (aim_point >= 0 && aim_after > 0) aim_after--;
+        if (drop_to_device > 0) drop_to_device--;
       }
       if (!wr_n && !txe_n) {
-        to_host.push_back(top->usb_d_seen);
+        if (drop_to_host == 0) {
+          tb_event(44, 0, top->usb_d_seen);
+          drop_to_host = -1;
+        } else {
+          to_host.push_back(top->usb_d_seen);
+          if (drop_to_host > 0) drop_to_host--;
+        }
       }
       top->usb_clkout = 1;
       phase = 1;
@@ -376,6 +404,12 @@ struct UsbChip {
         if (to_device.empty()) error("usb: bytes aimed at reset point %d missing", aim_point);
         else tb_event(43, aim_point, 4);
         aim_point = -1;
+      }
+      if (drop_to_device == 0 && !to_device.empty()) {
+        tb_event(44, 1, to_device.front());
+        to_device.pop_front();
+        if (aim_point >= 0 && aim_after > 0) aim_after--;
+        drop_to_device = -1;
       }
       bool held = aim_point >= 0 && aim_after == 0;
       rxf_n = to_device.empty() || read_hold > 0 || held;
@@ -478,6 +512,12 @@ static void add_frame(std::istringstream& in) {
   std::string hex;
   in >> port >> not_before >> error_at >> hex;
   rx[port & 3].queue.push_back(Frame{not_before, error_at, from_hex(hex), frame_index++});
+}
+
+// a frame whose end waits for the next status byte takes the status the PHY sends now
+static void settle_rx() {
+  for (auto& phy : rx)
+    if (phy.end_pending) phy.end_frame(phy.link && phy.down_for == 0 && phy.inband == 0xD);
 }
 
 static void flush_files() {
@@ -648,7 +688,29 @@ int main(int argc, char** argv) {
       for (auto& port : tx) printf(" %ld", port.frames);
       printf(" %zu %ld core %ld led %x cells %d %d\n", usb.to_device.size(), error_count,
              core_cycles, top->led, top->cells_free, top->cells_in_flight);
+    } else if (command == "usbdrop") {
+      std::string direction;
+      long count = -1;
+      in >> direction >> count;
+      if (count < 0 || (direction != "tohost" && direction != "todevice")) {
+        printf("error usbdrop %s\n", direction.c_str());
+      } else {
+        (direction == "tohost" ? usb.drop_to_host : usb.drop_to_device) = count;
+        printf("ok\n");
+      }
+    } else if (command == "inband") {
+      int port = -1;
+      std::string value;
+      in >> port >> value;
+      int nibble = value.empty() ? -1 : (int)std::strtol(value.c_str(), nullptr, 0);
+      if (port < 0 || port > 3 || nibble < 0 || nibble > 15) {
+        printf("error inband %d %s\n", port, value.c_str());
+      } else {
+        rx[port].inband = nibble;
+        printf("ok\n");
+      }
     } else if (command == "quit") {
+      settle_rx();
       flush_files();
       printf("bye %llu %ld\n", (unsigned long long)context_p->time(), error_count);
       fflush(stdout);
@@ -659,6 +721,7 @@ int main(int argc, char** argv) {
     fflush(stdout);
   }
 
+  settle_rx();
   top->final();
   flush_files();
 #ifdef TB_COVERAGE

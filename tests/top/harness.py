@@ -205,6 +205,7 @@ class Bench:
         self.sent = []
         self.by_port = defaultdict(list)
         self.expected_link_loss = [0] * 4
+        self.expected_wrong_mode = [0] * 4
         self.cells = None
         self.cpu = None
         self.counters_read_at = None
@@ -386,7 +387,7 @@ def frame_hash(frame: bytes) -> int:
 
 PATH_NAMES = {0: "bypass", 1: "cpu", 2: "drop"}
 RX_CODES = {0: "rx_frames", 1: "fcs_errors", 2: "runts", 3: "oversize", 4: "cut", 5: "rx_overflows",
-            6: "rx_er"}
+            6: "rx_er", 7: "wrong_mode"}
 DONE_KINDS = {DESC_DIRECT: "direct", DESC_HELD: "held", DESC_RETURNED: "returned"}
 
 
@@ -1000,6 +1001,7 @@ class Checker:
             globals_[name] = model.counter(name)
         for port in range(4):
             ports[port]["link_loss"] = bench.expected_link_loss[port]
+            ports[port]["wrong_mode"] = bench.expected_wrong_mode[port]
         if self.replay is not None:
             # paths after the reorder, CPU answers and egress come from the replay
             for name in ORDER_COUNTERS:

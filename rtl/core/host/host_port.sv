@@ -80,6 +80,7 @@ module host_port
 
   // events to count
   output logic          msg_discarded,
+  output logic [2:0]    events_dropped,
   output logic          commit_applied,
   output logic          commit_refused,
   output logic          txn_discarded,
@@ -113,12 +114,17 @@ module host_port
                          MSG_BEGIN = 8'h10, MSG_TABLE_WRITE = 8'h11,
                          MSG_COMMIT = 8'h12, MSG_ABORT = 8'h13,
                          MSG_READBACK = 8'h14, MSG_CPU_RETURN = 8'h20,
-                         MSG_CPU_DISCARD = 8'h21, MSG_TRACE_READ = 8'h30;
+                         MSG_CPU_DISCARD = 8'h21, MSG_TRACE_READ = 8'h30,
+                         MSG_SYNC = 8'h03, MSG_IDLE = 8'h00;
 
   localparam logic [7:0] REPLY_REG = 8'h81, REPLY_COMMIT = 8'h90,
-                         REPLY_TABLE = 8'h94, REPLY_EVENT = 8'hC0;
+                         REPLY_TABLE = 8'h94, REPLY_EVENT = 8'hC0, REPLY_SYNC = 8'h83;
 
   localparam logic [7:0] EVENT_DISCARDED = 8'd1;
+
+  // a longer length is read as a misaligned header and only its three bytes are dropped
+  localparam logic [15:0] LONGEST_PAYLOAD = 16'd1531;
+  localparam logic [15:0] IDLE_RUN        = 16'd32776;
 
   // the host port restarts on its own reset, a usb reset or a core reset
   logic port_reset;
@@ -127,7 +133,8 @@ module host_port
 
   typedef enum logic [3:0] {
     S_TYPE, S_LEN0, S_LEN1, S_PAYLOAD, S_EXEC, S_WAIT_REG, S_WAIT_ENGINE,
-    S_WAIT_READBACK, S_STATUS, S_REPLY, S_TRACE, S_RET_ISSUE, S_RET_FRAME
+    S_WAIT_READBACK, S_STATUS, S_REPLY, S_TRACE, S_RET_ISSUE, S_RET_FRAME,
+    S_SYNC_WAIT, S_SYNC_IDLE
   } state_e;
 
   state_e        state;
@@ -140,6 +147,7 @@ module host_port
   logic [4:0]    reply_index;
   logic [15:0]   status_txn_q;
   logic [7:0]    status_code_q;
+  logic [15:0]   idle_sent;
 
   // payload fields
   wire [15:0] f_addr16  = {payload[1], payload[0]};
@@ -162,13 +170,14 @@ module host_port
       MSG_READBACK:    return 16'd4;
       MSG_CPU_DISCARD: return 16'd8;
       MSG_TRACE_READ:  return 16'd6;
+      MSG_SYNC:        return 16'd4;
       default:         return 16'hFFFF;
     endcase
   endfunction
 
   wire known     = msg_type inside {MSG_REG_WRITE, MSG_REG_READ, MSG_BEGIN, MSG_TABLE_WRITE,
                                     MSG_COMMIT, MSG_ABORT, MSG_READBACK, MSG_TRACE_READ,
-                                    MSG_CPU_DISCARD};
+                                    MSG_CPU_DISCARD, MSG_SYNC};
   // a return carries a frame of 1 to 1,522 bytes after its tag and port
   wire return_ok = msg_type == MSG_CPU_RETURN && msg_length >= 16'd10 && msg_length <= 16'd1531;
   wire length_ok = msg_length == expected_length(msg_type);
@@ -196,6 +205,9 @@ module host_port
   wire take = usb_rx_valid && usb_rx_ready;
 
   logic cpu_owner, cpu_start, cpu_active, fsm_tx_ready;
+  logic event_waiting, event_owner, event_first, event_start, event_active, event_done;
+  logic [7:0]  event_byte;
+  logic [2:0]  event_index;
 
   // engine strobes
   logic e_begin, e_write, e_commit, e_abort, e_readback;
@@ -225,7 +237,7 @@ module host_port
   // register access
   wire reg_write = exec && built && msg_type == MSG_REG_WRITE;
   wire reg_read  = exec && built && msg_type == MSG_REG_READ;
-  wire is_counter = (f_addr16 >= 16'h0020 && f_addr16 < 16'h0040) ||
+  wire is_counter = (f_addr16 >= 16'h0020 && f_addr16 <= 16'h0040) ||
                     (f_addr16 >= 16'h0100 && f_addr16 < 16'h0180) ||
                     (f_addr16 >= 16'h1000 && f_addr16 < 16'h1800);
 
@@ -336,6 +348,7 @@ module host_port
       reply_index  <= '0;
       status_txn_q <= '0;
       status_code_q <= '0;
+      idle_sent    <= '0;
       for (i = 0; i < 16; i++) begin
         payload[i] <= '0;
         reply[i]   <= '0;
@@ -344,7 +357,7 @@ module host_port
       state <= S_TYPE;
     end else begin
       case (state)
-        S_TYPE: if (take) begin
+        S_TYPE: if (take && usb_rx_data != MSG_IDLE) begin
           msg_type <= usb_rx_data;
           state    <= S_LEN0;
         end
@@ -355,7 +368,8 @@ module host_port
         S_LEN1: if (take) begin
           msg_length[15:8] <= usb_rx_data;
           received         <= '0;
-          state            <= {usb_rx_data, msg_length[7:0]} == 16'd0 ? S_EXEC : S_PAYLOAD;
+          state            <= {usb_rx_data, msg_length[7:0]} == 16'd0 ||
+                              {usb_rx_data, msg_length[7:0]} > LONGEST_PAYLOAD ? S_EXEC : S_PAYLOAD;
         end
         S_PAYLOAD: if (take) begin
           if (received < 16'd16) payload[received[3:0]] <= usb_rx_data;
@@ -371,17 +385,7 @@ module host_port
         end
         S_EXEC: begin
           if (!built) begin
-            reply[0] <= REPLY_EVENT;
-            reply[1] <= 8'd5;
-            reply[2] <= 8'd0;
-            reply[3] <= EVENT_DISCARDED;
-            reply[4] <= msg_type;
-            reply[5] <= msg_length[7:0];
-            reply[6] <= msg_length[15:8];
-            reply[7] <= 8'd0;
-            reply_length <= 5'd8;
-            reply_index  <= '0;
-            state        <= S_REPLY;
+            state <= S_TYPE;
           end else begin
             case (msg_type)
               MSG_REG_WRITE: state <= S_TYPE;
@@ -392,6 +396,16 @@ module host_port
               MSG_READBACK: if (engine_free) state <= S_WAIT_READBACK;
               MSG_TRACE_READ: if (trace_read_ready) state <= S_TRACE;
               MSG_CPU_DISCARD: if (ret_ready) state <= S_TYPE;
+              MSG_SYNC: begin
+                reply[0] <= REPLY_SYNC;
+                reply[1] <= 8'd4;
+                reply[2] <= 8'd0;
+                for (i = 0; i < 4; i++) reply[3 + i] <= payload[i];
+                reply_length <= 5'd7;
+                reply_index  <= '0;
+                idle_sent    <= '0;
+                state        <= S_SYNC_WAIT;
+              end
               default: state <= S_TYPE;
             endcase
           end
@@ -442,6 +456,12 @@ module host_port
         end
         // the answer is one or more trace data messages sent back to back
         S_TRACE: if (trace_msg_valid && fsm_tx_ready && trace_msg_last) state <= S_TYPE;
+        // the run starts once the message being sent and the waiting events are out
+        S_SYNC_WAIT: if (!cpu_owner && !event_waiting) state <= S_SYNC_IDLE;
+        S_SYNC_IDLE: if (fsm_tx_ready) begin
+          idle_sent <= idle_sent + 1'b1;
+          if (idle_sent + 1'b1 == IDLE_RUN) state <= S_REPLY;
+        end
         // the index returns to 0 after the last byte, because reply[14] and reply[15] are
         // never written and synthesis leaves them undefined
         S_REPLY: if (fsm_tx_ready) begin
@@ -456,11 +476,18 @@ module host_port
     end
   end
 
-  // A cpu frame message starts only between replies and then owns the byte
-  // stream to its last byte.
-  assign cpu_start    = !cpu_owner && cpu_tx_valid && !(state inside {S_REPLY, S_TRACE});
+  // to-host stream: a started message owns it to its last byte. Between
+  // messages a reply goes first, then waiting events and cpu frames take
+  // turns, so that neither starves the other.
+  wire between = !cpu_owner && !event_owner &&
+                 !(state inside {S_REPLY, S_TRACE, S_SYNC_IDLE});
+  wire cpu_may = cpu_tx_valid && state != S_SYNC_WAIT;
+
+  assign event_start  = between && event_waiting && (event_first || !cpu_may);
+  assign cpu_start    = between && cpu_may && !event_start;
   assign cpu_active   = cpu_owner || cpu_start;
-  assign fsm_tx_ready = usb_tx_ready && !cpu_active;
+  assign event_active = event_owner || event_start;
+  assign fsm_tx_ready = usb_tx_ready && !cpu_active && !event_active;
   assign cpu_tx_ready = !port_reset && cpu_active && usb_tx_ready;
   assign cpu_restart  = port_reset;
 
@@ -471,10 +498,76 @@ module host_port
     else if (cpu_start) cpu_owner <= 1'b1;
   end
 
+  // discard events wait in a queue of four; the parser never waits for one
+  logic [7:0]  queue_type [4];
+  logic [15:0] queue_length [4];
+  logic [1:0]  queue_head, queue_tail;
+  logic [2:0]  queue_count;
+
+  wire raise = exec && !built;
+  assign event_waiting = queue_count != '0;
+  assign event_done    = !port_reset && event_active && usb_tx_ready && event_index == 3'd7;
+  wire   room = queue_count != 3'd4 || event_done;
+  wire   push = raise && room;
+
+  always_comb begin
+    case (event_index)
+      3'd0:    event_byte = REPLY_EVENT;
+      3'd1:    event_byte = 8'd5;
+      3'd3:    event_byte = EVENT_DISCARDED;
+      3'd4:    event_byte = queue_type[queue_head];
+      3'd5:    event_byte = queue_length[queue_head][7:0];
+      3'd6:    event_byte = queue_length[queue_head][15:8];
+      default: event_byte = 8'd0;
+    endcase
+  end
+
+  // a reset drops the events that have not started, and one raised in the
+  // reset cycle, so that every discarded message is answered or counted here
+  assign events_dropped = port_reset ? queue_count - 3'(event_owner) + 3'(raise)
+                                     : 3'(raise && !room);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+      event_owner <= 1'b0;
+      event_first <= 1'b0;
+      event_index <= '0;
+    end else if (port_reset) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+      event_owner <= 1'b0;
+      event_index <= '0;
+    end else begin
+      if (event_start) event_owner <= 1'b1;
+      if (event_active && usb_tx_ready) event_index <= event_index + 1'b1;
+      if (event_done) begin
+        event_owner <= 1'b0;
+        queue_head  <= queue_head + 1'b1;
+      end
+      if (push) queue_tail <= queue_tail + 1'b1;
+      queue_count <= queue_count + 3'(push) - 3'(event_done);
+      if (cpu_tx_valid && cpu_tx_ready && cpu_tx_last) event_first <= 1'b1;
+      else if (event_start) event_first <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_type[queue_tail]   <= msg_type;
+      queue_length[queue_tail] <= msg_length;
+    end
+  end
+
   assign usb_tx_valid = !port_reset && (cpu_active ? cpu_tx_valid :
-                        (state == S_REPLY || (state == S_TRACE && trace_msg_valid)));
-  assign usb_tx_data  = cpu_active ? cpu_tx_data :
-                        state == S_TRACE ? trace_msg_data : reply[reply_index[3:0]];
+                        event_active || state inside {S_REPLY, S_SYNC_IDLE} ||
+                        (state == S_TRACE && trace_msg_valid));
+  assign usb_tx_data  = cpu_active ? cpu_tx_data : event_active ? event_byte :
+                        state == S_TRACE ? trace_msg_data :
+                        state == S_SYNC_IDLE ? MSG_IDLE : reply[reply_index[3:0]];
 
   // cpu returns and discards
   assign ret_valid      = !port_reset && (state == S_RET_ISSUE ||
@@ -495,7 +588,7 @@ module host_port
   assign trace_read_abort = port_reset;
   assign trace_msg_ready  = state == S_TRACE && !port_reset && fsm_tx_ready;
 
-  assign msg_discarded  = exec && !built;
+  assign msg_discarded  = raise;
 
   logic txn_discard;
   update_engine engine (

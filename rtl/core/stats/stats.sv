@@ -55,7 +55,7 @@ module stats
   always_comb begin
     host_main_addr  = 1'b0;
     host_main_index = '0;
-    if (rd_addr >= 16'h0020 && rd_addr < 16'h0040) begin
+    if (rd_addr >= 16'h0020 && rd_addr <= 16'h0040) begin
       host_main_addr  = 1'b1;
       host_main_index = 9'(rd_addr - 16'h0020);
     end else if (rd_addr >= 16'h0100 && rd_addr < 16'h0180) begin

@@ -39,6 +39,7 @@ module host_tb;
   logic        cnt_rd_valid = 1'b0;
   logic [35:0] cnt_rd_data = '0;
   logic        msg_discarded, commit_applied, commit_refused, txn_discarded, wb_applied;
+  logic [2:0]  events_dropped;
   logic        wb_valid = 1'b0, wb_ready;
   logic [1:0]  wb_table = '0, wb_walkers = '0;
   logic [12:0] wb_addr = '0;
@@ -118,6 +119,7 @@ module host_tb;
   typedef struct {
     byte unsigned kind;
     byte unsigned payload [$];
+    int           idles;
   } message_t;
   message_t     from_device [$];
   byte unsigned tx_bytes [$];
@@ -125,6 +127,7 @@ module host_tb;
 
   // events counted
   int n_discarded = 0, n_applied = 0, n_refused = 0, n_txn_discarded = 0, n_wb_applied = 0;
+  int n_events_dropped = 0, n_events_seen = 0, idle_run = 0;
 
   // lookup unit model
   typedef struct {
@@ -281,6 +284,7 @@ module host_tb;
     end
 
     if (msg_discarded) n_discarded++;
+    n_events_dropped += int'(events_dropped);
     if (commit_applied) n_applied++;
     if (commit_refused) n_refused++;
     if (txn_discarded) n_txn_discarded++;
@@ -353,6 +357,11 @@ module host_tb;
 
   task automatic parse_tx();
     int length;
+    if (tx_bytes.size() == 1 && tx_bytes[0] == 8'h00) begin
+      idle_run++;
+      tx_bytes.delete();
+      return;
+    end
     if (tx_bytes.size() < 3) return;
     length = int'(tx_bytes[1]) | (int'(tx_bytes[2]) << 8);
     if (tx_bytes.size() < 3 + length) return;
@@ -361,6 +370,9 @@ module host_tb;
       m.kind = tx_bytes[0];
       m.payload = {};
       for (int i = 0; i < length; i++) m.payload.push_back(tx_bytes[3 + i]);
+      m.idles = idle_run;
+      idle_run = 0;
+      if (m.kind == 8'hC0) n_events_seen++;
       from_device.push_back(m);
       tx_bytes.delete();
     end
@@ -710,6 +722,212 @@ module host_tb;
     $display("cpu messages: %0d errors", errors);
   endtask
 
+
+  // alignment: idle bytes, header-only discards, the event slot and sync
+  task automatic expect_event(byte unsigned kind, int length, string what);
+    message_t m;
+    receive(m, what);
+    if (m.kind != 8'hC0 || m.payload.size() != 5 || m.payload[0] != 8'd1 || m.payload[1] != kind ||
+        {m.payload[3], m.payload[2]} != 16'(length) || m.payload[4] != 8'd0)
+      fail($sformatf("%s: reply 0x%02h of %0d bytes, expected the event for 0x%02h of %0d bytes",
+                     what, m.kind, m.payload.size(), kind, length));
+  endtask
+
+  task automatic expect_read(byte unsigned tag, string what);
+    message_t m;
+    receive(m, what);
+    if (m.kind != 8'h81 || m.payload.size() != 5 || m.payload[0] != tag ||
+        le32(m.payload, 1) != 32'h4E50_0100)
+      fail($sformatf("%s: reply 0x%02h of %0d bytes", what, m.kind, m.payload.size()));
+  endtask
+
+  task automatic send_sync(logic [31:0] tag, int idles = 1534);
+    repeat (idles) to_device.push_back(8'h00);
+    send(8'h03, '{tag[7:0], tag[15:8], tag[23:16], tag[31:24]});
+  endtask
+
+  task automatic expect_sync(logic [31:0] tag, string what);
+    message_t m;
+    receive(m, what, 2000000);
+    if (m.kind != 8'h83 || m.payload.size() != 4 || le32(m.payload, 0) != tag)
+      fail($sformatf("%s: reply 0x%02h of %0d bytes, expected the sync reply", what, m.kind,
+                     m.payload.size()));
+    else if (m.idles != 32776)
+      fail($sformatf("%s: %0d idle bytes before the sync reply", what, m.idles));
+  endtask
+
+  // a cpu frame message of the given length, one byte offered every pace cycles
+  task automatic cpu_frame(int frame_bytes, int pace, byte unsigned mark);
+    int total = 13 + frame_bytes;
+    for (int i = 0; i < total; i++) begin
+      repeat (pace - 1) @(negedge clk);
+      cpu_tx_valid = 1'b1;
+      cpu_tx_data  = i == 0 ? 8'hA0 : i == 1 ? 8'(total - 3) : i == 2 ? 8'((total - 3) >> 8) :
+                     i == 3 ? mark : 8'(i);
+      cpu_tx_last  = i == total - 1;
+      do @(posedge clk); while (!cpu_tx_ready);
+      @(negedge clk);
+      cpu_tx_valid = 1'b0;
+      cpu_tx_last  = 1'b0;
+    end
+  endtask
+
+  task automatic alignment();
+    message_t m;
+    int discarded = n_discarded, seen = n_events_seen, dropped = n_events_dropped;
+    logic [31:0] tag;
+    byte unsigned none [$];
+
+    // idle bytes before, between and after messages are ignored
+    repeat (5) to_device.push_back(8'h00);
+    send(8'h02, '{8'h00, 8'h00, 8'h31});
+    to_device.push_back(8'h00);
+    send(8'h02, '{8'h00, 8'h00, 8'h32});
+    repeat (3) to_device.push_back(8'h00);
+    expect_read(8'h31, "read after idle bytes");
+    expect_read(8'h32, "read between idle bytes");
+    wait_sent();
+    quiet(20);
+    if (n_discarded != discarded) fail("idle bytes counted as discarded messages");
+
+    // over-long lengths drop only the header, and the next byte is a type byte
+    header_only(8'h20, 1532, "CPU return of a 1,523-byte frame");
+    header_only(8'h01, 1532, "register write of 1,532 bytes");
+    header_only(8'h55, 16'hFFFF, "unknown type of 65,535 bytes");
+    header_only(8'h03, 16'h0600, "sync of 1,536 bytes");
+    bad_message(8'h03, 3, "sync of 3 bytes");
+    bad_message(8'h03, 5, "sync of 5 bytes");
+
+    // a flood of discards with the to-host side stalled: the parser goes on,
+    // four events wait and the rest are dropped and counted
+    begin
+      int saved = tx_ready_percent;
+      int flood_discarded = n_discarded, flood_dropped = n_events_dropped;
+      tx_ready_percent = 0;
+      quiet(4);
+      for (int k = 0; k < 40; k++) send(8'h55, none, 16'hF000 + k);
+      wait_sent(1000);
+      quiet(20);
+      if (from_device.size() != 0 || tx_bytes.size() != 0)
+        fail("event flood: bytes sent with the to-host side stalled");
+      tx_ready_percent = saved;
+      for (int k = 0; k < 4; k++) expect_event(8'h55, 16'hF000 + k, "event flood");
+      quiet(200);
+      if (from_device.size() != 0) fail($sformatf("event flood: %0d more messages",
+                                                  from_device.size()));
+      if (n_discarded - flood_discarded != 40 || n_events_dropped - flood_dropped != 36)
+        fail($sformatf("event flood: %0d discarded, %0d events dropped, expected 40 and 36",
+                       n_discarded - flood_discarded, n_events_dropped - flood_dropped));
+    end
+
+    // sync on an aligned port
+    tag = 32'hC0DE_0001;
+    send_sync(tag);
+    expect_sync(tag, "sync");
+    check_reg(16'h0000, 32'h4E50_0100, "id after a sync");
+
+    // a cpu frame message in progress is completed before the run, and the
+    // next one waits for the sync reply
+    tag = 32'h5EED_0002;
+    fork
+      begin
+        cpu_frame(600, 5, 8'h01);
+        cpu_frame(64, 1, 8'h02);
+      end
+      begin
+        wait (tx_bytes.size() > 20);
+        send_sync(tag, 16);
+      end
+    join
+    receive(m, "first CPU frame around a sync");
+    if (m.kind != 8'hA0 || m.payload.size() != 610 || m.payload[0] != 8'h01)
+      fail($sformatf("first CPU frame around a sync: 0x%02h of %0d bytes", m.kind,
+                     m.payload.size()));
+    expect_sync(tag, "sync during a CPU frame");
+    receive(m, "second CPU frame around a sync");
+    if (m.kind != 8'hA0 || m.payload.size() != 74 || m.payload[0] != 8'h02 || m.idles != 0)
+      fail($sformatf("second CPU frame around a sync: 0x%02h of %0d bytes", m.kind,
+                     m.payload.size()));
+
+    // a waiting event goes out before the run
+    begin
+      int saved = tx_ready_percent;
+      tx_ready_percent = 0;
+      send(8'h66, '{8'h01, 8'h02});
+      tag = 32'h0000_0003;
+      send_sync(tag, 0);
+      wait_sent();
+      quiet(20);
+      tx_ready_percent = saved;
+      expect_event(8'h66, 2, "event waiting at a sync");
+      expect_sync(tag, "sync behind an event");
+    end
+
+    // a trace answer is sent whole before the run
+    tag = 32'h7ACE_0004;
+    send(8'h30, '{8'h10, 8'h00, 8'h00, 8'h00, 8'd3, 8'h00});
+    send_sync(tag, 0);
+    receive(m, "trace answer before a sync");
+    if (m.kind != 8'hB0 || m.payload.size() != 4 + 3 * 32)
+      fail($sformatf("trace answer before a sync: 0x%02h of %0d bytes", m.kind, m.payload.size()));
+    expect_sync(tag, "sync after a trace read");
+
+    // misaligned by a lost byte: a register write whose length byte is lost,
+    // then orphan table writes; the sync restores alignment
+    begin
+      byte unsigned stream [$] = '{8'h01, 8'h00, 8'h11, 8'h00, 8'hBC, 8'h0A, 8'h00, 8'h00};
+      for (int k = 0; k < 6; k++) begin
+        stream.push_back(8'h11); stream.push_back(8'd11); stream.push_back(8'h00);
+        stream.push_back(8'h01); stream.push_back(8'(7 * k)); stream.push_back(8'h00);
+        for (int b = 0; b < 8; b++) stream.push_back(8'(8'hA0 + 16 * k + b));
+      end
+      foreach (stream[i]) to_device.push_back(stream[i]);
+      tag = 32'hA11C_0005;
+      send_sync(tag);
+      while (1) begin
+        receive(m, "misaligned stream", 2000000);
+        if (m.kind == 8'h83 || m.kind == 8'h00) break;
+      end
+      if (m.kind != 8'h83 || le32(m.payload, 0) != tag || m.idles != 32776)
+        fail($sformatf("sync after a lost byte: reply 0x%02h, %0d idle bytes", m.kind, m.idles));
+      check_reg(16'h0000, 32'h4E50_0100, "id after a sync that restored alignment");
+      check_reg(16'h0011, 32'h0000_0ABC, "trace rule untouched by the misaligned bytes");
+    end
+
+    // a usb reset in the run cuts the sync, and a new one is answered
+    tag = 32'h0BAD_0006;
+    send_sync(tag, 0);
+    wait (idle_run > 1000);
+    usb_reset(8);
+    quiet(50);
+    if (from_device.size() != 0) fail("sync reply after a usb reset in its run");
+    idle_run = 0;
+    tag = 32'h600D_0007;
+    send_sync(tag, 0);
+    expect_sync(tag, "sync after a usb reset in the run");
+
+    // every discarded message was answered by an event or counted as dropped
+    quiet(100);
+    if (n_discarded - discarded != n_events_seen - seen + n_events_dropped - dropped)
+      fail($sformatf("%0d messages discarded, %0d events sent, %0d dropped",
+                     n_discarded - discarded, n_events_seen - seen, n_events_dropped - dropped));
+    $display("alignment: %0d discarded, %0d events sent, %0d dropped, %0d errors",
+             n_discarded - discarded, n_events_seen - seen, n_events_dropped - dropped, errors);
+  endtask
+
+  task automatic header_only(byte unsigned kind, int length, string what);
+    byte unsigned none [$];
+    int discarded = n_discarded;
+    send(kind, none, length);
+    to_device.push_back(8'h00);
+    send(8'h02, '{8'h00, 8'h00, 8'h44});
+    expect_event(kind, length, what);
+    expect_read(8'h44, {what, ", then a read"});
+    if (n_discarded != discarded + 1)
+      fail($sformatf("%s: %0d messages counted as discarded, expected 1", what,
+                     n_discarded - discarded));
+  endtask
+
   function automatic bit same(write_t a, write_t b);
     return a.table_ == b.table_ && a.addr == b.addr && a.word == b.word && a.walkers == b.walkers;
   endfunction
@@ -750,7 +968,7 @@ module host_tb;
     check_reg(16'h0014, trace_index, "trace write index");
     check_reg(16'h0015, 32'd20, "trace ring size");
     begin
-      logic [15:0] unused [$] = '{16'h0003, 16'h000D, 16'h000F, 16'h0016, 16'h001F, 16'h0040,
+      logic [15:0] unused [$] = '{16'h0003, 16'h000D, 16'h000F, 16'h0016, 16'h001F, 16'h0041,
                                   16'h00FF, 16'h0800};
       foreach (unused[i]) check_reg(unused[i], 32'd0, "unused or write-only address");
     end
@@ -828,8 +1046,8 @@ module host_tb;
     for (int n = 0; n < 40; n++) begin
       logic [15:0] address;
       case (n % 3)
-        0: address = 16'(16'h0020 + $urandom_range(28));
-        1: address = 16'(16'h0100 + 32 * $urandom_range(3) + $urandom_range(13));
+        0: address = 16'(16'h0020 + $urandom_range(32));
+        1: address = 16'(16'h0100 + 32 * $urandom_range(3) + $urandom_range(14));
         default: address = 16'(16'h1000 + $urandom_range(2047));
       endcase
       reg_read(address, data);
@@ -852,7 +1070,7 @@ module host_tb;
     bad_message(8'hE0, 300, "unknown type of 300 bytes");
     bad_message(8'h10, 40, "begin of 40 bytes");
     bad_message(8'h20, 9, "CPU return without a frame");
-    bad_message(8'h20, 9 + 1523, "CPU return of a 1,523-byte frame");
+    bad_message(8'hE0, 1531, "unknown type of 1,531 bytes");
     bad_message(8'h21, 9, "CPU discard of 9 bytes");
     cpu_messages();
     bad_message(8'h30, 5, "trace read of 5 bytes");
@@ -877,6 +1095,8 @@ module host_tb;
       check_reg(16'h0000, 32'h4E50_0100, "id after a trace read");
     end
     $display("discarded messages: %0d errors", errors);
+
+    alignment();
 
     // transactions applied
     gen_before = gen;

@@ -2,7 +2,8 @@
 # usage: run.sh [--build | --no-build] [seed] [plusargs]
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/unitbench/host
+build=${HOST_BUILD:-$root/build/unitbench/host}
+host_port=${HOST_PORT_SV:-rtl/core/host/host_port.sv}
 mode=all
 case "$1" in
   --build) mode=build; shift ;;
@@ -19,7 +20,7 @@ if [ $mode != run ]; then
   verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module host_tb \
     -Mdir "$build/obj" -o host_tb \
     rtl/core/np_pkg.sv rtl/core/ecc_secded.sv rtl/tech/behav/tw_ram_sdp.sv \
-    rtl/core/host/update_engine.sv rtl/core/host/host_port.sv \
+    rtl/core/host/update_engine.sv "$host_port" \
     tests/unit/host/host_tb.sv > "$build/verilate.log" 2>&1 \
     || { tail -30 "$build/verilate.log"; exit 1; }
 fi

@@ -114,8 +114,9 @@ module tb_mac;
     return f;
   endfunction
 
-  // receive line
+  // receive line; the in-band status nibble is sent on both edges
   bit link = 1;
+  logic [3:0] status = 4'hD;
   bit rx_window;
 
   bit rx_release;
@@ -133,7 +134,7 @@ module tb_mac;
   endtask
 
   task automatic rx_idle(int cycles);
-    repeat (cycles) rx_cycle(link ? 8'hDD : 8'h00, 1'b0, 1'b0);
+    repeat (cycles) rx_cycle(link ? {status, status} : 8'h00, 1'b0, 1'b0);
   endtask
 
   // sends one frame with preamble and a 12-byte gap; good frames are expected
@@ -481,6 +482,47 @@ module tb_mac;
     expected = '{4, 1, 2, 2, 1, 0, 1, 0};
     check_events("receive errors", expected, start_count);
 
+    // in-band speed and duplex: anything but 1000 Mb/s full duplex is link
+    // down, and each change into such a state raises one event 7
+    $display("%0t phase: in-band speed and duplex", $realtime);
+    start_count = event_count;
+    delivered = rx_delivered;
+    status = 4'hB;
+    rx_idle(40);
+    wait_core(4);
+    if (rx_link_up) fail("rx_link_up high with the PHY at 100 Mb/s");
+    rx_send(make_frame(64), 0);
+    status = 4'hD;
+    rx_idle(40);
+    wait_core(4);
+    if (!rx_link_up) fail("rx_link_up low after the PHY returned to 1000 Mb/s full duplex");
+    rx_send(make_frame(64), 1);
+    f = make_frame(64);
+    repeat (7) rx_cycle(8'h55, 1'b1, 1'b0);
+    rx_cycle(8'hD5, 1'b1, 1'b0);
+    foreach (f.data[i]) rx_cycle(f.data[i], 1'b1, 1'b0);
+    status = 4'h5;
+    rx_idle(40);
+    wait_core(4);
+    if (rx_link_up) fail("rx_link_up high with the PHY at half duplex");
+    status = 4'h9;
+    rx_idle(20);
+    status = 4'h0;
+    rx_idle(20);
+    status = 4'h9;
+    rx_idle(40);
+    wait_core(4);
+    if (rx_link_up) fail("rx_link_up high with the PHY at 10 Mb/s");
+    status = 4'hD;
+    rx_idle(40);
+    rx_send(make_frame(64), 1);
+    drain();
+    check_taken("in-band speed and duplex");
+    expected = '{2, 0, 0, 0, 2, 0, 0, 3};
+    check_events("in-band speed and duplex", expected, start_count);
+    if (rx_delivered - delivered != 2) fail($sformatf("in-band speed and duplex: %0d of 2 frames delivered",
+                                                      rx_delivered - delivered));
+
     // overflow while the core stops reading
     $display("%0t phase: overflow", $realtime);
     start_count = event_count;
@@ -592,9 +634,9 @@ module tb_mac;
 
     $display("rx: %0d delivered, %0d lost in flushes; tx: %0d sent, %0d lost in flushes, %0d cut",
              rx_delivered, rx_lost_maybe, tx_sent, tx_lost_maybe, tx_aborted);
-    $display("events: good %0d fcs %0d runt %0d oversize %0d cut %0d overflow %0d rx_er %0d",
+    $display("events: good %0d fcs %0d runt %0d oversize %0d cut %0d overflow %0d rx_er %0d speed or duplex %0d",
              event_count[0], event_count[1], event_count[2], event_count[3], event_count[4],
-             event_count[5], event_count[6]);
+             event_count[5], event_count[6], event_count[7]);
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
     $display("PASS");
     $finish;

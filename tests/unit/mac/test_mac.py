@@ -95,3 +95,29 @@ def test_mac_port_good_events_catch_flushed_frames(tmp_path):
                     os.path.join(HERE, "tb_mac.sv")], check=True, capture_output=True)
     code, output = run(str(tmp_path / "obj" / "Vtb_mac"), "+ppm=100")
     assert code != 0 and "receive reset:" in output and "good frame events for" in output, output
+
+
+def planted_binary(tmp_path, name, old, new):
+    source = os.path.join(ROOT, "rtl", "mac")
+    planted = tmp_path / "rtl"
+    planted.mkdir()
+    for file in os.listdir(source):
+        text = open(os.path.join(source, file)).read()
+        if file == name:
+            assert text.count(old) == 1
+            text = text.replace(old, new)
+        (planted / file).write_text(text)
+    tech = [os.path.join(ROOT, "rtl", "tech", "behav", file) for file in ("tw_ram_2c.sv", "tw_sync.sv")]
+    subprocess.run(["verilator", "--binary", "--timing", "--timescale", "1ps/1fs", "-Wno-fatal",
+                    "-Wno-lint", "-Wno-style", "--top-module", "tb_mac", "--Mdir", str(tmp_path / "obj"),
+                    "-o", "Vtb_mac", "-CFLAGS", "-O0", *tech, *sorted(map(str, planted.iterdir())),
+                    os.path.join(HERE, "tb_mac.sv")], check=True, capture_output=True)
+    return str(tmp_path / "obj" / "Vtb_mac")
+
+
+def test_mac_port_catches_unchecked_speed(tmp_path):
+    # the link bit alone, as before, lets a 100 Mb/s PHY keep the link up
+    binary = planted_binary(tmp_path, "mac_rx.sv", "wire status_ok = data[0] && data[2:1] == 2'b10 && data[3];",
+                            "wire status_ok = data[0];")
+    code, output = run(binary, "+ppm=100")
+    assert code != 0 and "rx_link_up high with the PHY at 100 Mb/s" in output, output

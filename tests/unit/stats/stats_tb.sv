@@ -3,9 +3,9 @@
 module stats_tb;
   import np_pkg::*;
 
-  // the core's configuration: 29 global sources, then 14 per port
-  localparam int GLOBALS  = 29;
-  localparam int PER_PORT = 14;
+  // the core's configuration: 33 global sources, then 15 per port
+  localparam int GLOBALS  = 33;
+  localparam int PER_PORT = 15;
   localparam int SOURCES  = GLOBALS + PORTS * PER_PORT;
   localparam longint WRAP = 64'h10_0000_0000;
 
@@ -98,7 +98,7 @@ module stats_tb;
   endfunction
 
   function automatic int main_slot(logic [15:0] address);
-    if (address >= 16'h0020 && address < 16'h0040) return int'(address) - 'h20;
+    if (address >= 16'h0020 && address <= 16'h0040) return int'(address) - 'h20;
     if (address >= 16'h0100 && address < 16'h0180) return int'(address) - 'h100 + 64;
     return -1;
   endfunction
@@ -200,7 +200,7 @@ module stats_tb;
     int first = errors;
     traffic = 0;
     repeat (4 * SOURCES) @(posedge clk);
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i <= 32; i++) begin
       // a planted wrong expectation on the CPU-queue drop counter
       longint expected = main_model[i] + (plant == 1 && i == 3 ? 1 : 0);
       host_read(main_address(i), value);
@@ -245,7 +245,7 @@ module stats_tb;
       if (pick < 4) address = main_address(int'(INDEX[$urandom_range(SOURCES - 1)]));
       else if (pick < 9) address = 16'(16'h1000 + (pick == 8 ? $urandom_range(7) :
                                                    $urandom_range(RULES - 1)));
-      else address = main_address($urandom_range(31));
+      else address = main_address($urandom_range(32));
       host_read(address, value);
       repeat ($urandom_range(3)) @(posedge clk);
     end

@@ -26,14 +26,18 @@ Trace record).
 Every message class has `TYPE`, its fields in payload order and `encode()`. `framing.decode(data)`
 takes one whole message. `Decoder(direction, strict=False).feed(chunk)` takes chunks of any size
 and returns the whole messages seen so far. `direction` is `"to_host"`, `"to_device"` or `None`.
-A message with an unknown type or an impossible length is skipped with its payload and returned
-as `Discarded(type, payload, reason)`, as the device does. With `strict=True` the decoder raises
-`FramingError` instead.
+The decoder reads a stream as the device does. An idle byte (0x00) where a type byte is due is
+skipped and counted in `Decoder.idle`. A message with an unknown type or an impossible length is
+returned as `Discarded(type, payload, reason, length, header_only)`. Its payload is skipped with
+it when the length is at most the longest payload of the direction (`LONGEST_TO_DEVICE`, 1,531,
+or `LONGEST_TO_HOST`, 32,772), and otherwise only its three header bytes are, with
+`header_only` set. With `strict=True` the decoder raises `FramingError` instead.
 
 | Type | Class | Fields |
 |---|---|---|
 | 0x01 | `RegisterWrite` | address, data |
 | 0x02 | `RegisterRead` | address, tag |
+| 0x03 | `Sync` | tag |
 | 0x10 | `Begin` | transaction |
 | 0x11 | `TableWrite` | table, address, data |
 | 0x12 | `Commit` | transaction, count |
@@ -43,6 +47,7 @@ as `Discarded(type, payload, reason)`, as the device does. With `strict=True` th
 | 0x21 | `CpuDiscard` | tag |
 | 0x30 | `TraceRead` | first, count |
 | 0x81 | `RegisterData` | tag, data |
+| 0x83 | `SyncReply` | tag |
 | 0x90 | `CommitStatus` | transaction, status, generation |
 | 0x94 | `TableData` | tag, data, check, status (`codeword` property) |
 | 0xA0 | `CpuFrame` | tag, rule, frame |
@@ -87,8 +92,11 @@ callback calls `Host.feed(data)`. Every call that expects an answer raises `Devi
 | `receive_cpu(timeout=None)` | next CPU frame as `(CpuTag, rule, frame)`, or `None` |
 | `return_frame(tag, port, frame)`, `discard_frame(tag)` | CPU return and discard |
 | `read_trace(first, count)`, `read_capture()` | trace readout as `TraceRecord` lists |
+| `sync(tag=None, timeout=None)` | restores alignment in both directions: 1,534 idle bytes and a sync with a fresh tag, then reads until the sync reply with that tag; returns the tag |
 
-Events and discarded messages collect in `Host.events` and `Host.discarded`.
+Events and discarded messages collect in `Host.events` and `Host.discarded`, and the tags of sync
+replies in `Host.sync_replies`. Messages decoded before a sync reply stay in their queues,
+although bytes read out of alignment can form one.
 
 ## Updates
 

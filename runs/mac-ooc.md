@@ -68,6 +68,35 @@ No EBR output starts a worst path any more. The transmit clock is now limited by
 
 The receive clock has no path of this kind. Its FIFO write port is registered and its read side runs on `core_clk`, where the worst path (read pointer, `rx_avail` and the next-address adder into the receive block's read address, 6.2 to 6.4 ns) has more than twice the margin needed. The rx_clk worst paths are fabric logic, with routing 3.3 to 3.7 ns of 5.2 to 5.6 ns: the receive MAC's byte index through the row compare carry chain into the enables of the bridge's frame state (seeds 1 and 3), and the commit pointer through the free-row adder into `room_empty` (seed 2). Its spread over the seeds (179 to 192 MHz here, 157 to 184 MHz over runs 6 to 11) is placement. Taking a registered first-byte flag from the receive MAC would remove the index compare from the first of these paths, and it was not tried.
 
+## Run 13: in-band speed and duplex check
+
+The receive MAC now takes the link as up only for an in-band status of 0xD (link, 1000 Mb/s, full duplex) and raises receive event 7 when the status changes to a wrong speed or duplex. Its first form put the event beside the frame reports at the queue's write enable. The same flow on seeds 1 to 3 then missed on seed 1 (MHz):
+
+| RTL | Seed | rx_clk | tx_clk | core_clk | Result |
+|---|---|---|---|---|---|
+| 426f271, before the check | 1 | 175.0 | 193.2 | 139.8 | pass |
+| 426f271, before the check | 2 | 178.1 | 177.3 | 151.2 | pass |
+| 426f271, before the check | 3 | 188.4 | 181.7 | 142.1 | pass |
+| check, event at the write enable | 1 | 170.4 | 166.1 | 156.3 | fail, tx |
+| check, event at the write enable | 2 | 168.2 | 172.4 | 150.9 | pass |
+| check, event at the write enable | 3 | 177.3 | 188.3 | 148.4 | pass |
+| events registered before the queue | 1 | 177.2 | 174.4 | 153.4 | pass |
+| events registered before the queue | 2 | 167.1 | 187.9 | 154.5 | pass |
+| events registered before the queue | 3 | 164.7 | 183.5 | 145.1 | fail, rx |
+| first-byte flag from the MAC | 1 | 173.7 | 177.9 | 133.1 | pass |
+| first-byte flag from the MAC | 2 | 193.5 | 176.8 | 137.8 | pass |
+| first-byte flag from the MAC | 3 | 189.1 | 189.4 | 135.5 | pass |
+
+The rows of 426f271 were made from that commit's `rtl/mac` and ECP5 wrappers exported to a scratch folder, with the same yosys and nextpnr commands and without the `bram_pins.py` step. The seed 1 miss of the first form was on the unchanged transmit MAC, and its receive worst path ran through the new write enable of the event queue into the queue's distributed RAM. Registering each event for one cycle before the queue took it off that path. The seed 3 miss that followed was the receive path named under run 12, the byte index through the zero compare into the enables of the bridge's frame state, at 164.7 MHz. The receive MAC now registers `byte_first` (`count == 0`) beside `byte_index`, and the bridge uses it in place of the 11-bit compare. With both changes all three seeds pass:
+
+```
+Info: Max frequency for clock   'tx_clk': 177.87 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'core_clk': 133.12 MHz (PASS at 67.00 MHz)
+Info: Max frequency for clock   'rx_clk': 173.70 MHz (PASS at 167.00 MHz)
+```
+
+The receive clock is now limited by the commit pointer through the free-row adder into `room_empty` (seeds 1 and 2) and by the byte index into the enables of the assembly register (seed 3). yosys reports 696 LUT4, 58 CCU2C, 1 TRELLIS_DPR16X4 and 954 flip-flops, against 690 LUT4 and 946 flip-flops for 426f271 in the same flow. The MAC unit testbench passes on the final RTL at both clock offsets. Hold was not checked, and the top level was not placed and routed with this change.
+
 ## Checks of the hand-placed blocks
 
 No simulation model of DP16KD is installed: the yosys ECP5 cell library declares it as a blackbox. `tests/unit/mac/dp16kd_model.sv` therefore models the 512 x 36 mode from the yosys mapping and the documented output register, and is read as a blackbox for synthesis. `tb_ram_outreg` writes all 512 rows and makes 4,000 reads with idle cycles between them, and checks every row in the second cycle after its read and while it is held. It passes on the behavioral wrapper and on the ECP5 wrapper with the model. It fails with `+plant` (one bit of one expected row flipped), and fails on the behavioral wrapper built with `OUTREG = 0`. `bram_pins.py` synthesizes the ECP5 wrapper both ways at 144 and 72 bits and compares the data and address pins of every block. It passes, and fails with DOA0 and DOA1 swapped in a copy of the wrapper. The MAC unit testbench also passes with the ECP5 wrapper and the model in place of the behavioral wrapper (both clock offsets, Verilator).

@@ -50,9 +50,9 @@ takes.
 
 | Model | Behaviour |
 |---|---|
-| receive PHY | RGMII with the clock delay inside the PHY, so every data change lies midway between two RXC edges; 125 MHz with its own offset, moving linearly between two values within ±100 ppm; preamble of seven 0x55 and the SFD; frames as given, with their FCS; at least 12 byte times of gap; in-band status 0xD (link, 1000 Mb/s, full duplex) between frames, 0x0 while the link is down; link loss and clock stop on command, at once or 30 bytes into the next frame |
+| receive PHY | RGMII with the clock delay inside the PHY, so every data change lies midway between two RXC edges; 125 MHz with its own offset, moving linearly between two values within ±100 ppm; preamble of seven 0x55 and the SFD; frames as given, with their FCS; at least 12 byte times of gap; in-band status between frames 0xD (link, 1000 Mb/s, full duplex) or the nibble set by `inband`, on both edges, and 0x0 while the link is down; frames are sent at gigabit timing whatever the nibble, and a frame is `cut` in rx.txt when the first byte after it is a status other than 0xD, as the MAC then cuts it; link loss and clock stop on command, at once or 30 bytes into the next frame |
 | transmit monitor | samples TXD and TX_CTL on both TXC edges, checks seven 0x55, the SFD, TX_ER never set, the FCS and a gap of at least 12 byte times, and writes every frame with its port and start time |
-| USB chip | synchronous 245 FIFO mode at 60 MHz (offset on command): RXF#, TXE# and D change 5 ns after CLKOUT rises; a byte is read on a rising edge with RD# and OE# low while RXF# is low, and written with WR# low while TXE# is low; D is driven only while OE# is low; random stalls of RXF# and TXE# on command; reports RD# without OE#, a read of an empty FIFO and both sides driving the bus |
+| USB chip | synchronous 245 FIFO mode at 60 MHz (offset on command): RXF#, TXE# and D change 5 ns after CLKOUT rises; a byte is read on a rising edge with RD# and OE# low while RXF# is low, and written with WR# low while TXE# is low; D is driven only while OE# is low; random stalls of RXF# and TXE# on command; one byte lost in either direction on command; reports RD# without OE#, a read of an empty FIFO and both sides driving the bus |
 | SDRAM | `sdram_model` of the SDRAM unit tests (256 Mbit x32, CAS latency 3, burst of eight), which checks every command timing, setup and hold at its pins, the initialization sequence and the refresh interval; the board adds 4.5 ns of clock-to-pad and 0.5 ns of trace to every FPGA output, the clock pin included, and 0.5 ns to the read data; any timing fault of the model, bus contention at either end or a lost clock edge ends the run with an error; `+sdram_report=FILE` writes its refresh figures at the end of the run and `+sdram_dump=FILE +sdram_dump_words=N` its memory from word 0 (record r of the trace ring is words 8r to 8r + 7) |
 | dispatch probe | every packet taken by the dispatcher: time, ingress port, length, domain, sequence, head cell, path, egress port, rule, error, no match, generation, engine results, parse flags |
 | answer probe | the tag of every host return or discard as the reorder takes it |
@@ -62,7 +62,7 @@ takes.
 |---|---|---|
 | `reset`, `resetin` | core ports | core reset released, asserted |
 | `rx`, `rxend` | core ports | first and last beat taken from a receive bridge: port, with `rx` the length and the first beat, with `rxend` a hash of the frame (each 16-byte beat folded to 64 bits and xored into the hash rotated left by one) |
-| `rxe` | core ports | receive event of a MAC: port, code |
+| `rxe` | core ports | receive event of a MAC: port, code (7 for a change of the in-band status to a wrong speed or duplex) |
 | `txs` | core ports | change of a transmit port's state: port, link up, in reset |
 | `usbi`, `usbo` | core ports | byte accepted from, taken by the USB bridge |
 | `usbr` | host port | host port in reset (USB domain or its own reset) |
@@ -90,6 +90,9 @@ in picoseconds.
 | `link P 0/1`, `clock P 0/1` | link down or up, receive clock stopped or running |
 | `cut P link/clock` | loses the link or the clock 30 bytes into the next frame of port P |
 | `usbgap R W` | chance per cycle of a stall of RXF# (R) or TXE# (W) |
+| `usbdrop todevice N` | the chip lets the device read N more bytes, counted from the command and including those already queued, and then loses the next one, which the FPGA never sees |
+| `usbdrop tohost N` | the chip keeps the next N bytes that the device writes and loses the one after them, which the device sees taken; one loss waits in each direction, and a later command replaces it |
+| `inband P NIBBLE` | port P sends NIBBLE (0 to 15, decimal or 0x hex) as its in-band status while its link is up, from the next status byte on |
 | `arm frame P POINT` | port P starts no frame once reset point POINT enters reset, cuts the frame then on the wire, and starts its next frame in the first cycle after the point's release; an error if the port has no frame then |
 | `arm usb POINT` | the bytes sent after the command wait in the chip, and RXF# falls for them in the first cycle after reset point POINT releases; an error if there are none |
 | `status` | frames queued and frames transmitted per port, chip buffer, errors, core cycles, frame-store cells free and in flight |
@@ -99,7 +102,8 @@ in picoseconds.
 high between the two times, so the trace FIFO fills at line rate. events.txt kinds 20 to 23 are
 the trace unit's inputs: 20 the record FIFO's ready (a = level), 21 the trace control register
 (a = value), 22 a packet outcome and 23 a fault handed to the unit, each with b = the unit's
-cycle count.
+cycle count. Kind 44 is a byte lost by `usbdrop`, with a = 0 toward the host or 1 toward the
+device and b = the byte.
 
 Reset points are the eight domain resets (0 to 3 receive, 4 transmit, 5 core, 6 memory, 7 USB,
 as in the domain reset register), the write sides of the four receive bridges (8 to 11), the
@@ -125,7 +129,9 @@ walker copy `index mod 2`. Path, egress port, rule, error and no-match flags, en
 domain, sequence number, parse flags and length must match, and the generation must never
 decrease, so a packet sees the old or the new tables and the switch happens once in ingress
 order. After the run the frame store must hold every cell but the spares of ingress, and every
-global, port and rule counter read over the host port must equal the model's count.
+global, port and rule counter read over the host port must equal the model's count. A case that
+changes a link sets the loss-of-link events (`Bench.expected_link_loss`) and the changes to a wrong
+speed or duplex (`Bench.expected_wrong_mode`) that it expects on each port.
 
 What happens to each packet after the lookup is decided by the model's reorder run cycle by
 cycle (`npmodel.order.CycleReorder`), once for each core reset epoch. It is given the cycles at
