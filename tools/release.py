@@ -268,7 +268,8 @@ def parse_sim_equiv(text, since):
         problems.append(f"{differ} of {recordings} recordings not equivalent")
     figures.update(recordings=recordings, cycles=cycles, not_equivalent=differ, replay_s=int(match.group(4)))
     figures["summary"] = (f"{' and '.join(passed)}; {recordings} recordings, {number(cycles)} cycles, "
-                          f"{differ} not equivalent")
+                          f"{differ} not equivalent; the full ring wrap and the planted trace "
+                          f"copies not recorded")
     return figures, problems
 
 
@@ -357,14 +358,17 @@ class Target:
 # down on a loaded machine. sim-equiv and its netlist are the longest chain after it.
 # The three simulations on the core netlist run with it assumed up to date (make -o), since
 # each would otherwise rewrite the probe and overlay files that the others are reading.
-# sim-equiv leaves out test_planted_fault_caught, which sim-long runs, because both would
-# rewrite build/trace/planted_top at once. The equivalence bench records no simulator built
-# from a planted copy anyway.
+# sim-equiv leaves out test_planted_fault_caught, which sim-long runs, since the equivalence
+# bench records no simulator built from a planted copy. It also leaves out the full ring wrap
+# (about 9 million cycles), whose replay on the mapped netlist alone would take two hours or
+# more; sim-long runs it, and the summary names it as not replayed.
+EQUIV_EXCLUDED = "EQUIV_CASES=not test_planted_fault_caught and not test_full_ring_wrap"
+
 PLAN = [
     Target("model", ["model"], 3, parse_model, alone=True),
     Target("netlist", ["-j2", "netlist"], 2, parse_netlist),
     Target("synth", ["synth"], 1, parse_synth),
-    Target("sim-equiv", ["-o", "netlist-mapped", "sim-equiv", "EQUIV_CASES=not test_planted_fault_caught"],
+    Target("sim-equiv", ["-o", "netlist-mapped", "sim-equiv", EQUIV_EXCLUDED],
            3, parse_sim_equiv, needs=("netlist",)),
     Target("pnr", ["-j4", "pnr"], 4, parse_pnr, needs=("synth",)),
     Target("sim-long", ["sim-long"], 1, parse_sim_long),

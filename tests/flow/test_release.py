@@ -65,7 +65,7 @@ def test_clean_run_passes(tmp_path):
     assert targets["sim-long"]["figures"]["mission"]["delivered"] == 80000
     assert targets["bitstream"]["figures"]["bytes"] == 1285737
     assert targets["model"]["figures"]["models"]["order_pipeline"]["states"] == 3603964
-    assert "EQUIV_CASES=not test_planted_fault_caught" in (folder / targets["sim-equiv"]["log"]).read_text()
+    assert "EQUIV_CASES=not test_planted_fault_caught and not test_full_ring_wrap" in (folder / targets["sim-equiv"]["log"]).read_text()
     summary = (folder / "build" / "release" / "summary.md").read_text()
     assert "| seed1 | 64.6 / 50 |" in summary
     assert "Result: **pass**" in summary
