@@ -24,12 +24,18 @@ lint:
 
 # synthesis and packing of the whole image; each stage is redone when the
 # content of its inputs changes, whatever their dates
+# read_slang keeps every instance as a module named after its path, and synth_ecp5 flattens all
+# but the core, so that the core's netlist checks simulate the module that is placed. nextpnr
+# flattens it on import. The lock holds back a second make of the same tree, since CI workers
+# start one together.
 synth:
 	mkdir -p $(BUILD)/synth
-	$(STAGE) synth --in syn/ecp5_cells.sv $(RTL_SYN) --out $(BUILD)/synth/napier.json -- \
+	flock $(BUILD)/synth.lock $(STAGE) synth --in syn/ecp5_cells.sv $(RTL_SYN) --out $(BUILD)/synth/napier.json -- \
 	  yosys -q -l $(BUILD)/synth/yosys.log -p "\
-	    read_slang -D SYNTHESIS syn/ecp5_cells.sv $(RTL_SYN) --top napier_top; \
+	    read_slang -D SYNTHESIS --keep-hierarchy syn/ecp5_cells.sv $(RTL_SYN) --top napier_top; \
+	    setattr -mod -set keep_hierarchy 1 napier_core\$$*; \
 	    synth_ecp5 -top napier_top -json $(BUILD)/synth/napier.json; \
+	    select -assert-mod-count 1 napier_core\$$*; \
 	    tee -q -o $(BUILD)/synth/stat.txt stat"
 
 pack: synth

@@ -320,7 +320,6 @@ def parse_model(text, since):
 def parse_netlist(text, since):
     problems = []
     mapped = fresh(BUILD / "netlist" / "stat_mapped.txt", since, problems)
-    generic = fresh(BUILD / "netlist" / "stat.txt", since, problems)
     figures = {}
     if mapped is not None:
         counts = cell_counts(mapped)
@@ -329,16 +328,9 @@ def parse_netlist(text, since):
                 figures[f"mapped_{cell}"] = counts[cell]
             else:
                 problems.append(f"stat_mapped.txt gives no {cell} count")
-    if generic is not None:
-        counts = cell_counts(generic)
-        if "cells" in counts:
-            figures["generic_cells"] = counts["cells"]
-        else:
-            problems.append("stat.txt gives no cell count")
-    figures["summary"] = (f"mapped core {number(figures.get('mapped_LUT4'))} LUT4, "
+    figures["summary"] = (f"the image's core {number(figures.get('mapped_LUT4'))} LUT4, "
                           f"{number(figures.get('mapped_TRELLIS_FF'))} FF, "
-                          f"{number(figures.get('mapped_DP16KD'))} DP16KD; "
-                          f"generic core {number(figures.get('generic_cells'))} cells")
+                          f"{number(figures.get('mapped_DP16KD'))} DP16KD")
     return figures, problems
 
 
@@ -355,9 +347,9 @@ class Target:
 
 # The plan is in the order in which targets start when cores are short. The model runs first
 # and alone, because the message model takes 240 to 280 s against its 300 s limit and slows
-# down on a loaded machine. sim-equiv and its netlist are the longest chain after it.
-# The three simulations on the core netlist run with it assumed up to date (make -o), since
-# each would otherwise rewrite the probe and overlay files that the others are reading.
+# down on a loaded machine. The core's netlist is cut from the image's synthesis, and the
+# three simulations on it run with it assumed up to date (make -o), since each would
+# otherwise rewrite the probe and overlay files that the others are reading.
 # sim-equiv leaves out test_planted_fault_caught, which sim-long runs, since the equivalence
 # bench records no simulator built from a planted copy. It also leaves out the full ring wrap
 # (about 9 million cycles), whose replay on the mapped netlist alone would take two hours or
@@ -366,15 +358,15 @@ EQUIV_EXCLUDED = "EQUIV_CASES=not test_planted_fault_caught and not test_full_ri
 
 PLAN = [
     Target("model", ["model"], 3, parse_model, alone=True),
-    Target("netlist", ["-j2", "netlist"], 2, parse_netlist),
     Target("synth", ["synth"], 1, parse_synth),
+    Target("netlist", ["netlist-mapped"], 1, parse_netlist, needs=("synth",)),
     Target("sim-equiv", ["-o", "netlist-mapped", "sim-equiv", EQUIV_EXCLUDED],
            3, parse_sim_equiv, needs=("netlist",)),
     Target("pnr", ["-j4", "pnr"], 4, parse_pnr, needs=("synth",)),
     Target("sim-long", ["sim-long"], 1, parse_sim_long),
     Target("sim-netlist", ["-o", "netlist-mapped", "sim-netlist"], 1, parse_sim_netlist, needs=("netlist",)),
     Target("sim-coverage", ["sim-coverage"], 1, parse_sim_coverage),
-    Target("sim-fourstate", ["-o", "netlist", "sim-fourstate"], 1, parse_sim_fourstate, needs=("netlist",)),
+    Target("sim-fourstate", ["-o", "netlist-mapped", "sim-fourstate"], 1, parse_sim_fourstate, needs=("netlist",)),
     Target("lint", ["lint"], 1, parse_lint),
     Target("bitstream", ["bitstream"], 1, parse_bitstream, after=("pnr",)),
 ]

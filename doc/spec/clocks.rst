@@ -400,10 +400,11 @@ Core domain equivalence
 -----------------------
 
 Everything between the bridges runs on core_clk, so the core is checked cycle
-by cycle. The core RTL with the behavioural wrappers and the core as
-synth_ecp5 maps it for the image must give the same value on every output bit
-in every core cycle when both are given the inputs that the core saw in a
-top-level run. The top-level testbench records those inputs and outputs, and
+by cycle. The core RTL with the behavioural wrappers and the napier_core
+module of the image's synthesis, the netlist that is placed and routed, must
+give the same value on every output bit in every core cycle when both are
+given the inputs that the core saw in a top-level run. The image's synthesis
+keeps napier_core as a module of its own for this, and nextpnr flattens it. The top-level testbench records those inputs and outputs, and
 the bench in tb/equiv replays them on both cores and compares each with the
 other and with the recording. The first differing cycle and signal is the
 result. The cases and figures are in runs/equivalence.md.
@@ -429,8 +430,6 @@ a block RAM read of a row written on the        undefined in the device, the mod
 same edge                                       old word and reports the event
 the 36-bit block RAM output bit order           taken from yosys's mapping, not from the device
                                                 (a known issue)
-the core inside the image                       the netlist is the core synthesized as top, with
-                                                keep on the nets that the testbench probes
 ==============================================  ===============================================
 
 USB FIFO bridge

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
-"""Fails unless a core netlist holds only cells that can be simulated (ECP5 cells with a model
-for the mapped netlist, yosys gates and memories for the generic one) and every unit of the core
-has flip-flops in it."""
+"""Fails unless the core netlist holds only ECP5 cells that have a simulation model, in one module
+without behavioural code, and every unit of the core has flip-flops in it."""
 import argparse
 import re
 import sys
@@ -15,8 +14,10 @@ UNITS = ("ingress", "lookup", "dispatcher", "egress_bus", "cpu", "frame_store", 
 MODELLED = {"LUT4", "LUT2", "PFUMX", "L6MUX21", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4",
             "TRELLIS_RAM16X2", "DPR16X4C", "INV", "VLO", "VHI", "DP16KD", "PDPW16KD"}
 MEMORIES = ("DP16KD", "PDPW16KD", "TRELLIS_DPR16X4", "TRELLIS_RAM16X2", "DPR16X4C")
-GENERIC = re.compile(r"^\$_[A-Z0-9_]+_$|^\$mem_v2$|^\$scopeinfo$")
 TOTALS = {"wires", "ports", "cells", "memories", "processes"}
+
+# scope records of flattened instances, which write_verilog leaves out
+SCOPES = "$scopeinfo"
 
 
 def unit_of(net):
@@ -26,63 +27,53 @@ def unit_of(net):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", nargs="?", default="build/netlist")
-    parser.add_argument("--mapped", action="store_true", help="the synth_ecp5 netlist")
     args = parser.parse_args()
 
     folder = Path(args.folder)
-    suffix = "_mapped" if args.mapped else ""
-    stat = (folder / f"stat{suffix}.txt").read_text()
-    netlist = (folder / ("napier_core_mapped.v" if args.mapped else "napier_core_netlist.v")).read_text()
+    stat = (folder / "stat_mapped.txt").read_text()
+    netlist = (folder / "napier_core_mapped.v").read_text()
     failures = []
 
     # cell types left after synthesis
+    if "=== napier_core ===" not in stat:
+        sys.exit("netlist check: no section for napier_core in the statistics")
     section = stat[stat.index("=== napier_core ==="):]
     cells = {name: int(count.replace(",", ""))
              for count, name in re.findall(r"^\s+([\d,]+)\s+(\S+)\s*$", section, re.M)
-             if name not in TOTALS}
+             if name not in TOTALS and name != SCOPES}
     if not cells:
         failures.append("no cell counts in the statistics")
     for name, count in sorted(cells.items()):
-        if args.mapped and name not in MODELLED:
+        if name not in MODELLED:
             failures.append(f"{count} cells of type {name} have no simulation model")
-        if not args.mapped and not GENERIC.match(name):
-            failures.append(f"{count} cells of type {name} are not gate level")
 
-    # one module, no behavioural code but the generic netlist's flip-flops and memory ports
+    # one module, no behavioural code
     modules = re.findall(r"^module (\S+?)\s*\(", netlist, re.M)
     if modules != ["napier_core"]:
         failures.append(f"modules in the netlist: {modules}")
-    behavioural = r"\balways\b|\bfunction\b|\bcase\b" if args.mapped else r"always\s*@\*|always_comb|\bfunction\b|\bcase\b"
-    if re.search(behavioural, netlist):
+    if re.search(r"\balways\b|\bfunction\b|\bcase\b|\binitial\b", netlist):
         failures.append("behavioural code left in the netlist")
 
     # flip-flops and memories of each unit
-    if args.mapped:
-        registers = Counter(unit_of(q) for q in re.findall(
-            r"TRELLIS_FF #\(.*?\)\s*\S+\s*\(.*?\.Q\(([^)]*)\)", netlist, re.S))
-        memories = Counter(unit_of(name) for name in re.findall(
-            r"^\s*(?:%s) #\(.*?\)\s*(\S+)\s*\(" % "|".join(MEMORIES), netlist, re.S | re.M))
-        if sum(registers.values()) != cells.get("TRELLIS_FF", 0):
-            failures.append(f"{sum(registers.values())} flip-flops found in the netlist, "
-                            f"{cells.get('TRELLIS_FF', 0)} in the statistics")
-    else:
-        registers, memories = Counter(), Counter()
-        for name, depth in re.findall(r"^\s*reg\s+(?:\[\d+:\d+\]\s+)?\\?(\S+)\s*(\[\d+:\d+\])?\s*[;=]",
-                                      netlist, re.M):
-            (memories if depth else registers)[unit_of(name)] += 1
+    registers = Counter(unit_of(q) for q in re.findall(
+        r"TRELLIS_FF #\(.*?\)\s*\S+\s*\(.*?\.Q\(([^)]*)\)", netlist, re.S))
+    memories = Counter(unit_of(name) for name in re.findall(
+        r"^\s*(?:%s) #\(.*?\)\s*(\S+)\s*\(" % "|".join(MEMORIES), netlist, re.S | re.M))
+    if sum(registers.values()) != cells.get("TRELLIS_FF", 0):
+        failures.append(f"{sum(registers.values())} flip-flops found in the netlist, "
+                        f"{cells.get('TRELLIS_FF', 0)} in the statistics")
 
-    heading = "flip-flops" if args.mapped else "registers"
-    lines = [f"{'unit':12} {heading:>10} {'memories':>8}"]
+    lines = [f"{'unit':12} {'flip-flops':>10} {'memories':>8}"]
     for unit in UNITS:
         lines.append(f"{unit:12} {registers[unit]:>10} {memories[unit]:>8}")
         if registers[unit] == 0:
-            failures.append(f"unit {unit} has no {heading} in the netlist")
+            failures.append(f"unit {unit} has no flip-flops in the netlist")
     lines.append(f"{'elsewhere':12} {sum(c for u, c in registers.items() if u not in UNITS):>10} "
                  f"{sum(c for u, c in memories.items() if u not in UNITS):>8}")
     lines.append("")
     lines += [f"{count:>9} {name}" for name, count in sorted(cells.items())]
     report = "\n".join(lines)
-    (folder / f"check{suffix}.txt").write_text(report + "\n" + "\n".join(failures) + "\n")
+    (folder / "check_mapped.txt").write_text(report + "\n" + "\n".join(failures) + "\n")
     print(report)
     for failure in failures:
         print("netlist check:", failure)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Probed nets of the core for a testbench on its netlist: the nets that synthesis must keep, and
-the shell that gives them back under their RTL names, fields included, as plain vectors."""
+"""Shell of the core netlist for the top-level testbench: the netlist drives the core ports, and
+the nets that the testbench probes inside the core are read from an RTL copy of the core that runs
+beside it on the same inputs, under their RTL names, fields included, as plain vectors."""
 import argparse
 import hashlib
 import json
@@ -11,6 +12,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tb" / "equiv"))
+from core_ports import ports  # noqa: E402
 SCALARS = {"logic": 1, "bit": 1, "reg": 1, "byte": 8, "shortint": 16, "int": 32, "integer": 32,
            "longint": 64}
 
@@ -145,30 +148,16 @@ def resolve(ast, names):
 def probes_command(args):
     names = sorted({name for testbench in args.tb for name in references(testbench)})
     table = resolve(elaborate(args.sources), names)
-    keep = "".join(f"setattr -set keep 1 napier_core/w:{net}\n" for net in sorted(table["nets"]))
+    text = json.dumps(table, indent=1, sort_keys=True) + "\n"
 
-    # unchanged files are left alone and others replaced whole, because parallel runs of make
-    # read them
-    for path, text in ((Path(args.keep), keep),
-                       (Path(args.table), json.dumps(table, indent=1, sort_keys=True) + "\n")):
-        if not path.exists() or path.read_text() != text:
-            partial = path.with_name(f"{path.name}.{os.getpid()}")
-            partial.write_text(text)
-            os.replace(partial, path)
-    print(f"{args.keep}: {len(table['nets'])} nets kept for {len(table['probes'])} probes")
-
-
-def declarations(netlist):
-    """Width of every wire, reg and port of the netlist, by name."""
-    found = {}
-    for high, low, name in re.findall(r"^\s*(?:wire|reg|input|output)\s+(?:\[(\d+):(\d+)\]\s+)?"
-                                      r"(\\\S+|\w+)\s*;", netlist, re.M):
-        found[name.lstrip("\\")] = abs(int(high) - int(low)) + 1 if high else 1
-    return found
-
-
-def plain(name):
-    return name.replace(".", "_")
+    # an unchanged table is left alone and another replaced whole, because parallel runs of make
+    # read it
+    path = Path(args.table)
+    if not path.exists() or path.read_text() != text:
+        partial = path.with_name(f"{path.name}.{os.getpid()}")
+        partial.write_text(text)
+        os.replace(partial, path)
+    print(f"{args.table}: {len(table['probes'])} probes on {len(table['nets'])} nets")
 
 
 def block(tree, depth):
@@ -181,39 +170,30 @@ def block(tree, depth):
     return lines
 
 
+def renamed(text, name, source):
+    """The text with its module napier_core renamed."""
+    text, count = re.subn(r"^module napier_core\b", f"module {name}", text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"{source} has no module napier_core")
+    return text
+
+
 def shell_command(args):
     netlist = Path(args.netlist).read_text()
     rtl = Path(args.rtl).read_text()
     table = json.loads(Path(args.table).read_text())
+    found = ports(args.rtl)
 
     # the rtl port list, up to the first line that closes it
     header = rtl[rtl.index("module napier_core"):]
     header = header[:header.index("\n);") + 4]
 
-    if not re.search(r"^module napier_core\s*\(", netlist, re.M):
-        sys.exit("netlist has no module napier_core")
-    gates = re.sub(r"^module napier_core(\s*\()", r"module napier_core_gates\1", netlist,
-                   count=1, flags=re.M)
-
-    # kept nets must be whole; dotted names become plain identifiers
-    declared, problems = declarations(netlist), []
-    for net, width in table["nets"].items():
-        found = declared.get(net)
-        if found != width:
-            problems.append(f"{net} ({'missing' if found is None else f'{found} bits'}, RTL {width} bits)")
-        if "." in net and (plain(net) in declared or
-                           sum(plain(other) == plain(net) for other in table["nets"]) > 1):
-            problems.append(f"{plain(net)} is already a name in the netlist")
-    if problems:
-        sys.exit("probed nets not usable in the netlist: " + ", ".join(problems))
-    dotted = [net for net in table["nets"] if "." in net]
-    if dotted:
-        pattern = re.compile(r"\\(" + "|".join(re.escape(net) for net in dotted) + r") ")
-        gates = pattern.sub(lambda match: plain(match.group(1)) + " ", gates)
-
+    # probes read the rtl copy, since the netlist keeps no internal net whole
     tree = {}
     for name, probe in sorted(table["probes"].items()):
         *scopes, leaf = name.split(".")
+        if scopes and scopes[0] in ("gates", "shadow"):
+            sys.exit(f"probe {name}: {scopes[0]} is an instance of the shell")
         node = tree
         for scope in scopes:
             node = node.setdefault(scope, {})
@@ -222,12 +202,18 @@ def shell_command(args):
         if isinstance(node.get(leaf), dict):
             sys.exit(f"probe {name} is both a signal and a scope")
         width, lsb = probe["width"], probe["lsb"]
-        source = f"gates.{plain(probe['net'])}"
+        source = f"shadow.{probe['net']}"
         if width != table["nets"][probe["net"]]:
             source += f"[{lsb + width - 1}:{lsb}]"
         node[leaf] = ("logic" if width == 1 else f"logic [{width - 1}:0]", source)
 
-    lines = [header, "", "  napier_core_gates gates (.*);", ""] + block(tree, 1) + ["", "endmodule", ""]
+    outputs = [(kind, name) for direction, kind, name in found if direction == "output"]
+    connections = ["    .clk"] + [f"    .{name}({'shadow_' if direction == 'output' else ''}{name})"
+                                  for direction, _, name in found]
+    lines = ([header, "", "  napier_core_gates gates (.*);", ""] +
+             [f"  {kind} shadow_{name};" for kind, name in outputs] +
+             ["", "  napier_core_shadow shadow (", ",\n".join(connections), "  );", ""] +
+             block(tree, 1) + ["", "endmodule", ""])
 
     # the models are read in place; their digest keys the testbench build to their content
     datdir = Path(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
@@ -242,13 +228,13 @@ def shell_command(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     target = out / "napier_core.sv"
-    text = "\n".join(includes) + "\n\n" + gates + "\n" + "\n".join(lines)
+    text = ("\n".join(includes) + "\n\n" + renamed(netlist, "napier_core_gates", args.netlist) + "\n" +
+            renamed(rtl, "napier_core_shadow", args.rtl) + "\n" + "\n".join(lines))
     if not target.exists() or target.read_text() != text:
         partial = out / f"napier_core.sv.{os.getpid()}"
         partial.write_text(text)
         os.replace(partial, target)
-    print(f"{out / 'napier_core.sv'}: netlist as napier_core_gates, {len(table['probes'])} probes "
-          f"on {len(table['nets'])} nets")
+    print(f"{target}: netlist as napier_core_gates, {len(table['probes'])} probes from the rtl copy")
 
 
 def main():
@@ -257,7 +243,6 @@ def main():
 
     probes = commands.add_parser("probes")
     probes.add_argument("--tb", action="append", required=True)
-    probes.add_argument("--keep", required=True)
     probes.add_argument("--table", required=True)
     probes.add_argument("sources", nargs="+")
 

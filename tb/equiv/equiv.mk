@@ -1,5 +1,5 @@
 # cycle equivalence of the core: every top-level case and the long runs record the core ports,
-# then each recording is replayed on the core RTL and on the mapped netlist
+# then each recording is replayed on the core RTL and on the core's netlist from the image
 .PHONY: sim-equiv
 
 # the recordings and the case outputs go to folders of their own

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Replays recordings of the core ports on napier_core with the behavioural wrappers and, with
---mapped, on the core as synth_ecp5 maps it, and compares every output bit in every cycle."""
+--mapped, on the core's netlist from the image's synthesis, and compares every output bit in
+every cycle."""
 import argparse
 import concurrent.futures
 import hashlib
@@ -112,7 +113,7 @@ def replay(binary, recording, every=False):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("recordings", nargs="+")
-    parser.add_argument("--mapped", help="synth_ecp5 netlist of napier_core")
+    parser.add_argument("--mapped", help="netlist of napier_core from the image's synthesis")
     parser.add_argument("--overlay", help="folder of files that replace RTL files of the same name")
     parser.add_argument("--define", action="append", default=[], help="macro for the build")
     parser.add_argument("--all", action="store_true", help="count every differing cycle")
@@ -122,6 +123,8 @@ def main():
 
     start = time.monotonic()
     mapped = str(Path(args.mapped).resolve()) if args.mapped else None
+    if mapped and not Path(mapped).is_file():
+        sys.exit(f"no netlist {args.mapped}")
     overlay = str(Path(args.overlay).resolve()) if args.overlay else None
     binary, build_time = build(mapped, overlay, args.define, args.optimize, args.jobs)
     print(f"bench {binary} ({'built in %.0f s' % build_time if build_time else 'cached'})")

@@ -4,7 +4,7 @@
 
 FOURSTATE_US ?= 40
 
-sim-fourstate: netlist
+sim-fourstate: netlist-mapped
 	tb/fourstate/run.sh $(FOURSTATE_US)
 	! tb/fourstate/run.sh $(FOURSTATE_US) 30
 	grep -q "X at .*rgmii2_tx_ctl" $(BUILD)/fourstate/run-$(FOURSTATE_US)-30.log

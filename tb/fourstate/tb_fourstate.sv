@@ -196,7 +196,7 @@ module tb_fourstate;
     check(MEM, $isunknown(sdram_we_n), "sdram_we_n");
   end
 
-  // core domain: leds, bridge handshakes and the core's unit boundaries
+  // core domain: leds and the handshakes at the core's ports
   always @(negedge dut.core_clk) begin
     check(CORE, $isunknown(dut.core_rst_n), "core_rst_n");
     check(CORE, $isunknown(dut.core_por_n), "core_por_n");
@@ -231,37 +231,6 @@ module tb_fourstate;
     check(CORE, $isunknown(dut.trace_word_valid), "trace_word_valid");
     check(CORE, $isunknown(dut.trace_word_ready), "trace_word_ready");
     check(CORE, $isunknown(dut.trace_word_in_reset), "trace_word_in_reset");
-    check(CORE, $isunknown(dut.core.fs_alloc_valid), "core.fs_alloc_valid");
-    check(CORE, $isunknown(dut.core.fs_alloc_ready), "core.fs_alloc_ready");
-    check(CORE, $isunknown(dut.core.fs_abort), "core.fs_abort");
-    check(CORE, $isunknown(dut.core.ctx_valid), "core.ctx_valid");
-    check(CORE, $isunknown(dut.core.ctx_ready), "core.ctx_ready");
-    check(CORE, $isunknown(dut.core.disp_valid), "core.disp_valid");
-    check(CORE, $isunknown(dut.core.disp_ready), "core.disp_ready");
-    check(CORE, $isunknown(dut.core.enq_valid), "core.enq_valid");
-    check(CORE, $isunknown(dut.core.msg_valid), "core.msg_valid");
-    check(CORE, $isunknown(dut.core.msg_ready), "core.msg_ready");
-    check(CORE, $isunknown(dut.core.copy_valid), "core.copy_valid");
-    check(CORE, $isunknown(dut.core.copy_ready), "core.copy_ready");
-    check(CORE, $isunknown(dut.core.free_valid), "core.free_valid");
-    check(CORE, $isunknown(dut.core.free_ready), "core.free_ready");
-    check(CORE, $isunknown(dut.core.cpu_tx_valid), "core.cpu_tx_valid");
-    check(CORE, $isunknown(dut.core.cpu_tx_ready), "core.cpu_tx_ready");
-    check(CORE, $isunknown(dut.core.ret_valid), "core.ret_valid");
-    check(CORE, $isunknown(dut.core.ret_ready), "core.ret_ready");
-    check(CORE, $isunknown(dut.core.upd_req), "core.upd_req");
-    check(CORE, $isunknown(dut.core.upd_grant), "core.upd_grant");
-    check(CORE, $isunknown(dut.core.upd_we), "core.upd_we");
-    check(CORE, $isunknown(dut.core.wb_valid), "core.wb_valid");
-    check(CORE, $isunknown(dut.core.wb_ready), "core.wb_ready");
-    check(CORE, $isunknown(dut.core.outcome_valid), "core.outcome_valid");
-    check(CORE, $isunknown(dut.core.fault_valid), "core.fault_valid");
-    check(CORE, $isunknown(dut.core.cnt_rd_req), "core.cnt_rd_req");
-    check(CORE, $isunknown(dut.core.cnt_rd_valid), "core.cnt_rd_valid");
-    check(CORE, $isunknown(dut.core.trace_read_valid), "core.trace_read_valid");
-    check(CORE, $isunknown(dut.core.trace_read_ready), "core.trace_read_ready");
-    check(CORE, $isunknown(dut.core.trace_msg_valid), "core.trace_msg_valid");
-    check(CORE, $isunknown(dut.core.trace_msg_ready), "core.trace_msg_ready");
   end
 
   // verdict: every domain must have left reset, and no checked signal was unknown

@@ -1,6 +1,6 @@
 """Cycle equivalence of the core on short top-level cases: the recorded core ports are replayed
-on the core RTL and on the core as synth_ecp5 maps it, and a read latency one cycle longer in
-one wrapper must be caught. make sim-equiv runs every case and the long runs."""
+on the core RTL and on the napier_core module of the image's synthesis, and a read latency one
+cycle longer in one wrapper must be caught. make sim-equiv runs every case and the long runs."""
 import os
 import subprocess
 import sys
@@ -26,7 +26,23 @@ def run(*args, env=None, timeout=3600):
 
 
 @pytest.fixture(scope="module")
-def recordings():
+def synthesis():
+    # the image's synthesis runs while the cases record
+    process = subprocess.Popen(["make", "-s", "netlist-mapped"], cwd=ROOT, stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True)
+    yield process
+    process.communicate(timeout=3600)
+
+
+def netlist(synthesis):
+    output, _ = synthesis.communicate(timeout=3600)
+    output = output or ""
+    assert synthesis.returncode == 0, output[-4000:]
+    return NETLIST
+
+
+@pytest.fixture(scope="module")
+def recordings(synthesis):
     paths = [RUNS / case.split("::")[1] / "core.rec" for case in CASES]
     for path in paths:
         path.unlink(missing_ok=True)
@@ -40,17 +56,9 @@ def recordings():
     return paths
 
 
-def test_mapped_core_is_equivalent(recordings):
-    result = run("make", "-s", "netlist-mapped")
-    assert result.returncode == 0, result.stdout[-4000:] + result.stderr[-4000:]
-    result = run(sys.executable, "tb/equiv/equiv.py", "--mapped", str(NETLIST), *map(str, recordings))
-    report = result.stdout + result.stderr
-    assert result.returncode == 0, report[-6000:]
-    assert f"{len(recordings)} recordings" in report and ", 0 not equivalent" in report, report[-4000:]
-
-
 def test_longer_read_latency_is_caught(recordings, tmp_path):
-    # the behavioural block RAM wrapper with its read data registered once more
+    # the behavioural block RAM wrapper with its read data registered once more. It is the first
+    # test of the file, so that it runs during the image's synthesis.
     wrapper = (ROOT / "rtl" / "tech" / "behav" / "tw_ram_sdp.sv").read_text()
     read = "    if (re) rdata <= mem[raddr];\n"
     assert read in wrapper, "read statement of tw_ram_sdp.sv not found"
@@ -65,3 +73,34 @@ def test_longer_read_latency_is_caught(recordings, tmp_path):
     report = result.stdout + result.stderr
     assert result.returncode == 1, report[-4000:]
     assert "EQUIV DIFF cycle" in report and "1 not equivalent" in report, report[-4000:]
+
+
+def test_image_core_is_equivalent(synthesis, recordings):
+    mapped = netlist(synthesis)
+    result = run(sys.executable, "tb/equiv/equiv.py", "--mapped", str(mapped), *map(str, recordings))
+    report = result.stdout + result.stderr
+    assert result.returncode == 0, report[-6000:]
+    assert f"{len(recordings)} recordings" in report and ", 0 not equivalent" in report, report[-4000:]
+
+
+def test_unusable_input_fails(synthesis, recordings, tmp_path):
+    mapped = str(netlist(synthesis))
+
+    # a netlist that is not there
+    result = run(sys.executable, "tb/equiv/equiv.py", "--mapped", str(tmp_path / "none.v"), str(recordings[0]))
+    assert result.returncode != 0 and "none.v" in result.stdout + result.stderr, result.stdout + result.stderr
+
+    # a recording that is not there, one cut inside a record, and one with a port renamed
+    data = recordings[0].read_bytes()
+    header_end = data.index(b"records\n") + len(b"records\n")
+    (tmp_path / "cut.rec").write_bytes(data[:header_end + 4002])
+    (tmp_path / "renamed.rec").write_bytes(data[:header_end].replace(b" rst_n ", b" rst_x ", 1) +
+                                           data[header_end:])
+    cases = {"none.rec": "cannot open", "cut.rec": "recording ends inside a record",
+             "renamed.rec": "input rst_x is rst_n here"}
+    result = run(sys.executable, "tb/equiv/equiv.py", "--mapped", mapped,
+                 *(str(tmp_path / name) for name in cases))
+    report = result.stdout + result.stderr
+    assert result.returncode == 1 and f"{len(cases)} not equivalent" in report, report[-4000:]
+    for name, error in cases.items():
+        assert error in report, f"{name}: no '{error}'\n" + report[-4000:]

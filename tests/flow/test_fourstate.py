@@ -9,8 +9,8 @@ LOG = ROOT / "build" / "fourstate"
 RUN_US = 20
 PLANT_US = 15
 
-# a changed core costs about nine minutes here (synthesis, then an Icarus compile of the
-# netlist), so these are defined only when NETLIST_CHECKS is set
+# a changed core costs about nine minutes here (the image's synthesis, then an Icarus compile of
+# the core's netlist), so these are defined only when NETLIST_CHECKS is set
 ENABLED = bool(os.environ.get("NETLIST_CHECKS"))
 
 
@@ -25,7 +25,7 @@ def fresh_log(run_us, plant_us):
 
 
 def no_unknown_after_reset():
-    result = run("make", "-s", "netlist")
+    result = run("make", "-s", "netlist-mapped")
     assert result.returncode == 0, result.stdout[-4000:] + result.stderr[-4000:]
     log = fresh_log(RUN_US, 0)
     result = run("tb/fourstate/run.sh", str(RUN_US))

@@ -1,8 +1,8 @@
-"""The smallest top-level case on the core as synth_ecp5 maps it, and the probe list that keeps
-the testbench's nets in the netlist. make sim-netlist runs every short case on it."""
+"""The smallest top-level case on the napier_core module of the image's synthesis, and the probe
+table by which the testbench reads nets inside the core from an RTL copy beside the netlist. make
+sim-netlist runs every short case on it."""
 import json
 import os
-import re
 import shutil
 import subprocess
 import sys
@@ -11,8 +11,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 NETLIST = ROOT / "build" / "netlist"
 
-# a changed core costs about fourteen minutes here (synthesis, then a Verilator build of the image
-# with the mapped core), so these are defined only when NETLIST_CHECKS is set
+# a changed core costs about fifteen minutes here (the image's synthesis, then a Verilator build of
+# the image with the core's netlist), so these are defined only when NETLIST_CHECKS is set
 ENABLED = bool(os.environ.get("NETLIST_CHECKS"))
 
 
@@ -21,10 +21,10 @@ def run(*args, env=None, timeout=3600):
                           env=env)
 
 
-def mapped_sources():
+def core_sources():
     result = subprocess.run(
         ["make", "-s", "--no-print-directory", "-f", "syn/files.mk", "-f", "-", "print"], cwd=ROOT,
-        input="print:\n\t@echo syn/ecp5_cells.sv $(RTL_PKG) $(TECH_ECP5) $(RTL_CORE)\n",
+        input="print:\n\t@echo $(RTL_PKG) $(TECH_SIM) $(RTL_CORE)\n",
         capture_output=True, text=True, timeout=60)
     assert result.returncode == 0, result.stderr
     return result.stdout.split()
@@ -32,8 +32,7 @@ def mapped_sources():
 
 def probes(testbench, folder):
     return run(sys.executable, "syn/netlist/core_shell.py", "probes", "--tb", str(testbench),
-               "--keep", str(folder / "keep.ys"), "--table", str(folder / "probes.json"),
-               *mapped_sources(), timeout=300)
+               "--table", str(folder / "probes.json"), *core_sources(), timeout=300)
 
 
 def test_every_probe_resolves(tmp_path):
@@ -45,8 +44,7 @@ def test_every_probe_resolves(tmp_path):
     domain = table["probes"]["outcome.arrival.domain"]
     assert domain["net"] == "outcome" and domain["width"] == 12, domain
     assert table["probes"]["dispatcher.order.op.kind"]["net"] == "dispatcher.order.op"
-    keep = (tmp_path / "keep.ys").read_text()
-    assert "napier_core/w:dispatcher.order.arr\n" in keep and "w:rx_avail" not in keep, keep
+    assert "dispatcher.order.arr" in table["nets"] and "rx_avail" not in table["nets"], table["nets"]
 
 
 def test_unknown_probe_is_refused(tmp_path):
@@ -69,20 +67,17 @@ def check_refuses_cells_without_model(tmp_path):
     shutil.copy(NETLIST / "napier_core_mapped.v", tmp_path)
     stat = (NETLIST / "stat_mapped.txt").read_text().replace("DP16KD", "DP16KD\n       2   MULT18X18D", 1)
     (tmp_path / "stat_mapped.txt").write_text(stat)
-    result = run(sys.executable, "syn/netlist/check_netlist.py", "--mapped", str(tmp_path))
+    result = run(sys.executable, "syn/netlist/check_netlist.py", str(tmp_path))
     assert result.returncode == 1 and "MULT18X18D have no simulation model" in result.stdout, result.stdout
 
 
-def shell_refuses_lost_net(tmp_path):
-    # the netlist without the reorder's issue strobe, as if keep had not held it
-    netlist = (NETLIST / "napier_core_mapped.v").read_text()
-    netlist, count = re.subn(r"^\s*wire \\dispatcher\.order\.issue ;\n", "", netlist, flags=re.M)
-    assert count == 1
+def shell_refuses_netlist_without_core(tmp_path):
+    netlist = (NETLIST / "napier_core_mapped.v").read_text().replace("module napier_core(", "module napier_top(", 1)
     (tmp_path / "napier_core_mapped.v").write_text(netlist)
     result = run(sys.executable, "syn/netlist/core_shell.py", "shell",
                  "--netlist", str(tmp_path / "napier_core_mapped.v"),
-                 "--table", str(NETLIST / "probes_mapped.json"), "--out", str(tmp_path / "overlay"))
-    assert result.returncode != 0 and "dispatcher.order.issue (missing" in result.stderr, result.stderr
+                 "--table", str(NETLIST / "probes.json"), "--out", str(tmp_path / "overlay"))
+    assert result.returncode != 0 and "has no module napier_core" in result.stderr, result.stderr
 
 
 def minimal_on_netlist(tmp_path):
@@ -96,5 +91,5 @@ def minimal_on_netlist(tmp_path):
 if ENABLED:
     test_netlist_is_mapped = netlist_is_mapped
     test_check_refuses_cells_without_model = check_refuses_cells_without_model
-    test_shell_refuses_lost_net = shell_refuses_lost_net
+    test_shell_refuses_netlist_without_core = shell_refuses_netlist_without_core
     test_minimal_on_netlist = minimal_on_netlist

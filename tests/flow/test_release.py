@@ -113,7 +113,7 @@ def test_bad_run_fails(tmp_path, edit, target, message):
 
 
 def test_failed_need_leaves_its_targets_unrun(tmp_path):
-    folder = checkout(tmp_path, replace("Makefile", "netlist-generic:\n\t", "netlist-generic:\n\tfalse\n\t"))
+    folder = checkout(tmp_path, replace("Makefile", "netlist-mapped: synth\n\t", "netlist-mapped: synth\n\tfalse\n\t"))
     result, record = release(folder)
     assert result.returncode == 1
     for name in ("sim-equiv", "sim-netlist", "sim-fourstate"):
@@ -166,5 +166,5 @@ def test_selection_runs_its_needs_and_is_no_release(tmp_path):
     result, record = release(folder, "--only", "sim-netlist", "lint")
     assert result.returncode == 1
     ran = sorted(name for name, entry in record["targets"].items() if entry["result"] == "pass")
-    assert ran == ["lint", "netlist", "sim-netlist"]
+    assert ran == ["lint", "netlist", "sim-netlist", "synth"]
     assert record["targets"]["pnr"] == {"result": "not run", "reason": "not selected"}

@@ -1,7 +1,7 @@
 # stand-ins for the full-size targets, printing what the real ones print
 OUTPUT := output
 
-.PHONY: lint synth pnr bitstream netlist netlist-mapped netlist-generic sim-long sim-coverage \
+.PHONY: lint synth pnr bitstream netlist-mapped sim-long sim-coverage \
   sim-netlist sim-equiv sim-fourstate model
 
 lint:
@@ -21,17 +21,11 @@ bitstream:
 	cp $(OUTPUT)/unpack.log build/bitstream/unpack.log
 
 # netlist-mapped refuses a second run, so a simulation that makes it again fails
-netlist: netlist-mapped netlist-generic
-
-netlist-mapped:
+netlist-mapped: synth
 	test ! -e build/netlist/mapped.done
 	mkdir -p build/netlist
 	touch build/netlist/mapped.done
 	cp $(OUTPUT)/stat_mapped.txt build/netlist/stat_mapped.txt
-
-netlist-generic:
-	mkdir -p build/netlist
-	cp $(OUTPUT)/stat_generic.txt build/netlist/stat.txt
 
 sim-long:
 	mkdir -p build/tbtop/runs/test_mission
@@ -48,7 +42,7 @@ sim-equiv: netlist-mapped
 	@echo "EQUIV_CASES=$(EQUIV_CASES)"
 	cat $(OUTPUT)/sim-equiv.txt
 
-sim-fourstate: netlist
+sim-fourstate: netlist-mapped
 	cat $(OUTPUT)/sim-fourstate.txt
 
 model:

@@ -1,19 +1,17 @@
 # Cycle equivalence of the core
 
-The core RTL with the behavioural wrappers and the core as synth_ecp5 maps it were compared on
-every output bit in every core cycle of the top-level cases and the long runs, twice: on commit
-93d6387 with the files of this change laid over it (58 recordings, 2,692,907 cycles), and on the
-work tree on top of 93d6387, whose core had gained the MDIO master (92 recordings, 5,051,085
-cycles). Every difference found is of one kind. After a 14-byte table readback reply the mapped
-core shows a different byte on usb_tx_data while usb_tx_valid is low, because the yosys-slang
-frontend turns registers that are assigned only in their reset branch into undefined values
-(below). That made 3 recordings of the first run and 7 of the second not equivalent. The planted
-differences were caught.
+The core RTL with the behavioural wrappers and the core's netlist as the image holds it are
+compared on every output bit in every core cycle of the top-level cases and the long runs. The
+netlist is the `napier_core` module of the image's synthesis, the one that nextpnr places (The
+core kept as a module of the image). On the work tree on top of 426f271, whose RTL is that of
+c6d2335, every one of 92 recordings (5,137,515 cycles) was equivalent, and the planted
+differences on either side were caught.
 
-The first run used an export of the commit (`git archive`) because the shared work tree's core
-did not elaborate in yosys when it started (rtl/core/egress/reorder.sv 1051 selected bits 74:0 of
-a 72-bit word while that file was being edited). The second run recorded the work tree as it
-stood at 21:11 to 21:35 UTC, synthesized at 21:03, with no core file changed in between.
+Until this change the netlist was the core synthesized alone as top with `keep` on the nets that
+the top-level testbench probes. The runs on it are kept below under their commits: 58 recordings
+on 93d6387 and 92 on the work tree on top of it, where every difference was the host port's
+usb_tx_data while usb_tx_valid was low (fixed in c6d2335), and 96 recordings on c6d2335, all
+equivalent but the two planted-fault runs.
 
 ## Method
 
@@ -21,20 +19,23 @@ stood at 21:11 to 21:35 UTC, synthesized at 21:03, with no core file changed in 
 input and output on every rising core_clk edge (`TBTOP_RECORD=1`). `tb/equiv/equiv.py` builds a
 Verilator model that holds `napier_core` from the RTL and `napier_core_mapped` from the netlist,
 drives both with the recorded inputs, and compares the outputs before each edge with each other
-and with the recording. The netlist is `make netlist-mapped`: `read_slang -D SYNTHESIS` of
-syn/ecp5_cells.sv, the packages, the ECP5 wrappers and rtl/core, then `synth_ecp5 -top
-napier_core` as the image is synthesized, with `keep` on the nets that the testbench probes (46 when these runs were made, 48 on c6d2335).
-Its cells are simulated with yosys's own models, read in place from `yosys-config --datdir`
-(ecp5/common_sim.vh and ecp5/ccu2c_sim.vh), and the block RAM models of sim/ecp5_ram_models.sv.
+and with the recording. Only the core's ports are compared, so no net inside the core needs to
+survive synthesis.
 
-| Cells of the mapped core | Count |
+The netlist is `make netlist-mapped`. The image's synthesis (`make synth`) keeps the core as the
+module `napier_core$napier_top.core` of build/synth/napier.json, and yosys reads that JSON, takes
+the core module as top, renames it `napier_core` and writes it out. Its cells are simulated with
+yosys's own models, read in place from `yosys-config --datdir` (ecp5/common_sim.vh and
+ecp5/ccu2c_sim.vh), and the block RAM models of sim/ecp5_ram_models.sv.
+
+| Cells of the image's core | Count |
 |---|---|
-| LUT4 | 21,627 |
-| PFUMX, L6MUX21 | 3,038, 66 |
-| CCU2C | 1,593 |
-| TRELLIS_FF | 18,039 |
+| LUT4 | 22,834 |
+| PFUMX, L6MUX21 | 3,085, 85 |
+| CCU2C | 1,675 |
+| TRELLIS_FF | 17,409 |
 | TRELLIS_DPR16X4 | 138 |
-| DP16KD | 153 (36 in the 36-bit mode, 50 at 18 bits, 51 at 9 bits, 16 at 4 bits) |
+| DP16KD | 151 (34 in the 36-bit mode, 50 at 18 bits, 63 at 9 bits, 4 at 4 bits) |
 
 yosys 0.69 emits no PDPW16KD. It maps the 36-bit pseudo dual port mode to a DP16KD with both
 data widths set to 36.
@@ -46,15 +47,41 @@ at zero (as the top-level testbench) and one at all ones. The zero copy of the R
 recording on every bit. Each mapped copy must equal its RTL copy on every bit on which the two
 RTL copies agree. A bit on which they differ depends on state that no reset sets.
 
-## Results
+## Results on the image's core
 
 `make sim-equiv` records every case that `EQUIV_CASES` (a pytest `-k` expression) selects, or
 every case, then replays every recording with `tb/equiv/equiv.py --optimize --mapped
-build/netlist/napier_core_mapped.v`, three replays side by side. The runs below recorded into
-build/tbtop/runs. The target and the CI check now record into build/equiv/runs (`TBTOP_RUNS`,
-which tests/top/conftest.py honours), so that they never share a case folder with a run of
-tests/top on another CI worker. The CI check passed that way on the work tree in 81 s with its
-builds made.
+build/netlist/napier_core_mapped.v`, three replays side by side. The target and the CI check
+record into build/equiv/runs (`TBTOP_RUNS`, which tests/top/conftest.py honours), so that they
+never share a case folder with a run of tests/top on another CI worker.
+
+`make sim-equiv EQUIV_CASES="not full_ring_wrap"` ran on the work tree on top of 426f271 (RTL of
+c6d2335) from 02:18 to 03:03 UTC, in 2,705 s: 474 s to record the 83 short cases (83 passed),
+503 s to record the long runs (11 passed), and 1,722 s to replay, with the optimized bench
+already built beside the recording (496 s on three cores). The simulators built with files laid
+over the RTL are not recorded, so the three long runs of test_planted_fault_caught have no
+recording, and test_overflow_gap leaves a second recording of its reference run.
+
+| Recordings | Cycles compared | Result |
+|---|---|---|
+| 83 short cases and the reference run of test_overflow_gap | 3,078,533 | equivalent |
+| 8 long runs, test_mission (728,254 cycles) among them | 2,058,982 | equivalent |
+
+    test_mission: pass, 728254 cycles, 696.5 s
+    92 recordings, 5137515 cycles compared, 0 not equivalent, 1722 s
+
+trace_data depended on uninitialized state in every recording (648,254 of 728,254 cycles in
+test_mission), as in the earlier runs below, and was compared only where both initial values
+agree. No other output depended on it, and no recording reported a block RAM collision. The full
+ring wrap (about 9 million core cycles) was neither recorded nor replayed.
+
+`tests/flow/test_equivalence.py` recorded its three cases (86,212 cycles) and passed on the
+image's core, with both planted checks below.
+
+## Earlier runs on the core synthesized as top
+
+The runs below recorded into build/tbtop/runs, and the first two used the probed-net count of
+their day (46 nets kept, 48 on c6d2335).
 
 ### Commit 93d6387 with this change
 
@@ -123,7 +150,38 @@ and the first comparison without the two copies failed on it:
 trace_valid is low in those cycles, so no reader takes the word. No other output depended on
 initial state in any recording.
 
+### Every case on c6d2335
+
+`make sim-equiv EQUIV_CASES="not full_ring_wrap"` on commit c6d2335 (the host port's reply
+index fixed) recorded the 83 short cases and the eleven long runs other than the full ring
+wrap, and replayed them with the optimized bench, three side by side, in 2,196 s: 96
+recordings, 5,214,080 cycles, 94 equivalent. The two others were recordings of
+test_planted_fault_caught[post] and [refusal] in test_trace.py, which run a deliberately
+changed copy of trace_capture.sv, so their replay on the unchanged core differs as it should
+(first differences at cycles 10,016 and 25,110, on trace_valid and trace_data). The harness
+now records no simulator built with files laid over the RTL. usb_tx_data no longer differs in
+any recording. trace_data depended on uninitialized state in every recording, as above, and
+was compared only where both initial values agree. The full ring wrap (about 9 million core
+cycles) was run without a recording.
+
 ## Planted differences
+
+On the image's core (work tree on top of 426f271):
+
+| Plant | Where | Result |
+|---|---|---|
+| the behavioural tw_ram_sdp with its read data registered once more (`test_longer_read_latency_is_caught`, every CI run) | RTL side, test_line_rate_short | fail at cycle 7,883 on tx_wr and tx_data |
+| DP16KD in its 36-bit mode with the output halves swapped (`--define ECP5_PDP_HALVES_SWAPPED`) | netlist side, test_line_rate_short | fail at cycle 7,883 on tx_wr and tx_data (netlist 0, RTL and recording 2) |
+| the flip-flop that drives tx_sop[0] with its D input inverted, in a copy of the netlist | netlist side, test_minimal and test_line_rate_short | fail at cycle 3 of each on tx_sop (netlist 0, RTL and recording f) |
+
+    plants: fail, 3 cycles, 0.1 s
+        EQUIV DIFF cycle 3 time 3971000 signal tx_sop rtl f mapped 0 recorded f
+
+`test_unusable_input_fails` runs the replay on a netlist that is not there, a recording that is
+not there, a recording cut inside a record and one with an input renamed in its header, and
+each must fail with its own message. It passed on the image's core.
+
+On the core synthesized as top, earlier:
 
 | Plant | Where | Result |
 |---|---|---|
@@ -135,6 +193,32 @@ The planted ECP5 netlist held 19,832 flip-flops against 18,039, so the extra sta
 fabric and was not taken into the block RAM output register.
 
 ## Run times
+
+On the work tree on top of 426f271, on a machine shared with other jobs:
+
+| Step | Wall |
+|---|---|
+| `make synth` (the image, one core) | 215 to 257 s |
+| the core's netlist out of napier.json, with its check | 10 s |
+| recording the 83 short cases, one at a time | 474 s |
+| recording the 11 long runs | 503 s |
+| bench build with the image's core, unoptimized C++, three cores | 214 to 228 s (Verilator's conversion 149 to 161 s of it) |
+| bench build with the image's core, `-O2`, three cores | 496 s |
+| replay, both copies, unoptimized | about 450 cycles/s |
+| replay, both copies, `-O2`, three side by side | about 1,000 cycles/s each |
+
+`tests/flow/test_equivalence.py` starts the image's synthesis, records test_line_rate_short,
+test_update_during_traffic and test_r1_two_cpu_packets_one_flow (86,212 cycles) while it runs,
+and runs the planted RTL wrapper, which needs no netlist, in the same time. It then builds the
+bench, replays the three recordings on both cores, and checks the refusals of unusable input.
+From cold, with only the top-level testbench already built, it passed in 561 s and in 580 s
+(the synthesis 230 and 257 s, the bench 219 and 228 s, the replay about 85 s). The same check on
+the core synthesized alone took 481 to 544 s, so the check is 17 to 99 s longer, because the
+image's synthesis takes longer than the core's alone. In CI that synthesis is the one that
+tests/flow/test_image.py needs anyway, which the lock on the synth stage shares between the two
+workers, so the suite as a whole runs one synthesis fewer.
+
+Earlier, on the core synthesized as top:
 
 | Step | Wall |
 |---|---|
@@ -148,14 +232,9 @@ fabric and was not taken into the block RAM output register.
 | replay, both copies, `-O2` | 1,280 cycles/s alone, about 1,000 each with three side by side |
 | bench build of the RTL alone | 14 to 16 s |
 
-`tests/flow/test_equivalence.py` records test_line_rate_short, test_update_during_traffic and
-test_r1_two_cpu_packets_one_flow (85,912 cycles), replays them on both cores, and runs the
-planted RTL wrapper on the first. It passed in 481 s on the export and in 544 s on the work tree
-with the netlist and the bench to be made (synthesis, bench build, 42 s of recording, 68 s of
-replay), and in 76 s with both already made.
-A changed core therefore costs CI about eight minutes, well over the two to three minutes that
-the CI budget leaves for this check. The cases were cut to these three to keep the replay near
-one minute. Once the netlist and the bench are cached, the check fits.
+The CI check then passed in 481 s on the export and in 544 s on the work tree with the netlist
+and the bench to be made, and in 76 s with both already made. The cases were cut to these three
+to keep the replay near one minute.
 
 ## Block RAM models and the 36-bit output order
 
@@ -195,24 +274,10 @@ repeated here. The known issue stays.
 
 The bridges and the other clock domains enter only as recorded inputs. Cycles before the first
 reset edge and output bits that depend on unreset registers are not compared. Both sides are
-simulated in two states, so an X in the RTL is not seen. The netlist is the core synthesized as
-top with `keep` on the probed nets, not the core inside the flattened image, and its timing is
-not simulated. The block RAM order above is an assumption, and the model's write modes, output
+simulated in two states, so an X in the RTL is not seen. The netlist is the core module that
+nextpnr reads, but what nextpnr does with it (packing, placement, routing) and its timing are not
+simulated. The block RAM order above is an assumption, and the model's write modes, output
 register, resets and PDPW16KD were not exercised. A recording whose reset is asserted and
 released between two core edges would not be replayed as it happened, and the bench has no check
 for that. test_full_ring_wrap was neither recorded whole nor replayed, and `make sim-equiv` on
 the work tree as it stands will take well over an hour for it alone.
-
-## Every case on c6d2335
-
-`make sim-equiv EQUIV_CASES="not full_ring_wrap"` on commit c6d2335 (the host port's reply
-index fixed) recorded the 83 short cases and the eleven long runs other than the full ring
-wrap, and replayed them with the optimized bench, three side by side, in 2,196 s: 96
-recordings, 5,214,080 cycles, 94 equivalent. The two others were recordings of
-test_planted_fault_caught[post] and [refusal] in test_trace.py, which run a deliberately
-changed copy of trace_capture.sv, so their replay on the unchanged core differs as it should
-(first differences at cycles 10,016 and 25,110, on trace_valid and trace_data). The harness
-now records no simulator built with files laid over the RTL. usb_tx_data no longer differs in
-any recording. trace_data depended on uninitialized state in every recording, as above, and
-was compared only where both initial values agree. The full ring wrap (about 9 million core
-cycles) was run without a recording.
