@@ -52,6 +52,7 @@ pnr:
 	-$(MAKE) -k $(PNR_SEEDS)
 	$(PYTHON) tools/pnr_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 	$(PYTHON) tools/crossings.py $(BUILD)/pnr/seed1/nextpnr.log
+	$(PYTHON) tools/io_timing.py $(BUILD)/pnr/seed1/routed.json $(BUILD)/pnr/seed1/report.json
 
 $(PNR_SEEDS): pnr-seed%: synth
 	mkdir -p $(BUILD)/pnr/seed$*

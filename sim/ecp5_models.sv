@@ -34,17 +34,12 @@ module EHXPLLL #(
   output logic CLKOP, CLKOS, CLKOS2, CLKOS3, LOCK, INTLOCK, REFCLK, CLKINTFB
 );
 
-  // the VCO is derived from the measured input period with CLKOP as feedback
-  real    input_period = 0.0, vco_period = 0.0;
+  // every output restarts its cycles at each reference edge, with the VCO period taken from
+  // the last reference period, so the outputs keep their phase to CLKI while it drifts. The
+  // feedback output is aligned with CLKI and the others keep their phase to it.
   realtime last_edge = 0;
-  int     edges = 0;
-
-  always @(posedge CLKI) begin
-    if (last_edge != 0) input_period = $realtime - last_edge;
-    last_edge = $realtime;
-    if (RST) edges = 0;
-    else if (edges < 64) edges++;
-  end
+  real     input_period = 0.0;
+  int      edges = 0, count = 0;
 
   assign LOCK     = edges >= 64;
   assign INTLOCK  = LOCK;
@@ -53,26 +48,68 @@ module EHXPLLL #(
 
   initial begin
     CLKOP = 0; CLKOS = 0; CLKOS2 = 0; CLKOS3 = 0;
-    wait (edges >= 8);
-    vco_period = input_period * CLKI_DIV / (CLKFB_DIV * CLKOP_DIV);
-    fork
-      run_output(0, CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE);
-      run_output(1, CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE);
-      run_output(2, CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE);
-      run_output(3, CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE);
-    join_none
   end
 
-  task automatic run_output(input int which, input int divide, input int cphase, input int fphase);
-    real half, offset;
-    half   = vco_period * divide / 2.0;
-    offset = vco_period * (cphase - (divide - 1)) + vco_period * fphase / 8.0;
-    if (offset > 0) #(offset);
-    forever begin
+  function automatic int eighths(input int divide, input int cphase, input int fphase);
+    return (cphase - (divide - 1)) * 8 + fphase;
+  endfunction
+
+  int feedback_divide, feedback_phase;
+
+  initial begin
+    case (FEEDBK_PATH)
+      "CLKOS":  begin feedback_divide = CLKOS_DIV;  feedback_phase = eighths(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE); end
+      "CLKOS2": begin feedback_divide = CLKOS2_DIV; feedback_phase = eighths(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE); end
+      "CLKOS3": begin feedback_divide = CLKOS3_DIV; feedback_phase = eighths(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE); end
+      default:  begin feedback_divide = CLKOP_DIV;  feedback_phase = eighths(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE); end
+    endcase
+  end
+
+  always @(posedge CLKI) begin
+    if (last_edge != 0) input_period = $realtime - last_edge;
+    last_edge = $realtime;
+    if (RST) edges = 0;
+    else if (edges < 64) edges++;
+    count++;
+    if (edges >= 8 && count >= CLKI_DIV) begin
+      count = 0;
+      start_cycle(input_period * CLKI_DIV);
+    end
+  end
+
+  // lock is lost when CLKI stops for three of its periods
+  always begin
+    #(input_period > 0.0 ? 4.0 * input_period : 100.0);
+    if (edges > 0 && $realtime - last_edge > 3.0 * input_period) edges = 0;
+  end
+
+  task automatic start_cycle(input real reference);
+    real vco;
+    vco = reference / (CLKFB_DIV * feedback_divide);
+    if (CLKOP_ENABLE == "ENABLED")
+      fork run_output(0, CLKOP_DIV, eighths(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE), vco); join_none
+    if (CLKOS_ENABLE == "ENABLED")
+      fork run_output(1, CLKOS_DIV, eighths(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE), vco); join_none
+    if (CLKOS2_ENABLE == "ENABLED")
+      fork run_output(2, CLKOS2_DIV, eighths(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE), vco); join_none
+    if (CLKOS3_ENABLE == "ENABLED")
+      fork run_output(3, CLKOS3_DIV, eighths(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE), vco); join_none
+  endtask
+
+  task automatic run_output(input int which, input int divide, input int phase, input real vco);
+    real period, offset;
+    int  cycles;
+    period = vco * divide;
+    cycles = (CLKFB_DIV * feedback_divide) / divide;
+    offset = vco * (phase - feedback_phase) / 8.0;
+    while (offset < 0.0) offset = offset + period;
+    while (offset >= period) offset = offset - period;
+    if (offset > 0.0) #(offset);
+    repeat (cycles) begin
       drive(which, 1'b1);
-      #(half);
+      #(period / 2.0);
       drive(which, 1'b0);
-      #(half);
+      #(period / 2.0);
     end
   endtask
 
@@ -161,6 +198,42 @@ module OFS1P3BX #(
     if (PD)      Q <= 1'b1;
     else if (SP) Q <= D;
   end
+
+endmodule
+
+module IFS1P3DX #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic CD, D, SP, SCLK,
+  output logic Q
+);
+
+  always @(posedge SCLK or posedge CD) begin
+    if (CD)      Q <= 1'b0;
+    else if (SP) Q <= D;
+  end
+
+endmodule
+
+// the delay is accounted in the interface budget, so the model passes the input through
+module DELAYG #(
+  parameter string DEL_MODE  = "USER_DEFINED",
+  parameter int    DEL_VALUE = 0
+) (
+  input  logic A,
+  output logic Z
+);
+
+  assign Z = A;
+
+endmodule
+
+module DCCA (
+  input  logic CLKI, CE,
+  output logic CLKO
+);
+
+  assign CLKO = CLKI && CE;
 
 endmodule
 

@@ -11,6 +11,9 @@ endmodule
 (* blackbox *) module OFS1P3DX #(parameter GSR = "ENABLED") (input CD, D, SP, SCLK, output Q); endmodule
 (* blackbox *) module OFS1P3BX #(parameter GSR = "ENABLED") (input PD, D, SP, SCLK, output Q); endmodule
 (* blackbox *) module BB (input I, T, output O, inout B); endmodule
+(* blackbox *) module IFS1P3DX #(parameter GSR = "ENABLED") (input CD, D, SP, SCLK, output Q); endmodule
+(* blackbox *) module DELAYG #(parameter DEL_MODE = "USER_DEFINED", DEL_VALUE = 0) (input A, output Z); endmodule
+(* blackbox *) module DCCA (input CLKI, CE, output CLKO); endmodule
 (* blackbox *) module DP16KD #(parameter DATA_WIDTH_A = 18, DATA_WIDTH_B = 18,
   REGMODE_A = "NOREG", REGMODE_B = "NOREG", RESETMODE = "SYNC", ASYNC_RESET_RELEASE = "SYNC",
   CSDECODE_A = "0b000", CSDECODE_B = "0b000", WRITEMODE_A = "NORMAL", WRITEMODE_B = "NORMAL",

@@ -3,8 +3,9 @@
 
 The LPF, the clock plan (clocks.csv, and the clock pins of pins.csv) and the
 Makefile's DEVICE setting are each checked against the clock table of the
-specification (Clocks and resets, Clocks) and the device named in its opening
-section.
+specification (Clocks and resets, Clocks), its clock constraints, and the
+device named in its opening section. A clock may be constrained above its
+frequency only where the specification says so.
 """
 
 import argparse
@@ -68,6 +69,38 @@ def spec_clocks(path):
     if not clocks:
         raise CheckError(f"{path}: clock table is empty")
     return clocks
+
+
+def spec_exceptions(path, clocks):
+    """Clocks that the specification constrains above their frequency, as {clock: mhz}."""
+    tree = docutils.core.publish_doctree(
+        read(path), source_path=path,
+        settings_overrides={"warning_stream": io.StringIO(), "report_level": 5, "halt_level": 5})
+    sections = [s for s in tree.findall(docutils.nodes.section)
+                if s.next_node(docutils.nodes.title).astext() == "Clock constraints"]
+    if len(sections) != 1:
+        raise CheckError(f"{path}: expected one section 'Clock constraints', found {len(sections)}")
+    table = sections[0].next_node(docutils.nodes.table)
+    if table is None:
+        raise CheckError(f"{path}: section 'Clock constraints' has no table")
+    rows = [[entry.astext() for entry in row.findall(docutils.nodes.entry)]
+            for row in table.findall(docutils.nodes.row)]
+    if rows[0][:3] != ["Clock", "Constrained at", "Reason"]:
+        raise CheckError(f"{path}: clock constraint table header is {rows[0]}")
+    exceptions = {}
+    for clock, constrained, reason, *_ in rows[1:]:
+        match = re.fullmatch(r"([\d.]+) MHz", constrained)
+        if match is None:
+            raise CheckError(f"{path}: clock {clock} is constrained at '{constrained}'")
+        if clock not in clocks:
+            raise CheckError(f"{path}: constraint for {clock}, which is not in the clock table")
+        if float(match.group(1)) < clocks[clock][0]:
+            raise CheckError(f"{path}: {clock} constrained at {match.group(1)} MHz, below its "
+                             f"{clocks[clock][0]:g} MHz")
+        if not reason.strip():
+            raise CheckError(f"{path}: constraint for {clock} gives no reason")
+        exceptions[clock] = float(match.group(1))
+    return exceptions
 
 
 def spec_device(path):
@@ -159,6 +192,8 @@ def main():
     errors = []
     try:
         clocks = spec_clocks(paths["clocks_rst"])
+        for clock, mhz in spec_exceptions(paths["clocks_rst"], clocks).items():
+            clocks[clock] = (mhz, clocks[clock][1])
         errors += compare(clocks, lpf_frequencies(paths["lpf"]), "the LPF")
         errors += compare(clocks, plan_frequencies(paths["clocks"], paths["pins"]), "the clock plan")
         wanted = spec_device(paths["spec"])
@@ -175,8 +210,8 @@ def main():
             print(f"check_constraints: error: {error}")
         print(f"check_constraints: {len(errors)} error(s)")
         return 1
-    print(f"check_constraints: {len(clocks)} clocks of the specification constrained at their "
-          f"frequencies, device LFE5U-{flow['size']}F-{flow['speed']} {flow['package']}")
+    print(f"check_constraints: {len(clocks)} clocks of the specification constrained as it states, "
+          f"device LFE5U-{flow['size']}F-{flow['speed']} {flow['package']}")
     return 0
 
 

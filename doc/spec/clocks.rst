@@ -1,11 +1,12 @@
 Clocks and resets
 =================
 
-The image runs on ten clocks in eight reset domains. A PLL makes the transmit,
-core and memory clocks from the 25 MHz oscillator. Each PHY supplies its own
-receive clock, and the USB FIFO chip supplies the bridge clock. No two of
-these clocks are timed against each other, so every crossing is asynchronous
-by design and goes through one of the synchronizers listed below.
+The image runs on eleven clocks in eight reset domains. A PLL makes the
+transmit, core and memory clocks from the 25 MHz oscillator. Each PHY supplies
+its own receive clock, and a second PLL locks the bridge clock to the CLKOUT
+of the USB FIFO chip. No two of these domains are timed against each other, so
+every crossing is asynchronous by design and goes through one of the
+synchronizers listed below.
 
 Clocks
 ------
@@ -23,7 +24,9 @@ tx_clk                 125 MHz     PLL CLKOP                             transmi
 core_clk               50 MHz      PLL CLKOS through tw_clk_div          the slice core
 mem_clk                100 MHz     PLL CLKOS2                            SDRAM controller, trace write and readout
 sdram_clk_shifted      100 MHz     PLL CLKOS3, 6 ns after mem_clk        the ODDRX1F that drives sdram_clk
-usb_clk                60 MHz      usb_clkout, PCLKT2_1 (K23)            USB FIFO bridge
+usb_clk                60 MHz      USB PLL CLKOS, 1.25 ns after          USB FIFO bridge and its I/O registers
+                                   usb_clkout
+usb_clkout             60 MHz      chip CLKOUT on LRC_GPLL0T_IN (W25)    USB PLL reference only
 osc_25m                25 MHz      oscillator on URC_GPLL0T_IN (C25)     PLL reference, board reset counter
 =====================  ==========  ====================================  ==========================================
 
@@ -33,7 +36,7 @@ Trellis I/O database puts PCLKT6_0 and PCLKT6_1 in bank 6 and PCLKT7_0 and
 PCLKT7_1 in bank 7, so the two statements cannot both hold. The database is
 followed: ports 0 and 1 take the bank 7 clock pins and ports 2 and 3 the bank
 6 ones, as in the table. Every clock input uses the true pin of its PCLK pair,
-which tools/pinplan.py checks.
+or the true input pin of its PLL, which tools/pinplan.py checks.
 
 In the ASIC the core clock is mem_clk divided by two in tw_clk_div. The
 prototype version of that wrapper passes the PLL's CLKOS through instead. Both
@@ -57,7 +60,83 @@ CLKOS3   100     5        7       3 VCO periods, 6 ns (216°)
 
 CLKI_DIV is 1 and CLKFB_DIV is 5. A CPHASE of the divider minus one gives zero
 phase, and each further step delays the output by one VCO period (2 ns). The
-choice of the CLKOS3 phase is derived under SDRAM clock below.
+choice of the CLKOS3 phase is derived under Interface timing, SDRAM clock.
+
+USB PLL
+~~~~~~~
+
+The chip's CLKOUT enters on the dedicated input of the lower right PLL and
+drives nothing else, so the reference reaches the PLL without the primary
+clock network. CLKOP is the feedback and CLKOS clocks the bridge, both at
+60 MHz from a VCO of 600 MHz (CLKI_DIV 1, CLKFB_DIV 1, both dividers 10).
+
+=======  ========  ======  ======  ====================================
+Output   Clock     CPHASE  FPHASE  Phase
+=======  ========  ======  ======  ====================================
+CLKOP    feedback  9       0       aligned with CLKOUT at the PLL
+CLKOS    usb_clk   9       6       six eighths of a VCO period, 1.25 ns
+=======  ========  ======  ======  ====================================
+
+Each output reaches the primary clock network through a DCCA instantiated in
+clock_reset, and CLKFB is taken from the feedback output's buffer. The PLL
+therefore aligns the clock on the network, not the output of the PLL, with
+CLKOUT, and the network delay to the bridge's I/O registers is compensated.
+nextpnr feeds CLKFB from the PLL output itself when the buffer is left to
+its global promotion, which compensates nothing. It also leaves a clock
+buffer's net unrouted, without an error, when no flop is clocked from it, so
+the feedback clock drives the counter that qualifies the lock (Domain
+resets). tools/io_timing.py checks in the routed design that CLKFB comes from
+the buffer and that its route reaches the PLL. The CLKOS phase is derived
+under Interface timing.
+
+Primary clock networks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock reaches its loads on one of the 16 primary networks, through a
+DCCA. Only the first eight networks reach block RAM clocks, PLL inputs and
+logic inputs, and nextpnr 0.11.1 gives one of them to every clock with such a
+load, in the order in which it handles the buffers, and leaves a clock that
+finds all eight taken without a route and without an error. It handles the
+buffers that it inserts itself first and the DCCAs of the RTL after them in
+reverse name order. The image therefore instantiates the buffers of every
+clock that needs none of the eight, and the USB PLL feedback buffer's name
+sorts last, so that the eight go to the clocks that need them.
+
+=======================  ==============  ===========================
+Network                  Buffer          Loads that need the eight
+=======================  ==============  ===========================
+rx_clk[0..3]             nextpnr's own   receive FIFO block RAMs
+tx_clk                   nextpnr's own   transmit FIFO block RAMs
+core_clk                 nextpnr's own   block RAMs
+mem_clk                  nextpnr's own   trace FIFO block RAMs
+USB PLL feedback         RTL, last       CLKFB of the USB PLL
+usb_clk                  RTL             none
+sdram_clk_shifted        RTL             none
+oscillator logic         RTL             none
+=======================  ==============  ===========================
+
+That is eight clocks on the eight networks, so a further clock that reaches a
+block RAM, a PLL input or logic needs another to give its network up. The
+main PLL takes its reference from the oscillator's PLL input pin rather than
+from the oscillator's network, which would otherwise count as a ninth.
+tools/io_timing.py fails a routed design in which a DCCA drives a net without
+a route.
+
+Clock constraints
+~~~~~~~~~~~~~~~~~
+
+The LPF constrains every clock at its frequency except the one below, which
+tools/check_constraints.py reads from this table.
+
+=======  ===============  =====================================================
+Clock    Constrained at   Reason
+=======  ===============  =====================================================
+usb_clk  120 MHz          The bridge's input registers in the I/O cells run on
+                          the falling edge, and nextpnr times paths from them
+                          as if they started on the rising edge. At twice the
+                          frequency every bridge path is held within the half
+                          period that these paths really have.
+=======  ===============  =====================================================
 
 Resets
 ------
@@ -99,7 +178,12 @@ Each domain has its own active-low reset. It is asserted asynchronously when
 the board reset is asserted or the host requests a reset of that domain, and
 it is released through a two-stage tw_sync clocked by the domain's own clock.
 A domain whose clock is missing (a receive port without a PHY clock) stays in
-reset until the clock returns.
+reset until the clock returns. The USB domain is also held in reset while the
+USB PLL is out of lock, as it is when the chip stops CLKOUT, and for 16 cycles
+of the PLL's feedback clock after it locks, and the core sees that in bit 7
+of domain_in_reset. The clock and reset testbench stops CLKOUT
+and checks that the USB domain alone goes into reset and leaves it only after
+the PLL has locked again.
 
 The host requests a reset by writing the domain reset register. The core turns
 each written bit into a one-cycle pulse on domain_reset_req, and clock_reset
@@ -168,6 +252,8 @@ core to all              host reset requests         registered, asserted asynch
                                                      released through tw_sync in each domain
 all to core              domain in reset             tw_sync per bit, each bit a slow level
 PLL to core              lock                        tw_sync, slow level
+USB PLL feedback to      lock qualifier              asserted asynchronously, released through
+usb_clk                                              tw_sync in the USB domain
 rx_clk[p] to core        clock alive toggle          tw_sync, one bit changing every 4 receive
                                                      cycles (32 ns, 1.6 core cycles)
 mdio pin to core         MDIO read data              tw_sync, taken 400 ns after MDC rises,
@@ -181,28 +267,32 @@ the first stage, stays under one destination period.
 
 nextpnr reports the longest path between every pair of clocks, which bounds
 every crossing of that pair. tools/crossings.py compares each with one period
-of the faster clock. The figures below come from the committed seed of the
-third full-device run (place-and-route record, third run).
+of the faster clock, as constrained, so pairs with usb_clk are held to
+8.33 ns. The figures below come from the committed seed of the I/O timing run
+(place-and-route record of that run).
 
 ==================  =================  ==========  ==========
 From                To                 Longest     Bound
 ==================  =================  ==========  ==========
-core_clk            mem_clk            3.40 ns     10.00 ns
-core_clk            rx_clk[0..3]       1.91 ns     8.00 ns
-core_clk            tx_clk             1.95 ns     8.00 ns
-core_clk            usb_clk            1.77 ns     16.67 ns
-mem_clk             core_clk           1.36 ns     10.00 ns
-rx_clk[0..3]        core_clk           1.63 ns     8.00 ns
-tx_clk              core_clk           1.47 ns     8.00 ns
-usb_clk             core_clk           1.46 ns     16.67 ns
-osc_25m             rx_clk[0..3]       7.04 ns     8.00 ns
-osc_25m             any other domain   6.03 ns     8.00 ns
+core_clk            mem_clk            2.55 ns     10.00 ns
+core_clk            rx_clk[0..3]       2.68 ns     8.00 ns
+core_clk            tx_clk             1.68 ns     8.00 ns
+core_clk            usb_clk            2.29 ns     8.33 ns
+mem_clk             core_clk           1.31 ns     10.00 ns
+rx_clk[0..3]        core_clk           1.87 ns     8.00 ns
+tx_clk              core_clk           1.39 ns     8.00 ns
+usb_clk             core_clk           1.17 ns     8.33 ns
+USB PLL feedback    usb_clk            2.26 ns     8.33 ns
+osc_25m             rx_clk[0..3]       6.81 ns     8.00 ns
+osc_25m             any other domain   3.17 ns     8.00 ns
 ==================  =================  ==========  ==========
 
-Every crossing of data or a Gray pointer is under a quarter of its bound. The
-longest paths, from the oscillator domain, carry the board reset release,
-which is asserted asynchronously and released through a synchronizer in each
-domain.
+Every pair is within its bound. The longest paths, from the oscillator domain,
+carry the board reset release, which is asserted asynchronously and released
+through a synchronizer in each domain. The path from the USB PLL feedback to
+usb_clk is the release of the USB domain reset after the PLL has locked. In
+nextpnr's reports the oscillator domain is named clocks.osc_logic_clk, after
+its clock buffer.
 
 Bridge FIFO flush
 -----------------
@@ -438,11 +528,14 @@ USB FIFO bridge
 The chip runs in synchronous FIFO mode. The bridge drives RD#, WR#, OE#, SIWU#
 and the output data from output registers in the I/O cells (OFS1P3BX and
 OFS1P3DX), clocked on the rising edge of usb_clk. It samples D, RXF# and TXE#
-on the falling edge, in fabric flops next to the pins, because the flow
-offers no inverted-clock input register in the I/O cell. A byte read in one
-cycle is counted only if RD# was low in that cycle and RXF# was low in the
-same sample, and a byte written is retired only if WR# was low and TXE# was
-low, so the bridge never reads a byte twice or drops one at a FIFO boundary.
+on the falling edge, in the input registers of the same I/O cells. These
+registers are written as falling-edge flops with the syn_useioff attribute,
+which nextpnr places in the I/O cell with an inverted clock. They share the
+reset of the output registers, because an I/O cell has a single one. A byte
+read in one cycle is counted only if RD# was low in that cycle and RXF# was low
+in the same sample, and a byte written is retired only if WR# was low and TXE#
+was low, so the bridge never reads a byte twice or drops one at a FIFO
+boundary.
 
 The bus is shared in turns. A read turn opens with one cycle of OE# low
 before RD# falls and lasts up to 32 cycles. A write turn lasts up to 64
@@ -455,95 +548,201 @@ that can still arrive after RD# rises. After a write turn that empties the
 to-host FIFO, SIWU# is pulsed low for one cycle so the chip sends the short
 packet at once.
 
-SDRAM clock
------------
-
-The controller launches commands and write data from I/O registers on
-mem_clk, and sdram_clk leaves through an ODDRX1F on CLKOS3. The commands leave
-through OFS1P3DX and OFS1P3BX cells and the clock through the ODDRX1F, both
-in the I/O cell next to the pad, so at the SDRAM pins the clock lags
-the command by the PLL phase φ plus a skew s. The SDRAM figures are those of a
-common 143 MHz part and are assumed, as are the FPGA and board figures.
-
-=============================================  =========  ==========
-Figure                                         Value      Source
-=============================================  =========  ==========
-SDRAM input setup tIS, hold tIH                1.5, 0.8   assumed
-SDRAM access time tAC (CL 3), output hold tOH  5.4, 2.7   assumed
-skew between the two output paths s            ±0.5       assumed
-FPGA clock-to-pad delay tCO                    4.5        assumed
-board trace, each way                          0.5        assumed
-FPGA input register setup, hold at the pin     0.0, 1.5   assumed
-=============================================  =========  ==========
-
-All values in ns. Writes need tIS + s ≤ φ ≤ T − tIH − s, which is 2.0 to 8.7
-ns at T = 10 ns. Read data reaches the FPGA pins between φ + tCO + 1.0 + tAC
-and φ + T + tCO + 1.0 + tOH, which is φ + 10.9 to φ + 18.2 ns. Captured on the
-mem_clk edge at 20 ns, this needs φ ≥ 3.3 ns for the hold time and φ ≤ 9.1 ns
-for the setup time. The common range is 3.3 to 8.7 ns. A shift of 6 ns, three
-whole VCO periods, sits in its middle with 2.7 ns to either limit and needs no
-fine phase. The derivation captures each read word on the second mem_clk edge
-after the SDRAM clock edge that drives it out, and the controller's read
-pipeline must do the same.
-
 Interface timing
 ----------------
 
-The receive and USB input budgets depend on the clock network delay from a
-PCLK pin to the I/O registers, dclk. The device database does not give it,
-and nextpnr 0.11.1 reports register-to-register paths only, so it is an
-assumed figure below. Every figure from a chip data sheet is assumed too,
-since no part is fixed yet.
+Every external interface but MDIO is registered in the I/O cells, so its pin
+timing depends on cell delays and clock network delays and on no fabric route.
+The budgets below take their figures from three sources.
+
+=========  =================================================================
+Source     Figures
+=========  =================================================================
+routed     the structure of the routed design (which register sits in which
+           I/O cell and on which clock, PLL phases and feedback, input delay
+           taps), the fabric routes of MDC and MDIO, and the Fmax of usb_clk
+device     delays of the I/O buffers, I/O registers and slices of speed grade
+           7 from the Trellis timing database, minimum and maximum
+assumed    the table below, each standing for a data sheet figure of a part
+           not yet chosen, or for a clock network delay that neither the
+           database nor nextpnr gives
+=========  =================================================================
+
+nextpnr 0.11.1 reports no pad or I/O cell delay. Its timing report holds the
+routed delays of fabric nets, a fixed 0.5 ns clock-to-output and 0.1 ns setup
+for every I/O cell register, and zero delay on the primary clock network.
+tools/io_timing.py reads the routed design and nextpnr's report of one run,
+the database in place and the table below, checks the structure, computes
+every margin listed under Results and fails on a negative margin or a figure
+that it cannot find. All values are in ns, and times are measured from the
+clock edge named in each derivation.
+
+Assumed figures
+~~~~~~~~~~~~~~~
+
+=====================  ====================================================  ========  ========  ==============================================
+Symbol                 Figure                                                Min (ns)  Max (ns)  Stands for
+=====================  ====================================================  ========  ========  ==============================================
+t_board                board trace, each way, SDRAM and USB signals          0.5       0.5       the board layout
+t_board_mdio           board trace, each way, MDC and MDIO                   0.5       2.0       the board layout
+t_chip_valid           USB chip output valid after CLKOUT rises (D, RXF#,    1.0       7.15      the chip's CLKOUT to RXF#, TXE# and read data
+                       TXE#)                                                                     (FT232H class)
+t_chip_setup           USB chip input setup before CLKOUT rises (RD#, WR#,   8.0       8.0       the chip's RD#, WR#, OE# and write data setup
+                       OE#, D)
+t_chip_hold            USB chip input hold after CLKOUT rises                0.0       0.0       the chip's input hold times
+t_pll_residual         USB PLL residual: reference route less the feedback   -0.5      0.5       the FPGA data sheet's PLL static phase offset
+                       tap route, network skew between the tap and the                           and primary clock skew
+                       bridge's I/O cells, static phase offset
+t_pclk_network         PCLK pin buffer to an I/O register clock through the  1.6       2.6       the FPGA data sheet's primary clock delay from
+                       primary clock network                                                     a PCLK pin (tCO less the I/O cell's own delay)
+t_delay_step           DELAYG delay per tap                                  0.025     0.025     the FPGA data sheet's input delay step
+t_rgmii_setup          RXD and RX_CTL valid before RXC at the FPGA pins      1.2       1.2       RGMII TsetupR with the PHY's internal delay
+t_rgmii_hold           RXD and RX_CTL valid after RXC at the FPGA pins       1.2       1.2       RGMII TholdR with the PHY's internal delay
+t_sdram_skew           mem_clk network less sdram_clk_shifted network at     -0.5      0.5       primary clock skew between two PLL outputs
+                       their I/O cells
+t_sdram_is             SDRAM input setup                                     1.5       1.5       SDRAM tIS (143 MHz part)
+t_sdram_ih             SDRAM input hold                                      0.8       0.8       SDRAM tIH
+t_sdram_ac             SDRAM access time from the clock                      5.4       5.4       SDRAM tAC at CL 3
+t_sdram_oh             SDRAM output hold after the next clock                2.7       2.7       SDRAM tOH
+t_phy_out              PHY MDIO output delay after MDC rises                 0.0       300.0     the clause 22 limit, for the PHY's own figure
+t_mdio_setup_hold      MDIO setup and hold at the PHY                        10.0      10.0      the clause 22 requirement
+=====================  ====================================================  ========  ========  ==============================================
 
 RGMII receive
 ~~~~~~~~~~~~~
 
 The PHY delays RXC by about 2 ns (assumption of every RGMII budget), so at the
-FPGA pins the data is valid from TsetupR before to TholdR after each RXC edge.
-The IDDRX1F samples at a pin time of dclk − ddata after the edge, where ddata
-is the pad-to-IDDRX1F delay. With tSU and tH the register's own setup and
-hold, capture needs
+FPGA pins RXD and RX_CTL are valid from t_rgmii_setup before to t_rgmii_hold
+after each RXC edge. RXC reaches the IDDRX1F cells through the primary clock
+network, dclk = pad + t_pclk_network after the pin, while the data reaches
+them through its pad buffer and a DELAYG of n taps, pad + n t_delay_step. With
+s the clock arrival less the data arrival, capture needs
 
-−TsetupR + tSU ≤ dclk − ddata ≤ TholdR − tH.
+−t_rgmii_setup + tSU ≤ s ≤ t_rgmii_hold − tH,
 
-With TsetupR = TholdR = 1.2 ns and tSU = tH = 0.3 ns (assumed), the window is
-±0.9 ns. A global clock path from a PCLK pin is longer than a direct pad input,
-so the margin is not shown. If the derived dclk − ddata falls outside the
-window, a DELAYG with a fixed tap count on every RXD and RX_CTL input moves it
-back, or the PHY's receive delay is reduced.
+which is −0.847 to 0.985 with the IDDRX1F setup and hold of 0.353 and 0.215.
+The pad buffers of clock and data (LVCMOS25, 0.857 to 0.940) differ by up to
+0.083 either way. Without the delay s lies between 1.52 and 2.68, past the
+hold limit. The data is therefore delayed by about the middle of
+t_pclk_network, n = 81 taps (2.025 ns), the value of RX_DELAY_TAPS in
+rgmii_io, which gives s from −0.508 to 0.658. The capture holds for any
+t_pclk_network from 1.26 to 2.93, which contains the assumed 1.6 to 2.6 with
+0.34 of setup margin and 0.33 of hold margin. The delay covers the spread of
+the clock network delay but depends on the tap step, so n must be derived
+again from the data sheet's figures once they are at hand.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
 
 TXC, TX_CTL and TXD leave through ODDRX1F cells on tx_clk in one bank, so TXC
 is edge-aligned with the data and the PHY adds the clock delay (assumption).
-The skew between them is the clock arrival difference between the I/O cells
-plus the output pad mismatch, assumed under 0.3 ns, against the ±0.5 ns that
-RGMII allows at the source.
+The database gives the same clock-to-pad delay to every pin within 0.006, so
+the skew between them is the clock arrival difference between the I/O cells,
+assumed under 0.3 against the ±0.5 that RGMII allows at the source.
 
 USB
 ~~~
 
-=====================================================  ==============  ========
-Figure                                                 Value (ns)      Source
-=====================================================  ==============  ========
-CLKOUT period                                          16.67           chip
-chip output valid after CLKOUT rises (D, RXF#, TXE#)   1.0 to 7.15     assumed
-chip input setup (RD#, WR#, OE#, D), hold              8.0, 0          assumed
-board trace, clock and data                            0.5 each        assumed
-dclk, PCLK pin to the bridge registers                 3.0             assumed
-FPGA clock-to-pad delay from an output register tCO    4.5             assumed
-pad to the falling-edge input flops din                1.5             assumed
-=====================================================  ==============  ========
+The bridge clock reaches its I/O registers c after CLKOUT rises at the chip,
+with c = t_board + pad + t_pll_residual + φ, where pad is the CLKOUT pad buffer
+(LVCMOS33, 0.956 to 1.055) and φ the CLKOS phase. The output registers launch
+on the rising edge, and the chip takes RD#, WR#, OE#, SIWU# and D at its next
+CLKOUT edge. The input registers take D, RXF# and TXE# on the falling edge,
+half a period after the bridge's rising edge. With the I/O register figures
+of the database (clock-to-pad 1.109 + 1.903 to 2.433, input setup 0.378 and
+hold 0.285 behind the pad buffer) the four limits on c are
 
-Inputs are sampled at a chip time of 0.5 + dclk + 8.33 − din − 0.5 = 9.8 ns
-after the chip's clock edge. The chip's data is valid from 7.15 to 17.67 ns,
-which leaves 2.7 ns of setup and 7.8 ns of hold margin. Outputs reach the chip
-at 0.5 + dclk + tCO + 0.5 = 8.5 ns and must be there 8.0 ns before the next edge
-at 16.67 ns, which leaves 0.17 ns. This margin is the weakest in the design
-and rests on assumed figures, so dclk and tCO must be derived from the routed
-design and the chip's data sheet before the bridge is trusted at 60 MHz.
+=======================  ================================  =========
+Limit                    Condition                         c
+=======================  ================================  =========
+output setup at chip     c + 3.542 + 0.5 ≤ 16.667 − 8.0    ≤ 4.625
+output hold at chip      c + 3.012 + 0.5 ≥ 0               ≥ −3.512
+input setup, falling     c + 8.333 ≥ 7.15 + 0.5 + 1.433    ≥ 0.750
+input hold, falling      c + 8.333 + 0.285 ≤ 19.123        ≤ 10.505
+=======================  ================================  =========
 
-The falling-edge flops feed rising-edge logic, which leaves half a cycle
-(8.33 ns) for the paths from RXF#, TXE# and D to the output registers and the
-host FIFO.
+so c must lie between 0.750 and 4.625, whose middle is 2.69. Without φ, c runs
+from 0.96 to 2.06, and a phase of six eighths of a VCO period (φ = 1.25) moves
+it to 2.21 to 3.31. The output setup then keeps 1.32 and the input setup
+1.46, the other two limits several ns.
+
+The falling-edge input registers leave half a period, 8.33 ns, to the logic
+behind them. nextpnr times them as rising-edge registers, so usb_clk is
+constrained at 120 MHz (Clock constraints), and its routed Fmax bounds those
+paths.
+
+The bridge without the USB PLL clocked its registers from CLKOUT through the
+primary clock network, c = 0.5 + pad + t_pclk_network, from 3.06 to 4.16 on
+the figures above. Its fabric input flops added up to 1.44 of routing in an
+earlier routed image of that design, and its output setup kept 0.17 on the
+figures then assumed (4.5 clock-to-pad, 3.0 clock network).
+
+SDRAM clock
+~~~~~~~~~~~
+
+The controller launches commands and write data from output registers in the
+I/O cells on mem_clk, and sdram_clk leaves through an ODDRX1F on CLKOS3, φ
+after mem_clk. Read data is taken by the input registers of the same I/O
+cells (IFS1P3DX) on the second mem_clk edge after the SDRAM clock edge that
+drives it out, and the output enable of every DQ pin is the tristate register
+of its I/O cell. Times below are measured from a mem_clk edge at the I/O
+cells. The SDRAM clock leaves the pin between φ − 0.5 + 2.764 and
+φ + 0.5 + 3.298 (skew, ODDRX1F and pad buffer), commands and data leave
+3.012 to 3.542 after the edge, and a released pin is driven again 3.681 after
+the enable register's edge at the latest. Both board traces are equal, so
+they cancel in the write checks.
+
+================================  ====================================  ===============
+Check                             Condition on φ                        Holds for φ
+================================  ====================================  ===============
+command and write data setup      φ − 0.5 + 2.764 − 3.542 ≥ 1.5         ≥ 2.78
+first write word, enable setup    φ − 0.5 + 2.764 − 3.681 ≥ 1.5         ≥ 2.92
+command and write data hold       10 + 3.012 − φ − 0.5 − 3.298 ≥ 0.8    ≤ 8.41
+read data setup                   φ + 0.5 + 3.298 + 0.5 + 5.4 + 0.5     ≤ 8.37
+                                  + 1.055 + 0.378 ≤ 20
+read data hold                    φ − 0.5 + 2.764 + 0.5 + 10 + 2.7      ≥ 3.37
+                                  + 0.5 + 0.956 ≥ 20.285
+================================  ====================================  ===============
+
+The common range is 3.37 to 8.37. A shift of 6 ns, three whole VCO periods,
+lies in it with 2.37 to the read setup limit and 2.63 to the read hold limit,
+and needs no fine phase. The controller's read pipeline captures on the same
+edge. With the enable in a fabric flop, as before, the first word of a write
+burst kept 0.49, because the enable reached the pins through 3.49 of fabric
+routing in an earlier routed image of that design.
+
+Results
+~~~~~~~
+
+tools/io_timing.py on the committed seed of the I/O timing run
+(place-and-route record of that run).
+
+======================================  ===========================  ==========
+Interface                               Check                        Margin
+======================================  ===========================  ==========
+USB, D, RXF#, TXE#                      setup at the falling edge    1.46 ns
+USB, D, RXF#, TXE#                      hold at the falling edge     7.20 ns
+USB, RD#, WR#, OE#, SIWU#, D            setup at the chip            1.32 ns
+USB, RD#, WR#, OE#, SIWU#, D            hold at the chip             5.72 ns
+USB, input register to bridge logic     within half a period         1.93 ns
+SDRAM, commands and write data          setup at the SDRAM           3.22 ns
+SDRAM, first write word                 setup behind the enable      3.08 ns
+SDRAM, commands and write data          hold at the SDRAM            2.41 ns
+SDRAM, read data                        setup at the capture edge    2.37 ns
+SDRAM, read data                        hold at the capture edge     2.63 ns
+RGMII 0 to 3, RXD and RX_CTL            setup at the IDDRX1F         0.34 ns
+RGMII 0 to 3, RXD and RX_CTL            hold at the IDDRX1F          0.33 ns
+MDIO, write                             setup at the PHY             223.23 ns
+MDIO, write                             hold at the PHY              228.55 ns
+MDIO, read                              setup at the sample          82.99 ns
+MDIO, read                              hold at the sample           93.50 ns
+======================================  ===========================  ==========
+
+The routed design gives the USB PLL's CLKOS phase (1.25 ns after the
+feedback), the SDRAM clock's 6 ns after mem_clk and 81 taps on every receive
+input. The fabric routes of MDC and MDIO add the flop's clock-to-output and
+the route to the pad, 5.45 to 5.61 ns for MDC and 5.66 to 5.83 ns for MDIO
+data. nextpnr leaves the net from the MDIO enable flop to its inverter out of
+its report, so the enable is bounded by the longest path from core_clk to any
+pin, 10.52 ns. The route from the MDIO pad to the first synchronizer stage is
+4.61 ns, and usb_clk reached 156.1 MHz against its 120 MHz constraint.

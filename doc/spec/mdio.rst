@@ -52,11 +52,13 @@ MDC
 ~~~
 
 MDC runs at 50 MHz / 24 = 2.083 MHz, 17% below the 2.5 MHz limit of clause 22,
-and is high and low for 240 ns each against the 160 ns minimum. It rests low
-between transfers, which clause 22 allows. MDC and MDIO leave core registers
-on the same core_clk edge, so the PHY sees MDIO settle 240 ns before the
-rising edge of MDC and hold for 240 ns after it, less the skew between the
-two output paths, against the 10 ns setup and hold of clause 22.
+and is high and low for 240 ns each against the 160 ns minimum. The pad
+buffer has equal rising and falling delays in the device database, so the
+pin keeps these times. MDC rests low between transfers, which clause 22
+allows. MDC and MDIO leave core registers on the same core_clk edge, so the PHY
+sees MDIO settle 240 ns before the rising edge of MDC and hold for 240 ns after
+it, less the difference between the two paths to the pins and across the
+board, against the 10 ns setup and hold of clause 22.
 
 Read sampling
 ~~~~~~~~~~~~~
@@ -68,24 +70,19 @@ the second stage one cycle later. The PHY drives each bit after a rising edge
 of MDC, and the bit must be in the first stage by 400 ns and stay there until
 the PHY's next change after the following rising edge at 480 ns.
 
-==================================================  =====  =====  ========
-Figure (ns)                                         Min    Max    Source
-==================================================  =====  =====  ========
-core register to the mdc pad, tMDC                  3.0    10.0   assumed
-board trace, each way                               0.5    2.0    assumed
-PHY output delay after MDC rises, tPHY              0      300    assumed
-mdio pad to the first synchronizer stage, tIN       1.0    5.0    assumed
-==================================================  =====  =====  ========
-
-The tPHY range is the clause 22 limit and stands for a part not yet chosen.
-A bit reaches the first stage at the latest 10 + 2 + 300 + 2 + 5 = 319 ns
-after the MDC edge, which leaves 81 ns of setup margin at 400 ns. The next
-bit starts to change at the earliest 480 + 3.0 + 0.5 + 0 + 0.5 + 1.0 =
-485 ns after it, which leaves 85 ns of hold margin. The synchronizer covers
-a bus that changes at other times, such as a PHY outside its delay or no PHY
-at all. The unit testbench places the sample point exactly: with no board
-delays, a PHY output that settles 399 ns after the MDC edge is read right
-and one that settles at 401 ns is not (MDIO run record).
+A read bit reaches the first stage after the MDC path to the PHY, the PHY's
+output delay and the MDIO path back. The paths in the FPGA are the flop's
+clock-to-output, the fabric route and the pad buffer on the way out, and the
+pad buffer and the fabric route on the way in. The routes come from the
+routed design, the cell delays from the device database, and the board
+traces (0.5 to 2.0 ns each way) and the PHY's output delay (up to the 300 ns
+of clause 22) are assumed (Clocks and resets, Interface timing). Every
+setup and hold margin of MDC and MDIO is listed there under Results, from
+tools/io_timing.py on the committed seed. The synchronizer covers a bus that
+changes at other times, such as a PHY outside its delay or no PHY at all. The
+unit testbench places the sample point exactly: with no board delays, a PHY
+output that settles 399 ns after the MDC edge is read right and one that
+settles at 401 ns is not (MDIO run record).
 
 RGMII delay setting
 ~~~~~~~~~~~~~~~~~~~

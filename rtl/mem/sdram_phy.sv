@@ -52,18 +52,20 @@ module sdram_phy (
     OFS1P3BX mask_reg (.PD(1'b0), .D(dqm[i]), .SP(1'b1), .SCLK(mem_clk), .Q(sdram_dqm[i]));
   end
 
-  // data: output register in the I/O cell, one enable flop per pin so each
-  // sits next to its pad, and capture on the mem_clk edge
+  // data: output, enable and capture registers all in the I/O cell, so the
+  // read window depends on no fabric route. The enable register holds the
+  // tristate control itself (high releases the pin).
   for (genvar i = 0; i < 32; i++) begin : data_pad
-    logic out_bit, drive, pin_in;
+    logic out_bit, release_pin, drive, pin_in;
 
     OFS1P3DX data_reg (.CD(1'b0), .D(dq_out[i]), .SP(1'b1), .SCLK(mem_clk), .Q(out_bit));
+    OFS1P3BX enable_reg (.PD(1'b0), .D(!dq_oe), .SP(1'b1), .SCLK(mem_clk), .Q(release_pin));
 
-    always_ff @(posedge mem_clk) drive <= dq_oe;
+    BB pad (.I(out_bit), .T(release_pin), .O(pin_in), .B(sdram_dq[i]));
 
-    BB pad (.I(out_bit), .T(!drive), .O(pin_in), .B(sdram_dq[i]));
+    IFS1P3DX capture_reg (.CD(1'b0), .D(pin_in), .SP(1'b1), .SCLK(mem_clk), .Q(dq_in[i]));
 
-    always_ff @(posedge mem_clk) dq_in[i] <= pin_in;
+    assign drive = !release_pin;
   end
 
 endmodule

@@ -6,12 +6,13 @@ module clock_reset #(
   input  logic       osc_clk,
   input  logic       button_n,
   input  logic [3:0] rx_clk,
-  input  logic       usb_clk,
+  input  logic       usb_clkout,
 
   output logic       tx_clk,
   output logic       core_clk,
   output logic       mem_clk,
   output logic       sdram_clk_shifted,
+  output logic       usb_clk,
 
   output logic [3:0] rx_rst_n,
   output logic       tx_rst_n,
@@ -31,7 +32,7 @@ module clock_reset #(
   localparam int RX0 = 0, TX = 4, CORE = 5, MEM = 6, USB = 7;
 
   // pll: 25 MHz in, VCO 500 MHz
-  logic pll_clkop, pll_clkos, pll_lock;
+  logic pll_clkop, pll_clkos, pll_lock, sdram_clk_pll, osc_logic_clk;
 
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "50",
      FREQUENCY_PIN_CLKOS2 = "100", FREQUENCY_PIN_CLKOS3 = "100", ICP_CURRENT = "12",
@@ -52,11 +53,59 @@ module clock_reset #(
     .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
     .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(pll_clkop), .CLKOS(pll_clkos), .CLKOS2(mem_clk), .CLKOS3(sdram_clk_shifted),
+    .CLKOP(pll_clkop), .CLKOS(pll_clkos), .CLKOS2(mem_clk), .CLKOS3(sdram_clk_pll),
     .LOCK(pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
   assign tx_clk = pll_clkop;
+
+  // clock buffers of the clocks that reach no block RAM, placed here rather than left to
+  // nextpnr's global promotion. nextpnr gives the clocks that drive block RAMs, PLL inputs or
+  // logic one of eight primary networks each, and skips without an error those that find all
+  // eight taken. It handles its own buffers first and these after them in reverse name
+  // order, so the seven block RAM clocks and the usb pll feedback (last by name) get the
+  // eight. The main PLL takes its reference from the pin rather than from a buffered network.
+  DCCA oscillator_buffer (.CLKI(osc_clk), .CE(1'b1), .CLKO(osc_logic_clk));
+  DCCA sdram_clock_buffer (.CLKI(sdram_clk_pll), .CE(1'b1), .CLKO(sdram_clk_shifted));
+
+  // usb pll: locked to the chip's CLKOUT, with its feedback taken from the primary clock
+  // network through an explicit DCCA. nextpnr otherwise feeds CLKFB from the PLL output
+  // before the clock buffer, and the network delay would not be compensated.
+  logic usb_pll_os, usb_pll_op, usb_feedback, usb_lock;
+
+  (* FREQUENCY_PIN_CLKI = "60", FREQUENCY_PIN_CLKOP = "60", FREQUENCY_PIN_CLKOS = "60",
+     ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
+    .DPHASE_SOURCE("DISABLED"),
+    .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"), .OUTDIVIDER_MUXC("DIVC"),
+    .OUTDIVIDER_MUXD("DIVD"),
+    .CLKI_DIV(1), .FEEDBK_PATH("CLKOP"), .CLKFB_DIV(1),
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(10), .CLKOP_CPHASE(9), .CLKOP_FPHASE(0),
+    // six eighths of a VCO period (1.25 ns) late, which centres the bridge's pin timing
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(10), .CLKOS_CPHASE(9), .CLKOS_FPHASE(6),
+    .CLKOS2_ENABLE("DISABLED"), .CLKOS3_ENABLE("DISABLED")
+  ) usb_pll (
+    .CLKI(usb_clkout), .CLKFB(usb_feedback), .RST(1'b0), .STDBY(1'b0),
+    .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
+    .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(usb_pll_op), .CLKOS(usb_pll_os), .CLKOS2(), .CLKOS3(),
+    .LOCK(usb_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  DCCA usb_feedback_buffer (.CLKI(usb_pll_op), .CE(1'b1), .CLKO(usb_feedback));
+  DCCA usb_clock_buffer (.CLKI(usb_pll_os), .CE(1'b1), .CLKO(usb_clk));
+
+  // usb pll lock, held for 16 feedback cycles before the usb domain may leave reset. These
+  // flops also give the feedback network a clock load, without which nextpnr routes
+  // nothing to CLKFB and reports no error.
+  logic [4:0] usb_settle;
+
+  always_ff @(posedge usb_feedback or negedge usb_lock) begin
+    if (!usb_lock)          usb_settle <= '0;
+    else if (!usb_settle[4]) usb_settle <= usb_settle + 1'b1;
+  end
 
   // board reset: PLL out of lock or button, held for 2^16 oscillator cycles after both clear
   logic board_arst_n, osc_rst_n;
@@ -64,14 +113,14 @@ module clock_reset #(
 
   assign board_arst_n = pll_lock && button_n;
 
-  tw_sync osc_reset (.clk(osc_clk), .rst_n(board_arst_n), .d(1'b1), .q(osc_rst_n));
+  tw_sync osc_reset (.clk(osc_logic_clk), .rst_n(board_arst_n), .d(1'b1), .q(osc_rst_n));
 
-  always_ff @(posedge osc_clk or negedge osc_rst_n) begin
+  always_ff @(posedge osc_logic_clk or negedge osc_rst_n) begin
     if (!osc_rst_n)                    hold <= '0;
     else if (!hold[BUTTON_HOLD_LOG2])  hold <= hold + 1'b1;
   end
 
-  always_ff @(posedge osc_clk or negedge osc_rst_n) begin
+  always_ff @(posedge osc_logic_clk or negedge osc_rst_n) begin
     if (!osc_rst_n) board_ready <= 1'b0;
     else            board_ready <= hold[BUTTON_HOLD_LOG2];
   end
@@ -81,7 +130,7 @@ module clock_reset #(
   // keeps an accepted commit through a later board reset.
   logic started = 1'b0;
 
-  always_ff @(posedge osc_clk) begin
+  always_ff @(posedge osc_logic_clk) begin
     if (hold[BUTTON_HOLD_LOG2]) started <= 1'b1;
   end
 
@@ -120,8 +169,9 @@ module clock_reset #(
 
   assign domain_clk = {usb_clk, mem_clk, core_clk, tx_clk, rx_clk};
 
+  // the usb domain is also held while its pll is out of lock, as when the chip stops CLKOUT
   for (genvar d = 0; d < 8; d++) begin : domain_reset
-    assign domain_arst_n[d] = board_ready && !host_reset[d];
+    assign domain_arst_n[d] = board_ready && !host_reset[d] && (d != USB || usb_settle[4]);
     tw_sync release_sync (.clk(domain_clk[d]), .rst_n(domain_arst_n[d]), .d(1'b1), .q(domain_rst_n[d]));
   end
 

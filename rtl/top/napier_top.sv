@@ -54,14 +54,15 @@ module napier_top (
 
   // clocks and resets
   logic [3:0] rx_clk, rx_rst_n, rx_clk_alive;
-  logic       tx_clk, core_clk, mem_clk, sdram_clk_shifted;
+  logic       tx_clk, core_clk, mem_clk, sdram_clk_shifted, usb_clk;
   logic       tx_rst_n, core_rst_n, core_por_n, core_config_rst_n, mem_rst_n, usb_rst_n;
   logic [7:0] domain_reset_req, domain_in_reset;
   logic       pll_locked, board_ready;
 
   clock_reset clocks (
-    .osc_clk(osc_25m), .button_n(button_n), .rx_clk(rx_clk), .usb_clk(usb_clkout),
+    .osc_clk(osc_25m), .button_n(button_n), .rx_clk(rx_clk), .usb_clkout(usb_clkout),
     .tx_clk(tx_clk), .core_clk(core_clk), .mem_clk(mem_clk), .sdram_clk_shifted(sdram_clk_shifted),
+    .usb_clk(usb_clk),
     .rx_rst_n(rx_rst_n), .tx_rst_n(tx_rst_n), .core_rst_n(core_rst_n), .core_por_n(core_por_n),
     .core_config_rst_n(core_config_rst_n), .mem_rst_n(mem_rst_n),
     .usb_rst_n(usb_rst_n), .domain_reset_req(domain_reset_req), .domain_in_reset(domain_in_reset),
@@ -137,7 +138,7 @@ module napier_top (
   end
 
   usb_fifo_bridge usb (
-    .usb_clk(usb_clkout), .usb_rst_n(usb_rst_n),
+    .usb_clk(usb_clk), .usb_rst_n(usb_rst_n),
     .pad_d_in(usb_d_in), .pad_d_out(usb_d_out), .pad_d_oe(usb_d_oe),
     .pad_rxf_n(usb_rxf_n), .pad_txe_n(usb_txe_n), .pad_rd_n(usb_rd_n), .pad_wr_n(usb_wr_n),
     .pad_oe_n(usb_oe_n), .pad_siwu_n(usb_siwu_n),

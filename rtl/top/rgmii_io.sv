@@ -1,4 +1,6 @@
-module rgmii_io (
+module rgmii_io #(
+  parameter int RX_DELAY_TAPS = 81
+) (
   input  logic       rgmii_rxc,
   input  logic       rgmii_rx_ctl,
   input  logic [3:0] rgmii_rxd,
@@ -23,12 +25,17 @@ module rgmii_io (
   // the PHY delays RXC, so the data is sampled on the clock as received
   assign rx_clk = rgmii_rxc;
 
-  // receive
+  // receive, with the data delayed by about the clock network delay of rx_clk
+  logic [3:0] rxd_delayed;
+  logic       rxctl_delayed;
+
   for (genvar i = 0; i < 4; i++) begin : rxd_ddr
-    IDDRX1F rxd_in (.D(rgmii_rxd[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rxd_delay (.A(rgmii_rxd[i]), .Z(rxd_delayed[i]));
+    IDDRX1F rxd_in (.D(rxd_delayed[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
   end
 
-  IDDRX1F rxctl_in (.D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(1'b0), .Q0(rxctl_rise), .Q1(rxctl_fall));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rxctl_delay (.A(rgmii_rx_ctl), .Z(rxctl_delayed));
+  IDDRX1F rxctl_in (.D(rxctl_delayed), .SCLK(rx_clk), .RST(1'b0), .Q0(rxctl_rise), .Q1(rxctl_fall));
 
   // transmit, idle while the transmit domain is in reset
   logic [3:0] send_rise, send_fall;

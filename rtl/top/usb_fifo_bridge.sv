@@ -28,12 +28,18 @@ module usb_fifo_bridge #(
 
   typedef enum logic [2:0] {IDLE, OPEN, READ, WRITE, TURN} bus_e;
 
-  // inputs on the falling edge, in the middle of the chip's valid window
-  logic [7:0] d_seen;
-  logic       rxf_seen_n, txe_seen_n;
+  // inputs on the falling edge, in the input registers of the I/O cells. Their reset is
+  // the active-high one of the output registers, since an I/O cell has a single reset.
+  // nextpnr times these registers as if they were clocked on the rising edge, which is why
+  // the bridge clock is constrained at twice its frequency.
+  logic usb_arst;
+  assign usb_arst = !usb_rst_n;
 
-  always_ff @(negedge usb_clk or negedge usb_rst_n) begin
-    if (!usb_rst_n) begin
+  (* syn_useioff *) logic [7:0] d_seen;
+  (* syn_useioff *) logic       rxf_seen_n, txe_seen_n;
+
+  always_ff @(negedge usb_clk or posedge usb_arst) begin
+    if (usb_arst) begin
       d_seen     <= '0;
       rxf_seen_n <= 1'b1;
       txe_seen_n <= 1'b1;
@@ -170,8 +176,6 @@ module usb_fifo_bridge #(
   assign pad_d_oe = d_oe;
 
   // output registers in the I/O cells
-  logic usb_arst;
-  assign usb_arst = !usb_rst_n;
 
   OFS1P3BX rd_reg   (.PD(usb_arst), .D(rd_n_next),   .SP(1'b1), .SCLK(usb_clk), .Q(pad_rd_n));
   OFS1P3BX wr_reg   (.PD(usb_arst), .D(wr_n_next),   .SP(1'b1), .SCLK(usb_clk), .Q(pad_wr_n));

@@ -62,8 +62,10 @@ module tb_top (
 
   import "DPI-C" function void tb_error(input string what);
 
-  // sdram on the board: 4.5 ns clock-to-pad on every output and 0.5 ns of trace each way
-  localparam real T_OUT = 5.0, T_BACK = 0.5;
+  // sdram on the board: 3.0 ns clock-to-pad on every output (the I/O register and pad buffer,
+  // nominal) and 0.5 ns of trace each way. The delay must stay below the 5 ns high time of
+  // the clock, because Verilator drops a delayed assignment that a later change overtakes.
+  localparam real T_OUT = 3.5, T_BACK = 0.5;
 
   logic        dev_clk, dev_cke, dev_cs_n, dev_ras_n, dev_cas_n, dev_we_n;
   logic [1:0]  dev_ba;
@@ -357,11 +359,11 @@ module tb_top (
   end
 
   assign point_open[7:0]  = {dut.usb_rst_n, dut.mem_rst_n, dut.core_rst_n, dut.tx_rst_n, dut.rx_rst_n};
-  assign point_clock[7:0] = {dut.usb_clkout, dut.mem_clk, dut.core_clk, dut.tx_clk, dut.rx_clk};
+  assign point_clock[7:0] = {dut.usb_clk, dut.mem_clk, dut.core_clk, dut.tx_clk, dut.rx_clk};
   assign point_transfer[7:0] = '0;
 
   assign point_open[12]      = !dut.usb.host_in_reset;
-  assign point_clock[12]     = dut.usb_clkout;
+  assign point_clock[12]     = dut.usb_clk;
   assign point_transfer[12]  = dut.usb.took_byte;
   assign point_open[17]      = !dut.trace_memory.records.wr_in_reset;
   assign point_clock[17]     = dut.core_clk;
@@ -413,7 +415,7 @@ module tb_top (
   // their last sampled value for one more cycle.
   logic tx_reset_seen = 1'b0;
 
-  always @(posedge dut.usb_clkout)
+  always @(posedge dut.usb_clk)
     if (board_ran && !dut.usb_rst_n && (!usb_rd_n || !usb_wr_n))
       tb_error("usb: RD# or WR# low in a USB reset");
 

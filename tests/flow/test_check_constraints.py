@@ -28,7 +28,7 @@ def copy_tree(target):
 def test_committed_tree_passes():
     result = check(ROOT)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "10 clocks" in result.stdout and "LFE5U-85F-7 CABGA554" in result.stdout
+    assert "11 clocks" in result.stdout and "LFE5U-85F-7 CABGA554" in result.stdout
 
 
 @pytest.mark.parametrize("case", CASES, ids=[c["name"] for c in CASES])

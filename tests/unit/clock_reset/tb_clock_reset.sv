@@ -2,25 +2,27 @@
 
 module tb_clock_reset;
 
-  logic osc = 0, button_n = 1, usb_clk = 0;
+  logic osc = 0, button_n = 1, usb_clkout = 0;
+  bit   usb_running = 1;
   logic [3:0] rx_clk = '0;
   bit   [3:0] rx_running = '1;
-  logic tx_clk, core_clk, mem_clk, sdram_clk_shifted;
+  logic tx_clk, core_clk, mem_clk, sdram_clk_shifted, usb_clk;
   logic [3:0] rx_rst_n, rx_clk_alive;
   logic tx_rst_n, core_rst_n, core_por_n, core_config_rst_n, mem_rst_n, usb_rst_n;
   logic pll_locked, board_ready;
   logic [7:0] domain_reset_req = '0, domain_in_reset;
 
   always #20 osc = ~osc;
-  always #(50.0 / 6) usb_clk = ~usb_clk;
+  always #(50.0 / 6) if (usb_running) usb_clkout = ~usb_clkout;
   for (genvar p = 0; p < 4; p++) begin : phy
     // receive clocks within 100 ppm of 125 MHz
     always #(4.0 * (1.0 + (p - 1.5) * 0.00006)) if (rx_running[p]) rx_clk[p] = ~rx_clk[p];
   end
 
   clock_reset #(.BUTTON_HOLD_LOG2(6)) dut (
-    .osc_clk(osc), .button_n(button_n), .rx_clk(rx_clk), .usb_clk(usb_clk),
+    .osc_clk(osc), .button_n(button_n), .rx_clk(rx_clk), .usb_clkout(usb_clkout),
     .tx_clk(tx_clk), .core_clk(core_clk), .mem_clk(mem_clk), .sdram_clk_shifted(sdram_clk_shifted),
+    .usb_clk(usb_clk),
     .rx_rst_n(rx_rst_n), .tx_rst_n(tx_rst_n), .core_rst_n(core_rst_n), .core_por_n(core_por_n),
     .core_config_rst_n(core_config_rst_n), .mem_rst_n(mem_rst_n),
     .usb_rst_n(usb_rst_n), .domain_reset_req(domain_reset_req), .domain_in_reset(domain_in_reset),
@@ -143,6 +145,17 @@ module tb_clock_reset;
       end
     end
 
+    // the bridge clock follows CLKOUT at the usb pll's phase
+    begin
+      realtime chip_edge;
+      @(posedge usb_clkout) chip_edge = $realtime;
+      @(posedge usb_clk);
+      if ($realtime - chip_edge < 1.24 || $realtime - chip_edge > 1.26) begin
+        $error("usb clock %0.3f ns after CLKOUT, expected 1.25", $realtime - chip_edge);
+        errors++;
+      end
+    end
+
     // every domain reset alone, its own cycles in reset recorded
     for (int d = 0; d < 8; d++) begin
       host_reset(d);
@@ -170,6 +183,22 @@ module tb_clock_reset;
       $error("receive clocks alive %b after port 2 restarted", rx_clk_alive);
       errors++;
     end
+
+    // CLKOUT stopping holds the usb domain alone in reset until the pll locks again
+    usb_running = 0;
+    #200;
+    if (usb_rst_n !== 1'b0 || rst_of[6:0] !== 7'h7F) begin
+      $error("CLKOUT stopped: resets %b, expected the usb domain alone", rst_of);
+      errors++;
+    end
+    usb_running = 1;
+    #1000;
+    if (usb_rst_n !== 1'b0) begin
+      $error("usb domain released before its pll locked again");
+      errors++;
+    end
+    wait (usb_rst_n);
+    $display("usb domain out of reset after CLKOUT returned at %0t", $realtime);
 
     // the button asserts every reset at once
     #13.3 button_n = 0;

@@ -91,9 +91,10 @@ module tb_trace_sdram;
     .sdram_dqm(pin_dqm), .sdram_dq(pin_dq)
   );
 
-  // board: clock-to-pad 4.5 ns on every output and 0.5 ns of trace each
-  // way, so the SDRAM sees its clock 6 ns after the command as designed
-  localparam real T_OUT = 5.0, T_BACK = 0.5;
+  // board: clock-to-pad 3.0 ns on every output (I/O register and pad buffer,
+  // nominal) and 0.5 ns of trace each way, so the SDRAM sees its clock 6 ns
+  // after the command as designed
+  localparam real T_OUT = 3.5, T_BACK = 0.5;
 
   logic        dev_clk, dev_cke, dev_cs_n, dev_ras_n, dev_cas_n, dev_we_n;
   logic [1:0]  dev_ba;

@@ -6,10 +6,11 @@ module tb_usb_fifo_bridge;
   int seed   = 1;
   int state_seed;
 
-  // the chip's clock, and the same clock at the bridge's registers 2 ns later
+  // the chip's clock, and the bridge clock at its registers 2.25 ns later, as the usb pll
+  // places it (pad buffer and 1.25 ns of pll phase, nominal)
   logic chip_clk = 0, usb_clk, core_clk = 0;
   always #(50.0 / 6) chip_clk = ~chip_clk;
-  assign #2 usb_clk = chip_clk;
+  assign #2.25 usb_clk = chip_clk;
   always #10 core_clk = ~core_clk;
 
   logic usb_rst_n = 0, core_rst_n = 0;
