@@ -197,25 +197,24 @@ def check_ecc_injection() -> None:
     model.write(TREE, 9, root[1])
     model.write(TREE, 8, root[0])
     model.commit(5, 2)
-    assert model.read_register(0x0008) == 0b110 and model.tree_lone == 0
-    assert ecc.decode(model.tables.read_word(TREE, 9, 0))[1] == 'single'
-    assert ecc.decode(model.tables.read_word(TREE, 9, 1))[1] == 'single'
-    assert ecc.decode(model.tables.read_word(TREE, 8, 1))[1] == 'clean'
+    assert model.read_register(0x0008) == 0 and model.tree_lone == 0
+    assert ecc.decode(model.tables.read_word(TREE, 9))[1] == 'single'
+    assert ecc.decode(model.tables.read_word(TREE, 8))[1] == 'clean'
     first = model.ingress(ipv4(0x0A000001, 0x0A000002), 0, 0)
     second = model.ingress(ipv4(0x0A000001, 0x0A000002), 0, 100)
     third = model.ingress(ipv4(0x0A000001, 0x0A000002), 0, 200)
     assert [p.decision.engines[0].rule for p in (first, second, third)] == [1, 1, 1]
-    assert model.counter('ecc_single_walker0') == 1 and model.counter('ecc_single_walker1') == 1
-    assert model.counter('writebacks_applied') == 2
-    assert ecc.decode(model.tables.read_word(TREE, 9, 0))[1] == 'clean'
-    # a tree readback serves walker copy 0, corrected by now
-    assert model.readback(TREE, 9) == (model.tables.read_word(TREE, 9, 0), 0)
+    # both walkers read one image, so the first walk corrects the row for every later one
+    assert model.counter('ecc_single_walker0') == 1 and model.counter('ecc_single_walker1') == 0
+    assert model.counter('writebacks_applied') == 1
+    assert ecc.decode(model.tables.read_word(TREE, 9))[1] == 'clean'
+    assert model.readback(TREE, 9) == (model.tables.read_word(TREE, 9), 0)
 
     # a tree word without its partner is dropped
     model.begin(9)
     model.write(TREE, 9, 0)
     assert model.commit(9, 1)[0] == 0 and model.tree_lone == 1
-    assert ecc.decode(model.tables.read_word(TREE, 9, 0))[1] == 'clean'
+    assert ecc.decode(model.tables.read_word(TREE, 9))[1] == 'clean'
 
     # double error in the root: error flag, CPU path
     model.write_register(0x0009, 3)

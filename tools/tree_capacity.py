@@ -195,26 +195,24 @@ def row_use(image):
     def row(index):
         return tree.get(2 * index, 0), tree.get(2 * index + 1, 0)
 
-    _, header = row(0)
-    if header >> 16 & 1:
+    base, kinds, leaf, _, _ = compiler.node_fields(row(0)[1])
+    if leaf:
         return 0, 0, 0, 0
     reached = {}
-    pending = [(4 * (header & 0xFF), header >> 8 & 0xF, header >> 12 & 0xF,
-                [low for low, _ in compiler.DOMAIN], [high for _, high in compiler.DOMAIN])]
+    pending = [(4 * base, kinds, compiler._Region.full())]
     while pending:
-        index, slot_a, slot_b, lo, hi = pending.pop()
+        index, kinds, region = pending.pop()
         word0, word1 = row(index)
-        leaf = word1 >> 16 & 1
-        reached[index] = "leaf" if not leaf else "match" if word1 >> 17 & 1 else "none"
+        base, child_kinds, leaf, match, _ = compiler.node_fields(word1)
+        reached[index] = "leaf" if not leaf else "match" if match else "none"
         if leaf:
             continue
-        cuts = (word0 & 0xFFFFFFFF, word0 >> 32)
+        thresholds = (word0 & compiler.MASK32, word0 >> 32)
         for position in range(4):
-            low, high = list(lo), list(hi)
-            if all(compiler._restrict(low, high, slot, cut, position >> shift & 1)
-                   for slot, cut, shift in ((slot_a, cuts[0], 0), (slot_b, cuts[1], 1))):
-                pending.append((4 * (word1 & 0xFF) + position, word1 >> 8 & 0xF,
-                                word1 >> 12 & 0xF, low, high))
+            child = region.copy()
+            if all(child.test(slot, length, threshold, position >> side & 1)
+                   for side, ((slot, length), threshold) in enumerate(zip(kinds, thresholds))):
+                pending.append((4 * base + position, child_kinds, child))
     kinds = list(reached.values())
     extent = 4 * (max(reached) // 4 + 1)
     # the header and the root share the first two groups with three rows unused each
@@ -244,31 +242,6 @@ def check(name, seed, count, keys, key_seed=1):
     return image.stats, wrong
 
 
-def walker_vectors(name, seed, count, keys, directory, key_seed=1):
-    """Tree rows with check bits and keys with the linear matcher's rule, as hex lines
-    for the walker testbench."""
-    from nphost.check import import_model
-    model = import_model()
-    ruleset = make_rules(name, seed, count)
-    image = compiler.compile(ruleset)
-    tree = image[compiler.TABLE_TREE]
-    os.makedirs(directory, exist_ok=True)
-    with open(os.path.join(directory, "rows.hex"), "w") as handle:
-        for row in range(compiler.TREE_ROWS):
-            word0 = model.ecc.encode(tree.get(2 * row, 0))
-            word1 = model.ecc.encode(tree.get(2 * row + 1, 0))
-            handle.write(f"{word1 << 72 | word0:036x}\n")
-    matcher = LinearMatcher(ruleset)
-    rng = random.Random(key_seed)
-    rules = list(ruleset)
-    with open(os.path.join(directory, "keys.hex"), "w") as handle:
-        for _ in range(keys):
-            slots = gen.random_slots(rng, rules, near=0.9)
-            key = sum((value & 0xFFFFFFFF) << 32 * slot for slot, value in enumerate(slots))
-            handle.write(f"{matcher.match(slots):03x}{key:0128x}\n")
-    return image.stats
-
-
 def _run(job):
     name, seed = job
     count, tried = capacity(name, seed)
@@ -287,18 +260,8 @@ def main(argv=None):
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--keys", type=int, default=20000,
                         help="random keys checked against the linear matcher at each class's "
-                             "capacity, or written with --vectors")
-    parser.add_argument("--vectors", nargs=3, metavar=("CLASS", "SEED", "COUNT"),
-                        help="only write tree rows and keys of one set for the walker testbench")
-    parser.add_argument("--keys-out", metavar="DIRECTORY", default=".",
-                        help="where --vectors writes rows.hex and keys.hex")
+                             "capacity")
     args = parser.parse_args(argv)
-
-    if args.vectors:
-        name, seed, count = args.vectors[0], int(args.vectors[1]), int(args.vectors[2])
-        stats = walker_vectors(name, seed, count, args.keys, args.keys_out)
-        print(f"{name} seed {seed}, {count} rules: {stats}")
-        return 0
 
     jobs = [(name, seed) for name in args.classes for seed in args.seeds]
     with ProcessPoolExecutor(args.jobs) as pool:
@@ -309,7 +272,8 @@ def main(argv=None):
     print("|---|---|---|---|---|---|---|---|---|---|---|")
     for name, seed, count, tried in results:
         failed = max(tried)
-        refusal = f"{failed}, {_reason(tried[failed][1])}" if tried[failed][1] else "none"
+        refusal = (f"{failed}, {_reason(tried[failed][1])}, {tried[failed][2]} s"
+                   if tried[failed][1] else "none")
         if not count:
             print(f"| {name} | {seed} | 0 | | | | | | | | {refusal} |")
             continue
@@ -340,7 +304,7 @@ def main(argv=None):
             print(f"mismatch {name} seed {seed}: slots {[hex(v) for v in slots]} linear {expected} "
                   f"image {got}", file=sys.stderr)
         print(f"| {name} | {least} | {median} | {checked} | {len(wrong)} |")
-        if not checked:
+        if args.keys and not checked:
             failures += 1
             print(f"{name}: no set fits, nothing checked", file=sys.stderr)
 

@@ -19,7 +19,7 @@ lookup_ring        context ring of 128 contexts, intake, read port arbiter
 lookup_issue       issue register, walker alternation, probe selection
 lookup_probe       hash probe with its table, one instance for the flow table
                    and one for the destination table
-tree_walker        two instances, each with its own copy of the tree nodes
+tree_walker        two instances, both reading one node memory
 lookup_merge       result FIFOs, action table, merge, dispatch register
 lookup_window      commit window, table writes, readback, generation
 lookup_writeback   ECC write-back requests toward the update engine
@@ -73,6 +73,37 @@ flow key (104 bits)     slot 8, slot 12, slot 5 [15:0], slot 6 [15:0],
                         slot 3 [7:0], most significant first
 destination key         slot 12
 ======================  =======================================================
+
+Tree walkers
+~~~~~~~~~~~~
+
+Both walkers read one node memory of 2,048 rows of 144 bits (tw_ram_dp,
+16 EBR in the 2048 x 9 mode, so that a read needs no output multiplexer).
+Walker 0 reads port A and walker 1 reads port B. Port A also takes the row
+writes and the tree readback of the commit window, which walker 0 passes to
+the port (lend) while it is held idle.
+
+A walk reads the header and then one row a level. In the cycle after a row is
+read, the walker forms both tests of that row and sends the child address back
+to the memory. In the same cycle it registers, for the child's tests, the key
+slots that the row names, their prefix masks and the kind of each test. The
+operand of a test is the registered slot ANDed with its mask after the
+registers, so the slot multiplexer and the mask decode stay out of the walk
+loop. A range test is an unsigned compare of the operand against the row's
+threshold. A prefix test adds a compare the other way round (threshold +
+~operand + 1 with a carry out), and both are true exactly when the two are
+equal. The walk loop therefore holds the EBR clock-to-output time, the carry
+chains, one LUT that joins them with the kind of test, and the address
+multiplexer.
+
+A check stage registers every row read with its two syndromes one cycle
+later. A leaf, a double error or an inner node at the depth limit ends the
+walk there. A single error cancels the step taken from the raw row, and the
+walker takes the step again from the corrected row and the operands that the
+check stage holds, with the same tests. Reading the row again would return the
+same error. The slots and masks of the replayed step are loaded one cycle
+later, with the replayed read, so their multiplexer stays off the paths from
+the EBR. The corrected row is offered as a write-back request.
 
 Hash probes
 ~~~~~~~~~~~
@@ -167,27 +198,30 @@ was high with any word of the window, and issue reopens in the next cycle.
 No decision can occur inside a window, so every packet reads the action words
 of the same generation as its engine results.
 
-Tree words are written to the walker copies selected by upd_walkers as whole
-rows, because the walker write port has no word enable. The unit holds one
-tree word for each walker copy until its partner arrives, so one copy can
-take a flipped word and the other a clean one. Word 0 and word 1 of one row
-must be consecutive tree writes to the same copy (idle cycles and writes to
-the other copy alone may come between them), in either order. A tree word
-whose partner is not the next tree write to its copy, or that is still held
-when another table is written or the window ends, is dropped and pulses
-count_tree_lone.
+Tree words are written as whole rows on port A of the node memory, because
+the memory has no word enable. The unit holds one tree word until its partner
+arrives. Word 0 and word 1 of one row must be consecutive tree writes (idle
+cycles may come between them), in either order. A tree word whose partner is
+not the next tree write, or that is still held when another table is written
+or the window ends, is dropped and pulses count_tree_lone. The row is written
+in the cycle after its second word, which always falls inside the window,
+because the window ends only in a cycle without upd_req.
 
 A readback (rb_req with rb_table and rb_addr) is accepted in any granted
 cycle without upd_we. rb_valid is high three cycles later with the codeword
-as stored. A readback of table 0 reads the row from walker copy 0 through the
-walker's read port, which the walker lends while it is held idle, and returns
-the addressed word of that row.
+as stored. A readback of table 0 reads the row on port A in the cycle after
+the request and returns the addressed word of that row.
 
 ======================  =============================================================
 Request pair            Outcome
 ======================  =============================================================
 upd_we and rb_req in    not allowed, the write takes the shared address
 one cycle
+tree row write and      never in one cycle, because both reach port A one cycle
+tree readback           after their request, and their requests are never in one
+                        cycle
+port A write and port   never, because port A is written only while both walkers
+B read of one row       are held idle
 two writes to one word  the later write stands
 write-back and staged   a write-back request still held by the unit when upd_grant
 write of one word       rises is discarded and counted lost, so a corrected old word
@@ -218,7 +252,7 @@ testbench fails a window whose upd_grant is seen more than 137 cycles after it
 raised upd_req, which adds the cycle before the unit samples upd_req and the
 cycle in which the testbench samples upd_grant. The probes finish eight cycles
 after issue and never set the bound. The longest drain seen in the unit
-testbench runs (seeds 1 to 5) was 29 cycles.
+testbench runs (seeds 1 to 5, work tree on top of 426f271) was 37 cycles.
 
 A window of n words therefore takes at most T_drain + n + 1 cycles, and a
 256-word transaction at most 392 cycles with every node corrected or 319
@@ -342,10 +376,11 @@ burst or a window drains at 1/8 - 1/8.4 packets a cycle when traffic
 continues at line rate. A burst of packets every four cycles is absorbed by
 the ring, 128 contexts deep. In the unit testbench at line rate, with bursts
 of eight packets four cycles apart and six commit windows (seeds 3 and 5,
-3,000 packets each), the ring held at most 25 contexts and the source never
-waited. With a source that never pauses and no dispatch stalls (seed 2) the
-unit retired a packet every 8.30 cycles outside the windows, with the tree
-rows of one walker copy corrected on most walks.
+3,000 packets each), the ring held at most 14 contexts and the source never
+waited. With a source that never pauses and no dispatch stalls (seed 2, 2,000
+packets) the unit retired a packet every 7.01 cycles outside the windows, with
+tree rows corrected on most walks. These runs are of the work tree on top of
+426f271.
 
 Tree capacity
 -------------
@@ -420,17 +455,18 @@ every walk against 14 cycles.
 ECC write-back port
 -------------------
 
-Each engine that corrects a codeword asks for it to be written back. The
-unit keeps one request per source (walker 0, walker 1, flow, destination,
-action) and offers them one codeword at a time to the update engine, which
-applies those it took in its next window before the staged words. A walker
-request carries a row and is offered as word 0 then word 1, adjacent, so it
-follows the pairing rule of tree writes. A probe offers only the first
-corrected word of a packet, and the merge only the first corrected action
-word. A request that finds its source's slot full, or arrives while a window
-is open, is dropped, and the slots are cleared when upd_grant rises. Every
-dropped request is counted by count_wb_lost. The error stays in the table and
-is corrected again by the next lookup that reads it.
+Each engine that corrects a codeword asks for it to be written back. The unit
+keeps one request per source (walker 0, walker 1, flow, destination, action)
+and offers them one codeword at a time to the update engine, which applies
+those it took in its next window before the staged words. A walker request
+carries a row and is offered as word 0 then word 1, adjacent, so it follows
+the pairing rule of tree writes. Both walkers can report the same row, and
+every request of the two that reaches the update engine writes it. A probe
+offers only the first corrected word of a packet, and the merge only the first
+corrected action word. A request that finds its source's slot full, or arrives
+while a window is open, is dropped, and the slots are cleared when upd_grant
+rises. Every dropped request is counted by count_wb_lost. The error stays in
+the table and is corrected again by the next lookup that reads it.
 
 ============  =====  ==========================================================
 Signal        Width  Meaning
@@ -438,7 +474,6 @@ Signal        Width  Meaning
 wb_valid      1      a corrected codeword is offered
 wb_ready      1      the update engine takes it
 wb_table      2      table number
-wb_walkers    2      for the tree table, the walker copy that reported it
 wb_addr       13     word address as on the table write port
 wb_word       72     corrected codeword
 ============  =====  ==========================================================
@@ -475,10 +510,10 @@ context ring           512 x 144       4
 flow table             4 x 1536 x 72   24
 destination table      2 x 3072 x 72   24
 action table           2048 x 72       8
+tree nodes             2048 x 144      16
 =====================  ==============  =====
 
-The walkers add 8 EBR each. Out-of-context figures are kept in the run record
-of the lookup unit.
+Out-of-context figures are kept in the run record of the lookup unit.
 
 Verification
 ------------
@@ -490,7 +525,9 @@ first commit loads a random image: 2,047 action words, a breadth-first tree
 with one chain that runs to the depth limit and past it, flow and destination
 entries in both choices. Each later commit changes action words and flow
 rules and stores one single and one double error in the flow, destination and
-action tables and in a tree row of one walker copy.
+action tables and in a tree row. The tree uses groups spread over all 2,048
+rows, prefix tests of the lengths 1, 8, 16, 24, 31, 32, 33 and 63 and others
+beside range tests, and some thresholds with bits set below their prefix.
 
 The expected result of every packet is computed by the reference model
 (npmodel engines and merge) for every generation, and the testbench checks
@@ -499,9 +536,22 @@ ingress order and a generation that never decreases. It also checks the ECC
 counters against the model's counts, every write-back word against the
 corrected word of the generation being read, every readback, the drain bound,
 that no merge decision falls inside a window and that each walker answers in
-request order. One option adds a tree word without its partner to the last
-commit and expects exactly one count_tree_lone. A wrong expected rule for one
-packet (+corrupt) makes the run fail.
+request order. After the traffic, the write-back words offered in the last
+generation are applied in one window, tree rows through the pairing on port A,
+and each is read back. One option adds a tree word without its partner to the
+last commit and expects exactly one count_tree_lone. A wrong expected rule for
+one packet (+corrupt) makes the run fail.
 
 The testbench does not reset the unit during traffic, and it does not drive
 upd_we and rb_req in one cycle.
+
+The walker testbench (tests/unit/walker) runs both walkers on one node memory
+against a reference walk written apart from the RTL, with every result and its
+cycle checked. It covers random trees over all 2,048 rows with range and
+prefix tests, each test of the lengths 0, 1, 31, 32, 33 and 63 at the root
+with and without threshold bits below the prefix, single and double errors in
+walked rows, a busy write-back port, the depth limit, readback on port A and a
+reset in traffic. It also runs a compiled set of each class of
+tests/cases/walker with every key on both walkers. The node memory wrapper is
+checked on its own, behavioural and as synth_ecp5 maps it with the block RAM
+models.

@@ -84,7 +84,6 @@ upd_we          1      write one codeword
 upd_table       2      table number
 upd_addr        13     word address within the table
 upd_word        72     codeword, check bits already computed
-upd_walkers     2      for the tree table, which walker copies take the word
 upd_bump_gen    1      with the last word: this window ends a transaction
 gen             8      current generation
 rb_req          1      a table readback, served inside a window

@@ -1,10 +1,10 @@
 from dataclasses import dataclass, field
 
-from .compiler import (TABLE_ACTION, TABLE_DEST, TABLE_FLOW, TABLE_TREE, TABLE_WORDS, Image,
-                       dest_rows, diff, flow_rows)
+from .compiler import (BASE_MASK, TABLE_ACTION, TABLE_DEST, TABLE_FLOW, TABLE_TREE, TABLE_WORDS,
+                       TREE_ROWS, Image, dest_rows, diff, flow_rows, node_fields)
 
 TRANSACTION_WORDS = 256
-GROUPS = 256
+GROUPS = TREE_ROWS // 4
 MAX_DEPTH = 12
 MASK32 = 0xFFFFFFFF
 
@@ -82,22 +82,21 @@ def walk_rows(rows) -> tuple:
     """Rows that a walk can read as nodes, each with its least depth (the root is 1), and
     the rules of the matching leaves among them. A row at depth 12 that is not a leaf ends
     the walk in error, so its children are never read."""
-    header = _row(rows, 0)[1]
+    base, _, leaf, _, _ = node_fields(_row(rows, 0)[1])
     depth, rules = {}, set()
-    if header >> 16 & 1:
+    if leaf:
         return depth, rules
-    stack = [(4 * (header & 0xFF), 1)]
+    stack = [(4 * base, 1)]
     while stack:
         row, level = stack.pop()
         if depth.get(row, MAX_DEPTH + 1) <= level:
             continue
         depth[row] = level
-        word1 = _row(rows, row)[1]
-        if word1 >> 16 & 1:
-            if word1 >> 17 & 1:
-                rules.add(word1 >> 18 & 0xFFF)
+        base, _, leaf, match, rule = node_fields(_row(rows, row)[1])
+        if leaf:
+            if match:
+                rules.add(rule)
         elif level < MAX_DEPTH:
-            base = word1 & 0xFF
             stack += [(4 * base + index, level + 1) for index in range(4)]
     return depth, rules
 
@@ -109,20 +108,20 @@ def relocate_tree(current, target) -> tuple:
     tree is shared with it. Returns (tree words, {target group: device group})."""
     current_rows, target_rows = _rows(current), _rows(target)
     header = _row(target_rows, 0)
-    if header[1] >> 16 & 1 or header[1] & 0xFF == 0:
+    if node_fields(header[1])[2] or header[1] & BASE_MASK == 0:
         # an empty tree, or one whose walks all end in error, has nothing to move
         return {a: d for a, d in target.items() if a < 8}, {}
 
     depth, _ = walk_rows(target_rows)
     followed = {row for row, level in depth.items()
-                if level < MAX_DEPTH and not _row(target_rows, row)[1] >> 16 & 1}
+                if level < MAX_DEPTH and not node_fields(_row(target_rows, row)[1])[2]}
     groups = {row // 4 for row in depth}
     if 0 in groups:
         raise PlanError("the new tree points into the header group (rows 0 to 3)")
 
     def children(group):
-        return sorted({_row(target_rows, row)[1] & 0xFF for row in range(4 * group, 4 * group + 4)
-                       if row in followed})
+        return sorted({_row(target_rows, row)[1] & BASE_MASK
+                       for row in range(4 * group, 4 * group + 4) if row in followed})
 
     # strongly connected groups, children before parents; the compiler may point a child
     # back at a group above it, since a walk ends after 12 node reads whatever the graph
@@ -133,7 +132,7 @@ def relocate_tree(current, target) -> tuple:
         for row in range(4 * group, 4 * group + 4):
             word0, word1 = _row(rows, row)
             if placed is not None and row in followed:
-                word1 = word1 & ~0xFF | placed[word1 & 0xFF]
+                word1 = word1 & ~BASE_MASK | placed[word1 & BASE_MASK]
             out.append((word0, word1))
         return tuple(out)
 
@@ -182,7 +181,7 @@ def relocate_tree(current, target) -> tuple:
             assigned.add(home)
         placed[group] = home
 
-    rows = {0: (header[0], header[1] & ~0xFF | placed[header[1] & 0xFF])}
+    rows = {0: (header[0], header[1] & ~BASE_MASK | placed[header[1] & BASE_MASK])}
     for group, home in placed.items():
         for index, row in enumerate(content(target_rows, group, placed)):
             rows[4 * home + index] = row

@@ -144,7 +144,7 @@ class Rules(unittest.TestCase):
 class Compiler(unittest.TestCase):
     def test_empty(self):
         image = compiler.compile(rules.RuleSet())
-        self.assertEqual(image[0], {1: 1 << 16})
+        self.assertEqual(image[0], {1: 1 << 29})
 
     def test_image_equals_linear(self):
         ruleset = gen.random_ruleset(5, 300, 300, 12)
@@ -157,9 +157,9 @@ class Compiler(unittest.TestCase):
         ruleset = gen.random_ruleset(5, 50, 50, 12)
         image = compiler.compile(ruleset)
         leaves = [address for address, data in image[0].items()
-                  if address & 1 and data >> 17 & 1]
+                  if address & 1 and data >> 30 & 1]
         for address in leaves:
-            image[0][address] ^= 1 << 18
+            image[0][address] ^= 1 << 31
         count, mismatches = check.compare(ruleset, image, 3000, 5)
         self.assertTrue(mismatches)
 

@@ -63,22 +63,33 @@ def _read_row(row_value: int, words: int, row: int, info: LookupInfo) -> tuple[l
     return data, doubles > 0
 
 
-def _node(word1: int) -> tuple[int, int, int, bool, bool, int]:
-    return (word1 & 0xFF, word1 >> 8 & 0xF, word1 >> 12 & 0xF, bool(word1 >> 16 & 1),
-            bool(word1 >> 17 & 1), word1 >> 18 & 0xFFF)
+def _node(word1: int) -> tuple[int, int, int, int, int, bool, bool, int]:
+    return (word1 & 0x1FF, word1 >> 9 & 0xF, word1 >> 13 & 0xF, word1 >> 17 & 0x3F,
+            word1 >> 23 & 0x3F, bool(word1 >> 29 & 1), bool(word1 >> 30 & 1), word1 >> 31 & 0xFFF)
+
+
+def tree_test(value: int, threshold: int, length: int) -> bool:
+    """One node test: a range test for length 0, else the first min(length, 32) bits of the
+    slot, the others cleared, equal to the threshold."""
+    value &= 0xFFFFFFFF
+    threshold &= 0xFFFFFFFF
+    if length == 0:
+        return value >= threshold
+    mask = 0xFFFFFFFF << 32 - min(length, 32) & 0xFFFFFFFF
+    return value & mask == threshold
 
 
 def walk(tables: Tables, walker: int, key_slots) -> tuple[Result, LookupInfo]:
-    """Walk the tree of one walker copy for a key (16 slots or a Context)."""
+    """Walk the tree for a key (16 slots or a Context); walker only labels the counts."""
     slots = getattr(key_slots, 'slots', key_slots)
-    rows = tables.tree[walker]
+    rows = tables.tree
     info = LookupInfo(table=TREE, walker=walker)
 
     # header
     (_, word1), double = _read_row(rows[0], 2, 0, info)
     if double:
         return Result(error=True), info
-    base, slot_a, slot_b, leaf, _, _ = _node(word1)
+    base, slot_a, slot_b, length_a, length_b, leaf, _, _ = _node(word1)
     if leaf:
         return Result(), info
     row = 4 * base
@@ -87,13 +98,13 @@ def walk(tables: Tables, walker: int, key_slots) -> tuple[Result, LookupInfo]:
         (word0, word1), double = _read_row(rows[row], 2, row, info)
         if double:
             return Result(error=True), info
-        base, next_a, next_b, leaf, match, rule = _node(word1)
+        base, next_a, next_b, next_length_a, next_length_b, leaf, match, rule = _node(word1)
         if leaf:
             return (Result(valid=True, rule=rule) if match else Result()), info
-        a = (slots[slot_a] & 0xFFFFFFFF) >= (word0 & 0xFFFFFFFF)
-        b = (slots[slot_b] & 0xFFFFFFFF) >= (word0 >> 32)
+        a = tree_test(slots[slot_a], word0, length_a)
+        b = tree_test(slots[slot_b], word0 >> 32, length_b)
         row = 4 * base + 2 * b + a
-        slot_a, slot_b = next_a, next_b
+        slot_a, slot_b, length_a, length_b = next_a, next_b, next_length_a, next_length_b
 
     return Result(error=True), info
 

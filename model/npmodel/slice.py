@@ -207,7 +207,7 @@ class Slice:
         # but only the first corrected row of each probe and the first action word
         written = 0
         for row, value in tree.singles:
-            self.tables.tree[tree.walker][row] = value
+            self.tables.tree[row] = value
             written += 1
         for name, rows in (('flow', self.tables.flow), ('dest', self.tables.dest), ('action', self.tables.action)):
             if infos[name].singles:
@@ -422,18 +422,12 @@ class Slice:
             return
         pattern = (self.inject_pattern[0] & 0xFFFFFFFF | (self.inject_pattern[1] & 0xFFFFFFFF) << 32
                    | (self.inject_pattern[2] & 0xFF) << 64)
-        if table == TREE:
-            flipped = self.inject_control >> 1 & 3
-            self.tables.write_word(table, word_addr, data, walkers=~flipped & 3)
-            self.tables.write_word(table, word_addr, data, walkers=flipped, flip=pattern)
-        else:
-            self.tables.write_word(table, word_addr, data, flip=pattern)
+        self.tables.write_word(table, word_addr, data, flip=pattern)
         self.inject_control &= ~1
 
     def readback(self, table: int, word_addr: int) -> tuple[int, int]:
         """Table readback: (codeword as stored, status 0 clean, 1 single, 2 double)."""
         Tables.check_address(table, word_addr)
-        # a tree readback reads walker copy 0
         codeword = self.tables.read_word(table, word_addr)
         _, status = ecc.decode(codeword)
         return codeword, {'clean': 0, 'single': 1, 'double': 2}[status]
@@ -455,7 +449,7 @@ class Slice:
         if address == 0x0007:
             return self.egress_cap
         if address == 0x0008:
-            return self.inject_control & 7
+            return self.inject_control & 1
         if 0x0009 <= address <= 0x000B:
             return self.inject_pattern[address - 0x0009]
         if address == 0x000C:
@@ -487,6 +481,6 @@ class Slice:
         elif address == 0x0007:
             self.egress_cap = min(value, 64)
         elif address == 0x0008:
-            self.inject_control = value & 7
+            self.inject_control = value & 1
         elif 0x0009 <= address <= 0x000B:
             self.inject_pattern[address - 0x0009] = value & (0xFF if address == 0x000B else 0xFFFFFFFF)

@@ -8,9 +8,9 @@ DEST = 2
 ACTION = 3
 
 TABLE_NAMES = {'tree': TREE, 'flow': FLOW, 'dest': DEST, 'destination': DEST, 'action': ACTION}
-TABLE_WORDS = {TREE: 2048, FLOW: 6144, DEST: 6144, ACTION: 2048}
+TABLE_WORDS = {TREE: 4096, FLOW: 6144, DEST: 6144, ACTION: 2048}
 
-TREE_ROWS = 1024
+TREE_ROWS = 2048
 FLOW_HALF = 1536
 DEST_HALF = 3072
 RULES = 2048
@@ -26,14 +26,14 @@ class Tables:
     """The four table images as stored codewords."""
 
     def __init__(self):
-        self.tree = [[0] * TREE_ROWS, [0] * TREE_ROWS]
+        self.tree = [0] * TREE_ROWS
         self.flow = [0] * (2 * FLOW_HALF)
         self.dest = [0] * (2 * DEST_HALF)
         self.action = [0] * RULES
 
     def copy(self) -> 'Tables':
         other = Tables()
-        other.tree = [list(self.tree[0]), list(self.tree[1])]
+        other.tree = list(self.tree)
         other.flow = list(self.flow)
         other.dest = list(self.dest)
         other.action = list(self.action)
@@ -46,17 +46,14 @@ class Tables:
         if not 0 <= word_addr < TABLE_WORDS[table]:
             raise ValueError(f'word address {word_addr} outside table {table}')
 
-    def write_codeword(self, table: int, word_addr: int, codeword: int, walkers: int = 0b11) -> None:
+    def write_codeword(self, table: int, word_addr: int, codeword: int) -> None:
         """Store a codeword as given."""
         self.check_address(table, word_addr)
         codeword &= WORD_MASK
         if table == TREE:
             row, word = divmod(word_addr, 2)
             shift = 72 * word
-            for walker in (0, 1):
-                if walkers >> walker & 1:
-                    rows = self.tree[walker]
-                    rows[row] = rows[row] & ~(WORD_MASK << shift) | codeword << shift
+            self.tree[row] = self.tree[row] & ~(WORD_MASK << shift) | codeword << shift
         elif table == FLOW:
             row, word = divmod(word_addr, 2)
             shift = 72 * word
@@ -66,16 +63,16 @@ class Tables:
         else:
             self.action[word_addr] = codeword
 
-    def write_word(self, table: int, word_addr: int, data64: int, walkers: int = 0b11, flip: int = 0) -> None:
+    def write_word(self, table: int, word_addr: int, data64: int, flip: int = 0) -> None:
         """Store a data word with its check bits, XOR flip."""
-        self.write_codeword(table, word_addr, ecc.encode(data64) ^ flip, walkers)
+        self.write_codeword(table, word_addr, ecc.encode(data64) ^ flip)
 
-    def read_word(self, table: int, word_addr: int, walker: int = 0) -> int:
-        """The codeword as stored (tree: from the given walker copy)."""
+    def read_word(self, table: int, word_addr: int) -> int:
+        """The codeword as stored."""
         self.check_address(table, word_addr)
         if table == TREE:
             row, word = divmod(word_addr, 2)
-            return row_word(self.tree[walker][row], word)
+            return row_word(self.tree[row], word)
         if table == FLOW:
             row, word = divmod(word_addr, 2)
             return row_word(self.flow[row], word)
@@ -130,10 +127,11 @@ def dest_rows(addr: int) -> tuple[int, int]:
 # field packing for images
 
 def node_words(threshold_a=0, threshold_b=0, child_base=0, slot_a=0, slot_b=0,
-               leaf=False, match=False, rule=0) -> tuple[int, int]:
+               leaf=False, match=False, rule=0, length_a=0, length_b=0) -> tuple[int, int]:
     word0 = (threshold_a & 0xFFFFFFFF) | (threshold_b & 0xFFFFFFFF) << 32
-    word1 = (child_base & 0xFF | (slot_a & 0xF) << 8 | (slot_b & 0xF) << 12
-             | int(leaf) << 16 | int(match) << 17 | (rule & 0xFFF) << 18)
+    word1 = (child_base & 0x1FF | (slot_a & 0xF) << 9 | (slot_b & 0xF) << 13
+             | (length_a & 0x3F) << 17 | (length_b & 0x3F) << 23
+             | int(leaf) << 29 | int(match) << 30 | (rule & 0xFFF) << 31)
     return word0, word1
 
 

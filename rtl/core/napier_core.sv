@@ -104,7 +104,7 @@ module napier_core
   engine_result_t [2:0] disp_engines;
 
   logic                 upd_req, upd_grant, upd_we, upd_bump_gen;
-  logic [1:0]           upd_table, upd_walkers;
+  logic [1:0]           upd_table;
   logic [12:0]          upd_addr;
   logic [71:0]          upd_word;
   logic [GEN_W-1:0]     gen;
@@ -113,7 +113,7 @@ module napier_core
   logic [12:0]          rb_addr;
   logic [71:0]          rb_word;
   logic                 wb_valid, wb_ready;
-  logic [1:0]           wb_table, wb_walkers;
+  logic [1:0]           wb_table;
   logic [12:0]          wb_addr;
   logic [71:0]          wb_word;
 
@@ -127,9 +127,9 @@ module napier_core
     .ctx_valid, .ctx_ready, .ctx,
     .disp_valid, .disp_ready, .disp_path, .disp_port, .disp_rule, .disp_error,
     .disp_no_match, .disp_ctx, .disp_gen, .disp_engines,
-    .upd_req, .upd_grant, .upd_we, .upd_table, .upd_addr, .upd_word, .upd_walkers,
+    .upd_req, .upd_grant, .upd_we, .upd_table, .upd_addr, .upd_word,
     .upd_bump_gen, .gen, .rb_req, .rb_table, .rb_addr, .rb_valid, .rb_word,
-    .wb_valid, .wb_ready, .wb_table, .wb_walkers, .wb_addr, .wb_word,
+    .wb_valid, .wb_ready, .wb_table, .wb_addr, .wb_word,
     .count_single_tree, .count_single_flow, .count_single_dest, .count_single_action,
     .count_double_tree, .count_double_flow, .count_double_dest, .count_double_action,
     .count_no_match, .count_error, .count_wb_lost, .count_tree_lone
@@ -327,8 +327,8 @@ module napier_core
     .ret_byte_valid, .ret_byte_ready, .ret_byte, .ret_abort,
     .cnt_rd_req, .cnt_rd_addr, .cnt_rd_valid, .cnt_rd_data,
     .msg_discarded, .events_dropped, .commit_applied, .commit_refused, .txn_discarded, .wb_applied,
-    .wb_valid, .wb_ready, .wb_table, .wb_walkers, .wb_addr, .wb_word,
-    .upd_req, .upd_grant, .upd_we, .upd_table, .upd_addr, .upd_word, .upd_walkers,
+    .wb_valid, .wb_ready, .wb_table, .wb_addr, .wb_word,
+    .upd_req, .upd_grant, .upd_we, .upd_table, .upd_addr, .upd_word,
     .upd_bump_gen, .rb_req, .rb_table, .rb_addr, .rb_valid, .rb_word
   );
 

@@ -14,7 +14,7 @@ package np_pkg;
   localparam int EPOCH_W      = 8;
   localparam int CELL_W       = 9;       // 512 frame-store cells
   localparam int LEN_W        = 11;
-  localparam int TREE_ROWS    = 1024;
+  localparam int TREE_ROWS    = 2048;
   localparam int FLOW_HALF    = 1536;
   localparam int DEST_HALF    = 3072;
   localparam int RULES        = 2048;
@@ -58,13 +58,15 @@ package np_pkg;
 
   // table data words (without check bits)
   typedef struct packed {
-    logic [33:0] zero;
+    logic [20:0] zero;
     logic [11:0] rule;
     logic        match;
     logic        leaf;
+    logic [5:0]  child_length_b;
+    logic [5:0]  child_length_a;
     logic [3:0]  child_slot_b;
     logic [3:0]  child_slot_a;
-    logic [7:0]  child_base;
+    logic [8:0]  child_base;
   } node_word1_t;
 
   typedef struct packed {

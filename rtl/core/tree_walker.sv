@@ -18,17 +18,19 @@ module tree_walker
 
   input  logic         hold,
   output logic         idle,
-  input  logic         rb_re,
-  input  logic [9:0]   rb_addr,
-  output logic [143:0] rb_row,
 
+  // node memory port, lent to table writes and readback while held idle
+  output logic         node_enable,
+  output logic [10:0]  node_addr,
+  input  logic [143:0] node_row,
+  input  logic         lend,
+  input  logic [10:0]  lend_addr,
   input  logic         tw_we,
-  input  logic [9:0]   tw_addr,
-  input  logic [143:0] tw_data,
+  input  logic [10:0]  tw_addr,
 
   output logic         wb_valid,
   input  logic         wb_ready,
-  output logic [9:0]   wb_addr,
+  output logic [10:0]  wb_addr,
   output logic [143:0] wb_data,
   output logic         wb_lost,
 
@@ -47,6 +49,28 @@ module tree_walker
     return key[32*slot +: 32];
   endfunction
 
+  // a prefix test keeps the leading min(length, 32) bits of the slot, a range
+  // test (length 0) keeps them all
+  function automatic logic [31:0] prefix_mask(logic [5:0] length);
+    if (length[4:0] == 5'd0 || length[5]) return 32'hffff_ffff;
+    return ~(32'hffff_ffff >> length[4:0]);
+  endfunction
+
+  function automatic logic node_test(logic prefix, logic [31:0] operand, logic [31:0] threshold);
+    return prefix ? operand == threshold : operand >= threshold;
+  endfunction
+
+  // In the walk loop the equality of a prefix test is the compare and a second
+  // one the other way round, threshold + ~operand + 1 with a carry out, so that
+  // both end in carry chains and not in a tree of LUTs (5 levels deep). The
+  // inverted operand is a kept net, because yosys merges two compares of one
+  // pair into a subtraction and a zero test, and an inverter on the threshold
+  // side would add a LUT after the EBR.
+  function automatic logic loop_test(logic prefix, logic [31:0] operand, logic [31:0] inverse,
+                                     logic [31:0] threshold);
+    return operand >= threshold && (!prefix || 1'((33'(threshold) + 33'(inverse) + 33'd1) >> 32));
+  endfunction
+
   logic         running;
   logic         pending_valid;
   logic [511:0] pending_key;
@@ -55,39 +79,44 @@ module tree_walker
   logic [511:0] walk_key;
   logic [6:0]   walk_tag;
 
-  logic         read_enable;
-  logic [9:0]   read_addr;
   tree_node_t   node;
   logic         read_valid;
   logic         read_header;
   logic [3:0]   read_level;
-  logic [9:0]   read_row;
+  logic [10:0]  read_row;
+  logic [31:0]  value_a;
+  logic [31:0]  value_b;
+  logic [31:0]  mask_a;
+  logic [31:0]  mask_b;
   logic [31:0]  operand_a;
   logic [31:0]  operand_b;
+  (* keep *) logic [31:0] inverse_a;
+  (* keep *) logic [31:0] inverse_b;
+  logic         prefix_a;
+  logic         prefix_b;
 
   logic         check_valid;
   logic [3:0]   check_level;
-  logic [9:0]   check_row;
+  logic [10:0]  check_row;
   tree_node_t   check_node;
   logic [7:0]   check_syndrome0;
   logic [7:0]   check_syndrome1;
   logic [31:0]  check_operand_a;
   logic [31:0]  check_operand_b;
+  logic         check_prefix_a;
+  logic         check_prefix_b;
 
   logic         replay_valid;
-  logic [9:0]   replay_addr;
+  logic [10:0]  replay_addr;
   logic [3:0]   replay_level;
+  logic [31:0]  replay_value_a;
+  logic [31:0]  replay_value_b;
+  logic [31:0]  replay_mask_a;
+  logic [31:0]  replay_mask_b;
+  logic         replay_prefix_a;
+  logic         replay_prefix_b;
 
-  // node memory
-  tw_ram_sdp #(.WIDTH(144), .DEPTH(1024)) nodes (
-    .clk   (clk),
-    .we    (tw_we),
-    .waddr (tw_addr),
-    .wdata (tw_data),
-    .re    (read_enable),
-    .raddr (read_addr),
-    .rdata (node)
-  );
+  assign node = node_row;
 
   // check stage on the registered node
   tree_node_t   corrected;
@@ -111,27 +140,34 @@ module tree_walker
   assign replay       = check_valid && check_single && !finish;
   assign redirect     = finish || replay;
 
-  assign replay_outcome[0] = check_operand_a >= corrected.word0.thr_a;
-  assign replay_outcome[1] = check_operand_b >= corrected.word0.thr_b;
+  assign replay_outcome[0] = node_test(check_prefix_a, check_operand_a, corrected.word0.thr_a);
+  assign replay_outcome[1] = node_test(check_prefix_b, check_operand_b, corrected.word0.thr_b);
 
   // walk loop
   // The loop runs on the raw node and is cancelled one cycle later by the
-  // check stage, so ECC stays out of this path. The header step ignores the
-  // compare because the root is always the first of its four rows.
-  logic       start;
-  logic       step;
-  logic [1:0] outcome;
-  logic [9:0] other_addr;
+  // check stage, so ECC stays out of this path. The slot values, prefix masks
+  // and kinds of test are registered from the parent, and the mask is applied
+  // after the registers, where it is off the paths from the EBR and still
+  // ahead of the threshold at the carry chains. The header step ignores the
+  // tests because the root is always the first of its four rows.
+  logic        start;
+  logic        step;
+  logic [1:0]  outcome;
+  logic [10:0] other_addr;
 
-  assign start   = pending_valid && (!walk_active || finish);
-  assign step    = read_valid && !redirect;
-  assign outcome = {operand_b >= node.word0.thr_b, operand_a >= node.word0.thr_a};
+  assign start     = pending_valid && (!walk_active || finish);
+  assign step      = read_valid && !redirect;
+  assign operand_a = value_a & mask_a;
+  assign operand_b = value_b & mask_b;
+  assign inverse_a = ~operand_a;
+  assign inverse_b = ~operand_b;
+  assign outcome   = {loop_test(prefix_b, operand_b, inverse_b, node.word0.thr_b),
+                      loop_test(prefix_a, operand_a, inverse_a, node.word0.thr_a)};
 
-  // a table readback uses the read port only while the walker is held idle
-  assign other_addr  = replay_valid ? replay_addr : rb_re ? rb_addr : 10'd0;
-  assign read_addr   = step ? {node.word1.child_base, outcome & {2{!read_header}}} : other_addr;
-  assign read_enable = step || replay_valid || start || rb_re;
-  assign rb_row      = node;
+  // table writes and readback use the port only while the walker is held idle
+  assign other_addr  = replay_valid ? replay_addr : lend ? lend_addr : 11'd0;
+  assign node_addr   = step ? {node.word1.child_base, outcome & {2{!read_header}}} : other_addr;
+  assign node_enable = step || replay_valid || start || lend;
 
   // request side
   assign req_ready = running && !pending_valid && !hold;
@@ -167,13 +203,13 @@ module tree_walker
       read_valid   <= 1'b0;
       replay_valid <= 1'b0;
     end else begin
-      read_valid   <= read_enable && !rb_re;
+      read_valid   <= node_enable && !lend;
       replay_valid <= replay;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_row <= read_addr;
+    read_row <= node_addr;
     if (step) begin
       read_level  <= read_level + 4'd1;
       read_header <= 1'b0;
@@ -185,17 +221,33 @@ module tree_walker
       read_header <= 1'b1;
     end
 
-    if (replay) begin
-      operand_a <= key_slot(walk_key, corrected.word1.child_slot_a);
-      operand_b <= key_slot(walk_key, corrected.word1.child_slot_b);
+    // the slot values of a replayed step wait a cycle in registers of their
+    // own, which keeps their multiplexer off the paths from the EBR
+    if (replay_valid) begin
+      value_a  <= replay_value_a;
+      value_b  <= replay_value_b;
+      mask_a   <= replay_mask_a;
+      mask_b   <= replay_mask_b;
+      prefix_a <= replay_prefix_a;
+      prefix_b <= replay_prefix_b;
     end else if (step) begin
-      operand_a <= key_slot(walk_key, node.word1.child_slot_a);
-      operand_b <= key_slot(walk_key, node.word1.child_slot_b);
+      value_a  <= key_slot(walk_key, node.word1.child_slot_a);
+      value_b  <= key_slot(walk_key, node.word1.child_slot_b);
+      mask_a   <= prefix_mask(node.word1.child_length_a);
+      mask_b   <= prefix_mask(node.word1.child_length_b);
+      prefix_a <= node.word1.child_length_a != 6'd0;
+      prefix_b <= node.word1.child_length_b != 6'd0;
     end
 
     if (replay) begin
-      replay_addr  <= {corrected.word1.child_base, replay_outcome & {2{!check_header}}};
-      replay_level <= check_level + 4'd1;
+      replay_addr      <= {corrected.word1.child_base, replay_outcome & {2{!check_header}}};
+      replay_level     <= check_level + 4'd1;
+      replay_value_a   <= key_slot(walk_key, corrected.word1.child_slot_a);
+      replay_value_b   <= key_slot(walk_key, corrected.word1.child_slot_b);
+      replay_mask_a    <= prefix_mask(corrected.word1.child_length_a);
+      replay_mask_b    <= prefix_mask(corrected.word1.child_length_b);
+      replay_prefix_a  <= corrected.word1.child_length_a != 6'd0;
+      replay_prefix_b  <= corrected.word1.child_length_b != 6'd0;
     end
   end
 
@@ -213,6 +265,8 @@ module tree_walker
     check_syndrome1 <= ecc_syndrome(node[143:72]);
     check_operand_a <= operand_a;
     check_operand_b <= operand_b;
+    check_prefix_a  <= prefix_a;
+    check_prefix_b  <= prefix_b;
   end
 
   // results

@@ -16,7 +16,8 @@ def test_unit_script(unit):
     assert result.returncode == 0, result.stdout + result.stderr
 
 
-@pytest.mark.parametrize("target", ["lint", "ram", "ecc", "walker", "planted"])
+@pytest.mark.parametrize("target", ["lint", "ram", "ecc", "walker", "planted", "compiled",
+                                    "compiled-planted"])
 def test_walker_bench(target):
     result = subprocess.run(["make", "-s", "-C", str(ROOT / "tests" / "unit" / "walker"), target],
                             capture_output=True, text=True, timeout=900)

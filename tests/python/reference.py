@@ -78,8 +78,9 @@ def node_word0(threshold_a, threshold_b):
     return threshold_a | threshold_b << 32
 
 
-def node_word1(base=0, slot_a=0, slot_b=0, leaf=0, match=0, rule=0):
-    return base | slot_a << 8 | slot_b << 12 | leaf << 16 | match << 17 | rule << 18
+def node_word1(base=0, slot_a=0, slot_b=0, leaf=0, match=0, rule=0, length_a=0, length_b=0):
+    return (base | slot_a << 9 | slot_b << 13 | length_a << 17 | length_b << 23 | leaf << 29
+            | match << 30 | rule << 31)
 
 
 def flow_word0(src, dst):

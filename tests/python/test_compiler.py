@@ -93,7 +93,7 @@ def test_small_rule_set_random_frames(small):
 def check_image(ruleset, image):
     """Interface, Table images: entries in one of their key's two rows, once, zero bits clear."""
     words = {table: dict(image.get(table, {})) for table in range(4)}
-    assert all(address < size for table, size in ((0, 2048), (1, 6144), (2, 6144), (3, 2048))
+    assert all(address < size for table, size in ((0, 4096), (1, 6144), (2, 6144), (3, 2048))
                for address in words[table])
     keys = {}
     for address, word1 in words[1].items():
@@ -124,7 +124,7 @@ def check_image(ruleset, image):
     assert set(words[3]) == {rule.number for rule in ruleset}
     for address, word in words[0].items():
         if address % 2:
-            assert word >> 30 == 0
+            assert word >> 43 == 0
 
 
 def fit_trees(seed, flows, dests, trees):
@@ -169,7 +169,7 @@ def test_rule_numbers_up_to_2047():
     assert compare(ruleset, image, frames) == []
 
 
-@pytest.mark.parametrize("seed,trees", [(2, 18), (6, 26)])
+@pytest.mark.parametrize("seed,trees", [(2, 18), (3, 22)])
 def test_tree_only_deep(seed, trees):
     """Interface, Tree node: tree-only rule sets of twelve-level trees against the linear matcher."""
     ruleset, pools, image, _ = fit_trees(seed, 0, 0, trees)
@@ -183,10 +183,11 @@ def test_tree_only_deep(seed, trees):
 
 
 def test_refused_tree_gives_compile_error():
-    """Host library README, Compiler: a tree past 254 inner nodes or 12 reads fails with CompileError."""
-    ruleset, _ = make_ruleset(1, 0, 0, 120)
+    """Host library README, Compiler: a tree past rows 8 to 2,047 or 12 reads fails with CompileError."""
+    ruleset, _ = make_ruleset(1, 0, 0, 800)
+    # four builds instead of the forty, which take minutes to refuse a set this far past
     with pytest.raises(compiler.CompileError):
-        compiler.compile(ruleset)
+        compiler.compile(ruleset, weightings=compiler.WEIGHTINGS[:4])
 
 
 def test_refused_flow_table_gives_compile_error():

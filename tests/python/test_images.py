@@ -6,7 +6,7 @@ from reference import (action, dest_entry, dest_rows, flow_key, flow_rows, flow_
 
 SRC, DST = v4("10.1.0.7"), v4("10.2.0.9")
 NODE0 = 0x0000_01BB_0A00_0001
-NODE1 = 0x168F_6C25
+NODE1 = 0x2D1_F030_D825
 FLOW0 = 0x0A01_0007_0A02_0009
 FLOW1 = 0x7_F99C_4001_BB06
 DEST = 0x26D_C0A8_0709
@@ -16,7 +16,8 @@ ACTION = 0x6_E0CE
 def test_reference_packers_against_hand_words():
     """Interface, Table images: hand-worked words for the field positions."""
     assert node_word0(0x0A000001, 0x1BB) == NODE0
-    assert node_word1(base=0x25, slot_a=12, slot_b=6, leaf=1, match=1, rule=0x5A3) == NODE1
+    assert node_word1(base=0x25, slot_a=12, slot_b=6, leaf=1, match=1, rule=0x5A3, length_a=24,
+                      length_b=32) == NODE1
     assert flow_word0(SRC, DST) == FLOW0
     assert flow_word1(40000, 443, 6, 1020) == FLOW1
     assert dest_entry(v4("192.168.7.9"), 310) == DEST
@@ -24,10 +25,15 @@ def test_reference_packers_against_hand_words():
 
 
 def test_tree_node_words():
-    """Interface, Tree node: thresholds in word 0, child base, slots, leaf, match, rule in word 1."""
+    """Interface, Tree node: thresholds in word 0; child base, slots, lengths, leaf, match and
+    rule in word 1."""
     words = tables.node_words(threshold_a=0x0A000001, threshold_b=0x1BB, child_base=0x25, slot_a=12,
-                              slot_b=6, leaf=True, match=True, rule=0x5A3)
+                              slot_b=6, leaf=True, match=True, rule=0x5A3, length_a=24, length_b=32)
     assert tuple(words) == (NODE0, NODE1)
+    kinds = ((12, 24), (6, 32))
+    assert compiler.node_word1(0x25, kinds, leaf=True, match=True, rule=0x5A3) == NODE1
+    assert compiler.node_fields(NODE1) == (0x25, kinds, True, True, 0x5A3)
+    assert tables.node_words(child_base=0x1FF, rule=0xFFF)[1] == 0x1FF | 0xFFF << 31
 
 
 def test_flow_entry_words():
@@ -86,6 +92,6 @@ def test_compiled_small_image():
 
     # header row 0 word 1 is not a leaf, root at row 4
     header = words[0].get(1, 0)
-    assert header >> 16 & 1 == 0
-    assert header & 0xFF == 1
-    assert all(word >> 30 == 0 for address, word in words[0].items() if address % 2)
+    assert header >> 29 & 1 == 0
+    assert header & 0x1FF == 1
+    assert all(word >> 43 == 0 for address, word in words[0].items() if address % 2)

@@ -9,12 +9,13 @@ from reference import (ABSENT, BYPASS, CPU, DROP, action, dest_entry, dest_rows,
                        secded_encode, tcp, udp, v4, v6)
 
 TREE, FLOW, DEST, ACTION = 0, 1, 2, 3
+MASK32 = 0xFFFF_FFFF
 SRC, DST = v4("10.1.0.7"), v4("192.168.7.9")
 
 
-def put_row(tables, row, word0, word1, walkers=0b11, errors0=(), errors1=()):
-    tables.write_codeword(TREE, 2 * row, flip(secded_encode(word0), *errors0), walkers)
-    tables.write_codeword(TREE, 2 * row + 1, flip(secded_encode(word1), *errors1), walkers)
+def put_row(tables, row, word0, word1, errors0=(), errors1=()):
+    tables.write_codeword(TREE, 2 * row, flip(secded_encode(word0), *errors0))
+    tables.write_codeword(TREE, 2 * row + 1, flip(secded_encode(word1), *errors1))
 
 
 def leaf(rule=None):
@@ -153,13 +154,99 @@ def test_tree_double_error_off_path_ignored():
     assert outcome(result) == (True, False, 100)
 
 
-def test_tree_walker_copies():
-    """Interface, Table images: tree words go to both walker copies; an error in one copy only."""
+def test_both_walkers_read_one_image():
+    """Interface, Tree node: both walkers read the same rows, so an error in a row reaches both."""
     tables = sample_tree()
-    put_row(tables, 4, node_word0(1024, 17), node_word1(base=2, slot_a=12, slot_b=0), walkers=0b01,
-            errors1=(20, 30))
+    put_row(tables, 4, node_word0(1024, 17), node_word1(base=2, slot_a=12, slot_b=0), errors1=(20, 30))
     assert engines.walk(tables, 0, slots())[0].error
-    assert outcome(engines.walk(tables, 1, slots())[0]) == (True, False, 100)
+    assert engines.walk(tables, 1, slots())[0].error
+    put_row(tables, 4, node_word0(1024, 17), node_word1(base=2, slot_a=12, slot_b=0), errors1=(20,))
+    for walker in (0, 1):
+        result, info = engines.walk(tables, walker, slots())
+        assert outcome(result) == (True, False, 100)
+        assert info.walker == walker and [row for row, _ in info.singles] == [4]
+
+
+def spec_test(value, threshold, length):
+    """The node test as the interface words it, bit by bit."""
+    if length == 0:
+        return value >= threshold
+    kept = min(length, 32)
+    bits = f"{value:032b}"[:kept] + "0" * (32 - kept)
+    return int(bits, 2) == threshold
+
+
+def one_level_tree(length_a, threshold_a, length_b=0, threshold_b=0, slot_a=12, slot_b=6, base=0x1FF):
+    """Header with the given test kinds, a root with the given thresholds and four leaves,
+    rule 10 + position, in the last row group."""
+    tables = Tables()
+    put_row(tables, 0, 0, node_word1(base=1, slot_a=slot_a, slot_b=slot_b, length_a=length_a,
+                                     length_b=length_b))
+    put_row(tables, 4, node_word0(threshold_a, threshold_b), node_word1(base=base))
+    for position in range(4):
+        put_row(tables, 4 * base + position, 0, leaf(10 + position))
+    return tables
+
+
+PREFIX_CASES = [
+    # length, threshold, values
+    (1, 0x8000_0000, (0x8000_0000, 0xFFFF_FFFF, 0x7FFF_FFFF, 0)),
+    (8, 0x0A00_0000, (0x0A00_0000, 0x0AFF_FFFF, 0x0B00_0000, 0x09FF_FFFF)),
+    (24, 0xC0A8_0700, (0xC0A8_0700, 0xC0A8_07FF, 0xC0A8_0800, 0xC0A8_06FF)),
+    (31, 0x2001_0DB8, (0x2001_0DB8, 0x2001_0DB9, 0x2001_0DBA, 0x2001_0DB7)),
+    (32, 0x2001_0DB8, (0x2001_0DB8, 0x2001_0DB9, 0x2001_0DB7)),
+    (33, 0x2001_0DB8, (0x2001_0DB8, 0x2001_0DB9, 0x2001_0DB7)),
+    (63, 0x0000_0050, (0x50, 0x51, 0x4F, 0x1_0000)),
+    (16, 0x0000_0000, (0x0, 0xFFFF, 0x1_0000)),
+]
+
+
+@pytest.mark.parametrize("walker", [0, 1])
+@pytest.mark.parametrize("length,threshold,values", PREFIX_CASES, ids=[str(case[0]) for case in PREFIX_CASES])
+def test_prefix_test(walker, length, threshold, values):
+    """Interface, Tree node: a test of length 1 to 63 keeps the first min(L, 32) bits of the slot
+    and gives 1 when they equal the threshold; a range test of length 0 beside it."""
+    tables = one_level_tree(length, threshold, 0, 443)
+    for value in values:
+        for port in (80, 443, 444):
+            key = slots(dport=port, dst=value)
+            a, b = spec_test(value, threshold, length), spec_test(port, 443, 0)
+            result, info = engines.walk(tables, walker, key)
+            assert outcome(result) == (True, False, 10 + 2 * b + a), (hex(value), port)
+            assert info.rows[-1] == 4 * 0x1FF + 2 * b + a
+
+
+STRAY_CASES = [(1, 0x8000_0001), (1, 0x4000_0000), (8, 0x0A00_0001), (16, 0x0001_8000), (24, 0xC0A8_0780),
+               (31, 0x2001_0DB9)]
+
+
+@pytest.mark.parametrize("length,threshold", STRAY_CASES)
+def test_prefix_threshold_with_stray_bits_never_matches(length, threshold):
+    """Interface, Tree node: a threshold with a bit set below the prefix never gives 1, not even
+    for a key equal to the threshold."""
+    tables = one_level_tree(length, threshold, length, threshold, slot_b=12)
+    kept = MASK32 << 32 - length & MASK32
+    for value in (threshold, threshold & kept, threshold | ~kept & MASK32, 0, MASK32):
+        assert not spec_test(value, threshold, length)
+        result, _ = engines.walk(tables, 0, slots(dst=value))
+        assert outcome(result) == (True, False, 10)
+        assert engines.tree_test(value, threshold, length) is False
+
+
+def test_range_test_is_unsigned_at_the_edges():
+    """Interface, Tree node: a test of length 0 is key[slot] >= threshold, unsigned."""
+    tables = one_level_tree(0, 0x8000_0000, 0, 0xFFFF_FFFF, slot_b=12)
+    for value, position in ((0x7FFF_FFFF, 0), (0x8000_0000, 1), (0xFFFF_FFFE, 1), (0xFFFF_FFFF, 3), (0, 0)):
+        assert outcome(engines.walk(tables, 1, slots(dst=value))[0]) == (True, False, 10 + position)
+
+
+def test_prefix_on_the_absent_value():
+    """Interface, Packet key: a prefix of length 16 with threshold 0 holds for every present 16-bit
+    field and fails for the absent value 0x0001_0000."""
+    tables = one_level_tree(16, 0, 16, 0x1_0000, slot_a=6, slot_b=6)
+    assert outcome(engines.walk(tables, 0, slots(dport=0xFFFF))[0]) == (True, False, 11)
+    assert outcome(engines.walk(tables, 0, slots(dport=0))[0]) == (True, False, 11)
+    assert outcome(engines.walk(tables, 0, slots(dport=ABSENT))[0]) == (True, False, 12)
 
 
 # hash probes

@@ -16,7 +16,7 @@ CPU_SPORT = 1000
 
 
 def header_leaf():
-    return [(TREE, 0, 0), (TREE, 1, 1 << 16)]
+    return [(TREE, 0, 0), (TREE, 1, 1 << 29)]
 
 
 def slice_with_rules():

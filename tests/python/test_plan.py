@@ -33,10 +33,10 @@ class View:
     def intern(self, form):
         return self.forms.setdefault(form, len(self.forms))
 
-    def tree(self, tables, walker, rules):
-        rows = tables.tree[walker]
-        header = data(row_word(rows[0], 1))
-        if header >> 16 & 1:
+    def tree(self, tables, rules):
+        rows = tables.tree
+        base, kinds, leaf, _, _ = compiler.node_fields(data(row_word(rows[0], 1)))
+        if leaf:
             return self.intern(("empty",))
         memo = {}
 
@@ -44,22 +44,20 @@ class View:
             if (row, depth) in memo:
                 return memo[row, depth]
             word0, word1 = data(row_word(rows[row], 0)), data(row_word(rows[row], 1))
-            if word1 >> 16 & 1:
-                match = word1 >> 17 & 1
-                form = ("leaf", match, word1 >> 18 & 0xFFF if match else 0)
+            base, child_kinds, leaf, match, rule = compiler.node_fields(word1)
+            if leaf:
+                form = ("leaf", match, rule if match else 0)
                 if match:
-                    rules.add(word1 >> 18 & 0xFFF)
+                    rules.add(rule)
             elif depth == MAX_DEPTH:
                 form = ("error",)
             else:
-                base = word1 & 0xFF
-                form = ("node", word0, word1 >> 8 & 0xF, word1 >> 12 & 0xF,
+                form = ("node", word0, child_kinds,
                         tuple(node(4 * base + index, depth + 1) for index in range(4)))
             memo[row, depth] = self.intern(form)
             return memo[row, depth]
 
-        return self.intern(("root", header >> 8 & 0xF, header >> 12 & 0xF,
-                            node(4 * (header & 0xFF), 1)))
+        return self.intern(("root", kinds, node(4 * base, 1)))
 
     @staticmethod
     def flow_keys(tables):
@@ -93,7 +91,7 @@ class View:
 
     def of(self, tables, flow_keys, dest_keys):
         rules = set()
-        trees = (self.tree(tables, 0, rules), self.tree(tables, 1, rules))
+        trees = self.tree(tables, rules)
         flows = {key: self.flow(tables, key) for key in flow_keys}
         dests = {address: self.dest(tables, address) for address in dest_keys}
         rules |= {rule for rule in flows.values() if rule is not None}
@@ -379,20 +377,21 @@ def wide_tree(groups, seed, rule):
     """A tree image of exactly the given number of row groups, filled breadth first, with
     random thresholds on the address and port slots and leaves on rules rule to rule + 3."""
     rng = random.Random(seed)
-    rows = {0: (0, 1 | 12 << 8 | 5 << 12), 4: None}
+    rows = {0: (0, compiler.node_word1(1, ((12, 0), (5, 0)))), 4: None}
     open_rows, used = [4], 2
     while open_rows:
         row = open_rows.pop(0)
         if used < groups + 1:
             base, used = used, used + 1
+            kinds = ((rng.choice((8, 12)), rng.choice((0, 24))), (rng.choice((5, 6)), 0))
             rows[row] = (rng.getrandbits(32) | rng.getrandbits(16) << 32,
-                         base | rng.choice((8, 12)) << 8 | rng.choice((5, 6)) << 12)
+                         compiler.node_word1(base, kinds))
             for index in range(4):
                 rows[4 * base + index] = None
                 open_rows.append(4 * base + index)
         else:
             leaf = rule + rng.randrange(4)
-            rows[row] = (rng.getrandbits(32), 1 << 16 | 1 << 17 | leaf << 18)
+            rows[row] = (rng.getrandbits(32), compiler.node_word1(leaf=True, match=True, rule=leaf))
     words = {}
     for row, (word0, word1) in rows.items():
         words[2 * row], words[2 * row + 1] = word0, word1
@@ -403,7 +402,7 @@ def wide_tree(groups, seed, rule):
 def test_tree_without_room_is_rewritten_under_hold():
     """A new tree that cannot be placed beside the old one is written in place inside the
     held switch, or refused when holding is not allowed."""
-    old_image, new_image = wide_tree(200, 1, 10), wide_tree(200, 2, 20)
+    old_image, new_image = wide_tree(400, 1, 10), wide_tree(400, 2, 20)
     with pytest.raises(plan.PlanError, match="row groups"):
         plan.plan(old_image, new_image, hold=False)
     result = plan.plan(old_image, new_image)
@@ -414,9 +413,9 @@ def test_tree_without_room_is_rewritten_under_hold():
     assert not failures, failures[:10]
 
     # with room for both, the same kind of change is staged and switched in one transaction
-    small_old, small_new = wide_tree(100, 1, 10), wide_tree(100, 2, 20)
+    small_old, small_new = wide_tree(250, 1, 10), wide_tree(250, 2, 20)
     result = plan.plan(small_old, small_new)
-    assert result.held() == 0 and len(result.switch) == 2 and len(result.relocated) == 100
+    assert result.held() == 0 and len(result.switch) == 2 and len(result.relocated) == 250
     failures, _ = replay(small_old, small_new, result.transactions(), result.switch_index(),
                          frames)
     assert not failures, failures[:10]
@@ -429,18 +428,18 @@ def test_relocation_keeps_a_tree_with_loops():
     words = dict(wide_tree(20, 4, 20)[0])
     # inner rows of the last groups point back at the first group below the root and at
     # their own group
-    inner = sorted(row for row in range(8, 1024) if words.get(2 * row + 1, 0) >> 16 & 1 == 0
-                   and 2 * row + 1 in words)
+    inner = sorted(row for row in range(8, compiler.TREE_ROWS)
+                   if not compiler.node_fields(words.get(2 * row + 1, 0))[2] and 2 * row + 1 in words)
     for row, target in ((inner[-1], 2), (inner[-2], inner[-2] // 4)):
-        words[2 * row + 1] = words[2 * row + 1] & ~0xFF | target
+        words[2 * row + 1] = words[2 * row + 1] & ~compiler.BASE_MASK | target
     new = compiler.Image({0: words, 3: wide_tree(20, 4, 20)[3]})
     moved, placed = plan.relocate_tree(old[0], new[0])
     occupied = {row // 4 for row in plan.walk_rows(plan._rows(old[0]))[0]}
     assert placed and not set(placed.values()) & occupied
     view = View()
     rules = set()
-    want = view.tree(Tables.from_image(new), 0, rules)
-    got = view.tree(Tables.from_image(compiler.Image({0: moved, 3: new[3]})), 0, set())
+    want = view.tree(Tables.from_image(new), rules)
+    got = view.tree(Tables.from_image(compiler.Image({0: moved, 3: new[3]})), set())
     assert got == want
     assert ("error",) in view.forms
 

@@ -19,8 +19,8 @@ def readback(model, table, address):
     return tuple(model.readback(table, address))
 
 
-def stored(model, address, walker):
-    return model.tables.read_word(TREE, address, walker)
+def stored(model, address):
+    return model.tables.read_word(TREE, address)
 
 
 def test_commit_applies_words():
@@ -125,29 +125,32 @@ def test_generation_counts_applied_commits_and_wraps():
     assert generation == applied % 256
 
 
-def test_tree_words_reach_both_copies():
-    """Interface, Table images: tree words are written to both walker copies."""
+def test_tree_words_reach_one_image():
+    """Interface, Table images: tree words of every row up to 2,047 are stored once for both
+    walkers."""
     model = Slice()
-    stage(model, 1, [(TREE, 6, 0x1234), (TREE, 7, 0xABCDEF)])
-    assert model.commit(1, 2)[0] == 0
-    for walker in (0, 1):
-        assert stored(model, 6, walker) == secded_encode(0x1234)
-        assert stored(model, 7, walker) == secded_encode(0xABCDEF)
+    stage(model, 1, [(TREE, 6, 0x1234), (TREE, 7, 0xABCDEF), (TREE, 4094, 0x55), (TREE, 4095, 0x66)])
+    assert model.commit(1, 4)[0] == 0
+    assert stored(model, 6) == secded_encode(0x1234)
+    assert stored(model, 7) == secded_encode(0xABCDEF)
+    assert model.tables.tree[2047] == secded_encode(0x66) << 72 | secded_encode(0x55)
+    assert model.write(TREE, 4096, 0) is False
 
 
-def test_tree_readback_reads_copy_0():
-    """Interface, Collisions and lookup unit, Commit window: a readback of table 0 returns
-    the codeword stored in walker copy 0, with its status."""
+def test_tree_readback():
+    """Interface, Table images: a readback of table 0 returns the codeword as stored, with its
+    status."""
     model = Slice()
     stage(model, 1, [(TREE, 6, 0x1234), (TREE, 7, 0xABCDEF)])
     model.commit(1, 2)
     assert readback(model, TREE, 7) == (secded_encode(0xABCDEF), 0)
     assert readback(model, TREE, 6) == (secded_encode(0x1234), 0)
     model.write_register(PATTERN0, 0x3)
-    model.write_register(INJECT, 0b011)
+    model.write_register(INJECT, 1)
     stage(model, 2, [(TREE, 6, 0x55), (TREE, 7, 0x66)])
     model.commit(2, 2)
     assert readback(model, TREE, 6) == (flip(secded_encode(0x55), 0, 1), 2)
+    assert readback(model, TREE, 7) == (secded_encode(0x66), 0)
 
 
 def test_all_ones_is_a_codeword():
@@ -169,7 +172,7 @@ def test_lone_tree_word_dropped(writes):
     stage(model, 1, writes)
     assert model.commit(1, len(writes))[0] == 0
     for address in (6, 7, 8, 9):
-        assert stored(model, address, 0) == stored(model, address, 1) == 0
+        assert stored(model, address) == 0
     if len(writes) == 3:
         assert readback(model, DEST, 1) == (secded_encode(5), 0)
 
@@ -179,7 +182,7 @@ def test_tree_pair_either_order():
     model = Slice()
     stage(model, 1, [(TREE, 9, 0xABCDEF), (TREE, 8, 0x1234)])
     model.commit(1, 2)
-    assert stored(model, 8, 1) == secded_encode(0x1234) and stored(model, 9, 0) == secded_encode(0xABCDEF)
+    assert stored(model, 8) == secded_encode(0x1234) and stored(model, 9) == secded_encode(0xABCDEF)
 
 
 @pytest.mark.parametrize("pattern,status", [((1 << 40,), 1), ((1 << 3 | 1 << 50,), 2),
@@ -206,16 +209,18 @@ def test_inject(pattern, status):
     assert readback(model, DEST, 102) == (secded_encode(0x99), 0)
 
 
-def test_inject_one_walker_copy():
-    """Interface, Registers: inject control [2] flips the first applied tree word in walker copy 1 alone."""
+def test_inject_control_has_arm_bit_only():
+    """Interface, Registers: inject control holds [0] alone, and an armed inject flips the first
+    applied tree word in the one image."""
     model = Slice()
     model.write_register(PATTERN0, 0x3)
-    model.write_register(INJECT, 0b101)
+    model.write_register(INJECT, 0b111)
+    assert model.read_register(INJECT) == 1
     stage(model, 1, [(TREE, 8, 0x1234), (TREE, 9, 0x5678)])
     model.commit(1, 2)
-    assert stored(model, 8, 1) == flip(secded_encode(0x1234), 0, 1)
-    assert stored(model, 8, 0) == secded_encode(0x1234)
-    assert stored(model, 9, 0) == stored(model, 9, 1) == secded_encode(0x5678)
+    assert stored(model, 8) == flip(secded_encode(0x1234), 0, 1)
+    assert stored(model, 9) == secded_encode(0x5678)
+    assert model.read_register(INJECT) == 0
 
 
 def test_host_reset_discards_staging():
@@ -256,14 +261,18 @@ def test_unused_address_ignores_writes():
 
 def test_inject_into_tree_reaches_walk():
     """Specification, Memories and ECC: an injected double error in the tree header is an engine
-    error for every packet walked on that copy."""
+    error for every packet, on both walkers."""
     from reference import ethernet
     model = Slice()
     model.write_register(PATTERN0, 0x3)
-    model.write_register(INJECT, 0b011)
-    stage(model, 1, [(TREE, 0, 0), (TREE, 1, 1 << 16)])
+    model.write_register(INJECT, 1)
+    stage(model, 1, [(TREE, 0, 0), (TREE, 1, 1 << 29)])
     model.commit(1, 2)
-    _, decision, _ = model.classify(ethernet(0x0806, bytes(46)), 0, 0)
-    assert (decision.path, decision.error) == ("cpu", True)
-    _, decision, _ = model.classify(ethernet(0x0806, bytes(46)), 0, 1)
-    assert (decision.path, decision.error, decision.no_match) == ("cpu", False, True)
+    for walker in (0, 1):
+        _, decision, _ = model.classify(ethernet(0x0806, bytes(46)), 0, walker)
+        assert (decision.path, decision.error) == ("cpu", True)
+    stage(model, 2, [(TREE, 0, 0), (TREE, 1, 1 << 29)])
+    model.commit(2, 2)
+    for walker in (0, 1):
+        _, decision, _ = model.classify(ethernet(0x0806, bytes(46)), 0, walker)
+        assert (decision.path, decision.error, decision.no_match) == ("cpu", False, True)

@@ -296,8 +296,9 @@ def interrupted(bench, device, image):
 
 def test_atomic_update(simulator, run_dir):
     """A change of over 1,000 words (tree rebuilt, hash entries moved) under line-rate traffic
-    on four ports: every packet sees the old image or the new one, as its generation says."""
-    old, new = rule_sets(2)
+    on four ports: every packet sees the old image or the new one, as its generation says.
+    Eight ACL rules keep the change above 1,000 words with the tree compiler's packing."""
+    old, new = rule_sets(2, acls=8)
     old_image, new_image = compiler.compile(old), compiler.compile(new)
     result = plan.plan(old_image, new_image, hold=False)
     assert len(diff(old_image, new_image)) > 1000 and result.words > 1000

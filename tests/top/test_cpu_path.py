@@ -472,8 +472,8 @@ def test_error_packets_to_cpu(simulator, run_dir):
     started = time.monotonic()
     bench = start(simulator, run_dir)
     image = compile_rules(RULES)
-    root = 4 * (image[0].get(1, 0) & 0xFF)
-    for address, value in ((0x0009, 0b11 << 7), (0x000A, 0), (0x000B, 0), (0x0008, 0b111)):
+    root = 4 * (image[0].get(1, 0) & 0x1FF)
+    for address, value in ((0x0009, 0b11 << 7), (0x000A, 0), (0x000B, 0), (0x0008, 1)):
         bench.write_register(address, value)
     bench.commit([(0, 2 * root, image[0].get(2 * root, 0)),
                   (0, 2 * root + 1, image[0].get(2 * root + 1, 0))])

@@ -315,17 +315,17 @@ def ecc_rules():
     return rules
 
 
-def inject(bench, pattern, walkers):
+def inject(bench, pattern):
     bench.write_register(0x0009, pattern & 0xFFFFFFFF)
     bench.write_register(0x000A, pattern >> 32 & 0xFFFFFFFF)
     bench.write_register(0x000B, pattern >> 64 & 0xFF)
-    bench.write_register(0x0008, 1 | walkers << 1)
+    bench.write_register(0x0008, 1)
 
 
 def root_rewrite(image):
     """A transaction whose first word is the root node's word 0, then its word 1."""
     header = image[0].get(1, 0)
-    root = 4 * (header & 0xFF)
+    root = 4 * (header & 0x1FF)
     return [(0, 2 * root, image[0].get(2 * root, 0)), (0, 2 * root + 1, image[0].get(2 * root + 1, 0))]
 
 
@@ -337,7 +337,7 @@ def test_ecc_single(simulator, run_dir):
     rules = ecc_rules()
     image = compile_rules(rules)
     bench.load(image)
-    inject(bench, 1 << 5, 0b11)
+    inject(bench, 1 << 5)
     bench.commit(root_rewrite(image))
 
     generator = Generator(seed=8)
@@ -348,7 +348,7 @@ def test_ecc_single(simulator, run_dir):
     bench.drain()
     packets = 4 * 150
     tolerance = {"ecc_single_walker0": (1, packets), "ecc_single_walker1": (1, packets),
-                 "writebacks_applied": (2, 8), "writebacks_lost": (0, packets)}
+                 "writebacks_applied": (1, 8), "writebacks_lost": (0, packets)}
     checker, values = finish(bench, run_dir, [r.number for r in rules], tolerance, started)
 
 
@@ -364,7 +364,7 @@ def test_ecc_double(simulator, run_dir):
     image = compile_rules(rules)
     bench.load(image)
     bench.attach_cpu(answer_all)
-    inject(bench, 0b11 << 7, 0b11)
+    inject(bench, 0b11 << 7)
     bench.commit(root_rewrite(image))
 
     generator = Generator(seed=9)
@@ -422,14 +422,15 @@ def test_link_and_clock_loss(simulator, run_dir):
     assert values[0x0100 + 32 * 2 + 5] == 1 and values[0x0100 + 32 * 3 + 5] == 1
 
 
-def test_ecc_single_one_copy(simulator, run_dir):
+def test_ecc_single_threshold(simulator, run_dir):
+    """A single error in threshold b of the root, which both walkers read."""
     started = time.monotonic()
     bench = Bench(simulator, run_dir)
     bench.start()
     rules = ecc_rules()
     image = compile_rules(rules)
     bench.load(image)
-    inject(bench, 1 << 40, 0b01)
+    inject(bench, 1 << 40)
     bench.commit(root_rewrite(image))
 
     generator = Generator(seed=11)
@@ -438,8 +439,8 @@ def test_ecc_single_one_copy(simulator, run_dir):
         lines += [bench.send(port, f) for f in minimum_frames(generator, 40)]
     bench.queue(lines)
     bench.drain()
-    tolerance = {"ecc_single_walker0": (1, 160), "writebacks_applied": (1, 4),
-                 "writebacks_lost": (0, 160)}
+    tolerance = {"ecc_single_walker0": (1, 160), "ecc_single_walker1": (1, 160),
+                 "writebacks_applied": (1, 4), "writebacks_lost": (0, 160)}
     finish(bench, run_dir, [r.number for r in rules], tolerance, started)
 
 
@@ -645,7 +646,7 @@ def test_registers_and_messages(simulator, run_dir):
     assert status.status == model.commit(transaction, 1)[0] == 4
     assert host.read_register(0x0002) == model.generation
 
-    # readback of every table against the model (the tree from walker copy 0)
+    # readback of every table against the model
     for table, address in ((0, 8), (0, 9), (1, sorted(image[1])[0]), (2, sorted(image[2])[0]),
                            (3, 30), (3, 0)):
         reply = host.read_table(table, address)
@@ -782,7 +783,7 @@ def test_ecc_tables(simulator, run_dir):
     dest_address = next(a for a, d in image[2].items() if d >> 33 & 0xFFF == 10)
     for table, address, pattern in ((1, flow_address, 1 << 3), (2, dest_address, 1 << 33),
                                     (3, 10, 1 << 66)):
-        inject(bench, pattern, 0)
+        inject(bench, pattern)
         bench.commit([(table, address, image[table][address])])
 
     generator = Generator(seed=24)
@@ -801,7 +802,7 @@ def test_ecc_tables(simulator, run_dir):
     bench.drain()
 
     # a double error in the action word of rule 13
-    inject(bench, 0b101 << 20, 0)
+    inject(bench, 0b101 << 20)
     bench.commit([(3, 13, image[3][13])])
     frame = generator.frame("ipv4_udp", vlan=None, padding=0, ihl=5, dst="192.168.5.5")
     bench.queue([bench.send(port, frame) for port in range(4)])

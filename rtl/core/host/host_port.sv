@@ -90,7 +90,6 @@ module host_port
   input  logic          wb_valid,
   output logic          wb_ready,
   input  logic [1:0]    wb_table,
-  input  logic [1:0]    wb_walkers,
   input  logic [12:0]   wb_addr,
   input  logic [71:0]   wb_word,
 
@@ -101,7 +100,6 @@ module host_port
   output logic [1:0]    upd_table,
   output logic [12:0]   upd_addr,
   output logic [71:0]   upd_word,
-  output logic [1:0]    upd_walkers,
   output logic          upd_bump_gen,
   output logic          rb_req,
   output logic [1:0]    rb_table,
@@ -186,7 +184,8 @@ module host_port
   // transaction, is discarded like a malformed message
   function automatic logic [15:0] table_words(logic [7:0] number);
     case (number)
-      8'd0, 8'd3: return 16'd2048;
+      8'd0:       return 16'd4096;
+      8'd3:       return 16'd2048;
       8'd1, 8'd2: return 16'd6144;
       default:    return 16'd0;
     endcase
@@ -217,7 +216,7 @@ module host_port
   logic [71:0] readback_word;
 
   // registers
-  logic [2:0]  inject_control;
+  logic        inject_control;
   logic [71:0] inject_pattern;
   logic [3:0]  counter_high;
   logic [31:0] reg_rdata;
@@ -261,7 +260,7 @@ module host_port
       domain_reset_req <= '0;
       soft_reset       <= 1'b0;
       mdio_command_valid <= 1'b0;
-      if (inject_used) inject_control[0] <= 1'b0;
+      if (inject_used) inject_control <= 1'b0;
       if (reg_write) begin
         case (f_addr16)
           16'h0003: begin
@@ -273,7 +272,7 @@ module host_port
           16'h0005: domain_hold_limit <= f_data32 > 32'd128 ? 8'd128 : f_data32[7:0];
           16'h0006: total_hold_limit  <= f_data32 > 32'd192 ? 8'd192 : f_data32[7:0];
           16'h0007: egress_cap        <= f_data32 > 32'd64 ? 8'd64 : f_data32[7:0];
-          16'h0008: inject_control    <= f_data32[2:0];
+          16'h0008: inject_control    <= f_data32[0];
           16'h0009: inject_pattern[31:0]  <= f_data32;
           16'h000A: inject_pattern[63:32] <= f_data32;
           16'h000B: inject_pattern[71:64] <= f_data32[7:0];
@@ -312,7 +311,7 @@ module host_port
           16'h0005: reg_rdata <= {24'd0, domain_hold_limit};
           16'h0006: reg_rdata <= {24'd0, total_hold_limit};
           16'h0007: reg_rdata <= {24'd0, egress_cap};
-          16'h0008: reg_rdata <= {29'd0, inject_control};
+          16'h0008: reg_rdata <= {31'd0, inject_control};
           16'h0009: reg_rdata <= inject_pattern[31:0];
           16'h000A: reg_rdata <= inject_pattern[63:32];
           16'h000B: reg_rdata <= {24'd0, inject_pattern[71:64]};
@@ -601,10 +600,10 @@ module host_port
     .status_valid, .status_txn, .status_code,
     .readback_done, .readback_word,
     .busy(engine_busy), .discarded(txn_discard), .txn_open, .hold_cycles,
-    .inject_arm(inject_control[0]), .inject_walkers(inject_control[2:1]),
+    .inject_arm(inject_control),
     .inject_pattern, .inject_used,
-    .wb_valid, .wb_ready, .wb_table, .wb_walkers, .wb_addr, .wb_word, .wb_applied,
-    .upd_req, .upd_grant, .upd_we, .upd_table, .upd_addr, .upd_word, .upd_walkers,
+    .wb_valid, .wb_ready, .wb_table, .wb_addr, .wb_word, .wb_applied,
+    .upd_req, .upd_grant, .upd_we, .upd_table, .upd_addr, .upd_word,
     .upd_bump_gen, .rb_req, .rb_table, .rb_addr, .rb_valid, .rb_word
   );
 

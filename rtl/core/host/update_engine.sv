@@ -35,7 +35,6 @@ module update_engine
 
   // error injection
   input  logic          inject_arm,
-  input  logic [1:0]    inject_walkers,
   input  logic [71:0]   inject_pattern,
   output logic          inject_used,
 
@@ -43,7 +42,6 @@ module update_engine
   input  logic          wb_valid,
   output logic          wb_ready,
   input  logic [1:0]    wb_table,
-  input  logic [1:0]    wb_walkers,
   input  logic [12:0]   wb_addr,
   input  logic [71:0]   wb_word,
   output logic          wb_applied,
@@ -55,7 +53,6 @@ module update_engine
   output logic [1:0]    upd_table,
   output logic [12:0]   upd_addr,
   output logic [71:0]   upd_word,
-  output logic [1:0]    upd_walkers,
   output logic          upd_bump_gen,
   output logic          rb_req,
   output logic [1:0]    rb_table,
@@ -101,12 +98,9 @@ module update_engine
   logic [8:0]    index;
   logic          write_now;
   logic          inject_now;
-  logic          partial;
   logic          rb_pending;
   logic [1:0]    rb_table_q;
   logic [12:0]   rb_addr_q;
-  logic          split, replay;
-  logic          split_now;
   logic          holding;
   logic          bump_now;
 
@@ -194,7 +188,6 @@ module update_engine
   localparam int WB_DEPTH = 4;
 
   logic [1:0]   wb_table_q   [WB_DEPTH];
-  logic [1:0]   wb_walkers_q [WB_DEPTH];
   logic [12:0]  wb_addr_q    [WB_DEPTH];
   logic [71:0]  wb_word_q    [WB_DEPTH];
   logic [2:0]   wb_count;
@@ -222,7 +215,6 @@ module update_engine
   always_ff @(posedge clk) begin
     if (wb_take) begin
       wb_table_q[wb_count[1:0]]   <= wb_table;
-      wb_walkers_q[wb_count[1:0]] <= wb_walkers;
       wb_addr_q[wb_count[1:0]]    <= wb_addr;
       wb_word_q[wb_count[1:0]]    <= wb_word;
     end
@@ -237,8 +229,6 @@ module update_engine
       rb_pending        <= 1'b0;
       rb_table_q        <= '0;
       rb_addr_q         <= '0;
-      split             <= 1'b0;
-      replay            <= 1'b0;
       holding           <= 1'b0;
     end else begin
       if (readback_valid) begin
@@ -254,26 +244,15 @@ module update_engine
         REQUEST: if (upd_grant) begin
           index    <= '0;
           wb_index <= '0;
-          split    <= 1'b0;
-          replay   <= 1'b0;
           if (wb_count != 0) state <= WRITEBACK;
           else if (committing) state <= WRITE;
           else if (rb_pending) state <= READBACK;
           else state <= RELEASE;
         end
-        // the staged word read in this cycle is written in the next. A tree row
-        // injected into one walker copy is written twice, flipped to that copy
-        // and clean to the other, because the copies take whole rows.
+        // the staged word read in this cycle is written in the next
         WRITE: begin
-          if (index == 9'd1 && !replay) split <= split_now;
-          if (split && !replay && index == 9'd2) begin
-            replay <= 1'b1;
-            index  <= '0;
-          end else if (index == count) begin
-            state <= LAST;
-          end else begin
-            index <= index + 1'b1;
-          end
+          if (index == count) state <= LAST;
+          else index <= index + 1'b1;
         end
         LAST: state <= committing_hold ? PAUSE : RELEASE;
         READBACK: if (rb_valid) begin
@@ -301,9 +280,7 @@ module update_engine
           state   <= HOLD;
         end
         HOLD: begin
-          index  <= '0;
-          split  <= 1'b0;
-          replay <= 1'b0;
+          index <= '0;
           if (committing) state <= WRITE;
           else if (rb_pending) state <= READBACK;
         end
@@ -313,12 +290,8 @@ module update_engine
   end
 
   // writes: a staged word one cycle after its read
-
-
   assign write_now  = state == WRITE && index != 0;
-  assign inject_now = inject_arm && index == 9'd1 && !replay;
-  assign partial    = inject_walkers != 2'b11;
-  assign split_now  = inject_now && partial && st_rdata.table_ == 2'(TABLE_TREE) && count > 9'd1;
+  assign inject_now = inject_arm && index == 9'd1;
 
   assign st_re    = state == WRITE && index < count;
   assign st_raddr = index[7:0];
@@ -328,28 +301,22 @@ module update_engine
     upd_table    = st_rdata.table_;
     upd_addr     = st_rdata.addr;
     upd_word     = st_rdata.word;
-    upd_walkers  = 2'b11;
     upd_bump_gen = 1'b0;
     if (write_now) begin
       upd_we = 1'b1;
       if (inject_now) upd_word = st_rdata.word ^ inject_pattern;
-      if (split_now || (split && (index == 9'd2 || (replay && index == 9'd1))))
-        upd_walkers = replay ? ~inject_walkers : inject_walkers;
     end else if (state == WRITEBACK) begin
-      upd_we      = 1'b1;
-      upd_table   = wb_table_q[wb_index];
-      upd_walkers = wb_walkers_q[wb_index];
-      upd_addr    = wb_addr_q[wb_index];
-      upd_word    = wb_word_q[wb_index];
+      upd_we    = 1'b1;
+      upd_table = wb_table_q[wb_index];
+      upd_addr  = wb_addr_q[wb_index];
+      upd_word  = wb_word_q[wb_index];
     end
     // the bump goes with the last word, and alone for an empty transaction; a held
     // commit leaves it to the commit that ends the hold
     upd_bump_gen = bump_now;
   end
 
-  assign bump_now = !committing_hold &&
-                    ((write_now && index == count && !(split && !replay && index == 9'd2)) ||
-                     state == LAST);
+  assign bump_now = !committing_hold && ((write_now && index == count) || state == LAST);
 
   assign inject_used = write_now && inject_now;
 

@@ -28,7 +28,6 @@ module lookup_top
   input  logic [1:0]           upd_table,
   input  logic [12:0]          upd_addr,
   input  logic [71:0]          upd_word,
-  input  logic [1:0]           upd_walkers,
   input  logic                 upd_bump_gen,
   output logic [GEN_W-1:0]     gen,
   input  logic                 rb_req,
@@ -41,7 +40,6 @@ module lookup_top
   output logic                 wb_valid,
   input  logic                 wb_ready,
   output logic [1:0]           wb_table,
-  output logic [1:0]           wb_walkers,
   output logic [12:0]          wb_addr,
   output logic [71:0]          wb_word,
 
@@ -126,51 +124,64 @@ module lookup_top
     .dest_key    (dest_key)
   );
 
-  // tree walkers
+  // tree walkers on the two ports of one node memory
   logic [1:0]        res_valid, res_match, res_error;
   logic [CTX_W-1:0]  res_tag [2];
   logic [RULE_W-1:0] res_rule [2];
-  logic [1:0]        tw_we;
-  logic [1:0][9:0]   tw_addr;
-  logic [1:0][143:0] tw_data;
-  logic              tree_rb_re;
-  logic [9:0]        tree_rb_addr;
-  logic [1:0][143:0] tree_rb_row;
+  logic [1:0]        node_enable;
+  logic [10:0]       node_addr [2];
+  logic [143:0]      node_row [2];
+  logic              tree_enable, tree_we;
+  logic [10:0]       tree_addr;
+  logic [143:0]      tree_wdata;
   logic [1:0]        walker_idle;
   logic [1:0]        walker_wb_valid;
-  logic [9:0]        walker_wb_addr [2];
+  logic [10:0]       walker_wb_addr [2];
   logic [143:0]      walker_wb_data [2];
   logic [1:0]        walker_single, walker_double, walker_wb_lost;
   logic [2:0]        writeback_lost;
 
+  tw_ram_dp #(.WIDTH(144), .DEPTH(TREE_ROWS)) nodes (
+    .clk      (clk),
+    .a_enable (node_enable[0]),
+    .a_we     (tree_we),
+    .a_addr   (node_addr[0]),
+    .a_wdata  (tree_wdata),
+    .a_rdata  (node_row[0]),
+    .b_enable (node_enable[1]),
+    .b_addr   (node_addr[1]),
+    .b_rdata  (node_row[1])
+  );
+
   for (genvar w = 0; w < 2; w++) begin : walker
     tree_walker tree_walker (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .req_valid  (req_valid[w]),
-      .req_ready  (req_ready[w]),
-      .req_key    (req_key),
-      .req_tag    (req_tag),
-      .res_valid  (res_valid[w]),
-      .res_tag    (res_tag[w]),
-      .res_match  (res_match[w]),
-      .res_rule   (res_rule[w]),
-      .res_error  (res_error[w]),
-      .tw_we      (tw_we[w]),
-      .tw_addr    (tw_addr[w]),
-      .tw_data    (tw_data[w]),
-      .rb_re      (tree_rb_re && w == 0),
-      .rb_addr    (tree_rb_addr),
-      .rb_row     (tree_rb_row[w]),
-      .idle       (walker_idle[w]),
-      .hold       (granted),
-      .wb_valid   (walker_wb_valid[w]),
-      .wb_ready   (1'b1),
-      .wb_addr    (walker_wb_addr[w]),
-      .wb_data    (walker_wb_data[w]),
-      .wb_lost    (walker_wb_lost[w]),
-      .ecc_single (walker_single[w]),
-      .ecc_double (walker_double[w])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .req_valid   (req_valid[w]),
+      .req_ready   (req_ready[w]),
+      .req_key     (req_key),
+      .req_tag     (req_tag),
+      .res_valid   (res_valid[w]),
+      .res_tag     (res_tag[w]),
+      .res_match   (res_match[w]),
+      .res_rule    (res_rule[w]),
+      .res_error   (res_error[w]),
+      .hold        (granted),
+      .idle        (walker_idle[w]),
+      .node_enable (node_enable[w]),
+      .node_addr   (node_addr[w]),
+      .node_row    (node_row[w]),
+      .lend        (tree_enable && w == 0),
+      .lend_addr   (tree_addr),
+      .tw_we       (tree_we),
+      .tw_addr     (tree_addr),
+      .wb_valid    (walker_wb_valid[w]),
+      .wb_ready    (1'b1),
+      .wb_addr     (walker_wb_addr[w]),
+      .wb_data     (walker_wb_data[w]),
+      .wb_lost     (walker_wb_lost[w]),
+      .ecc_single  (walker_single[w]),
+      .ecc_double  (walker_double[w])
     );
   end
 
@@ -310,7 +321,6 @@ module lookup_top
     .upd_table    (upd_table),
     .upd_addr     (upd_addr),
     .upd_word     (upd_word),
-    .upd_walkers  (upd_walkers),
     .upd_bump_gen (upd_bump_gen),
     .gen          (gen),
     .rb_req       (rb_req),
@@ -319,12 +329,11 @@ module lookup_top
     .rb_valid     (rb_valid),
     .rb_word      (rb_word),
     .tree_lone    (count_tree_lone),
-    .tw_we        (tw_we),
-    .tw_addr      (tw_addr),
-    .tw_data      (tw_data),
-    .tree_rb_re   (tree_rb_re),
-    .tree_rb_addr (tree_rb_addr),
-    .tree_rb_row  (tree_rb_row[0]),
+    .tree_enable  (tree_enable),
+    .tree_we      (tree_we),
+    .tree_addr    (tree_addr),
+    .tree_wdata   (tree_wdata),
+    .tree_rdata   (node_row[0]),
     .table_we     (table_we),
     .table_re     (table_re),
     .table_addr   (table_addr),
@@ -352,7 +361,6 @@ module lookup_top
     .wb_valid     (wb_valid),
     .wb_ready     (wb_ready),
     .wb_table     (wb_table),
-    .wb_walkers   (wb_walkers),
     .wb_addr      (wb_addr),
     .wb_word      (wb_word),
     .lost         (writeback_lost)

@@ -19,7 +19,6 @@ module lookup_window
   input  logic [1:0]         upd_table,
   input  logic [12:0]        upd_addr,
   input  logic [71:0]        upd_word,
-  input  logic [1:0]         upd_walkers,
   input  logic               upd_bump_gen,
   output logic [GEN_W-1:0]   gen,
   input  logic               rb_req,
@@ -29,13 +28,12 @@ module lookup_window
   output logic [71:0]        rb_word,
   output logic               tree_lone,
 
-  // tree rows to the walker copies, and readback of copy 0
-  output logic [1:0]         tw_we,
-  output logic [1:0][9:0]    tw_addr,
-  output logic [1:0][143:0]  tw_data,
-  output logic               tree_rb_re,
-  output logic [9:0]         tree_rb_addr,
-  input  logic [143:0]       tree_rb_row,
+  // tree rows, written and read back on port A of the node memory
+  output logic               tree_enable,
+  output logic               tree_we,
+  output logic [10:0]        tree_addr,
+  output logic [143:0]       tree_wdata,
+  input  logic [143:0]       tree_rdata,
 
   // flow, destination and action tables
   output logic [2:0]         table_we,
@@ -102,84 +100,82 @@ module lookup_window
       table_re[rb_table - 2'd1] = 1'b1;
   end
 
-  // tree words are paired into rows per walker copy, so that a copy can take
-  // a flipped word and the other a clean one; a word whose partner is not the
-  // next tree write to its copy, or that is held when another table is
-  // written or the window closes, is dropped
-  logic              tree_write;
-  logic [1:0]        pending, pending_word, partner, lone;
-  logic [1:0][9:0]   pending_row;
-  logic [1:0][71:0]  pending_data;
+  // tree words are paired into rows because the node memory has no word
+  // enable; a word whose partner is not the next tree write, or that is held
+  // when another table is written or the window closes, is dropped
+  logic        tree_write;
+  logic        pending, pending_word, partner, lone;
+  logic [10:0] pending_row;
+  logic [71:0] pending_data;
+  logic        row_we;
+  logic [10:0] row_addr;
 
   assign tree_write = write && upd_table == TABLE_TREE[1:0];
-
-  always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      partner[w] = tree_write && upd_walkers[w] && pending[w] &&
-                   pending_row[w] == upd_addr[10:1] && pending_word[w] != upd_addr[0];
-      lone[w]    = pending[w] && ((tree_write && upd_walkers[w] && !partner[w]) ||
-                                  (write && !tree_write) || release_window);
-    end
-  end
+  assign partner    = tree_write && pending && pending_row == upd_addr[11:1] &&
+                      pending_word != upd_addr[0];
+  assign lone       = pending && ((tree_write && !partner) || (write && !tree_write) ||
+                                  release_window);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending   <= '0;
-      tw_we     <= '0;
+      pending   <= 1'b0;
+      row_we    <= 1'b0;
       tree_lone <= 1'b0;
     end else begin
-      tw_we     <= partner;
-      tree_lone <= |lone;
-      for (int w = 0; w < 2; w++) begin
-        if (partner[w]) pending[w] <= 1'b0;
-        else if (tree_write && upd_walkers[w]) pending[w] <= 1'b1;
-        else if (lone[w]) pending[w] <= 1'b0;
-      end
+      row_we    <= partner;
+      tree_lone <= lone;
+      if (partner)         pending <= 1'b0;
+      else if (tree_write) pending <= 1'b1;
+      else if (lone)       pending <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int w = 0; w < 2; w++) begin
-      if (tree_write && upd_walkers[w] && !partner[w]) begin
-        pending_row[w]  <= upd_addr[10:1];
-        pending_word[w] <= upd_addr[0];
-        pending_data[w] <= upd_word;
-      end
-      if (partner[w]) begin
-        tw_addr[w] <= pending_row[w];
-        tw_data[w] <= upd_addr[0] ? {upd_word, pending_data[w]} : {pending_data[w], upd_word};
-      end
+    if (tree_write && !partner) begin
+      pending_row  <= upd_addr[11:1];
+      pending_word <= upd_addr[0];
+      pending_data <= upd_word;
+    end
+    if (partner) begin
+      row_addr   <= pending_row;
+      tree_wdata <= upd_addr[0] ? {upd_word, pending_data} : {pending_data, upd_word};
     end
   end
 
-  // readback, three cycles after the request; a tree readback reads copy 0
-  logic       read1, read2, read_word1;
-  logic [1:0] read_table1, read_table2;
-  logic [71:0] tree_word;
-
-  assign tree_rb_re   = granted && rb_req && rb_table == TABLE_TREE[1:0];
-  assign tree_rb_addr = rb_addr[10:1];
+  // readback, three cycles after the request. A tree read goes to port A one
+  // cycle late, like a row write, so the two never meet: rb_req and upd_we
+  // are never high together.
+  logic        read1, read2, read_word1, read_word2, tree_read;
+  logic [1:0]  read_table1, read_table2;
+  logic [10:0] read_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read1    <= 1'b0;
-      read2    <= 1'b0;
-      rb_valid <= 1'b0;
+      read1     <= 1'b0;
+      read2     <= 1'b0;
+      rb_valid  <= 1'b0;
+      tree_read <= 1'b0;
     end else begin
-      read1    <= granted && rb_req;
-      read2    <= read1;
-      rb_valid <= read2;
+      read1     <= granted && rb_req;
+      read2     <= read1;
+      rb_valid  <= read2;
+      tree_read <= granted && rb_req && rb_table == TABLE_TREE[1:0];
     end
   end
 
+  assign tree_enable = row_we || tree_read;
+  assign tree_we     = row_we;
+  assign tree_addr   = row_we ? row_addr : read_row;
+
   always_ff @(posedge clk) begin
+    read_row    <= rb_addr[11:1];
     read_table1 <= rb_table;
     read_table2 <= read_table1;
     read_word1  <= rb_addr[0];
-    if (read1)
-      tree_word <= read_word1 ? tree_rb_row[143:72] : tree_rb_row[71:0];
+    read_word2  <= read_word1;
     if (read2)
-      rb_word <= read_table2 == TABLE_TREE[1:0] ? tree_word : table_rdata[read_table2 - 2'd1];
+      rb_word <= read_table2 != TABLE_TREE[1:0] ? table_rdata[read_table2 - 2'd1] :
+                 read_word2 ? tree_rdata[143:72] : tree_rdata[71:0];
   end
 
 endmodule

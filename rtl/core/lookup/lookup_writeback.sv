@@ -6,7 +6,7 @@ module lookup_writeback
   input  logic         flush,
 
   input  logic [1:0]   walker_valid,
-  input  logic [9:0]   walker_row [2],
+  input  logic [10:0]  walker_row [2],
   input  logic [143:0] walker_data [2],
 
   input  logic         flow_valid,
@@ -22,7 +22,6 @@ module lookup_writeback
   output logic         wb_valid,
   input  logic         wb_ready,
   output logic [1:0]   wb_table,
-  output logic [1:0]   wb_walkers,
   output logic [12:0]  wb_addr,
   output logic [71:0]  wb_word,
 
@@ -46,7 +45,7 @@ module lookup_writeback
     arrive = {action_valid, dest_valid, flow_valid, walker_valid};
     for (int w = 0; w < 2; w++) begin
       arrive_table[w] = TABLE_TREE[1:0];
-      arrive_addr[w]  = {2'b00, walker_row[w], 1'b0};
+      arrive_addr[w]  = {1'b0, walker_row[w], 1'b0};
       arrive_data[w]  = walker_data[w];
     end
     arrive_table[2] = TABLE_FLOW[1:0];
@@ -79,7 +78,6 @@ module lookup_writeback
   assign word1      = select < 3'd2 && second[select[0]];
   assign wb_valid   = |full && !flush;
   assign wb_table   = table_of[select];
-  assign wb_walkers = select < 3'd2 ? 2'(1 << select) : 2'b00;
   assign wb_addr    = addr_of[select] | 13'(word1);
   assign wb_word    = word1 ? data_of[select][143:72] : data_of[select][71:0];
 

@@ -11,6 +11,7 @@ yosys -q -l "$out/synth.log" -p "\
     $root/rtl/core/np_pkg.sv \
     $root/rtl/core/ecc_secded.sv \
     $root/rtl/tech/ecp5/tw_ram_sdp.sv \
+    $root/rtl/tech/ecp5/tw_ram_dp.sv \
     $root/rtl/core/tree_walker.sv \
     $root/rtl/core/lookup/lookup_pkg.sv \
     $root/rtl/core/lookup/lookup_fifo.sv \
@@ -23,6 +24,7 @@ yosys -q -l "$out/synth.log" -p "\
     $root/rtl/core/lookup/lookup_top.sv \
     --top lookup_top; \
   synth_ecp5 -nowidelut -top lookup_top -json $out/lookup.json; \
+  select -assert-count 16 t:DP16KD r:DATA_WIDTH_A=9 r:DATA_WIDTH_B=9 c:nodes.mem.* %i %i %i; \
   tee -q -o $out/synth_stat.txt stat"
 
 # one core per seed, three seeds side by side

@@ -5,15 +5,19 @@ root=$(cd "$here/../../.." && pwd)
 out=${OUT:-$root/build/walker/ooc}
 mkdir -p "$out"
 
+# both walkers on the two ports of one node memory, which must map to 16 blocks
+# in the 2048 x 9 mode so that no read multiplexer enters the walk loop
 synth_options=${SYNTH_OPTIONS:--nowidelut}
 yosys -q -l "$out/synth.log" -p "\
   read_slang -D SYNTHESIS \
     $root/rtl/core/np_pkg.sv \
     $root/rtl/core/ecc_secded.sv \
-    $root/rtl/tech/ecp5/tw_ram_sdp.sv \
+    $root/rtl/tech/ecp5/tw_ram_dp.sv \
     $root/rtl/core/tree_walker.sv \
-    --top tree_walker; \
-  synth_ecp5 $synth_options -top tree_walker -json $out/walker.json; \
+    $here/walker_ooc.sv \
+    --top walker_ooc; \
+  synth_ecp5 $synth_options -top walker_ooc -json $out/walker.json; \
+  select -assert-count 16 t:DP16KD r:DATA_WIDTH_A=9 r:DATA_WIDTH_B=9 %i %i; \
   tee -q -o $out/synth_stat.txt stat"
 
 # one core per seed, three seeds side by side

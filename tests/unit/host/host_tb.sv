@@ -41,14 +41,13 @@ module host_tb;
   logic        msg_discarded, commit_applied, commit_refused, txn_discarded, wb_applied;
   logic [2:0]  events_dropped;
   logic        wb_valid = 1'b0, wb_ready;
-  logic [1:0]  wb_table = '0, wb_walkers = '0;
+  logic [1:0]  wb_table = '0;
   logic [12:0] wb_addr = '0;
   logic [71:0] wb_word = '0;
   logic        upd_req, upd_grant = 1'b0, upd_we;
   logic [1:0]  upd_table;
   logic [12:0] upd_addr;
   logic [71:0] upd_word;
-  logic [1:0]  upd_walkers;
   logic        upd_bump_gen;
   logic        rb_req;
   logic [1:0]  rb_table;
@@ -134,7 +133,6 @@ module host_tb;
     int          table_;
     int          addr;
     logic [71:0] word;
-    int          walkers;
   } write_t;
 
   typedef struct {
@@ -152,7 +150,7 @@ module host_tb;
   int          drain_left = 0;
   int          drain_max = 30;
   logic [71:0] table_words [4][int];
-  logic [71:0] tree_copy [2][int];
+  logic [71:0] tree_image [int];
   bit          tree_held = 0;
   write_t      tree_held_write;
   int          rb_pipe_valid [$];
@@ -185,7 +183,7 @@ module host_tb;
   endfunction
 
   task automatic tree_write(write_t w);
-    for (int c = 0; c < 2; c++) if (w.walkers[c]) tree_copy[c][w.addr] = w.word;
+    tree_image[w.addr] = w.word;
   endtask
 
   // one cycle: drive after the falling edge, then look at what the rising edge takes
@@ -242,7 +240,6 @@ module host_tb;
       wb_table   = 2'(wb_queue[0].table_);
       wb_addr    = 13'(wb_queue[0].addr);
       wb_word    = wb_queue[0].word;
-      wb_walkers = 2'(wb_queue[0].walkers);
     end
 
     // trace readout
@@ -307,11 +304,11 @@ module host_tb;
     if (upd_bump_gen && !granted) fail("upd_bump_gen outside a window");
     if (granted) begin
       if (upd_we) begin
-        write_t w = '{int'(upd_table), int'(upd_addr), upd_word, int'(upd_walkers)};
+        write_t w = '{int'(upd_table), int'(upd_addr), upd_word};
         current.writes.push_back(w);
         if (w.table_ == 0) begin
           if (tree_held) begin
-            if ((tree_held_write.addr ^ w.addr) == 1 && tree_held_write.walkers == w.walkers) begin
+            if ((tree_held_write.addr ^ w.addr) == 1) begin
               tree_write(tree_held_write);
               tree_write(w);
               tree_held = 0;
@@ -479,7 +476,7 @@ module host_tb;
     while (body.size() < words) begin
       int t = $urandom_range(3);
       if (t == 0 && words - body.size() >= 2) begin
-        int row = $urandom_range(1023);
+        int row = $urandom_range(2047);
         body.push_back('{0, 2 * row, {$urandom, $urandom}});
         body.push_back('{0, 2 * row + 1, {$urandom, $urandom}});
       end else begin
@@ -519,8 +516,8 @@ module host_tb;
     end
   endtask
 
-  // the writes of one window against the staged words: every stream (the
-  // non-tree tables, and each walker copy) takes every staged word once in order
+  // the writes of one window against the staged words: both streams (the tree
+  // and the other tables) take every staged word once in order
   task automatic compare_stream(string what, string name, write_t got [$], write_t expected [$]);
     if (got.size() != expected.size()) begin
       fail($sformatf("%s: %s took %0d words, expected %0d", what, name, got.size(),
@@ -537,9 +534,9 @@ module host_tb;
   endtask
 
   task automatic check_window(window_t w, staged_t body [$], string what, bit inject = 0,
-                              logic [71:0] pattern = '0, int inject_walkers = 3);
-    write_t expect0 [$], expect1 [$], expect2 [$];
-    write_t got0 [$], got1 [$], got2 [$];
+                              logic [71:0] pattern = '0);
+    write_t expect0 [$], expect2 [$];
+    write_t got0 [$], got2 [$];
     write_t x;
     logic [71:0] word;
     if (!w.bump) fail($sformatf("%s: window without upd_bump_gen", what));
@@ -549,36 +546,23 @@ module host_tb;
       word = encode(body[i].data);
       // a planted wrong check bit on the second word
       if (plant == 1 && i == 1) word[64] = !word[64];
-      x.table_  = body[i].table_;
-      x.addr    = body[i].addr;
-      x.walkers = 0;
-      if (body[i].table_ != 0) begin
-        x.word = inject && i == 0 ? word ^ pattern : word;
-        expect2.push_back(x);
-      end else begin
-        x.word = inject && i == 0 && inject_walkers[0] ? word ^ pattern : word;
-        expect0.push_back(x);
-        x.word = inject && i == 0 && inject_walkers[1] ? word ^ pattern : word;
-        expect1.push_back(x);
-      end
+      x.table_ = body[i].table_;
+      x.addr   = body[i].addr;
+      x.word   = inject && i == 0 ? word ^ pattern : word;
+      if (body[i].table_ != 0) expect2.push_back(x);
+      else expect0.push_back(x);
     end
     foreach (w.writes[i]) begin
-      x = w.writes[i];
-      x.walkers = 0;
-      if (w.writes[i].table_ != 0) got2.push_back(x);
-      else begin
-        if (w.writes[i].walkers[0]) got0.push_back(x);
-        if (w.writes[i].walkers[1]) got1.push_back(x);
-      end
+      if (w.writes[i].table_ != 0) got2.push_back(w.writes[i]);
+      else got0.push_back(w.writes[i]);
     end
-    compare_stream(what, "walker copy 0", got0, expect0);
-    compare_stream(what, "walker copy 1", got1, expect1);
+    compare_stream(what, "tree", got0, expect0);
     compare_stream(what, "tables 1 to 3", got2, expect2);
   endtask
 
   // a whole transaction that must be applied
   task automatic commit_applied_case(int number, int words, string what, bit inject = 0,
-                                     logic [71:0] pattern = '0, int inject_walkers = 3);
+                                     logic [71:0] pattern = '0);
     staged_t body [$];
     int first_window = windows.size();
     int applied = n_applied;
@@ -592,7 +576,7 @@ module host_tb;
     wait_windows(first_window + 1);
     if (windows.size() != first_window + 1)
       fail($sformatf("%s: %0d windows, expected one", what, windows.size() - first_window));
-    else check_window(windows[first_window], body, what, inject, pattern, inject_walkers);
+    else check_window(windows[first_window], body, what, inject, pattern);
     if (gen != gen_before + 8'd1) fail($sformatf("%s: generation %0d, expected %0d", what, gen,
                                              gen_before + 8'd1));
     if (n_applied != applied + 1) fail($sformatf("%s: commits applied not counted once", what));
@@ -929,7 +913,7 @@ module host_tb;
   endtask
 
   function automatic bit same(write_t a, write_t b);
-    return a.table_ == b.table_ && a.addr == b.addr && a.word == b.word && a.walkers == b.walkers;
+    return a.table_ == b.table_ && a.addr == b.addr && a.word == b.word;
   endfunction
 
   initial main();
@@ -1000,7 +984,7 @@ module host_tb;
     reg_write(16'h0009, 32'h1234_5678); check_reg(16'h0009, 32'h1234_5678, "inject pattern 0");
     reg_write(16'h000A, 32'h9ABC_DEF0); check_reg(16'h000A, 32'h9ABC_DEF0, "inject pattern 1");
     reg_write(16'h000B, 32'hFFFF_FF5A); check_reg(16'h000B, 32'h0000_005A, "inject pattern 2");
-    reg_write(16'h0008, 32'h0000_0006); check_reg(16'h0008, 32'h0000_0006, "inject control");
+    reg_write(16'h0008, 32'h0000_0006); check_reg(16'h0008, 32'h0000_0000, "inject control, bit 0 only");
     reg_write(16'h0010, 32'h0000_00FD); check_reg(16'h0010, 32'h0000_00FD, "trace control");
     if (trace_control != 8'hFD) fail("trace control output");
     reg_write(16'h0011, 32'hFFFF_FABC); check_reg(16'h0011, 32'h0000_0ABC, "trace rule");
@@ -1279,30 +1263,27 @@ module host_tb;
     end
     $display("readback: %0d errors", errors);
 
-    // error injection: first applied word flipped, only in the selected copies, so a
-    // tree word with neither copy selected is stored clean
+    // error injection: the first applied word flipped, a tree word included, and the
+    // upper bits of the control register ignored
     for (int k = 0; k < 4; k++) begin
-      int walkers = (k + 1) % 4;
       logic [71:0] pattern = {8'h80, 32'h0, 32'h0000_0101} << k;
+      logic [71:0] expected;
       reg_write(16'h0009, pattern[31:0]);
       reg_write(16'h000A, pattern[63:32]);
       reg_write(16'h000B, {24'd0, pattern[71:64]});
-      reg_write(16'h0008, 32'(1 | (walkers << 1)));
+      reg_write(16'h0008, 32'(1 | (k << 1)));
       first_window = windows.size();
       body = '{'{0, 40 + 2 * k, {$urandom, $urandom}}, '{0, 41 + 2 * k, {$urandom, $urandom}},
                '{3, 5 + k, {$urandom, $urandom}}};
       txn_begin(50 + k); foreach (body[i]) txn_write(body[i]); txn_commit(50 + k, 3);
       expect_status(50 + k, 0, gen + 8'd1, "inject into a tree row");
       wait_windows(first_window + 1);
-      check_window(windows[first_window], body, $sformatf("inject into walkers %0d", walkers), 1,
-                   pattern, walkers);
-      for (int c = 0; c < 2; c++) begin
-        logic [71:0] expected = walkers[c] ? encode(body[0].data) ^ pattern : encode(body[0].data);
-        if (tree_copy[c][40 + 2 * k] != expected)
-          fail($sformatf("inject into walkers %0d: copy %0d holds %018h, expected %018h", walkers,
-                         c, tree_copy[c][40 + 2 * k], expected));
-      end
-      check_reg(16'h0008, 32'(walkers << 1), "inject control after the commit");
+      check_window(windows[first_window], body, $sformatf("inject into tree row %0d", 20 + k), 1, pattern);
+      expected = encode(body[0].data) ^ pattern;
+      if (tree_image[40 + 2 * k] != expected)
+        fail($sformatf("inject into tree row %0d: %018h stored, expected %018h", 20 + k,
+                       tree_image[40 + 2 * k], expected));
+      check_reg(16'h0008, 32'h0, "inject control after the commit");
     end
     begin
       logic [71:0] pattern = 72'h01_0000_0000_0000_0003;
@@ -1315,7 +1296,7 @@ module host_tb;
       txn_begin(60); foreach (body[i]) txn_write(body[i]); txn_commit(60, 2);
       expect_status(60, 0, gen + 8'd1, "inject into a destination word");
       wait_windows(first_window + 1);
-      check_window(windows[first_window], body, "inject into a destination word", 1, pattern, 0);
+      check_window(windows[first_window], body, "inject into a destination word", 1, pattern);
       check_reg(16'h0008, 32'h0, "inject control after the commit");
       // a second commit is stored clean
       first_window = windows.size();
@@ -1449,8 +1430,8 @@ module host_tb;
     begin
       write_t rows [$];
       int applied = n_wb_applied;
-      rows = '{'{0, 200, encode(64'hA), 1}, '{0, 201, encode(64'hB), 1},
-               '{1, 3000, encode(64'hC), 0}};
+      rows = '{'{0, 200, encode(64'hA)}, '{0, 201, encode(64'hB)},
+               '{1, 3000, encode(64'hC)}};
       first_window = windows.size();
       foreach (rows[i]) wb_queue.push_back(rows[i]);
       wait_windows(first_window + 1);
@@ -1463,8 +1444,8 @@ module host_tb;
         if (w.bump) fail("write-back window moved the generation");
         if (w.writes.size() != 3) fail($sformatf("write-back window wrote %0d words", w.writes.size()));
         else foreach (rows[i]) if (!same(w.writes[i], rows[i]))
-          fail($sformatf("write-back %0d written as table %0d address %0d walkers %0d", i,
-                         w.writes[i].table_, w.writes[i].addr, w.writes[i].walkers));
+          fail($sformatf("write-back %0d written as table %0d address %0d", i,
+                         w.writes[i].table_, w.writes[i].addr));
       end
       if (n_wb_applied != applied + 2)
         fail($sformatf("write-backs applied counted %0d, expected 2 (a tree row and a flow word)",
@@ -1473,7 +1454,7 @@ module host_tb;
       // taken write-backs and a commit to the same word: the commit wins
       drain_max = 60;
       body = '{'{1, 3001, 64'hF00D}};
-      rows = '{'{1, 3001, encode(64'hBAD), 0}};
+      rows = '{'{1, 3001, encode(64'hBAD)}};
       first_window = windows.size();
       wb_taken.delete();
       foreach (rows[i]) wb_queue.push_back(rows[i]);
@@ -1498,9 +1479,9 @@ module host_tb;
           repeat (d) @(negedge clk);
           // a corrected old word exists only until the commit window is granted
           if (!granted && windows.size() == first_window) begin
-            wb_queue.push_back('{1, 3002 + 2 * d, encode(64'hBAD), 0});
-            wb_queue.push_back('{0, 300 + 2 * d, encode(64'h1), 2});
-            wb_queue.push_back('{0, 301 + 2 * d, encode(64'h2), 2});
+            wb_queue.push_back('{1, 3002 + 2 * d, encode(64'hBAD)});
+            wb_queue.push_back('{0, 300 + 2 * d, encode(64'h1)});
+            wb_queue.push_back('{0, 301 + 2 * d, encode(64'h2)});
           end
           expect_status(100 + d, 0, gen + 8'd1, "commit with write-backs offered");
           wait_windows(first_window + 1);

@@ -23,7 +23,7 @@ module lookup_tb;
   logic [GEN_W-1:0]     disp_gen;
   engine_result_t [2:0] disp_engines;
   logic                 upd_req = 1'b0, upd_grant, upd_we = 1'b0, upd_bump_gen = 1'b0;
-  logic [1:0]           upd_table = '0, upd_walkers = '0;
+  logic [1:0]           upd_table = '0;
   logic [12:0]          upd_addr = '0;
   logic [71:0]          upd_word = '0;
   logic [GEN_W-1:0]     gen;
@@ -32,7 +32,7 @@ module lookup_tb;
   logic [12:0]          rb_addr = '0;
   logic [71:0]          rb_word;
   logic                 wb_valid, wb_ready = 1'b0;
-  logic [1:0]           wb_table, wb_walkers;
+  logic [1:0]           wb_table;
   logic [12:0]          wb_addr;
   logic [71:0]          wb_word;
   logic [1:0]           count_single_tree, count_single_dest, count_single_action;
@@ -56,7 +56,6 @@ module lookup_tb;
   int           commits;
   logic [1:0]   word_table [MAX_GENS][MAX_WORDS];
   logic [12:0]  word_addr [MAX_GENS][MAX_WORDS];
-  logic [1:0]   word_walkers [MAX_GENS][MAX_WORDS];
   logic [71:0]  word_code [MAX_GENS][MAX_WORDS];
   logic [71:0]  writeback_map [string];
   int           readback_commit [64];
@@ -106,9 +105,8 @@ module lookup_tb;
     for (int c = 0; c < commits; c++)
       for (int w = 0; w < commit_sizes[c]; w++) begin
         int last;
-        code = $fscanf(fd, "%h %h %h %h %h", word_table[c][w], word_addr[c][w],
-                       word_walkers[c][w], word_code[c][w], last);
-        if (code != 5) $fatal(1, "commits.hex: bad line");
+        code = $fscanf(fd, "%h %h %h %h", word_table[c][w], word_addr[c][w], word_code[c][w], last);
+        if (code != 4) $fatal(1, "commits.hex: bad line");
       end
     $fclose(fd);
 
@@ -128,10 +126,10 @@ module lookup_tb;
     fd = $fopen({dir, "/writeback.hex"}, "r");
     if (fd == 0) $fatal(1, "no writeback.hex");
     while (1) begin
-      int g, t, w, a;
+      int g, t, a;
       logic [71:0] v;
-      if ($fscanf(fd, "%h %h %h %h %h", g, t, w, a, v) != 5) break;
-      writeback_map[$sformatf("%0d/%0d/%0d/%0d", g, t, w, a)] = v;
+      if ($fscanf(fd, "%h %h %h %h", g, t, a, v) != 4) break;
+      writeback_map[$sformatf("%0d/%0d/%0d", g, t, a)] = v;
     end
     $fclose(fd);
 
@@ -227,7 +225,6 @@ module lookup_tb;
         upd_we       <= 1'b1;
         upd_table    <= word_table[c][w];
         upd_addr     <= word_addr[c][w];
-        upd_walkers  <= word_walkers[c][w];
         upd_word     <= word_code[c][w];
         upd_bump_gen <= w == commit_sizes[c] - 1;
         @(posedge clk);
@@ -236,8 +233,7 @@ module lookup_tb;
       if (lone_word != 0 && c == commits - 1) begin
         upd_we      <= 1'b1;
         upd_table   <= 2'd0;
-        upd_addr    <= 13'd2046;
-        upd_walkers <= 2'b11;
+        upd_addr    <= 13'd4094;
         upd_word    <= 72'h5;
         @(posedge clk);
       end
@@ -272,18 +268,62 @@ module lookup_tb;
     if (upd_grant && dut.decided) fail("merge decision inside a commit window");
 
   // write-back requests: the corrected word of the generation being read
-  int writebacks = 0;
-  int writebacks_by_table [4] = '{0, 0, 0, 0};
+  // those of the last generation are kept and written back after the traffic
+  typedef struct {
+    logic [1:0]  table_;
+    logic [12:0] addr;
+    logic [71:0] word;
+  } writeback_t;
+
+  int         writebacks = 0;
+  int         writebacks_by_table [4] = '{0, 0, 0, 0};
+  writeback_t last_writebacks [$];
+
   always @(posedge clk)
     if (rst_n && wb_valid && wb_ready) begin
       string key;
       writebacks_by_table[wb_table]++;
-      key = $sformatf("%0d/%0d/%0d/%0d", gen, wb_table, wb_walkers, wb_addr);
+      key = $sformatf("%0d/%0d/%0d", gen, wb_table, wb_addr);
       writebacks++;
       if (!writeback_map.exists(key)) fail({"unexpected write-back ", key});
       else if (writeback_map[key] !== wb_word)
         fail($sformatf("write-back %s: %h, expected %h", key, wb_word, writeback_map[key]));
+      if (int'(gen) == gens - 1) last_writebacks.push_back('{wb_table, wb_addr, wb_word});
     end
+
+  // the kept write-backs applied in one window, tree rows as word pairs on port A of
+  // the node memory, and each word read back
+  int applied = 0;
+
+  task automatic apply_writebacks();
+    upd_req <= 1'b1;
+    @(posedge clk);
+    while (!upd_grant) @(posedge clk);
+    foreach (last_writebacks[i]) begin
+      upd_we    <= 1'b1;
+      upd_table <= last_writebacks[i].table_;
+      upd_addr  <= last_writebacks[i].addr;
+      upd_word  <= last_writebacks[i].word;
+      @(posedge clk);
+    end
+    upd_we <= 1'b0;
+    @(posedge clk);
+    foreach (last_writebacks[i]) begin
+      rb_req   <= 1'b1;
+      rb_table <= last_writebacks[i].table_;
+      rb_addr  <= last_writebacks[i].addr;
+      @(posedge clk);
+      rb_req <= 1'b0;
+      repeat (2) @(posedge clk);
+      if (!rb_valid) fail("write-back readback: no rb_valid");
+      else if (rb_word !== last_writebacks[i].word)
+        fail($sformatf("write-back readback table %0d address %0d: %h, expected %h",
+                       last_writebacks[i].table_, last_writebacks[i].addr, rb_word, last_writebacks[i].word));
+      applied++;
+    end
+    upd_req <= 1'b0;
+    @(posedge clk);
+  endtask
 
   // counters
   longint actual [8], predicted [8];
@@ -343,7 +383,8 @@ module lookup_tb;
     end
 
   // finish
-  int first_cycle, last_cycle;
+  int     first_cycle, last_cycle;
+  longint traffic_window_cycles;
   initial begin
     @(posedge rst_n);
     first_cycle = $time / 20;
@@ -357,6 +398,7 @@ module lookup_tb;
       end
     join_any
     last_cycle = $time / 20;
+    traffic_window_cycles = window_cycles;
     repeat (20) @(posedge clk);
     for (int i = 0; i < 8; i++)
       if (actual[i] != predicted[i])
@@ -365,10 +407,12 @@ module lookup_tb;
     if (error_actual != error_predicted) fail("error count");
     if (lone != longint'(lone_word != 0))
       fail($sformatf("%0d lone tree words counted, expected %0d", lone, lone_word != 0));
+    apply_writebacks();
+    if (lone != longint'(lone_word != 0)) fail("a write-back pair was taken apart");
     $display("packets %0d, cycles %0d, commits %0d, readbacks %0d, write-backs %0d (lost %0d)",
              received, last_cycle - first_cycle, commit_done, readback_checked, writebacks, lost);
-    $display("write-backs by table: tree %0d flow %0d destination %0d action %0d",
-             writebacks_by_table[0], writebacks_by_table[1], writebacks_by_table[2], writebacks_by_table[3]);
+    $display("write-backs by table: tree %0d flow %0d destination %0d action %0d, %0d of the last generation applied and read back",
+             writebacks_by_table[0], writebacks_by_table[1], writebacks_by_table[2], writebacks_by_table[3], applied);
     $display("matched %0d, errors %0d, several engines valid %0d, longest drain %0d cycles",
              matched, errored, ties, longest_drain);
     if (rate != 0) begin
@@ -377,7 +421,7 @@ module lookup_tb;
       if (ring_full != 0 || rate_lag > 8) fail("line rate not sustained");
     end
     $display("cycles outside windows per packet %0.2f",
-             real'(last_cycle - first_cycle - window_cycles) / real'(received));
+             real'(last_cycle - first_cycle - traffic_window_cycles) / real'(received));
     $display("ecc single tree %0d flow %0d dest %0d action %0d, double tree %0d flow %0d dest %0d action %0d",
              actual[0], actual[2], actual[4], actual[6], actual[1], actual[3], actual[5], actual[7]);
     for (int g = 0; g < gens; g++) $display("generation %0d: %0d packets", g, seen_gens[g]);

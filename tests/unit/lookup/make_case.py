@@ -16,8 +16,8 @@ from npmodel import ecc  # noqa: E402
 from npmodel.engines import LookupInfo, dest_probe, flow_probe, walk  # noqa: E402
 from npmodel.merge import ActionInfo, PATH_CODES, merge  # noqa: E402
 from npmodel.packet import parse  # noqa: E402
-from npmodel.tables import (ACTION, DEST, DEST_HALF, FLOW, FLOW_HALF, TREE, Tables, action_word,  # noqa: E402
-                            dest_rows, dest_word, flow_rows, flow_words, node_words)
+from npmodel.tables import (ACTION, DEST, DEST_HALF, FLOW, FLOW_HALF, TREE, TREE_ROWS, Tables,  # noqa: E402
+                            action_word, dest_rows, dest_word, flow_rows, flow_words, node_words)
 
 
 
@@ -49,14 +49,31 @@ def ipv6_frame(rng, length=96):
     return ethernet(rng, 0x86DD, body, None, length)
 
 
+def prefix_mask(length):
+    return 0xFFFFFFFF if length == 0 else 0xFFFFFFFF << 32 - min(length, 32) & 0xFFFFFFFF
+
+
+def test_length(rng):
+    return rng.choice([0, 0, 0, 0, 1, 8, 16, 24, 31, 32, 33, 63, rng.randint(1, 63)])
+
+
+def threshold(rng, pool, length):
+    """A pool value cut to the test's prefix, and now and then left whole, so that
+    bits below the prefix make the test fail for every key."""
+    value = rng.choice(pool)
+    return value if rng.random() < 0.1 else value & prefix_mask(length)
+
+
 def build_tree(rng, rules, pools, depth_limit=12):
     """Rows of a random tree, row -> (word0, word1), and the header's child base.
 
-    Breadth first, with one chain of nodes that runs down to the depth limit and
-    past it, so that some walks read all twelve nodes.
+    Breadth first, in groups spread over all 2,048 rows, with one chain of range
+    tests that runs down to the depth limit and past it, so that some walks read
+    all twelve nodes.
     """
     rows = {}
-    free = list(range(1, 256))
+    free = list(range(1, TREE_ROWS // 4))
+    rng.shuffle(free)
     slots = list(pools)
     reserve = depth_limit
 
@@ -70,9 +87,9 @@ def build_tree(rng, rules, pools, depth_limit=12):
     header_base = free.pop(0)
     slot_a, slot_b = rng.choice(slots), rng.choice(slots)
     rows[0] = node_words(child_base=header_base, slot_a=slot_a, slot_b=slot_b)
-    queue = [(4 * header_base, 1, slot_a, slot_b, True)]
+    queue = [(4 * header_base, 1, slot_a, slot_b, 0, 0, True)]
     while queue:
-        row, depth, slot_a, slot_b, chain = queue.pop(0)
+        row, depth, slot_a, slot_b, length_a, length_b, chain = queue.pop(0)
         if chain:
             internal = depth <= depth_limit
         else:
@@ -85,7 +102,9 @@ def build_tree(rng, rules, pools, depth_limit=12):
         if chain:
             reserve -= 1
         child_a, child_b = rng.choice(slots), rng.choice(slots)
-        threshold_a, threshold_b = rng.choice(pools[slot_a]), rng.choice(pools[slot_b])
+        child_length_a, child_length_b = (0, 0) if chain else (test_length(rng), test_length(rng))
+        threshold_a = threshold(rng, pools[slot_a], length_a)
+        threshold_b = threshold(rng, pools[slot_b], length_b)
         if chain:
             # walks that enter the chain below the root stay in it; at depth 11 some of
             # them leave for a leaf at the depth limit
@@ -93,9 +112,11 @@ def build_tree(rng, rules, pools, depth_limit=12):
             if 2 <= depth != depth_limit - 1:
                 threshold_a = 0xFFFFFFFF
         rows[row] = node_words(threshold_a=threshold_a, threshold_b=threshold_b,
-                               child_base=base, slot_a=child_a, slot_b=child_b)
+                               child_base=base, slot_a=child_a, slot_b=child_b,
+                               length_a=child_length_a, length_b=child_length_b)
         for child in range(4):
-            queue.append((4 * base + child, depth + 1, child_a, child_b, chain and child == 0))
+            queue.append((4 * base + child, depth + 1, child_a, child_b, child_length_a,
+                          child_length_b, chain and child == 0))
     return header_base, rows
 
 
@@ -130,15 +151,15 @@ def main():
         action = 3 if 0.02 < roll < 0.03 else rng.choice([0, 0, 1, 2])
         data = action_word(action, port=rng.randrange(4), priority=rng.randrange(6),
                            dscp=rng.randrange(64), valid=valid)
-        words.append((ACTION, rule, 3, ecc.encode(data)))
+        words.append((ACTION, rule, ecc.encode(data)))
 
     pools = {0: [1, 2, 3], 2: [0x0800, 0x0806, 0x86DD, 0x8000], 3: [2, 7, 17, 18, 0x10000],
              5: [f[3] for f in flows[:30]] + [0x10000], 6: [f[4] for f in flows[:30]],
              8: addresses[:40], 12: addresses[:40], 4: [1, 20, 40, 0x10000]}
     header_base, tree = build_tree(rng, rules, pools)
     for row, (word0, word1) in sorted(tree.items()):
-        words.append((TREE, 2 * row, 3, ecc.encode(word0)))
-        words.append((TREE, 2 * row + 1, 3, ecc.encode(word1)))
+        words.append((TREE, 2 * row, ecc.encode(word0)))
+        words.append((TREE, 2 * row + 1, ecc.encode(word1)))
 
     flow_rows_used = {}
     hot_rules = []
@@ -153,8 +174,8 @@ def main():
         rule = rng.choice(rules)
         hot_rules.append(rule)
         word0, word1 = flow_words(src, dst, sport, dport, proto, rule)
-        words.append((FLOW, 2 * row, 3, ecc.encode(word0)))
-        words.append((FLOW, 2 * row + 1, 3, ecc.encode(word1)))
+        words.append((FLOW, 2 * row, ecc.encode(word0)))
+        words.append((FLOW, 2 * row + 1, ecc.encode(word1)))
 
     dest_rows_used = {}
     for address in addresses[:100]:
@@ -164,60 +185,55 @@ def main():
             continue
         row = rng.choice(choice)
         dest_rows_used[row] = address
-        words.append((DEST, row, 3, ecc.encode(dest_word(address, rng.choice(rules)))))
+        words.append((DEST, row, ecc.encode(dest_word(address, rng.choice(rules)))))
     commits.append(words)
 
     # later commits, each a small change with ecc faults
-    def stored(image, table, addr, walker=0):
-        return image.read_word(table, addr, walker)
-
     staged_image = Tables()
-    for table, addr, walkers, codeword in words:
-        staged_image.write_codeword(table, addr, codeword, walkers)
+    for table, addr, codeword in words:
+        staged_image.write_codeword(table, addr, codeword)
 
     for number in range(6):
         words = []
         for _ in range(rng.randrange(4, 12)):
             rule = rng.choice(rules)
             data = action_word(rng.choice([0, 1, 2]), port=rng.randrange(4), priority=rng.randrange(6))
-            words.append((ACTION, rule, 3, ecc.encode(data)))
+            words.append((ACTION, rule, ecc.encode(data)))
         flow_list = list(flow_rows_used)
         for row in rng.sample(flow_list, 3):
-            data1, _ = ecc.decode(stored(staged_image, FLOW, 2 * row + 1))
+            data1, _ = ecc.decode(staged_image.read_word(FLOW, 2 * row + 1))
             data1 = data1 & ~(0xFFF << 41) | rng.choice(rules) << 41
-            words.append((FLOW, 2 * row + 1, 3, ecc.encode(data1)))
+            words.append((FLOW, 2 * row + 1, ecc.encode(data1)))
         # one single and one double fault in every table, cycling over the commits
         faults = [(FLOW, 2 * rng.choice(flow_list) + rng.randrange(2)),
                   (DEST, rng.choice(list(dest_rows_used))),
                   (ACTION, rng.choice(hot_rules))]
         for table, addr in faults:
             bits = 1 if (number + table) % 2 else 2
-            words.append((table, addr, 3, stored(staged_image, table, addr) ^ flip(rng, bits)))
-        # tree fault in one walker copy, on a row near the top so walks cross it
+            words.append((table, addr, staged_image.read_word(table, addr) ^ flip(rng, bits)))
+        # tree fault on a row near the top so walks of both walkers cross it
         row = rng.choice([0, 4 * header_base] + sorted(tree)[2:8])
-        walker = number % 2
         bits = 1 if number < 4 else 2
         word = rng.randrange(2)
-        pair = [stored(staged_image, TREE, 2 * row, walker), stored(staged_image, TREE, 2 * row + 1, walker)]
+        pair = [staged_image.read_word(TREE, 2 * row), staged_image.read_word(TREE, 2 * row + 1)]
         pair[word] ^= flip(rng, bits)
-        words.append((TREE, 2 * row, 1 << walker, pair[0]))
-        words.append((TREE, 2 * row + 1, 1 << walker, pair[1]))
+        words.append((TREE, 2 * row, pair[0]))
+        words.append((TREE, 2 * row + 1, pair[1]))
         if number == 5:
-            # a tree repair for both copies
-            for walker in (0, 1):
-                for w in (0, 1):
-                    data, _ = ecc.decode(stored(staged_image, TREE, 2 * row + w, walker))
-                    words.append((TREE, 2 * row + w, 1 << walker, ecc.encode(data)))
-        for table, addr, walkers, codeword in words:
-            staged_image.write_codeword(table, addr, codeword, walkers)
+            # the row repaired in the same commit, so the later write stands
+            for w in (0, 1):
+                data, _ = ecc.decode(pair[w])
+                words.append((TREE, 2 * row + w, ecc.encode(data)))
+        for table, addr, codeword in words:
+            staged_image.write_codeword(table, addr, codeword)
         commits.append(words)
 
     # images per generation
     images = [Tables()]
     for words in commits:
         image = images[-1].copy()
-        for table, addr, walkers, codeword in words:
-            image.write_codeword(table, addr, codeword, walkers)
+        for table, addr, codeword in words:
+            image.write_codeword(table, addr, codeword)
         images.append(image)
 
     # contexts
@@ -276,44 +292,43 @@ def main():
                           dest_info.double_words, action_info.single_words, action_info.double_words]
                 handle.write(' '.join(f'{value:x}' for value in fields) + '\n')
 
-    # commits: table, address, walkers, codeword, last flag
+    # commits: table, address, codeword, last flag
     with open(os.path.join(args.out, 'commits.hex'), 'w') as handle:
         for words in commits:
-            for position, (table, addr, walkers, codeword) in enumerate(words):
-                handle.write(f'{table:x} {addr:x} {walkers:x} {codeword:018x} {int(position == len(words) - 1):x}\n')
+            for position, (table, addr, codeword) in enumerate(words):
+                handle.write(f'{table:x} {addr:x} {codeword:018x} {int(position == len(words) - 1):x}\n')
     with open(os.path.join(args.out, 'commit_sizes.hex'), 'w') as handle:
         for words in commits:
             handle.write(f'{len(words):x}\n')
 
     # readbacks after each commit: a few written words of the flow, destination and action
-    # tables, and the tree header word of walker copy 0
+    # tables, the root's word 0 and a tree word of the commit
     with open(os.path.join(args.out, 'readback.hex'), 'w') as handle:
         for number, words in enumerate(commits):
             picks = [w for w in words if w[0] != TREE]
             picks = rng.sample(picks, min(4, len(picks)))
-            picks.append((TREE, 2 * header_base, 1, None))
-            for table, addr, walkers, _ in picks:
+            picks.append((TREE, 8 * header_base, None))
+            picks.append(rng.choice([w for w in words if w[0] == TREE]))
+            for table, addr, _ in picks:
                 expect = images[number + 1].read_word(table, addr)
                 handle.write(f'{number:x} {table:x} {addr:x} {expect:018x}\n')
 
     # write-back words: every word of a row that holds a corrected word, per generation
     with open(os.path.join(args.out, 'writeback.hex'), 'w') as handle:
         for gen, tables in enumerate(images):
-            for table, count, words_per_row in ((TREE, 1024, 2), (FLOW, 2 * FLOW_HALF, 2),
+            for table, count, words_per_row in ((TREE, TREE_ROWS, 2), (FLOW, 2 * FLOW_HALF, 2),
                                                 (DEST, 2 * DEST_HALF, 1), (ACTION, 2048, 1)):
-                for walker in ((0, 1) if table == TREE else (0,)):
-                    for row in range(count):
-                        statuses = []
-                        for w in range(words_per_row):
-                            codeword = tables.read_word(table, words_per_row * row + w, walker)
-                            data, status = ecc.decode(codeword)
-                            statuses.append((codeword, data, status))
-                        if not any(s == 'single' for _, _, s in statuses):
-                            continue
-                        for w, (codeword, data, status) in enumerate(statuses):
-                            clean = ecc.encode(data) if status == 'single' else codeword
-                            walkers = 1 << walker if table == TREE else 0
-                            handle.write(f'{gen:x} {table:x} {walkers:x} {words_per_row * row + w:x} {clean:018x}\n')
+                for row in range(count):
+                    statuses = []
+                    for w in range(words_per_row):
+                        codeword = tables.read_word(table, words_per_row * row + w)
+                        data, status = ecc.decode(codeword)
+                        statuses.append((codeword, data, status))
+                    if not any(s == 'single' for _, _, s in statuses):
+                        continue
+                    for w, (codeword, data, status) in enumerate(statuses):
+                        clean = ecc.encode(data) if status == 'single' else codeword
+                        handle.write(f'{gen:x} {table:x} {words_per_row * row + w:x} {clean:018x}\n')
 
     # packets of the first loaded generation whose winner was chosen by the tie order
     ties = 0

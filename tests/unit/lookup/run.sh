@@ -13,7 +13,8 @@ cd "$root"
 python3 tests/unit/lookup/make_case.py --seed "$seed" --packets "$packets" --out "$build/case_$seed"
 
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module lookup_tb -Mdir "$build/obj" \
-  rtl/core/np_pkg.sv rtl/core/ecc_secded.sv rtl/tech/behav/tw_ram_sdp.sv rtl/core/tree_walker.sv \
+  rtl/core/np_pkg.sv rtl/core/ecc_secded.sv rtl/tech/behav/tw_ram_sdp.sv rtl/tech/behav/tw_ram_dp.sv \
+  rtl/core/tree_walker.sv \
   rtl/core/lookup/lookup_pkg.sv rtl/core/lookup/lookup_fifo.sv rtl/core/lookup/lookup_ring.sv \
   rtl/core/lookup/lookup_issue.sv rtl/core/lookup/lookup_probe.sv rtl/core/lookup/lookup_merge.sv \
   rtl/core/lookup/lookup_writeback.sv rtl/core/lookup/lookup_window.sv rtl/core/lookup/lookup_top.sv \

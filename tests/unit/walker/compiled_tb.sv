@@ -2,42 +2,86 @@
 
 module compiled_tb;
 
-  localparam int MAX_KEYS = 16384;
+  localparam int ROWS        = 2048;
+  localparam int MAX_KEYS    = 16384;
   localparam int WALK_CYCLES = 14;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
-  logic         req_valid = 1'b0;
-  logic         req_ready;
-  logic [511:0] req_key = '0;
-  logic [6:0]   req_tag = '0;
-  logic         res_valid;
-  logic [6:0]   res_tag;
-  logic         res_match;
-  logic [11:0]  res_rule;
-  logic         res_error;
   logic         hold = 1'b0;
-  logic         idle;
+  logic         lend = 1'b0;
+  logic [10:0]  lend_addr = '0;
   logic         tw_we = 1'b0;
-  logic [9:0]   tw_addr = '0;
   logic [143:0] tw_data = '0;
-  logic         wb_valid;
-  logic         wb_ready = 1'b1;
-  logic [9:0]   wb_addr;
-  logic [143:0] wb_data;
-  logic         wb_lost;
-  logic         ecc_single;
-  logic         ecc_double;
-  logic         rb_re   = 1'b0;
-  logic [9:0]   rb_addr = '0;
-  logic [143:0] rb_row;
+
+  logic         req_valid [2] = '{1'b0, 1'b0};
+  logic         req_ready [2];
+  logic [511:0] req_key [2] = '{'0, '0};
+  logic [6:0]   req_tag [2] = '{'0, '0};
+  logic         res_valid [2];
+  logic [6:0]   res_tag [2];
+  logic         res_match [2];
+  logic [11:0]  res_rule [2];
+  logic         res_error [2];
+  logic         idle [2];
+  logic         node_enable [2];
+  logic [10:0]  node_addr [2];
+  logic [143:0] node_row [2];
+  logic         wb_valid [2];
+  logic [10:0]  wb_addr [2];
+  logic [143:0] wb_data [2];
+  logic         wb_lost [2];
+  logic         ecc_single [2];
+  logic         ecc_double [2];
 
   always #10 clk = ~clk;
 
-  tree_walker dut (.*);
+  tw_ram_dp #(.WIDTH(144), .DEPTH(ROWS)) nodes (
+    .clk      (clk),
+    .a_enable (node_enable[0]),
+    .a_we     (tw_we),
+    .a_addr   (node_addr[0]),
+    .a_wdata  (tw_data),
+    .a_rdata  (node_row[0]),
+    .b_enable (node_enable[1]),
+    .b_addr   (node_addr[1]),
+    .b_rdata  (node_row[1])
+  );
+
+  for (genvar w = 0; w < 2; w++) begin : walker
+    tree_walker dut (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .req_valid   (req_valid[w]),
+      .req_ready   (req_ready[w]),
+      .req_key     (req_key[w]),
+      .req_tag     (req_tag[w]),
+      .res_valid   (res_valid[w]),
+      .res_tag     (res_tag[w]),
+      .res_match   (res_match[w]),
+      .res_rule    (res_rule[w]),
+      .res_error   (res_error[w]),
+      .hold        (hold),
+      .idle        (idle[w]),
+      .node_enable (node_enable[w]),
+      .node_addr   (node_addr[w]),
+      .node_row    (node_row[w]),
+      .lend        (lend && w == 0),
+      .lend_addr   (lend_addr),
+      .tw_we       (tw_we),
+      .tw_addr     (lend_addr),
+      .wb_valid    (wb_valid[w]),
+      .wb_ready    (1'b1),
+      .wb_addr     (wb_addr[w]),
+      .wb_data     (wb_data[w]),
+      .wb_lost     (wb_lost[w]),
+      .ecc_single  (ecc_single[w]),
+      .ecc_double  (ecc_double[w])
+    );
+  end
 
   // compiled rows and keys with the linear matcher's rule
-  logic [143:0] rows [1024];
+  logic [143:0] rows [ROWS];
   logic [511:0] keys [MAX_KEYS];
   logic [11:0]  expected [MAX_KEYS];
   int           count = 0;
@@ -46,7 +90,18 @@ module compiled_tb;
     int           handle;
     string        line;
     logic [523:0] entry;
-    $readmemh(rows_file, rows);
+    int           lines = 0;
+    logic [143:0] row;
+    handle = $fopen(rows_file, "r");
+    if (handle == 0) $fatal(1, "compiled_tb: cannot open %s", rows_file);
+    while (!$feof(handle)) begin
+      if ($fgets(line, handle) == 0) break;
+      if ($sscanf(line, "%h", row) != 1) continue;
+      if (lines < ROWS) rows[lines] = row;
+      lines++;
+    end
+    $fclose(handle);
+    if (lines != ROWS) $fatal(1, "compiled_tb: %s holds %0d rows, not %0d", rows_file, lines, ROWS);
     handle = $fopen(keys_file, "r");
     if (handle == 0) $fatal(1, "compiled_tb: cannot open %s", keys_file);
     while (!$feof(handle) && count < MAX_KEYS) begin
@@ -60,48 +115,67 @@ module compiled_tb;
     if (count == 0) $fatal(1, "compiled_tb: no keys in %s", keys_file);
   endtask
 
-  // results in request order
+  // results of each walker in request order
   int errors = 0;
-  int results = 0;
-  int hits = 0;
-  int last_result = -1;
+  int results [2] = '{0, 0};
+  int hits [2] = '{0, 0};
+  int last_result [2] = '{-1, -1};
   int longest = 0;
   int intervals = 0;
   int interval_sum = 0;
   int cycle = 0;
+  int ecc_events = 0;
   bit plant_fault = 1'b0;
   bit loaded = 1'b0;
-  int ecc_events = 0;
 
   always @(posedge clk) begin
     cycle++;
-    if (rst_n && loaded && res_valid) begin
-      logic [11:0] want;
-      want = expected[results];
-      if (plant_fault && results == 5) want ^= 12'h001;
-      if (res_tag !== 7'(results) || res_error || res_match !== (want != 0)
-          || (res_match && res_rule !== want)) begin
-        errors++;
-        if (errors <= 10)
-          $display("compiled_tb: FAIL key %0d got tag %0d match %b rule %0d error %b, expected rule %0d",
-                   results, res_tag, res_match, res_rule, res_error, want);
-      end
-      hits += res_match;
+    for (int w = 0; w < 2; w++)
+      if (rst_n && loaded && res_valid[w]) begin
+        logic [11:0] want;
+        int          index;
+        index = results[w];
+        want = expected[index];
+        if (plant_fault && w == 1 && index == 5) want ^= 12'h001;
+        if (res_tag[w] !== 7'(index) || res_error[w] || res_match[w] !== (want != 0)
+            || (res_match[w] && res_rule[w] !== want)) begin
+          errors++;
+          if (errors <= 10)
+            $display("compiled_tb: FAIL walker %0d key %0d got tag %0d match %b rule %0d error %b, expected rule %0d",
+                     w, index, res_tag[w], res_match[w], res_rule[w], res_error[w], want);
+        end
+        hits[w] += res_match[w];
 
-      // walks are back to back after the first, so the spacing of results is the walk time
-      if (last_result >= 0) begin
-        intervals++;
-        interval_sum += cycle - last_result;
-        if (cycle - last_result > longest) longest = cycle - last_result;
+        // walks are back to back after the first, so the spacing of results is the walk time
+        if (last_result[w] >= 0) begin
+          intervals++;
+          interval_sum += cycle - last_result[w];
+          if (cycle - last_result[w] > longest) longest = cycle - last_result[w];
+        end
+        last_result[w] = cycle;
+        results[w]++;
       end
-      last_result = cycle;
-      results++;
-    end
-    if (ecc_single || ecc_double) ecc_events++;
+    if (ecc_single[0] || ecc_double[0] || ecc_single[1] || ecc_double[1]) ecc_events++;
   end
 
+  // stimulus changes one step after the edge
   task automatic step(int n = 1);
-    repeat (n) @(posedge clk);
+    repeat (n) begin
+      @(posedge clk);
+      #1;
+    end
+  endtask
+
+  // every key in order to one walker
+  task automatic feed(int w);
+    for (int index = 0; index < count; index++) begin
+      req_valid[w] = 1'b1;
+      req_key[w]   = keys[index];
+      req_tag[w]   = 7'(index);
+      while (!req_ready[w]) step();
+      step();
+    end
+    req_valid[w] = 1'b0;
   endtask
 
   initial begin
@@ -112,33 +186,43 @@ module compiled_tb;
     load(rows_file, keys_file);
 
     step(3);
-    rst_n <= 1'b1;
+    rst_n = 1'b1;
     step(2);
 
-    // table write with the walker held idle
-    hold <= 1'b1;
+    // table write through port A with both walkers held idle
+    hold = 1'b1;
     step();
-    while (!idle) step();
-    for (int address = 0; address < 1024; address++) begin
-      tw_we   <= 1'b1;
-      tw_addr <= 10'(address);
-      tw_data <= rows[address];
+    while (!idle[0] || !idle[1]) step();
+    for (int address = 0; address < ROWS; address++) begin
+      lend      = 1'b1;
+      tw_we     = 1'b1;
+      lend_addr = 11'(address);
+      tw_data   = rows[address];
       step();
     end
-    tw_we <= 1'b0;
-    hold  <= 1'b0;
+
+    // and read back on the same port
+    tw_we = 1'b0;
+    for (int address = 0; address < ROWS; address++) begin
+      lend_addr = 11'(address);
+      step();
+      if (node_row[0] !== rows[address]) begin
+        errors++;
+        if (errors <= 10)
+          $display("compiled_tb: FAIL readback of row %0d: %h, expected %h", address, node_row[0], rows[address]);
+      end
+    end
+    lend = 1'b0;
+    hold = 1'b0;
     step(2);
     loaded = 1'b1;
 
-    // every key back to back
-    for (int index = 0; index < count; index++) begin
-      req_valid <= 1'b1;
-      req_key   <= keys[index];
-      req_tag   <= 7'(index);
-      do step(); while (!req_ready);
-    end
-    req_valid <= 1'b0;
-    while (results < count) step();
+    // every key on both walkers, both walking at once
+    fork
+      feed(0);
+      feed(1);
+    join
+    while (results[0] < count || results[1] < count) step();
     step(4);
 
     if (ecc_events != 0) begin
@@ -149,15 +233,19 @@ module compiled_tb;
       errors++;
       $display("compiled_tb: FAIL a walk took %0d cycles, more than %0d", longest, WALK_CYCLES);
     end
-    $display("compiled_tb: %0d keys, %0d matched, walk cycles longest %0d, mean %0.2f",
-             count, hits, longest, real'(interval_sum) / real'(intervals));
+    if (hits[0] != hits[1]) begin
+      errors++;
+      $display("compiled_tb: FAIL walker 0 matched %0d keys and walker 1 %0d", hits[0], hits[1]);
+    end
+    $display("compiled_tb: %0d keys on each walker, %0d matched, walk cycles longest %0d, mean %0.2f",
+             count, hits[0], longest, real'(interval_sum) / real'(intervals));
     if (errors == 0) $display("compiled_tb: PASS");
     else $fatal(1, "compiled_tb: %0d failures", errors);
     $finish;
   end
 
   initial begin
-    #100ms;
+    #200ms;
     $fatal(1, "compiled_tb: time-out");
   end
 

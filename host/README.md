@@ -118,7 +118,7 @@ rows, which `Host.image` records. `Host.image` knows only what `load_image` wrot
 other table writes the caller must pass `previous`, or the plan may stage words where lookups
 still read. A group of four tree rows whose content equals one of the old
 tree is shared, so a small tree change needs few new rows. Where the old and the new tree
-together need more than the 255 row groups, the new tree is written in place inside a held
+together need more than the 511 row groups, the new tree is written in place inside a held
 switch.
 
 A held switch stops lookups while its transactions cross the bridge, about 90 us for each full
@@ -197,22 +197,31 @@ best is placed, and the others are listed in `warnings`. At one entry a row the 
 about half their rows (1,536 flow and 3,072 destination keys) before insertions start to fail.
 
 Tree rules are built into a decision tree of 4-ary nodes. A group of four siblings shares the
-two slots chosen by its parent, and each sibling holds its own two thresholds. The builder works
-level by level. For each group it scores the candidate slot pairs by the rule edges left in the
-children after cutting, summed and weighted toward the largest child, and cuts only on rule
-edges. Two equal slots give a three-way split on one slot, and a threshold of 0 is a test that
-always passes. A region becomes a leaf when its best rule covers it, so every leaf gives the best
-tree rule for every key in it. A rule that one better rule hides everywhere in a region is
-dropped there, nodes whose rules are equal once clipped to their region share one child group,
-and a group that reaches only two of its rows is packed into the free rows of another, its node
-comparing one slot against a threshold above every value that reaches it. The compiler tries 24
-builds in turn (three weightings, each with and without weighing shared edges up, cutting IPv6
-address words in order, and dropping protocol and EtherType tests that other fields imply) and
-stops at the first that fits, or early when a build needs three times the groups of the image.
-A tree that needs more than 12 node reads or more than rows 8 to 1,023 fails with
-`CompileError`. The header is row 0, the root is row 4, and rows 1 to 3 and 5 to 7 stay zero.
-`tools/tree_capacity.py` measures the capacity of four generated rule-set classes
-(runs/tree-capacity.md).
+two tests chosen by its parent, a slot and a length for each, and each sibling holds its own two
+thresholds. A test of length 0 is a range test at a rule edge. A prefix test settles a field in
+one test where the field's values form one aligned block, such as an address prefix, one word of
+an IPv6 prefix, a single port or protocol, or the ports 0 to 1023. The builder also tries blocks
+of the same length that hold several rule edges. The keys that fail a prefix test leave a hole
+in the values of the slot, so the builder keeps the region of a node as a set of values per slot
+and remains exact: a rule covers a region only if it covers every value of it, and a rule is
+left out of a region only if it meets none of it.
+
+The builder works level by level. For each group it scores the candidate test pairs by the rule
+edges left in the children, summed and weighted toward the largest child. A child without a
+test of the chosen kind passes through on a test of fixed outcome (a range test against 0, or a
+prefix test with a bit set below the prefix, which never holds). A region becomes a leaf when
+its best rule covers it, so every leaf gives the best tree rule for every key in it. A rule that
+one better rule hides everywhere in a region is dropped there, nodes whose rules are equal once
+clipped to their region share one child group, and a group that reaches only some of its rows
+is packed into the free rows of another by tests of fixed outcome. The compiler tries 40 builds
+in turn and stops at the first that fits, or early when a lean build needs three times the
+groups of the image. The builds differ in weighing shared edges up, cutting IPv6 address words in
+order, a weight on the largest child that rises with depth, a cost for every child row, and
+dropping protocol and EtherType tests that other fields imply. A tree that needs more than 12
+node reads or more than rows 8 to 2,047 fails with `CompileError`. The header is row 0, the
+root is row 4, and rows 1 to 3 and 5 to 7 stay zero. `tools/tree_capacity.py` measures the
+capacity of four generated rule-set classes (runs/tree-capacity.md), and
+`tests/cases/walker/generate.py` writes one compiled set of each class for the walker testbench.
 
 The tree is exact over every key that the parser can produce. The builder takes the port slot
 as 0 to 3 and the other header fields as their width or absent, and lets a range that ends at

@@ -21,8 +21,8 @@ name. Frames are given with their FCS.
 | `ecc` | `encode(data) -> int` (72-bit codeword), `decode(word) -> (data, status)` with status `'clean'`, `'single'` (data corrected) or `'double'`, `syndrome(word) -> (s, p)`, `correct(word) -> (codeword, status)` |
 | `crc` | `crc32(bits, nbits, poly)` (most significant bit first, init 0, no reflection, no final XOR), `crc32_bits` (the same one bit at a time), `h0`, `h1`, `bucket_row(h, k)`, `domain_key(ctx)`, `domain_of(ctx)` |
 | `packet` | `Context(port, length, flags, slots, domain, dst_mac, src_mac)`, `parse(frame, port) -> Context`, slot and flag numbers |
-| `tables` | `Tables` with `tree[walker][row]` (144-bit rows), `flow[row]` (144-bit), `dest[row]` and `action[rule]` (72-bit); `write_word(table, word_addr, data64, walkers=0b11, flip=0)`, `write_codeword`, `read_word(table, word_addr, walker=0)`, `load_image`, `from_json`; `flow_rows(key104)`, `dest_rows(addr)`; word packers `node_words`, `flow_words`, `dest_word`, `action_word` |
-| `engines` | `Result(valid, error, rule)`; `walk(tables, walker, key_slots) -> (Result, LookupInfo)`; `flow_probe(tables, ctx, info=None)` and `dest_probe(tables, ctx, info=None)` return `None` when the packet is not probed |
+| `tables` | `Tables` with `tree[row]` (2,048 rows of 144 bits, read by both walkers), `flow[row]` (144-bit), `dest[row]` and `action[rule]` (72-bit); `write_word(table, word_addr, data64, flip=0)`, `write_codeword`, `read_word(table, word_addr)`, `load_image`, `from_json`; `flow_rows(key104)`, `dest_rows(addr)`; word packers `node_words`, `flow_words`, `dest_word`, `action_word` |
+| `engines` | `Result(valid, error, rule)`; `walk(tables, walker, key_slots) -> (Result, LookupInfo)`, where `walker` only labels the counts; `tree_test(value, threshold, length)`, the range or prefix test of a node; `flow_probe(tables, ctx, info=None)` and `dest_probe(tables, ctx, info=None)` return `None` when the packet is not probed |
 | `merge` | `Decision(path, port, rule, error, no_match, engines, priority, source)`; `merge(tables, ctx, tree, flow, dest, info=None)` |
 | `order` | `Reorder`: dispatch, hold entries, drop tokens, host return and discard, timeout FIFO, egress queues; `CycleReorder`: the same decisions as the RTL schedules them, cycle by cycle |
 | `slice` | `Slice`: `classify`, `ingress`, `host_return`, `host_discard`, `host_fetch`, `advance`, `set_link`, `egress`, transactions, readback, registers, counters, trace records, `pack_tag`, `unpack_tag`, `pack_trace` |
@@ -46,7 +46,7 @@ name. Frames are given with their FCS.
 | `advance(time)` | timeouts and egress reads up to time |
 | `egress[port]` | `EgressRecord(time, frame, kind, domain, seq, packet)` in egress order, kind `direct`, `held`, `returned` or `late` |
 | `begin(n)`, `write(table, addr, data)`, `commit(n, count) -> (status, generation)`, `abort(n)`, `reset_host()` | transactions with the commit status codes of the interface |
-| `readback(table, addr) -> (codeword, status)` | table readback; table 0 reads all ones (status 2) because the walker copies have no read port |
+| `readback(table, addr) -> (codeword, status)` | table readback of the codeword as stored, with status 0 clean, 1 single or 2 double error |
 | `read_register(addr)`, `write_register(addr, value)` | control registers, inject registers and every counter, with the counter high latch |
 | `trace` | one dict per trace record (`pack_trace` gives the 256-bit word) |
 | `reset_core(time=0)` | core domain reset: registers, counters, generation, domain and hold state; tables and staging are kept |
@@ -81,7 +81,7 @@ and lookup points agree with the ingress and lookup chapters of the specificatio
   node with an uncorrectable word counts one double error and no single error. The probe and
   action-table counters count codewords.
 - Corrected words are written back before the next packet is looked up: every corrected tree
-  node (to its own walker copy), the first corrected codeword of each probe and the first corrected
+  node (to the one image), the first corrected codeword of each probe and the first corrected
   action word. Each is one write-back applied. The RTL writes back in its next window, so packets
   already in flight can count the same error again, and tests of the single-error counters must
   allow for it. Write-backs are never lost in the model.
@@ -132,8 +132,8 @@ slot into a skipped entry that leaves in order. In addition:
   transaction or an address outside its table is a discarded host message.
 - A refused commit is counted only as refused. A begin over an open transaction and a reset of the
   host side count one aborted transaction.
-- The inject registers flip the first word applied by the next commit. For a tree word the copies
-  chosen by control bits 1 and 2 take the flipped word and the other copy the clean one.
+- The inject registers flip the first word applied by the next commit, in any table. Inject
+  control holds the arm bit alone.
 - Register writes above a field's range are clamped to its maximum, and a timeout of 0 to 1.
 - Tree words are applied as whole rows. A tree word whose partner (the other word of its row) is
   not the next staged write is dropped and counted in `tree_lone`, which has no register.
