@@ -6,7 +6,9 @@ alone, by working concrete cases through it. Every finding below was shown
 by a failing case. Each fix is in the
 specification, and the last column names the test or run that covers it.
 "Not yet covered" means that the test does not exist yet. The second set of
-rows comes from a later review of the plan and the specification.
+rows comes from a later review of the plan and the specification, and the
+third from the review of the changed tree node format and the shared tree
+image, made from the requirements and the changed chapters alone.
 
 First review
 ------------
@@ -66,7 +68,7 @@ First review
      - The walker computes the step from the registered, corrected node as a
        third next-address source and requests a write-back.
      - Walker unit bench (single errors on walked rows, replay cycles,
-       write-back row). Top level: test_ecc_single, test_ecc_single_one_copy,
+       write-back row). Top level: test_ecc_single, test_ecc_single_threshold,
        test_ecc_tables.
    * - R6
      - A double error in a tree node made the walker result invalid, so a
@@ -197,3 +199,71 @@ First review
        test_atomic_update_held, and test_atomic_update_catches_plain_batches
        for the plain order; test_atomic_updates_long and
        test_atomic_update_interrupted in make sim-long.
+
+Tree node format and shared image
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A single error in a threshold or a test length of an inner node is
+       replayed with the operands already loaded for its child, so the walk
+       takes a wrong child without an error flag.
+     - high
+     - The check stage keeps the masked operand and the kind of test of the
+       step under check, and the replay reloads the child's slot values,
+       masks and kinds from the corrected word 1.
+     - Walker unit bench (320 single errors at random bits of walked rows,
+       thresholds and word 1 included, each result equal to the error-free
+       walk and two cycles longer; prefix and range tests of every length).
+   * - T2
+     - A path of 12 test levels puts its leaf at the 13th node read, so the
+       packet ends with the error bit although a rule covers it.
+     - high
+     - The limit is 12 node reads after the header with the leaf included,
+       so at most 11 test levels on a path, and the compiler refuses deeper
+       trees (Lookup unit, Tree capacity).
+     - Walker unit bench (depth limit), the compiled set of every class at
+       its capacity on both walkers with no error result.
+   * - T3
+     - Replacing a tree of 306 row groups by an unrelated one of the same
+       size leaves 101 groups to a held switch of about 285 us, and about
+       1,100 frames are lost at line rate.
+     - high
+     - See the specification, Lookup unit, Changes of any size.
+     - See the specification, Lookup unit, Changes of any size.
+   * - T4
+     - An IPv6 rule on 2001:db8::/48 matches an IPv4 packet to 32.1.13.184,
+       and an IPv4 rule on 0.0.0.0/8 matches ARP, if the EtherType test is
+       dropped as implied.
+     - low
+     - No change: the compiler drops the EtherType test of an IPv6 rule only
+       when the rule excludes zero in one of the address words 1 to 3.
+     - tests/python/test_tree_review_cases.py on every build attempt of the
+       compiler; a copy that drops the test for any IPv6 rule fails it.
+   * - T5
+     - A rule on destination ports 1024 to 65535 compiled as one range test
+       matches a non-first fragment, whose ports hold the absent value.
+     - low
+     - No change: the compiler's domain of a port slot includes the absent
+       value, so a range at the field's top value is cut below it.
+     - tests/python/test_tree_review_cases.py; a copy that lets the range
+       reach the absent value fails it.
+   * - T6
+     - Single errors in the header and the root, read by every walk of both
+       walkers, give 18 cycles a walk and 9.0 a packet against 8.4, and the
+       ring fills if the write-back waits for a host commit.
+     - low
+     - No change: the update engine asks for a window as soon as it holds a
+       write-back, so the corrected rows are written within the drain bound
+       and not at the next host commit.
+     - Top level: test_ecc_single (single errors injected into committed
+       tree words under traffic, the corrected rows written back without a
+       host commit).

@@ -200,7 +200,7 @@ receive bridge FIFOs                        MAC        512 x 144 per port      1
 transmit bridge FIFOs                       MAC        512 x 72 per port       8
 context ring                                lookup     512 x 144               4
 action table                                lookup     2,048 x 72              8
-tree nodes, a private copy per walker       lookup     1,024 x 144 each        16
+tree nodes, one image on both ports         lookup     2,048 x 144             16
 flow table                                  lookup     3,072 x 144             24
 destination table                           lookup     6,144 x 72              24
 to-host queue and returned frames           dispatch   2,048 x 128             16
@@ -234,7 +234,8 @@ raw node and check its syndrome in parallel, so ECC stays out of the walk
 loop. On a single error the walker computes the step again from the
 registered, corrected node outside the loop and feeds the result in as a
 third source of the next address, which costs two cycles. The corrected row
-is handed to the update engine, which writes it back in its next window.
+is handed to the update engine, which asks for a window as soon as it holds
+a corrected word and writes it back there.
 Reading the memory again would return the same error, so the walker never
 replays a read. A double error sets the engine's error bit, and the merge
 sends the packet to the CPU with the error flag. Both kinds are counted per

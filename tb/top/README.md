@@ -125,7 +125,7 @@ reset releases, host answers at the reorder), `cycles.txt` (the cycle probe) and
 
 For every packet taken by the dispatcher, in dispatch order, the checker parses the matching
 frame with `npmodel` and looks it up with the tables of the generation the packet reports, on
-walker copy `index mod 2`. Path, egress port, rule, error and no-match flags, engine results,
+walker `index mod 2` (for its ECC counters). Path, egress port, rule, error and no-match flags, engine results,
 domain, sequence number, parse flags and length must match, and the generation must never
 decrease, so a packet sees the old or the new tables and the switch happens once in ingress
 order. After the run the frame store must hold every cell but the spares of ingress, and every
