@@ -100,6 +100,9 @@ def parse_synth(text, since):
     stat = fresh(BUILD / "synth" / "stat.txt", since, problems)
     if stat is None:
         return {}, problems
+    # the core is a module of its own, so the image's totals are those of the design hierarchy
+    if "=== design hierarchy ===" in stat:
+        stat = stat[stat.index("=== design hierarchy ==="):]
     counts = cell_counts(stat)
     figures = {cell: counts[cell] for cell in ("LUT4", "TRELLIS_FF", "DP16KD", "CCU2C", "TRELLIS_DPR16X4")
                if cell in counts}

@@ -20,8 +20,11 @@ def test_synthesis_and_pack():
     result = run("make", "-s", "synth")
     assert result.returncode == 0, result.stdout[-4000:] + result.stderr[-4000:]
     stat = (BUILD / "stat.txt").read_text()
-    top = stat[stat.index("=== napier_top ==="):]
-    counts = {name: int(number) for number, name in re.findall(r"^\s+(\d+)\s+(\w+)$", top, re.M)}
+    # the core is a module of its own, so the image's totals are those of the design hierarchy
+    total = stat[stat.index("=== design hierarchy ==="):]
+    counts = {}
+    for number, name in re.findall(r"^\s+(\d+)\s+(\w+)$", total, re.M):
+        counts.setdefault(name, int(number))
     assert counts.get("DP16KD", 0) > 100, counts
     assert counts.get("MULT18X18D", 0) == 0, counts
 

@@ -60,6 +60,7 @@ def test_clean_run_passes(tmp_path):
     assert targets["bitstream"]["start_s"] >= targets["pnr"]["end_s"]
     assert targets["pnr"]["figures"]["seeds_meeting_every_clock"] == ["seed1", "seed2", "seed3", "seed4"]
     assert targets["pnr"]["figures"]["tightest_crossing"] == "osc_25m to rgmii1_rxc, 6.54 of 8.00 ns"
+    assert targets["synth"]["figures"]["LUT4"] == 27456
     assert targets["sim-coverage"]["figures"]["percent"] == 97.1
     assert targets["sim-equiv"]["figures"]["cycles"] == 14214080
     assert targets["sim-long"]["figures"]["mission"]["delivered"] == 80000
