@@ -50,13 +50,15 @@ calls the same command.
 | `make lint` | Verilator lint of the whole image with the simulation models |
 | `make synth` | Yosys synthesis of the image (`synth_ecp5`) |
 | `make pack` | nextpnr-ecp5 packing for the device |
-| `make pnr` | place and route on four seeds side by side, then a summary |
+| `make pnr` | place and route on four seeds side by side, then the summary, the crossing bounds and the interface budgets of seed 1 |
 | `make model` | the Rumur order-protocol models |
 | `make sim-long` | the full-length line-rate runs of the top-level testbench |
 | `make sim-coverage` | line coverage of the short top-level cases |
-| `make sim-netlist` | the short top-level cases on the core's ECP5-mapped netlist |
-| `make sim-equiv` | every top-level case and long run replayed on the core RTL and its mapped netlist, compared cycle by cycle |
-| `make sim-fourstate` | the four-state reset run in Icarus, and its planted X |
+| `make sim-netlist` | the short top-level cases on the core's netlist from the image's synthesis, with the probed nets read from an RTL copy of the core |
+| `make sim-equiv` | every top-level case and long run replayed on the core RTL and on the core's netlist from the image's synthesis, compared cycle by cycle |
+| `make sim-fourstate` | the four-state reset run in Icarus on the core's netlist from the image, every core flip-flop starting unknown, and its planted X |
+| `make bitstream` | ecppack of the committed seed's routed configuration into build/bitstream/napier.bit, compressed, for a master SPI boot at 38.8 MHz, then decoded again with ecpunpack |
+| `make release` | every full-size target from a clean checkout and an empty build folder, side by side on `RELEASE_JOBS` cores (12), with one summary in build/release |
 
 Stages are redone when the content of their inputs changes. `build/` holds
 every result and is not committed.
@@ -64,132 +66,143 @@ every result and is not committed.
 ## Status
 
 Figures come from the commits and runs named in each row; the run records
-are in runs/. The RTL of the image is that of commit c6d2335.
+are in runs/. The RTL of the image is that of commit 23bcf33, and the
+release run (runs/release-1.0.md) was made on that commit from a clean
+checkout with an empty build folder. Later commits change the compiler's
+search, documents and tests, not the RTL.
 
 ### Met
 
 | Target | Figure | Source |
 |---|---|---|
-| Every clock met on the committed seed and on one of three others, hold too, all four reported | all four seeds meet every clock with no hold violation; core_clk 56.5 to 64.6 MHz, tx_clk 134.6 to 158.5, receive clocks 154.8 to 190.3, mem_clk 119.1 to 131.1, usb 109.4 to 119.5 | sixth place and route, RTL of c6d2335 with the transmit FIFO blocks located, runs/pnr-fifth.md |
-| Tree walk loop in one 50 MHz cycle on the full device | the worst core path on the committed seed is 15.47 ns (staging RAM to the destination table's address), so the walk loop is shorter | runs/pnr-fifth.md |
-| Every clock crossing listed, synchronized and bounded in the routed delays | every pair under one period of the faster clock, the longest 6.54 ns (board reset release into rgmii1_rxc) against 8 ns | doc/spec/clocks.rst, tools/crossings.py, runs/pnr-fifth.md |
-| Bypass at line rate on four ports | 10,000 minimum frames a port, 40,000 of 40,000 delivered, 360,128 checks against the model and the reorder's cycle replay, receive clocks drifting within 100 ppm | `make sim-long`, runs/top-sim.md; all twelve long cases pass on c6d2335 |
-| Mission run: four ports at line rate, 2% to the CPU and back, flows switching path, updates over the same bridge, trace on | 80,000 of 80,000 minimum frames delivered, every packet's path and order equal to the model, 1,405 CPU frames returned, 63 flows sent to the CPU and back mid-life, 134 commits (three rule changes each) in 13.4 ms, fewest 9 in any 1 ms, 80,000 trace records equal to the model with none lost, bridge at 17.1 MB/s | `make sim-long`, runs/mission.md |
+| Every clock met on the committed seed and on one of three others, hold too, all four reported | all four seeds meet every clock with no hold violation; core_clk 52.7 to 57.1 MHz, tx_clk 156.8 to 167.0, receive clocks 165.4 to 192.2, mem_clk 137.1 to 147.8, usb_clk 153.5 to 169.6 against 120; all eleven clock networks routed | release run on 23bcf33, runs/release-1.0.md |
+| Tree walk loop in one 50 MHz cycle on the full device | every core_clk path of all four seeds under 18.98 ns; the worst are receive bridge reads crossing the core boundary and the staging RAM to the destination table address, not the walk loop | runs/release-1.0.md |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 23 pairs met, the longest 5.70 ns (board reset release into rgmii2_rxc) against 8 ns | doc/spec/clocks.rst, tools/crossings.py, runs/release-1.0.md |
+| Each external interface has a timing budget, its assumed figures marked | smallest margins on seed 1: USB outputs 1.32 ns (0.17 before), USB inputs 1.46, SDRAM read 2.37 and 2.63, RGMII receive 0.34 and 0.33 on the assumed 25 ps tap, MDIO read 83.0 | tools/io_timing.py in `make pnr`, doc/spec/clocks.rst, runs/io-timing.md, runs/release-1.0.md |
+| Bypass at line rate on four ports, and the mission run | every long case passes: 13 of 13, the mission run 80,000 of 80,000 minimum frames delivered, 806,105 checks, 1,405 CPU frames returned, 134 commits, 80,000 trace records equal to the model with none lost | `make sim-long` in the release run, runs/mission.md |
 | Per-flow order across bypass and CPU paths, timeouts, late returns and hold limits | every decision, queue write and timeout of the image equal to the model's reorder replayed cycle by cycle; review rows R1 to R4, S1, S3, S4 pass on the image and the model | tests/top, runs/top-sim.md |
-| Every table change atomic, whatever its size | a 1,458-word change (tree rebuilt, 77 hash entries moved) under line-rate traffic on four ports, 4,000 packets each equal to the old or the new image as its generation says; a held 2,037-word change, hold 51.7 us, no frame lost; the same change in plain batches is caught | tests/top/test_atomic_update.py, runs/atomic-update.md |
+| Every table change atomic, whatever its size | a change of 1,053 words (1,307 written, the tree rebuilt, 75 hash entries moved) under line-rate traffic on four ports, each packet equal to the old or the new image as its generation says; a held change; the same change in plain batches is caught | tests/top/test_atomic_update.py, runs/atomic-update.md |
 | A few thousand updates a second at no line-rate cost | 9,970 commits a second through the mission run with no frame lost | runs/mission.md |
-| Reset of each domain alone in traffic, with a transfer in the first cycle after its release | all eight domains under line-rate traffic on four ports with a busy host port; every packet, frame and counter compared with the model, the frames that entered the core taken from its ports (known issue 10 for the transmit and core cases); aimed transfers land in cycle 1 (receive, core, USB), 2 and 7 (memory) | tests/top/test_resets.py, doc/spec/clocks.rst, runs/resets.md |
-| Reset in a commit's write phase leaves no partial transaction (review S5) | a board reset at the first word of a 220-word commit: all 220 words written again after the core's release, plain and held; the old clock_reset fails with 3 of 220 | tests/top/test_resets.py, runs/resets.md |
-| Receive counters add up after a flush | counter 0 of each port equals the frames the core took, across receive and core resets | tests/top/test_resets.py, runs/resets.md |
-| MDIO master | clause 22 at 2.083 MHz, PHY registers read and written through the host port including the RGMII delay setting, reset in mid-transfer as specified | tests/top/test_mdio.py, tests/unit/mdio, runs/mdio.md |
-| Trace triggers, readout after the stop, gap on overflow, refresh during capture | rule, port and sequence-fault triggers, a wrapped ring read by the host and an overflow gap record equal to the trace model; a full 2^20 ring wrapped at line rate; longest refresh interval 7.66 us against 7.81 | tests/top/test_trace.py, runs/trace-top.md |
-| Tables carry ECC | every lookup table (72,64) SECDED; the reorder's domain state, hold entries, links and timeout FIFO eight check bits each, single errors corrected and counted, in the blocks already used | doc/spec/order.rst, runs/reorder-ecc.md |
-| Tree walker out of context, 67 MHz | 91.1, 92.5, 92.8 MHz on three seeds | runs/walker-ooc.md |
-| Order protocol model-checked before its RTL | two Rumur models, no error: messages 3,456,319 states in 244 s, pipeline with the fourth stage 3,603,964 states in 101 s; eight planted faults caught | `make model`, runs/model-checking.md |
-| Every pin with its pin and I/O standard | 129 pins in banks 2, 3, 6 and 7, checked against the device database | tools/pinplan.py, doc/interface_pins.rst |
-| Rule compiler equal to a linear matcher | three sets of about 2,000 rules, 20,000 frames each, and every capacity class at its capacity, no mismatch; the RTL walker equal to the matcher on four compiled sets | tests/python/test_compiler.py, runs/tree-capacity.md |
-| Line coverage of 90% by the top-level testbench | 97.1% of the RTL lines with coverage points (3,291 of 3,389), 83 short cases | `make sim-coverage` on c6d2335, runs/top-sim.md |
-| CI from a clean checkout within about 20 minutes | `.ci/run` in a new worktree with an empty HOME: 693 passed, 0 failed in 14 min 28 s on eight workers, with four place-and-route seeds running beside it | commit ea8a1f9 |
+| Reset of each domain alone in traffic, with a transfer in the first cycle after its release | all eight domains under line-rate traffic on four ports with a busy host port; aimed transfers land in cycle 1 (receive, core, USB), 2 and 7 (memory) | tests/top/test_resets.py, doc/spec/clocks.rst, runs/resets.md |
+| Host message alignment restored without a board reset | after a USB, host port or core reset with bytes in flight both ways, and after a lost byte each way, the sync exchange realigns both streams and a commit and a readback succeed | tests/top/test_resync.py, host/tests/test_sync.py, doc/interface.rst (Host port, Alignment) |
+| A port whose PHY reports another speed or half duplex is taken as link down | 100 and 10 Mb/s, half duplex and a link bit cleared on one port: its frames are cut and counted, the other three run at line rate | tests/top/test_inband.py, doc/spec/mac.rst |
+| Reset in a commit's write phase leaves no partial transaction (review S5) | a board reset at the first word of a 220-word commit: all 220 words written again after the core's release, plain and held | tests/top/test_resets.py, runs/resets.md |
+| MDIO master | clause 22 at 2.083 MHz, PHY registers read and written through the host port, reset in mid-transfer as specified | tests/top/test_mdio.py, tests/unit/mdio, runs/mdio.md |
+| Trace triggers, readout after the stop, gap on overflow, refresh during capture | rule, port and sequence-fault triggers, a wrapped ring read by the host and an overflow gap record equal to the trace model; a full 2^20 ring wrapped at line rate | tests/top/test_trace.py, runs/trace-top.md |
+| Tables carry ECC | every lookup table (72,64) SECDED; the reorder's tables eight check bits each | doc/spec/order.rst, runs/reorder-ecc.md |
+| Tree walker out of context, 67 MHz | 75.9 to 78.6 MHz on three seeds, both walkers on one node memory | runs/walker-ooc.md |
+| Tree capacity bars | ipv6-dst 568 (bar 219), acl-ipv4 93 (bar 48), random 52 (bar 48), least of five seeds; acl-ipv6 63, above the earlier acl-ipv4 figure of 24 (see Open) | runs/tree-capacity.md |
+| Order protocol model-checked before its RTL | two Rumur models, no error: messages 3,456,319 states in 231 s, pipeline 3,603,964 states in 102 s | `make model` in the release run, runs/model-checking.md |
+| Every pin with its pin and I/O standard | 129 pins, checked against the device database; USB CLKOUT on the PLL input W25 | tools/pinplan.py, doc/interface_pins.rst |
+| Rule compiler equal to a linear matcher | every capacity class at its capacity, 20,000 keys a class, and the review's IPv4/IPv6 and absent-port cases on every build attempt, no mismatch; the RTL walkers equal to the matcher on a compiled set of every class at its capacity | tests/python, tests/unit/walker, runs/tree-capacity.md |
+| Line coverage of 90% by the top-level testbench | 97.3% of the RTL lines with coverage points (3,376 of 3,469), 99 short cases | `make sim-coverage` in the release run |
+| CI from a clean checkout within about 20 minutes | `.ci/run` in a new clone with an empty HOME: 1,087 passed, 0 failed in 11 min 23 s on eight workers | commit 5dbc5c0 |
 | CI plants faults and catches each | four rows, one in the constraints, each caught | runs/mutants.md |
-| Core domain cycle-equivalent to the RTL with behavioural memories | every core output bit compared each cycle between the core RTL and the core as synth_ecp5 maps it: 58 recordings of every case and long run, 2,692,907 cycles, equivalent but for usb_tx_data while usb_tx_valid was low (host-port reply bytes written only in reset, fixed in c6d2335); on c6d2335 every short case and every long run but the full ring wrap, 5,214,080 cycles, equivalent (two recordings of planted-fault runs differ as they must); a read latency one cycle longer in one wrapper and swapped 36-bit output halves are caught | `make sim-equiv`, tests/flow/test_equivalence.py, runs/equivalence.md |
-| Smoke test on the synthesized netlist | all 83 short top-level cases pass on the core as synth_ecp5 maps it, with the 48 probed nets kept; a planted wrong field in the probe shell is caught | `make sim-netlist`, runs/netlist-and-fourstate.md |
-| Four-state run shows no unknown control output after reset | 212,882 checks over 40 us in Icarus, no X or Z, with the core as its generic yosys netlist; a planted X is caught | `make sim-fourstate`, runs/netlist-and-fourstate.md |
+| Core domain cycle-equivalent to the RTL with behavioural memories | every core output bit compared each cycle between the core RTL and the napier_core module of the image's synthesis (the netlist that is placed): 108 recordings of every short case and every long run but the full ring wrap, 6,218,560 cycles, none differs; a longer read latency, swapped 36-bit halves and an inverted netlist flip-flop are caught | `make sim-equiv`, tests/flow/test_equivalence.py, runs/equivalence.md |
+| Smoke test on the synthesized netlist | all 99 short top-level cases pass on the image's core netlist, probed nets read from an RTL copy beside it | `make sim-netlist` in the release run, runs/netlist-and-fourstate.md |
+| Four-state run shows no unknown control output after reset | 157,472 checks over 40 us in Icarus, no X or Z, on the image's core netlist with yosys's ECP5 cell models and every core flip-flop starting unknown; a planted X is caught | `make sim-fourstate` in the release run, runs/netlist-and-fourstate.md |
+| The bitstream packs | 1,325,375 bytes compressed for a master SPI boot at 38.8 MHz, 13,294 frames decoded again | `make bitstream` in the release run, the specification (Configuration) |
 
 ### Open
 
 | Target | State |
 |---|---|
-| Units out of context, a third above their clocks | met by ingress (101.5 to 107.3 MHz), lookup (73.4 to 78.3), dispatch and reorder (68.8 to 69.8 against 67), the MAC (receive 179 to 192, transmit 178 to 195, core side 157 to 160), the counters (94) and the trace unit's core side (82.2 to 85.1); missed by the trace unit's mem_clk, 114.6 to 126.2 MHz against 133, limited in the SDRAM controller, while the full device meets 100 MHz at 119.1 to 131.1 (runs/*-ooc.md, runs/reorder-ecc.md, runs/trace-top.md, runs/pnr-fifth.md) |
-| Tree capacity for IPv6 ACL rules | one generated set of 4 rules with /128 addresses needs more than twelve levels; median of five sets 20 (runs/tree-capacity.md) |
-| Four-state reset run of the core RTL in Icarus | the core RTL does not parse in Icarus 13, so the four-state run takes the core as a yosys netlist (runs/netlist-and-fourstate.md) |
+| acl-ipv6 tree capacity at least the acl-ipv4 figure after the change | 63 against 93, least of five seeds; both ACL classes run out of rows (runs/tree-capacity.md) |
+| Units out of context, a third above their clocks | met by the walker (75.9 to 78.6 MHz) and lookup (70.7 to 74.3), ingress, dispatch and reorder, the MAC and the counters; missed by the trace unit's mem_clk, 114.6 to 126.2 MHz against 133, limited in the SDRAM controller, while the full device meets 100 MHz at 137.1 to 147.8 (runs/*-ooc.md, runs/release-1.0.md) |
 | Later change: per-rule byte counters and DSCP remark | not built |
-| Block RAM within the plan's 167 | the image uses 181 of 208 (the specification, Memories and ECC) |
+| Block RAM within the plan's 167 | the image uses 183 of 208 (181 flat; the core kept as a module keeps two trace memory blocks that flat synthesis drops) |
 
 ## Known issues
 
-1. The tree holds, for each of five generated sets, 219 IPv6 destination
-   prefixes, 24 IPv4 ACL rules and 24 random multi-field rules (medians 219,
-   33 and 27). IPv6 ACL rules that fix both addresses to a /128 can pass
-   twelve levels with 4 rules (median 20). A set that does not fit is
-   refused with CompileError (the specification, Lookup unit, Tree capacity;
-   runs/tree-capacity.md).
+1. The IPv6 ACL class fits 63 rules (least of five seeds, median 102)
+   against 93 for the IPv4 ACL class, so the bar that asks for at least the
+   IPv4 ACL figure is missed; both classes run out of the 2,048 rows
+   (runs/tree-capacity.md, the specification, Lookup unit, Tree capacity).
+   A tree near the row limit cannot be replaced by an unrelated one without a
+   held switch, whose hold loses frames past about 97 us (review row T3).
 2. A table change whose switch needs more than one transaction holds lookups
-   closed while the rest of the switch crosses the bridge (51.7 us measured
-   for a switch ending with 159 words). At line rate, frames are lost at the
-   receive bridges past about 97 us, counted as receive FIFO overflows; the
-   hold cycles register (0x000E) counts the time. A host that stops inside a
-   hold leaves lookups closed until a commit without the hold bit or a core
-   reset.
-3. The SDRAM read capture uses fabric flip-flops next to the pads, so the
-   read window margins are not shown until routed delays are extracted.
-4. The block RAM models of the mapped core were written from yosys's ECP5
-   memory library, because the device's memory documentation is not on this
-   machine, and were not checked against a vendor model or a device. In the
-   36-bit mode, yosys's mapping and nextpnr's lowering of PDPW16KD disagree
-   on which port carries which 18-bit half; the models assume yosys's order,
-   on which every 36-bit memory of the image depends (runs/equivalence.md).
-5. The RGMII receive and USB output timing budgets and the MDIO read margins
-   rest on assumed figures (doc/spec/clocks.rst, PHY management); the clock
-   network delay from a PCLK pin is not in the device database, and the PHY
-   delay register is assumed at address 0x14 because the requirements name
-   no PHY.
-6. The message model of the order protocol runs in 244 s against a
-   five-minute limit. The pipeline model no longer explores a host message or
-   expiry issued while a release step is pending, which the RTL forbids.
-7. Before the transmit FIFO blocks were located, four of twelve routed seeds
-   missed tx_clk (89.7 to 112.3 MHz) because the placer put a block across the
-   device (runs/pnr-fourth.md, runs/pnr-fifth.md); constraints/placement.py
-   now fixes their sites. Routing takes up to about 1,300 s a seed on an idle
-   machine.
-8. The host port does not enforce the 16 MB/s CPU budget; the 16 KB to-host
+   closed while the rest of the switch crosses the bridge. At line rate,
+   frames are lost at the receive bridges past about 97 us, counted as
+   receive FIFO overflows; the hold cycles register (0x000E) counts the time.
+   A host that stops inside a hold leaves lookups closed until a commit
+   without the hold bit or a core reset.
+3. The interface budgets take the I/O-cell and pad delays from the Trellis
+   speed-7 timing database, because nextpnr 0.11.1 reports none. The clock
+   network delay, the USB PLL's residual, the delay tap step and every chip
+   and board figure are assumed (the specification, Interface timing).
+   nextpnr times the bridge's falling-edge input registers as rising-edge
+   ones, which the 120 MHz usb_clk constraint covers, and drops one MDIO net
+   from its report, so that enable path is bounded by the worst core-to-pin
+   path.
+4. In the 36-bit block RAM mode every block of the image (64 of 183) is
+   wired as yosys has wired it since the mode was added, with the half
+   written on DIA read on DOA; a third-party board measurement agrees, but no
+   vendor document or board run of this project confirms it. A PDPW16KD
+   instantiated by hand would be lowered by nextpnr the other way round; the
+   image has none. Removing the mode would take 228 blocks against the
+   device's 208 (runs/block-ram-order.md).
+5. The RGMII receive margins (0.34 and 0.33 ns) hold only for the assumed
+   25 ps tap step and a clock network delay of 1.6 to 2.6 ns; the 81-tap
+   delay is fixed and must be derived again from the device data sheet, or
+   made settable through a register. The PHY delay register is assumed at
+   address 0x14 because the requirements name no PHY.
+6. nextpnr gives the clocks that reach block RAM, PLL or logic inputs eight
+   clock networks and skips further ones without an error. Images before
+   commit 2fc19f9 had no route on core_clk and mem_clk (shown on two earlier
+   routed images), so the place-and-route figures of the earlier run records
+   were taken with those networks unrouted. clock_reset now orders the
+   buffers so that all eleven are routed, which depends on nextpnr's order of
+   promotion, and tools/io_timing.py fails a routed image with an unrouted
+   clock network.
+7. Keeping napier_core as a module costs 388 LUT4, 121 flip-flops and two
+   block RAMs against flat synthesis, and the worst core paths now cross the
+   core boundary; core_clk is 52.7 to 57.1 MHz against 56.5 to 64.6 on the
+   flat sixth run (runs/core-hierarchy.md). yosys's read_slang marks
+   --keep-hierarchy as experimental.
+8. The message model of the order protocol runs in 231 to 276 s against a
+   five-minute limit, so the release runs it alone first. The pipeline model
+   does not explore a host message or expiry issued while a release step is
+   pending, which the RTL forbids.
+9. The host port does not enforce the 16 MB/s CPU budget; the 16 KB to-host
    queue alone bounds the CPU stream.
-9. The top-level checker replays the reorder cycle by cycle but takes from the
-   image the cycles at which the reorder takes arrivals and is offered host
-   returns, and at which egress ends frames. These are checked for order, and
-   against the USB port where the delay is fixed, so a timing fault in the
-   lookup pipeline, the return writer or egress that changes no decision and
-   no order is not seen (tb/top/README.md, Checks).
-10. After a transmit reset, the frames that leave that port are checked as an
-    in-order subsequence of the replay's, with at most the given number cut on
-    the wire and the frames lost in the transmit bridge within its 512 rows,
-    because the bridge flush happens outside the core. After a core reset the
-    number of frames caught inside the core is not bounded by the checker.
-11. ECC counters of top-level cases with injected errors are checked against
+10. The top-level checker replays the reorder cycle by cycle but takes from
+    the image the cycles at which the reorder takes arrivals and is offered
+    host returns, and at which egress ends frames; these are checked for
+    order only (tb/top/README.md, Checks).
+11. After a transmit reset, the frames that leave that port are checked as an
+    in-order subsequence of the replay's, and after a core reset the number
+    of frames caught inside the core is not bounded by the checker.
+12. ECC counters of top-level cases with injected errors are checked against
     ranges, because the RTL writes a corrected word back only in its next
-    window.
-12. The generation is 8 bits and the checker requires it never to decrease, so
-    one top-level run takes at most 255 commits after a core reset.
-13. No top-level case injects an error into the reorder's tables: the inject
-    registers reach only words that a commit writes. The reorder bench covers
-    them. A single error in a link or entry that is not rewritten is counted
-    again at each read, and reorder errors write no trace record.
-14. After a board reset the update engine's power-on state survives in flops
-    whose configuration value is set by the bitstream (REGSET in the
-    nextpnr configuration); that a loss of PLL lock leaves it intact is not
-    shown, since the PLL model cannot lose lock.
-15. The trace unit takes each packet's outcome cycle from the simulation, so
-    the delay from dispatch to the trace unit is not checked against the
-    model, and top-level overflow is reached only by holding the SDRAM
-    controller in refresh from the testbench.
-16. A receive reset reads the port's link as down until the next in-band
-    status byte, so frames to that port in that time are dropped as for a
-    lost link; after a core reset the core reads no frame for 82 us, against
-    86 us of receive FIFO at line rate.
-17. The mission run carries one seed of 64-byte IPv4 TCP traffic with no USB
-    stalls, discards, timeouts or tree-rebuilding commits; those are covered
-    by shorter cases only (runs/mission.md).
-18. The equivalence replay and the netlist smoke test use the core
-    synthesized as its own top with the probed nets kept (1,052 flip-flops
-    and 2 block RAMs more than synthesis would leave), not the image's
-    flattened netlist, and simulate two states without timing. The CI
-    equivalence test takes about eight minutes on one worker whenever the core
-    changes.
-19. A core reset during an MDIO write can leave ones in a PHY register, so the
-    host waits for busy to clear before a core reset or rewrites the PHY
-    registers after it (the specification, PHY management).
-20. The host message stream has no resynchronization: a USB, core or host-port
-    reset discards bytes the bridge had read ahead and cuts replies in flight,
-    so the host must drop partial input after one. A host that loses a held
-    commit's status to a core reset can misjudge whether lookups are held.
-21. The testbench has no probe for ECC events reaching the trace unit, so no
-    top-level case compares trace records with ECC errors injected.
+    window, and both walkers can report the same row.
+13. The generation is 8 bits and the checker requires it never to decrease,
+    so one top-level run takes at most 255 commits after a core reset.
+14. No top-level case injects an error into the reorder's tables: the inject
+    registers reach only words that a commit writes. Reorder errors write no
+    trace record, and no top-level case compares trace records with ECC
+    errors injected.
+15. That a loss of PLL lock leaves the update engine's configuration-reset
+    state intact is not shown, since the PLL model cannot lose lock, and the
+    simulation models pass the input delays through without delay.
+16. The trace unit takes each packet's outcome cycle from the simulation, and
+    top-level overflow is reached only by holding the SDRAM controller in
+    refresh from the testbench.
+17. A receive reset reads the port's link as down until the next in-band
+    status byte; the in-band status is read from the rising-edge nibble only,
+    and a change from one wrong speed to another raises no second event.
+18. The mission run carries one seed of 64-byte IPv4 TCP traffic with no USB
+    stalls, discards, timeouts or tree-rebuilding commits (runs/mission.md).
+19. The netlist smoke test checks the image's core netlist at its ports; the
+    testbench's internal probes read an RTL copy beside it, because many
+    probed nets do not survive the image's synthesis. The four-state run
+    checks the core's outputs only. The equivalence replay simulates two
+    states without timing, leaves out the full ring wrap (about 9 million
+    cycles, run by sim-long), and costs CI about nine minutes cold on one
+    worker. The core RTL does not parse in Icarus 13.
+20. Bytes read out of alignment can form a valid message, such as a register
+    write, because host messages carry no check sequence; the sync exchange
+    costs at least 546 us, in which CPU frames wait.
+21. A core reset during an MDIO write can leave ones in a PHY register, so the
+    host waits for busy to clear before a core reset.
+22. The transmit bridge stores tx_sop but never reads it, so a fault on that
+    core output reaches no pin. The bitstream's USERCODE is left at zero.
