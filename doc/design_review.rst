@@ -237,8 +237,15 @@ Tree node format and shared image
        size leaves 101 groups to a held switch of about 285 us, and about
        1,100 frames are lost at line rate.
      - high
-     - See the specification, Lookup unit, Changes of any size.
-     - See the specification, Lookup unit, Changes of any size.
+     - The specification (Lookup unit, Changes of any size) states that two
+       trees of at most 1,024 rows always fit together, so such a tree is
+       replaced by any other without a hold; the host library compiles to
+       that size on request, reports the words of a held switch
+       (Plan.held_words) and refuses a held change when asked for none.
+       Capacity at 1,024 rows is in runs/tree-capacity.md.
+     - Python test test_trees_of_half_the_rows_replace_without_hold (an
+       unrelated pair of 1,024-row trees planned without a hold); known
+       issue 1 of the README for larger trees.
    * - T4
      - An IPv6 rule on 2001:db8::/48 matches an IPv4 packet to 32.1.13.184,
        and an IPv4 rule on 0.0.0.0/8 matches ARP, if the EtherType test is

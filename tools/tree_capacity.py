@@ -151,11 +151,11 @@ def make_rules(name, seed, count) -> RuleSet:
 
 # capacity search
 
-def attempt(name, seed, count):
+def attempt(name, seed, count, rows=compiler.TREE_ROWS):
     ruleset = make_rules(name, seed, count)
     started = time.perf_counter()
     try:
-        image = compiler.compile(ruleset)
+        image = compiler.compile(ruleset, rows=rows)
     except compiler.CompileError as error:
         return None, str(error), time.perf_counter() - started
     return image, None, time.perf_counter() - started
@@ -173,13 +173,13 @@ def ladder(limit=LIMIT):
             counts.append(count)
 
 
-def capacity(name, seed, limit=LIMIT):
+def capacity(name, seed, limit=LIMIT, rows=compiler.TREE_ROWS):
     """The last count of the ladder before the first one that does not fit, with every
     count tried."""
     tried = {}
     good = 0
     for count in ladder(limit):
-        image, error, seconds = attempt(name, seed, count)
+        image, error, seconds = attempt(name, seed, count, rows)
         tried[count] = (image.stats if image else None, error, round(seconds, 2))
         if image is None:
             break
@@ -220,12 +220,12 @@ def row_use(image):
             extent - 8 - len(kinds) + 1)
 
 
-def check(name, seed, count, keys, key_seed=1):
+def check(name, seed, count, keys, key_seed=1, rows=compiler.TREE_ROWS):
     """Compile the set of count rules and compare the image with the linear matcher on
     random keys; returns (stats, mismatches)."""
     from nphost.check import ImageLookup
     ruleset = make_rules(name, seed, count)
-    image = compiler.compile(ruleset)
+    image = compiler.compile(ruleset, rows=rows)
     lookup = ImageLookup(image)
     model = lookup.model
     matcher = LinearMatcher(ruleset)
@@ -243,8 +243,8 @@ def check(name, seed, count, keys, key_seed=1):
 
 
 def _run(job):
-    name, seed = job
-    count, tried = capacity(name, seed)
+    name, seed, rows = job
+    count, tried = capacity(name, seed, rows=rows)
     return name, seed, count, tried
 
 
@@ -261,9 +261,11 @@ def main(argv=None):
     parser.add_argument("--keys", type=int, default=20000,
                         help="random keys checked against the linear matcher at each class's "
                              "capacity")
+    parser.add_argument("--rows", type=int, default=compiler.TREE_ROWS,
+                        help="tree rows the compiler may use, a multiple of 4 up to 2,048")
     args = parser.parse_args(argv)
 
-    jobs = [(name, seed) for name in args.classes for seed in args.seeds]
+    jobs = [(name, seed, args.rows) for name in args.classes for seed in args.seeds]
     with ProcessPoolExecutor(args.jobs) as pool:
         results = list(pool.map(_run, jobs))
 
@@ -277,7 +279,7 @@ def main(argv=None):
         if not count:
             print(f"| {name} | {seed} | 0 | | | | | | | | {refusal} |")
             continue
-        image, _, _ = attempt(name, seed, count)
+        image, _, _ = attempt(name, seed, count, args.rows)
         stats, seconds = image.stats, tried[count][2]
         use = " | ".join(str(value) for value in row_use(image))
         print(f"| {name} | {seed} | {count} | {stats['tree_rows']} | {stats['tree_depth']} | "
@@ -297,7 +299,7 @@ def main(argv=None):
             # the least seed, or the next one up when the least fits nothing
             count, seed = next(((count, seed) for count, seed in counts if count), (0, 0))
             if count:
-                _, wrong = check(name, seed, count, args.keys)
+                _, wrong = check(name, seed, count, args.keys, rows=args.rows)
                 checked = args.keys
         failures += len(wrong)
         for slots, expected, got in wrong[:5]:

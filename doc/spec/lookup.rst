@@ -299,7 +299,7 @@ The new tree is placed in row groups (the four rows of one child base) that
 no walk of the old tree reads, apart from groups whose content, child
 pointers included, equals a group of the old tree, which are shared. The
 switch then rewrites the header alone (row 0, two words), and the old rows
-are cleared afterwards. The tree memory has 255 groups besides the header's,
+are cleared afterwards. The tree memory has 511 groups besides the header's,
 so the old and the new tree must fit in them together.
 
 A hash write is staged when neither of the keys it touches finds another
@@ -385,12 +385,12 @@ tree rows corrected on most walks. These runs are of the work tree on top of
 Tree capacity
 -------------
 
-A tree image has 1,024 rows in 256 groups of four. The header takes row 0
-and the root row 4, rows 1 to 3 and 5 to 7 stay zero, and the rest of the
-tree is placed in groups 2 to 255. A walk reads at most 12 nodes after the
-header, which keeps the two walkers at 7 cycles a packet. The compiler
-refuses a rule set that needs more rows or more levels with CompileError, so
-every image it writes keeps line rate.
+A tree image has 2,048 rows in 512 groups of four, and both walkers read the
+same image. The header takes row 0 and the root row 4, rows 1 to 3 and 5 to 7
+stay zero, and the rest of the tree is placed in groups 2 to 511. A walk
+reads at most 12 nodes after the header, the leaf included, which keeps the
+two walkers at 7 cycles a packet. The compiler refuses a rule set that needs more rows or more
+levels with CompileError, so every image it writes keeps line rate.
 
 The capacity of a class of rule sets is the largest number of its rules that
 compiles. Only tree rules count, because exact 5-tuple and /32 destination
@@ -407,50 +407,90 @@ tools/tree_capacity.py generates the classes and runs the search.
 ==========  ============================================  ========  ======
 Class       Rules                                         Capacity  Median
 ==========  ============================================  ========  ======
-ipv6-dst    IPv6 destination prefixes of /32 to /64,      219       219
+ipv6-dst    IPv6 destination prefixes of /32 to /64,      568       625
             most of them in /32 allocations already
             used, priority equal to the prefix length
-acl-ipv4    first-match ACL on source and destination     24        33
+acl-ipv4    first-match ACL on source and destination     93        150
             prefixes, protocol, destination port or
             range and some source port ranges, all of
             one priority
-acl-ipv6    the same with IPv6 prefixes of /48 to /128    0         20
-random      the random tree rules of nphost generate,     24        27
+acl-ipv6    the same with IPv6 prefixes of /48 to /128    63        102
+random      the random tree rules of nphost generate,     52        58
             one to three fields of mixed kinds with
             random priorities
 ==========  ============================================  ========  ======
 
-The figures are from runs/tree-capacity.md, taken on the work tree on top of
-93d6387. Prefix sets and the IPv4 ACL run out of rows. The IPv6 ACL runs out
-of depth, because a rule that fixes both addresses to a /128 needs 16 tests
-for the addresses alone and a node makes two. One seed of that class is
-refused at 4 rules, so no count of IPv6 ACL rules can be promised. Random
-multi-field rules run out of rows and depth at about the same count.
+The figures are from the run record Tree capacity, taken on the work tree on
+top of 426f271. Prefix sets and both ACL classes run out of rows, and random
+multi-field rules run out of rows and depth at about the same count. A prefix
+test settles an address word, a port or a protocol in one test, so a /128
+address pair takes 8 tests instead of 16 and the IPv6 ACL no longer runs out
+of depth first. Two seeds of each ACL class never reach a limit on the ladder,
+because an early rule of their sequence matches every packet of its IP
+version and hides every later rule.
+
+A change that replaces the tree needs the old and the new tree in the 511
+groups together at the switch (Changes of any size). Where they do not fit,
+the host library writes the new tree in place, and the rows of it that the
+old tree reads go into a held switch of 8 words a group, which loses frames
+at line rate past about 97 us (Held changes). Two trees of at most 1,024 rows
+(255 groups besides the header's) always fit together, so a tree compiled
+within 1,024 rows can be replaced by any other such tree without a hold. The
+capacity at that size, measured in the same way, is given below.
+
+==========  ==================  ======
+Class       Capacity in 1,024   Median
+            rows
+==========  ==================  ======
+ipv6-dst    321                 321
+acl-ipv4    58                  77
+acl-ipv6    36                  52
+random      43                  43
+==========  ==================  ======
 
 The compiler relies on these rules, which the tests of the tree check:
 
 - A leaf holds the best tree rule for every key in its region that the
   parser can produce. Keys that the parser never produces can walk to any
   leaf.
-- A group can hold the children of two nodes. A node that needs only two of
-  its four rows compares one slot against a threshold above every value that
-  reaches it, so its children lie in rows 0 and 1 (or 0 and 2) and the other
-  node's children in the remaining rows. The row format and child pointers
+- The region of a node, the parsed keys that reach it, is kept exactly as a
+  set of values for every slot. The keys that fail a prefix test leave a hole
+  inside the values of its slot. A rule is taken as covering a region only if
+  it covers every value of it, and a rule is left out of a region only if it
+  matches no key of it.
+- A prefix test uses the block of a rule of the region, or a block of the
+  same length that lies between the least and the greatest rule edge inside
+  the region. Nodes whose rules are equal once clipped to their region then
+  split alike, so they share one child group.
+- A group can hold the children of two nodes. A test whose outcome is the
+  same for every key that reaches a node can be given another threshold of
+  fixed outcome, which moves the node's children into the free rows of
+  another group. A range test against 0 always holds, and a range test
+  against a value above every key that reaches the node and a prefix test
+  with a bit set below the prefix never do. The row format and child pointers
   are unchanged, and a walk still reads one row a level.
 - When a set does not fit otherwise, the compiler drops the protocol and
   EtherType tests that other fields of a rule imply. It relies on the parser
   giving L4 ports only for TCP and UDP, TCP flags only for TCP, a protocol and
   DSCP only for well-formed IPv4 and IPv6, and non-zero address words 1 to 3
-  only for IPv6. A parser change that breaks one of these makes such images
+  only for IPv6. The EtherType test of an IPv6 rule is therefore dropped only
+  where its prefix has a one in words 1 to 3, since IPv4 and other packets
+  read zero there. A parser change that breaks one of these makes such images
   wrong.
-- The compiler tries 24 ways of building a tree and stops at the first that
-  fits. It stops early when one build needs three times the groups of the
-  image or more. In the capacity run a set that fitted took at most 6 s and
-  a refused set at most 15 s.
+- Slots 1 and 3 to 7 range over their field and the absent value
+  0x0001_0000, which passes a range test from 1024 and fails a prefix test of
+  any present value. A rule on ports 1024 to 65535 therefore keeps its upper
+  edge, so that a non-first fragment does not match it.
+- The compiler tries 40 ways of building a tree and stops at the first that
+  fits. It stops early when a build without the depth or row weights needs
+  far more groups than the image has (twice as many after sharing and
+  packing, or four times as many before). In the capacity run a set that
+  fitted took at most 117 s and a refused set at most 219 s.
 
-The walker unit testbench also runs compiled sets (make compiled in
-tests/unit/walker) and checks every result against the linear matcher and
-every walk against 14 cycles.
+The walker unit testbench also runs one compiled set of each class at its
+capacity on both walkers (make compiled in tests/unit/walker, with the sets of
+tests/cases/walker and their generator), and checks every result against the
+linear matcher and every walk against 14 cycles.
 
 ECC write-back port
 -------------------

@@ -587,14 +587,11 @@ def _options(per, kind_a, kind_b):
 
 class TreeBuilder:
     def __init__(self, rules, balance=4, shared_edges=False, ordered=False, widen=False,
-                 width=12, max_depth=MAX_DEPTH, rows=TREE_ROWS, prefixes=True, enclosing=True,
-                 deepen=0, row_cost=0):
+                 width=12, max_depth=MAX_DEPTH, rows=TREE_ROWS, deepen=0, row_cost=0):
         self.rules = [_TreeRule(rule, widen) for rule in sorted(rules, key=order_key)]
         self.balance = balance
         self.shared_edges = shared_edges
         self.ordered = ordered
-        self.prefixes = prefixes
-        self.enclosing = enclosing
         self.deepen = deepen
         self.row_cost = row_cost
         self.width = width
@@ -629,8 +626,7 @@ class TreeBuilder:
                 except CompileError as error:
                     # more open nodes than the builder's limit when the limit is reached
                     # means a tree of four times the image's groups or more, which no other
-                    # build recovers; a lower bar refused sets that a build weighted for depth
-                    # fits
+                    # build recovers
                     waiting = len(following) + sum(not child.leaf for other in level[index:]
                                                    for child in other.children or ())
                     error.hopeless = self.internal > self.groups and waiting > self.groups
@@ -649,17 +645,17 @@ class TreeBuilder:
                 raise CompileError(f"tree deeper than {self.max_depth} node reads: rules "
                                    f"{_names(child.rules)} still overlap at depth {child.depth}")
         cuts = [self._cuts(child) for child in open_children]
-        if self.enclosing:
-            kinds = {kind for per in cuts for kind in per if kind[1]}
-            for child, per in zip(open_children, cuts):
-                for kind in kinds - set(per):
-                    scored = _enclosing_cuts(child, *kind, self._balance(child), self.shared_edges)
-                    if scored:
-                        per[kind] = scored
+        kinds = {kind for per in cuts for kind in per if kind[1]}
+        for child, per in zip(open_children, cuts):
+            for kind in kinds - set(per):
+                scored = _enclosing_cuts(child, *kind, self._balance(child), self.shared_edges)
+                if scored:
+                    per[kind] = scored
 
         # the kinds with the best single tests summed over the children, a child without
         # one counted as left whole
-        whole = [(1 + self._balance(child)) * _complexity(child.rules, child.region, self.shared_edges)
+        whole = [(1 + self._balance(child))
+                 * _complexity(child.rules, child.region, self.shared_edges)
                  for child in open_children]
         kinds = {kind for per in cuts for kind in per}
         merit = {kind: sum(per[kind][0][0] if kind in per else cost
@@ -716,10 +712,9 @@ class TreeBuilder:
             scored = _range_cuts(node, slot, self._balance(node), self.shared_edges)
             if scored:
                 out[(slot, 0)] = scored
-            if self.prefixes:
-                for length, scored in _prefix_cuts(node, slot, self._balance(node),
-                                                   self.shared_edges).items():
-                    out[(slot, length)] = scored
+            for length, scored in _prefix_cuts(node, slot, self._balance(node),
+                                               self.shared_edges).items():
+                out[(slot, length)] = scored
         return out
 
     def _split(self, node, kinds):
@@ -1031,7 +1026,8 @@ def _swapped(thresholds, swap):
     return (thresholds[1], thresholds[0]) if swap else tuple(thresholds)
 
 
-def compile(ruleset, balance=None, max_depth=MAX_DEPTH, weightings=WEIGHTINGS) -> Image:
+def compile(ruleset, balance=None, max_depth=MAX_DEPTH, weightings=WEIGHTINGS,
+            rows=TREE_ROWS) -> Image:
     started = time.perf_counter()
     if not isinstance(ruleset, RuleSet):
         ruleset = RuleSet(list(ruleset))
@@ -1062,15 +1058,15 @@ def compile(ruleset, balance=None, max_depth=MAX_DEPTH, weightings=WEIGHTINGS) -
     failure = layout = None
     for index, (attempt_balance, shared, ordered, widen, deepen, row_cost) in enumerate(attempts):
         builder = TreeBuilder(tree_rules, attempt_balance, shared, ordered, widen,
-                              max_depth=max_depth, deepen=deepen, row_cost=row_cost)
+                              max_depth=max_depth, rows=rows, deepen=deepen, row_cost=row_cost)
         try:
             builder.build()
-            layout = layout_tree(builder.header if tree_rules else None)
+            layout = layout_tree(builder.header if tree_rules else None, rows)
             break
         except CompileError as error:
             failure = failure or error
-            # a lean build far past the rows ends the search, and a build that weighs the
-            # largest child up only adds nodes
+            # only a lean build far past the image ends the search, because the builds
+            # weighted for depth or rows can fit a set on which it fails
             if error.hopeless and not deepen and not row_cost:
                 break
     if layout is None:

@@ -381,3 +381,19 @@ def random_slots(rng, rules=None, near=0.7) -> list:
 
 
 _TOP = {0: 3, 1: 0xFFF, 3: 0xFF, 4: 0x3F, 5: 0xFFFF, 6: 0xFFFF, 7: 0xFF}
+
+
+def hazard_slots(rng, rule) -> list:
+    """Keys that share a rule's address words or protocol but not its kind: an IPv4 packet
+    whose address slots hold word 0 of the rule's addresses, the same without ports (a
+    non-first fragment), a non-IP packet, malformed IPv4 and IPv6, and IPv6 without ports."""
+    intervals = rule.intervals()
+    words = [rng.randint(*intervals[slot]) if slot in intervals else rng.getrandbits(32)
+             for slot in range(8, 16)]
+    proto = intervals.get(3, (6, 6))[0]
+    ipv4 = [0, ABSENT, 0x0800, proto, 0, 40000, 80, 0x10, words[0], 0, 0, 0, words[4], 0, 0, 0]
+    out = [ipv4, ipv4[:5] + [ABSENT] * 3 + ipv4[8:], [1, ABSENT, 0x0806] + [ABSENT] * 5 + [0] * 8]
+    for ethertype in (0x0800, 0x86DD):
+        out.append([2, ABSENT, ethertype] + [ABSENT] * 5 + [0] * 8)
+    out.append([3, ABSENT, 0x86DD, proto, 0, ABSENT, ABSENT, ABSENT] + words)
+    return out

@@ -42,6 +42,10 @@ class Plan:
     def held(self, size=TRANSACTION_WORDS) -> int:
         return max(len(_batches(self.switch, size)) - 1, 0)
 
+    def held_words(self, size=TRANSACTION_WORDS) -> int:
+        """Words sent while lookups are stopped: every switch transaction after the first."""
+        return sum(len(batch) for batch in _batches(self.switch, size)[1:])
+
     @property
     def words(self) -> int:
         return len(self.staged) + len(self.switch) + len(self.cleanup)

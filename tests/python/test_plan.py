@@ -1,4 +1,6 @@
+import os
 import random
+import sys
 
 import pytest
 
@@ -407,6 +409,9 @@ def test_tree_without_room_is_rewritten_under_hold():
         plan.plan(old_image, new_image, hold=False)
     result = plan.plan(old_image, new_image)
     assert result.held() >= 1 and result.relocated == {} and result.relocation_error
+    batches = [writes for writes, _ in result.transactions()]
+    switch = batches[result.switch_index() - result.held():result.switch_index() + 1]
+    assert result.held_words() == sum(len(writes) for writes in switch[1:]) > 256
     frames = frames_for([make_ruleset(4, 20, 20, 6)[0]], 800, 12)
     failures, _ = replay(old_image, new_image, result.transactions(), result.switch_index(),
                          frames)
@@ -416,6 +421,7 @@ def test_tree_without_room_is_rewritten_under_hold():
     small_old, small_new = wide_tree(250, 1, 10), wide_tree(250, 2, 20)
     result = plan.plan(small_old, small_new)
     assert result.held() == 0 and len(result.switch) == 2 and len(result.relocated) == 250
+    assert result.held_words() == 0
     failures, _ = replay(small_old, small_new, result.transactions(), result.switch_index(),
                          frames)
     assert not failures, failures[:10]
@@ -504,3 +510,15 @@ def test_host_finishes_a_change_cut_short_in_a_hold():
     seen = matches(old_image, new_image, link.visible, frames_for([old, new], 500, 9))
     assert "mix" not in seen and seen[-1] == "new", seen
     assert seen == sorted(seen, key=lambda name: name == "new"), seen
+
+
+def test_trees_of_half_the_rows_replace_without_hold():
+    """Lookup unit, Tree capacity: two unrelated trees compiled within 1,024 rows fit the 511
+    row groups together, so one replaces the other without a held switch."""
+    sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "tools"))
+    import tree_capacity
+    old = compiler.compile(tree_capacity.make_rules("acl-ipv6", 2, 93), rows=1024)
+    new = compiler.compile(tree_capacity.make_rules("random", 3, 43), rows=1024)
+    assert min(old.stats["tree_rows"], new.stats["tree_rows"]) > 768
+    result = plan.plan(old, new, hold=False)
+    assert result.held() == 0 and result.held_words() == 0 and result.relocated

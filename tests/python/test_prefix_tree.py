@@ -8,7 +8,7 @@ import pytest
 
 from npmodel import engines
 from npmodel.tables import Tables
-from nphost import compiler
+from nphost import compiler, gen
 from nphost.linear import LinearMatcher
 from nphost.rules import ABSENT, Rule, RuleSet
 
@@ -114,7 +114,8 @@ def path_tests(image, slots):
             return tests, rule if match else 0
         word0 = tree.get(2 * row, 0)
         position = 0
-        for side, ((slot, length), threshold) in enumerate(zip(kinds, (word0 & MASK32, word0 >> 32))):
+        thresholds = (word0 & MASK32, word0 >> 32)
+        for side, ((slot, length), threshold) in enumerate(zip(kinds, thresholds)):
             tests.append((slot, length, threshold))
             position |= compiler.tree_test(slots[slot], threshold, length) << side
         row, kinds = 4 * base + position, child_kinds
@@ -155,3 +156,36 @@ def test_walker_cases_are_current(tmp_path):
         for file in ("rows.hex", "keys.hex", "set.txt"):
             assert filecmp.cmp(os.path.join(CASES, name, file), tmp_path / name / file,
                                shallow=False), (name, file)
+
+
+HAZARD_RULES = [
+    Rule(1, 50, "cpu", dst="2001:db8::/48"),
+    Rule(2, 40, "drop", src="0.0.0.0/8"),
+    Rule(3, 30, "drop", proto=6, dport=(1024, 65535)),
+    Rule(4, 20, "bypass", dst="32.1.0.0/16", proto=17),
+    Rule(5, 10, "cpu", dst="2001:db8:0:1::/64", dport=(0, 1023), proto=6),
+    Rule(6, 5, "drop", src="::/8"),
+]
+
+
+@pytest.mark.parametrize("widen", [False, True])
+def test_kind_and_absent_hazards(widen):
+    """Interface, Packet key: address slots do not tell IPv4, IPv6 and other packets apart, and
+    absent ports pass a range test from 1024; the image must still give the linear matcher's
+    rule for an IPv4 packet to 32.1.13.184 under an IPv6 /48 on 2001:db8::, for ARP under a
+    rule on 0.0.0.0/8, and for a non-first fragment under a rule on ports 1024 to 65535."""
+    ruleset = RuleSet(HAZARD_RULES)
+    weightings = [weighting for weighting in compiler.WEIGHTINGS if weighting[3] == widen]
+    image = compiler.compile(ruleset, weightings=weightings)
+    tables = Tables.from_image(image)
+    matcher = LinearMatcher(ruleset)
+    rng = random.Random(3)
+    keys = [slots for rule in ruleset for _ in range(20) for slots in gen.hazard_slots(rng, rule)]
+    assert [walk_rule(tables, slots) for slots in keys] == [matcher.match(slots) for slots in keys]
+
+    ipv4 = [0, ABSENT, 0x0800, 17, 0, 5, 53, ABSENT, 0x0A000001, 0, 0, 0, 0x20010DB8, 0, 0, 0]
+    assert walk_rule(tables, ipv4) == matcher.match(ipv4) == 4
+    arp = [0, ABSENT, 0x0806] + [ABSENT] * 5 + [0] * 8
+    assert walk_rule(tables, arp) == matcher.match(arp) == 0
+    fragment = [0, ABSENT, 0x0800, 6, 0, ABSENT, ABSENT, ABSENT, 0x0B000001, 0, 0, 0, 0x0A000001, 0, 0, 0]
+    assert walk_rule(tables, fragment) == matcher.match(fragment) == 0

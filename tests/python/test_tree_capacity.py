@@ -1,7 +1,5 @@
-import filecmp
 import os
 import random
-import subprocess
 import sys
 
 import pytest

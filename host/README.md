@@ -118,8 +118,10 @@ rows, which `Host.image` records. `Host.image` knows only what `load_image` wrot
 other table writes the caller must pass `previous`, or the plan may stage words where lookups
 still read. A group of four tree rows whose content equals one of the old
 tree is shared, so a small tree change needs few new rows. Where the old and the new tree
-together need more than the 511 row groups, the new tree is written in place inside a held
-switch.
+together need more than the 511 row groups, the new tree is written in place, and its rows that
+the old tree reads go into a held switch. Two trees compiled with `compile(ruleset, rows=1024)`
+(255 groups besides the header's) always fit together, so such a tree can be replaced by any
+other without a hold.
 
 A held switch stops lookups while its transactions cross the bridge, about 90 us for each full
 one, and frames are lost at the receive bridges only past about 97 us at line rate (the
@@ -132,8 +134,9 @@ transaction) never hold, so thousands of updates a second cost what the commit w
 
 `Plan` has `staged`, `switch` and `cleanup` lists of `(table, address, data)`, `image` (the
 device after the change), `relocated` (`{target group: device group}`), `transactions()` as
-`(writes, hold)` pairs, `switch_index()` and `held()`. A tree word pair is never split between
-transactions.
+`(writes, hold)` pairs, `switch_index()`, `held()` (the held transactions) and `held_words()`
+(the words sent while lookups are stopped, every switch transaction after the first). A tree
+word pair is never split between transactions.
 
 ## Rules
 
@@ -185,7 +188,7 @@ number 3 priority 9 action cpu ethertype 0x88CC in_port 2-3
 
 ## Compiler
 
-`compile(ruleset)` returns an `Image`, a dictionary `{table: {word address: data}}` of the
+`compile(ruleset, rows=2048)` returns an `Image`, a dictionary `{table: {word address: data}}` of the
 non-zero 64-bit words, with `stats` and `warnings`. `Image.to_json()` writes it as
 `{"tables": {"0": {"1": "0x..."}}, "stats": {...}}`, which `npmodel.tables.Tables.from_image`
 reads. The action table holds one word per rule with the valid bit set.
@@ -218,9 +221,10 @@ in turn and stops at the first that fits, or early when a lean build needs three
 groups of the image. The builds differ in weighing shared edges up, cutting IPv6 address words in
 order, a weight on the largest child that rises with depth, a cost for every child row, and
 dropping protocol and EtherType tests that other fields imply. A tree that needs more than 12
-node reads or more than rows 8 to 2,047 fails with `CompileError`. The header is row 0, the
+node reads after the header, the leaf included, or more rows than `rows` (rows 8 to 2,047 by
+default) fails with `CompileError`. The header is row 0, the
 root is row 4, and rows 1 to 3 and 5 to 7 stay zero. `tools/tree_capacity.py` measures the
-capacity of four generated rule-set classes (runs/tree-capacity.md), and
+capacity of four generated rule-set classes (run record Tree capacity), and
 `tests/cases/walker/generate.py` writes one compiled set of each class for the walker testbench.
 
 The tree is exact over every key that the parser can produce. The builder takes the port slot
@@ -252,11 +256,9 @@ Full-size sets, each of 1,200 flow, 800 destination and 12 tree rules (2,012 rul
 
 | Seed | Tree rows | Depth | Inner nodes | Flow moves | Compile | Mismatches |
 |---|---|---|---|---|---|---|
-| 1 | 268 | 10 | 88 | 66 | 0.15 s | 0 |
-| 2 | 284 | 12 | 85 | 70 | 0.20 s | 0 |
-| 3 | 308 | 10 | 91 | 42 | 0.14 s | 0 |
-
-Compiled and checked on commit 5ab6df4.
+| 1 | 152 | 8 | 65 | 66 | 0.13 s | 0 |
+| 2 | 224 | 9 | 131 | 70 | 0.16 s | 0 |
+| 3 | 120 | 7 | 44 | 42 | 0.10 s | 0 |
 
 Tree size against the number of random ACL-like tree rules (20% IPv6), made with
 `python3 -m nphost generate T.json --seed S --flows 0 --dests 0 --trees N` and
@@ -264,13 +266,17 @@ Tree size against the number of random ACL-like tree rules (20% IPv6), made with
 
 | Tree rules | Fit | Rows | Depth | Compile of those that fit |
 |---|---|---|---|---|
-| 10 | 5 of 5 | 124 to 208 | 8 to 9 | 0.02 to 0.04 s |
-| 20 | 5 of 5 | 284 to 856 | 9 to 12 | 0.06 to 0.95 s |
-| 30 | 2 of 5 | 908 to 1,016 | 11 to 12 | 1.6 to 2.0 s |
-| 50 | 0 of 5 | | | |
+| 10 | 5 of 5 | 60 to 152 | 6 to 7 | 0.05 to 0.08 s |
+| 20 | 5 of 5 | 164 to 336 | 6 to 9 | 0.12 to 0.31 s |
+| 30 | 5 of 5 | 268 to 620 | 8 to 11 | 0.35 to 0.81 s |
+| 50 | 5 of 5 | 648 to 1,764 | 11 to 12 | 0.85 to 13.7 s |
+| 75 | 1 of 5 | 1,900 | 12 | 10.3 s |
+| 100 | 0 of 5 | | | |
 
-Compiled on commit ad300da.
+Both tables were made on the work tree on top of 426f271, with the node format of 2,048 rows and
+prefix tests. A set that does not fit is refused only after all 40 builds, which took up to 219 s
+in the capacity run (the specification, lookup unit, Tree capacity).
 
 These rules are random boxes over two to five fields with random priorities, so most of them
-overlap in several slots, and the tree holds about 24 to 30 of them. Rule sets whose tree rules
+overlap in several slots, and the tree holds about 50 to 60 of them. Rule sets whose tree rules
 differ in one or two fields fit far more.

@@ -1,76 +1,91 @@
 # Tree capacity
 
-The capacity of the tree was measured by rule-set class with `python3 tools/tree_capacity.py` (three processes, seeds 1 to 5, 20,000 keys against the linear matcher at each class's least capacity). The definition and the classes are in the specification (Lookup unit, Tree capacity). "Before" is the compiler of 93d6387, run by the same tool with `PYTHONPATH` set to the `host/` and `model/` folders of that commit extracted with `git archive`. "After" is the work tree on top of 93d6387.
+The capacity of the tree was measured by rule-set class with `python3 tools/tree_capacity.py` (three processes, seeds 1 to 5, 20,000 keys against the linear matcher at each class's least capacity). The definition and the classes are in the specification (Lookup unit, Tree capacity). "Before" is the compiler of 426f271, with 1,024 rows and range tests only, run by the tool of that commit extracted with `git archive`. "After" is the work tree on top of 426f271, which compiles to the node format of the interface (Tree node): one image of 2,048 rows for both walkers, a 9-bit child base, and a length per test that makes it a range test or a prefix test.
 
 ## Result
 
 | Class | Before, least of five seeds | Before, median | After, least | After, median | Limit reached after |
 |---|---|---|---|---|---|
-| ipv6-dst | 124 | 136 | 219 | 219 | rows |
-| acl-ipv4 | 18 | 24 | 24 | 33 | rows |
-| acl-ipv6 | 0 | 11 | 0 | 20 | depth |
-| random | 18 | 24 | 24 | 27 | rows or depth |
+| ipv6-dst | 219 | 219 | 568 | 625 | rows |
+| acl-ipv4 | 24 | 33 | 93 | 150 | rows |
+| acl-ipv6 | 0 | 20 | 63 | 102 | rows |
+| random | 24 | 27 | 52 | 58 | rows or depth |
 
 No key of any check gave a rule other than the linear matcher's (20,000 keys a class, both runs). Lines of the after run:
 
 ```
-| ipv6-dst | 1 | 219 | 1000 | 11 | 338 | 325 | 175 | 155 | 2.79 s | 241, tree needs more than 508 inner nodes before sharing |
-| acl-ipv4 | 5 | 24 | 888 | 11 | 373 | 205 | 204 | 99 | 0.3 s | 27, tree needs more than 1024 rows |
-| acl-ipv6 | 3 | 30 | 792 | 12 | 242 | 96 | 342 | 105 | 2.33 s | 33, tree deeper than 12 node reads |
-| acl-ipv6 | 5 | 0 | | | | | | | | 4, tree deeper than 12 node reads |
-| random | 4 | 24 | 828 | 12 | 408 | 212 | 91 | 110 | 3.91 s | 27, tree deeper than 12 node reads |
+| ipv6-dst | 1 | 568 | 2016 | 11 | 613 | 727 | 284 | 385 | 15.12 s | 625, tree needs more than 1020 inner nodes before sharing, 160.84 s |
+| acl-ipv4 | 5 | 93 | 2036 | 12 | 892 | 782 | 255 | 100 | 113.65 s | 102, tree needs more than 1020 inner nodes before sharing, 201.59 s |
+| acl-ipv6 | 4 | 63 | 2016 | 12 | 909 | 525 | 502 | 73 | 37.83 s | 70, tree needs more than 2048 rows, 129.01 s |
+| acl-ipv6 | 5 | 1961 | 96 | 8 | 29 | 48 | 7 | 5 | 0.22 s | none |
+| random | 3 | 52 | 1928 | 12 | 922 | 798 | 88 | 113 | 52.68 s | 58, tree deeper than 12 node reads, 103.41 s |
+| random | 4 | 52 | 1788 | 12 | 886 | 703 | 100 | 92 | 17.1 s | 58, tree deeper than 12 node reads, 83.31 s |
 ```
 
-After class, seed and capacity come the rows used, the depth, the rows that parsed keys reach as inner nodes, as matching leaves and as no-match leaves, the rows inside the used extent that no parsed key reaches, and the compile time. The reason given for a refused count is that of the first of the compiler's attempts.
+After class, seed and capacity come the rows used, the depth, the rows that parsed keys reach as inner nodes, as matching leaves and as no-match leaves, the rows inside the used extent that no parsed key reaches, the compile time, and the first refused count with the reason given by the first of the compiler's builds and the time to refuse it.
+
+| Bar | Figure after | Met |
+|---|---|---|
+| acl-ipv6 at least the acl-ipv4 figure of 426f271 (24) | 63 | yes |
+| acl-ipv6 at least the acl-ipv4 figure after the change | 63 against 93 | no |
+| acl-ipv4 at least 48 | 93 | yes |
+| random at least 48 | 52 | yes |
+| ipv6-dst not below 219 | 568 | yes |
+| at most 12 node reads after the header, the leaf included | every image | yes |
+
+The acl-ipv6 bar can be read against either acl-ipv4 figure, and both are listed.
 
 ## Causes and fixes
 
-Rows were the first limit for every class but the IPv6 ACL. A node that splits its region in two uses two of its four rows and a three-way split on one slot uses three, so a fifth to a quarter of every image was rows that no key reaches (221 of 936 rows for ipv6-dst seed 1 at 124 rules). The layout now places such a group in the free rows of another. The moved node compares one slot against a threshold above every value that reaches it, which sends its keys to rows 0 and 1 (or 0 and 2). At equal rule counts this alone gives:
+A prefix test keeps the first bits of a slot and compares them with the threshold, so one test settles an address word, a single port or protocol, or a port block such as 0 to 1023, where range tests need two. A /128 pair of addresses takes 8 tests instead of 16, which took the IPv6 ACL off its depth limit. The keys that fail a prefix test are everything but a block, which is not an interval, so the compiler now keeps the region of a node as a set of values per slot with holes, exact after every test. A rule covers a region only if it covers all of it, and a rule is left out only if it matches no key of it, so the leaves stay right. Prefix tests use the blocks of the region's own rules, so nodes whose clipped rules are equal still share one child group. With that and the doubled rows, the first version gave 470, 84, 48 and 43 (least, in the order of the table).
 
-| Set | Rows before | Rows after | Unreached rows before | Unreached after |
-|---|---|---|---|---|
-| ipv6-dst seed 1, 124 rules | 936 | 788 | 221 | 73 |
-| acl-ipv4 seed 5, 18 rules | 696 | 628 | 121 | 37 |
-| random seed 4, 18 rules | 540 | 468 | 135 | 65 |
-| acl-ipv6 seed 2, 11 rules | 336 | 308 | 59 | 31 |
+Random multi-field rules stayed at 43, refused for depth. The parent chooses the kind of test for all four children, so a child without a rule block of that length passes through on a fixed test and loses a level. On the deepest walk of random seed 3 at 48 rules, 5 of the 24 tests were fixed. Three changes followed, each measured:
 
-The builder stopped at 254 inner nodes before the layout had shared equal subtrees, so sets that the layout would have fitted were refused, and a layout refusal ended the compile without trying the other weightings. The builder now stops at 508 and the layout gives the count, and every attempt includes the layout. Subtrees are also shared when their rules are equal once clipped to the region (the old key compared the region bounds themselves), and a rule that one better rule hides everywhere in a region is dropped there.
+1. Prefix tests of a given length on blocks that hold rule edges of the child without being a rule's block, kept between the least and the greatest rule edge inside the region so that sharing stays sound. The capacities did not change (random 43, acl-ipv6 48).
+2. A weight on the largest child that rises with depth, in three strengths as further builds. It fitted random seeds 1, 2 and 3 at counts the first version refused (63, 52 and 48 rules), but the compiler still stopped after any build that it judged far past the image. With that stop kept to lean builds, seed 4 rose from 43 to 52 and the least of the seeds to 48 (seed 3).
+3. A cost for every child row, so that a split which leaves few rule edges but many leaves scores worse. In a matrix of 96 builds on 12 sets just past the limits, it fitted acl-ipv4 seeds 2, 4 and 5 at 136, 102 and 93 rules and acl-ipv6 seed 4 at 63, which no build without it did. The 40 builds of the compiler were chosen from that matrix, and every set that one of the 96 fitted is fitted by one of the 40. Dropping implied tests fitted no set that other builds did not, and it stays for the four lean builds only.
 
-Prefix sets replicated. A cut on a later word of an IPv6 address in a region that still spans several values of the word before it copies every prefix of those values into both sides. An ordered build cuts a later word only where the words before it are exact, and an edge that many rules share can be weighed by the square root of their number, so that it is cut once near the root instead of in every subtree. The IPv6 ACL ran out of depth, and a build that drops protocol and EtherType tests implied by other fields of a rule (for example the EtherType of a rule on an IPv6 /64, since only IPv6 packets have non-zero address words 1 to 3) saves a level there. Each of these helps some sets and hurts others (the ordered build lowers the IPv6 ACL, the dropped tests spread rules across both IP versions and lower the prefix class), so the compiler tries the 24 combinations in turn and keeps the first that fits. Of the fitting sets above 60% of their seed's capacity, 71 fitted on the plain build, 19 with the shared-edge measure, 11 ordered and 8 with implied tests dropped.
+A last change lets the search stop early only when a lean build needs four times the image's groups before sharing (or twice after it), instead of a bar that the ipv6-dst sets at 568 rules crossed although another build fits them. It moved ipv6-dst from 517 to 568.
 
 | Step, same ladder and seeds, least (median) | ipv6-dst | acl-ipv4 | acl-ipv6 | random |
 |---|---|---|---|---|
-| 93d6387 | 124 (136) | 18 (24) | 0 (11) | 18 (24) |
-| packing, sharing, shadowed rules, builder limit | 150 (150) | 24 (27) | 0 (11) | 22 (27) |
-| and the shared-edge measure | 181 (181) | 24 (33) | 0 (11) | 22 (27) |
-| and ordered builds | 219 (219) | 24 (33) | 0 (14) | 24 (27) |
-| and implied tests dropped (after) | 219 (219) | 24 (33) | 0 (20) | 24 (27) |
+| 426f271 | 219 (219) | 24 (33) | 0 (20) | 24 (27) |
+| prefix tests, 2,048 rows, exact regions | 470 (517) | 84 (124) | 48 (102) | 43 (48) |
+| and enclosing blocks and the depth weight | not run | not run | 48 (102) | 43 (52) |
+| and the early stop kept to lean builds | not run | not run | not run | 48, seeds 1 and 4 run again |
+| and the row cost, 40 builds | 517 (517) | 93 (150) | 63 (102) | 52 (58) |
+| and the relaxed early stop (after) | 568 (625) | 93 (150) | 63 (102) | 52 (58) |
 
-The steps were run by limiting the compiler's list of attempts, without the key check, and before the compiler stopped early on sets far past the limit. The final run with that stop gives the same capacities.
+The first two steps checked 3,000 keys a class against the linear matcher, the third none, and the last two 20,000, with no mismatch.
 
-## Walker testbench on compiled sets
+## Trees that can be replaced without a hold
 
-The RTL walker ran four compiled sets in its unit testbench (`make compiled` in tests/unit/walker, 4,000 keys each, back to back), and every result equalled the linear matcher's rule:
+A tree replaced by an unrelated one must share the 511 row groups with it at the switch, and two trees of at most 1,024 rows always do. A run of the tool with `--rows 1024` gave the capacity at that size, which the host library reaches with `compile(ruleset, rows=1024)`:
 
-```
-ipv6-dst seed 5, 219 rules: tree_rows 1000, tree_depth 10, tree_packed_groups 72
-compiled_tb: 4000 keys, 2284 matched, walk cycles longest 12, mean 9.52
-acl-ipv6 seed 3, 30 rules: tree_rows 792, tree_depth 12, tree_packed_groups 10
-compiled_tb: 4000 keys, 1416 matched, walk cycles longest 14, mean 8.57
-random seed 1, 27 rules: tree_rows 1016, tree_depth 12, tree_packed_groups 48
-compiled_tb: 4000 keys, 2751 matched, walk cycles longest 14, mean 10.36
-acl-ipv4 seed 2, 52 rules: tree_rows 884, tree_depth 12, tree_packed_groups 51
-compiled_tb: 4000 keys, 1201 matched, walk cycles longest 14, mean 9.37
-```
+| Class | Least in 1,024 rows | Median | Before, 1,024 rows, least |
+|---|---|---|---|
+| ipv6-dst | 321 | 321 | 219 |
+| acl-ipv4 | 58 | 77 | 24 |
+| acl-ipv6 | 36 | 52 | 0 |
+| random | 43 | 43 | 24 |
 
-No walk took more than the 14 cycles of a twelve-level tree. Two further checks ran from scratch scripts that are not in the repository: 200 random mixes of the four classes and the compiler tests' rule generator (89 fitted, 1,353 packed groups, 1,500 keys on both walker copies each) and 60 mixes built only with implied tests dropped (34 fitted, 1,500 parsed frames each) gave no mismatch. A planted wrong expectation (`+plant_fault`, key 5) failed the testbench, and a planted wrong rule number in the leaves of one rule failed the Python check (test_planted_wrong_leaf_is_caught).
+The 20,000 keys of each class gave no mismatch. `Plan.held_words()` reports the words that a change sends while lookups are stopped, and test_trees_of_half_the_rows_replace_without_hold plans an unrelated pair of 1,024-row trees with `hold=False`. Where two trees do not fit, the planner writes the new tree in place rather than moving the part that fits, so the hold can be longer than the overflow alone needs.
+
+## Planted faults
+
+Each new check was seen to fail once on a planted fault, restored afterwards: the model's prefix test comparing the masked threshold (6 cases of test_prefix_threshold_with_stray_bits_never_matches failed), the region's hole taken one value wider (9 of the region and not-equal tests failed), a rule taken as missing a region when it only touches a hole (test_not_equal_branch_keeps_wider_rules failed), the builder without prefix tests (test_ipv6_host_pair_takes_eight_tests failed), the EtherType of an IPv6 rule dropped for any prefix in words 1 to 3 (test_kind_and_absent_hazards with implied tests dropped failed), the destination port slot without the absent value (both cases of test_kind_and_absent_hazards failed), the planner given 100 row groups fewer (test_trees_of_half_the_rows_replace_without_hold failed), and the compiled sets of the walker testbench left from an earlier compiler (test_walker_cases_are_current failed).
+
+## Walker testbench sets
+
+`tests/cases/walker/generate.py` writes one compiled set of each class at its least capacity, at the seed that gave it, as `rows.hex` (2,048 rows with check bits) and `keys.hex` (2,300 keys with the linear matcher's rule), and checks each key through the model's walk first. 2,000 keys come from `nphost.gen.random_slots`, and 300 from `nphost.gen.hazard_slots` on 50 rules of the set: IPv4 keys that carry word 0 of the rule's addresses, the same as non-first fragments without ports, non-IP keys, malformed IPv4 and IPv6 keys, and IPv6 keys without ports. With `--full` it also checks that the whole compile picks the same build as the files. The sets are ipv6-dst seed 1 at 568 rules (2,016 rows, depth 11), acl-ipv4 seed 5 at 93 (2,036 rows, depth 12), acl-ipv6 seed 1 at 63 (1,924 rows, depth 12) and random seed 4 at 52 (1,788 rows, depth 12). The RTL testbench run of these sets is not part of this record.
 
 ## Not met or not checked
 
-- No count of IPv6 ACL rules fits every seed. Seed 5 is refused at 4 rules. Its rule 3 fixes both addresses to a /128 and the protocol, which takes 18 to 20 tests, and rules 1 and 4 (TCP to port 80 and 53) overlap it, which adds 4 port tests on the way to its leaves. Twelve levels hold 24 tests, and the builder does not pack them that tightly. A node format with more tests a level would be needed, and none is proposed here.
+- The acl-ipv6 figure is below the acl-ipv4 figure after the change. Both ACL classes run out of rows, and an IPv6 rule needs about twice the tests of an IPv4 rule, two to four address words for each prefix.
+- The early stop is a guess. A build weighted for depth or rows can fit a set on which a lean build fails badly, so only a lean build four times past the image stops the search. A refused set took up to 219 s (ipv6-dst seed 4 at 687 rules) and a set that fitted up to 117 s (ipv6-dst seed 3 at 625 rules).
+- Two seeds of each ACL class never reach a limit on the ladder, because an early rule of their sequence (a rule on the IP version alone) hides every later rule.
 - Fit is not monotonic in the rule count, and the ladder steps are about 10% apart, so counts between steps were not tried.
 - The classes are generated by the tool. Their prefix lengths, port choices and shares are assumptions, and no outside rule set was used.
-- The dropped implied tests rest on the parser rules listed in the specification. They were checked on frames parsed by the model (test_widened_rules_against_linear_on_frames), not on the RTL parser alone.
-- A set near the limit is refused only after all 24 attempts, which took up to 14.5 s in this run (acl-ipv6 seed 3 at 33 rules). A set far past the limit stops after the first build that needs three times the image's groups, but a set past the depth limit has no such test, and 120 random rules of the compiler tests took 19 s to refuse against 3.6 s at 93d6387.
-- The keys of the walker runs come from `nphost.gen.random_slots`, which aims most keys at rule edges, so keys far from every rule are seen less often than in random traffic. The walker runs cover neither ECC errors nor table writes during walks, which the walker's own testbench covers on random trees.
-- The top-level suite (tests/top, 81 cases, compiled images) passed except test_board_reset_in_commit_write_phase, which failed in the same way (3 of 220 words written) with the compiler of 93d6387. It passed after a later reset change in the work tree. A second full run (83 cases) then gave 82 passed and 1 failed, test_mdio_registers, whose cycle file read back as NUL bytes. That case passed twice when run again alone, and its cause was not found.
+- The random rules of the Python tests (tests/python/traffic.py) reach twelve levels at 18 to 22 rules for seeds 1, 2, 3, 5 and 8, and seed 2 is refused from 26 to 40 rules. The compiler of 426f271 was not run on them for comparison.
+- Sharing of child groups rests on the argument that equal clipped rules and equal holes give the same splits. It is checked by the key checks against the linear matcher, not proved.
+- The keys come from `nphost.gen.random_slots`, which aims most keys at rule edges, so keys far from every rule are seen less often than in random traffic.
