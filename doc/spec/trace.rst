@@ -305,35 +305,18 @@ Interface timing
 ~~~~~~~~~~~~~~~~
 
 Commands, addresses, masks and write data leave from the I/O output registers
-on mem_clk, and sdram_clk leaves through an ODDRX1F on CLKOS3, 6 ns later (see
-Clocks and resets, SDRAM clock). The figures below are the assumed ones of
-that section, with T = 10 ns, the clock phase φ = 6 ns and the capture
-flop's hold tH = 1.5 ns.
+on mem_clk, and sdram_clk leaves through an ODDRX1F on CLKOS3, 6 ns later. The
+DQ output enable and the read capture are registers of the I/O cells too. The
+budget, with the routed figures of the committed seed and the assumed ones of
+the device, is in Clocks and resets, Interface timing and SDRAM clock, and
+tools/io_timing.py checks it on every routed image.
 
-=========================================  ==========================================  ========
-Check                                      Arithmetic                                  Margin
-=========================================  ==========================================  ========
-command and write data setup at the SDRAM  φ - s - tIS = 6 - 0.5 - 1.5                 4.0 ns
-command and write data hold at the SDRAM   T - φ - s - tIH = 10 - 6 - 0.5 - 0.8        2.7 ns
-read data setup at the capture edge        4T - (2T + φ + tCO + 1.0 + tAC) - s         2.6 ns
-                                           = 40 - 36.9 - 0.5
-read data hold after the capture edge      (3T + φ + tCO + 1.0 + tOH) - 4T - s - tH    2.2 ns
-                                           = 44.2 - 40 - 0.5 - 1.5
-=========================================  ==========================================  ========
-
-The read rows count from the mem_clk edge that launches READ from the I/O
+The read capture counts from the mem_clk edge that launches READ from the I/O
 register. The device samples it φ later, drives the first word tAC after its
 edge two cycles later, and the phy captures it on the fourth mem_clk edge after
 the launch, which is the second mem_clk edge after the device's driving edge.
 The controller counts CAS latency plus two cycles from the issue of READ to
 the first captured word.
-
-The read capture flops are fabric flops next to the pads, because the flow's
-cell library offers no input register primitive to the RTL. The assumed
-input setup and hold of 0.0 and 1.5 ns are those of an I/O register, so the
-pad-to-flop delay and the clock network delay of the routed design must be
-added to the read rows before the margins are trusted. The DQ output enable
-flops are also fabric flops, one per pad.
 
 The I/O registers take no reset. A memory reset reaches the pins one cycle
 later as the controller's reset state (CKE low, deselected, DQM high, data

@@ -53,7 +53,7 @@ takes.
 | receive PHY | RGMII with the clock delay inside the PHY, so every data change lies midway between two RXC edges; 125 MHz with its own offset, moving linearly between two values within ±100 ppm; preamble of seven 0x55 and the SFD; frames as given, with their FCS; at least 12 byte times of gap; in-band status between frames 0xD (link, 1000 Mb/s, full duplex) or the nibble set by `inband`, on both edges, and 0x0 while the link is down; frames are sent at gigabit timing whatever the nibble, and a frame is `cut` in rx.txt when the first byte after it is a status other than 0xD, as the MAC then cuts it; link loss and clock stop on command, at once or 30 bytes into the next frame |
 | transmit monitor | samples TXD and TX_CTL on both TXC edges, checks seven 0x55, the SFD, TX_ER never set, the FCS and a gap of at least 12 byte times, and writes every frame with its port and start time |
 | USB chip | synchronous 245 FIFO mode at 60 MHz (offset on command): RXF#, TXE# and D change 5 ns after CLKOUT rises; a byte is read on a rising edge with RD# and OE# low while RXF# is low, and written with WR# low while TXE# is low; D is driven only while OE# is low; random stalls of RXF# and TXE# on command; one byte lost in either direction on command; reports RD# without OE#, a read of an empty FIFO and both sides driving the bus |
-| SDRAM | `sdram_model` of the SDRAM unit tests (256 Mbit x32, CAS latency 3, burst of eight), which checks every command timing, setup and hold at its pins, the initialization sequence and the refresh interval; the board adds 4.5 ns of clock-to-pad and 0.5 ns of trace to every FPGA output, the clock pin included, and 0.5 ns to the read data; any timing fault of the model, bus contention at either end or a lost clock edge ends the run with an error; `+sdram_report=FILE` writes its refresh figures at the end of the run and `+sdram_dump=FILE +sdram_dump_words=N` its memory from word 0 (record r of the trace ring is words 8r to 8r + 7) |
+| SDRAM | `sdram_model` of the SDRAM unit tests (256 Mbit x32, CAS latency 3, burst of eight), which checks every command timing, setup and hold at its pins, the initialization sequence and the refresh interval; the board adds 3.0 ns of clock-to-pad and 0.5 ns of trace to every FPGA output, the clock pin included, and 0.5 ns to the read data; any timing fault of the model, bus contention at either end or a lost clock edge ends the run with an error; `+sdram_report=FILE` writes its refresh figures at the end of the run and `+sdram_dump=FILE +sdram_dump_words=N` its memory from word 0 (record r of the trace ring is words 8r to 8r + 7) |
 | dispatch probe | every packet taken by the dispatcher: time, ingress port, length, domain, sequence, head cell, path, egress port, rule, error, no match, generation, engine results, parse flags |
 | answer probe | the tag of every host return or discard as the reorder takes it |
 | cycle probe | one line per event, `CYCLE NAME VALUES`, the cycle counted on core_clk from the start of the run; the lines are listed below |
