@@ -96,7 +96,7 @@ search, documents and tests, not the RTL.
 | Every pin with its pin and I/O standard | 129 pins, checked against the device database; USB CLKOUT on the PLL input W25 | tools/pinplan.py, doc/interface_pins.rst |
 | Rule compiler equal to a linear matcher | every capacity class at its capacity, 20,000 keys a class, and the review's IPv4/IPv6 and absent-port cases on every build attempt, no mismatch; the RTL walkers equal to the matcher on a compiled set of every class at its capacity | tests/python, tests/unit/walker, runs/tree-capacity.md |
 | Line coverage of 90% by the top-level testbench | 97.3% of the RTL lines with coverage points (3,376 of 3,469), 99 short cases | `make sim-coverage` in the release run |
-| CI from a clean checkout within about 20 minutes | `.ci/run` in a new clone with an empty HOME: 1,087 passed, 0 failed in 11 min 23 s on eight workers | commit 5dbc5c0 |
+| CI from a clean checkout within about 20 minutes | `.ci/run` in a new clone with an empty HOME: 1,090 passed, 0 failed in 9 min 24 s on eight workers | commit a12663b |
 | CI plants faults and catches each | four rows, one in the constraints, each caught | runs/mutants.md |
 | Core domain cycle-equivalent to the RTL with behavioural memories | every core output bit compared each cycle between the core RTL and the napier_core module of the image's synthesis (the netlist that is placed): 108 recordings of every short case and every long run but the full ring wrap, 6,218,560 cycles, none differs; a longer read latency, swapped 36-bit halves and an inverted netlist flip-flop are caught | `make sim-equiv`, tests/flow/test_equivalence.py, runs/equivalence.md |
 | Smoke test on the synthesized netlist | all 99 short top-level cases pass on the image's core netlist, probed nets read from an RTL copy beside it | `make sim-netlist` in the release run, runs/netlist-and-fourstate.md |
