@@ -15,8 +15,7 @@ import os
 import re
 import sys
 
-import docutils.core
-import docutils.nodes
+from spec_tables import section_rows
 
 
 class CheckError(Exception):
@@ -40,21 +39,7 @@ def number(text, where):
 
 def spec_clocks(path):
     """Rows of the clock table as {clock: (mhz, first word of the source)}."""
-    warnings = io.StringIO()
-    tree = docutils.core.publish_doctree(
-        read(path), source_path=path,
-        settings_overrides={"warning_stream": warnings, "report_level": 2, "halt_level": 5})
-    if warnings.getvalue():
-        raise CheckError(f"{path} does not parse: {warnings.getvalue().strip()}")
-    sections = [s for s in tree.findall(docutils.nodes.section)
-                if s.next_node(docutils.nodes.title).astext() == "Clocks"]
-    if len(sections) != 1:
-        raise CheckError(f"{path}: expected one section 'Clocks', found {len(sections)}")
-    table = sections[0].next_node(docutils.nodes.table)
-    if table is None:
-        raise CheckError(f"{path}: section 'Clocks' has no table")
-    rows = [[entry.astext() for entry in row.findall(docutils.nodes.entry)]
-            for row in table.findall(docutils.nodes.row)]
+    rows = section_rows(path, "Clocks", CheckError)
     header, body = rows[0], rows[1:]
     if header[:3] != ["Clock", "Frequency", "Source"]:
         raise CheckError(f"{path}: clock table header is {header}")
@@ -73,18 +58,7 @@ def spec_clocks(path):
 
 def spec_exceptions(path, clocks):
     """Clocks that the specification constrains above their frequency, as {clock: mhz}."""
-    tree = docutils.core.publish_doctree(
-        read(path), source_path=path,
-        settings_overrides={"warning_stream": io.StringIO(), "report_level": 5, "halt_level": 5})
-    sections = [s for s in tree.findall(docutils.nodes.section)
-                if s.next_node(docutils.nodes.title).astext() == "Clock constraints"]
-    if len(sections) != 1:
-        raise CheckError(f"{path}: expected one section 'Clock constraints', found {len(sections)}")
-    table = sections[0].next_node(docutils.nodes.table)
-    if table is None:
-        raise CheckError(f"{path}: section 'Clock constraints' has no table")
-    rows = [[entry.astext() for entry in row.findall(docutils.nodes.entry)]
-            for row in table.findall(docutils.nodes.row)]
+    rows = section_rows(path, "Clock constraints", CheckError)
     if rows[0][:3] != ["Clock", "Constrained at", "Reason"]:
         raise CheckError(f"{path}: clock constraint table header is {rows[0]}")
     exceptions = {}

@@ -8,14 +8,12 @@ ROUTED_JSON and REPORT_JSON are nextpnr's --write and --report (with
 negative margin or a figure cannot be found.
 """
 import argparse
-import io
 import json
 import os
 import re
 import sys
 
-import docutils.core
-import docutils.nodes
+from spec_tables import section_rows
 
 DEFAULT_TIMING = "/usr/local/share/trellis/database/ECP5/timing/speed_7/cells.json"
 
@@ -34,25 +32,7 @@ def read_json(path):
 
 def assumed_figures(path):
     """Rows of the specification's table of assumed figures as {symbol: (min, max)}."""
-    try:
-        text = open(path).read()
-    except OSError as e:
-        raise BudgetError(f"cannot read {path}: {e.strerror}")
-    warnings = io.StringIO()
-    tree = docutils.core.publish_doctree(
-        text, source_path=path,
-        settings_overrides={"warning_stream": warnings, "report_level": 2, "halt_level": 5})
-    if warnings.getvalue():
-        raise BudgetError(f"{path} does not parse: {warnings.getvalue().strip()}")
-    sections = [s for s in tree.findall(docutils.nodes.section)
-                if s.next_node(docutils.nodes.title).astext() == "Assumed figures"]
-    if len(sections) != 1:
-        raise BudgetError(f"{path}: expected one section 'Assumed figures', found {len(sections)}")
-    table = sections[0].next_node(docutils.nodes.table)
-    if table is None:
-        raise BudgetError(f"{path}: section 'Assumed figures' has no table")
-    rows = [[e.astext() for e in row.findall(docutils.nodes.entry)]
-            for row in table.findall(docutils.nodes.row)]
+    rows = section_rows(path, "Assumed figures", BudgetError)
     if rows[0][:4] != ["Symbol", "Figure", "Min (ns)", "Max (ns)"]:
         raise BudgetError(f"{path}: assumed figure table header is {rows[0]}")
     figures = {}
