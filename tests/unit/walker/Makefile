@@ -48,9 +48,9 @@ compiled: $(build)/compiled/compiled_tb
 compiled-planted: $(build)/compiled/compiled_tb
 	! $(build)/compiled/compiled_tb +rows=$(cases)/random/rows.hex +keys=$(cases)/random/keys.hex +plant_fault
 
-$(build)/compiled/compiled_tb: $(rtl) compiled_tb.sv
+$(build)/compiled/compiled_tb: $(rtl) compiled_tb.sv walker_pair.svh
 	mkdir -p $(dir $@)
-	$(verilate) --Mdir $(build)/compiled -o compiled_tb $^ --top-module compiled_tb
+	$(verilate) -I$(CURDIR) --Mdir $(build)/compiled -o compiled_tb $(filter-out %.svh,$^) --top-module compiled_tb
 
 $(build)/ram/tw_ram_sdp_tb: $(root)/rtl/tech/behav/tw_ram_sdp.sv tw_ram_sdp_tb.sv
 	mkdir -p $(dir $@)
@@ -75,9 +75,9 @@ $(build)/ecc/ecc_tb: $(root)/rtl/core/ecc_secded.sv ecc_tb.sv
 	mkdir -p $(dir $@)
 	verilator --binary -j 3 --timing -Wno-DECLFILENAME --Mdir $(build)/ecc -o ecc_tb $^ --top-module ecc_tb
 
-$(build)/tb/tree_walker_tb: $(rtl) tree_walker_tb.sv
+$(build)/tb/tree_walker_tb: $(rtl) tree_walker_tb.sv walker_pair.svh
 	mkdir -p $(dir $@)
-	$(verilate) --Mdir $(build)/tb -o tree_walker_tb $^ --top-module tree_walker_tb
+	$(verilate) -I$(CURDIR) --Mdir $(build)/tb -o tree_walker_tb $(filter-out %.svh,$^) --top-module tree_walker_tb
 
 clean:
 	rm -rf $(build)/ram $(build)/ecc $(build)/tb $(build)/compiled
