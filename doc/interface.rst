@@ -251,13 +251,57 @@ match and its word is never read.
 =========  ==============  ==================================================
 Bits       Field           Values
 =========  ==============  ==================================================
-[1:0]      action          0 bypass, 1 CPU, 2 drop, 3 reserved (DSCP remark)
-[3:2]      egress port     used by bypass
+[1:0]      action          0 bypass, 1 CPU, 2 drop, 3 remark
+[3:2]      egress port     used by bypass and remark
 [11:4]     priority        higher wins
-[17:12]    DSCP            reserved for the remark action
+[17:12]    DSCP            new DSCP of the remark action
 [18]       valid           a hit on a rule whose word is not valid is an error
 [63:19]    zero
 =========  ==============  ==================================================
+
+A remark packet takes the bypass path to its egress port. Order, holds,
+timeouts, drops and every counter treat it as a bypass packet. Its DSCP is
+replaced when it leaves (Remarked frames, below). The DSCP field is read
+with the rest of the word in the lookup, so a packet carries the value of
+the generation it was looked up in.
+
+Remarked frames
+~~~~~~~~~~~~~~~
+
+A remark packet is rewritten only when its parse flags mark it as
+well-formed IPv4 or well-formed IPv6. Any other packet on a remark rule
+leaves unchanged and is counted (counter 0x0041). The offset h of the IP
+header is 14, or 18 with an 802.1Q tag (parse flag 0).
+
+=====  ======================  ================================================
+Kind   Bytes changed           New value
+=====  ======================  ================================================
+IPv4   h + 1                   DSCP in bits [7:2], the ECN bits [1:0] kept
+IPv4   h + 10, h + 11          header checksum, updated as below
+IPv6   h                       bits [3:0] = DSCP [5:2], the version kept
+IPv6   h + 1                   bits [7:6] = DSCP [1:0], the traffic class's
+                               ECN bits and the flow label kept
+=====  ======================  ================================================
+
+The IPv4 header checksum is updated from the old one whatever the header
+length. With m the 16-bit word at offset h before the change, m' the word
+after it and HC the checksum as received (all taken most significant byte
+first), the new checksum is HC' = ~(~HC + ~m + m'), where + is the
+one's-complement sum with end-around carry and ~ the bitwise complement.
+The update is made even when the DSCP does not change. For a header whose
+checksum was right, HC' equals a full recomputation over the new header. A
+header that fails the receiver's check (the one's-complement sum of all its
+words, the checksum included, is not 0xFFFF) still fails it.
+
+The frame check sequence is corrected, not recomputed. With D the frame
+without its FCS as it is read from the frame store, D' the rewritten frame
+and FCS(x) the Ethernet FCS of x, the frame leaves with the stored FCS XOR
+FCS(D) XOR FCS(D'). A frame that was intact in the frame store therefore
+leaves with the right FCS, and a frame with any other byte changed after the
+receive check leaves with a wrong one, as it would without the rewrite.
+
+A frame returned by the host is sent as the host wrote it and is never
+rewritten, whatever the rule of its packet.
 
 Lookup result and merge
 -----------------------

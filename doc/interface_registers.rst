@@ -9,7 +9,10 @@ Control and status
 =======  ==================  ====  ===========  ====================================
 Address  Name                Type  Reset        Description
 =======  ==================  ====  ===========  ====================================
-0x0000   id                  RO    0x4E500100   identifies the image
+0x0000   id                  RO    0x4E500101   identifies the image: [31:16]
+                                                0x4E50, [15:8] major and [7:0]
+                                                minor release; the bitstream's
+                                                USERCODE holds the same value
 0x0001   status              RO    --           [3:0] link up per port, [7:4] receive
                                                 clock present per port, [8] PLL lock,
                                                 [16:9] domain in reset (as
@@ -20,7 +23,9 @@ Address  Name                Type  Reset        Description
 0x0003   domain reset        WO    --           writing 1 to a bit resets one domain
                                                 alone: [3:0] receive ports 0 to 3,
                                                 [4] transmit, [5] core, [6] memory,
-                                                [7] USB, [8] host port
+                                                [7] USB, [8] host port; [9]
+                                                clears the counters (Statistics
+                                                reset)
 0x0004   timeout             RW    50,000       CPU hold timeout in core cycles
                                                 (1 ms), 1 to 275,000; larger
                                                 writes are clamped to 275,000
@@ -42,6 +47,10 @@ Address  Name                Type  Reset        Description
                                                 held commit's status to the end of
                                                 its window; wraps, cleared by a core
                                                 domain reset
+0x000F   paired byte count   RO    0            [31:0] of the byte counter latched by
+                                                the last read of a rule packet
+                                                counter; latches its [35:32] into
+                                                the counter high register
 0x0010   trace control       RW    0            [0] run, [1] stop (write 1), [2]
                                                 trigger on rule, [3] trigger on port,
                                                 [4] trigger on sequence fault, [5]
@@ -64,6 +73,14 @@ Address  Name                Type  Reset        Description
                                                 found the turnaround undriven),
                                                 [16] busy, [15:0] data of the
                                                 last read
+0x001C   receive delay 0     RW    81           [6:0] delay taps of port 0's RXD
+                                                and RX_CTL inputs, 0 to 127; reads
+                                                [6:0] as written, [14:8] the taps
+                                                the delay cells hold now, [16]
+                                                moving (Receive delay)
+0x001D   receive delay 1     RW    81           as 0x001C, port 1
+0x001E   receive delay 2     RW    81           as 0x001C, port 2
+0x001F   receive delay 3     RW    81           as 0x001C, port 3
 =======  ==================  ====  ===========  ====================================
 
 Global counters
@@ -106,6 +123,8 @@ Address  Counter
 0x003E   single ECC errors, reorder tables
 0x003F   double ECC errors, reorder tables
 0x0040   host port events dropped (Host port)
+0x0041   remark packets that are neither well-formed IPv4 nor well-formed
+         IPv6, left unchanged (Remarked frames)
 =======  ==========================================
 
 Port counters
@@ -140,6 +159,25 @@ c    Counter
 Rule counters
 ~~~~~~~~~~~~~
 
-The packet counter of rule r (0 to 2,047) is at 0x1000 + r. Rule 0 counts
-packets without a match. The byte counters of the later change will be at
-0x2000 + r.
+The packet counter of rule r (0 to 2,047) is at 0x1000 + r and its byte
+counter at 0x2000 + r. Rule 0 counts packets without a match. Both count
+every packet that the dispatcher takes without an engine error, in the rule
+that decided its action, whatever its path. The byte counter adds the
+frame's length as received, destination address through FCS.
+
+A read of a packet counter also latches the byte counter of the same rule
+from the same cycle into the paired byte count (0x000F). Reading 0x1000 + r,
+the counter high register, 0x000F and the counter high register again in
+that order gives a consistent pair: both counts before or both after any one
+packet. A read of 0x2000 + r alone returns the byte counter as it stands.
+
+Statistics reset
+~~~~~~~~~~~~~~~~
+
+Writing bit 9 of the domain reset register clears every counter of this
+section (global, port, rule packet and rule byte counters), the counter high
+register and the paired byte count, without resetting any domain. The
+counters are cleared by a sweep of 2,048 core cycles. Increments that occur
+during the sweep are lost, a counter read waits for the end of the sweep,
+and the datapath never waits for it. A core domain reset clears the counters
+in the same way.

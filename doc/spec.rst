@@ -253,6 +253,25 @@ increment to that memory, so it returns the value before or after an
 increment, never a torn value, and no increment is lost. The addresses are
 in the interface document.
 
+Each rule has a packet counter and a byte counter of 36 bits, in two
+memories of 2,048 words that are read and written at the same address in
+the same cycles. A host read of a packet counter reads both, which gives the
+paired byte count of the interface document.
+
+=============================================  ==============  ===========
+Load on one rule                               Increment       Wrap
+=============================================  ==============  ===========
+packets, four ports of 64-byte frames          5.95 Mpps       11,545 s
+bytes, four ports of 64-byte frames            381.0 MB/s      180.4 s
+bytes, four ports of 1,522-byte frames         493.5 MB/s      139.2 s
+=============================================  ==============  ===========
+
+A 1,522-byte frame takes 1,542 byte times on the wire with its preamble and
+gap, so a port carries 81,064 of them a second. The host library keeps a
+64-bit total of every counter it reads and adds the difference to the last
+read modulo 2^36, so no count is lost while every counter is read at least
+once every 139 s.
+
 Trace
 -----
 

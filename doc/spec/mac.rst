@@ -196,6 +196,42 @@ core cycles (300 ns) without a change. A reset of the receive domain clears
 the link state, and a PHY that still reports a wrong speed or duplex after
 the reset raises event 7 again. ``tx_link_up`` is the same signal.
 
+Receive delay
+~~~~~~~~~~~~~
+
+Every RXD and RX_CTL input of a port passes through a DELAYF cell before its
+IDDRX1F register. The five cells of a port always hold the same number of
+taps, which the receive delay register of the port (0x001C + port) sets.
+Configuration and a board reset load each cell with 81 taps, the value that
+the interface budget derives, and a core domain reset sets every register
+back to 81, which moves any port that differs back to it.
+
+The receive delay controller sits beside the I/O cells in the top level and
+runs on core_clk. It moves one port at a time and at most one tap per step,
+toward the register's value.
+
+1. A write to a port's register holds that port as link down. Frames
+   arriving in the hold are cut and counted as for a loss of link (port
+   counters 5 and 13), and the other ports run on.
+2. After 16 cycles the controller sets DIRECTION (0 for more delay, 1 for
+   less), raises MOVE 2 cycles later for 4 cycles and lowers it. The cells
+   take the step as MOVE falls. DIRECTION is held from 2 cycles before MOVE
+   rises to 2 cycles after it falls, and MOVE stays low for at least 4
+   cycles between steps.
+3. When the cells hold the register's value, the controller waits 256 cycles
+   (5.12 us) and then releases the hold. The link comes up again with the
+   next in-band status byte.
+
+LOADN is held high except in a board reset. The register reads back the
+value written, the taps that the cells hold and a moving bit that is set from
+the write to the release of the hold. A write while the port moves changes
+the target, and the port stays held until the new value is reached.
+
+The hold reaches the receive MAC through a two-stage synchronizer into the
+port's receive clock, and the tap count and the moving bit are registers on
+core_clk. A step costs 12 cycles, so the whole range of 127 taps is crossed
+in about 31 us.
+
 Transmit path
 -------------
 
