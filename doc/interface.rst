@@ -270,7 +270,8 @@ Remarked frames
 
 A remark packet is rewritten only when its parse flags mark it as
 well-formed IPv4 or well-formed IPv6. Any other packet on a remark rule
-leaves unchanged and is counted (counter 0x0041). The offset h of the IP
+leaves unchanged and is counted (counter 0x0041) when the dispatcher takes
+it, whatever its path turns out to be. The offset h of the IP
 header is 14, or 18 with an 802.1Q tag (parse flag 0).
 
 =====  ======================  ================================================
@@ -297,8 +298,9 @@ The frame check sequence is corrected, not recomputed. With D the frame
 without its FCS as it is read from the frame store, D' the rewritten frame
 and FCS(x) the Ethernet FCS of x, the frame leaves with the stored FCS XOR
 FCS(D) XOR FCS(D'). A frame that was intact in the frame store therefore
-leaves with the right FCS, and a frame with any other byte changed after the
-receive check leaves with a wrong one, as it would without the rewrite.
+leaves with the right FCS, and a frame changed in any other way after the
+receive check leaves with a wrong FCS exactly when it would have without the
+rewrite.
 
 A frame returned by the host is sent as the host wrote it and is never
 rewritten, whatever the rule of its packet.

@@ -161,8 +161,10 @@ Rule counters
 
 The packet counter of rule r (0 to 2,047) is at 0x1000 + r and its byte
 counter at 0x2000 + r. Rule 0 counts packets without a match. Both count
-every packet that the dispatcher takes without an engine error, in the rule
-that decided its action, whatever its path. The byte counter adds the
+every packet that the dispatcher takes without the error flag, in the rule
+that decided its action, whatever its path. A packet with the error flag (an
+engine error, or a winning action word that is not valid or has a double
+error) is counted in neither. The byte counter adds the
 frame's length as received, destination address through FCS.
 
 A read of a packet counter also latches the byte counter of the same rule

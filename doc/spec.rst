@@ -42,7 +42,10 @@ domain to the per-port egress queues. The egress bus interleaves beats of up
 to four frames, one per port, into the transmit bridges, and each transmit
 MAC starts a frame only when the whole frame is in its bridge.
 
-Frames are stored and forwarded with their FCS and leave unmodified. A frame
+Frames are stored and forwarded with their FCS. A frame leaves as it was
+received, unless its packet's rule is a remark rule, in which case egress
+rewrites its DSCP (and the IPv4 header checksum) and corrects its FCS on the
+way to the transmit bridge (interface, Remarked frames). A frame
 is counted in 64-byte cells wherever it is stored, so a 65-byte frame takes
 two cells.
 
