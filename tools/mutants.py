@@ -407,13 +407,28 @@ def pool_files(pool):
     return sorted(p for p in listed.split("\0") if p.endswith(".sv"))
 
 
-def pool_lines(pool):
-    """Every line of the pool, as staged in the index, with the mutations that apply to it."""
+def lines_since(path, revision):
+    """Numbers of the lines of a staged file that are new or changed since a revision."""
+    diff = subprocess.run(["git", "diff", "--cached", "--unified=0", revision, "--", path], cwd=ROOT,
+                          capture_output=True, text=True, check=True).stdout
+    numbers = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff, re.M):
+        first, count = int(match.group(1)), int(match.group(2) or 1)
+        numbers.update(range(first, first + count))
+    return numbers
+
+
+def pool_lines(pool, since=None):
+    """Every line of the pool, as staged in the index, with the mutations that apply to it;
+    with a revision, only the lines new or changed since it."""
     pins_text = source_text("constraints/pins.csv", revision="")
     lines = []
     for path in pool_files(pool):
         text = source_text(path, revision="")
         candidates = flow_candidates(path, text, pins_text) if pool == "flow" else rtl_candidates(path, text)
+        if since is not None:
+            changed = lines_since(path, since)
+            candidates = {n: found for n, found in candidates.items() if n in changed}
         source = text.split("\n")
         lines += [(path, number, source[number - 1], found) for number, found in sorted(candidates.items())]
     return lines
@@ -449,13 +464,15 @@ def pin_bank(line, path):
     return database[pin]["bank"] if pin in database else None
 
 
-def draw(seed, counts):
+def draw(seed, counts, since=None):
     rows = read_table()
     taken = {(r["file"], r["original"], r["mutated"]) for r in rows}
     number = max([int(r["id"][1:]) for r in rows] or [0])
     added = []
     for pool, count in counts:
-        lines = pool_lines(pool)
+        lines = pool_lines(pool, since)
+        if count and not lines:
+            raise SystemExit(f"mutants: no line of the {pool} pool to draw from")
         generator = random.Random(f"{pool}:{seed}")
         drawn = 0
         while drawn < count:
@@ -641,6 +658,8 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--rtl", type=int, default=0)
     drawing.add_argument("--flow", type=int, default=0)
+    drawing.add_argument("--since", metavar="REV",
+                         help="draw only from lines new or changed since this revision")
     applying = commands.add_parser("apply")
     applying.add_argument("id")
     applying.add_argument("folder")
@@ -652,7 +671,7 @@ def main():
     arguments = parser.parse_args()
 
     if arguments.command == "draw":
-        for row in draw(arguments.seed, [("rtl", arguments.rtl), ("flow", arguments.flow)]):
+        for row in draw(arguments.seed, [("rtl", arguments.rtl), ("flow", arguments.flow)], arguments.since):
             print(f"{row['id']} {row['file']}:{row['line']} {row['operator']} ({row['check']})")
             print(f"  - {row['original'].strip()}")
             print(f"  + {row['mutated'].strip()}")

@@ -88,3 +88,23 @@ def test_draw_only_appends(tmp_path):
     assert [r["id"] for r in added] == [f"M{n:03d}" for n in range(len(ROWS) + 1, len(ROWS) + 5)]
     assert len({(r["file"], r["original"], r["mutated"]) for r in added}) == 4
     assert all(r["status"] == "drawn" and r["seed"] == "7" for r in added)
+
+
+def test_draw_since_takes_changed_lines_only(tmp_path):
+    table = tmp_path / "table.csv"
+    table.write_text(Path(mutants.TABLE).read_text())
+    environment = dict(os.environ, MUTANTS_TABLE=str(table))
+    command = [sys.executable, str(ROOT / "tools" / "mutants.py"), "draw", "--seed", "3", "--rtl", "1"]
+
+    # nothing is staged against HEAD itself, so there is no line to draw
+    result = subprocess.run(command + ["--since", "HEAD"], env=environment, capture_output=True, text=True,
+                            timeout=300)
+    assert result.returncode != 0 and "no line of the rtl pool" in result.stdout + result.stderr
+
+    changed = {(path, number) for path in mutants.pool_files("rtl")
+               for number in mutants.lines_since(path, "HEAD~40")}
+    result = subprocess.run(command + ["--since", "HEAD~40"], env=environment, capture_output=True, text=True,
+                            timeout=300)
+    assert result.returncode == 0, result.stdout + result.stderr
+    added = list(csv.DictReader(open(table)))[len(ROWS):]
+    assert len(added) == 1 and (added[0]["file"], int(added[0]["line"])) in changed

@@ -12,8 +12,11 @@ operator applies, then an operator uniformly from those that apply to the
 line, then one of its places on the line. The RTL pool is every committed
 file under rtl/core, rtl/mac, rtl/top and rtl/mem. The flow pool is
 constraints/napier.lpf, constraints/pins.csv, constraints/banks.csv,
-constraints/clocks.csv and the Makefile. The same seed gives the same rows
-from the same tree and the same version of the script.
+constraints/clocks.csv and the Makefile. With `--since REV` a draw takes
+only the lines of the pool that are new or changed since that revision, as
+git's diff of the index against it gives them, so that a change of the
+design gets rows of its own. The same seed gives the same rows from the same
+tree and the same version of the script.
 
 ## Operators
 
