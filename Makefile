@@ -42,6 +42,24 @@ pack: synth
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/napier.json --lpf $(LPF) --pack-only \
 	  --log $(BUILD)/synth/pack.log
 
+# per-unit utilization: a second synthesis that keeps every unit and memory wrapper of
+# tools/utilization.py as a module, so it reports the units, not the image that is placed
+.PHONY: utilization
+
+utilization: synth
+	mkdir -p $(BUILD)/utilization
+	$(PYTHON) tools/utilization.py --keep > $(BUILD)/utilization/keep.ys
+	$(STAGE) utilization --in syn/ecp5_cells.sv $(RTL_SYN) $(BUILD)/utilization/keep.ys \
+	  --out $(BUILD)/utilization/stat.txt -- \
+	  yosys -q -l $(BUILD)/utilization/yosys.log -p "\
+	    read_slang -D SYNTHESIS --keep-hierarchy syn/ecp5_cells.sv $(RTL_SYN) --top napier_top; \
+	    script $(BUILD)/utilization/keep.ys; \
+	    synth_ecp5 -top napier_top; \
+	    tee -q -o $(BUILD)/utilization/stat.txt stat"
+	$(PYTHON) tools/utilization.py $(BUILD)/utilization/stat.txt --image $(BUILD)/synth/stat.txt \
+	  --netlist $(BUILD)/synth/napier.json \
+	  --commit $$(git rev-parse --short HEAD) --rst doc/utilization_table.rst --memories doc/spec/memories.rst
+
 # full place and route, one core a seed, seeds side by side (make -j4 pnr);
 # seed 1 is the committed seed. A seed that misses a clock makes nextpnr fail,
 # so the seeds run on with -k and the summary judges them: the committed seed

@@ -5,7 +5,9 @@ The LPF, the clock plan (clocks.csv, and the clock pins of pins.csv) and the
 Makefile's DEVICE setting are each checked against the clock table of the
 specification (Clocks and resets, Clocks), its clock constraints, and the
 device named in its opening section. A clock may be constrained above its
-frequency only where the specification says so.
+frequency only where the specification says so. Every pin of the plan must
+have its site, I/O standard and pull in the LPF, a pin that drives its slew,
+and a 3.3 V pin that drives its drive.
 """
 
 import argparse
@@ -116,6 +118,52 @@ def plan_frequencies(clocks_path, pins_path):
     return frequencies
 
 
+def lpf_buffers(path):
+    """Site and buffer settings of every port of the LPF, as {port: {key: value}}."""
+    ports = {}
+    for line_number, line in enumerate(read(path).splitlines(), start=1):
+        statement = line.split("#")[0].strip()
+        locate = re.fullmatch(r'LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"(\w+)"\s*;', statement, re.I)
+        if locate:
+            ports.setdefault(locate.group(1), {})["SITE"] = locate.group(2)
+            continue
+        buffer = re.fullmatch(r'IOBUF\s+PORT\s+"([^"]+)"\s+(.*?)\s*;', statement, re.I)
+        if buffer:
+            for word in buffer.group(2).split():
+                key, _, value = word.partition("=")
+                if not value:
+                    raise CheckError(f"{path}:{line_number}: cannot parse '{word}'")
+                settings = ports.setdefault(buffer.group(1), {})
+                if key.upper() in settings:
+                    raise CheckError(f"{path}:{line_number}: second {key} for {buffer.group(1)}")
+                settings[key.upper()] = value
+    return ports
+
+
+def buffer_errors(pins_path, lpf_path):
+    """Every pin of the plan placed with its standard, pull, and slew and drive where it drives."""
+    buffers = lpf_buffers(lpf_path)
+    errors, planned = [], set()
+    for line_number, row in enumerate(csv.DictReader(io.StringIO(read(pins_path))), start=2):
+        name = row.get("signal")
+        planned.add(name)
+        settings = buffers.get(name, {})
+        drives = row.get("direction") in ("out", "inout")
+        wanted = ["SITE", "IO_TYPE", "PULLMODE"] + (["SLEWRATE"] if drives else [])
+        wanted += ["DRIVE"] if drives and settings.get("IO_TYPE") == "LVCMOS33" else []
+        missing = [key for key in wanted if key not in settings]
+        if missing:
+            errors.append(f"{lpf_path}: {name} has no {', '.join(missing)}")
+        if settings.get("SITE") not in (None, row.get("pin")):
+            errors.append(f"{lpf_path}: {name} at {settings['SITE']}, the plan places it at {row.get('pin')}")
+        if "TERMINATION" in settings:
+            errors.append(f"{lpf_path}: {name} sets TERMINATION, which nextpnr refuses on 2.5 and 3.3 V banks")
+    for name in buffers:
+        if name not in planned:
+            errors.append(f"{lpf_path}: {name} is not a pin of the plan")
+    return errors
+
+
 def makefile_device(path):
     match = re.search(r"^DEVICE\s*:?=\s*(.*)$", read(path), re.M)
     if match is None:
@@ -170,6 +218,7 @@ def main():
             clocks[clock] = (mhz, clocks[clock][1])
         errors += compare(clocks, lpf_frequencies(paths["lpf"]), "the LPF")
         errors += compare(clocks, plan_frequencies(paths["clocks"], paths["pins"]), "the clock plan")
+        errors += buffer_errors(paths["pins"], paths["lpf"])
         wanted = spec_device(paths["spec"])
         flow = makefile_device(paths["makefile"])
         for key in ("size", "package", "speed"):
@@ -185,6 +234,7 @@ def main():
         print(f"check_constraints: {len(errors)} error(s)")
         return 1
     print(f"check_constraints: {len(clocks)} clocks of the specification constrained as it states, "
+          f"every pin with its standard, pull, slew and drive, "
           f"device LFE5U-{flow['size']}F-{flow['speed']} {flow['package']}")
     return 0
 

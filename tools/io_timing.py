@@ -17,6 +17,10 @@ from spec_tables import section_rows
 
 DEFAULT_TIMING = "/usr/local/share/trellis/database/ECP5/timing/speed_7/cells.json"
 
+# drive and slew of the pins that the database's buffer delays were taken on; other settings
+# get the specification's assumed spread
+TIMED_SETTING = ("8", "SLOW")
+
 
 class BudgetError(Exception):
     pass
@@ -294,12 +298,6 @@ def budgets(routed, report, device, a, lpf):
     def routed_figure(what, low, high):
         figures.append((what, low, high))
 
-    pad33 = device.path_delay("PIO:IOTYPE=LVCMOS33", "PAD", "PADDI")
-    out33 = device.path_delay("PIO:IOTYPE=LVCMOS33", "PADDO", "PAD")
-    tri33 = device.path_delay("PIO:IOTYPE=LVCMOS33", "PADDT", "PAD")
-    pad25 = device.path_delay("PIO:IOTYPE=LVCMOS25", "PAD", "PADDI")
-    out25 = device.path_delay("PIO:IOTYPE=LVCMOS25", "PADDO", "PAD")
-    tri25 = device.path_delay("PIO:IOTYPE=LVCMOS25", "PADDT", "PAD")
     oreg = device.path_delay("IOLOGIC:MODE=OREG", "CLK", "IOLDO")
     tsreg = device.path_delay("IOLOGIC:MODE=TSREG", "CLK", "IOLTO")
     oddr = device.path_delay("IOLOGIC:MODE=ODDRX1F", "CLK", "IOLDO")
@@ -313,6 +311,29 @@ def budgets(routed, report, device, a, lpf):
         if symbol not in a:
             raise BudgetError(f"the specification gives no assumed figure {symbol}")
         return a[symbol]
+
+    def buffer(what, pins, source, sink):
+        """Pad buffer delay over a group of pins, each with its own standard, drive and slew."""
+        low, high, settings = None, None, set()
+        for pin in pins:
+            attributes = routed.cells[routed.pad(pin)]["attributes"]
+            standard = attributes.get("IO_TYPE")
+            if standard is None:
+                raise BudgetError(f"{pin}: the routed design gives no I/O standard")
+            delay = device.path_delay(f"PIO:IOTYPE={standard}", source, sink)
+            if sink == "PAD":
+                setting = (attributes.get("DRIVE"), attributes.get("SLEWRATE", "SLOW"))
+                drive = f"{setting[0]} mA" if setting[0] else "drive not set"
+                settings.add(f"{standard} {drive} {setting[1].lower()}")
+                if setting != TIMED_SETTING:
+                    spread = need("t_buffer_setting")
+                    delay = (delay[0] + spread[0], delay[1] + spread[1])
+            else:
+                settings.add(standard)
+            low = delay[0] if low is None else min(low, delay[0])
+            high = delay[1] if high is None else max(high, delay[1])
+        routed_figure(f"{what} ({', '.join(sorted(settings))})", low, high)
+        return low, high
 
     # usb fifo chip
     usb = pll(routed, "usb_clkout")
@@ -331,18 +352,23 @@ def budgets(routed, report, device, a, lpf):
         bridge.add(io_clock(routed, pin, ["output"]))
     if len(bridge) != 1:
         raise BudgetError(f"the usb I/O registers sit on clocks {sorted(map(str, bridge))}")
+    usb_inputs = [f"usb_d[{i}]" for i in range(8)] + ["usb_rxf_n", "usb_txe_n"]
+    usb_outputs = [f"usb_d[{i}]" for i in range(8)] + ["usb_rd_n", "usb_wr_n", "usb_oe_n", "usb_siwu_n"]
+    clkout_pad = buffer("usb CLKOUT pad buffer", ["usb_clkout"], "PAD", "PADDI")
+    usb_in = buffer("usb input pad buffers", usb_inputs, "PAD", "PADDI")
+    usb_out = buffer("usb output pad buffers", usb_outputs, "PADDO", "PAD")
     board, valid = need("t_board"), need("t_chip_valid")
     setup, hold, residual = need("t_chip_setup"), need("t_chip_hold"), need("t_pll_residual")
-    clock = (board[0] + pad33[0] + residual[0] + phase, board[1] + pad33[1] + residual[1] + phase)
+    clock = (board[0] + clkout_pad[0] + residual[0] + phase, board[1] + clkout_pad[1] + residual[1] + phase)
     half = period / 2.0
     margin("USB", "D, RXF#, TXE# setup at the falling edge",
-           clock[0] + half - (valid[1] + board[1] + pad33[1] + ireg_setup))
+           clock[0] + half - (valid[1] + board[1] + usb_in[1] + ireg_setup))
     margin("USB", "D, RXF#, TXE# hold at the falling edge",
-           period + valid[0] + board[0] + pad33[0] - (clock[1] + half + ireg_hold))
+           period + valid[0] + board[0] + usb_in[0] - (clock[1] + half + ireg_hold))
     margin("USB", "RD#, WR#, OE#, SIWU#, D setup at the chip",
-           period - setup[1] - (clock[1] + oreg[1] + out33[1] + board[1]))
+           period - setup[1] - (clock[1] + oreg[1] + usb_out[1] + board[1]))
     margin("USB", "RD#, WR#, OE#, SIWU#, D hold at the chip",
-           clock[0] + oreg[0] + out33[0] + board[0] - hold[1])
+           clock[0] + oreg[0] + usb_out[0] + board[0] - hold[1])
     net = str(next(iter(bridge))).replace("$glbnet$", "")
     names = [n for n in (net, "$glbnet$" + net) if n in report.fmax]
     if not names:
@@ -366,18 +392,26 @@ def budgets(routed, report, device, a, lpf):
                [f"sdram_a[{i}]" for i in range(13)] + [f"sdram_ba[{i}]" for i in range(2)] + \
                [f"sdram_dqm[{i}]" for i in range(4)]:
         io_clock(routed, pin, ["output"])
+    dq = [f"sdram_dq[{i}]" for i in range(32)]
+    commands = ["sdram_cke", "sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n"] + \
+        [f"sdram_a[{i}]" for i in range(13)] + [f"sdram_ba[{i}]" for i in range(2)] + \
+        [f"sdram_dqm[{i}]" for i in range(4)]
+    clock_out = buffer("sdram clock pad buffer", ["sdram_clk"], "PADDO", "PAD")
+    data_out = buffer("sdram command and data pad buffers", commands + dq, "PADDO", "PAD")
+    data_enable = buffer("sdram data pad buffers, enable", dq, "PADDT", "PAD")
+    data_in = buffer("sdram data input pad buffers", dq, "PAD", "PADDI")
     skew, t_is, t_ih = need("t_sdram_skew"), need("t_sdram_is"), need("t_sdram_ih")
     t_ac, t_oh = need("t_sdram_ac"), need("t_sdram_oh")
     t = sdram_period
-    clock_early = shift + skew[0] + oddr[0] + out33[0]
-    clock_late = shift + skew[1] + oddr[1] + out33[1]
-    margin("SDRAM", "command and write data setup", clock_early - (oreg[1] + out33[1]) - t_is[1])
-    margin("SDRAM", "first write word setup behind the enable", clock_early - (tsreg[1] + tri33[1]) - t_is[1])
-    margin("SDRAM", "command and write data hold", t + oreg[0] + out33[0] - clock_late - t_ih[1])
+    clock_early = shift + skew[0] + oddr[0] + clock_out[0]
+    clock_late = shift + skew[1] + oddr[1] + clock_out[1]
+    margin("SDRAM", "command and write data setup", clock_early - (oreg[1] + data_out[1]) - t_is[1])
+    margin("SDRAM", "first write word setup behind the enable", clock_early - (tsreg[1] + data_enable[1]) - t_is[1])
+    margin("SDRAM", "command and write data hold", t + oreg[0] + data_out[0] - clock_late - t_ih[1])
     margin("SDRAM", "read data setup at the second mem_clk edge",
-           2 * t - ireg_setup - (clock_late + board[1] + t_ac[1] + board[1] + pad33[1]))
+           2 * t - ireg_setup - (clock_late + board[1] + t_ac[1] + board[1] + data_in[1]))
     margin("SDRAM", "read data hold at the second mem_clk edge",
-           clock_early + board[0] + t + t_oh[0] + board[0] + pad33[0] - (2 * t + ireg_hold))
+           clock_early + board[0] + t + t_oh[0] + board[0] + data_in[0] - (2 * t + ireg_hold))
 
     # rgmii receive
     network, step = need("t_pclk_network"), need("t_delay_step")
@@ -390,9 +424,12 @@ def budgets(routed, report, device, a, lpf):
         if len(taps) != 1:
             raise BudgetError(f"rgmii{port}: receive inputs have delays {sorted(taps)}")
         tap = taps.pop()
+        clock_pad = buffer(f"rgmii{port} RXC pad buffer", [f"rgmii{port}_rxc"], "PAD", "PADDI")
+        data_pad = buffer(f"rgmii{port} RXD, RX_CTL pad buffers",
+                          [f"rgmii{port}_rxd[{i}]" for i in range(4)] + [f"rgmii{port}_rx_ctl"], "PAD", "PADDI")
         routed_figure(f"rgmii{port} receive input delay (taps x step)", tap * step[0], tap * step[1])
-        early = pad25[0] + network[0] - pad25[1] - tap * step[1]
-        late = pad25[1] + network[1] - pad25[0] - tap * step[0]
+        early = clock_pad[0] + network[0] - data_pad[1] - tap * step[1]
+        late = clock_pad[1] + network[1] - data_pad[0] - tap * step[0]
         margin(f"RGMII {port}", "RXD, RX_CTL setup", early - (iddr_setup - setup_r[0]))
         margin(f"RGMII {port}", "RXD, RX_CTL hold", (hold_r[0] - iddr_hold) - late)
 
@@ -406,8 +443,13 @@ def budgets(routed, report, device, a, lpf):
     routed_figure("core flop to the mdio pad, data", *data)
     routed_figure("core flop to the mdio pad, enable", *enable)
     routed_figure("mdio pad to the first synchronizer stage", *sample)
-    mdc_pin = (mdc[0] + out25[0], mdc[1] + out25[1])
-    mdio_pin = (min(data[0] + out25[0], enable[0] + tri25[0]), max(data[1] + out25[1], enable[1] + tri25[1]))
+    mdc_out = buffer("mdc pad buffer", ["mdc"], "PADDO", "PAD")
+    mdio_out = buffer("mdio pad buffer", ["mdio"], "PADDO", "PAD")
+    mdio_enable = buffer("mdio pad buffer, enable", ["mdio"], "PADDT", "PAD")
+    mdio_in = buffer("mdio input pad buffer", ["mdio"], "PAD", "PADDI")
+    mdc_pin = (mdc[0] + mdc_out[0], mdc[1] + mdc_out[1])
+    mdio_pin = (min(data[0] + mdio_out[0], enable[0] + mdio_enable[0]),
+                max(data[1] + mdio_out[1], enable[1] + mdio_enable[1]))
     board_m, phy = need("t_board_mdio"), need("t_phy_out")
     clause = need("t_mdio_setup_hold")
     bit_half = 12 * 1000.0 / lpf_frequency(lpf, "core_clk")
@@ -415,9 +457,9 @@ def budgets(routed, report, device, a, lpf):
     margin("MDIO", "MDIO hold at the PHY", bit_half + mdio_pin[0] + board_m[0] - mdc_pin[1] - board_m[1] - clause[1])
     sample_at = 20 * 1000.0 / lpf_frequency(lpf, "core_clk")
     margin("MDIO", "read bit in the first stage before the sample",
-           sample_at - (mdc_pin[1] + board_m[1] + phy[1] + board_m[1] + pad25[1] + sample[1]))
+           sample_at - (mdc_pin[1] + board_m[1] + phy[1] + board_m[1] + mdio_in[1] + sample[1]))
     margin("MDIO", "read bit held past the sample",
-           2 * bit_half + mdc_pin[0] + board_m[0] + phy[0] + board_m[0] + pad25[0] + sample[0]
+           2 * bit_half + mdc_pin[0] + board_m[0] + phy[0] + board_m[0] + mdio_in[0] + sample[0]
            - sample_at - ff_hold)
     return figures, rows
 

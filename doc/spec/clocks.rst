@@ -596,6 +596,8 @@ t_pll_residual         USB PLL residual: reference route less the feedback   -0.
 t_pclk_network         PCLK pin buffer to an I/O register clock through the  1.6       2.6       the FPGA data sheet's primary clock delay from
                        primary clock network                                                     a PCLK pin (tCO less the I/O cell's own delay)
 t_delay_step           DELAYG delay per tap                                  0.025     0.025     the FPGA data sheet's input delay step
+t_buffer_setting       output pad buffer of a pin whose drive and slew are   -1.0      1.0       the FPGA data sheet's output delay adders for
+                       not 8 mA and slow, less the database's figure                             drive and slew
 t_rgmii_setup          RXD and RX_CTL valid before RXC at the FPGA pins      1.2       1.2       RGMII TsetupR with the PHY's internal delay
 t_rgmii_hold           RXD and RX_CTL valid after RXC at the FPGA pins       1.2       1.2       RGMII TholdR with the PHY's internal delay
 t_sdram_skew           mem_clk network less sdram_clk_shifted network at     -0.5      0.5       primary clock skew between two PLL outputs

@@ -76,6 +76,18 @@ def unreported_enable_net(design):
     design.paths[0]["path"][1]["delay"] = 231.0
 
 
+def drive_not_set(design):
+    design.cells["usb_wr_n$tr_io"]["attributes"].pop("DRIVE")
+
+
+def fast_sdram_clock(design):
+    design.cells["sdram_clk$tr_io"]["attributes"]["SLEWRATE"] = "FAST"
+
+
+def no_standard(design):
+    design.cells["sdram_a[3]$tr_io"]["attributes"].pop("IO_TYPE")
+
+
 def undetailed_report(design):
     design.report = lambda: {"fmax": design.fmax}
 
@@ -90,8 +102,9 @@ CASES = [
     (usb_phase_late, "| USB | RD#, WR#, OE#, SIWU#, D setup at the chip | -2.01 | FAIL |"),
     (slow_bridge, "| USB | input register to bridge logic in half a period | -0.76 | FAIL |"),
     (unrouted_mdio, "no routed net leaves mdio$tr_io.O"),
-    (unreported_enable_net, "| MDIO | MDIO setup at the PHY | -0.69 | FAIL |"),
+    (unreported_enable_net, "| MDIO | MDIO setup at the PHY | -2.69 | FAIL |"),
     (undetailed_report, "has no detailed net timings"),
+    (no_standard, "sdram_a[3]: the routed design gives no I/O standard"),
 ]
 
 
@@ -102,6 +115,17 @@ def test_broken_design_fails(tmp_path, fault, message):
     result = check(tmp_path, design)
     assert result.returncode == 1, result.stdout + result.stderr
     assert message in result.stdout, result.stdout
+
+
+@pytest.mark.parametrize("setting, row", [
+    (drive_not_set, "| USB | RD#, WR#, OE#, SIWU#, D setup at the chip | 0.32 | met |"),
+    (fast_sdram_clock, "| SDRAM | read data setup at the second mem_clk edge | 1.37 | met |"),
+])
+def test_buffer_setting_counts(tmp_path, setting, row):
+    design = Design()
+    setting(design)
+    result = check(tmp_path, design)
+    assert row in result.stdout, result.stdout
 
 
 def test_widened_assumption_fails(tmp_path):

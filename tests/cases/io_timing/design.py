@@ -4,6 +4,25 @@ cells, both PLLs with their clock buffers, and the fabric nets of MDC and
 MDIO. Each case of the test changes one item of it."""
 
 
+import re
+from pathlib import Path
+
+LPF = Path(__file__).resolve().parents[3] / "constraints" / "napier.lpf"
+
+
+def buffer_attributes():
+    """I/O standard, drive, slew and pull of every pin as the committed LPF sets them."""
+    attributes = {}
+    for line in LPF.read_text().splitlines():
+        match = re.fullmatch(r'IOBUF PORT "([^"]+)" (.*);', line)
+        if match:
+            attributes.setdefault(match.group(1), {}).update(w.split("=") for w in match.group(2).split())
+    return attributes
+
+
+BUFFERS = buffer_attributes()
+
+
 class Design:
     def __init__(self):
         self.bit = 10
@@ -40,6 +59,7 @@ class Design:
         inside = self.net(f"{signal}$in")
         self.cell(pad, "TRELLIS_IO", {"B": bit, "O": inside},
                   {"B": "inout", "O": "output", "I": "input", "T": "input"}, bel=f"X{x}/Y{y}/PIOA")
+        self.cells[pad]["attributes"].update(BUFFERS[signal])
         if io is not None:
             self.cell(f"{pad}$IOL", "IOLOGIC", {"CLK": clock}, {"CLK": "input"}, dict(io),
                       bel=f"X{x}/Y{y}/IOLOGICA")
@@ -92,6 +112,7 @@ class Design:
                       [f"sdram_dqm[{i}]" for i in range(4)]:
             self.pin(signal, {"OUTREG.OUTREGMODE": "FF"}, self.clock["mem_clk"])
         for port in range(4):
+            self.pin(f"rgmii{port}_rxc")
             for signal in [f"rgmii{port}_rxd[{i}]" for i in range(4)] + [f"rgmii{port}_rx_ctl"]:
                 self.pin(signal, {"MODE": "IDDRX1_ODDRX1", "DELAY.DEL_VALUE": format(81, "07b")},
                          self.clock[f"rx{port}"])
