@@ -193,40 +193,31 @@ power up to zero, which is an empty table. A read and a write to the same
 address in one cycle are not allowed, and the behavioural model stops the
 simulation on one.
 
-==========================================  =========  ======================  ===
-Memory                                      Unit       Organization            EBR
-==========================================  =========  ======================  ===
-receive bridge FIFOs                        MAC        512 x 144 per port      16
-transmit bridge FIFOs                       MAC        512 x 72 per port       8
-context ring                                lookup     512 x 144               4
-action table                                lookup     2,048 x 72              8
-tree nodes, one image on both ports         lookup     2,048 x 144             16
-flow table                                  lookup     3,072 x 144             24
-destination table                           lookup     6,144 x 72              24
-to-host queue and returned frames           dispatch   2,048 x 128             16
-frame store                                 dispatch   2,048 x 128             16
-domain state and hold entries               ingress,   4,096 domains, 1,024    14
-                                            dispatch   hold slots
-trace record FIFO                           trace      512 x 288               8
-update staging and host message FIFOs       host port  256 words and frames    8
-rule packet counters                        stats      2,048 x 36              4
-port and global counters                    stats      512 x 36                1
-==========================================  =========  ======================  ===
+The table below is counted in the image's synthesized netlist by
+tools/utilization.py (``make utilization``), whose block RAM cells keep the
+path of their memory in their names. It is generated and names its commit.
 
-The plan's total is 167 EBR of 208, 80% of the device. The requirements
-estimate 148. The difference comes from the receive FIFO width (derived under
-Rates), the domain state and the action table. The later byte counters add 4
-EBR.
+.. include:: spec/memories.rst
 
-The built image uses 181 EBR (third full-device run). The lookup unit keeps a
-second copy of the context ring (4 EBR) so that issue and merge each have a
+The image uses 183 of the device's 208 blocks (88%), against 148 in the
+requirements' estimate. The plan's own table summed to 167 while its text gave
+181, the count of the flat image of the third full-device run. The image keeps
+the core as a module for the equivalence runs, which keeps two blocks that
+flat synthesis drops (core hierarchy run record), hence 183. The lookup unit
+keeps a second copy of the context ring so that issue and merge each have a
 read port, because one port shared by both fell to 9.5 cycles a packet once a
-backlog formed. The reorder's tables take 22 EBR where the plan gave 14 with
-the tagger's sequence table, mostly the domain state of 4,096 words of 46 bits
-(12 EBR); the dispatch chapter gives the breakdown. The reorder's domain
-state, hold entries, links and timeout FIFO carry eight check bits each in
-those same blocks. Its free list of slots carries none, because one more bit
-would take a second block.
+backlog formed. Both copies together take 6 blocks, since synthesis drops the
+bits of the ring rows that no reader uses. The reorder's tables take 22 blocks
+where the plan gave 14 with the tagger's sequence table, mostly the domain
+state of 4,096 words of 46 bits (12 blocks), and the dispatch chapter gives the
+breakdown. The reorder's domain state, hold entries, links and timeout FIFO
+carry eight check bits each in those same blocks. Its free list of slots
+carries none, because one more bit would take a second block.
+
+The later change adds a rule byte counter memory of 2,048 words of 36 bits
+(4 blocks) beside the packet counters, and its egress descriptor queue is
+expected to grow by one block, which would bring the image to 188 of 208
+(90%). Neither is in the image counted here.
 
 Every table word is a (72,64) SECDED codeword. The hash probes correct a
 single error in a pipeline stage before the key compare. The walkers use the
