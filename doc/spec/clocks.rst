@@ -223,6 +223,74 @@ change. rx_clk_alive[p] falls after 64 core cycles (1.28 us) without one and
 rises again at the next change. A host reset of a receive domain stops the
 toggle for at most 18 core cycles, so it never reads as a lost clock.
 
+Clock and reset plan
+--------------------
+
+Every clock of the image, as clock_reset and rgmii_io build it. The PLL
+settings are the EHXPLLL parameters of clock_reset. Both PLLs are set with
+ICP_CURRENT 12, LPF_RESISTOR 8, MFG_ENABLE_FILTEROPAMP 1 and MFG_GMCREF_SEL 2,
+take their reference on the dedicated input pin of their PLL, feed back from
+CLKOP, and have no phase stepping, standby or reset input in use.
+
+=================  =========  ============================  ================================  =============  ====================
+Clock              Frequency  Source                        PLL settings                      Phase          Network
+=================  =========  ============================  ================================  =============  ====================
+osc_25m            25 MHz     oscillator, pin C25           upper right PLL reference         reference      none, PLL pin only
+osc_logic_clk      25 MHz     osc_25m through a DCCA        none                              as the pin     primary, RTL buffer
+tx_clk             125 MHz    upper right PLL CLKOP         CLKI_DIV 1, CLKFB_DIV 5, VCO      0              primary, one of the
+                                                            500 MHz, CLKOP_DIV 4, CPHASE 3                   eight
+core_clk           50 MHz     upper right PLL CLKOS         CLKOS_DIV 10, CPHASE 9            0              primary, one of the
+                                                                                                             eight
+mem_clk            100 MHz    upper right PLL CLKOS2        CLKOS2_DIV 5, CPHASE 4            0              primary, one of the
+                                                                                                             eight
+sdram_clk_shifted  100 MHz    upper right PLL CLKOS3        CLKOS3_DIV 5, CPHASE 7            6 ns after     primary, RTL buffer
+                                                                                              mem_clk
+usb_clkout         60 MHz     USB chip CLKOUT, pin W25      lower right PLL reference         reference      none, PLL pin only
+USB PLL feedback   60 MHz     lower right PLL CLKOP         CLKI_DIV 1, CLKFB_DIV 1, VCO      aligned with   primary, RTL buffer,
+                                                            600 MHz, CLKOP_DIV 10, CPHASE 9   usb_clkout     one of the eight
+usb_clk            60 MHz     lower right PLL CLKOS         CLKOS_DIV 10, CPHASE 9, FPHASE 6  1.25 ns after  primary, RTL buffer
+                                                                                              feedback
+rx_clk[0..3]       125 MHz    PHY RXC, pins N6, K4, H2, H3  none                              PHY's, RXC     primary, one of the
+                                                                                              delayed        eight
+=================  =========  ============================  ================================  =============  ====================
+
+nextpnr chooses the number of each primary network and writes it in its log
+(``routing clock net ... using global``). In the third routed run of the I/O
+timing record the RTL buffers took networks 7 to 10 and core_clk network 6.
+
+Every reset of the image, with its source and the synchronizer that releases
+it. Every reset is asserted asynchronously and released on the clock that it
+resets.
+
+=================  ====================================  ==============================  ===============================
+Reset              Asserted by                           Released through                Released
+=================  ====================================  ==============================  ===============================
+board reset        PLL out of lock, button_n low         tw_sync on osc_logic_clk, then  first, 2^16 oscillator cycles
+(board_ready)                                            a 2^16-cycle counter            after lock and button
+phy_reset_n        board reset                           board_ready itself              with board_ready
+rx_rst_n[p]        board reset, host request bit p       tw_sync on rx_clk[p]            2 receive cycles after
+                                                                                         board_ready, when RXC runs
+tx_rst_n           board reset, host request bit 4       tw_sync on tx_clk               2 tx_clk cycles after
+                                                                                         board_ready
+mem_rst_n          board reset, host request bit 6       tw_sync on mem_clk              2 mem_clk cycles after
+                                                                                         board_ready
+core_rst_n         board reset, host request bit 5       tw_sync on core_clk             2 core cycles after
+                                                                                         board_ready
+core_por_n         board reset                           tw_sync on core_clk             with core_rst_n at board reset
+core_config_rst_n  configuration only                    tw_sync on core_clk             with core_rst_n after the first
+                                                                                         board reset, never again
+usb_rst_n          board reset, host request bit 7, USB  tw_sync on usb_clk, after 16    2 usb_clk cycles after
+                   PLL out of lock                       feedback cycles of lock         board_ready and the USB lock
+=================  ====================================  ==============================  ===============================
+
+All domain resets start their release from the same rising edge of
+board_ready, so the transmit and receive domains leave reset first (16 ns),
+then memory (20 ns), USB (33 ns, or later while the USB PLL is still locking)
+and the core (40 ns). No domain waits for another, because every crossing
+stops and flushes while either side is in reset (Bridge FIFO flush). A host
+request (Domain resets) releases one domain alone, through the same
+synchronizer, after its stretch.
+
 Clock crossings
 ---------------
 
@@ -626,12 +694,37 @@ which is −0.847 to 0.985 with the IDDRX1F setup and hold of 0.353 and 0.215.
 The pad buffers of clock and data (LVCMOS25, 0.857 to 0.940) differ by up to
 0.083 either way. Without the delay s lies between 1.52 and 2.68, past the
 hold limit. The data is therefore delayed by about the middle of
-t_pclk_network, n = 81 taps (2.025 ns), the value of RX_DELAY_TAPS in
-rgmii_io, which gives s from −0.508 to 0.658. The capture holds for any
-t_pclk_network from 1.26 to 2.93, which contains the assumed 1.6 to 2.6 with
-0.34 of setup margin and 0.33 of hold margin. The delay covers the spread of
-the clock network delay but depends on the tap step, so n must be derived
-again from the data sheet's figures once they are at hand.
+t_pclk_network, n = 81 taps (2.025 ns), the value that configuration and a
+board reset load (MAC, Receive delay), which gives s from −0.508 to 0.658.
+The capture holds for any t_pclk_network from 1.26 to 2.93, which contains
+the assumed 1.6 to 2.6 with 0.34 of setup margin and 0.33 of hold margin.
+
+In general the capture holds while the data delay d = n t_delay_step lies
+between t_pclk_network − 0.902 and t_pclk_network + 0.764, a window 1.666 wide
+whose middle is 0.069 below t_pclk_network. The delay cell has taps 0 to 127.
+Its step of 25 ps is itself an assumption, and it varies with process, voltage
+and temperature. Taking a spread of 20 to 30 ps (assumption, no data sheet at
+hand), the fixed 81 taps cover less than the assumed clock network range:
+
+==========  ==============  ====================  ======================  ============
+Tap step    81 taps         t_pclk_network        Taps for the middle of  Taps 0 to
+                            covered by 81 taps    the window, at 1.6 and  127
+                                                  at 2.6
+==========  ==============  ====================  ======================  ============
+20 ps       1.620           0.86 to 2.52          77 and 127              0 to 2.54
+25 ps       2.025           1.26 to 2.93          61 and 101              0 to 3.18
+30 ps       2.430           1.67 to 3.33          51 and 84               0 to 3.81
+==========  ==============  ====================  ======================  ============
+
+Over the whole spread the 81 taps hold for t_pclk_network from 1.67 to 2.52
+only. The receive delay registers (0x001C to 0x001F) move each port's taps
+while the link is held (MAC, Receive delay), so the delay is found on the
+board by a sweep. For any t_pclk_network from 1.6 to 2.6 and any step from 20
+to 30 ps, the middle of the window lies between 51 and 127 taps, which is 81
+less 30 to 81 plus 46, inside the cell's range, and the window is at least 55
+taps wide (27 taps either side at 30 ps), so a sweep from 81 down to 51 and up
+to 127 finds the capture window of every port. A clock network delay beyond
+2.6 at the slowest step puts the middle of its window beyond 127 taps.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
