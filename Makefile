@@ -71,6 +71,7 @@ pnr:
 	$(PYTHON) tools/pnr_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 	$(PYTHON) tools/crossings.py $(BUILD)/pnr/seed1/nextpnr.log
 	$(PYTHON) tools/io_timing.py $(BUILD)/pnr/seed1/routed.json $(BUILD)/pnr/seed1/report.json
+	$(PYTHON) tools/placement_png.py $(BUILD)/pnr/seed1/routed.json $(BUILD)/pnr/seed1/placement.png
 
 $(PNR_SEEDS): pnr-seed%: synth
 	mkdir -p $(BUILD)/pnr/seed$*

@@ -286,15 +286,54 @@ Floorplan
 
 The PHYs sit at 2.5 V in banks 6 and 7 on the left edge of the device, and the
 SDRAM and the USB bridge at 3.3 V in banks 2 and 3 on the right
-(interface pins). The MACs, their I/O cells and their bridges therefore lie
+(interface, Pins). The MACs, their I/O cells and their bridges therefore lie
 along the left edge, the trace unit and the SDRAM controller along the right,
 and the core between them. nextpnr's static placer places every cell but the
 eight block RAMs of the transmit FIFOs, which constraints/placement.py
 locates in row 70 at columns 8 to 24, beside the ports, before placement.
 Left to the placer, one of those blocks was put across the device on four of
 twelve routed seeds, and the read enable path from that block missed tx_clk
-(runs/pnr-fourth.md, runs/pnr-fifth.md). The placement of the committed seed
-is drawn in runs/placement.png.
+(runs/pnr-fourth.md, runs/pnr-fifth.md).
+
+The placement of the committed seed of the release run is drawn in
+runs/placement.png by tools/placement_png.py, which ``make pnr`` runs on
+seed 1. Each pixel square is one tile, column 0 at the left edge and row 0 at
+the top, and takes the colour of the unit that owns most of its cells. White
+tiles hold no cell. The table is the legend, read back from the committed
+picture with ``tools/placement_png.py --legend runs/placement.png``. The
+columns and rows are those of the middle 90% of each colour's tiles, so a few
+stray cells do not stretch them.
+
+==========  ===========================================  =====  ==========  ==========
+Colour      Units                                        Tiles  Columns     Rows
+==========  ===========================================  =====  ==========  ==========
+red         RGMII MACs, bridges and I/O cells            849    9 to 42     35 to 75
+orange      ingress: arbiter, parser, tagger             580    39 to 68    29 to 55
+vermilion   tree walkers                                 964    70 to 114   28 to 53
+pink        lookup: ring, probes, tree nodes, merge,     1194   64 to 114   8 to 57
+            action table
+blue        dispatcher and reorder                       750    51 to 85    64 to 91
+dark blue   CPU path and packet buffer                   418    21 to 84    64 to 87
+sky blue    egress queues and frame store                189    20 to 50    70 to 91
+yellow      statistics                                   540    36 to 81    53 to 69
+teal        host port and update engine                  339    56 to 115   40 to 77
+violet      trace capture and readout                    157    76 to 116   62 to 81
+lilac       trace FIFO and SDRAM controller with its     297    85 to 126   54 to 78
+            pins
+green       USB FIFO bridge                              76     94 to 126   38 to 63
+grey        rest of the core (MDIO master, glue)         207    17 to 97    47 to 92
+dark grey   clocks, resets and the rest of the top       129    0 to 124    17 to 80
+            level
+==========  ===========================================  =====  ==========  ==========
+
+The ports take the left third of the device between rows 35 and 75, beside
+their pins, with the ingress unit to their right. The lookup unit fills the
+upper right quarter, with the tree walkers in the lower half of it. The
+dispatcher, reorder, CPU path and egress queues take the lower half from the
+ports to the middle. The trace unit, its FIFO and the SDRAM controller lie at
+the lower right beside banks 2 and 3, and the USB bridge at the right edge
+above them. The host port spans the middle to the right, between the USB
+bridge and the tables that it writes.
 
 Configuration
 -------------
