@@ -175,3 +175,46 @@ tools/io_timing.py on seed 1 of the third run.
 - nextpnr times the bridge's falling-edge input registers as rising-edge ones, and the
   120 MHz constraint on usb_clk covers them. The testbenches check the bridge's behaviour,
   not that placement.
+
+## Pin buffer settings
+
+The LPF set only the I/O standard (and a pull-up on MDIO and the button), so every output
+left nextpnr with its drive bits clear and the slow edge. In the configuration of seed 1 of
+the sixth run no PIO carries a DRIVE setting, and the Trellis tile database maps cleared
+drive bits to none of its values (4, 8, 12, 16 mA), so the drive of the placed outputs was
+not known. The database's buffer delays come from pins with only the I/O standard set
+(Project Trellis, timing fuzzer of the I/O cells), which is taken to be 8 mA and the slow
+edge (assumed).
+
+tools/pinplan.py now sets drive, slew and pull for every class of pin from
+constraints/io_settings.csv. A small design with the image's 129 ports, placed with the
+generated LPF, packed and decoded again, showed what the tools do with them:
+
+- nextpnr writes DRIVE for 3.3 V pins only and warns `Trellis limitation: DRIVE can only be
+  set on 3V3 IO pins` for a 2.5 V one, so the RGMII, MDC, MDIO and PHY reset outputs have no
+  drive setting;
+- `TERMINATION` stops nextpnr on a 3.3 V pin, `OFF` included (`TERMINATION is not supported
+  with Vcc = 3V3`);
+- nextpnr writes `PULLMODE=KEEPER`, `SLEWRATE=MED` and `DRIVE=6` into the configuration
+  without a word, and ecppack then stops (`EnumSettingBits::set_value: cannot set KEEPER`),
+  so pinplan checks every value against the tile database;
+- nextpnr turns the input hysteresis on for every input and bidirectional pin, and writes
+  nothing for an unused ball, which ecpunpack decodes as the cleared state (no buffer,
+  pull-down).
+
+tools/io_timing.py takes each pin's standard, drive and slew from the routed design. A pin
+at 8 mA with the slow edge gets the database figure, any other output the assumed spread
+t_buffer_setting (−1.0 to 1.0 ns) on top. On the test design of tests/flow, with the
+committed settings, the USB, SDRAM and RGMII margins are those of the third run, and the
+MDIO write setup and hold lose 2.0 ns each against more than 220 ns.
+
+| Interface | Pins | Before | After |
+|---|---|---|---|
+| USB, SDRAM | 3.3 V outputs | drive bits clear, slow | 8 mA, slow, as timed |
+| RGMII transmit | 2.5 V | drive bits clear, slow | drive bits clear, fast |
+| MDC, MDIO, PHY reset | 2.5 V | drive bits clear, slow | drive bits clear, slow, spread in the budget |
+
+`make pack` accepts the new LPF with no error and the same two warnings as before. No routed
+image of the new LPF exists yet, so its margins are not shown, and tools/io_timing.py fails
+the routed seed 1 of the sixth run at hand for its unrouted core_clk and mem_clk networks
+before it reaches a budget.
