@@ -179,8 +179,8 @@ tools/io_timing.py on seed 1 of the third run.
 ## Pin buffer settings
 
 The LPF set only the I/O standard (and a pull-up on MDIO and the button), so every output
-left nextpnr with its drive bits clear and the slow edge. In the configuration of seed 1 of
-the sixth run no PIO carries a DRIVE setting, and the Trellis tile database maps cleared
+left nextpnr with its drive bits clear and the slow edge. In the configuration of the routed seed 1
+at hand, an image from before the clock buffers of this record, no PIO carries a DRIVE setting, and the Trellis tile database maps cleared
 drive bits to none of its values (4, 8, 12, 16 mA), so the drive of the placed outputs was
 not known. The database's buffer delays come from pins with only the I/O standard set
 (Project Trellis, timing fuzzer of the I/O cells), which is taken to be 8 mA and the slow
@@ -216,5 +216,5 @@ MDIO write setup and hold lose 2.0 ns each against more than 220 ns.
 
 `make pack` accepts the new LPF with no error and the same two warnings as before. No routed
 image of the new LPF exists yet, so its margins are not shown, and tools/io_timing.py fails
-the routed seed 1 of the sixth run at hand for its unrouted core_clk and mem_clk networks
-before it reaches a budget.
+that older routed seed 1 for its unrouted core_clk and mem_clk networks before it reaches a
+budget.
