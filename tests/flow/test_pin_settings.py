@@ -4,7 +4,6 @@ import collections
 import csv
 import json
 import re
-import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -15,15 +14,14 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "tests" / "cases" / "pin_settings"))
 from shell import shell_verilog  # noqa: E402
 
-BUILD = ROOT / "build" / "pin_settings"
 IODB = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
 SETTINGS = ("DRIVE", "SLEWRATE", "PULLMODE")
 # what a cleared setting decodes to, so ecpunpack leaves it out
 CLEARED = {"SLEWRATE": "SLOW", "PULLMODE": "DOWN"}
 
 
-def run(*command, cwd=BUILD):
-    result = subprocess.run(list(command), cwd=cwd, capture_output=True, text=True, timeout=600)
+def run(folder, *command):
+    result = subprocess.run(list(command), cwd=folder, capture_output=True, text=True, timeout=600)
     assert result.returncode == 0, " ".join(command) + "\n" + result.stdout[-3000:] + result.stderr[-3000:]
     return result
 
@@ -88,19 +86,17 @@ def unused_balls(sites, package, banks_of_pins):
 
 
 @pytest.fixture(scope="module")
-def image():
-    if BUILD.exists():
-        shutil.rmtree(BUILD)
-    BUILD.mkdir(parents=True)
-    (BUILD / "shell.v").write_text(shell_verilog(ROOT / "constraints" / "pins.csv"))
+def image(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("pin_settings")
+    (folder / "shell.v").write_text(shell_verilog(ROOT / "constraints" / "pins.csv"))
     lpf = [line for line in (ROOT / "constraints" / "napier.lpf").read_text().splitlines()
            if not line.startswith("FREQUENCY")]
-    (BUILD / "shell.lpf").write_text("\n".join(lpf) + "\n")
-    run("yosys", "-q", "-p", "synth_ecp5 -top shell -json shell.json", "shell.v")
-    run("nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7", "--json", "shell.json",
+    (folder / "shell.lpf").write_text("\n".join(lpf) + "\n")
+    run(folder, "yosys", "-q", "-p", "synth_ecp5 -top shell -json shell.json", "shell.v")
+    run(folder, "nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7", "--json", "shell.json",
         "--lpf", "shell.lpf", "--textcfg", "shell.config", "--log", "nextpnr.log")
-    run("ecppack", "--compress", "--input", "shell.config", "--bit", "shell.bit")
-    run("ecpunpack", "shell.bit", "unpacked.config")
+    run(folder, "ecppack", "--compress", "--input", "shell.config", "--bit", "shell.bit")
+    run(folder, "ecpunpack", "shell.bit", "unpacked.config")
     database = json.loads(IODB.read_text())
     metadata = {(m["row"], m["col"], m["pio"]): m for m in database["pio_metadata"]}
     package = {}
@@ -108,9 +104,9 @@ def image():
         meta = metadata.get((location["row"], location["col"], location["pio"]))
         if meta is not None:
             package[pin] = dict(location, bank=meta["bank"])
-    return {"log": (BUILD / "nextpnr.log").read_text(),
-            "configured": (BUILD / "shell.config").read_text(),
-            "unpacked": (BUILD / "unpacked.config").read_text(),
+    return {"log": (folder / "nextpnr.log").read_text(),
+            "configured": (folder / "shell.config").read_text(),
+            "unpacked": (folder / "unpacked.config").read_text(),
             "package": package}
 
 
