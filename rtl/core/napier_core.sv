@@ -289,7 +289,7 @@ module napier_core
   );
 
   // host port
-  logic        cnt_rd_req, cnt_rd_valid;
+  logic        cnt_rd_req, cnt_rd_valid, stats_clear;
   logic [15:0] cnt_rd_addr;
   logic [35:0] cnt_rd_data;
   logic        msg_discarded, commit_applied, commit_refused, txn_discarded, wb_applied;
@@ -316,7 +316,7 @@ module napier_core
     .usb_in_reset,
     .link_up(rx_link_up), .clk_alive(rx_clk_alive), .pll_lock(pll_locked),
     .domain_in_reset, .gen,
-    .domain_reset_req, .timeout, .domain_hold_limit, .total_hold_limit, .egress_cap,
+    .domain_reset_req, .stats_clear, .timeout, .domain_hold_limit, .total_hold_limit, .egress_cap,
     .trace_control, .trace_rule, .trace_post, .trace_ring, .trace_status,
     .trace_index(trace_write_index),
     .mdio_command_valid, .mdio_command, .mdio_busy, .mdio_no_response, .mdio_read_data,
@@ -467,6 +467,7 @@ module napier_core
     .clk, .rst_n,
     .ev_valid, .ev_amount,
     .rule_valid(disp_valid && disp_ready && !disp_error), .rule_index(disp_rule),
+    .rule_length(disp_ctx.length), .clear(stats_clear),
     .rd_req(cnt_rd_req), .rd_addr(cnt_rd_addr), .rd_valid(cnt_rd_valid), .rd_data(cnt_rd_data),
     .ready(stats_ready)
   );

@@ -24,6 +24,7 @@ module host_port
 
   // control registers
   output logic [7:0]    domain_reset_req,
+  output logic          stats_clear,
   output logic [19:0]   timeout,
   output logic [7:0]    domain_hold_limit,
   output logic [7:0]    total_hold_limit,
@@ -119,6 +120,9 @@ module host_port
                          REPLY_TABLE = 8'h94, REPLY_EVENT = 8'hC0, REPLY_SYNC = 8'h83;
 
   localparam logic [7:0] EVENT_DISCARDED = 8'd1;
+
+  // id register and bitstream usercode
+  localparam logic [31:0] IMAGE_ID = 32'h4E50_0101;
 
   // a longer length is read as a misaligned header and only its three bytes are dropped
   localparam logic [15:0] LONGEST_PAYLOAD = 16'd1531;
@@ -236,9 +240,11 @@ module host_port
   // register access
   wire reg_write = exec && built && msg_type == MSG_REG_WRITE;
   wire reg_read  = exec && built && msg_type == MSG_REG_READ;
-  wire is_counter = (f_addr16 >= 16'h0020 && f_addr16 <= 16'h0040) ||
+  wire is_counter = (f_addr16 >= 16'h0020 && f_addr16 <= 16'h0041) ||
                     (f_addr16 >= 16'h0100 && f_addr16 < 16'h0180) ||
-                    (f_addr16 >= 16'h1000 && f_addr16 < 16'h1800);
+                    (f_addr16 >= 16'h1000 && f_addr16 < 16'h1800) ||
+                    (f_addr16 >= 16'h2000 && f_addr16 < 16'h2800) ||
+                    f_addr16 == 16'h000F;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -253,11 +259,13 @@ module host_port
       trace_post        <= '0;
       trace_ring        <= 5'd20;
       domain_reset_req  <= '0;
+      stats_clear       <= 1'b0;
       soft_reset        <= 1'b0;
       mdio_command_valid <= 1'b0;
       mdio_command       <= '0;
     end else begin
       domain_reset_req <= '0;
+      stats_clear      <= 1'b0;
       soft_reset       <= 1'b0;
       mdio_command_valid <= 1'b0;
       if (inject_used) inject_control <= 1'b0;
@@ -266,6 +274,7 @@ module host_port
           16'h0003: begin
             domain_reset_req <= f_data32[7:0];
             soft_reset       <= f_data32[8];
+            stats_clear      <= f_data32[9];
           end
           16'h0004: timeout <= f_data32 > 32'd275_000 ? 20'd275_000 :
                                (f_data32 == 0 ? 20'd1 : f_data32[19:0]);
@@ -304,7 +313,7 @@ module host_port
       if (reg_read && !is_counter) begin
         reg_rvalid <= 1'b1;
         case (f_addr16)
-          16'h0000: reg_rdata <= 32'h4E50_0100;
+          16'h0000: reg_rdata <= IMAGE_ID;
           16'h0001: reg_rdata <= {15'd0, domain_in_reset, pll_lock, clk_alive, link_up};
           16'h0002: reg_rdata <= {24'd0, gen};
           16'h0004: reg_rdata <= {12'd0, timeout};
@@ -332,6 +341,7 @@ module host_port
         reg_rdata    <= cnt_rd_data[31:0];
         counter_high <= cnt_rd_data[35:32];
       end
+      if (stats_clear) counter_high <= '0;
     end
   end
 

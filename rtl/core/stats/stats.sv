@@ -16,6 +16,9 @@ module stats
 
   input  logic                        rule_valid,
   input  logic [RULE_W-1:0]           rule_index,
+  input  logic [LEN_W-1:0]            rule_length,
+
+  input  logic                        clear,
 
   input  logic                        rd_req,
   input  logic [15:0]                 rd_addr,
@@ -25,20 +28,35 @@ module stats
   output logic                        ready
 );
 
-  // after reset both memories are cleared by a sweep
-  logic        sweeping;
+  // after reset or a clear every memory is zeroed by a sweep
+  logic        sweeping, booting;
   logic [11:0] sweep;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweeping <= 1'b1;
+      booting  <= 1'b1;
+      sweep    <= '0;
+    end else if (clear) begin
+      sweeping <= 1'b1;
       sweep    <= '0;
     end else if (sweeping) begin
       sweep <= sweep + 1'b1;
-      if (sweep == 12'(RULES - 1)) sweeping <= 1'b0;
+      if (sweep == 12'(RULES - 1)) begin
+        sweeping <= 1'b0;
+        booting  <= 1'b0;
+      end
     end
   end
-  assign ready = !sweeping;
+
+  // only the sweep after reset holds ingress back; during a clear's sweep
+  // every event is dropped instead, so the datapath never waits for it
+  assign ready = !booting;
+
+  // events and reads stop in the clear cycle too, so that nothing read or
+  // summed before the clear lands after it
+  logic halt;
+  assign halt = clear || sweeping;
 
   // pending increments per source; a scan visits one source a cycle and
   // moves its sum into the counter memory, so a source waits at most
@@ -48,43 +66,47 @@ module stats
   logic [SOURCES-1:0][15:0] pending;
   logic [SW-1:0]            scan;
 
-  logic main_host, rule_host;
-  logic host_main_addr;
-  logic [8:0]  host_main_index;
+  // host read decode
+  logic        main_host, rule_host, other_host;
+  logic        decode_main;
+  logic [8:0]  decode_index;
 
   always_comb begin
-    host_main_addr  = 1'b0;
-    host_main_index = '0;
-    if (rd_addr >= 16'h0020 && rd_addr <= 16'h0040) begin
-      host_main_addr  = 1'b1;
-      host_main_index = 9'(rd_addr - 16'h0020);
+    decode_main  = 1'b0;
+    decode_index = '0;
+    if (rd_addr >= 16'h0020 && rd_addr <= 16'h0041) begin
+      decode_main  = 1'b1;
+      decode_index = 9'(rd_addr - 16'h0020);
     end else if (rd_addr >= 16'h0100 && rd_addr < 16'h0180) begin
-      host_main_addr  = 1'b1;
-      host_main_index = 9'(rd_addr - 16'h0100 + 16'd64);
+      decode_main  = 1'b1;
+      decode_index = 9'(rd_addr - 16'h0100 + 16'd64);
     end
   end
 
   logic        read_pending;
-  logic [15:0] read_addr;
-  logic        read_main;
+  logic        read_main, read_packets, read_bytes, read_pair;
   logic [8:0]  read_main_index;
-  logic        read_rule;
-
-  assign read_rule = read_addr >= 16'h1000 && read_addr < 16'h1800;
+  logic [10:0] read_rule_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending    <= 1'b0;
-      read_addr       <= '0;
       read_main       <= 1'b0;
+      read_packets    <= 1'b0;
+      read_bytes      <= 1'b0;
+      read_pair       <= 1'b0;
       read_main_index <= '0;
+      read_rule_index <= '0;
     end else begin
       if (rd_req) begin
         read_pending    <= 1'b1;
-        read_addr       <= rd_addr;
-        read_main       <= host_main_addr;
-        read_main_index <= host_main_index;
-      end else if (main_host || rule_host || (read_pending && !read_main && !read_rule)) begin
+        read_main       <= decode_main;
+        read_packets    <= rd_addr[15:11] == 5'b00010;
+        read_bytes      <= rd_addr[15:11] == 5'b00100;
+        read_pair       <= rd_addr == 16'h000F;
+        read_main_index <= decode_index;
+        read_rule_index <= rd_addr[10:0];
+      end else if (main_host || rule_host || other_host) begin
         read_pending <= 1'b0;
       end
     end
@@ -105,11 +127,11 @@ module stats
   logic [15:0] f_amount;
 
   // a host read takes the cycle unless its counter is being written
-  assign main_host = read_pending && read_main && !sweeping &&
+  assign main_host = read_pending && read_main && !halt &&
                      !(f_valid && f_index == read_main_index);
 
   logic flush_go;
-  assign flush_go = !sweeping && !main_host;
+  assign flush_go = !halt && !main_host;
 
   assign m_re    = flush_go || main_host;
   assign m_raddr = main_host ? read_main_index : INDEX[scan];
@@ -127,6 +149,7 @@ module stats
         if (flush_go && scan == SW'(i)) pending[i] <= add;
         else pending[i] <= pending[i] + add;
         if (!WIDE[i]) pending[i][15:7] <= '0;
+        if (halt) pending[i] <= '0;
       end
       f_valid  <= flush_go;
       f_index  <= INDEX[scan];
@@ -139,59 +162,85 @@ module stats
   assign m_waddr = sweeping ? sweep[8:0] : f_index;
   assign m_wdata = sweeping ? '0 : m_rdata + 36'(f_amount);
 
-  // rule memory: packet counters, one increment a packet
+  // rule memories: packet and byte counters at one address, read and
+  // written in the same cycles
   logic        r_we, r_re;
   logic [10:0] r_waddr, r_raddr;
-  logic [35:0] r_wdata, r_rdata;
+  logic [35:0] r_wdata, r_rdata, b_wdata, b_rdata;
 
   tw_ram_sdp #(.WIDTH(36), .DEPTH(RULES)) rule_ram (
     .clk, .we(r_we), .waddr(r_waddr), .wdata(r_wdata),
     .re(r_re), .raddr(r_raddr), .rdata(r_rdata)
   );
 
-  // back-to-back packets of one rule are merged before the read, and a
-  // counter written in this cycle is forwarded instead of read again
-  logic        q_valid;
-  logic [10:0] q_index;
-  logic [15:0] q_count;
-  logic        w_valid;
-  logic [10:0] w_index;
-  logic [15:0] w_count;
-  logic        w_forward;
-  logic [35:0] last_written;
+  tw_ram_sdp #(.WIDTH(36), .DEPTH(RULES)) byte_ram (
+    .clk, .we(r_we), .waddr(r_waddr), .wdata(b_wdata),
+    .re(r_re), .raddr(r_raddr), .rdata(b_rdata)
+  );
+
+  // Back-to-back packets of one rule are merged before the read, up to
+  // MERGE of them, and a counter written in this cycle is forwarded instead
+  // of read again. The cap bounds the sums; the core's merge unit issues a
+  // packet at most every seven cycles, so there a run is one packet long.
+  localparam int MERGE   = 16;
+  localparam int COUNT_W = $clog2(MERGE + 1);
+  localparam int BYTES_W = $clog2(MERGE * (2 ** LEN_W - 1) + 1);
+
+  logic               q_valid;
+  logic [10:0]        q_index;
+  logic [COUNT_W-1:0] q_count;
+  logic [BYTES_W-1:0] q_bytes;
+  logic               w_valid;
+  logic [10:0]        w_index;
+  logic [COUNT_W-1:0] w_count;
+  logic [BYTES_W-1:0] w_bytes;
+  logic               w_forward;
+  logic [35:0]        last_packets, last_bytes;
 
   wire q_same   = rule_valid && 11'(rule_index) == q_index;
-  wire q_go     = q_valid && !sweeping && !q_same;
+  wire q_full   = q_count == COUNT_W'(MERGE);
+  wire q_go     = q_valid && !halt && (!q_same || q_full);
   wire conflict = w_valid && w_index == q_index;
 
-  assign rule_host = read_pending && read_rule && !sweeping && !q_go &&
-                     !(w_valid && w_index == 11'(read_addr - 16'h1000));
+  assign rule_host = read_pending && (read_packets || read_bytes) && !halt && !q_go &&
+                     !(w_valid && w_index == read_rule_index);
 
   assign r_re    = (q_go && !conflict) || rule_host;
-  assign r_raddr = rule_host ? 11'(read_addr - 16'h1000) : q_index;
+  assign r_raddr = rule_host ? read_rule_index : q_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       q_valid      <= 1'b0;
       q_index      <= '0;
       q_count      <= '0;
+      q_bytes      <= '0;
       w_valid      <= 1'b0;
       w_index      <= '0;
       w_count      <= '0;
+      w_bytes      <= '0;
       w_forward    <= 1'b0;
-      last_written <= '0;
+      last_packets <= '0;
+      last_bytes   <= '0;
     end else begin
       w_valid   <= q_go;
       w_index   <= q_index;
       w_count   <= q_count;
+      w_bytes   <= q_bytes;
       w_forward <= conflict;
-      if (r_we) last_written <= r_wdata;
-      if (q_valid && q_same) begin
+      if (r_we) begin
+        last_packets <= r_wdata;
+        last_bytes   <= b_wdata;
+      end
+      if (halt) begin
+        q_valid <= 1'b0;
+      end else if (q_valid && q_same && !q_full) begin
         q_count <= q_count + 1'b1;
+        q_bytes <= q_bytes + BYTES_W'(rule_length);
       end else if (rule_valid) begin
         q_valid <= 1'b1;
         q_index <= 11'(rule_index);
-        q_count <= 16'd1;
+        q_count <= COUNT_W'(1);
+        q_bytes <= BYTES_W'(rule_length);
       end else if (q_go) begin
         q_valid <= 1'b0;
       end
@@ -200,23 +249,39 @@ module stats
 
   assign r_we    = sweeping || w_valid;
   assign r_waddr = sweeping ? sweep[10:0] : w_index;
-  assign r_wdata = sweeping ? '0 : (w_forward ? last_written : r_rdata) + 36'(w_count);
+  assign r_wdata = sweeping ? '0 : (w_forward ? last_packets : r_rdata) + 36'(w_count);
+  assign b_wdata = sweeping ? '0 : (w_forward ? last_bytes : b_rdata) + 36'(w_bytes);
+
+  // pair and unused addresses need no memory cycle
+  assign other_host = read_pending && !read_main && !read_packets && !read_bytes && !halt;
 
   // read data is returned the cycle after the host's read
-  logic main_host_d, rule_host_d, miss_d;
+  logic        main_host_d, packets_d, bytes_d, pair_d, miss_d;
+  logic [35:0] pair;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       main_host_d <= 1'b0;
-      rule_host_d <= 1'b0;
+      packets_d   <= 1'b0;
+      bytes_d     <= 1'b0;
+      pair_d      <= 1'b0;
       miss_d      <= 1'b0;
+      pair        <= '0;
     end else begin
       main_host_d <= main_host;
-      rule_host_d <= rule_host;
-      miss_d      <= read_pending && !read_main && !read_rule && !rd_req;
+      packets_d   <= rule_host && read_packets;
+      bytes_d     <= rule_host && read_bytes;
+      pair_d      <= other_host && read_pair;
+      miss_d      <= other_host && !read_pair;
+      if (halt) pair <= '0;
+      else if (packets_d) pair <= b_rdata;
     end
   end
 
-  assign rd_valid = main_host_d || rule_host_d || miss_d;
-  assign rd_data  = main_host_d ? m_rdata : rule_host_d ? r_rdata : '0;
+  assign rd_valid = main_host_d || packets_d || bytes_d || pair_d || miss_d;
+  assign rd_data  = main_host_d ? m_rdata :
+                    packets_d   ? r_rdata :
+                    bytes_d     ? b_rdata :
+                    pair_d      ? pair    : '0;
 
 endmodule

@@ -2,7 +2,8 @@
 # usage: run.sh [--build | --no-build] [seed] [plusargs]
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/unitbench/stats
+build=${STATS_BUILD:-$root/build/unitbench/stats}
+stats=${STATS_SV:-rtl/core/stats/stats.sv}
 mode=all
 case "$1" in
   --build) mode=build; shift ;;
@@ -18,7 +19,7 @@ if [ $mode != run ]; then
 
   verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module stats_tb \
     -Mdir "$build/obj" -o stats_tb \
-    rtl/core/np_pkg.sv rtl/tech/behav/tw_ram_sdp.sv rtl/core/stats/stats.sv \
+    rtl/core/np_pkg.sv rtl/tech/behav/tw_ram_sdp.sv "$stats" \
     tests/unit/stats/stats_tb.sv > "$build/verilate.log" 2>&1 \
     || { tail -30 "$build/verilate.log"; exit 1; }
 fi
