@@ -435,7 +435,7 @@ class Slice:
     # registers
     def read_register(self, address: int) -> int:
         if address == 0x0000:
-            return 0x4E500100
+            return 0x4E500101
         if address == 0x0001:
             return sum(int(up) << port for port, up in enumerate(self.order.link)) | 0xF0 | 1 << 8
         if address == 0x0002:

@@ -227,7 +227,7 @@ class Bench:
     def start(self):
         self.sim.run(150 * US)
         identity = self.host.read_register(0x0000)
-        if identity != 0x4E500100:
+        if identity != 0x4E500101:
             raise AssertionError(f"id register reads 0x{identity:08X}")
 
     def drift(self, ppms, osc=0.0, usb=0.0, ramp=7000 * US):

@@ -19,6 +19,7 @@ module host_tb;
   logic [7:0]  domain_in_reset = 8'h00;
   logic [7:0]  gen = '0;
   logic [7:0]  domain_reset_req;
+  logic        stats_clear;
   logic [19:0] timeout;
   logic [7:0]  domain_hold_limit, total_hold_limit, egress_cap, trace_control;
   logic [11:0] trace_rule;
@@ -175,6 +176,7 @@ module host_tb;
 
   // domain reset pulses seen
   logic [7:0]  reset_pulses [$];
+  int          clear_pulses = 0;
 
   function automatic logic [71:0] stored(int table_, int addr);
     if (table_ == 0) return 72'h3;
@@ -287,6 +289,7 @@ module host_tb;
     if (txn_discarded) n_txn_discarded++;
     if (wb_applied) n_wb_applied++;
     if (domain_reset_req != 0) reset_pulses.push_back(domain_reset_req);
+    if (stats_clear) clear_pulses++;
 
     if (cnt_rd_req) begin
       if (cnt_delay >= 0) fail("a second counter read gen_before the first was answered");
@@ -646,7 +649,7 @@ module host_tb;
     if (m.kind != 8'hC0 || m.payload.size() != 5)
       fail($sformatf("%s: reply 0x%02h of %0d bytes, expected an event", what, m.kind,
                      m.payload.size()));
-    check_reg(16'h0000, 32'h4E50_0100, {what, ", then id"});
+    check_reg(16'h0000, 32'h4E50_0101, {what, ", then id"});
     if (n_discarded != discarded + 1)
       fail($sformatf("%s: %0d messages counted as discarded, expected 1", what,
                      n_discarded - discarded));
@@ -678,7 +681,7 @@ module host_tb;
     quiet(10);
     if (cpu_requests != requests + 2 || cpu_discards != 1 || cpu_tag_seen != tag)
       fail("CPU discard not passed on");
-    check_reg(16'h0000, 32'h4E50_0100, "after the CPU messages");
+    check_reg(16'h0000, 32'h4E50_0101, "after the CPU messages");
 
     // a cpu frame message offered while a read waits for its reply
     send(8'h02, '{8'h00, 8'h00, 8'h5A});
@@ -721,7 +724,7 @@ module host_tb;
     message_t m;
     receive(m, what);
     if (m.kind != 8'h81 || m.payload.size() != 5 || m.payload[0] != tag ||
-        le32(m.payload, 1) != 32'h4E50_0100)
+        le32(m.payload, 1) != 32'h4E50_0101)
       fail($sformatf("%s: reply 0x%02h of %0d bytes", what, m.kind, m.payload.size()));
   endtask
 
@@ -808,7 +811,7 @@ module host_tb;
     tag = 32'hC0DE_0001;
     send_sync(tag);
     expect_sync(tag, "sync");
-    check_reg(16'h0000, 32'h4E50_0100, "id after a sync");
+    check_reg(16'h0000, 32'h4E50_0101, "id after a sync");
 
     // a cpu frame message in progress is completed before the run, and the
     // next one waits for the sync reply
@@ -874,7 +877,7 @@ module host_tb;
       end
       if (m.kind != 8'h83 || le32(m.payload, 0) != tag || m.idles != 32776)
         fail($sformatf("sync after a lost byte: reply 0x%02h, %0d idle bytes", m.kind, m.idles));
-      check_reg(16'h0000, 32'h4E50_0100, "id after a sync that restored alignment");
+      check_reg(16'h0000, 32'h4E50_0101, "id after a sync that restored alignment");
       check_reg(16'h0011, 32'h0000_0ABC, "trace rule untouched by the misaligned bytes");
     end
 
@@ -937,7 +940,7 @@ module host_tb;
     quiet(5);
 
     // reset values and read-only registers
-    check_reg(16'h0000, 32'h4E50_0100, "id");
+    check_reg(16'h0000, 32'h4E50_0101, "id");
     check_reg(16'h0001, {15'd0, domain_in_reset, pll_lock, clk_alive, link_up}, "status");
     domain_in_reset = 8'hA5; link_up = 4'hC; clk_alive = 4'h3; pll_lock = 1'b0;
     check_reg(16'h0001, {15'd0, 8'hA5, 1'b0, 4'h3, 4'hC}, "status");
@@ -952,8 +955,8 @@ module host_tb;
     check_reg(16'h0014, trace_index, "trace write index");
     check_reg(16'h0015, 32'd20, "trace ring size");
     begin
-      logic [15:0] unused [$] = '{16'h0003, 16'h000D, 16'h000F, 16'h0016, 16'h001F, 16'h0041,
-                                  16'h00FF, 16'h0800};
+      logic [15:0] unused [$] = '{16'h0003, 16'h000D, 16'h0016, 16'h001F, 16'h0042,
+                                  16'h00FF, 16'h0800, 16'h1800, 16'h2800};
       foreach (unused[i]) check_reg(unused[i], 32'd0, "unused or write-only address");
     end
     if (timeout != 20'd50_000 || domain_hold_limit != 8'd128 || total_hold_limit != 8'd192 ||
@@ -995,7 +998,7 @@ module host_tb;
     reg_write(16'h0015, 32'd21); check_reg(16'h0015, 32'd20, "trace ring size clamp");
     reg_write(16'h0015, 32'd9);  check_reg(16'h0015, 32'd9, "trace ring size");
     if (trace_ring != 5'd9) fail("trace ring size output");
-    reg_write(16'h0000, 32'h0); check_reg(16'h0000, 32'h4E50_0100, "id after a write");
+    reg_write(16'h0000, 32'h0); check_reg(16'h0000, 32'h4E50_0101, "id after a write");
     reg_write(16'h0002, 32'h55); check_reg(16'h0002, 32'd0, "generation after a write");
     reg_write(16'h000C, 32'hF); check_reg(16'h000C, 32'd0, "counter high after a write");
     reg_write(16'h0016, 32'h1234); check_reg(16'h0016, 32'd0, "unused address after a write");
@@ -1029,9 +1032,11 @@ module host_tb;
     // counter reads through the counter port, high bits latched
     for (int n = 0; n < 40; n++) begin
       logic [15:0] address;
-      case (n % 3)
-        0: address = 16'(16'h0020 + $urandom_range(32));
+      case (n % 5)
+        0: address = 16'(16'h0020 + $urandom_range(33));
         1: address = 16'(16'h0100 + 32 * $urandom_range(3) + $urandom_range(14));
+        2: address = 16'(16'h2000 + $urandom_range(2047));
+        3: address = 16'h000F;
         default: address = 16'(16'h1000 + $urandom_range(2047));
       endcase
       reg_read(address, data);
@@ -1041,6 +1046,17 @@ module host_tb;
         fail($sformatf("counter 0x%04h reads 0x%08h, port gave 0x%09h", address, data, cnt_value));
       check_reg(16'h000C, {28'd0, cnt_value[35:32]}, "counter high");
     end
+
+    // statistics clear: one pulse and no domain reset, counter high cleared
+    for (int n = 0; n < 10 && cnt_value[35:32] == 4'd0; n++) reg_read(16'h1234, data);
+    check_reg(16'h000C, {28'd0, cnt_value[35:32]}, "counter high before a statistics clear");
+    reset_pulses.delete();
+    clear_pulses = 0;
+    reg_write(16'h0003, 32'h0000_0200);
+    quiet(5);
+    if (clear_pulses != 1) fail($sformatf("statistics clear: %0d pulses", clear_pulses));
+    if (reset_pulses.size() != 0) fail("statistics clear pulsed a domain reset");
+    check_reg(16'h000C, 32'd0, "counter high after a statistics clear");
     $display("counter reads: %0d errors", errors);
 
     // discarded messages
@@ -1076,7 +1092,7 @@ module host_tb;
             fail($sformatf("trace read: record byte %0d is 0x%02h", i, m.payload[4 + i]));
             break;
           end
-      check_reg(16'h0000, 32'h4E50_0100, "id after a trace read");
+      check_reg(16'h0000, 32'h4E50_0101, "id after a trace read");
     end
     $display("discarded messages: %0d errors", errors);
 
@@ -1379,7 +1395,7 @@ module host_tb;
       fail("core reset case: not inside the write phase");
     do_reset(0);
     // a register read offered in the first cycle after the reset, during the rewrite
-    check_reg(16'h0000, 32'h4E50_0100, "id read in the first cycle after a core reset");
+    check_reg(16'h0000, 32'h4E50_0101, "id read in the first cycle after a core reset");
     wait_windows(first_window + 1);
     if (windows.size() != first_window + 1) fail("core reset in the write phase: not one window after it");
     else check_window(windows[first_window], body, "core reset in the write phase");
