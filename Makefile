@@ -67,15 +67,22 @@ $(PNR_SEEDS): pnr-seed%: synth
 # bitstream of the committed seed, for a master SPI boot from flash. It packs the routed
 # result as it stands and never starts place and route. The seed's stamp is an input, so a
 # configuration left behind by an earlier run is not packed after the latest run failed.
+# The USERCODE is the id register's value, read from the host port's IMAGE_ID constant.
 .PHONY: bitstream
 ECPPACK_OPTIONS := --compress --freq 38.8
+IMAGE_ID := $(shell sed -n "s/.*IMAGE_ID *= *32'h\([0-9A-Fa-f_]*\);.*/\1/p" rtl/core/host/host_port.sv | tr -d _)
 
 bitstream:
+	test -n "$(IMAGE_ID)" || { echo "bitstream: no IMAGE_ID constant in rtl/core/host/host_port.sv"; exit 1; }
 	mkdir -p $(BUILD)/bitstream
 	$(STAGE) bitstream --in $(BUILD)/pnr/seed1/napier.config $(BUILD)/stamps/pnr-seed1 \
 	  --out $(BUILD)/bitstream/napier.bit -- \
-	  ecppack $(ECPPACK_OPTIONS) --input $(BUILD)/pnr/seed1/napier.config --bit $(BUILD)/bitstream/napier.bit
-	ecpunpack $(BUILD)/bitstream/napier.bit /dev/null > $(BUILD)/bitstream/unpack.log 2>&1
+	  ecppack $(ECPPACK_OPTIONS) --usercode $$((0x$(IMAGE_ID))) \
+	    --input $(BUILD)/pnr/seed1/napier.config --bit $(BUILD)/bitstream/napier.bit
+	ecpunpack -v $(BUILD)/bitstream/napier.bit /dev/null > $(BUILD)/bitstream/unpack.log 2>&1
+	usercode=$$(sed -n 's/.*set USERCODE to \(0x[0-9a-fA-F]*\).*/\1/p' $(BUILD)/bitstream/unpack.log); \
+	  test -n "$$usercode" && test $$((usercode)) -eq $$((0x$(IMAGE_ID))) || \
+	  { echo "bitstream: USERCODE $${usercode:-missing}, id register 0x$(IMAGE_ID)"; exit 1; }
 
 model:
 	$(MAKE) -C formal model
