@@ -210,6 +210,7 @@ domain state and hold entries               ingress,   4,096 domains, 1,024    1
 trace record FIFO                           trace      512 x 288               8
 update staging and host message FIFOs       host port  256 words and frames    8
 rule packet counters                        stats      2,048 x 36              4
+rule byte counters                          stats      2,048 x 36              4
 port and global counters                    stats      512 x 36                1
 ==========================================  =========  ======================  ===
 
@@ -250,13 +251,29 @@ Each counter is incremented by a read-modify-write, and increments that
 arrive in one cycle for one counter memory are queued in the order they
 arrive. A host read of a counter is served in a cycle without a pending
 increment to that memory, so it returns the value before or after an
-increment, never a torn value, and no increment is lost. The addresses are
-in the interface document.
+increment, never a torn value, and no increment is lost outside a statistics
+reset. The addresses are in the interface document.
 
 Each rule has a packet counter and a byte counter of 36 bits, in two
 memories of 2,048 words that are read and written at the same address in
 the same cycles. A host read of a packet counter reads both, which gives the
-paired byte count of the interface document.
+paired byte count of the interface document. A direct read of a byte counter
+is served in the same way and latches no pair.
+
+A rule is counted when the dispatcher takes a packet without an engine
+error, with the frame length from the packet's context. The increment reads
+both memories in one cycle and writes them back in the next. Packets of one
+rule in consecutive cycles are merged into one increment of at most 16
+packets, so the merged byte sum takes 15 bits (16 x 2,047, the largest
+length field). When the merge cap splits a run, the next increment of that
+rule reads in the cycle of the previous write, so both written values are
+forwarded to it instead. The merge unit of the lookup issues a packet at most
+every seven cycles (a start, five steps and the decision), so in the core
+the merge never holds more than one packet. A host read of a rule counter
+takes a cycle in which no increment reads the rule memories.
+
+Both adds of the rule memories are 36 bits wide and run from the block RAM
+output to its write data in one cycle.
 
 =============================================  ==============  ===========
 Load on one rule                               Increment       Wrap
@@ -270,7 +287,29 @@ A 1,522-byte frame takes 1,542 byte times on the wire with its preamble and
 gap, so a port carries 81,064 of them a second. The host library keeps a
 64-bit total of every counter it reads and adds the difference to the last
 read modulo 2^36, so no count is lost while every counter is read at least
-once every 139 s.
+once every 139 s. A later read is reported, because a whole wrap may be
+missing from its total.
+
+Statistics reset
+~~~~~~~~~~~~~~~~
+
+A core reset and bit 9 of the domain reset register start the same sweep. For
+2,048 cycles every word of the two rule memories and of the port and global
+memory is written with zero, with no other access to them. An increment that
+reaches the statistics unit in the cycle of the clear or during the sweep is
+dropped, as are the increments the unit had summed or merged but not yet
+written. The first increment counted is one that reaches the unit in the
+cycle after the sweep. A host read waits for the end of the sweep. The clear
+also zeroes the counter high register and the paired byte count. A second
+clear during a sweep starts the sweep again.
+
+After a core reset the ingress unit reads no frame until the sweep has ended,
+which the tagger's longer sweep (4,096 cycles) covers anyway. After a
+statistics reset the datapath runs on. It takes nothing back from the
+statistics unit, and the increments of the sweep are dropped inside the unit,
+so the only effect of the clear on traffic is the count that the interface
+gives up. Each per-source sum is zeroed through the sweep, so it cannot
+overflow however long the sweep lasts.
 
 Trace
 -----
@@ -318,6 +357,8 @@ no multi-boot. Bitstreams are build products and are not committed.
 ================  ==========================================================
 ecppack option    Reason
 ================  ==========================================================
+``--usercode``    the id register's value (0x4E500101), so that the image
+                  can be identified over JTAG without configuring it
 ``--compress``    the bitstream shrinks to 55%, and the load time with it
 ``--freq 38.8``   the master clock reads the flash at 38.8 MHz instead of
                   the default 2.4 MHz
@@ -340,12 +381,17 @@ and writes every block RAM in use with zeros, so the tables start empty. The
 configuration text of the committed seed of the sixth full-device place and
 route holds 181 block RAM initializations, all zero.
 
+The Makefile reads the USERCODE from the IMAGE_ID constant of the host port,
+so the id register and the bitstream cannot disagree.
+
 ``make bitstream`` fails when seed 1's configuration or the stamp of its last
-successful run is missing, when ecppack fails, or when ecpunpack cannot decode
-the packed file, which checks the CRC of every frame. It never starts place
-and route. The figures below are from the configuration of seed 1 of the sixth
-full-device place and route (RTL of commit c6d2335), packed with ecppack
-1.4-12-ge821bcb. No device has been configured with it.
+successful run is missing, when the IMAGE_ID constant cannot be read, when
+ecppack fails, when ecpunpack cannot decode the packed file, which checks the
+CRC of every frame, or when the USERCODE that ecpunpack reports differs from
+the id register. It never starts place and route. The figures below are from
+the configuration of seed 1 of the sixth full-device place and route (RTL of
+commit c6d2335), packed with ecppack 1.4-12-ge821bcb before the USERCODE was
+set. No device has been configured with it.
 
 ==========================  ============  ==============  ================
 Options                     Size (bytes)  Frames decoded  Load at 38.8 MHz

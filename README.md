@@ -57,7 +57,7 @@ calls the same command.
 | `make sim-netlist` | the short top-level cases on the core's netlist from the image's synthesis, with the probed nets read from an RTL copy of the core |
 | `make sim-equiv` | every top-level case and long run replayed on the core RTL and on the core's netlist from the image's synthesis, compared cycle by cycle |
 | `make sim-fourstate` | the four-state reset run in Icarus on the core's netlist from the image, every core flip-flop starting unknown, and its planted X |
-| `make bitstream` | ecppack of the committed seed's routed configuration into build/bitstream/napier.bit, compressed, for a master SPI boot at 38.8 MHz, then decoded again with ecpunpack |
+| `make bitstream` | ecppack of the committed seed's routed configuration into build/bitstream/napier.bit, compressed, for a master SPI boot at 38.8 MHz, with the id register's value as USERCODE, then decoded again with ecpunpack and its USERCODE checked |
 | `make release` | every full-size target from a clean checkout and an empty build folder, side by side on `RELEASE_JOBS` cores (12), with one summary in build/release |
 
 Stages are redone when the content of their inputs changes. `build/` holds
