@@ -5,10 +5,12 @@ from fractions import Fraction
 
 sys.path.insert(0, __file__.rsplit('/', 1)[0])
 
-from npmodel import crc, ecc, tables as tb
+import zlib
+
+from npmodel import crc, ecc, remark, tables as tb
 from npmodel.engines import Result
 from npmodel.packet import ABSENT, PF_FRAG, PF_IPV4, PF_IPV6, PF_L4, PF_MALFORMED, PF_TCP, PF_VLAN, parse
-from npmodel.slice import Slice, unpack_tag
+from npmodel.slice import COUNTER_MASK, Slice, unpack_tag
 from npmodel.order import to_host_rows
 from npmodel.tables import ACTION, DEST, FLOW, TREE
 
@@ -409,9 +411,156 @@ def check_random_order(count: int = 3000) -> None:
     assert model.counter('timeouts') > 0 and model.counter('hold_overflow_drops') > 0
 
 
+# remark rewrite by hand
+
+def with_fcs(data: bytes) -> bytes:
+    return data + zlib.crc32(data).to_bytes(4, 'little')
+
+
+def header_sum(header: bytes) -> int:
+    return remark.ones_sum(*(header[i] << 8 | header[i + 1] for i in range(0, len(header), 2)))
+
+
+def good_ipv4(**options) -> bytes:
+    frame = bytearray(ipv4(0x0A000001, 0x0A000002, **options)[:-4])
+    h = 18 if options.get('vlan') is not None else 14
+    length = 4 * (frame[h] & 0xF)
+    frame[h + 10:h + 12] = (~header_sum(bytes(frame[h:h + length])) & 0xFFFF).to_bytes(2, 'big')
+    return with_fcs(bytes(frame))
+
+
+def check_remark_rewrite() -> None:
+    # the one's-complement update, worked example with a zero result
+    assert remark.checksum_update(0xDD2F, 0x5555, 0x3285) == 0x0000
+    assert remark.checksum_update(0xFFFF, 0x4500, 0x4500) == 0x0000
+    assert remark.checksum_update(0x0000, 0x4500, 0x4500) == 0x0000
+    assert remark.checksum_update(0x1234, 0x4500, 0x4500) == 0x1234
+
+    # ipv4, untagged and tagged with options: equal to a full recomputation, ECN kept
+    for options in ({'tos': 0x29}, {'vlan': 0x0123, 'ihl': 6, 'tos': 0xFE}):
+        frame = good_ipv4(**options)
+        flags = parse(frame, 0).flags
+        h = remark.ip_offset(flags)
+        wire = remark.remark_frame(frame, 0x2E, flags)
+        assert h == (18 if 'vlan' in options else 14)
+        assert wire[h + 1] == 0x2E << 2 | options['tos'] & 3
+        assert header_sum(wire[h:h + 4 * (wire[h] & 0xF)]) == 0xFFFF
+        assert wire[:h + 1] == frame[:h + 1] and wire[h + 12:-4] == frame[h + 12:-4]
+        assert wire[-4:] == zlib.crc32(wire[:-4]).to_bytes(4, 'little')
+
+    # checksum 0xFFFF is rewritten to 0x0000 even with the DSCP unchanged
+    frame = bytearray(ipv4(1, 2, tos=0x10)[:-4])
+    frame[24:26] = b'\xff\xff'
+    wire = remark.remark_frame(with_fcs(bytes(frame)), 0x04, parse(with_fcs(bytes(frame)), 0).flags)
+    assert wire[15] == 0x10 and wire[24:26] == b'\x00\x00'
+
+    # ipv6 tagged: version and flow label kept
+    frame = bytearray(ipv6(1, 2, traffic_class=0xB9)[:-4])
+    frame[15:17] = b'\x95\xa0'
+    frame = bytes(frame[:12]) + b'\x81\x00\x00\x07' + bytes(frame[12:])
+    frame = with_fcs(frame)
+    flags = parse(frame, 0).flags
+    wire = remark.remark_frame(frame, 0x15, flags)
+    assert flags >> PF_IPV6 & 1 and flags >> PF_VLAN & 1
+    assert frame[18:21].hex() == '6b95a0' and wire[18:21].hex() == '6555a0'
+    assert wire[-4:] == zlib.crc32(wire[:-4]).to_bytes(4, 'little')
+
+    # non-IP and malformed IPv4 leave unchanged
+    arp = with_fcs(mac() + b'\x08\x06' + bytes(46))
+    bad = ipv4(1, 2, ihl=4)
+    for frame in (arp, bad):
+        assert remark.rewrite_kind(parse(frame, 0).flags) is None
+        assert remark.remark_frame(frame, 0x3F) == frame
+
+    # a stored frame damaged after the receive check keeps its FCS error
+    frame = good_ipv4(tos=0x00)
+    flags = parse(frame, 0).flags
+    for offset, bit in ((15, 0), (24, 7), (40, 3), (len(frame) - 1, 5)):
+        stored = remark.damage(frame, offset, bit)
+        wire = remark.remark_frame(frame, 0x2E, flags, flip=(offset, bit))
+        syndrome = bytes(a ^ b for a, b in zip(wire[-4:], zlib.crc32(wire[:-4]).to_bytes(4, 'little')))
+        plain = bytes(a ^ b for a, b in zip(stored[-4:], zlib.crc32(stored[:-4]).to_bytes(4, 'little')))
+        assert syndrome == plain != bytes(4)
+
+    # a stored FCS that was wrong stays wrong by the same amount
+    frame = ipv4(1, 2)
+    wire = remark.remark_frame(frame, 0x2E)
+    assert (int.from_bytes(wire[-4:], 'little') ^ zlib.crc32(wire[:-4])
+            == int.from_bytes(frame[-4:], 'little') ^ zlib.crc32(frame[:-4]))
+
+    # returned frames leave as written
+    assert remark.egress_frame(frame, None, returned=True) == frame
+
+
+def remark_model() -> Slice:
+    """Tree root leaf: every packet on rule 7, remark to DSCP 46 on port 1; destination
+    10.0.0.9 on rule 20, bypass to port 2 at a higher priority."""
+    model = Slice(cycles_per_byte=None)
+    header = tb.node_words(child_base=1)
+    root = tb.node_words(leaf=True, match=True, rule=7)
+    writes = [(TREE, 0, header[0]), (TREE, 1, header[1]), (TREE, 8, root[0]), (TREE, 9, root[1]),
+              (DEST, tb.dest_rows(0x0A000009)[0], tb.dest_word(0x0A000009, rule=20)),
+              (ACTION, 7, tb.action_word(3, 1, 1, dscp=46)), (ACTION, 20, tb.action_word(0, 2, 9))]
+    model.begin(1)
+    for write in writes:
+        model.write(*write)
+    assert model.commit(1, len(writes)) == (0, 1)
+    return model
+
+
+def check_remark_slice() -> None:
+    model = remark_model()
+    frame = good_ipv4()
+    arp = with_fcs(mac() + b'\x08\x06' + bytes(60))
+    other = ipv4(0x0A000001, 0x0A000009)
+    a = model.ingress(frame, 0, 0)
+    b = model.ingress(arp, 0, 10)
+    c = model.ingress(other, 3, 20)
+    assert (a.path, a.decision.port, a.decision.remark, a.decision.dscp) == ('bypass', 1, True, 46)
+    assert (b.path, b.decision.remark, c.path, c.decision.remark) == ('bypass', True, 'bypass', False)
+    assert [r.frame for r in model.egress[1]] == [remark.remark_frame(frame, 46), arp]
+    assert [r.frame for r in model.egress[2]] == [other]
+    assert model.counter('remark_unchanged') == 1 and model.read_register(0x0041) == 1
+    assert model.counter('bypass') == 3 and model.trace[0]['path'] == 0
+
+    # byte counters and the paired read
+    assert model.rule_counter(7) == 2 and model.rule_byte_counter(7) == len(frame) + len(arp)
+    assert model.read_register(0x2000 + 20) == len(other)
+    model.rule_bytes[7] = (1 << 36) - 3
+    model.count_rule(7, 64)
+    assert model.rule_byte_counter(7) == 61 and model.rule_counter(7) == 3
+    model.rule_bytes[7] = 0x9_1234_5678
+    assert model.read_register(0x1007) == 3
+    model.rule_bytes[7] = 0
+    assert (model.read_register(0x000C), model.read_register(0x000F), model.read_register(0x000C)) \
+        == (0, 0x1234_5678, 9)
+    assert model.read_register(0x2007) == 0 and model.read_register(0x000F) == 0x1234_5678
+
+    # a CPU return on the remark path is never rewritten
+    model.begin(2)
+    model.write(ACTION, 20, tb.action_word(1, 0, 9))
+    model.commit(2, 1)
+    d = model.ingress(other, 3, 30)
+    assert d.path == 'cpu' and model.host_return(d.tag, 2, other, 40) == 'matched'
+    assert model.egress[2][-1].frame == other
+
+    # statistics reset: everything cleared, increments in the sweep lost
+    model.write_register(0x0003, 1 << 9, time=100)
+    assert model.read_register(0x000F) == 0 and model.read_register(0x000C) == 0
+    assert not any(model.counters.values()) and not any(model.rule_bytes) and not any(model.rule_counters)
+    assert not any(any(port) for port in model.port_counters)
+    model.ingress(frame, 0, 2147)
+    assert model.counter('packets_read') == 0 and model.rule_counter(7) == 0
+    model.ingress(frame, 0, 2148)
+    assert model.counter('packets_read') == 1 and model.rule_byte_counter(7) == len(frame)
+    model.reset_core(3000)
+    assert model.rule_byte_counter(7) == 0 and model.read_register(0x0000) == 0x4E500101
+    assert COUNTER_MASK == (1 << 36) - 1
+
+
 CHECKS = [check_ecc, check_crc, check_parse, check_lookup, check_ecc_injection, check_transactions, check_order,
           check_timeout_per_packet, check_egress_caps, check_cpu_queue,
-          check_random_order]
+          check_random_order, check_remark_rewrite, check_remark_slice]
 
 
 def main() -> int:

@@ -1,4 +1,4 @@
-from . import crc, ecc, engines, merge, order, packet, tables
+from . import crc, ecc, engines, merge, order, packet, remark, tables
 from .engines import Result, dest_probe, flow_probe, walk
 from .merge import Decision
 from .packet import Context, parse

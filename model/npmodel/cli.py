@@ -2,6 +2,7 @@ import argparse
 import json
 import sys
 
+from . import remark
 from .slice import Slice
 from .tables import Tables
 
@@ -44,6 +45,9 @@ def main(argv=None) -> int:
         packet = model.ingress(item['frame'], item['port'], item['time'])
         decision = packet.decision
         notes = ' error' if decision.error else ' no-match' if decision.no_match else ''
+        if decision.remark:
+            kind = remark.rewrite_kind(packet.ctx.flags)
+            notes += f' remark {kind} dscp {decision.dscp}' if kind else ' remark unchanged'
         port = f' port {decision.port}' if packet.path == 'bypass' else ''
         print(f'{packet.index} {packet.path}{port} rule {decision.rule} domain {packet.domain:#05x} '
               f'seq {packet.seq}{notes}')

@@ -9,7 +9,8 @@ ACT_CPU = 1
 ACT_DROP = 2
 ACT_REMARK = 3
 
-PATHS = {ACT_BYPASS: 'bypass', ACT_CPU: 'cpu', ACT_DROP: 'drop'}
+# a remark packet takes the bypass path and is told apart by Decision.remark
+PATHS = {ACT_BYPASS: 'bypass', ACT_CPU: 'cpu', ACT_DROP: 'drop', ACT_REMARK: 'bypass'}
 PATH_CODES = {'bypass': 0, 'cpu': 1, 'drop': 2}
 
 
@@ -24,6 +25,8 @@ class Decision:
     engines: tuple = (None, None, None)
     priority: int = 0
     source: str = ''
+    remark: bool = False
+    dscp: int = 0
 
 
 @dataclass
@@ -70,7 +73,7 @@ def merge(tables: Tables, ctx, tree: Result | None, flow: Result | None, dest: R
         data, status = ecc.decode(codeword)
         info.reads.append((result.rule, status, ecc.encode(data) if status == 'single' else codeword))
         fields = action_fields(data)
-        if status == 'double' or not fields['valid'] or fields['action'] == ACT_REMARK:
+        if status == 'double' or not fields['valid']:
             error = True
             continue
         candidates.append((name, result.rule, fields))
@@ -86,4 +89,6 @@ def merge(tables: Tables, ctx, tree: Result | None, flow: Result | None, dest: R
             name, rule, fields = candidate
     path = PATHS[fields['action']]
     port = fields['port'] if path == 'bypass' else 0
-    return Decision(path, port=port, rule=rule, engines=engines, priority=fields['priority'], source=name)
+    remark = fields['action'] == ACT_REMARK
+    return Decision(path, port=port, rule=rule, engines=engines, priority=fields['priority'], source=name,
+                    remark=remark, dscp=fields['dscp'] if remark else 0)

@@ -260,9 +260,11 @@ class Reorder:
             return 'drop', DROP_RULE, None
 
         if decision.path == 'bypass':
+            # a remark packet leaves rewritten
+            frame = getattr(packet, 'wire', b'') or packet.frame
             if not state.entries:
                 state.expected = (packet.seq + 1) & SEQ_MASK
-                reason = self._enqueue(Descriptor('direct', decision.port, packet.frame, size, ctx.domain,
+                reason = self._enqueue(Descriptor('direct', decision.port, frame, size, ctx.domain,
                                                   packet.seq, self.now, packet))
                 return ('bypass', 0, None) if not reason else ('drop', reason, None)
             fits = (self.free_slots and state.held_cells + size <= self.slice.domain_hold_limit
@@ -271,7 +273,7 @@ class Reorder:
                 self._token(state, packet.seq)
                 return 'drop', DROP_HOLD_OVERFLOW, None
             self._allocate(Entry(HELD, ctx.domain, packet.seq, size, 0, port=decision.port,
-                                 frame=packet.frame, packet=packet))
+                                 frame=frame, packet=packet))
             state.held_cells += size
             self.total_cells += size
             return 'bypass', 0, None
@@ -350,7 +352,7 @@ class Reorder:
 # operation kinds of the reorder pipeline, in the RTL's encoding
 OP_BYPASS, OP_CPU, OP_DROP, OP_RETURN, OP_DISCARD, OP_TIMEOUT, OP_RELEASE = range(7)
 CREATORS = (OP_RETURN, OP_DISCARD, OP_TIMEOUT, OP_RELEASE)
-PATH_OPS = {'bypass': OP_BYPASS, 'cpu': OP_CPU, 'drop': OP_DROP}
+PATH_OPS = {'bypass': OP_BYPASS, 'cpu': OP_CPU, 'drop': OP_DROP, 'remark': OP_BYPASS}
 DESC_DIRECT, DESC_HELD, DESC_RETURNED = range(3)
 DROP_TX_RESET = 7
 NOW_BITS = 21

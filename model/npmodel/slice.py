@@ -1,7 +1,7 @@
 from dataclasses import dataclass
 from fractions import Fraction
 
-from . import ecc, order
+from . import ecc, order, remark
 from .engines import LookupInfo, dest_probe, flow_probe, walk
 from .merge import PATH_CODES, ActionInfo, Decision, merge
 from .packet import Context, parse
@@ -12,6 +12,8 @@ RULES = 2048
 COUNTER_MASK = (1 << 36) - 1
 MAX_STAGED = 256
 CORE_HZ = 50_000_000
+IDENTITY = 0x4E500101
+SWEEP_CYCLES = 2048
 
 # commit status
 APPLIED = 0
@@ -31,7 +33,7 @@ GLOBAL_COUNTERS = {
     'ecc_double_walkers': 0x35, 'ecc_double_flow': 0x36, 'ecc_double_dest': 0x37,
     'ecc_double_action': 0x38, 'writebacks_applied': 0x39, 'writebacks_lost': 0x3A,
     'trace_lost': 0x3B, 'packets_read': 0x3C, 'tree_words_dropped': 0x3D, 'ecc_single_reorder': 0x3E,
-    'ecc_double_reorder': 0x3F, 'host_events_dropped': 0x40,
+    'ecc_double_reorder': 0x3F, 'host_events_dropped': 0x40, 'remark_unchanged': 0x41,
 }
 
 PORT_COUNTERS = ['rx_frames', 'rx_bytes', 'fcs_errors', 'runts', 'oversize', 'cut', 'rx_overflows',
@@ -59,6 +61,7 @@ class Packet:
     slot: int | None = None
     tag: int | None = None
     egress_drop: int = 0
+    wire: bytes = b''
 
     @property
     def domain(self) -> int:
@@ -124,6 +127,19 @@ def packet_record(packet: Packet, time) -> dict:
     }
 
 
+def dispatch_counts(ctx: Context, decision: Decision) -> list[tuple[str, int]]:
+    """The global counters that the dispatcher counts for one packet as it takes it; the rule
+    counters count decision.rule with the frame's length unless decision.error."""
+    counts = [('packets_read', 1)]
+    if decision.error:
+        counts.append(('engine_errors', 1))
+    elif decision.no_match:
+        counts.append(('no_match', 1))
+    if remark.unchanged(decision, ctx.flags):
+        counts.append(('remark_unchanged', 1))
+    return counts
+
+
 class Slice:
     """The slice at transaction level; times are in core cycles."""
 
@@ -158,6 +174,9 @@ class Slice:
         self.counters = {address: 0 for address in GLOBAL_COUNTERS.values()}
         self.port_counters = [[0] * len(PORT_COUNTERS) for _ in range(PORTS)]
         self.rule_counters = [0] * RULES
+        self.rule_bytes = [0] * RULES
+        self.paired_bytes = 0
+        self.sweep_end = None
         self.next_seq: dict[int, int] = {}
         self.issued = 0
         self.to_host: list[CpuFrame] = []
@@ -165,18 +184,51 @@ class Slice:
         self.order.now = time
 
     # counters
+    def counting(self) -> bool:
+        """False while a statistics reset sweeps the counters, whose increments are lost."""
+        return self.sweep_end is None or self.order.now >= self.sweep_end
+
     def count(self, name: str, amount: int = 1) -> None:
+        if not self.counting():
+            return
         address = GLOBAL_COUNTERS[name]
         self.counters[address] = (self.counters[address] + amount) & COUNTER_MASK
 
     def count_port(self, port: int, counter: int, amount: int = 1) -> None:
+        if not self.counting():
+            return
         self.port_counters[port][counter] = (self.port_counters[port][counter] + amount) & COUNTER_MASK
+
+    def count_rule(self, rule: int, length: int) -> None:
+        if not self.counting():
+            return
+        self.rule_counters[rule] = (self.rule_counters[rule] + 1) & COUNTER_MASK
+        self.rule_bytes[rule] = (self.rule_bytes[rule] + length) & COUNTER_MASK
 
     def counter(self, name: str) -> int:
         return self.counters[GLOBAL_COUNTERS[name]]
 
     def port_counter(self, port: int, name: str) -> int:
         return self.port_counters[port][PORT_COUNTERS.index(name)]
+
+    def rule_counter(self, rule: int) -> int:
+        return self.rule_counters[rule]
+
+    def rule_byte_counter(self, rule: int) -> int:
+        return self.rule_bytes[rule]
+
+    def clear_statistics(self, time=None) -> None:
+        """Statistics reset: every counter, the counter high register and the paired byte count
+        are cleared, and increments until the end of the sweep are lost."""
+        if time is not None:
+            self.order.run(time)
+        self.counters = {address: 0 for address in GLOBAL_COUNTERS.values()}
+        self.port_counters = [[0] * len(PORT_COUNTERS) for _ in range(PORTS)]
+        self.rule_counters = [0] * RULES
+        self.rule_bytes = [0] * RULES
+        self.counter_high = 0
+        self.paired_bytes = 0
+        self.sweep_end = self.order.now + SWEEP_CYCLES
 
     # lookups
     def classify(self, frame: bytes, port: int, walker: int):
@@ -234,15 +286,13 @@ class Slice:
         packet = Packet(index, time, port & 3, frame, walker, self.generation, ctx, decision, seq)
         self.packets.append(packet)
 
-        self.count('packets_read')
+        packet.wire = remark.egress_frame(frame, decision, ctx.flags)
+        for name, amount in dispatch_counts(ctx, decision):
+            self.count(name, amount)
         self.count_port(packet.port, 0)
         self.count_port(packet.port, 1, len(frame))
-        if decision.error:
-            self.count('engine_errors')
-        else:
-            self.rule_counters[decision.rule] = (self.rule_counters[decision.rule] + 1) & COUNTER_MASK
-            if decision.no_match:
-                self.count('no_match')
+        if not decision.error:
+            self.count_rule(decision.rule, len(frame))
 
         path, reason, slot = self.order.dispatch(packet, time)
         packet.path, packet.drop_reason, packet.slot = path, reason, slot
@@ -435,7 +485,7 @@ class Slice:
     # registers
     def read_register(self, address: int) -> int:
         if address == 0x0000:
-            return 0x4E500100
+            return IDENTITY
         if address == 0x0001:
             return sum(int(up) << port for port, up in enumerate(self.order.link)) | 0xF0 | 1 << 8
         if address == 0x0002:
@@ -454,9 +504,15 @@ class Slice:
             return self.inject_pattern[address - 0x0009]
         if address == 0x000C:
             return self.counter_high
-        value = self._counter_at(address)
+        if address == 0x000F:
+            value = self.paired_bytes
+        else:
+            value = self._counter_at(address)
         if value is None:
             return 0
+        # a rule packet counter read latches the byte counter of the same rule
+        if 0x1000 <= address < 0x1000 + RULES:
+            self.paired_bytes = self.rule_bytes[address - 0x1000]
         self.counter_high = value >> 32 & 0xF
         return value & 0xFFFFFFFF
 
@@ -468,11 +524,18 @@ class Slice:
             return self.port_counters[port][counter] if counter < len(PORT_COUNTERS) else None
         if 0x1000 <= address < 0x1000 + RULES:
             return self.rule_counters[address - 0x1000]
+        if 0x2000 <= address < 0x2000 + RULES:
+            return self.rule_bytes[address - 0x2000]
         return None
 
-    def write_register(self, address: int, value: int) -> None:
+    def write_register(self, address: int, value: int, time=None) -> None:
+        """A register write; of the domain reset register only bit 9 (statistics reset) is
+        modelled here, the domain resets by reset_core and reset_host."""
         value &= 0xFFFFFFFF
-        if address == 0x0004:
+        if address == 0x0003:
+            if value >> 9 & 1:
+                self.clear_statistics(time)
+        elif address == 0x0004:
             self.timeout = min(max(value, 1), 275_000)
         elif address == 0x0005:
             self.domain_hold_limit = min(value, 128)

@@ -526,11 +526,15 @@ def test_port_zero_unless_bypass():
     assert (decide(tables, tree=hit(1)).port, decide(tables, tree=hit(2)).port) == (0, 0)
 
 
-def test_reserved_action_is_error():
-    """Lookup unit, Merge: a valid result whose action word holds the reserved action 3 is an error."""
-    tables = action_tables(r4=action(3, priority=1), r5=action(BYPASS, priority=200))
+def test_remark_action_is_bypass():
+    """Interface, Action word: a remark takes the bypass path to its port with the word's DSCP,
+    and competes by priority like any other action."""
+    tables = action_tables(r4=action(3, port=2, priority=201, dscp=46), r5=action(BYPASS, priority=200))
     d = decide(tables, tree=hit(4), flow=hit(5))
-    assert (d.path, d.error, d.rule) == ("cpu", True, 0)
+    assert (d.path, d.port, d.error, d.rule, d.remark, d.dscp) == ("bypass", 2, False, 4, True, 46)
+    d = decide(action_tables(r4=action(3, priority=1, dscp=46), r5=action(BYPASS, priority=200)),
+               tree=hit(4), flow=hit(5))
+    assert (d.path, d.rule, d.remark, d.dscp) == ("bypass", 5, False, 0)
 
 
 def test_valid_rule_zero_is_error():
