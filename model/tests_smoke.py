@@ -11,7 +11,7 @@ from npmodel import crc, ecc, remark, tables as tb
 from npmodel.engines import Result
 from npmodel.packet import ABSENT, PF_FRAG, PF_IPV4, PF_IPV6, PF_L4, PF_MALFORMED, PF_TCP, PF_VLAN, parse
 from npmodel.slice import COUNTER_MASK, Slice, unpack_tag
-from npmodel.order import to_host_rows
+from npmodel.order import Arrival, CycleReorder, Message, to_host_rows
 from npmodel.tables import ACTION, DEST, FLOW, TREE
 
 rng = random.Random(7)
@@ -558,9 +558,26 @@ def check_remark_slice() -> None:
     assert COUNTER_MASK == (1 << 36) - 1
 
 
+def check_remark_cycle_reorder() -> None:
+    """A remark arrival is decided, held and released as a bypass arrival."""
+    def run(path):
+        model = CycleReorder(1000, 128, 192, 64, 0)
+        arrivals = [Arrival(10, 5, 0, 'cpu', 1, 0, 64, 0), Arrival(20, 5, 1, path, 1, 0, 64, 1),
+                    Arrival(30, 6, 0, path, 2, 0, 64, 2)]
+        model.run(arrivals[:1], [], [], [], 15)
+        slot, epoch = model.outcomes[0].slot, model.outcomes[0].epoch
+        model = CycleReorder(1000, 128, 192, 64, 0)
+        model.run(arrivals, [Message(100, False, slot, epoch, 5, 0, 0, 0, 3, 64, True, 9)], [], [], 200)
+        return (model.issues, [(o.cycle, o.path, o.reason) for o in model.outcomes],
+                [(e.cycle, e.port, e.kind, e.head) for e in model.enqueues], model.counts)
+    bypass, remarked = run('bypass'), run('remark')
+    assert remarked == bypass and bypass[3]['bypass'] == 2 and len(bypass[2]) == 3
+
+
 CHECKS = [check_ecc, check_crc, check_parse, check_lookup, check_ecc_injection, check_transactions, check_order,
           check_timeout_per_packet, check_egress_caps, check_cpu_queue,
-          check_random_order, check_remark_rewrite, check_remark_slice]
+          check_random_order, check_remark_rewrite, check_remark_slice,
+          check_remark_cycle_reorder]
 
 
 def main() -> int:

@@ -9,6 +9,7 @@ ETHERTYPE_VLAN = 0x8100
 KINDS = ("ipv4_tcp", "ipv4_udp", "ipv4_other", "ipv4_fragment", "ipv4_nonfirst",
          "ipv4_malformed", "ipv6_tcp", "ipv6_udp", "ipv6_other", "ipv6_malformed", "non_ip",
          "double_vlan")
+ACTIONS = ("bypass", "cpu", "drop")
 
 
 # frame builders
@@ -43,20 +44,87 @@ def udp(sport, dport, payload=b"") -> bytes:
 
 
 def ipv4(src, dst, proto, payload=b"", dscp=0, more_fragments=False, offset=0, ihl=5,
-         version=4, total_length=None, ttl=64) -> bytes:
-    options = bytes(max(0, 4 * ihl - 20))
+         version=4, total_length=None, ttl=64, ecn=0, options=None, ident=0x1234,
+         header_checksum=None) -> bytes:
+    """IPv4 header and payload. options (bytes, zero-padded to whole words) sets ihl; the
+    header checksum is computed unless header_checksum gives the field's value."""
+    if options is None:
+        options = bytes(max(0, 4 * ihl - 20))
+    else:
+        options = bytes(options) + bytes(-len(options) % 4)
+        ihl = 5 + len(options) // 4
     length = 4 * max(ihl, 5) + len(payload) if total_length is None else total_length
     flags = (0x2000 if more_fragments else 0) | offset
-    header = struct.pack("!BBHHHBBH4s4s", version << 4 | ihl & 0xF, dscp << 2, length & 0xFFFF,
-                         0x1234, flags, ttl, proto, 0, _v4(src), _v4(dst)) + options
-    header = header[:10] + struct.pack("!H", checksum(header)) + header[12:]
+    header = struct.pack("!BBHHHBBH4s4s", version << 4 | ihl & 0xF, dscp << 2 | ecn & 3,
+                         length & 0xFFFF, ident & 0xFFFF, flags, ttl, proto, 0, _v4(src),
+                         _v4(dst)) + options
+    value = checksum(header) if header_checksum is None else header_checksum & 0xFFFF
+    header = header[:10] + struct.pack("!H", value) + header[12:]
     return header + payload
 
 
-def ipv6(src, dst, next_header, payload=b"", dscp=0, version=6, hop_limit=64) -> bytes:
-    first = version << 28 | dscp << 22
+def ipv4_with_checksum(target, src, dst, proto, payload=b"", **fields) -> bytes:
+    """An IPv4 header whose correct checksum is target, reached through the identification
+    field. 0xFFFF is never a correct checksum of a header with a non-zero word."""
+    if target & 0xFFFF == 0xFFFF:
+        raise ValueError("no correct IPv4 header checksum is 0xFFFF")
+    fields.pop("ident", None)
+    fields.pop("header_checksum", None)
+    header = ipv4(src, dst, proto, payload, ident=0, header_checksum=0, **fields)
+    rest = ~checksum(header[:4 * (header[0] & 0xF)]) & 0xFFFF
+    ident = _ones_sum(~target & 0xFFFF, ~rest & 0xFFFF)
+    out = ipv4(src, dst, proto, payload, ident=ident, **fields)
+    assert out[10] << 8 | out[11] == target & 0xFFFF
+    return out
+
+
+def _ones_sum(*words) -> int:
+    total = sum(words)
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    return total
+
+
+def ipv6(src, dst, next_header, payload=b"", dscp=0, version=6, hop_limit=64, ecn=0,
+         flow_label=0) -> bytes:
+    first = version << 28 | dscp << 22 | (ecn & 3) << 20 | flow_label & 0xFFFFF
     return struct.pack("!IHBB16s16s", first, len(payload), next_header, hop_limit, _v6(src),
                        _v6(dst)) + payload
+
+
+def with_fcs(data: bytes) -> bytes:
+    """A frame given without its FCS, with its FCS appended."""
+    return bytes(data) + struct.pack("<I", zlib.crc32(bytes(data)))
+
+
+def flip_bit(frame: bytes, offset: int, bit: int) -> bytes:
+    """The frame with bit (0 the least significant) of byte offset inverted."""
+    out = bytearray(frame)
+    out[offset] ^= 1 << bit
+    return bytes(out)
+
+
+def ip_frame(version=4, src=None, dst=None, proto=17, sport=1024, dport=80, dscp=0, ecn=0,
+             vlan=None, options=None, header_checksum=None, correct_checksum=None,
+             flow_label=0, payload=b"", minimum=64) -> bytes:
+    """A UDP or TCP frame over IPv4 or IPv6 with the header fields that a remark touches:
+    DSCP and ECN, an 802.1Q tag (vlan, a TCI), IPv4 options, the IPv6 flow label, an IPv4
+    checksum field forced to header_checksum, or a correct one equal to correct_checksum."""
+    l4 = tcp(sport, dport, payload=payload) if proto == 6 else \
+        udp(sport, dport, payload) if proto == 17 else bytes(payload)
+    if version == 4:
+        src = src or "10.0.0.1"
+        dst = dst or "10.0.0.2"
+        fields = dict(dscp=dscp, ecn=ecn, options=options)
+        if correct_checksum is not None:
+            packet = ipv4_with_checksum(correct_checksum, src, dst, proto, l4, **fields)
+        else:
+            packet = ipv4(src, dst, proto, l4, header_checksum=header_checksum, **fields)
+        return ethernet(packet, 0x0800, vlan=vlan, minimum=minimum)
+    src = src or "2001:db8::1"
+    dst = dst or "2001:db8::2"
+    packet = ipv6(src, dst, proto, l4, dscp=dscp, ecn=ecn, flow_label=flow_label)
+    return ethernet(packet, 0x86DD, vlan=vlan, minimum=minimum)
 
 
 def _v4(address) -> bytes:
@@ -225,9 +293,11 @@ def _near(rng, low, high, top):
 
 # rule sets
 
-def random_ruleset(seed=0, flows=1000, dests=700, trees=150, ipv6=0.2, first=1) -> RuleSet:
+def random_ruleset(seed=0, flows=1000, dests=700, trees=150, ipv6=0.2, first=1,
+                   actions=ACTIONS) -> RuleSet:
     """Random rule set: exact 5-tuple flow rules, /32 destination rules and ACL-like tree
-    rules with prefixes and ranges over mixed slots, numbered from first upward."""
+    rules with prefixes and ranges over mixed slots, numbered from first upward, each with
+    an action drawn from actions."""
     rng = random.Random(seed)
     v4_pool = [ipaddress.ip_network(f"10.{rng.randrange(256)}.0.0/16") for _ in range(8)]
     v4_pool += [ipaddress.ip_network(f"192.168.{rng.randrange(256)}.0/24") for _ in range(8)]
@@ -248,8 +318,8 @@ def random_ruleset(seed=0, flows=1000, dests=700, trees=150, ipv6=0.2, first=1) 
             if key not in seen_flow:
                 seen_flow.add(key)
                 break
-        rules.append(Rule(number, rng.randrange(256), rng.choice(("bypass", "cpu", "drop")),
-                          rng.randrange(4), src=f"{key[0]}/32", dst=f"{key[1]}/32",
+        rules.append(Rule(number, rng.randrange(256), **_action(rng, actions),
+                          src=f"{key[0]}/32", dst=f"{key[1]}/32",
                           sport=key[2], dport=key[3], proto=key[4]))
         number += 1
     for _ in range(dests):
@@ -258,11 +328,11 @@ def random_ruleset(seed=0, flows=1000, dests=700, trees=150, ipv6=0.2, first=1) 
             if address not in seen_dest and int(address):
                 seen_dest.add(address)
                 break
-        rules.append(Rule(number, rng.randrange(256), rng.choice(("bypass", "cpu", "drop")),
-                          rng.randrange(4), dst=f"{address}/32"))
+        rules.append(Rule(number, rng.randrange(256), **_action(rng, actions),
+                          dst=f"{address}/32"))
         number += 1
     for _ in range(trees):
-        rules.append(_tree_rule(rng, number, v4_pool, v6_pool, ipv6))
+        rules.append(_tree_rule(rng, number, v4_pool, v6_pool, ipv6, actions))
         number += 1
     generator = Generator(seed, v4_pool, v6_pool)
     ruleset = RuleSet(rules)
@@ -270,7 +340,15 @@ def random_ruleset(seed=0, flows=1000, dests=700, trees=150, ipv6=0.2, first=1) 
     return ruleset
 
 
-def _tree_rule(rng, number, v4_pool, v6_pool, ipv6_share):
+def _action(rng, actions):
+    """The action, port and remark DSCP of one rule. Without remark the draws are those of
+    earlier versions, so a seed gives the same rule set."""
+    action = rng.choice(actions)
+    port = rng.randrange(4)
+    return dict(action=action, port=port, set_dscp=rng.getrandbits(6) if action == "remark" else None)
+
+
+def _tree_rule(rng, number, v4_pool, v6_pool, ipv6_share, actions=None):
     """An ACL-like rule of one of a few shapes, with one to three fields given."""
     version = 6 if rng.random() < ipv6_share else 4
     pool = v6_pool if version == 6 else v4_pool
@@ -314,8 +392,7 @@ def _tree_rule(rng, number, v4_pool, v6_pool, ipv6_share):
             fields.update(kind=f"ipv{version}", dscp=rng.choice((46, (32, 63))))
         else:
             fields.update(kind="ipv4", proto=6, tcp_flags=rng.choice((0x02, (0x10, 0x1F))))
-    rule = Rule(number, rng.randrange(256), rng.choice(("bypass", "cpu", "drop")),
-                rng.randrange(4), **fields)
+    rule = Rule(number, rng.randrange(256), **_action(rng, actions or ACTIONS), **fields)
     if rule.engine != "tree":
         rule.proto = (0, 255)
     return rule

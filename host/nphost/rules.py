@@ -12,7 +12,9 @@ ETHERTYPE_IPV4 = 0x0800
 ETHERTYPE_IPV6 = 0x86DD
 PROTO_TCP, PROTO_UDP = 6, 17
 
-ACTIONS = {"bypass": 0, "cpu": 1, "drop": 2}
+ACTIONS = {"bypass": 0, "cpu": 1, "drop": 2, "remark": 3}
+# actions that send the packet out of an egress port
+PORTED = ("bypass", "remark")
 ENGINES = ("flow", "tree", "dest")
 
 # match field: slot and largest value
@@ -87,6 +89,7 @@ class Rule:
     src: object = None
     dst: object = None
     kind: str | None = None
+    set_dscp: int | None = None
 
     def __post_init__(self):
         if not 1 <= self.number < RULES:
@@ -98,6 +101,11 @@ class Rule:
             raise RuleError(f"{where}: action {self.action!r} is not one of {', '.join(ACTIONS)}")
         if not 0 <= self.port <= 3:
             raise RuleError(f"{where}: port {self.port} outside 0..3")
+        if self.action == "remark":
+            if not isinstance(self.set_dscp, int) or not 0 <= self.set_dscp <= 0x3F:
+                raise RuleError(f"{where}: remark needs set_dscp 0..63, not {self.set_dscp!r}")
+        elif self.set_dscp is not None:
+            raise RuleError(f"{where}: set_dscp given with action {self.action}")
         try:
             for name, (_, top) in FIELDS.items():
                 setattr(self, name, _range(name, getattr(self, name), top))
@@ -170,12 +178,15 @@ class Rule:
         return int(self.dst.network_address)
 
     def action_word(self) -> int:
-        return self.action_code | self.port << 2 | self.priority << 4 | 1 << 18
+        dscp = self.set_dscp if self.action == "remark" else 0
+        return self.action_code | self.port << 2 | self.priority << 4 | dscp << 12 | 1 << 18
 
     def to_dict(self) -> dict:
         out = {"number": self.number, "priority": self.priority, "action": self.action}
-        if self.action == "bypass":
+        if self.action in PORTED:
             out["port"] = self.port
+        if self.action == "remark":
+            out["set_dscp"] = self.set_dscp
         for name in FIELDS:
             value = getattr(self, name)
             if value is not None:
@@ -268,7 +279,7 @@ class RuleSet:
                 raise RuleError(f"line {line_number}: expected key value pairs")
             item = {}
             for key, value in zip(words[::2], words[1::2]):
-                if key in ("number", "priority", "port"):
+                if key in ("number", "priority", "port", "set_dscp"):
                     value = int(value, 0)
                 item[key] = value
             try:
