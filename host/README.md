@@ -141,7 +141,10 @@ word pair is never split between transactions.
 ## Rules
 
 A `Rule` has a `number` (1 to 2,047), a `priority` (0 to 255, higher wins), an `action`
-(`bypass`, `cpu` or `drop`), an egress `port` for bypass, and match fields. The fields
+(`bypass`, `cpu`, `drop` or `remark`), an egress `port` for bypass and remark, `set_dscp` (0 to
+63, given with remark and only then), and match fields. `Rule.action_word()` packs the action
+table word, with `set_dscp` in bits [17:12]. The match field `dscp` tests the packet's DSCP and
+is unrelated to `set_dscp`. The fields
 `in_port`, `vlan`, `ethertype`, `proto`, `dscp`, `sport`, `dport` and `tcp_flags` take an
 exact value or an inclusive `(lo, hi)` range, or `None` for any value. `src` and `dst` take an
 IPv4 or IPv6 prefix (a string or an `ipaddress` network, host bits zero). `kind` (`ipv4` or
@@ -184,6 +187,7 @@ in decimal or with `0x`, and `#` starting a comment.
 ```
 number 2 priority 5 action drop dst 192.168.0.0/16 dport 0-1023
 number 3 priority 9 action cpu ethertype 0x88CC in_port 2-3
+number 4 priority 12 action remark port 1 set_dscp 46 kind ipv4 proto 17 dport 5004
 ```
 
 ## Compiler
@@ -231,6 +235,22 @@ The tree is exact over every key that the parser can produce. The builder takes 
 as 0 to 3 and the other header fields as their width or absent, and lets a range that ends at
 the top of a narrow field (VLAN, protocol, DSCP, TCP flags) run up to 0xFFFF, so that only the
 absent value needs a cut of its own.
+
+## Frame builders
+
+`nphost.gen` builds frames with their FCS. `ethernet(payload, ethertype, vlan=None, minimum=64)`
+takes a TCI or a list of (TPID, TCI) for `vlan`. `ipv4(...)` takes `dscp`, `ecn`, `options`
+(bytes, padded to whole words, which set the IHL), `ident` and `header_checksum`, a value written
+into the checksum field instead of the computed one. `ipv4_with_checksum(target, src, dst,
+proto, payload, ...)` gives a correct header whose checksum is `target` by its identification
+field (any value but 0xFFFF). `ipv6(...)` takes `dscp`, `ecn` and `flow_label`.
+
+`ip_frame(version=4, src, dst, proto=17, sport, dport, dscp, ecn, vlan, options,
+header_checksum, correct_checksum, flow_label, payload, minimum=64)` is a whole UDP or TCP
+frame over IPv4 or IPv6 with those fields. `with_fcs(data)` appends the FCS to a frame given
+without one, and `flip_bit(frame, offset, bit)` inverts one bit. `random_ruleset(...,
+actions=("bypass", "cpu", "drop"))` draws each rule's action from `actions`, a remark with a
+random DSCP, and gives the same rule set for a seed as before when remark is not among them.
 
 ## Command line
 

@@ -23,9 +23,10 @@ name. Frames are given with their FCS.
 | `packet` | `Context(port, length, flags, slots, domain, dst_mac, src_mac)`, `parse(frame, port) -> Context`, slot and flag numbers |
 | `tables` | `Tables` with `tree[row]` (2,048 rows of 144 bits, read by both walkers), `flow[row]` (144-bit), `dest[row]` and `action[rule]` (72-bit); `write_word(table, word_addr, data64, flip=0)`, `write_codeword`, `read_word(table, word_addr)`, `load_image`, `from_json`; `flow_rows(key104)`, `dest_rows(addr)`; word packers `node_words`, `flow_words`, `dest_word`, `action_word` |
 | `engines` | `Result(valid, error, rule)`; `walk(tables, walker, key_slots) -> (Result, LookupInfo)`, where `walker` only labels the counts; `tree_test(value, threshold, length)`, the range or prefix test of a node; `flow_probe(tables, ctx, info=None)` and `dest_probe(tables, ctx, info=None)` return `None` when the packet is not probed |
-| `merge` | `Decision(path, port, rule, error, no_match, engines, priority, source)`; `merge(tables, ctx, tree, flow, dest, info=None)` |
+| `merge` | `Decision(path, port, rule, error, no_match, engines, priority, source, remark, dscp)`; `merge(tables, ctx, tree, flow, dest, info=None)` |
+| `remark` | the rewrite of remarked frames: `rewrite_kind(flags)`, `ip_offset(flags)`, `ones_sum(*words)`, `checksum_update(hc, old, new)`, `fcs(data)`, `rewrite(data, flags, dscp)`, `damage(frame, offset, bit)`, `remark_frame(frame, dscp, flags=None, flip=None)`, `egress_frame(frame, decision=None, flags=None, flip=None, returned=False)`, `unchanged(decision, flags)`, `ipv4_header_ok(data, flags)` |
 | `order` | `Reorder`: dispatch, hold entries, drop tokens, host return and discard, timeout FIFO, egress queues; `CycleReorder`: the same decisions as the RTL schedules them, cycle by cycle |
-| `slice` | `Slice`: `classify`, `ingress`, `host_return`, `host_discard`, `host_fetch`, `advance`, `set_link`, `egress`, transactions, readback, registers, counters, trace records, `pack_tag`, `unpack_tag`, `pack_trace` |
+| `slice` | `Slice`: `classify`, `ingress`, `host_return`, `host_discard`, `host_fetch`, `advance`, `set_link`, `egress`, transactions, readback, registers, counters, trace records, `pack_tag`, `unpack_tag`, `pack_trace`; `dispatch_counts(ctx, decision)` |
 | `trace` | `Capture(control, rule, post, ring)`: the trace capture cycle by cycle (record registers, gap count, triggers, post count, ring index, status); `run(events, start, ready, stop)`, `readout()` |
 | `cli` | `python3 -m npmodel classify` |
 
@@ -44,12 +45,52 @@ name. Frames are given with their FCS.
 | `host_return(tag, port, frame, time)` | `'matched'`, `'late'`, `'dropped'` (matched, no return cells for a longer frame) or `'late-dropped'` |
 | `host_discard(tag, time)` | `'matched'` or `'late'` |
 | `advance(time)` | timeouts and egress reads up to time |
-| `egress[port]` | `EgressRecord(time, frame, kind, domain, seq, packet)` in egress order, kind `direct`, `held`, `returned` or `late` |
+| `egress[port]` | `EgressRecord(time, frame, kind, domain, seq, packet)` in egress order, kind `direct`, `held`, `returned` or `late`; `frame` holds the bytes on the wire, rewritten for a remark packet |
 | `begin(n)`, `write(table, addr, data)`, `commit(n, count) -> (status, generation)`, `abort(n)`, `reset_host()` | transactions with the commit status codes of the interface |
 | `readback(table, addr) -> (codeword, status)` | table readback of the codeword as stored, with status 0 clean, 1 single or 2 double error |
-| `read_register(addr)`, `write_register(addr, value)` | control registers, inject registers and every counter, with the counter high latch |
+| `read_register(addr)`, `write_register(addr, value, time=None)` | control registers, inject registers and every counter, with the counter high latch and the paired byte count; bit 9 of the domain reset register is the statistics reset |
+| `counter(name)`, `port_counter(port, name)`, `rule_counter(rule)`, `rule_byte_counter(rule)` | counter values as they stand |
+| `clear_statistics(time=None)` | the statistics reset |
 | `trace` | one dict per trace record (`pack_trace` gives the 256-bit word) |
 | `reset_core(time=0)` | core domain reset: registers, counters, generation, domain and hold state; tables and staging are kept |
+
+A `Packet` also holds `wire`, the bytes that egress sends for it unless the host returns it.
+
+## Remarked frames
+
+A remark decision has path `bypass`, the port of its action word, `remark` set and the word's
+`dscp`, so every part of the model that follows the path treats it as a bypass packet.
+`CycleReorder` also takes an arrival with path `remark` as a bypass arrival.
+
+`remark_frame(frame, dscp, flags)` gives the wire bytes of a remark packet, with `frame` as
+received (FCS included) and `flags` its parse flags. A frame that is neither well-formed IPv4
+(flag 1) nor well-formed IPv6 (flag 2) leaves unchanged, and `unchanged(decision, flags)` says
+when counter 0x0041 counts it. `flip=(offset, bit)` inverts one bit of the stored copy (bit 0 is
+the least significant bit of the byte, offsets count from the destination address and may fall
+in the FCS). The parse flags stay those of the frame as received, and the rewrite reads the
+damaged copy: the ECN bits, the old word m and the checksum HC are taken from it, and its FCS is
+the stored one XOR FCS(D) XOR FCS(D'). The stored frame then keeps its FCS error, which is the
+same as it would be without the rewrite. `egress_frame` gives the wire bytes of any frame,
+returned frames as the host wrote them.
+
+`checksum_update(hc, old, new)` is HC' = ~(~HC + ~m + m') with end-around carry. It turns a
+checksum of 0xFFFF into 0x0000 when the DSCP does not change, and keeps 0x0000.
+
+## Counters
+
+`dispatch_counts(ctx, decision)` lists the global counters that the dispatcher counts for one
+packet (`packets_read`, `engine_errors`, `no_match`, `remark_unchanged`). A packet without an
+engine error also counts one packet and its length with FCS in the counters of
+`decision.rule`. Rule byte counters wrap at 2^36 like every other counter.
+
+A read of a rule packet counter (0x1000 + r) latches the rule's byte counter into the paired
+byte count (0x000F). Reading 0x000F returns its bits [31:0] and latches bits [35:32] into the
+counter high register, as every counter read does. The statistics reset clears every counter,
+the counter high register and the paired byte count, and increments that fall in the 2,048
+cycles after the write (in model time) are lost. Model time is the time given to `ingress`,
+not the cycle at which the core counts, so tests must keep traffic clear of the sweep. A core
+reset clears the counters without a sweep, because the core reads no frame during its own
+4,096-cycle tag sweep.
 
 Packets alternate between walker 0 and walker 1 in ingress order, starting with walker 0 after
 a core reset. Calls must come in time order, and an ingress before the model time is refused.
@@ -88,8 +129,8 @@ and lookup points agree with the ingress and lookup chapters of the specificatio
 
 ### Merge
 
-- An action word is read for every valid result. An action word that is not valid, has a double
-  error or holds action 3 makes the packet an error, also when its result would not have won.
+- An action word is read for every valid result. An action word that is not valid or has a double
+  error makes the packet an error, also when its result would not have won.
 - A valid result on rule 0 is an error (its action word is never read).
 - An error packet goes to the CPU with rule 0. The decision port is zero except for a bypass.
 - Rule counters count the winning rule, and rule 0 counts packets without a match. Error packets
@@ -172,6 +213,6 @@ no egress of its own, and it makes these RTL choices:
 ## Not modelled
 
 The frame store's in-flight share and the ingress arbiter, receive errors and link-loss counters,
-resets of single domains, trace triggers, the trace ring and gap records, ECC-event trace records
-and the later byte counters. Cycle timing is modelled for the reorder alone, and the cycles of its
+resets of single domains, trace triggers, the trace ring and gap records, ECC-event trace records,
+and the cycle timing of the statistics reset sweep. Cycle timing is modelled for the reorder alone, and the cycles of its
 inputs come from a run.
