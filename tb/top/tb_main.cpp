@@ -30,6 +30,7 @@ static FILE* rx_file;
 static FILE* error_file;
 static FILE* event_file;
 static FILE* cycle_file;
+static FILE* counter_file;
 static long error_count;
 
 static void error(const char* format, ...) __attribute__((format(printf, 1, 2)));
@@ -87,6 +88,10 @@ extern "C" void tb_error(const char* what) {
 
 extern "C" void tb_event(int kind, int a, int b) {
   fprintf(event_file, "%llu %d %d %d\n", (unsigned long long)context_p->time(), kind, a, b);
+}
+
+extern "C" void tb_counter(int rule, long long packets, long long bytes) {
+  if (counter_file) fprintf(counter_file, "%d %lld %lld\n", rule, packets, bytes);
 }
 
 extern "C" void tb_cycle(const char* line) {
@@ -527,6 +532,7 @@ static void flush_files() {
   fflush(error_file);
   fflush(event_file);
   fflush(cycle_file);
+  if (counter_file) fflush(counter_file);
 }
 
 int main(int argc, char** argv) {
@@ -709,6 +715,27 @@ int main(int argc, char** argv) {
         rx[port].inband = nibble;
         printf("ok\n");
       }
+    } else if (command == "counters" || command == "flip" || command == "preload") {
+      // counters PATH: every rule counter into PATH at the next core clock; flip ROW BIT: a
+      // frame-store bit; preload packets|bytes RULE VALUE: a rule counter
+      std::string word;
+      unsigned long long address = 0, value = 0;
+      int kind = command == "flip" ? 1 : 0;
+      if (command == "counters") {
+        in >> word;
+        if (counter_file) fclose(counter_file);
+        counter_file = fopen(word.c_str(), "w");
+      } else if (command == "flip") {
+        in >> address >> value;
+      } else {
+        in >> word >> address >> value;
+        kind = word == "bytes" ? 3 : 2;
+      }
+      top->backdoor_kind = kind;
+      top->backdoor_address = (uint16_t)address;
+      top->backdoor_value = value;
+      top->backdoor_count = top->backdoor_count + 1;
+      printf("ok\n");
     } else if (command == "quit") {
       settle_rx();
       flush_files();

@@ -26,7 +26,12 @@ module tb_top (
   output logic [3:0]  led,
   output logic        core_clk_seen,
   output logic [9:0]  cells_free,
-  output logic [6:0]  cells_in_flight
+  output logic [6:0]  cells_in_flight,
+
+  input  logic [31:0] backdoor_count,
+  input  logic [3:0]  backdoor_kind,
+  input  logic [15:0] backdoor_address,
+  input  logic [63:0] backdoor_value
 );
 
   wire [7:0]  usb_d;
@@ -210,6 +215,31 @@ module tb_top (
     if (dut.core_rst_n && dut.core.cpu.msg_valid && dut.core.cpu.msg_ready)
       tb_event(6, int'(answer_tag[31:0]), int'(answer_tag[63:32]));
   end
+
+  // backdoor into core memories, one request per change of backdoor_count, served on the
+  // next core clock: 0 reports every rule counter through tb_counter, 1 inverts bit
+  // backdoor_value of frame-store row backdoor_address, 2 and 3 load a rule's packet or
+  // byte counter, which the test does only while no packet of that rule is counted
+  import "DPI-C" function void tb_counter(input int rule, input longint packets, input longint bytes);
+
+  logic [31:0] backdoor_seen = '0;
+
+  always @(posedge dut.core_clk)
+    if (backdoor_count != backdoor_seen) begin
+      backdoor_seen <= backdoor_count;
+      case (backdoor_kind)
+        4'd0:
+          for (int r = 0; r < 2048; r++)
+            tb_counter(r, longint'(dut.core.counters.rule_ram.mem[r]),
+                       longint'(dut.core.counters.byte_ram.mem[r]));
+        4'd1:
+          dut.core.frame_store.data_ram.mem[backdoor_address[10:0]][backdoor_value[6:0]] <=
+            !dut.core.frame_store.data_ram.mem[backdoor_address[10:0]][backdoor_value[6:0]];
+        4'd2: dut.core.counters.rule_ram.mem[backdoor_address[10:0]] <= backdoor_value[35:0];
+        4'd3: dut.core.counters.byte_ram.mem[backdoor_address[10:0]] <= backdoor_value[35:0];
+        default: ;
+      endcase
+    end
 
   // core cycle probe: events at the core ports and at the reorder's ports, by core cycle
   import "DPI-C" function void tb_cycle(input string line);

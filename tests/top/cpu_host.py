@@ -131,7 +131,4 @@ class CpuChecker(Checker):
 
 
 def counter_addresses(rules):
-    addresses = list(GLOBAL_COUNTERS.values())
-    addresses += [0x0100 + 32 * p + c for p in range(4) for c in range(len(PORT_COUNTERS))]
-    addresses += [0x1000 + r for r in sorted(set(rules) | {0})]
-    return addresses
+    return Checker.counter_addresses(rules)

@@ -10,7 +10,8 @@ from nphost.compiler import diff
 from nphost.device import Host
 from nphost.framing import CpuTag
 from npmodel.engines import LookupInfo, dest_probe, flow_probe, walk
-from npmodel.merge import ActionInfo, merge
+from npmodel import ecc
+from npmodel.merge import ACT_REMARK, ActionInfo, action_fields, merge
 from npmodel.order import (DESC_DIRECT, DESC_HELD, DESC_RETURNED, Arrival, CycleReorder, Message,
                            cells)
 from npmodel.packet import parse
@@ -23,6 +24,15 @@ US = 1000 * NS
 BYTE_PS = 8000
 CORE_PS = 20_000
 MASK64 = (1 << 64) - 1
+IDENTITY = 0x4E500101
+RULES = 2048
+REMARK_UNCHANGED = 0x0041
+PAIRED_BYTES = 0x000F
+COUNTER_HIGH = 0x000C
+# rules whose counters are read over the host port in every case besides those in use, so the
+# address decode of both rule counter blocks is seen end to end
+SAMPLED_RULES = (1, 2, 3, 5, 8, 13, 63, 64, 100, 255, 256, 511, 512, 1000, 1023, 1024, 1500,
+                 2046, 2047)
 ORDER_COUNTERS = ("cpu", "cpu_queue_drops", "hold_overflow_drops", "timeouts", "late_returns",
                   "returns_matched", "discards_matched", "returned_frame_drops", "bypass")
 EGRESS_COUNTERS = ("tx_frames", "tx_bytes", "egress_full", "egress_link_down", "egress_tx_reset")
@@ -172,6 +182,21 @@ def classify(tables, frame: bytes, port: int, walker: int):
     return ctx, decision, tree_info
 
 
+def remark_action(tables, decision):
+    """The DSCP of a packet whose deciding rule remarks it, else None."""
+    if decision.error or decision.no_match or decision.path != "bypass":
+        return None
+    data, _ = ecc.decode(tables.action[decision.rule])
+    fields = action_fields(data)
+    return fields["dscp"] if fields["action"] == ACT_REMARK else None
+
+
+def remark_wire(frame: bytes, port: int, dscp: int) -> bytes:
+    """The model's bytes on the wire for a frame (with its stored FCS) remarked to dscp."""
+    from npmodel.remark import wire_frame
+    return wire_frame(frame, port, dscp)
+
+
 def engine_bits(result) -> tuple:
     if result is None:
         return (0, 0, 0)
@@ -209,6 +234,12 @@ class Bench:
         self.cells = None
         self.cpu = None
         self.counters_read_at = None
+        # frame-store bits flipped by the test, by frame index: (frame byte, bit)
+        self.damage = defaultdict(list)
+        # every rule counter read through the testbench backdoor as the run ends
+        self.backdoor = None
+        # byte counts of the paired reads, by rule
+        self.pairs = {}
 
     def attach_cpu(self, policy):
         """Software on the host port that takes every CPU frame as the simulation runs and
@@ -227,7 +258,7 @@ class Bench:
     def start(self):
         self.sim.run(150 * US)
         identity = self.host.read_register(0x0000)
-        if identity != 0x4E500100:
+        if identity != IDENTITY:
             raise AssertionError(f"id register reads 0x{identity:08X}")
 
     def drift(self, ppms, osc=0.0, usb=0.0, ramp=7000 * US):
@@ -309,26 +340,80 @@ class Bench:
     # counters
 
     def read_counters(self, addresses):
-        """Counter reads pipelined through the host port, low word then the high latch."""
+        """Counter reads pipelined through the host port, low word then the high latch. A rule
+        packet counter is read with its pair (packet counter, high, paired byte count, high),
+        and the byte count goes into self.pairs."""
         values = {}
         self.counters_read_at = self.sim.now
         addresses = list(addresses)
-        for start in range(0, len(addresses), 60):
+        for start in range(0, len(addresses), 40):
             tags = []
-            for address in addresses[start:start + 60]:
-                low, high = self.host._next_tag(), self.host._next_tag()
-                self.host.send(framing.RegisterRead(address, low))
-                self.host.send(framing.RegisterRead(0x000C, high))
-                tags.append((address, low, high))
-            for address, low, high in tags:
-                low_reply = self.host._wait(lambda: self.host.replies.pop(low, None), "counter")
-                high_reply = self.host._wait(lambda: self.host.replies.pop(high, None), "counter")
-                values[address] = (high_reply.data & 0xF) << 32 | low_reply.data
+            for address in addresses[start:start + 40]:
+                reads = [address, COUNTER_HIGH]
+                if 0x1000 <= address < 0x1000 + RULES:
+                    reads += [PAIRED_BYTES, COUNTER_HIGH]
+                numbers = []
+                for read in reads:
+                    numbers.append(self.host._next_tag())
+                    self.host.send(framing.RegisterRead(read, numbers[-1]))
+                tags.append((address, numbers))
+            for address, numbers in tags:
+                data = [self.host._wait(lambda: self.host.replies.pop(n, None), "counter").data
+                        for n in numbers]
+                values[address] = (data[1] & 0xF) << 32 | data[0]
+                if len(data) == 4:
+                    self.pairs[address - 0x1000] = (data[3] & 0xF) << 32 | data[2]
         return values
+
+    def read_pair(self, rule):
+        """The paired read sequence of one rule: (packets, bytes) from one cycle."""
+        numbers = []
+        for read in (0x1000 + rule, COUNTER_HIGH, PAIRED_BYTES, COUNTER_HIGH):
+            numbers.append(self.host._next_tag())
+            self.host.send(framing.RegisterRead(read, numbers[-1]))
+        data = [self.host._wait(lambda: self.host.replies.pop(n, None), "counter").data
+                for n in numbers]
+        return (data[1] & 0xF) << 32 | data[0], (data[3] & 0xF) << 32 | data[2]
+
+    def read_backdoor(self):
+        """Every rule packet and byte counter straight from the counter memories."""
+        path = os.path.join(self.sim.out, "counters.txt")
+        self.sim.command(f"counters {path}")
+        self.sim.advance(1 * US)
+        values = {}
+        for line in open(path):
+            rule, packets, octets = (int(w) for w in line.split())
+            values[rule] = (packets, octets)
+        if len(values) != RULES:
+            raise AssertionError(f"backdoor gave {len(values)} rule counters")
+        return values
+
+    def flip(self, frame_index, byte, bit):
+        """Inverts one bit of the first cell of a frame while it sits in the frame store. The
+        frame must have been dispatched and still be held there; its head cell comes from the
+        dispatch probe, matched by its place among the frames of its port, which must all have
+        been good."""
+        sent = self.sent[frame_index]
+        position = [s.index for s in self.by_port[sent.port]].index(frame_index)
+        packets = [line.split() for line in open(os.path.join(self.sim.out, "dispatch.txt"))]
+        mine = [words for words in packets if int(words[1]) == sent.port]
+        if position >= len(mine) or byte >= 64:
+            raise AssertionError(f"frame {frame_index} not dispatched or byte {byte} past its "
+                                 f"first cell")
+        row = 4 * int(mine[position][5]) + byte // 16
+        self.sim.command(f"flip {row} {8 * (byte % 16) + bit}")
+        self.damage[frame_index].append((byte, bit))
+
+    def preload(self, kind, rule, value):
+        """Loads a rule's packet or byte counter through the backdoor."""
+        self.sim.command(f"preload {kind} {rule} {value}")
+        self.sim.advance(1 * US)
 
     # results
 
     def finish(self):
+        if self.sim.process.poll() is None:
+            self.backdoor = self.read_backdoor()
         self.sim.close()
         return self.collect()
 
@@ -615,7 +700,7 @@ class CycleReplay:
                               f"{entry.head} of {cells(entry.length)}")
             source = entry.source
             frame = source.answer.frame if isinstance(source, Message) else \
-                checker.packets[source.packet][1].frame
+                checker.wire_frame(source.packet)
             if not link and not flush:
                 self.frames[port].append(frame)
             if not final:
@@ -669,9 +754,13 @@ class Checker:
         check = self.check
         bench = self.bench
         # a frame cut by a reset of the transmit domain ends with TX_ER and a bad FCS
+        damaged = len(bench.damage)
         for error in self.errors:
             words = error.split()
             allowed = words[1:3] == ["tx", "port"] and int(words[3]) in self.tx_lossy
+            # a frame damaged in the frame store leaves with a wrong FCS, which _wire checks
+            if words[1:3] == ["tx", "port"] and words[4:6] == ["bad", "FCS,"] and damaged > 0:
+                allowed, damaged = True, damaged - 1
             check.expect(allowed, f"testbench: {error}")
 
         # frames the MAC must commit, per port in order
@@ -916,8 +1005,13 @@ class Checker:
             if port in self.tx_lossy:
                 self._tx_subsequence(port, got, want)
                 continue
-            bad = [state for _, state, _ in got if state != "ok"]
+            # only a frame damaged in the frame store may leave with a wrong FCS
+            bad = [state for _, state, _ in got if state not in ("ok", "fcs")]
             check.expect(not bad, f"tx port {port}: {len(bad)} frames not ok")
+            wrong = sum(state != "ok" for _, state, _ in got)
+            expected = sum(frame[-4:] != fcs(frame[:-4]) for frame in want)
+            check.expect(wrong == expected, f"tx port {port}: {wrong} frames with a wrong FCS, "
+                                            f"{expected} damaged")
             frames = [frame for _, _, frame in got]
             first = next((n for n, (a, b) in enumerate(zip(frames, want)) if a != b),
                          None if len(frames) == len(want) else min(len(frames), len(want)))
@@ -950,6 +1044,23 @@ class Checker:
         check.expect(lost_rows <= 512 * max(1, self.tx_lossy[port]),
                      f"tx port {port}: {lost_rows} rows of frames sent by egress never left")
 
+    def tables_of(self, index):
+        packet = self.packets[index][0]
+        return self.bench.epochs[self.epoch_of[index]][1][packet["generation"]]
+
+    def wire_frame(self, index):
+        """The bytes that packet index must leave with: the frame as received, with the bits
+        that the test flipped in the frame store, rewritten by the model when its rule
+        remarks it."""
+        packet, sent, ctx, decision = self.packets[index]
+        frame = bytearray(sent.frame)
+        for byte, bit in self.bench.damage.get(sent.index, ()):
+            frame[byte] ^= 1 << bit
+        dscp = remark_action(self.tables_of(index), decision)
+        if dscp is None:
+            return bytes(frame)
+        return remark_wire(bytes(frame), sent.port, dscp)
+
     @staticmethod
     def _same(sent, packet):
         ctx = parse(sent.frame, sent.port)
@@ -967,6 +1078,7 @@ class Checker:
         globals_ = Counter()
         ports = [Counter() for _ in range(4)]
         rules = Counter()
+        rule_bytes = Counter()
         reset_at = bench.epochs[-1][0]
         for sent in bench.sent:
             if not sent.outcome or sent.end < reset_at:
@@ -977,7 +1089,8 @@ class Checker:
             if sent.code == 0:
                 ports[sent.port]["rx_bytes"] += len(sent.frame)
         last = len(bench.epochs) - 1
-        for (sent, decision, generation), epoch in zip(self.expected, self.epoch_of):
+        for index, ((sent, decision, generation), epoch) in enumerate(zip(self.expected,
+                                                                          self.epoch_of)):
             if epoch != last:
                 continue
             globals_["packets_read"] += 1
@@ -985,8 +1098,12 @@ class Checker:
                 globals_["engine_errors"] += 1
             else:
                 rules[decision.rule] += 1
+                rule_bytes[decision.rule] += len(sent.frame)
                 if decision.no_match:
                     globals_["no_match"] += 1
+                well_formed = self.packets[index][2].flags & 0b110
+                if remark_action(self.tables_of(index), decision) is not None and not well_formed:
+                    globals_["remark_unchanged"] += 1
             if decision.path == "bypass":
                 globals_["bypass"] += 1
                 ports[decision.port]["tx_frames"] += 1
@@ -1009,12 +1126,20 @@ class Checker:
             for port in range(4):
                 for name in EGRESS_COUNTERS:
                     ports[port][name] = self.replay.port_counter(port, name)
+        self.rule_bytes = rule_bytes
         return globals_, ports, rules
 
     def counters(self, values, ecc_tolerance):
         check = self.check
         globals_, ports, rules = self.expected_counters()
-        for name, address in GLOBAL_COUNTERS.items():
+        rule_bytes = self.rule_bytes
+        names = dict(GLOBAL_COUNTERS)
+        if REMARK_UNCHANGED not in names.values():
+            names["remark_unchanged"] = REMARK_UNCHANGED
+        else:
+            own = next(n for n, a in names.items() if a == REMARK_UNCHANGED)
+            globals_[own] = globals_.pop("remark_unchanged", 0)
+        for name, address in names.items():
             want = globals_.get(name, 0)
             got = values.get(address)
             if name in ecc_tolerance:
@@ -1037,16 +1162,44 @@ class Checker:
                     want = received[port][name]
                 check.expect(got == want, f"port {port} counter {name} (0x{address:04X}) "
                                           f"reads {got}, model {want}")
-        for rule, want in rules.items():
-            got = values.get(0x1000 + rule)
-            check.expect(got == want, f"rule {rule} counter reads {got}, model {want}")
+        # rule counters read over the host port: the rules in use and a sample, each packet
+        # counter with its paired byte count and each byte counter alone
         for address, got in values.items():
-            if 0x1000 <= address < 0x1800 and (address - 0x1000) not in rules:
-                check.expect(got == 0, f"rule {address - 0x1000} counter reads {got}, model 0")
+            if 0x1000 <= address < 0x1000 + RULES:
+                rule = address - 0x1000
+                check.expect(got == rules.get(rule, 0),
+                             f"rule {rule} packet counter reads {got}, model {rules.get(rule, 0)}")
+                paired = self.bench.pairs.get(rule)
+                check.expect(paired == rule_bytes.get(rule, 0),
+                             f"rule {rule} paired byte count reads {paired}, model "
+                             f"{rule_bytes.get(rule, 0)}")
+            elif 0x2000 <= address < 0x2000 + RULES:
+                rule = address - 0x2000
+                check.expect(got == rule_bytes.get(rule, 0),
+                             f"rule {rule} byte counter reads {got}, model "
+                             f"{rule_bytes.get(rule, 0)}")
+        missing = [r for r in rules if 0x1000 + r not in values or 0x2000 + r not in values]
+        check.expect(not missing, f"rules {missing[:8]} counted by the model but not read")
+        # every rule counter of both memories through the testbench backdoor
+        backdoor = self.bench.backdoor
+        if check.expect(backdoor is not None, "rule counters never read through the backdoor"):
+            differ = [(rule, backdoor[rule], (rules.get(rule, 0), rule_bytes.get(rule, 0)))
+                      for rule in range(RULES)
+                      if backdoor[rule] != (rules.get(rule, 0), rule_bytes.get(rule, 0))]
+            check.counts["backdoor_rules"] = RULES
+            check.expect(not differ, f"{len(differ)} rule counters in memory differ from the "
+                                     f"model (rule, packets and bytes, model): {differ[:4]}")
 
     @staticmethod
     def counter_addresses(rule_numbers):
-        addresses = list(GLOBAL_COUNTERS.values())
-        addresses += [0x0100 + 32 * p + c for p in range(4) for c in range(len(PORT_COUNTERS))]
-        addresses += [0x1000 + r for r in sorted(set(rule_numbers) | {0})]
-        return addresses
+        return counter_addresses(rule_numbers)
+
+
+def counter_addresses(rule_numbers):
+    """Every global and port counter, and both counters of the rules given, rule 0 and the
+    sampled rules."""
+    addresses = list(dict.fromkeys([*GLOBAL_COUNTERS.values(), REMARK_UNCHANGED]))
+    addresses += [0x0100 + 32 * p + c for p in range(4) for c in range(len(PORT_COUNTERS))]
+    rules = sorted(set(rule_numbers) | {0} | set(SAMPLED_RULES))
+    addresses += [0x1000 + r for r in rules] + [0x2000 + r for r in rules]
+    return addresses
