@@ -26,6 +26,7 @@ CORE_PS = 20_000
 MASK64 = (1 << 64) - 1
 IDENTITY = 0x4E500101
 RULES = 2048
+COUNTER_MASK = (1 << 36) - 1
 REMARK_UNCHANGED = 0x0041
 PAIRED_BYTES = 0x000F
 COUNTER_HIGH = 0x000C
@@ -240,6 +241,10 @@ class Bench:
         self.backdoor = None
         # byte counts of the paired reads, by rule
         self.pairs = {}
+        # the value each counter address held where the model's count starts (a preloaded
+        # counter, or minus the count read before a statistics reset); a counter is compared
+        # as (read - base) modulo 2^36
+        self.counter_base = {}
 
     def attach_cpu(self, policy):
         """Software on the host port that takes every CPU frame as the simulation runs and
@@ -1133,6 +1138,15 @@ class Checker:
         check = self.check
         globals_, ports, rules = self.expected_counters()
         rule_bytes = self.rule_bytes
+        base = self.bench.counter_base
+
+        def rebased(address, value):
+            if value is None or address not in base:
+                return value
+            return (value - base[address]) & COUNTER_MASK
+
+        values = {address: rebased(address, value) for address, value in values.items()}
+        pairs = {rule: rebased(0x2000 + rule, value) for rule, value in self.bench.pairs.items()}
         names = dict(GLOBAL_COUNTERS)
         if REMARK_UNCHANGED not in names.values():
             names["remark_unchanged"] = REMARK_UNCHANGED
@@ -1169,7 +1183,7 @@ class Checker:
                 rule = address - 0x1000
                 check.expect(got == rules.get(rule, 0),
                              f"rule {rule} packet counter reads {got}, model {rules.get(rule, 0)}")
-                paired = self.bench.pairs.get(rule)
+                paired = pairs.get(rule)
                 check.expect(paired == rule_bytes.get(rule, 0),
                              f"rule {rule} paired byte count reads {paired}, model "
                              f"{rule_bytes.get(rule, 0)}")
@@ -1182,6 +1196,9 @@ class Checker:
         check.expect(not missing, f"rules {missing[:8]} counted by the model but not read")
         # every rule counter of both memories through the testbench backdoor
         backdoor = self.bench.backdoor
+        if backdoor is not None:
+            backdoor = {rule: (rebased(0x1000 + rule, packets), rebased(0x2000 + rule, octets))
+                        for rule, (packets, octets) in backdoor.items()}
         if check.expect(backdoor is not None, "rule counters never read through the backdoor"):
             differ = [(rule, backdoor[rule], (rules.get(rule, 0), rule_bytes.get(rule, 0)))
                       for rule in range(RULES)
