@@ -11,8 +11,9 @@ DSCPS = (0, 1, 10, 31, 32, 46, 63)
 
 
 def model_rewrite(frame: bytes, dscp: int, port: int = 0) -> bytes:
-    from npmodel.remark import wire_frame
-    return wire_frame(frame, port, dscp)
+    from npmodel.remark import remark_frame
+    from npmodel.packet import parse
+    return remark_frame(frame, dscp, parse(frame, port).flags)
 
 
 def ipv4_frame(header: bytes, vlan=None, payload_length=8) -> bytes:

@@ -15,6 +15,7 @@ from npmodel.merge import ACT_REMARK, ActionInfo, action_fields, merge
 from npmodel.order import (DESC_DIRECT, DESC_HELD, DESC_RETURNED, Arrival, CycleReorder, Message,
                            cells)
 from npmodel.packet import parse
+from npmodel.remark import remark_frame
 from npmodel.slice import GLOBAL_COUNTERS, PORT_COUNTERS, Slice
 from npmodel.tables import DEST, FLOW
 
@@ -192,10 +193,10 @@ def remark_action(tables, decision):
     return fields["dscp"] if fields["action"] == ACT_REMARK else None
 
 
-def remark_wire(frame: bytes, port: int, dscp: int) -> bytes:
-    """The model's bytes on the wire for a frame (with its stored FCS) remarked to dscp."""
-    from npmodel.remark import wire_frame
-    return wire_frame(frame, port, dscp)
+def remark_wire(stored: bytes, flags: int, dscp: int) -> bytes:
+    """The model's bytes on the wire for a frame remarked to dscp: stored is the frame as the
+    frame store holds it, FCS included, and flags its parse flags as received."""
+    return remark_frame(stored, dscp, flags)
 
 
 def engine_bits(result) -> tuple:
@@ -1064,7 +1065,7 @@ class Checker:
         dscp = remark_action(self.tables_of(index), decision)
         if dscp is None:
             return bytes(frame)
-        return remark_wire(bytes(frame), sent.port, dscp)
+        return remark_wire(bytes(frame), ctx.flags, dscp)
 
     @staticmethod
     def _same(sent, packet):
