@@ -62,6 +62,40 @@ def test_checker_sees_planted_faults(simulator, run_dir):
     # a testbench error line
     assert failures(bench, (dispatch, tx, ["0 tx port 1 bad FCS"], events), values)
 
+    # rule counters: a byte counter, a paired byte count and a sampled unused rule read
+    # over the host port, and a used and an unused rule in the counter memories
+    for address in (0x2001, 0x1000 + 2047, 0x2000 + 1500):
+        bad_values = dict(values)
+        bad_values[address] += 1
+        assert any("counter reads" in f for f in failures(bench, result, bad_values)), address
+    saved_pairs, saved_backdoor = dict(bench.pairs), dict(bench.backdoor)
+    bench.pairs[1] += 64
+    assert any("paired byte count" in f for f in failures(bench, result, values))
+    bench.pairs = saved_pairs
+    for rule, planted in ((1, (6, 6 * 64 + 1)), (1, (7, 6 * 64)), (900, (0, 64))):
+        bench.backdoor[rule] = planted
+        assert any("in memory differ" in f for f in failures(bench, result, values)), rule
+        bench.backdoor = dict(saved_backdoor)
+
+    # a model whose rule remarks the packets, so their bytes on the wire differ
+    wrong = saved.copy()
+    wrong.write_word(3, 1, action_word(3, port=1, priority=10, dscp=46))
+    bench.snapshots[bench.model.generation] = wrong
+    found = failures(bench, result, values)
+    bench.snapshots[bench.model.generation] = saved
+    assert any("tx port 1" in f for f in found), found[:3]
+
+    # a frame that leaves with a wrong FCS, and a frame-store bit flip that left no trace
+    bad_tx = copy.deepcopy(tx)
+    start, state, frame = bad_tx[1][3]
+    bad_tx[1][3] = (start, "fcs", frame[:-1] + bytes([frame[-1] ^ 0x80]))
+    found = failures(bench, (dispatch, bad_tx, ["0 tx port 1 bad FCS, 64 bytes"], events), values)
+    assert any("wrong FCS" in f for f in found), found[:3]
+    bench.damage[bench.sent[3].index].append((40, 3))
+    found = failures(bench, result, values)
+    bench.damage.clear()
+    assert any("tx port 1" in f for f in found), found[:3]
+
 
 def planted(bench, result, values, cycles, received=None):
     """Failures of the checker on a copy of the run with the probe lines given."""
