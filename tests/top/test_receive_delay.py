@@ -1,0 +1,218 @@
+import os
+import time
+from collections import defaultdict
+
+from harness import US, Bench
+from nphost import bringup
+from nphost.compiler import compile as compile_rules
+from nphost.gen import Generator
+from test_top import DRIFT, finish, minimum_frames, port_rules, wire_time
+
+CORE_PS = 20_000
+START_TAPS = 81
+REGISTER = 0x001C
+
+
+def delay_state(bench, port):
+    value = bench.host.read_register(REGISTER + port)
+    return value & 0x7F, value >> 8 & 0x7F, value >> 16 & 1
+
+
+def cell_taps(bench, port):
+    words = bench.sim.command(f"taps {port}").split()
+    assert words[0] == "ok", words
+    return [int(word) for word in words[1:]]
+
+
+def move(bench, port, taps, watch=None):
+    """Writes the port's delay and polls until it settles: every state read, and the link
+    bit of the port in the status register at each read."""
+    bench.host.write_register(REGISTER + port, taps)
+    states = []
+    for _ in range(4000):
+        state = delay_state(bench, port)
+        link = bench.host.read_register(0x0001) >> port & 1
+        states.append((bench.sim.now, *state, link))
+        if watch:
+            watch(states)
+        if not state[2]:
+            return states
+    raise AssertionError(f"port {port} still moving: {states[-3:]}")
+
+
+def steps_of(run_dir, since=0):
+    """Receive delay cell steps from the probe (event 45): (time, taps) per port and cell."""
+    steps = defaultdict(list)
+    for line in open(os.path.join(run_dir, "events.txt")):
+        at, kind, a, b = (int(word) for word in line.split())
+        if kind == 45 and at > since:
+            steps[a >> 3, a & 7].append((at, b))
+    return steps
+
+
+def check_steps(steps, port, path, written):
+    """Every cell of the port, and no other, steps one tap at a time along path, all five
+    together, at least 12 core cycles apart, the first not before the 16-cycle hold and the
+    step sequence."""
+    assert sorted(steps) == [(port, cell) for cell in range(5)], sorted(steps)
+    first = steps[port, 0]
+    assert [taps for _, taps in first] == path, first
+    for cell in range(1, 5):
+        assert steps[port, cell] == first, cell
+    gaps = [b[0] - a[0] for a, b in zip(first, first[1:])]
+    assert min(gaps) >= 12 * CORE_PS - 1000, gaps
+    assert first[0][0] >= written + (16 + 6) * CORE_PS
+
+
+def line_rate_bench(simulator, run_dir, frames, seed):
+    bench = Bench(simulator, run_dir)
+    bench.drift(DRIFT, osc=7, ramp=frames * 672_000)
+    bench.start()
+    rules = port_rules()
+    bench.load(compile_rules(rules))
+    generator = Generator(seed=seed)
+    lines = []
+    for port in range(4):
+        lines += [bench.send(port, frame) for frame in minimum_frames(generator, frames)]
+    bench.queue(lines)
+    return bench, rules
+
+
+def test_delay_move_line_rate(simulator, run_dir):
+    """Port 2's delay moved down to 60 taps and back to 81 while all four ports run at line
+    rate: its cells step together, the port reads link down from the write to the release and
+    loses only the frames of the hold, and the other three ports lose nothing."""
+    started = time.monotonic()
+    bench, rules = line_rate_bench(simulator, run_dir, 400, seed=51)
+    bench.sim.advance(30 * US)
+    assert cell_taps(bench, 2) == [START_TAPS] * 5
+    assert delay_state(bench, 2) == (START_TAPS, START_TAPS, 0)
+    written = bench.sim.now
+    down = move(bench, 2, 60)
+    assert all(state[1] == 60 for state in down)
+    held = [state[2] for state in down]
+    assert held == sorted(held, reverse=True) and held[-1] == 60 and held[0] > 60, held
+    assert down[0][3] == 1 and down[0][4] == 0 and down[-1][3] == 0
+    assert all(state[4] == 0 for state in down if state[3])
+    assert cell_taps(bench, 2) == [60] * 5
+    back = move(bench, 2, START_TAPS)
+    assert back[-1][1:4] == (START_TAPS, START_TAPS, 0)
+    for port in (0, 1, 3):
+        assert cell_taps(bench, port) == [START_TAPS] * 5
+    bench.expected_link_loss = [0, 0, 2, 0]
+    bench.drain()
+    steps = steps_of(run_dir)
+    check_steps(steps, 2, list(range(80, 59, -1)) + list(range(61, 82)), written)
+    checker, values = finish(bench, run_dir, [r.number for r in rules], started=started,
+                             lossy={2: 1})
+    for port in (0, 1, 3):
+        assert values[0x0100 + 32 * port] == 400
+        assert values[0x0100 + 32 * ((port + 1) % 4) + 8] == 400
+    lost = len(checker.lost[2])
+    assert 0 < lost < 60 and values[0x0100 + 32 * 2 + 5] > 0, lost
+
+
+def test_delay_write_while_moving(simulator, run_dir):
+    """A second write while the port moves changes its target, and the port stays held, with
+    one loss of link, until the new value is reached."""
+    started = time.monotonic()
+    bench = Bench(simulator, run_dir)
+    bench.start()
+    rules = port_rules()
+    bench.load(compile_rules(rules))
+    generator = Generator(seed=52)
+    lines = []
+    for port in range(4):
+        at = bench.sim.now + 2 * US
+        for frame in minimum_frames(generator, 150):
+            lines.append(bench.send(port, frame, not_before=at))
+            at += 2 * wire_time(frame)
+    bench.queue(lines)
+    bench.sim.advance(20 * US)
+    written = bench.sim.now
+    bench.host.write_register(REGISTER + 1, 40)
+    bench.sim.advance(3 * US)
+    turned = delay_state(bench, 1)
+    assert turned[0] == 40 and turned[2] == 1 and 40 < turned[1] < START_TAPS, turned
+    states = move(bench, 1, 110)
+    assert all(state[3] == 1 for state in states[:-1]) and all(s[1] == 110 for s in states)
+    assert cell_taps(bench, 1) == [110] * 5
+    bench.expected_link_loss = [0, 1, 0, 0]
+    bench.drain()
+    steps = steps_of(run_dir)
+    path = [taps for _, taps in steps[1, 0]]
+    low = min(path)
+    assert path == list(range(80, low - 1, -1)) + list(range(low + 1, 111)), path
+    check_steps(steps, 1, path, written)
+    checker, values = finish(bench, run_dir, [r.number for r in rules], started=started,
+                             lossy={1: 1})
+    for port in (0, 2, 3):
+        assert values[0x0100 + 32 * port] == 150
+
+
+def test_delay_core_reset(simulator, run_dir):
+    """A core domain reset sets every delay register back to 81 and moves a port that
+    differs back to it."""
+    started = time.monotonic()
+    bench = Bench(simulator, run_dir)
+    bench.start()
+    rules = port_rules()
+    bench.load(compile_rules(rules))
+    move(bench, 1, 50)
+    move(bench, 3, 100)
+    assert cell_taps(bench, 1) == [50] * 5 and cell_taps(bench, 3) == [100] * 5
+    bench.core_reset(settle=2 * US)
+    reset_at = bench.sim.now
+    states = [delay_state(bench, port) for port in range(4)]
+    assert [state[0] for state in states] == [START_TAPS] * 4, states
+    assert states[1][2] == 1 and states[3][2] == 1, states
+    for _ in range(4000):
+        if not any(delay_state(bench, port)[2] for port in range(4)):
+            break
+    assert [delay_state(bench, port) for port in range(4)] == [(START_TAPS, START_TAPS, 0)] * 4
+    assert [cell_taps(bench, port) for port in range(4)] == [[START_TAPS] * 5] * 4
+    steps = steps_of(run_dir, since=reset_at - 4 * US)
+    assert [taps for _, taps in steps[1, 0]] == list(range(51, 82))
+    assert [taps for _, taps in steps[3, 0]] == list(range(99, 80, -1))
+    # both holds start inside the 2,048-cycle counter sweep of the core reset, whose
+    # increments are lost, so the new epoch counts no loss of link
+    bench.sim.advance(60 * US)
+    generator = Generator(seed=53)
+    bench.queue([bench.send(port, frame) for port in range(4)
+                 for frame in minimum_frames(generator, 40)])
+    bench.drain()
+    finish(bench, run_dir, [r.number for r in rules], started=started)
+
+
+def test_bringup_sweep_line_rate(simulator, run_dir):
+    """The bring-up sweep of port 3 with its link partner at line rate while the other three
+    ports carry line rate too: the sweep finds the window of the testbench's timing and sets
+    its middle, and afterwards port 3 receives every frame whole."""
+    started = time.monotonic()
+    bench, rules = line_rate_bench(simulator, run_dir, 700, seed=54)
+    bench.sim.advance(10 * US)
+    chosen, table = bringup.sweep_delay(bench.host, 3, step=16, dwell=10e-6,
+                                        wait=lambda seconds: bench.sim.advance(int(seconds * 1e12)))
+    with open(os.path.join(run_dir, "sweep.md"), "w") as file:
+        file.write(bringup.format_table(table) + "\n")
+    good = [setting.taps for setting in table if setting.good]
+    assert good == [48, 64, 80, 96, 112] and chosen == 80, bringup.format_table(table)
+    assert cell_taps(bench, 3) == [80] * 5
+    swept = bench.sim.now
+    queued, _ = bench.sim.status()
+    assert queued[3] > 50, queued
+
+    # the port's losses of link and wrong in-band states depend on where its sampling fails,
+    # so they are taken from the device and bounded: at least one hold for each write
+    link_losses = bench.host.read_counter(0x0100 + 32 * 3 + 13)
+    wrong_mode = bench.host.read_counter(0x0100 + 32 * 3 + 14)
+    assert link_losses >= len(table) + 1
+    bench.expected_link_loss = [0, 0, 0, link_losses]
+    bench.expected_wrong_mode = [0, 0, 0, wrong_mode]
+    bench.drain()
+    checker, values = finish(bench, run_dir, [r.number for r in rules], started=started,
+                             lossy={3: 1})
+    for port in (0, 1, 2):
+        assert values[0x0100 + 32 * port] == 700
+    late = [sent for sent in checker.lost[3] if sent.end > swept]
+    assert not late, f"{len(late)} frames of port 3 lost after the sweep"
