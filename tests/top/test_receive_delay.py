@@ -6,6 +6,7 @@ from harness import US, Bench
 from nphost import bringup
 from nphost.compiler import compile as compile_rules
 from nphost.gen import Generator
+from nphost.rules import Rule, RuleSet
 from test_top import DRIFT, finish, minimum_frames, port_rules, wire_time
 
 CORE_PS = 20_000
@@ -64,11 +65,16 @@ def check_steps(steps, port, path, written):
     assert first[0][0] >= written + (16 + 6) * CORE_PS
 
 
-def line_rate_bench(simulator, run_dir, frames, seed):
+def line_rate_bench(simulator, run_dir, frames, seed, moved):
+    """Four ports at line rate, the moved port's frames dropped and the other three sent on
+    to one another, since a held port's egress reads link down as well."""
     bench = Bench(simulator, run_dir)
     bench.drift(DRIFT, osc=7, ramp=frames * 672_000)
     bench.start()
-    rules = port_rules()
+    others = [port for port in range(4) if port != moved]
+    rules = RuleSet([Rule(moved + 1, priority=10, action="drop", in_port=moved)] +
+                    [Rule(port + 1, priority=10, action="bypass", in_port=port,
+                          port=others[(n + 1) % 3]) for n, port in enumerate(others)])
     bench.load(compile_rules(rules))
     generator = Generator(seed=seed)
     lines = []
@@ -83,7 +89,7 @@ def test_delay_move_line_rate(simulator, run_dir):
     rate: its cells step together, the port reads link down from the write to the release and
     loses only the frames of the hold, and the other three ports lose nothing."""
     started = time.monotonic()
-    bench, rules = line_rate_bench(simulator, run_dir, 400, seed=51)
+    bench, rules = line_rate_bench(simulator, run_dir, 400, seed=51, moved=2)
     bench.sim.advance(30 * US)
     assert cell_taps(bench, 2) == [START_TAPS] * 5
     assert delay_state(bench, 2) == (START_TAPS, START_TAPS, 0)
@@ -92,8 +98,10 @@ def test_delay_move_line_rate(simulator, run_dir):
     assert all(state[1] == 60 for state in down)
     held = [state[2] for state in down]
     assert held == sorted(held, reverse=True) and held[-1] == 60 and held[0] > 60, held
-    assert down[0][3] == 1 and down[0][4] == 0 and down[-1][3] == 0
-    assert all(state[4] == 0 for state in down if state[3])
+    # the link bit is read after the delay register, so it must read down wherever the next
+    # read still finds the port moving
+    assert down[0][3] == 1 and down[-1][3] == 0
+    assert all(state[4] == 0 for state, later in zip(down, down[1:]) if later[3]), down
     assert cell_taps(bench, 2) == [60] * 5
     back = move(bench, 2, START_TAPS)
     assert back[-1][1:4] == (START_TAPS, START_TAPS, 0)
@@ -106,8 +114,7 @@ def test_delay_move_line_rate(simulator, run_dir):
     checker, values = finish(bench, run_dir, [r.number for r in rules], started=started,
                              lossy={2: 1})
     for port in (0, 1, 3):
-        assert values[0x0100 + 32 * port] == 400
-        assert values[0x0100 + 32 * ((port + 1) % 4) + 8] == 400
+        assert values[0x0100 + 32 * port] == 400 and values[0x0100 + 32 * port + 8] == 400
     lost = len(checker.lost[2])
     assert 0 < lost < 60 and values[0x0100 + 32 * 2 + 5] > 0, lost
 
@@ -189,7 +196,7 @@ def test_bringup_sweep_line_rate(simulator, run_dir):
     ports carry line rate too: the sweep finds the window of the testbench's timing and sets
     its middle, and afterwards port 3 receives every frame whole."""
     started = time.monotonic()
-    bench, rules = line_rate_bench(simulator, run_dir, 700, seed=54)
+    bench, rules = line_rate_bench(simulator, run_dir, 1200, seed=54, moved=3)
     bench.sim.advance(10 * US)
     chosen, table = bringup.sweep_delay(bench.host, 3, step=16, dwell=10e-6,
                                         wait=lambda seconds: bench.sim.advance(int(seconds * 1e12)))
@@ -213,6 +220,6 @@ def test_bringup_sweep_line_rate(simulator, run_dir):
     checker, values = finish(bench, run_dir, [r.number for r in rules], started=started,
                              lossy={3: 1})
     for port in (0, 1, 2):
-        assert values[0x0100 + 32 * port] == 700
+        assert values[0x0100 + 32 * port] == 1200 and values[0x0100 + 32 * port + 8] == 1200
     late = [sent for sent in checker.lost[3] if sent.end > swept]
     assert not late, f"{len(late)} frames of port 3 lost after the sweep"
