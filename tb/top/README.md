@@ -95,6 +95,9 @@ in picoseconds.
 | `inband P NIBBLE` | port P sends NIBBLE (0 to 15, decimal or 0x hex) as its in-band status while its link is up, from the next status byte on |
 | `arm frame P POINT` | port P starts no frame once reset point POINT enters reset, cuts the frame then on the wire, and starts its next frame in the first cycle after the point's release; an error if the port has no frame then |
 | `arm usb POINT` | the bytes sent after the command wait in the chip, and RXF# falls for them in the first cycle after reset point POINT releases; an error if there are none |
+| `counters PATH` | writes every rule's packet and byte counter (`rule packets bytes`) from the counter memories into PATH at the next core clock |
+| `flip ROW BIT` | inverts one bit (0 to 127) of frame-store row ROW (4 x cell + beat) at the next core clock |
+| `preload packets\|bytes RULE VALUE` | loads a rule's packet or byte counter memory word at the next core clock, while no packet of that rule is counted |
 | `status` | frames queued and frames transmitted per port, chip buffer, errors, core cycles, frame-store cells free and in flight |
 | `quit` | closes the output files |
 
@@ -129,7 +132,12 @@ walker `index mod 2` (for its ECC counters). Path, egress port, rule, error and 
 domain, sequence number, parse flags and length must match, and the generation must never
 decrease, so a packet sees the old or the new tables and the switch happens once in ingress
 order. After the run the frame store must hold every cell but the spares of ingress, and every
-global, port and rule counter read over the host port must equal the model's count. A case that
+global, port and rule counter read over the host port must equal the model's count. The rule
+counters are read over the host port for the rules of the case, rule 0 and a fixed sample of 19
+others, each packet counter with its paired byte count, and all 2,048 pairs are read from the
+counter memories through the `counters` command (reading all 4,096 over the host port costs
+2.8 ms of simulated time and about 25 s per case). A case that preloads a counter or clears the
+statistics gives the value each counter started from (`Bench.counter_base`). A case that
 changes a link sets the loss-of-link events (`Bench.expected_link_loss`) and the changes to a wrong
 speed or duplex (`Bench.expected_wrong_mode`) that it expects on each port.
 
@@ -144,7 +152,10 @@ decides each operation two cycles after its issue. Its issue stream, the outcome
 arrival (path, drop reason, hold slot), every write to an egress queue and every sequence fault
 and late return must equal the image's, entry by entry and cycle for cycle. Every frame that
 egress ends must be the head of the model's queue for its port, and the frames it sends must
-leave that port bit for bit and in that order, whatever their order domain. Every CPU packet
+leave that port bit for bit and in that order, whatever their order domain. A frame on a remark
+rule must leave with the model's rewritten bytes (`npmodel.remark.remark_frame`), and a frame
+whose bit a case flipped in the frame store (`Bench.flip`) with the model's bytes for the
+damaged copy; only such frames may leave with a wrong FCS. Every CPU packet
 must reach the host once, bit for bit, with the slot, epoch and other fields of the model's tag.
 The order counters and the egress counters of every port are the model's.
 
