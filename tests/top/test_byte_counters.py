@@ -2,11 +2,13 @@ import os
 import random
 import time
 
+import pytest
+
 from harness import COUNTER_MASK, US, Bench, Checker, fcs
 from nphost.compiler import compile as compile_rules
 from nphost.gen import Generator
 from nphost.rules import Rule, RuleSet
-from test_top import DRIFT, finish, minimum_frames, port_rules
+from test_top import DRIFT, LONG, finish, minimum_frames, port_rules
 
 ALL = RuleSet([Rule(7, priority=10, action="drop")])
 STATISTICS_RESET = 1 << 9
@@ -49,22 +51,32 @@ def test_one_rule_minimum_frames(simulator, run_dir):
     assert values[0x1007] == 1200 and values[0x2007] == 1200 * 64 == bench.pairs[7]
 
 
-def test_one_rule_mixed_lengths(simulator, run_dir):
+def one_rule_mixed_lengths(simulator, run_dir, count, seed):
     """Frames of 64 to 1,522 bytes on one rule from four ports at line rate."""
     started = time.monotonic()
-    rng = random.Random(42)
+    rng = random.Random(seed)
     bench = Bench(simulator, run_dir)
     bench.drift(DRIFT)
     bench.start()
     bench.load(compile_rules(ALL))
-    generator = Generator(seed=42)
+    generator = Generator(seed=seed)
     lines = [bench.send(port, frame) for port in range(4)
-             for frame in sized_frames(generator, rng, 50)]
+             for frame in sized_frames(generator, rng, count)]
     bench.queue(lines)
-    bench.drain(limit=50 * 14 * US)
+    bench.drain(limit=count * 14 * US)
     checker, values = finish(bench, run_dir, [7], started=started)
     lengths = counted(checker, 7)
-    assert len(lengths) == 200 and values[0x2007] == sum(lengths) > 200 * 500
+    assert len(lengths) == 4 * count and values[0x2007] == sum(lengths) > 4 * count * 500
+
+
+def test_one_rule_mixed_lengths(simulator, run_dir):
+    one_rule_mixed_lengths(simulator, run_dir, 50, seed=42)
+
+
+if LONG:
+    @pytest.mark.long
+    def test_one_rule_mixed_lengths_long(simulator, run_dir):
+        one_rule_mixed_lengths(simulator, run_dir, 2000, seed=48)
 
 
 def test_paired_reads_in_traffic(simulator, run_dir):

@@ -5,6 +5,7 @@ import time
 import zlib
 from collections import Counter
 
+import pytest
 from cpu_host import Answer
 from harness import US, Bench, remark_action
 from nphost.compiler import compile as compile_rules
@@ -13,7 +14,7 @@ from nphost.gen import Generator, ethernet, ipv4, tcp, udp
 from nphost.rules import Rule, RuleSet
 from npmodel.merge import ACT_REMARK, action_fields
 from npmodel.tables import action_word
-from test_top import DRIFT, finish, minimum_frames, port_rules, wire_time
+from test_top import DRIFT, LONG, finish, minimum_frames, port_rules, wire_time
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "python"))
 import remark_reference as reference  # noqa: E402
@@ -42,26 +43,36 @@ def rewritten(checker):
     return changed, on_remark
 
 
-def test_remark_line_rate(simulator, run_dir):
+def remark_line_rate(simulator, run_dir, frames, seed):
     """Minimum IPv4 TCP and UDP frames back to back on four ports, every one remarked."""
     started = time.monotonic()
     bench = Bench(simulator, run_dir)
-    bench.drift(DRIFT, osc=12, usb=-20, ramp=300 * 672_000)
+    bench.drift(DRIFT, osc=12, usb=-20, ramp=frames * 672_000)
     bench.start()
     rules = port_rules()
     bench.load(remarked(compile_rules(rules), {1: 46, 2: 0, 3: 63, 4: 10}))
-    generator = Generator(seed=31)
+    generator = Generator(seed=seed)
     lines = []
     for port in range(4):
-        lines += [bench.send(port, frame) for frame in minimum_frames(generator, 300)]
+        lines += [bench.send(port, frame) for frame in minimum_frames(generator, frames)]
     bench.queue(lines)
-    bench.drain(limit=300 * 700_000 + 200 * US)
+    bench.drain(limit=frames * 700_000 + 200 * US)
     checker, values = finish(bench, run_dir, [r.number for r in rules], started=started)
     changed, on_remark = rewritten(checker)
-    assert on_remark == 1200 and changed > 1000, (changed, on_remark)
+    assert on_remark == 4 * frames and changed > 3 * frames, (changed, on_remark)
     for port in range(4):
-        assert values[0x0100 + 32 * ((port + 1) % 4) + 8] == 300
+        assert values[0x0100 + 32 * ((port + 1) % 4) + 8] == frames
     assert values[REMARK_UNCHANGED] == 0
+
+
+def test_remark_line_rate(simulator, run_dir):
+    remark_line_rate(simulator, run_dir, 300, seed=31)
+
+
+if LONG:
+    @pytest.mark.long
+    def test_remark_line_rate_long(simulator, run_dir):
+        remark_line_rate(simulator, run_dir, 10_000, seed=33)
 
 
 def kinds_frames():
