@@ -28,6 +28,7 @@ MASK64 = (1 << 64) - 1
 IDENTITY = 0x4E500101
 RULES = 2048
 COUNTER_MASK = (1 << 36) - 1
+SWEEP_CYCLES = 2048
 REMARK_UNCHANGED = 0x0041
 PAIRED_BYTES = 0x000F
 COUNTER_HIGH = 0x000C
@@ -888,7 +889,9 @@ class Checker:
                 length[port] = values[1]
             elif name == "rxend":
                 taken[port] = ((cycle, length[port]), taken[port][0])
-            elif name == "rxe" and cycle >= start:
+            elif name == "rxe" and cycle >= start + SWEEP_CYCLES:
+                # the counters are swept for 2,048 cycles after a core reset, and the events
+                # of that time are lost
                 code = values[1]
                 counts[port][RX_CODES[code]] += 1
                 if code == 0:

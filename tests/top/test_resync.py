@@ -17,6 +17,7 @@ CORE, USB, HOST_PORT = 5, 7, 8
 DOMAIN_RESET = 0x0003
 TRACE_CONTROL = 0x0010
 DISCARDED, EVENTS_DROPPED = 0x002F, 0x0040
+SWEEP_CYCLES = 2048
 HOST_COUNTERS = {"commits_applied": 0x002C, "commits_refused": 0x002D,
                  "transactions_aborted": 0x002E, "host_messages_discarded": 0x002F}
 IDLE_RUN_TO_HOST = 32776
@@ -105,6 +106,7 @@ class Replay:
         self.messages = []
         self.foreign = []
         self.restarts = []
+        self.released = None
 
     def run(self, cycles, skip=None):
         accepted = 0
@@ -116,6 +118,8 @@ class Replay:
                 accepted += 1
             elif (name == "usbr" and values[0] == 1) or name == "resetin":
                 self.restart(cycle)
+            elif name == "reset":
+                self.released = cycle
         return self
 
     def restart(self, cycle):
@@ -131,6 +135,16 @@ class Replay:
         self.reset = None
 
     def apply(self, cycle, message):
+        # the counters are swept for 2,048 cycles after a core reset, and what they would
+        # count in that time is lost
+        if self.released is not None and cycle - self.released < SWEEP_CYCLES:
+            kept = dict(self.model.counters)
+            self._apply(cycle, message)
+            self.model.counters.update({a: kept[a] for a in HOST_COUNTERS.values()})
+            return
+        self._apply(cycle, message)
+
+    def _apply(self, cycle, message):
         model = self.model
         self.messages.append((cycle, message))
         if isinstance(message, framing.Discarded):
