@@ -42,6 +42,24 @@ pack: synth
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/napier.json --lpf $(LPF) --pack-only \
 	  --log $(BUILD)/synth/pack.log
 
+# per-unit utilization: a second synthesis that keeps every unit and memory wrapper of
+# tools/utilization.py as a module, so it reports the units, not the image that is placed
+.PHONY: utilization
+
+utilization: synth
+	mkdir -p $(BUILD)/utilization
+	$(PYTHON) tools/utilization.py --keep > $(BUILD)/utilization/keep.ys
+	$(STAGE) utilization --in syn/ecp5_cells.sv $(RTL_SYN) $(BUILD)/utilization/keep.ys \
+	  --out $(BUILD)/utilization/stat.txt -- \
+	  yosys -q -l $(BUILD)/utilization/yosys.log -p "\
+	    read_slang -D SYNTHESIS --keep-hierarchy syn/ecp5_cells.sv $(RTL_SYN) --top napier_top; \
+	    script $(BUILD)/utilization/keep.ys; \
+	    synth_ecp5 -top napier_top; \
+	    tee -q -o $(BUILD)/utilization/stat.txt stat"
+	$(PYTHON) tools/utilization.py $(BUILD)/utilization/stat.txt --image $(BUILD)/synth/stat.txt \
+	  --netlist $(BUILD)/synth/napier.json \
+	  --commit $$(git rev-parse --short HEAD) --rst doc/utilization_table.rst --memories doc/spec/memories.rst
+
 # full place and route, one core a seed, seeds side by side (make -j4 pnr);
 # seed 1 is the committed seed. A seed that misses a clock makes nextpnr fail,
 # so the seeds run on with -k and the summary judges them: the committed seed
@@ -53,6 +71,7 @@ pnr:
 	$(PYTHON) tools/pnr_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 	$(PYTHON) tools/crossings.py $(BUILD)/pnr/seed1/nextpnr.log
 	$(PYTHON) tools/io_timing.py $(BUILD)/pnr/seed1/routed.json $(BUILD)/pnr/seed1/report.json
+	$(PYTHON) tools/placement_png.py $(BUILD)/pnr/seed1/routed.json $(BUILD)/pnr/seed1/placement.png
 
 $(PNR_SEEDS): pnr-seed%: synth
 	mkdir -p $(BUILD)/pnr/seed$*
@@ -67,15 +86,22 @@ $(PNR_SEEDS): pnr-seed%: synth
 # bitstream of the committed seed, for a master SPI boot from flash. It packs the routed
 # result as it stands and never starts place and route. The seed's stamp is an input, so a
 # configuration left behind by an earlier run is not packed after the latest run failed.
+# The USERCODE is the id register's value, read from the host port's IMAGE_ID constant.
 .PHONY: bitstream
 ECPPACK_OPTIONS := --compress --freq 38.8
+IMAGE_ID := $(shell sed -n "s/.*IMAGE_ID *= *32'h\([0-9A-Fa-f_]*\);.*/\1/p" rtl/core/host/host_port.sv | tr -d _)
 
 bitstream:
+	test -n "$(IMAGE_ID)" || { echo "bitstream: no IMAGE_ID constant in rtl/core/host/host_port.sv"; exit 1; }
 	mkdir -p $(BUILD)/bitstream
 	$(STAGE) bitstream --in $(BUILD)/pnr/seed1/napier.config $(BUILD)/stamps/pnr-seed1 \
 	  --out $(BUILD)/bitstream/napier.bit -- \
-	  ecppack $(ECPPACK_OPTIONS) --input $(BUILD)/pnr/seed1/napier.config --bit $(BUILD)/bitstream/napier.bit
-	ecpunpack $(BUILD)/bitstream/napier.bit /dev/null > $(BUILD)/bitstream/unpack.log 2>&1
+	  ecppack $(ECPPACK_OPTIONS) --usercode $$((0x$(IMAGE_ID))) \
+	    --input $(BUILD)/pnr/seed1/napier.config --bit $(BUILD)/bitstream/napier.bit
+	ecpunpack -v $(BUILD)/bitstream/napier.bit /dev/null > $(BUILD)/bitstream/unpack.log 2>&1
+	usercode=$$(sed -n 's/.*set USERCODE to \(0x[0-9a-fA-F]*\).*/\1/p' $(BUILD)/bitstream/unpack.log); \
+	  test -n "$$usercode" && test $$((usercode)) -eq $$((0x$(IMAGE_ID))) || \
+	  { echo "bitstream: USERCODE $${usercode:-missing}, id register 0x$(IMAGE_ID)"; exit 1; }
 
 model:
 	$(MAKE) -C formal model
