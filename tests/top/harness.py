@@ -125,11 +125,13 @@ class Simulator:
     def close(self):
         self.hook = None
         if self.process.poll() is None:
-            try:
-                self.command("quit")
-            except RuntimeError:
-                pass
-            self.process.stdin.close()
+            # a failed command has closed stdin already, and the simulator is ending
+            if not self.process.stdin.closed:
+                try:
+                    self.command("quit")
+                except RuntimeError:
+                    pass
+                self.process.stdin.close()
             self.process.wait(timeout=60)
         self.wall = time.monotonic() - self.wall
 
@@ -408,7 +410,9 @@ class Bench:
             raise AssertionError(f"frame {frame_index} not dispatched or byte {byte} past its "
                                  f"first cell")
         row = 4 * int(mine[position][5]) + byte // 16
+        # one backdoor request is served per core clock
         self.sim.command(f"flip {row} {8 * (byte % 16) + bit}")
+        self.sim.advance(100 * NS)
         self.damage[frame_index].append((byte, bit))
 
     def preload(self, kind, rule, value):
