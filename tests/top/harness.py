@@ -15,7 +15,6 @@ from npmodel.merge import ACT_REMARK, ActionInfo, action_fields, merge
 from npmodel.order import (DESC_DIRECT, DESC_HELD, DESC_RETURNED, Arrival, CycleReorder, Message,
                            cells)
 from npmodel.packet import parse
-from npmodel.remark import remark_frame
 from npmodel.slice import GLOBAL_COUNTERS, PORT_COUNTERS, Slice
 from npmodel.tables import DEST, FLOW
 
@@ -199,6 +198,7 @@ def remark_action(tables, decision):
 def remark_wire(stored: bytes, flags: int, dscp: int) -> bytes:
     """The model's bytes on the wire for a frame remarked to dscp: stored is the frame as the
     frame store holds it, FCS included, and flags its parse flags as received."""
+    from npmodel.remark import remark_frame
     return remark_frame(stored, dscp, flags)
 
 
