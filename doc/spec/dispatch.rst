@@ -25,6 +25,8 @@ cpu_path        copy engine, to-host reader, return writer, packet buffer
 pktbuf          packet buffer memory and its port arbitration, returned-frame
                 cells with their links, free list and free walk
 egress          per-port descriptor queues, egress bus, frame reads, frees
+egress_rewrite  DSCP rewrite of remark frames between the reads and the
+                transmit bridges
 fstore          frame store
 ==============  ==============================================================
 
@@ -97,7 +99,7 @@ domain state        4,096 x 46   tail drops 17, tail 10, head 10, list valid,
                                  held cells 8
 hold entry          1,024 x 90   kind 3, domain 12, sequence 16, epoch 8,
                                  dispatch time 15, frame 9, length 11, port 2,
-                                 generation 8, cells 6
+                                 generation or rewrite 8, cells 6
 link                1,024 x 27   next 10, drops 17
 free list           1,024 x 18   slot 10, epoch of its next use 8
 timeout FIFO        1,024 x 45   slot 10, epoch 8, domain 12, dispatch time 15
@@ -108,7 +110,9 @@ decision reads it. The order is kept by the lists alone.
 
 The hold entry keeps the frame's length in bytes, which egress needs, and
 for an outstanding packet its ingress port (in the port field), generation
-and length, which its sequence-fault record carries. The cells field is the
+and length, which its sequence-fault record carries. A held frame keeps its
+rewrite (kind and DSCP) in the generation field, because only an outstanding
+packet's fault record reads the generation. The cells field is the
 reservation of an outstanding packet and the charge of a held or returned
 frame.
 
@@ -229,9 +233,16 @@ Egress
 Each port has a descriptor queue of 512 entries, enough for every frame that
 can be charged to the port at once (64 cells of direct frames, 192 of held
 frames and 256 of returned frames). A descriptor holds the frame's kind
-(direct, held, returned), head cell and length. A returned frame is read from
+(direct, held, returned), its rewrite, head cell and length, 30 bits in all.
+The rewrite is that of the arrival for a direct or held frame and zero for a
+returned frame, which egress also forces to zero when the frame starts. A returned frame is read from
 the packet buffer and its links from the returned-frame link memory, every
 other frame from the frame store.
+
+A frame starts when tx_free exceeds its rows, ceil(length / 8), by more than
+four. tx_free lags the bridge writes by one cycle and a beat reaches its
+bridge three cycles after its read, so up to two beats (four rows) of the
+port's previous frame can be missing from it.
 
 Egress grants one eligible port a beat each cycle in round-robin order, and a
 port is eligible at most every other cycle. A frame's last beat is read only
@@ -244,6 +255,64 @@ egress drops it when it reaches the head of a port without link, with the
 same count as a direct frame. Egress reports the end of every frame it reads
 or drops with its kind, so that the charges of held and returned frames end
 there.
+
+Rewrite stage
+~~~~~~~~~~~~~
+
+A beat read in cycle t is registered with its port, its flags and, on the
+first beat of a frame, the frame's rewrite and length in cycle t + 1. It is
+rewritten from that register into the output register in cycle t + 2 and
+written to its transmit bridge in cycle t + 3, so no block RAM output drives
+the rewrite logic or a bridge write in the cycle of its read. A beat is
+dropped when its port's tx_in_reset is high in any of the cycles t + 1 to
+t + 3.
+
+Each port keeps the state of its current frame, loaded with its first beat:
+the rewrite, the tag (bytes 12 and 13 equal to 0x8100, the parser's test for
+parse flag 0), the word at bytes 14 and 15, the beat count, the beat b and
+offset o of the FCS (L - 4 = 16b + o for a frame of L bytes) and a 32-bit CRC
+register. A frame with rewrite kind 0 passes unchanged. For the others, with
+h = 14 untagged and 18 tagged:
+
+========  ====================================================================
+Beat      Work
+========  ====================================================================
+0         untagged frame: the DSCP is written into the word at h
+1         tagged frame: the DSCP is written into the word at h; IPv4: the
+          header checksum at h + 10 is replaced
+b         CRC register XORed into FCS bytes o to min(o + 3, 15)
+b + 1     only for o of 13 or more: the rest of the register into bytes 0 to
+          o - 13
+========  ====================================================================
+
+The checksum update adds ~HC, ~m and m' as 16-bit binary numbers, folds the
+18-bit sum twice into 16 bits and inverts it. Folding a binary sum gives the
+one's-complement sum with end-around carry, so the result equals the
+interface document's formula for every input.
+
+The FCS correction FCS(D) xor FCS(D') is the CRC of the difference D xor D'
+with a zero initial value and no final inversion, in the bit order of the
+MAC's CRC, its low byte going into the first FCS byte. The difference lies in
+the word at h and, for IPv4, the checksum. Leading zero bytes leave this CRC
+unchanged, so the difference of a tagged frame is taken at the untagged
+positions (bytes 14 and 24) and its advance is four bytes shorter. With S the
+CRC of the difference after 32 bytes and M the advance over one zero byte,
+the correction is M^n S with n = L - 36 - 4 x tag. It is built in the cycle
+after each of the frame's beats 1 to b - 1:
+
+===============  =============================================================
+After beat       CRC register
+===============  =============================================================
+1                M^(12 + o[1:0]) S, from the two difference words
+2                M^(4q) times the register, q = o[3:2] + 1 - tag (no step for
+                 q = 0)
+3 to b - 1       M^16 times the register
+===============  =============================================================
+
+The steps add up to 12 + o[1:0] + 4q + 16(b - 3) = n. A port has no beat in
+the cycle after its own, so one step unit serves all four ports. Its matrices
+are constants computed at elaboration. Frames are at least 64 bytes long, so b
+is at least 3 and the register is complete before beat b.
 
 Counters and trace
 ------------------
@@ -263,6 +332,8 @@ Counter      Counted when
 0x0027       a return is matched, whether its frame is stored or dropped
 0x0028       a discard is matched
 0x0029       a returned frame finds no room
+0x0041       a remark packet that is neither well-formed IPv4 nor well-formed
+             IPv6 is taken from the dispatch stream
 port 10-12   a direct frame is dropped at its queue (full, no link, transmit
              reset); 11 and 12 also count the held and returned frames that
              egress drops
@@ -294,7 +365,7 @@ hold entries, 1,024 x 89                    5
 links, 1,024 x 35                           1
 free list of slots, 1,024 x 18              1
 timeout FIFO, 1,024 x 53                    3
-descriptor queues, 2,048 x 22               3
+descriptor queues, 2,048 x 30               4
 frame store                                 18
 ==========================================  ====
 
@@ -305,4 +376,6 @@ bits of the order chapter, which were fitted into the blocks already used. The
 drop counts of the domain state and the links are kept as the order chapter
 gives them, but no decision reads them, since the expected sequence number is
 not stored. Synthesis removes the link's count for that reason, and the domain
-state's tail drops (17 bits) could go as well, which would save 2 EBR.
+state's tail drops (17 bits) could go as well, which would save 2 EBR. The
+descriptor queues take four 2,048 x 9 blocks because the rewrite widens a
+descriptor from 22 to 30 bits, more than three blocks hold.

@@ -160,15 +160,20 @@ Condition, first that applies                      Dispatch
 =================================================  ===========================
 any engine error                                   CPU, error, rule 0
 a valid result on rule 0, or whose action word     CPU, error, rule 0
-has a double error, the valid bit clear or the
-reserved action 3
+has a double error or the valid bit clear
 no valid result                                    CPU, no match, rule 0
 otherwise                                          action of the highest
                                                    priority, ties to flow, then
                                                    tree, then destination
 =================================================  ===========================
 
-disp_port is the action word's port for a bypass and 0 otherwise. The merge
+A remark is dispatched on the bypass path. disp_port is the action word's
+port for a bypass or a remark and 0 otherwise. For a remark, disp_rewrite
+carries the action word's DSCP and the rewrite kind taken from the parse
+flags (1 for well-formed IPv4, 2 for well-formed IPv6). A remark on any other
+packet has kind 0 and raises disp_remark_plain, which counts it in counter
+0x0041 at the dispatch handshake. disp_rewrite is zero for every other
+action. The merge
 decides six cycles after its ring grant and loads the dispatch register, or
 waits until the register is free. It can take the next grant one cycle after
 the decision, so it retires at most one packet every seven cycles. disp_gen is the

@@ -52,7 +52,6 @@ rx_event_valid     1      out  core_clk    one pulse per receive event
 rx_event_code      3      out  core_clk    event code, valid with rx_event_valid
 tx_wr              1      in   core_clk    writes one beat
 tx_data            128    in   core_clk    beat, byte i in bits 8i+7:8i
-tx_sop             1      in   core_clk    first beat of a frame
 tx_eop             1      in   core_clk    last beat of a frame
 tx_bytes           4      in   core_clk    valid bytes in the eop beat, 0 meaning 16
 tx_free            10     out  core_clk    free 64-bit rows in the transmit bridge
@@ -255,7 +254,7 @@ Bits   Contents
 66:64  index of the last valid byte, on the last row
 69:67  zero
 70     last row of the frame
-71     first row of the frame
+71     zero
 =====  ===============================================
 
 ``tx_free`` is the number of rows not yet written or pending, taken from the

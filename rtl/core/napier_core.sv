@@ -22,7 +22,6 @@ module napier_core
   // transmit bridges
   output logic [PORTS-1:0]            tx_wr,
   output logic [PORTS-1:0][127:0]     tx_data,
-  output logic [PORTS-1:0]            tx_sop,
   output logic [PORTS-1:0]            tx_eop,
   output logic [PORTS-1:0][3:0]       tx_bytes,
   input  logic [PORTS-1:0][9:0]       tx_free,
@@ -102,6 +101,8 @@ module napier_core
   context_t             disp_ctx;
   logic [GEN_W-1:0]     disp_gen;
   engine_result_t [2:0] disp_engines;
+  rewrite_t             disp_rewrite;
+  logic                 disp_remark_plain;
 
   logic                 upd_req, upd_grant, upd_we, upd_bump_gen;
   logic [1:0]           upd_table;
@@ -126,7 +127,7 @@ module napier_core
     .clk, .rst_n,
     .ctx_valid, .ctx_ready, .ctx,
     .disp_valid, .disp_ready, .disp_path, .disp_port, .disp_rule, .disp_error,
-    .disp_no_match, .disp_ctx, .disp_gen, .disp_engines,
+    .disp_no_match, .disp_ctx, .disp_gen, .disp_engines, .disp_rewrite, .disp_remark_plain,
     .upd_req, .upd_grant, .upd_we, .upd_table, .upd_addr, .upd_word,
     .upd_bump_gen, .gen, .rb_req, .rb_table, .rb_addr, .rb_valid, .rb_word,
     .wb_valid, .wb_ready, .wb_table, .wb_addr, .wb_word,
@@ -165,7 +166,7 @@ module napier_core
   dispatch dispatcher (
     .clk, .rst_n,
     .disp_valid, .disp_ready, .disp_path, .disp_port, .disp_rule, .disp_error, .disp_no_match,
-    .disp_ctx, .disp_gen, .disp_engines,
+    .disp_ctx, .disp_gen, .disp_engines, .disp_rewrite,
     .timeout, .domain_hold_limit, .total_hold_limit, .egress_cap,
     .queue_cells, .tx_link_up, .tx_in_reset,
     .enq_valid, .enq, .enq_port, .held_read, .returned_read, .read_cells,
@@ -197,7 +198,7 @@ module napier_core
   logic [CELL_W-1:0]        sent_free_head;
   logic [5:0]               sent_free_cells;
   logic [BEAT_W-1:0]        egress_data;
-  logic                     egress_sop, egress_eop;
+  logic                     egress_eop;
   logic [3:0]               egress_bytes;
   logic [PORTS-1:0]         sent, flushed, flushed_link;
   logic [LEN_W-1:0]         sent_length;
@@ -213,14 +214,13 @@ module napier_core
     .free_valid(sent_free_valid), .free_ready(sent_free_ready),
     .free_head(sent_free_head), .free_cells(sent_free_cells),
     .pb_free_valid, .pb_free_ready, .pb_free_head, .pb_free_cells,
-    .tx_wr, .tx_data(egress_data), .tx_sop(egress_sop), .tx_eop(egress_eop),
+    .tx_wr, .tx_data(egress_data), .tx_eop(egress_eop),
     .tx_bytes(egress_bytes), .tx_free, .tx_in_reset,
     .sent, .flushed, .flushed_link, .event_length(sent_length)
   );
 
   for (genvar p = 0; p < PORTS; p++) begin : tx_fanout
     assign tx_data[p]  = egress_data;
-    assign tx_sop[p]   = egress_sop;
     assign tx_eop[p]   = egress_eop;
     assign tx_bytes[p] = egress_bytes;
   end
@@ -341,7 +341,7 @@ module napier_core
   );
 
   // counters
-  localparam int GLOBALS    = 33;
+  localparam int GLOBALS    = 34;
   localparam int PER_PORT   = 15;
   localparam int SOURCES    = GLOBALS + PORTS * PER_PORT;
 
@@ -439,6 +439,7 @@ module napier_core
     ev_amount[31] = 11'(order_ecc_double);
     ev_valid[32]  = events_dropped != 0;
     ev_amount[32] = 11'(events_dropped);
+    ev_valid[33]  = disp_valid && disp_ready && disp_remark_plain;
 
     // port counters, at 0x0100 + 32 x port + index
     for (int p = 0; p < PORTS; p++) begin

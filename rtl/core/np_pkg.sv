@@ -50,6 +50,18 @@ package np_pkg;
     ACT_REMARK = 2'd3
   } action_e;
 
+  // egress rewrite of a remark packet, carried from the lookup to egress
+  typedef enum logic [1:0] {
+    REWRITE_NONE = 2'd0,
+    REWRITE_IPV4 = 2'd1,
+    REWRITE_IPV6 = 2'd2
+  } rewrite_kind_e;
+
+  typedef struct packed {
+    rewrite_kind_e kind;
+    logic [5:0]    dscp;
+  } rewrite_t;
+
   typedef enum logic [1:0] {
     PATH_BYPASS = 2'd0,
     PATH_CPU    = 2'd1,

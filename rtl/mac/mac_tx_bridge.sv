@@ -3,7 +3,6 @@ module mac_tx_bridge (
   input  logic         core_rst_n,
   input  logic         tx_wr,
   input  logic [127:0] tx_data,
-  input  logic         tx_sop,
   input  logic         tx_eop,
   input  logic [3:0]   tx_bytes,
   output logic [9:0]   tx_free,
@@ -30,7 +29,7 @@ module mac_tx_bridge (
   assign tx_in_reset = write_busy;
   assign stop        = read_stop;
 
-  // memory, 8-bit sideband {sop, eop, 3'b0, index of the last byte}
+  // memory, 8-bit sideband {1'b0, eop, 3'b0, index of the last byte}
   logic        ram_we;
   logic [8:0]  ram_waddr, ram_raddr;
   logic [71:0] ram_wdata, ram_rdata;
@@ -69,7 +68,7 @@ module mac_tx_bridge (
     if (high_pending) ram_we = 1'b1;
     else if (accept) begin
       ram_we    = 1'b1;
-      ram_wdata = {tx_sop, short, 3'b0, low_last, tx_data[63:0]};
+      ram_wdata = {1'b0, short, 3'b0, low_last, tx_data[63:0]};
     end
   end
 

@@ -30,7 +30,6 @@ module rgmii_mac_port (
 
   input  logic         tx_wr,
   input  logic [127:0] tx_data,
-  input  logic         tx_sop,
   input  logic         tx_eop,
   input  logic [3:0]   tx_bytes,
   output logic [9:0]   tx_free,
@@ -92,7 +91,7 @@ module rgmii_mac_port (
   logic [2:0]  row_last;
 
   mac_tx_bridge tx_bridge (
-    .core_clk, .core_rst_n, .tx_wr, .tx_data, .tx_sop, .tx_eop, .tx_bytes, .tx_free, .tx_in_reset,
+    .core_clk, .core_rst_n, .tx_wr, .tx_data, .tx_eop, .tx_bytes, .tx_free, .tx_in_reset,
     .tx_clk, .tx_rst_n, .frame_ready, .row_read, .row_data, .row_eop, .row_last, .stop
   );
 

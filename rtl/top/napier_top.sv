@@ -85,7 +85,7 @@ module napier_top (
   logic [3:0][3:0]    rx_bytes, tx_bytes;
   logic [3:0][10:0]   rx_len;
   logic [3:0][2:0]    rx_event_code;
-  logic [3:0]         tx_wr, tx_sop, tx_eop, tx_in_reset, tx_link_up;
+  logic [3:0]         tx_wr, tx_eop, tx_in_reset, tx_link_up;
   logic [3:0][9:0]    tx_free;
 
   for (genvar p = 0; p < 4; p++) begin : port
@@ -110,7 +110,7 @@ module napier_top (
       .rx_avail(rx_avail[p]), .rx_rd(rx_rd[p]), .rx_data(rx_data[p]), .rx_sop(rx_sop[p]),
       .rx_eop(rx_eop[p]), .rx_bytes(rx_bytes[p]), .rx_len(rx_len[p]), .rx_in_reset(rx_in_reset[p]),
       .rx_link_up(rx_link_up[p]), .rx_event_valid(rx_event_valid[p]), .rx_event_code(rx_event_code[p]),
-      .tx_wr(tx_wr[p]), .tx_data(tx_data[p]), .tx_sop(tx_sop[p]), .tx_eop(tx_eop[p]),
+      .tx_wr(tx_wr[p]), .tx_data(tx_data[p]), .tx_eop(tx_eop[p]),
       .tx_bytes(tx_bytes[p]), .tx_free(tx_free[p]), .tx_in_reset(tx_in_reset[p]),
       .tx_link_up(tx_link_up[p])
     );
@@ -177,7 +177,7 @@ module napier_top (
     .rx_avail(rx_avail), .rx_rd(rx_rd), .rx_data(rx_data), .rx_sop(rx_sop), .rx_eop(rx_eop),
     .rx_bytes(rx_bytes), .rx_len(rx_len), .rx_in_reset(rx_in_reset), .rx_link_up(rx_link_up),
     .rx_event_valid(rx_event_valid), .rx_event_code(rx_event_code),
-    .tx_wr(tx_wr), .tx_data(tx_data), .tx_sop(tx_sop), .tx_eop(tx_eop), .tx_bytes(tx_bytes),
+    .tx_wr(tx_wr), .tx_data(tx_data), .tx_eop(tx_eop), .tx_bytes(tx_bytes),
     .tx_free(tx_free), .tx_in_reset(tx_in_reset), .tx_link_up(tx_link_up),
     .rx_clk_alive(rx_clk_alive),
     .usb_rx_valid(usb_rx_valid), .usb_rx_data(usb_rx_data), .usb_rx_ready(usb_rx_ready),

@@ -355,7 +355,7 @@ module tb_top (
     assign point_transfer[8 + p]  = dut.port[p].mac.rx_bridge.first;
     assign point_open[13 + p]     = !dut.tx_in_reset[p];
     assign point_clock[13 + p]    = dut.core_clk;
-    assign point_transfer[13 + p] = dut.tx_wr[p] && dut.tx_sop[p];
+    assign point_transfer[13 + p] = dut.tx_wr[p];
   end
 
   assign point_open[7:0]  = {dut.usb_rst_n, dut.mem_rst_n, dut.core_rst_n, dut.tx_rst_n, dut.rx_rst_n};

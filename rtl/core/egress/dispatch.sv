@@ -18,6 +18,7 @@ module dispatch
   input  context_t               disp_ctx,
   input  logic [GEN_W-1:0]       disp_gen,
   input  engine_result_t [2:0]   disp_engines,
+  input  rewrite_t               disp_rewrite,
 
   // registers
   input  logic [19:0]            timeout,
@@ -85,7 +86,8 @@ module dispatch
       arr <= '{path: disp_path, port: disp_port, in_port: disp_ctx.port,
                domain: disp_ctx.domain, seq: disp_ctx.seq, head: disp_ctx.head_cell,
                length: disp_ctx.length, rule: disp_rule, gen: disp_gen, error: disp_error,
-               no_match: disp_no_match, flags: disp_ctx.flags, engines: disp_engines};
+               no_match: disp_no_match, flags: disp_ctx.flags, engines: disp_engines,
+               rewrite: disp_rewrite};
   end
 
   // An arrival is offered only when the free and copy queues have room for

@@ -16,6 +16,7 @@ package dispatch_pkg;
   // egress descriptor; a returned frame lives in the packet buffer
   typedef struct packed {
     desc_kind_e        kind;
+    rewrite_t          rewrite;
     logic [CELL_W-1:0] head;
     logic [LEN_W-1:0]  length;
   } desc_t;
@@ -35,6 +36,7 @@ package dispatch_pkg;
     logic                no_match;
     logic [7:0]          flags;
     logic [41:0]         engines;
+    rewrite_t            rewrite;
   } arrival_t;
 
   // a return or discard; head is the first returned-frame cell

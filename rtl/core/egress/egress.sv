@@ -53,7 +53,6 @@ module egress
   // transmit bridges
   output logic [PORTS-1:0]        tx_wr,
   output logic [BEAT_W-1:0]       tx_data,
-  output logic                    tx_sop,
   output logic                    tx_eop,
   output logic [3:0]              tx_bytes,
   input  logic [PORTS-1:0][9:0]   tx_free,
@@ -118,11 +117,14 @@ module egress
   logic [PORTS-1:0][1:0]         cur_beat;
   logic [PORTS-1:0][LEN_W-1:0]   cur_left, cur_length;
   desc_kind_e [PORTS-1:0]        cur_kind;
+  rewrite_t [PORTS-1:0]          cur_rewrite;
   logic [PORTS-1:0]              last_pick;
 
   // start a frame when the bridge can hold it whole
   // A returned frame still being written by the host port waits. A released
-  // frame that meets a port without link is dropped here.
+  // frame that meets a port without link is dropped here. tx_free lags the
+  // writes by a cycle and a beat is written three cycles after its read, so up
+  // to two beats (four rows) of the port's last frame are not in it yet.
   logic [PORTS-1:0] start, flush, unwritten, no_link;
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
@@ -309,6 +311,7 @@ module egress
       cur_left      <= '0;
       cur_length    <= '0;
       cur_kind      <= '{default: DESC_DIRECT};
+      cur_rewrite   <= '0;
       more          <= '0;
       last_pick     <= '0;
       rr            <= '0;
@@ -338,6 +341,7 @@ module egress
           cur_left[i]   <= next_desc[i].length;
           cur_length[i] <= next_desc[i].length;
           cur_kind[i]   <= next_desc[i].kind;
+          cur_rewrite[i] <= next_desc[i].kind == DESC_RETURNED ? '0 : next_desc[i].rewrite;
           more[i]       <= next_desc[i].length > 11'd16;
         end
         if (take_flush && flush_port == 2'(i)) next_valid[i] <= 1'b0;
@@ -383,11 +387,13 @@ module egress
     end
   end
 
-  // beat to the bridge one cycle after the read
+  // beat read, one cycle after the pick
   logic             beat_valid, beat_pb;
   logic [1:0]       beat_port;
   logic             beat_sop, beat_eop;
   logic [3:0]       beat_bytes;
+  rewrite_t         beat_rewrite;
+  logic [LEN_W-1:0] beat_length;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -407,16 +413,24 @@ module egress
     end
   end
 
-  // the read runs a cycle ahead of the write, so a beat whose port went into
-  // reset in between is dropped here
-  always_comb begin
-    tx_wr = '0;
-    if (beat_valid && !tx_in_reset[beat_port]) tx_wr[beat_port] = 1'b1;
+  always_ff @(posedge clk) begin
+    beat_rewrite <= '0;
+    beat_length  <= '0;
+    for (int i = 0; i < PORTS; i++)
+      if (grant[i]) begin
+        beat_rewrite <= cur_rewrite[i];
+        beat_length  <= cur_length[i];
+      end
   end
-  assign tx_data  = beat_pb ? pb_rd_data : rd_data;
-  assign tx_sop   = beat_sop;
-  assign tx_eop   = beat_eop;
-  assign tx_bytes = beat_bytes;
+
+  // rewrite stage between the memory read and the bridges
+  egress_rewrite rewrite (
+    .clk, .rst_n,
+    .in_valid(beat_valid), .in_port(beat_port), .in_sop(beat_sop), .in_eop(beat_eop),
+    .in_bytes(beat_bytes), .in_data(beat_pb ? pb_rd_data : rd_data),
+    .in_rewrite(beat_rewrite), .in_length(beat_length),
+    .tx_wr, .tx_data, .tx_eop, .tx_bytes, .tx_in_reset
+  );
 
   always_comb begin
     sent         = '0;

@@ -89,7 +89,8 @@ module reorder
   } domain_t;
 
   // one word per slot; time belongs to an outstanding packet, frame to a
-  // held or returned one
+  // held or returned one. The generation is read only for an outstanding
+  // packet, so a held frame keeps its rewrite in that field.
   typedef struct packed {
     logic [5:0]          cells;
     logic [GEN_W-1:0]    gen;
@@ -691,7 +692,8 @@ module reorder
             end else begin
               n_path      = PATH_BYPASS;
               n_enq       = 1'b1;
-              n_desc      = '{kind: DESC_DIRECT, head: s1_arr.head, length: s1_arr.length};
+              n_desc      = '{kind: DESC_DIRECT, rewrite: s1_arr.rewrite, head: s1_arr.head,
+                             length: s1_arr.length};
               n_desc_port = s1_arr.port;
             end
             n_free = n_reason != 4'd0;
@@ -702,7 +704,7 @@ module reorder
             n_path = PATH_BYPASS;
             n_pop  = 1'b1;
             do_append = 1'b1;
-            append_value = '{cells: a_cells, gen: '0, port: s1_arr.port, length: s1_arr.length, frame: s1_arr.head,
+            append_value = '{cells: a_cells, gen: s1_arr.rewrite, port: s1_arr.port, length: s1_arr.length, frame: s1_arr.head,
                      time_: '0, epoch: epoch_next, seq: s1_op.seq, domain: s1_op.domain,
                      kind: K_HELD};
             nst.held_cells = st.held_cells + 8'(a_cells);
@@ -759,7 +761,8 @@ module reorder
               d_return = 11'(extra);
               if (at_head) begin
                 n_enq       = 1'b1;
-                n_desc      = '{kind: DESC_RETURNED, head: 9'(s1_msg.head), length: s1_msg.length};
+                n_desc      = '{kind: DESC_RETURNED, rewrite: '0, head: 9'(s1_msg.head),
+                               length: s1_msg.length};
                 n_desc_port = s1_msg.port;
                 do_retire = 1'b1;
               end else begin
@@ -779,7 +782,8 @@ module reorder
               n_store     = 1'b1;
               d_return    = 11'(m_cells);
               n_enq       = 1'b1;
-              n_desc      = '{kind: DESC_RETURNED, head: 9'(s1_msg.head), length: s1_msg.length};
+              n_desc      = '{kind: DESC_RETURNED, rewrite: '0, head: 9'(s1_msg.head),
+                             length: s1_msg.length};
               n_desc_port = s1_msg.port;
             end else begin
               n_events.return_drop = 1'b1;
@@ -840,11 +844,12 @@ module reorder
             if (en.kind == K_HELD) begin
               nst.held_cells = st.held_cells - 8'(e_cells);
               n_enq       = 1'b1;
-              n_desc      = '{kind: DESC_HELD, head: en.frame, length: en.length};
+              n_desc      = '{kind: DESC_HELD, rewrite: rewrite_t'(en.gen), head: en.frame,
+                             length: en.length};
               n_desc_port = en.port;
             end else if (en.kind == K_RETURNED) begin
               n_enq       = 1'b1;
-              n_desc      = '{kind: DESC_RETURNED, head: en.frame, length: en.length};
+              n_desc      = '{kind: DESC_RETURNED, rewrite: '0, head: en.frame, length: en.length};
               n_desc_port = en.port;
             end
             do_retire = 1'b1;

@@ -37,6 +37,8 @@ module lookup_merge
   output context_t           disp_ctx,
   output logic [GEN_W-1:0]   disp_gen,
   output engine_result_t [2:0] disp_engines,
+  output rewrite_t           disp_rewrite,
+  output logic               disp_remark_plain,
 
   output logic [1:0]         action_single,
   output logic [1:0]         action_double,
@@ -247,8 +249,7 @@ module lookup_merge
     best  = 2'd0;
     for (int s = 0; s < 3; s++) begin
       if (slot_result[s].valid) begin
-        if (slot_result[s].rule == '0 || action_doubles[s] || !action[s].valid ||
-            action[s].action == ACT_REMARK)
+        if (slot_result[s].rule == '0 || action_doubles[s] || !action[s].valid)
           bad = 1'b1;
         else if (!found || action[s].priority_ > action[best].priority_) begin
           found = 1'b1;
@@ -268,6 +269,8 @@ module lookup_merge
       disp_no_match  <= 1'b0;
       disp_gen       <= '0;
       disp_engines   <= '0;
+      disp_rewrite   <= '0;
+      disp_remark_plain <= 1'b0;
       no_match_pulse <= 1'b0;
       error_pulse    <= 1'b0;
       action_single  <= '0;
@@ -292,11 +295,26 @@ module lookup_merge
         disp_port     <= '0;
         disp_rule     <= '0;
         disp_path     <= PATH_CPU;
+        disp_rewrite  <= '0;
+        disp_remark_plain <= 1'b0;
         if (!bad && found) begin
           disp_rule <= slot_result[best].rule;
-          disp_path <= path_e'(action[best].action);
-          if (action[best].action == ACT_BYPASS)
+          case (action[best].action)
+            ACT_CPU:  disp_path <= PATH_CPU;
+            ACT_DROP: disp_path <= PATH_DROP;
+            default:  disp_path <= PATH_BYPASS;
+          endcase
+          if (action[best].action inside {ACT_BYPASS, ACT_REMARK})
             disp_port <= action[best].port;
+          if (action[best].action == ACT_REMARK) begin
+            disp_rewrite.dscp <= action[best].dscp;
+            if (context_rows.flags[PF_IPV4])
+              disp_rewrite.kind <= REWRITE_IPV4;
+            else if (context_rows.flags[PF_IPV6])
+              disp_rewrite.kind <= REWRITE_IPV6;
+            else
+              disp_remark_plain <= 1'b1;
+          end
         end
         no_match_pulse <= !bad && !found;
         error_pulse    <= bad;

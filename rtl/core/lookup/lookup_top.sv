@@ -20,6 +20,8 @@ module lookup_top
   output context_t             disp_ctx,
   output logic [GEN_W-1:0]     disp_gen,
   output engine_result_t [2:0] disp_engines,
+  output rewrite_t             disp_rewrite,
+  output logic                 disp_remark_plain,
 
   // table write port
   input  logic                 upd_req,
@@ -290,6 +292,8 @@ module lookup_top
     .disp_ctx       (disp_ctx),
     .disp_gen       (disp_gen),
     .disp_engines   (disp_engines),
+    .disp_rewrite   (disp_rewrite),
+    .disp_remark_plain (disp_remark_plain),
     .action_single  (count_single_action),
     .action_double  (count_double_action),
     .no_match_pulse (count_no_match),

@@ -15,6 +15,7 @@ module dispatch_ooc
   input  context_t               disp_ctx,
   input  logic [GEN_W-1:0]       disp_gen,
   input  engine_result_t [2:0]   disp_engines,
+  input  rewrite_t               disp_rewrite,
   input  logic [19:0]            timeout,
   input  logic [7:0]             domain_hold_limit,
   input  logic [7:0]             total_hold_limit,
@@ -56,7 +57,6 @@ module dispatch_ooc
 
   output logic [PORTS-1:0]       tx_wr,
   output logic [BEAT_W-1:0]      tx_data,
-  output logic                   tx_sop,
   output logic                   tx_eop,
   output logic [3:0]             tx_bytes,
   output logic [PORTS-1:0]       sent,
@@ -93,7 +93,7 @@ module dispatch_ooc
   dispatch dispatcher (
     .clk, .rst_n,
     .disp_valid, .disp_ready, .disp_path, .disp_port, .disp_rule, .disp_error, .disp_no_match,
-    .disp_ctx, .disp_gen, .disp_engines,
+    .disp_ctx, .disp_gen, .disp_engines, .disp_rewrite,
     .timeout, .domain_hold_limit, .total_hold_limit, .egress_cap,
     .queue_cells, .tx_link_up, .tx_in_reset,
     .enq_valid, .enq, .enq_port, .held_read, .returned_read, .read_cells,
@@ -134,7 +134,7 @@ module dispatch_ooc
     .free_valid(sent_free_valid), .free_ready(sent_free_ready),
     .free_head(sent_free_head), .free_cells(sent_free_cells),
     .pb_free_valid, .pb_free_ready, .pb_free_head, .pb_free_cells,
-    .tx_wr, .tx_data, .tx_sop, .tx_eop, .tx_bytes, .tx_free, .tx_in_reset,
+    .tx_wr, .tx_data, .tx_eop, .tx_bytes, .tx_free, .tx_in_reset,
     .sent, .flushed, .flushed_link, .event_length(sent_length)
   );
 

@@ -16,6 +16,7 @@ yosys -q -l "$out/synth.log" -p "\
     $root/rtl/core/egress/pktbuf.sv \
     $root/rtl/core/egress/cpu_path.sv \
     $root/rtl/core/egress/egress.sv \
+    $root/rtl/core/egress/egress_rewrite.sv \
     $root/rtl/core/egress/fstore.sv \
     $here/dispatch_ooc.sv \
     --top dispatch_ooc; \

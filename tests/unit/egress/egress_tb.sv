@@ -66,7 +66,7 @@ module egress_tb;
   logic [5:0]           sent_free_cells;
   logic [PORTS-1:0]     tx_wr;
   logic [BEAT_W-1:0]    tx_data;
-  logic                 tx_sop, tx_eop;
+  logic                 tx_eop;
   logic [3:0]           tx_bytes;
   logic [PORTS-1:0][9:0] tx_free = '0;
   logic [PORTS-1:0]     sent, flushed, flushed_link;
@@ -99,7 +99,7 @@ module egress_tb;
     .free_valid(sent_free_valid), .free_ready(sent_free_ready),
     .free_head(sent_free_head), .free_cells(sent_free_cells),
     .pb_free_valid(), .pb_free_ready(1'b1), .pb_free_head(), .pb_free_cells(),
-    .tx_wr, .tx_data, .tx_sop, .tx_eop, .tx_bytes, .tx_free, .tx_in_reset,
+    .tx_wr, .tx_data, .tx_eop, .tx_bytes, .tx_free, .tx_in_reset,
     .sent, .flushed, .flushed_link, .event_length
   );
 
@@ -441,8 +441,17 @@ module egress_tb;
   endtask
 
   // beats on the egress bus and completions
+  typedef struct {
+    logic [PORTS-1:0] sent, flushed;
+    int               length;
+  } completion_t;
+
+  localparam int COMPLETION_LAG = 2;
+  completion_t completions [$];
+
   task automatic monitor_egress();
     int p;
+    completion_t done;
     for (int i = 0; i < PORTS; i++)
       if (tx_in_reset[i]) foreach (pending[i][k]) frames[pending[i][k]].reset_seen = 1;
     if ($countones(tx_wr) > 1) fail($sformatf("several ports written in one cycle: %b", tx_wr));
@@ -457,9 +466,8 @@ module egress_tb;
         write_in_reset++;
         fail($sformatf("port %0d written while its transmit bridge is in reset", p));
       end else begin
-        if (tx_sop) begin
+        if (!assembling[p]) begin
           int id;
-          if (assembling[p]) fail($sformatf("port %0d: sop inside a frame", p));
           assembling[p] = 1;
           assembly[p].delete();
           id = pending[p].size() > received[p].size() ? pending[p][received[p].size()] : -1;
@@ -467,8 +475,6 @@ module egress_tb;
           else if (BRIDGE_ROWS - (written[p] - drained[p]) < rows_of(frames[id].length))
             fail($sformatf("port %0d: frame %0d of %0d rows started with %0d rows free", p, id,
                            rows_of(frames[id].length), BRIDGE_ROWS - (written[p] - drained[p])));
-        end else if (!assembling[p]) begin
-          fail($sformatf("port %0d: beat outside a frame", p));
         end
         for (int b = 0; b < bytes; b++) assembly[p].push_back(tx_data[8*b +: 8]);
         written[p] += (tx_eop && bytes <= 8) ? 1 : 2;
@@ -485,20 +491,25 @@ module egress_tb;
     end
     last_write_port = p;
 
+    // a frame's last beat is written two cycles after its completion can be reported
+    completions.push_back('{sent: sent, flushed: flushed, length: int'(event_length)});
+    if (completions.size() <= COMPLETION_LAG) return;
+    done = completions.pop_front();
+
     for (int i = 0; i < PORTS; i++) begin
-      if (sent[i] && flushed[i]) fail($sformatf("port %0d sent and flushed at once", i));
-      if (sent[i] || flushed[i]) begin
+      if (done.sent[i] && done.flushed[i]) fail($sformatf("port %0d sent and flushed at once", i));
+      if (done.sent[i] || done.flushed[i]) begin
         int id;
         if (pending[i].size() == 0) begin
           fail($sformatf("port %0d: completion with nothing queued", i));
           continue;
         end
         id = pending[i].pop_front();
-        if (int'(event_length) != frames[id].length)
-          fail($sformatf("port %0d: completion length %0d, frame %0d has %0d", i, event_length,
+        if (done.length != frames[id].length)
+          fail($sformatf("port %0d: completion length %0d, frame %0d has %0d", i, done.length,
                          id, frames[id].length));
         charge[i] -= cells_of(frames[id].length);
-        if (sent[i]) begin
+        if (done.sent[i]) begin
           count_sent[i]++;
           if (received[i].size() == 0 && frames[id].reset_seen) begin
             // its last beat fell in the first cycle of a transmit reset, which the

@@ -20,7 +20,7 @@ if [ $mode != run ]; then
     -Mdir "$build/obj" -o egress_tb \
     rtl/core/np_pkg.sv rtl/core/egress/dispatch_pkg.sv rtl/tech/behav/tw_ram_sdp.sv \
     rtl/core/egress/sa_fifo.sv rtl/core/egress/reorder.sv rtl/core/egress/fstore.sv \
-    rtl/core/egress/dispatch.sv rtl/core/egress/egress.sv \
+    rtl/core/egress/dispatch.sv rtl/core/egress/egress.sv rtl/core/egress/egress_rewrite.sv \
     tests/unit/egress/egress_tb.sv > "$build/verilate.log" 2>&1 \
     || { tail -30 "$build/verilate.log"; exit 1; }
 fi

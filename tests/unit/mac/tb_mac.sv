@@ -51,7 +51,7 @@ module tb_mac;
   logic [3:0]   rx_bytes;
   logic [10:0]  rx_len;
   logic [2:0]   rx_event_code;
-  logic         tx_wr = 0, tx_sop = 0, tx_eop = 0;
+  logic         tx_wr = 0, tx_eop = 0;
   logic [127:0] tx_data = 0;
   logic [3:0]   tx_bytes = 0;
   logic [9:0]   tx_free;
@@ -67,7 +67,7 @@ module tb_mac;
     .rx_avail, .rx_rd(rx_rd || stray_rd), .rx_data, .rx_sop, .rx_eop, .rx_bytes, .rx_len,
     .rx_in_reset, .rx_link_up, .rx_event_valid, .rx_event_code,
     .tx_wr(tx_wr || stray_wr), .tx_data(stray_wr ? {8{16'hBAD0}} : tx_data),
-    .tx_sop(tx_sop || stray_wr), .tx_eop(tx_eop || stray_wr), .tx_bytes(stray_wr ? 4'd0 : tx_bytes),
+    .tx_eop(tx_eop || stray_wr), .tx_bytes(stray_wr ? 4'd0 : tx_bytes),
     .tx_free, .tx_in_reset, .tx_link_up
   );
 
@@ -273,12 +273,10 @@ module tb_mac;
         end
         tx_wr    = 1;
         tx_data  = beat;
-        tx_sop   = b == 0;
         tx_eop   = b == beats - 1;
         tx_bytes = b == beats - 1 ? 4'(last) : 4'd0;
         @(negedge core_clk);
         tx_wr  = 0;
-        tx_sop = 0;
         tx_eop = 0;
       end
       if (!broken) tx_expected.push_back(f);

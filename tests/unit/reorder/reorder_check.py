@@ -112,9 +112,15 @@ def end_state(records, failures):
     return peak
 
 
+def rewrite_failures(records):
+    """A direct or held frame reaches egress with its packet's rewrite, a returned one with none."""
+    return [f"packet {words[0]} reached egress with another rewrite" for _, kind, words in records
+            if kind == "rewrite" and words[1] == 0]
+
+
 def check_case(case, records, names):
     """The expectations of one test case; returns a list of failures."""
-    failures = []
+    failures = rewrite_failures(records)
     expect = case.get("expect", {})
     egress = defaultdict(list)
     for _, kind, words in records:
@@ -169,7 +175,7 @@ def load_case(path):
 def check_random(records, timeout, slack=200):
     """Invariants of a random run: one outcome per packet, order within each domain, every
     host message matched exactly when its packet is outstanding, bounded holds."""
-    failures = []
+    failures = rewrite_failures(records)[:40]
 
     def fail(text):
         if len(failures) < 40:

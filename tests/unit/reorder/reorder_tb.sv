@@ -151,6 +151,11 @@ module reorder_tb;
 
   always @(posedge clk) if (cycle >= 0) cycle <= cycle + 1;
 
+  // each packet's rewrite, which a direct or held frame must keep to egress
+  function automatic rewrite_t rewrite_of(int id);
+    return rewrite_t'(8'(id * 37 + 5));
+  endfunction
+
   // drive events whose time has come
   always @(posedge clk) begin
     if (cycle >= 0) begin
@@ -164,7 +169,8 @@ module reorder_tb;
         arr <= '{path: path_e'(e.path), port: 2'(e.port), in_port: 2'(e.port),
                  domain: 12'(e.domain), seq: 16'(e.seq), head: 9'(e.id),
                  length: 11'(cells_to_length(e.cells)), rule: 12'(e.id), gen: 8'(e.id),
-                 error: 1'b0, no_match: 1'b0, flags: '0, engines: '0};
+                 error: 1'b0, no_match: 1'b0, flags: '0, engines: '0,
+                 rewrite: rewrite_of(e.id)};
         arr_valid <= 1'b1;
         $fdisplay(out, "%0d arrive %0d %0d %0d %0d %0d %0d", cycle + 1, e.id, e.domain, e.seq,
                   e.path, e.cells, e.port);
@@ -233,6 +239,8 @@ module reorder_tb;
         if (enq.kind == DESC_DIRECT) direct_cells[enq_port] += (int'(enq.length) + 63) / 64;
         $fdisplay(out, "%0d egress %0d %0d %0d %0d", cycle, enq_port, id, int'(enq.kind),
                   fault_valid && fault.late);
+        $fdisplay(out, "%0d rewrite %0d %0d", cycle, id,
+                  enq.rewrite == (enq.kind == DESC_RETURNED ? '0 : rewrite_of(id)));
       end
       if (free_valid) $fdisplay(out, "%0d free %0d %0d", cycle, free_head, free_cells);
       if (answer_valid) $fdisplay(out, "%0d answer %0d", cycle, answer_store);

@@ -103,3 +103,10 @@ def test_catches_planted_forward(name, line, replacement, case_name):
     case = rc.load_case(os.path.join(rc.CASES, case_name + ".yaml"))
     assert run_catching(binary, case, os.path.join(build, "case")), \
         "the planted fault was not caught"
+
+
+# a held frame that loses its rewrite in the hold entry
+def test_held_rewrite_planted():
+    binary, build = planted_bench("held-rewrite", "gen: s1_arr.rewrite,", "gen: '0,")
+    failures = run_catching(binary, THREE_APART, os.path.join(build, "case"))
+    assert any("packet 1 reached egress with another rewrite" in f for f in failures), failures

@@ -204,5 +204,4 @@ search, documents and tests, not the RTL.
     costs at least 546 us, in which CPU frames wait.
 21. A core reset during an MDIO write can leave ones in a PHY register, so the
     host waits for busy to clear before a core reset.
-22. The transmit bridge stores tx_sop but never reads it, so a fault on that
-    core output reaches no pin. The bitstream's USERCODE is left at zero.
+22. The bitstream's USERCODE is left at zero.
