@@ -22,14 +22,11 @@ module egress_rewrite
   input  logic [PORTS-1:0]      tx_in_reset
 );
 
-  // The FCS is corrected by the CRC of the difference D xor D' (zero initial
-  // value, no final inversion, the reflected form of the MAC). The difference
-  // lies in bytes 14 to 29 and is formed as if the frame were untagged, since
-  // leading zero bytes leave that CRC unchanged: a tag only takes four bytes
-  // off the advance. With n = L - 36 - 4 x tag zero bytes to advance over
-  // from byte 32, and o the offset of the FCS in its beat b, the advance is
-  // split into 12 + o[1:0] bytes after beat 1, 4 x (o[3:2] + 1 - tag) after
-  // beat 2 and 16 after each of beats 3 to b - 1.
+  // The FCS is corrected by the CRC of D xor D' (zero initial value, no final
+  // inversion), advanced over zero bytes in the cycles after beats 1 to b - 1
+  // of the frame. A tagged frame's difference is taken at the untagged offsets,
+  // since leading zero bytes leave that CRC unchanged, and its advance is four
+  // bytes shorter.
   localparam logic [31:0] POLY = 32'hEDB8_8320;
 
   function automatic logic [31:0] crc_byte(input logic [31:0] state, input logic [7:0] data);
@@ -85,18 +82,6 @@ module egress_rewrite
     return kind == REWRITE_IPV6 ? {word[15:12], dscp, word[5:0]} : {word[15:8], dscp, word[1:0]};
   endfunction
 
-  function automatic logic [15:0] word_at(input logic [BEAT_W-1:0] data, input int offset);
-    return {data[8*offset +: 8], data[8*(offset+1) +: 8]};
-  endfunction
-
-  function automatic logic [BEAT_W-1:0] put_word(input logic [BEAT_W-1:0] data, input int offset,
-                                                 input logic [15:0] word);
-    logic [BEAT_W-1:0] result = data;
-    result[8*offset +: 8]     = word[15:8];
-    result[8*(offset+1) +: 8] = word[7:0];
-    return result;
-  endfunction
-
   // input register, with the FCS position
   logic              a_valid, a_sop, a_eop;
   logic [1:0]        a_port;
@@ -125,6 +110,10 @@ module egress_rewrite
     a_fcs_offset <= fcs_start[3:0];
   end
 
+  // the register's bytes in wire order
+  logic [15:0][7:0] a_octet;
+  assign a_octet = a_data;
+
   // frame state per port
   logic [PORTS-1:0]            on;
   rewrite_t [PORTS-1:0]        frame_rewrite;
@@ -144,7 +133,7 @@ module egress_rewrite
   always_comb begin
     b_on         = a_sop ? a_rewrite.kind != REWRITE_NONE : on[a_port];
     b_rewrite    = a_sop ? a_rewrite : frame_rewrite[a_port];
-    b_tag        = a_sop ? word_at(a_data, 12) == 16'h8100 : vlan_tag[a_port];
+    b_tag        = a_sop ? {a_octet[12], a_octet[13]} == 16'h8100 : vlan_tag[a_port];
     b_index      = a_sop ? 7'd0 : beat_index[a_port];
     b_fcs_beat   = a_sop ? a_fcs_beat : fcs_beat[a_port];
     b_fcs_offset = a_sop ? a_fcs_offset : fcs_offset[a_port];
@@ -152,41 +141,46 @@ module egress_rewrite
   end
 
   // header fields
-  logic [15:0] old_word, new_word, old_sum, new_sum, not_word, not_sum;
+  logic [15:0] old_word, new_word, old_sum, new_sum, not_word, not_sum, wrapped;
   logic [17:0] total;
   logic [16:0] folded;
 
   always_comb begin
-    old_word = b_tag ? word_at(a_data, 18) : first_word[a_port];
+    old_word = b_tag ? {a_octet[2], a_octet[3]} : first_word[a_port];
     new_word = marked(old_word, b_rewrite.kind, b_rewrite.dscp);
-    old_sum  = b_tag ? word_at(a_data, 28) : word_at(a_data, 24);
+    old_sum  = b_tag ? {a_octet[12], a_octet[13]} : {a_octet[8], a_octet[9]};
     not_word = ~old_word;
     not_sum  = ~old_sum;
-    total    = 18'(not_sum) + 18'(not_word) + 18'(new_word);
-    folded   = 17'(total[15:0]) + 17'(total[17:16]);
-    new_sum  = ~(folded[15:0] + 16'(folded[16]));
+    total    = {2'b00, not_sum} + {2'b00, not_word} + {2'b00, new_word};
+    folded   = {1'b0, total[15:0]} + {15'd0, total[17:16]};
+    wrapped  = folded[15:0] + {15'd0, folded[16]};
+    new_sum  = ~wrapped;
   end
 
   // rewritten beat
-  logic [BEAT_W-1:0] b_data;
-  logic              fcs_here, fcs_rest;
+  logic [15:0][7:0] b_octet;
+  logic [15:0]      first_new;
+  logic             fcs_here, fcs_rest;
 
-  assign fcs_here = b_index == b_fcs_beat;
-  assign fcs_rest = b_index == b_fcs_beat + 7'd1;
+  assign fcs_here  = b_index == b_fcs_beat;
+  assign fcs_rest  = b_index == b_fcs_beat + 7'd1;
+  assign first_new = marked({a_octet[14], a_octet[15]}, b_rewrite.kind, b_rewrite.dscp);
 
   always_comb begin
-    b_data = a_data;
+    b_octet = a_octet;
     if (b_on) begin
-      if (b_index == 7'd0 && !b_tag)
-        b_data = put_word(b_data, 14, marked(word_at(a_data, 14), b_rewrite.kind, b_rewrite.dscp));
+      if (b_index == 7'd0 && !b_tag) {b_octet[14], b_octet[15]} = first_new;
       if (b_index == 7'd1) begin
-        if (b_tag) b_data = put_word(b_data, 18, new_word);
-        if (b_rewrite.kind == REWRITE_IPV4) b_data = put_word(b_data, b_tag ? 28 : 24, new_sum);
+        if (b_tag) {b_octet[2], b_octet[3]} = new_word;
+        if (b_rewrite.kind == REWRITE_IPV4) begin
+          if (b_tag) {b_octet[12], b_octet[13]} = new_sum;
+          else       {b_octet[8], b_octet[9]} = new_sum;
+        end
       end
       if (fcs_here || fcs_rest)
         for (int k = 0; k < 16; k++) begin
           automatic logic [4:0] rel = {fcs_rest, 4'(k)} - {1'b0, b_fcs_offset};
-          if (rel < 5'd4) b_data[8*k +: 8] = a_data[8*k +: 8] ^ b_crc[8*rel[1:0] +: 8];
+          if (rel < 5'd4) b_octet[k] = a_octet[k] ^ b_crc[8*rel[1:0] +: 8];
         end
     end
   end
@@ -199,7 +193,7 @@ module egress_rewrite
       beat_index[a_port] <= b_index + 7'd1;
       fcs_beat[a_port]   <= b_fcs_beat;
       fcs_offset[a_port] <= b_fcs_offset;
-      if (a_sop) first_word[a_port] <= word_at(a_data, 14);
+      if (a_sop) first_word[a_port] <= {a_octet[14], a_octet[15]};
     end
   end
 
@@ -249,7 +243,7 @@ module egress_rewrite
     end
   end
 
-  always_ff @(posedge clk) tx_data <= b_data;
+  always_ff @(posedge clk) tx_data <= b_octet;
 
   // a beat whose port went into reset since its read is dropped
   always_comb begin
