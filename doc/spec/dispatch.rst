@@ -252,9 +252,11 @@ grant.
 A direct frame to a port without link or in transmit reset is dropped by the
 reorder before it is queued. A held or returned frame is always queued, and
 egress drops it when it reaches the head of a port without link, with the
-same count as a direct frame. Egress reports the end of every frame it reads
-or drops with its kind, so that the charges of held and returned frames end
-there.
+same count as a direct frame. A frame whose port goes into transmit reset
+while it is read is abandoned and never resumed, even when the reset ends
+before the completion register takes the abort. Egress reports the end of
+every frame it reads or drops with its kind, so that the charges of held and
+returned frames end there.
 
 Rewrite stage
 ~~~~~~~~~~~~~

@@ -148,10 +148,11 @@ module egress
   // The grant is one-hot and the read port inputs are and-or selects of it,
   // because the pick is the longest path of the unit. more[p] is cur_left[p]
   // above 16, kept as a register beside it.
-  logic [PORTS-1:0] more, eligible, grant, from_buffer, first_beat;
+  logic [PORTS-1:0] more, eligible, grant, from_buffer, first_beat, cut;
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
-      eligible[i]    = active[i] && !last_pick[i] && !tx_in_reset[i] && (more[i] || can_done);
+      eligible[i]    = active[i] && !last_pick[i] && !tx_in_reset[i] && !cut[i] &&
+                       (more[i] || can_done);
       from_buffer[i] = cur_kind[i] == DESC_RETURNED;
       first_beat[i]  = cur_beat[i] == 2'd0;
     end
@@ -204,11 +205,13 @@ module egress
   logic              aborting;
   logic [1:0]        abort_port;
 
+  // A frame cut by a transmit reset is never resumed, even when the reset
+  // ends before the completion register takes its abort.
   always_comb begin
     aborting   = 1'b0;
     abort_port = '0;
     for (int i = PORTS - 1; i >= 0; i--) begin
-      if (active[i] && tx_in_reset[i]) begin
+      if (active[i] && (tx_in_reset[i] || cut[i])) begin
         aborting   = 1'b1;
         abort_port = 2'(i);
       end
@@ -313,6 +316,7 @@ module egress
       cur_kind      <= '{default: DESC_DIRECT};
       cur_rewrite   <= '0;
       more          <= '0;
+      cut           <= '0;
       last_pick     <= '0;
       rr            <= '0;
       next_desc     <= '0;
@@ -345,7 +349,11 @@ module egress
           more[i]       <= next_desc[i].length > 11'd16;
         end
         if (take_flush && flush_port == 2'(i)) next_valid[i] <= 1'b0;
-        if (take_abort && abort_port == 2'(i)) active[i] <= 1'b0;
+        if (active[i] && tx_in_reset[i]) cut[i] <= 1'b1;
+        if (take_abort && abort_port == 2'(i)) begin
+          active[i] <= 1'b0;
+          cut[i]    <= 1'b0;
+        end
       end
 
       last_pick <= '0;

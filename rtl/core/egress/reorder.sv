@@ -585,6 +585,8 @@ module reorder
                                 s1_entry.time_ == s1_op.time_ : s1_live;
   end
 
+  // cells of the frame enqueued in the write stage; read only for a direct
+  // frame, whose cells are the arrival's
   logic [5:0] enq_cells;
 
   // global charges, changed by stage 2 and by egress
@@ -994,7 +996,7 @@ module reorder
     s2_free_data    <= {s1_op.slot, en.epoch + 1'b1};
     s2_to_data      <= '{slot: slot_next, epoch: epoch_next, domain: s1_op.domain, time_: now[20:6]};
     enq             <= n_desc;
-    enq_cells       <= cells_of(n_desc.length);
+    enq_cells       <= s1_cells;
     enq_port        <= n_desc_port;
     free_head       <= n_free_head;
     free_cells      <= n_free_cells;

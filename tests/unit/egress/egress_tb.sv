@@ -40,6 +40,7 @@ module egress_tb;
   logic                 disp_valid = 1'b0, disp_ready;
   path_e                disp_path = PATH_BYPASS;
   logic [1:0]           disp_port = '0;
+  rewrite_t             disp_rewrite = '0;
   context_t             disp_ctx = '0;
   logic [7:0]           egress_cap = 8'd64;
   logic [PORTS-1:0][8:0] queue_cells;
@@ -77,7 +78,7 @@ module egress_tb;
   dispatch dispatcher (
     .clk, .rst_n,
     .disp_valid, .disp_ready, .disp_path, .disp_port, .disp_rule('0), .disp_error(1'b0),
-    .disp_no_match(1'b0), .disp_ctx, .disp_gen('0), .disp_engines('0),
+    .disp_no_match(1'b0), .disp_ctx, .disp_gen('0), .disp_engines('0), .disp_rewrite,
     .timeout(20'd50_000), .domain_hold_limit(8'd128), .total_hold_limit(8'd192), .egress_cap,
     .queue_cells, .tx_link_up, .tx_in_reset,
     .enq_valid, .enq, .enq_port, .held_read, .returned_read, .read_cells,
@@ -122,6 +123,8 @@ module egress_tb;
   );
 
   // frames
+  typedef byte unsigned byte_queue_t [$];
+
   typedef struct {
     int    port;
     path_e path;
@@ -132,6 +135,8 @@ module egress_tb;
 
   frame_t        frames [int];
   byte unsigned  frame_data [int][$];
+  rewrite_t      frame_rewrite [int];
+  byte unsigned  expected_data [int][$];
   int            frame_cells [int][$];
   int            next_id = 0;
 
@@ -224,11 +229,51 @@ module egress_tb;
     assembly[p].delete();
   endtask
 
+  // the frame as it leaves, from the interface document's rules for remarked frames; the
+  // frame store holds random bytes, which the rewrite stage takes as they are
+  function automatic int ones_sum(int a, int b);
+    int total = a + b;
+    return (total & 16'hFFFF) + (total >> 16);
+  endfunction
+
+  function automatic logic [31:0] crc_of(byte unsigned data [$], int count);
+    logic [31:0] crc = '1;
+    for (int n = 0; n < count; n++)
+      for (int i = 0; i < 8; i++)
+        crc = (crc >> 1) ^ ((crc[0] ^ data[n][i]) ? 32'hEDB8_8320 : 32'h0);
+    return ~crc;
+  endfunction
+
+  function automatic byte_queue_t rewritten(byte unsigned data [$], rewrite_t rewrite);
+    byte unsigned out [$] = data;
+    int h, old_word, new_word, old_sum, new_sum;
+    logic [31:0] correction;
+    if (rewrite.kind == REWRITE_NONE) return out;
+    h = data[12] == 8'h81 && data[13] == 8'h00 ? 18 : 14;
+    old_word = {data[h], data[h + 1]};
+    if (rewrite.kind == REWRITE_IPV4) begin
+      out[h + 1] = {rewrite.dscp, data[h + 1][1:0]};
+      new_word = {out[h], out[h + 1]};
+      old_sum = {data[h + 10], data[h + 11]};
+      new_sum = ~ones_sum(ones_sum(~old_sum & 16'hFFFF, ~old_word & 16'hFFFF), new_word) & 16'hFFFF;
+      out[h + 10] = 8'(new_sum >> 8);
+      out[h + 11] = 8'(new_sum);
+    end else begin
+      out[h]     = {data[h][7:4], rewrite.dscp[5:2]};
+      out[h + 1] = {rewrite.dscp[1:0], data[h + 1][5:0]};
+    end
+    correction = crc_of(data, data.size() - 4) ^ crc_of(out, out.size() - 4);
+    for (int i = 0; i < 4; i++) out[out.size() - 4 + i] = data[data.size() - 4 + i] ^ correction[8*i +: 8];
+    return out;
+  endfunction
+
   task automatic new_frame(int port, path_e path, int length, int arrival);
     int id = next_id++;
     frames[id] = '{port, path, length, arrival, 0};
     frame_data[id] = {};
     for (int i = 0; i < length; i++) frame_data[id].push_back(8'($urandom));
+    frame_rewrite[id] = '{kind: rewrite_kind_e'($urandom_range(2)), dscp: 6'($urandom)};
+    expected_data[id] = rewritten(frame_data[id], frame_rewrite[id]);
     frame_cells[id] = {};
     ingress_queue.push_back(id);
   endtask
@@ -343,6 +388,7 @@ module egress_tb;
       int id = dispatch_queue[0];
       disp_valid          = 1'b1;
       disp_path           = frames[id].path;
+      disp_rewrite        = frame_rewrite[id];
       disp_port           = 2'(frames[id].port);
       disp_ctx            = '0;
       disp_ctx.head_cell  = CELL_W'(frame_cells[id][0]);
@@ -525,9 +571,9 @@ module egress_tb;
                              frames[id].length));
             else
               for (int b = 0; b < length; b++)
-                if (got[b] != frame_data[id][b]) begin
+                if (got[b] != expected_data[id][b]) begin
                   fail($sformatf("port %0d: frame %0d byte %0d is %02h, expected %02h", i, id, b,
-                                 got[b], frame_data[id][b]));
+                                 got[b], expected_data[id][b]));
                   break;
                 end
           end

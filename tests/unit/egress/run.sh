@@ -16,7 +16,7 @@ cd "$root"
 if [ $mode != run ]; then
   rm -rf "$build/obj"
 
-  verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module egress_tb \
+  verilator --binary --timing -O2 -j 3 --output-split 0 -Wno-fatal -Wno-lint -Wno-style --top-module egress_tb \
     -Mdir "$build/obj" -o egress_tb \
     rtl/core/np_pkg.sv rtl/core/egress/dispatch_pkg.sv rtl/tech/behav/tw_ram_sdp.sv \
     rtl/core/egress/sa_fifo.sv rtl/core/egress/reorder.sv rtl/core/egress/fstore.sv \
