@@ -299,22 +299,23 @@ the word at h and, for IPv4, the checksum. Leading zero bytes leave this CRC
 unchanged, so the difference of a tagged frame is taken at the untagged
 positions (bytes 14 and 24) and its advance is four bytes shorter. With S the
 CRC of the difference after 32 bytes and M the advance over one zero byte,
-the correction is M^n S with n = L - 36 - 4 x tag. It is built in the cycle
-after each of the frame's beats 1 to b - 1:
+the correction is M^n S with n = L - 36 - 4 x tag. It is built in the cycles
+after the frame's beats 1 to b - 1, with a = 4 + o - 4 x tag (0 to 19):
 
 ===============  =============================================================
 After beat       CRC register
 ===============  =============================================================
-1                M^(12 + o[1:0]) S, from the two difference words
-2                M^(4q) times the register, q = o[3:2] + 1 - tag (no step for
-                 q = 0)
+1                M^(12 + a[2:0]) S, from the two difference words
+2                M^(8 a[4:3]) times the register (no step for a[4:3] = 0)
 3 to b - 1       M^16 times the register
 ===============  =============================================================
 
-The steps add up to 12 + o[1:0] + 4q + 16(b - 3) = n. A port has no beat in
-the cycle after its own, so one step unit serves all four ports. Its matrices
-are constants computed at elaboration. Frames are at least 64 bytes long, so b
-is at least 3 and the register is complete before beat b.
+The steps add up to 12 + a + 16(b - 3) = n. A port has no beat in the cycle
+after its own, so one step unit serves all four ports. The first step applies
+the 32 x 32 matrix of M^12 S and then M, M^2 and M^4 as a[0], a[1] and a[2]
+select. The matrices are constants computed at elaboration. Frames are at
+least 64 bytes long, so b is at least 3 and the register is complete before
+beat b.
 
 Counters and trace
 ------------------

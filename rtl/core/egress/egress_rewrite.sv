@@ -36,40 +36,42 @@ module egress_rewrite
     return next;
   endfunction
 
-  // difference words at bytes 14 and 24, most significant byte first
-  function automatic logic [3:0][31:0][31:0] sigma_columns();
-    logic [3:0][31:0][31:0] columns;
-    for (int j = 0; j < 4; j++)
-      for (int k = 0; k < 32; k++) begin
-        logic [31:0] state = '0;
-        logic [31:0] delta = 32'(1) << k;
-        for (int n = 0; n < 44 + j; n++) begin
-          logic [7:0] data = '0;
-          if (n == 14) data = delta[15:8];
-          if (n == 15) data = delta[7:0];
-          if (n == 24) data = delta[31:24];
-          if (n == 25) data = delta[23:16];
-          state = crc_byte(state, data);
-        end
-        columns[j][k] = state;
+  // difference words at bytes 14 and 24, most significant byte first, advanced
+  // to byte 44
+  function automatic logic [31:0][31:0] sigma_columns();
+    logic [31:0][31:0] columns;
+    for (int k = 0; k < 32; k++) begin
+      logic [31:0] state = '0;
+      logic [31:0] delta = 32'(1) << k;
+      for (int n = 0; n < 44; n++) begin
+        logic [7:0] data = '0;
+        if (n == 14) data = delta[15:8];
+        if (n == 15) data = delta[7:0];
+        if (n == 24) data = delta[31:24];
+        if (n == 25) data = delta[23:16];
+        state = crc_byte(state, data);
       end
+      columns[k] = state;
+    end
     return columns;
   endfunction
 
-  // advance over 4 x (q + 1) zero bytes
-  function automatic logic [3:0][31:0][31:0] advance_columns();
-    logic [3:0][31:0][31:0] columns;
-    for (int q = 0; q < 4; q++)
-      for (int k = 0; k < 32; k++) begin
-        logic [31:0] state = 32'(1) << k;
-        for (int n = 0; n < 4 * (q + 1); n++) state = crc_byte(state, 8'h00);
-        columns[q][k] = state;
-      end
+  function automatic logic [31:0][31:0] advance_columns(input int bytes);
+    logic [31:0][31:0] columns;
+    for (int k = 0; k < 32; k++) begin
+      logic [31:0] state = 32'(1) << k;
+      for (int n = 0; n < bytes; n++) state = crc_byte(state, 8'h00);
+      columns[k] = state;
+    end
     return columns;
   endfunction
 
-  localparam logic [3:0][31:0][31:0] SIGMA   = sigma_columns();
-  localparam logic [3:0][31:0][31:0] ADVANCE = advance_columns();
+  localparam logic [31:0][31:0] SIGMA      = sigma_columns();
+  localparam logic [31:0][31:0] ADVANCE_1  = advance_columns(1);
+  localparam logic [31:0][31:0] ADVANCE_2  = advance_columns(2);
+  localparam logic [31:0][31:0] ADVANCE_4  = advance_columns(4);
+  localparam logic [31:0][31:0] ADVANCE_8  = advance_columns(8);
+  localparam logic [31:0][31:0] ADVANCE_16 = advance_columns(16);
 
   function automatic logic [31:0] apply(input logic [31:0][31:0] columns, input logic [31:0] x);
     logic [31:0] y = '0;
@@ -197,33 +199,44 @@ module egress_rewrite
     end
   end
 
-  // CRC steps, in the cycle after a beat of the port
-  typedef enum logic [1:0] {STEP_SIGMA, STEP_SHIFT, STEP_ADVANCE} step_e;
-
-  logic        x_valid;
-  step_e       x_step;
-  logic [1:0]  x_port, x_select;
+  // CRC steps, in the cycle after a beat of the port: 12 + a[2:0] bytes after
+  // beat 1, 8 x a[4:3] after beat 2 and 16 after each later beat before the FCS,
+  // with a = 4 + o - 4 x tag
+  logic [4:0]  advance;
+  logic        x_valid, x_sigma, x_long;
+  logic [1:0]  x_port;
+  logic [2:0]  x_select;
   logic [15:0] x_word, x_sum;
+
+  assign advance = 5'd4 + {1'b0, b_fcs_offset} - (b_tag ? 5'd4 : 5'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) x_valid <= 1'b0;
     else x_valid <= a_valid && b_on && b_index != 7'd0 && b_index < b_fcs_beat &&
-                    !(b_index == 7'd2 && b_fcs_offset[3:2] == 2'd0 && b_tag);
+                    !(b_index == 7'd2 && advance[4:3] == 2'd0);
   end
 
   always_ff @(posedge clk) begin
     x_port   <= a_port;
     x_word   <= old_word ^ new_word;
     x_sum    <= b_rewrite.kind == REWRITE_IPV4 ? old_sum ^ new_sum : 16'h0;
-    x_step   <= b_index == 7'd1 ? STEP_SIGMA : b_index == 7'd2 ? STEP_SHIFT : STEP_ADVANCE;
-    x_select <= b_index == 7'd1 ? b_fcs_offset[1:0] : b_index == 7'd2 ?
-                2'(b_fcs_offset[3:2] - 2'(b_tag)) : 2'd3;
+    x_sigma  <= b_index == 7'd1;
+    x_select <= advance[2:0];
+    x_long   <= !(b_index == 7'd2 && advance[4:3] == 2'd1);
+  end
+
+  logic [31:0] sigma, sigma_1, sigma_2, sigma_4, shifted;
+
+  always_comb begin
+    sigma   = apply(SIGMA, {x_sum, x_word});
+    sigma_1 = x_select[0] ? apply(ADVANCE_1, sigma) : sigma;
+    sigma_2 = x_select[1] ? apply(ADVANCE_2, sigma_1) : sigma_1;
+    sigma_4 = x_select[2] ? apply(ADVANCE_4, sigma_2) : sigma_2;
+    shifted = x_long ? apply(ADVANCE_16, crc[x_port]) : apply(ADVANCE_8, crc[x_port]);
   end
 
   always_ff @(posedge clk)
-    if (x_valid)
-      crc[x_port] <= x_step == STEP_SIGMA ? apply(SIGMA[x_select], {x_sum, x_word}) :
-                                            apply(ADVANCE[x_select], crc[x_port]);
+    if (x_valid) crc[x_port] <= x_sigma ? sigma_4 : shifted;
 
   // output register
   logic       out_valid;

@@ -10,7 +10,8 @@ and the trace unit are not in the run.
 
 ## Result
 
-The path meets 67 MHz on all three seeds of the final run (r4).
+The path meets 67 MHz on all three seeds of the final run (r6), which includes the DSCP remark
+rewrite stage in egress and the rewrite fields carried through the reorder.
 
 | Run | Change | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
 |---|---|---|---|---|
@@ -18,16 +19,22 @@ The path meets 67 MHz on all three seeds of the final run (r4).
 | r2 | latch stage after the memory read, limits less the cells computed ahead | 60.24 | 57.68 | 57.89 |
 | r3 | copy reads on registered egress state, pop-independent FIFO refill, registered expiry compare, per-source address compares | 58.69 | 56.32 | 58.08 |
 | r4 | conditions computed in the latch stage with registered forward selects, one-hot egress grant | 75.71 | 77.50 | 71.09 |
+| r5 | remark: rewrite fields in the arrival, hold entry and descriptor, egress rewrite stage | 62.00 | 67.60 | 64.92 |
+| r6 | cells of the enqueued direct frame taken from the arrival, frame cut by a transmit reset not resumed | 71.57 | 70.28 | 70.24 |
 
-Utilization of r4, from the yosys statistics and the nextpnr report of seed 1:
+Utilization from the yosys statistics and the nextpnr report of seed 1:
 
-| Resource | Count |
-|---|---|
-| LUT4 (yosys) | 5,106 |
-| CCU2C (yosys) | 578 |
-| TRELLIS_COMB (nextpnr) | 6,718 |
-| TRELLIS_FF | 3,754 |
-| DP16KD | 61 |
+| Resource | r4 | r6 |
+|---|---|---|
+| LUT4 (yosys) | 5,106 | 8,175 |
+| CCU2C (yosys) | 578 | 632 |
+| TRELLIS_COMB (nextpnr) | 6,718 | 9,955 |
+| TRELLIS_FF | 3,754 | 4,590 |
+| DP16KD | 61 | 62 |
+
+The rewrite stage alone synthesizes to 1,991 LUT4, 56 CCU2C and 604 flip-flops
+(synth_ecp5 -nowidelut on egress_rewrite). Most of it is the CRC step unit, eight 32 x 32
+constant matrices over GF(2) with their selects.
 
 | Memory | DP16KD |
 |---|---|
@@ -38,7 +45,7 @@ Utilization of r4, from the yosys statistics and the nextpnr report of seed 1:
 | links, 1,024 x 27 (the drop count is never read and is removed) | 1 |
 | free list of slots, 1,024 x 18 | 1 |
 | timeout FIFO, 1,024 x 45 | 3 |
-| descriptor queues, 2,048 x 22 | 3 |
+| descriptor queues, 2,048 x 30 (22 before the rewrite field) | 4 (3 before) |
 | frame store (data 15, links 2, free list 1) | 18 |
 
 The reorder takes 22 DP16KD, against about 10 planned beside the tagger's 4. The domain state
@@ -77,6 +84,33 @@ seed 3: sweeping -> domain_ram.mem.0.1.CEB          14.07 ns (2.42 logic, 11.64 
 
 Seed 3's worst path is the read enable fanned out to the twelve domain-state blocks, and is
 routing-bound.
+
+## Remark rewrite (r5, r6)
+
+r5 added the 8-bit rewrite (kind and DSCP) to the arrival and the descriptor, carried a held
+frame's rewrite in the hold entry's generation field, and placed the rewrite stage between the
+memory reads and the transmit bridges. The stage itself did not appear among the worst paths,
+but the unit grew by about 3,100 LUT4 and the reorder's modify stage, already the worst in r4,
+lost its margin. All three seeds ended in the descriptor's cell count:
+
+```
+seed 1: s1_fix_entry -> s1_matched -> do_retire -> n_desc -> enq_cells   16.13 ns
+Info: 3.79 ns logic, 12.34 ns routing
+```
+
+enq_cells was computed from the selected descriptor's length with an adder, although only a
+direct frame's count is ever read and that count is the arrival's, registered a stage earlier.
+r6 registers the arrival's cells instead, which takes the length select and the adder off the
+path. The worst paths of r6 are again routing in the reorder:
+
+```
+seed 1: s2_entry -> n_entry -> s2_entry                      13.97 ns (3.16 logic, 10.81 routing)
+seed 2: s2_entry -> domain_ram read address enable           14.23 ns (3.16 logic, 11.06 routing)
+seed 3: entry_ram.mem.0.1.DOB6 -> l_en_fixed -> s1 entry     14.24 ns (6.92 logic, 7.32 routing)
+```
+
+r6 also contains the egress change that never resumes a frame cut by a transmit reset, one
+register per port on the grant, which is not on these paths.
 
 ## Not checked
 
