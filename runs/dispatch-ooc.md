@@ -10,7 +10,7 @@ and the trace unit are not in the run.
 
 ## Result
 
-The path meets 67 MHz on all three seeds of the final run (r6), which includes the DSCP remark
+The path meets 67 MHz on all three seeds of the final run (r7), which includes the DSCP remark
 rewrite stage in egress and the rewrite fields carried through the reorder.
 
 | Run | Change | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
@@ -21,20 +21,23 @@ rewrite stage in egress and the rewrite fields carried through the reorder.
 | r4 | conditions computed in the latch stage with registered forward selects, one-hot egress grant | 75.71 | 77.50 | 71.09 |
 | r5 | remark: rewrite fields in the arrival, hold entry and descriptor, egress rewrite stage | 62.00 | 67.60 | 64.92 |
 | r6 | cells of the enqueued direct frame taken from the arrival, frame cut by a transmit reset not resumed | 71.57 | 70.28 | 70.24 |
+| r7 | smaller FCS step unit in the rewrite stage | 72.81 | 70.94 | 68.90 |
 
 Utilization from the yosys statistics and the nextpnr report of seed 1:
 
-| Resource | r4 | r6 |
-|---|---|---|
-| LUT4 (yosys) | 5,106 | 8,175 |
-| CCU2C (yosys) | 578 | 632 |
-| TRELLIS_COMB (nextpnr) | 6,718 | 9,955 |
-| TRELLIS_FF | 3,754 | 4,590 |
-| DP16KD | 61 | 62 |
+| Resource | r4 | r6 | r7 |
+|---|---|---|---|
+| LUT4 (yosys) | 5,106 | 8,175 | 7,862 |
+| CCU2C (yosys) | 578 | 632 | 630 |
+| TRELLIS_COMB (nextpnr) | 6,718 | 9,955 | 9,638 |
+| TRELLIS_FF | 3,754 | 4,590 | 4,592 |
+| DP16KD | 61 | 62 | 62 |
 
-The rewrite stage alone synthesizes to 1,991 LUT4, 56 CCU2C and 604 flip-flops
-(synth_ecp5 -nowidelut on egress_rewrite). Most of it is the CRC step unit, eight 32 x 32
-constant matrices over GF(2) with their selects.
+The rewrite stage alone synthesizes to 1,653 LUT4, 55 CCU2C and 606 flip-flops in r7
+(synth_ecp5 -nowidelut on egress_rewrite), against 1,991 LUT4 in r5 and r6. About 850 LUT4 of
+it is the FCS step unit, constant 32 x 32 matrices over GF(2). r7 replaced the four difference
+matrices and four advances of r5 by one difference matrix followed by conditional advances of
+one, two and four bytes, and an advance of eight or sixteen bytes.
 
 | Memory | DP16KD |
 |---|---|
@@ -110,10 +113,18 @@ seed 3: entry_ram.mem.0.1.DOB6 -> l_en_fixed -> s1 entry     14.24 ns (6.92 logi
 ```
 
 r6 also contains the egress change that never resumes a frame cut by a transmit reset, one
-register per port on the grant, which is not on these paths.
+register per port on the grant, which is not on these paths. In r7 the worst paths are the
+memory reads into the reorder's latch stage, as in r4:
+
+```
+seed 1: domain_ram.mem.0.7.DOB6 -> s1_domain   13.73 ns (6.71 logic, 7.02 routing)
+seed 2: entry_ram.mem.0.1.DOB13 -> s1_entry    14.10 ns (6.92 logic, 7.18 routing)
+seed 3: entry_ram.mem.0.1.DOB7 -> s1 entry     14.51 ns (6.92 logic, 7.59 routing)
+```
 
 ## Not checked
 
 The run times setup only, out of context. The dispatch path has not been placed in the whole
 image (make pnr was not run), so its paths to the lookup unit, the host port and the transmit
-bridges are not timed here. Hold is not checked by this flow.
+bridges are not timed here. Hold is not checked by this flow. The r4 figures of the
+before-and-after comparison are those recorded for r4 and were not run again beside r5 to r7.
