@@ -10,7 +10,8 @@ and the trace unit are not in the run.
 
 ## Result
 
-The path meets 67 MHz on all three seeds of the final run (r4).
+The path meets 67 MHz on all three seeds of the final run (r7), which includes the DSCP remark
+rewrite stage in egress and the rewrite fields carried through the reorder.
 
 | Run | Change | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
 |---|---|---|---|---|
@@ -18,16 +19,25 @@ The path meets 67 MHz on all three seeds of the final run (r4).
 | r2 | latch stage after the memory read, limits less the cells computed ahead | 60.24 | 57.68 | 57.89 |
 | r3 | copy reads on registered egress state, pop-independent FIFO refill, registered expiry compare, per-source address compares | 58.69 | 56.32 | 58.08 |
 | r4 | conditions computed in the latch stage with registered forward selects, one-hot egress grant | 75.71 | 77.50 | 71.09 |
+| r5 | remark: rewrite fields in the arrival, hold entry and descriptor, egress rewrite stage | 62.00 | 67.60 | 64.92 |
+| r6 | cells of the enqueued direct frame taken from the arrival, frame cut by a transmit reset not resumed | 71.57 | 70.28 | 70.24 |
+| r7 | smaller FCS step unit in the rewrite stage | 72.81 | 70.94 | 68.90 |
 
-Utilization of r4, from the yosys statistics and the nextpnr report of seed 1:
+Utilization from the yosys statistics and the nextpnr report of seed 1:
 
-| Resource | Count |
-|---|---|
-| LUT4 (yosys) | 5,106 |
-| CCU2C (yosys) | 578 |
-| TRELLIS_COMB (nextpnr) | 6,718 |
-| TRELLIS_FF | 3,754 |
-| DP16KD | 61 |
+| Resource | r4 | r6 | r7 |
+|---|---|---|---|
+| LUT4 (yosys) | 5,106 | 8,175 | 7,862 |
+| CCU2C (yosys) | 578 | 632 | 630 |
+| TRELLIS_COMB (nextpnr) | 6,718 | 9,955 | 9,638 |
+| TRELLIS_FF | 3,754 | 4,590 | 4,592 |
+| DP16KD | 61 | 62 | 62 |
+
+The rewrite stage alone synthesizes to 1,653 LUT4, 55 CCU2C and 606 flip-flops in r7
+(synth_ecp5 -nowidelut on egress_rewrite), against 1,991 LUT4 in r5 and r6. About 850 LUT4 of
+it is the FCS step unit, constant 32 x 32 matrices over GF(2). r7 replaced the four difference
+matrices and four advances of r5 by one difference matrix followed by conditional advances of
+one, two and four bytes, and an advance of eight or sixteen bytes.
 
 | Memory | DP16KD |
 |---|---|
@@ -38,7 +48,7 @@ Utilization of r4, from the yosys statistics and the nextpnr report of seed 1:
 | links, 1,024 x 27 (the drop count is never read and is removed) | 1 |
 | free list of slots, 1,024 x 18 | 1 |
 | timeout FIFO, 1,024 x 45 | 3 |
-| descriptor queues, 2,048 x 22 | 3 |
+| descriptor queues, 2,048 x 30 (22 before the rewrite field) | 4 (3 before) |
 | frame store (data 15, links 2, free list 1) | 18 |
 
 The reorder takes 22 DP16KD, against about 10 planned beside the tagger's 4. The domain state
@@ -78,8 +88,43 @@ seed 3: sweeping -> domain_ram.mem.0.1.CEB          14.07 ns (2.42 logic, 11.64 
 Seed 3's worst path is the read enable fanned out to the twelve domain-state blocks, and is
 routing-bound.
 
+## Remark rewrite (r5, r6)
+
+r5 added the 8-bit rewrite (kind and DSCP) to the arrival and the descriptor, carried a held
+frame's rewrite in the hold entry's generation field, and placed the rewrite stage between the
+memory reads and the transmit bridges. The stage itself did not appear among the worst paths,
+but the unit grew by about 3,100 LUT4 and the reorder's modify stage, already the worst in r4,
+lost its margin. All three seeds ended in the descriptor's cell count:
+
+```
+seed 1: s1_fix_entry -> s1_matched -> do_retire -> n_desc -> enq_cells   16.13 ns
+Info: 3.79 ns logic, 12.34 ns routing
+```
+
+enq_cells was computed from the selected descriptor's length with an adder, although only a
+direct frame's count is ever read and that count is the arrival's, registered a stage earlier.
+r6 registers the arrival's cells instead, which takes the length select and the adder off the
+path. The worst paths of r6 are again routing in the reorder:
+
+```
+seed 1: s2_entry -> n_entry -> s2_entry                      13.97 ns (3.16 logic, 10.81 routing)
+seed 2: s2_entry -> domain_ram read address enable           14.23 ns (3.16 logic, 11.06 routing)
+seed 3: entry_ram.mem.0.1.DOB6 -> l_en_fixed -> s1 entry     14.24 ns (6.92 logic, 7.32 routing)
+```
+
+r6 also contains the egress change that never resumes a frame cut by a transmit reset, one
+register per port on the grant, which is not on these paths. In r7 the worst paths are the
+memory reads into the reorder's latch stage, as in r4:
+
+```
+seed 1: domain_ram.mem.0.7.DOB6 -> s1_domain   13.73 ns (6.71 logic, 7.02 routing)
+seed 2: entry_ram.mem.0.1.DOB13 -> s1_entry    14.10 ns (6.92 logic, 7.18 routing)
+seed 3: entry_ram.mem.0.1.DOB7 -> s1 entry     14.51 ns (6.92 logic, 7.59 routing)
+```
+
 ## Not checked
 
 The run times setup only, out of context. The dispatch path has not been placed in the whole
 image (make pnr was not run), so its paths to the lookup unit, the host port and the transmit
-bridges are not timed here. Hold is not checked by this flow.
+bridges are not timed here. Hold is not checked by this flow. The r4 figures of the
+before-and-after comparison are those recorded for r4 and were not run again beside r5 to r7.
