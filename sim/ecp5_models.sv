@@ -131,10 +131,33 @@ module IDDRX1F #(
   output logic Q0, Q1
 );
 
-  logic rise, fall;
+  // A change of D closer to a clock edge than the window takes a random bit. The window is
+  // the cell's setup and hold (0.353 and 0.215 ns) widened by the 0.8 ns either way by which
+  // an RGMII source may move its changes off the middle between two RXC edges, because the
+  // testbench PHY places them exactly there. Only the RGMII inputs use this cell.
+  localparam realtime SETUP = 1.153, HOLD = 1.015;
 
-  always @(posedge SCLK) rise <= D;
-  always @(negedge SCLK) fall <= D;
+  logic    rise, fall, clock_seen = 1'b0, data_seen = 1'b0;
+  realtime changed = -1.0e6, rose = -1.0e6, fell = -1.0e6;
+
+  always @(SCLK or D) begin
+    if (D != data_seen) begin
+      data_seen = D;
+      changed = $realtime;
+      if (changed - rose < HOLD) rise <= 1'($urandom);
+      if (changed - fell < HOLD) fall <= 1'($urandom);
+    end
+    if (SCLK != clock_seen) begin
+      clock_seen = SCLK;
+      if (SCLK) begin
+        rose = $realtime;
+        rise <= rose - changed < SETUP ? 1'($urandom) : D;
+      end else begin
+        fell = $realtime;
+        fall <= fell - changed < SETUP ? 1'($urandom) : D;
+      end
+    end
+  end
 
   always @(posedge SCLK or posedge RST) begin
     if (RST) begin
@@ -215,16 +238,61 @@ module IFS1P3DX #(
 
 endmodule
 
-// the delay is accounted in the interface budget, so the model passes the input through
-module DELAYG #(
+// A tap counter of 0 to 127 that delays A by 25 ps a tap, loaded with DEL_VALUE at the start
+// and while LOADN is low, and stepped as MOVE falls (DIRECTION 0 adds a tap, 1 removes one)
+// with no wrap at either end. The control sequence of the receive delay controller is
+// checked: DIRECTION stable from 2 core cycles before MOVE rises to 2 after it falls, MOVE
+// high and low for at least 4 cycles each, all taken 5% short for the oscillator's offset. A
+// violation is counted in faults, which the testbench reports, and stops the simulation 1 ps
+// later.
+module DELAYF #(
   parameter string DEL_MODE  = "USER_DEFINED",
   parameter int    DEL_VALUE = 0
 ) (
-  input  logic A,
-  output logic Z
+  input  logic A, LOADN, MOVE, DIRECTION,
+  output logic Z, CFLAG
 );
 
-  assign Z = A;
+  localparam realtime TAP = 0.025;
+  localparam realtime DIRECTION_SETUP = 38.0, DIRECTION_HOLD = 38.0;
+  localparam realtime MOVE_HIGH = 76.0, MOVE_LOW = 76.0;
+
+  int      taps = DEL_VALUE;
+  int      faults = 0;
+  string   fault_text = "";
+  realtime direction_changed = -1.0e6, move_rose = -1.0e6, move_fell = -1.0e6;
+
+  always @(A) Z <= #(taps * TAP) A;
+
+  assign CFLAG = DIRECTION ? taps == 0 : taps == 127;
+
+  task automatic fault(input string what);
+    faults++;
+    fault_text = $sformatf("%m: %s at %0t", what, $realtime);
+    $display("DELAYF %s", fault_text);
+    #0.001 $fatal(1, "DELAYF control sequence violated");
+  endtask
+
+  always @(negedge LOADN) taps = DEL_VALUE;
+
+  always @(DIRECTION) begin
+    if (LOADN && MOVE) fault("DIRECTION changed while MOVE high");
+    else if (LOADN && $realtime - move_fell < DIRECTION_HOLD) fault("DIRECTION changed too soon after MOVE fell");
+    direction_changed = $realtime;
+  end
+
+  always @(posedge MOVE) begin
+    if (LOADN && $realtime - direction_changed < DIRECTION_SETUP) fault("MOVE rose too soon after DIRECTION changed");
+    if (LOADN && $realtime - move_fell < MOVE_LOW) fault("MOVE low too short");
+    move_rose = $realtime;
+  end
+
+  always @(negedge MOVE) begin
+    if (LOADN && $realtime - move_rose < MOVE_HIGH) fault("MOVE high too short");
+    move_fell = $realtime;
+    if (LOADN && !DIRECTION && taps < 127) taps = taps + 1;
+    else if (LOADN && DIRECTION && taps > 0) taps = taps - 1;
+  end
 
 endmodule
 

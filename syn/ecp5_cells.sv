@@ -13,6 +13,7 @@ endmodule
 (* blackbox *) module BB (input I, T, output O, inout B); endmodule
 (* blackbox *) module IFS1P3DX #(parameter GSR = "ENABLED") (input CD, D, SP, SCLK, output Q); endmodule
 (* blackbox *) module DELAYG #(parameter DEL_MODE = "USER_DEFINED", DEL_VALUE = 0) (input A, output Z); endmodule
+(* blackbox *) module DELAYF #(parameter DEL_MODE = "USER_DEFINED", DEL_VALUE = 0) (input A, LOADN, MOVE, DIRECTION, output Z, CFLAG); endmodule
 (* blackbox *) module DCCA (input CLKI, CE, output CLKO); endmodule
 (* blackbox *) module DP16KD #(parameter DATA_WIDTH_A = 18, DATA_WIDTH_B = 18,
   REGMODE_A = "NOREG", REGMODE_B = "NOREG", RESETMODE = "SYNC", ASYNC_RESET_RELEASE = "SYNC",

@@ -19,6 +19,12 @@ module napier_core
   input  logic [PORTS-1:0][2:0]       rx_event_code,
   input  logic [PORTS-1:0]            rx_clk_alive,
 
+  // receive delay
+  output logic [PORTS-1:0][6:0]       rx_delay_target,
+  output logic [PORTS-1:0]            rx_delay_write,
+  input  logic [PORTS-1:0][6:0]       rx_delay_taps,
+  input  logic [PORTS-1:0]            rx_delay_moving,
+
   // transmit bridges
   output logic [PORTS-1:0]            tx_wr,
   output logic [PORTS-1:0][127:0]     tx_data,
@@ -320,6 +326,7 @@ module napier_core
     .trace_control, .trace_rule, .trace_post, .trace_ring, .trace_status,
     .trace_index(trace_write_index),
     .mdio_command_valid, .mdio_command, .mdio_busy, .mdio_no_response, .mdio_read_data,
+    .rx_delay_target, .rx_delay_write, .rx_delay_taps, .rx_delay_moving,
     .trace_read_valid, .trace_read_ready, .trace_read_first, .trace_read_count, .trace_read_abort,
     .trace_msg_valid, .trace_msg_data, .trace_msg_last, .trace_msg_ready,
     .cpu_tx_valid, .cpu_tx_ready, .cpu_tx_data, .cpu_tx_last, .cpu_restart,

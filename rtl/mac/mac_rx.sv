@@ -14,7 +14,8 @@ module mac_rx (
   output logic [2:0]  end_code,
   output logic [10:0] frame_length,
   output logic        link,
-  output logic        mode_event
+  output logic        mode_event,
+  input  logic        hold
 );
 
   localparam logic [31:0] RESIDUE = 32'hDEBB_20E3;
@@ -43,7 +44,7 @@ module mac_rx (
   state_e      state;
   logic [10:0] count;
   logic [31:0] crc, crc_next;
-  logic        error_seen, oversize, wrong_mode;
+  logic        error_seen, oversize, wrong_mode, held;
 
   mac_crc32 crc32 (.crc(crc), .data(data), .next(crc_next));
 
@@ -56,7 +57,7 @@ module mac_rx (
 
   logic [2:0] code;
   always_comb begin
-    if (cut)                 code = 3'd4;
+    if (cut || held || hold) code = 3'd4;
     else if (error_seen)     code = 3'd6;
     else if (oversize)       code = 3'd3;
     else if (count < 11'd64) code = 3'd2;
@@ -71,12 +72,17 @@ module mac_rx (
       crc        <= '1;
       error_seen <= 1'b0;
       oversize   <= 1'b0;
+      held       <= 1'b0;
       link       <= 1'b0;
       wrong_mode <= 1'b0;
       mode_event <= 1'b0;
     end else begin
-      mode_event <= status && data[0] && !status_ok && !wrong_mode;
-      if (status) begin
+      // a hold reads as link down, whatever the status says
+      mode_event <= status && !hold && data[0] && !status_ok && !wrong_mode;
+      if (hold) begin
+        link       <= 1'b0;
+        wrong_mode <= 1'b0;
+      end else if (status) begin
         link       <= status_ok;
         wrong_mode <= data[0] && !status_ok;
       end
@@ -91,8 +97,10 @@ module mac_rx (
           crc        <= '1;
           error_seen <= 1'b0;
           oversize   <= 1'b0;
+          held       <= hold;
         end
         DATA: begin
+          if (hold) held <= 1'b1;
           if (!valid) state <= IDLE;
           else begin
             crc <= crc_next;

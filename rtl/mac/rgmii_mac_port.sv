@@ -25,6 +25,7 @@ module rgmii_mac_port (
   output logic [10:0]  rx_len,
   output logic         rx_in_reset,
   output logic         rx_link_up,
+  input  logic         rx_hold,
   output logic         rx_event_valid,
   output logic [2:0]   rx_event_code,
 
@@ -44,11 +45,16 @@ module rgmii_mac_port (
   logic [10:0] byte_index, frame_length;
   logic [2:0]  end_code;
 
+  // link held down from the core while the receive delay moves
+  logic hold;
+
+  tw_sync sync_hold (.clk(rx_clk), .rst_n(rx_rst_n), .d(rx_hold), .q(hold));
+
   mac_rx rx (
     .clk(rx_clk), .rst_n(rx_rst_n),
     .rxd_rise(rxd_ddr_rise), .rxd_fall(rxd_ddr_fall), .rxctl_rise, .rxctl_fall,
     .byte_valid, .byte_data, .byte_index, .byte_first, .frame_end, .end_code, .frame_length, .link,
-    .mode_event
+    .mode_event, .hold
   );
 
   mac_rx_bridge rx_bridge (

@@ -88,6 +88,17 @@ module napier_top (
   logic [3:0]         tx_wr, tx_sop, tx_eop, tx_in_reset, tx_link_up;
   logic [3:0][9:0]    tx_free;
 
+  // receive delay steps, on core_clk from the board reset on
+  logic [3:0]       rx_delay_write, rx_delay_moving, rx_delay_move, rx_delay_direction, rx_delay_limit;
+  logic [3:0][6:0]  rx_delay_target, rx_delay_taps;
+  logic             rx_delay_loadn;
+
+  rx_delay receive_delay (
+    .clk(core_clk), .rst_n(core_por_n),
+    .write(rx_delay_write), .target(rx_delay_target), .taps(rx_delay_taps), .moving(rx_delay_moving),
+    .loadn(rx_delay_loadn), .move(rx_delay_move), .direction(rx_delay_direction)
+  );
+
   for (genvar p = 0; p < 4; p++) begin : port
     logic [3:0] rxd_rise, rxd_fall, txd_rise, txd_fall;
     logic       rxctl_rise, rxctl_fall, txctl_rise, txctl_fall;
@@ -97,6 +108,8 @@ module napier_top (
       .rgmii_txc(rgmii_txc[p]), .rgmii_tx_ctl(rgmii_tx_ctl[p]), .rgmii_txd(rgmii_txd[p]),
       .rx_clk(rx_clk[p]), .rxd_rise(rxd_rise), .rxd_fall(rxd_fall),
       .rxctl_rise(rxctl_rise), .rxctl_fall(rxctl_fall),
+      .delay_loadn(rx_delay_loadn), .delay_move(rx_delay_move[p]),
+      .delay_direction(rx_delay_direction[p]), .delay_limit(rx_delay_limit[p]),
       .tx_clk(tx_clk), .tx_rst_n(tx_rst_n), .txd_rise(txd_rise), .txd_fall(txd_fall),
       .txctl_rise(txctl_rise), .txctl_fall(txctl_fall)
     );
@@ -109,7 +122,8 @@ module napier_top (
       .core_clk(core_clk), .core_rst_n(core_rst_n),
       .rx_avail(rx_avail[p]), .rx_rd(rx_rd[p]), .rx_data(rx_data[p]), .rx_sop(rx_sop[p]),
       .rx_eop(rx_eop[p]), .rx_bytes(rx_bytes[p]), .rx_len(rx_len[p]), .rx_in_reset(rx_in_reset[p]),
-      .rx_link_up(rx_link_up[p]), .rx_event_valid(rx_event_valid[p]), .rx_event_code(rx_event_code[p]),
+      .rx_link_up(rx_link_up[p]), .rx_hold(rx_delay_moving[p]),
+      .rx_event_valid(rx_event_valid[p]), .rx_event_code(rx_event_code[p]),
       .tx_wr(tx_wr[p]), .tx_data(tx_data[p]), .tx_sop(tx_sop[p]), .tx_eop(tx_eop[p]),
       .tx_bytes(tx_bytes[p]), .tx_free(tx_free[p]), .tx_in_reset(tx_in_reset[p]),
       .tx_link_up(tx_link_up[p])
@@ -180,6 +194,8 @@ module napier_top (
     .tx_wr(tx_wr), .tx_data(tx_data), .tx_sop(tx_sop), .tx_eop(tx_eop), .tx_bytes(tx_bytes),
     .tx_free(tx_free), .tx_in_reset(tx_in_reset), .tx_link_up(tx_link_up),
     .rx_clk_alive(rx_clk_alive),
+    .rx_delay_target(rx_delay_target), .rx_delay_write(rx_delay_write),
+    .rx_delay_taps(rx_delay_taps), .rx_delay_moving(rx_delay_moving),
     .usb_rx_valid(usb_rx_valid), .usb_rx_data(usb_rx_data), .usb_rx_ready(usb_rx_ready),
     .usb_tx_valid(usb_tx_valid), .usb_tx_data(usb_tx_data), .usb_tx_ready(usb_tx_ready),
     .usb_in_reset(usb_in_reset),

@@ -14,6 +14,11 @@ module rgmii_io #(
   output logic       rxctl_rise,
   output logic       rxctl_fall,
 
+  input  logic       delay_loadn,
+  input  logic       delay_move,
+  input  logic       delay_direction,
+  output logic       delay_limit,
+
   input  logic       tx_clk,
   input  logic       tx_rst_n,
   input  logic [3:0] txd_rise,
@@ -25,17 +30,27 @@ module rgmii_io #(
   // the PHY delays RXC, so the data is sampled on the clock as received
   assign rx_clk = rgmii_rxc;
 
-  // receive, with the data delayed by about the clock network delay of rx_clk
+  // receive, with the data delayed by about the clock network delay of rx_clk. The five
+  // cells of the port always take the same steps.
   logic [3:0] rxd_delayed;
   logic       rxctl_delayed;
+  logic [4:0] limit;
 
   for (genvar i = 0; i < 4; i++) begin : rxd_ddr
-    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rxd_delay (.A(rgmii_rxd[i]), .Z(rxd_delayed[i]));
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rxd_delay (
+      .A(rgmii_rxd[i]), .LOADN(delay_loadn), .MOVE(delay_move), .DIRECTION(delay_direction),
+      .Z(rxd_delayed[i]), .CFLAG(limit[i])
+    );
     IDDRX1F rxd_in (.D(rxd_delayed[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
   end
 
-  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rxctl_delay (.A(rgmii_rx_ctl), .Z(rxctl_delayed));
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rxctl_delay (
+    .A(rgmii_rx_ctl), .LOADN(delay_loadn), .MOVE(delay_move), .DIRECTION(delay_direction),
+    .Z(rxctl_delayed), .CFLAG(limit[4])
+  );
   IDDRX1F rxctl_in (.D(rxctl_delayed), .SCLK(rx_clk), .RST(1'b0), .Q0(rxctl_rise), .Q1(rxctl_fall));
+
+  assign delay_limit = |limit;
 
   // transmit, idle while the transmit domain is in reset
   logic [3:0] send_rise, send_fall;

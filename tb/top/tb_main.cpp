@@ -709,6 +709,21 @@ int main(int argc, char** argv) {
         rx[port].inband = nibble;
         printf("ok\n");
       }
+    } else if (command == "taps") {
+      // taps P: the tap counts of the port's RXD0 to RXD3 and RX_CTL delay cells
+      int port = -1;
+      in >> port;
+      if (port < 0 || port > 3) {
+        printf("error taps %d\n", port);
+      } else {
+        printf("ok");
+        for (int cell = 0; cell < 5; cell++) {
+          int bit = 35 * port + 7 * cell;
+          uint64_t word = top->delay_taps[bit / 32] | (uint64_t)top->delay_taps[bit / 32 + 1] << 32;
+          printf(" %d", (int)((word >> (bit % 32)) & 127));
+        }
+        printf("\n");
+      }
     } else if (command == "quit") {
       settle_rx();
       flush_files();

@@ -26,7 +26,8 @@ module tb_top (
   output logic [3:0]  led,
   output logic        core_clk_seen,
   output logic [9:0]  cells_free,
-  output logic [6:0]  cells_in_flight
+  output logic [6:0]  cells_in_flight,
+  output logic [3:0][4:0][6:0] delay_taps
 );
 
   wire [7:0]  usb_d;
@@ -44,15 +45,29 @@ module tb_top (
   assign usb_d_seen = usb_d;
   assign fpga_d_oe  = dut.usb_d_oe;
 
+  // RXC reaches the receive I/O registers through the primary clock network 2.1 ns after the
+  // PHY's edge, inside the 1.6 to 2.6 ns of the interface budget. The delay is laid on the pin,
+  // which has no other load, and each port has its own process because a delayed assignment
+  // that a later change of the same variable overtakes is dropped.
+  localparam real T_RXC_NETWORK = 2.1;
+
+  logic [3:0] rxc_network;
+
+  for (genvar p = 0; p < 4; p++) begin : rxc_delay
+    logic late = 1'b0;
+    always @(rxc[p]) late <= #(T_RXC_NETWORK) rxc[p];
+    assign rxc_network[p] = late;
+  end
+
   napier_top dut (
     .osc_25m, .button_n, .led,
-    .rgmii0_rxc(rxc[0]), .rgmii0_rx_ctl(rx_ctl[0]), .rgmii0_rxd(rxd[3:0]),
+    .rgmii0_rxc(rxc_network[0]), .rgmii0_rx_ctl(rx_ctl[0]), .rgmii0_rxd(rxd[3:0]),
     .rgmii0_txc(txc[0]), .rgmii0_tx_ctl(tx_ctl[0]), .rgmii0_txd(txd[3:0]),
-    .rgmii1_rxc(rxc[1]), .rgmii1_rx_ctl(rx_ctl[1]), .rgmii1_rxd(rxd[7:4]),
+    .rgmii1_rxc(rxc_network[1]), .rgmii1_rx_ctl(rx_ctl[1]), .rgmii1_rxd(rxd[7:4]),
     .rgmii1_txc(txc[1]), .rgmii1_tx_ctl(tx_ctl[1]), .rgmii1_txd(txd[7:4]),
-    .rgmii2_rxc(rxc[2]), .rgmii2_rx_ctl(rx_ctl[2]), .rgmii2_rxd(rxd[11:8]),
+    .rgmii2_rxc(rxc_network[2]), .rgmii2_rx_ctl(rx_ctl[2]), .rgmii2_rxd(rxd[11:8]),
     .rgmii2_txc(txc[2]), .rgmii2_tx_ctl(tx_ctl[2]), .rgmii2_txd(txd[11:8]),
-    .rgmii3_rxc(rxc[3]), .rgmii3_rx_ctl(rx_ctl[3]), .rgmii3_rxd(rxd[15:12]),
+    .rgmii3_rxc(rxc_network[3]), .rgmii3_rx_ctl(rx_ctl[3]), .rgmii3_rxd(rxd[15:12]),
     .rgmii3_txc(txc[3]), .rgmii3_tx_ctl(tx_ctl[3]), .rgmii3_txd(txd[15:12]),
     .mdc, .mdio, .phy_reset_n(),
     .usb_clkout, .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
@@ -169,6 +184,25 @@ module tb_top (
     force dut.clocks.hold = 17'h10000;
     @(negedge osc_25m);
     release dut.clocks.hold;
+  end
+
+  // receive delay cells: the tap count of each, every step as event 45 (a = 8 x port + cell,
+  // cell 4 being RX_CTL, b = taps) and every fault of the control sequence as an error
+  for (genvar p = 0; p < 4; p++) begin : delay_probe
+    for (genvar i = 0; i < 4; i++) begin : rxd_cell
+      assign delay_taps[p][i] = 7'(dut.port[p].pins.rxd_ddr[i].rxd_delay.taps);
+      always @(dut.port[p].pins.rxd_ddr[i].rxd_delay.taps)
+        tb_event(45, 8 * p + i, dut.port[p].pins.rxd_ddr[i].rxd_delay.taps);
+      always @(dut.port[p].pins.rxd_ddr[i].rxd_delay.faults)
+        if (dut.port[p].pins.rxd_ddr[i].rxd_delay.faults != 0)
+          tb_error($sformatf("receive delay: %s", dut.port[p].pins.rxd_ddr[i].rxd_delay.fault_text));
+    end
+    assign delay_taps[p][4] = 7'(dut.port[p].pins.rxctl_delay.taps);
+    always @(dut.port[p].pins.rxctl_delay.taps)
+      tb_event(45, 8 * p + 4, dut.port[p].pins.rxctl_delay.taps);
+    always @(dut.port[p].pins.rxctl_delay.faults)
+      if (dut.port[p].pins.rxctl_delay.faults != 0)
+        tb_error($sformatf("receive delay: %s", dut.port[p].pins.rxctl_delay.fault_text));
   end
 
   assign core_clk_seen   = dut.core_clk;

@@ -42,6 +42,12 @@ module host_port
   input  logic          mdio_no_response,
   input  logic [15:0]   mdio_read_data,
 
+  // receive delay
+  output logic [3:0][6:0] rx_delay_target,
+  output logic [3:0]    rx_delay_write,
+  input  logic [3:0][6:0] rx_delay_taps,
+  input  logic [3:0]    rx_delay_moving,
+
   // trace readout
   output logic          trace_read_valid,
   input  logic          trace_read_ready,
@@ -256,10 +262,13 @@ module host_port
       soft_reset        <= 1'b0;
       mdio_command_valid <= 1'b0;
       mdio_command       <= '0;
+      rx_delay_target    <= {4{7'd81}};
+      rx_delay_write     <= '0;
     end else begin
       domain_reset_req <= '0;
       soft_reset       <= 1'b0;
       mdio_command_valid <= 1'b0;
+      rx_delay_write     <= '0;
       if (inject_used) inject_control <= 1'b0;
       if (reg_write) begin
         case (f_addr16)
@@ -284,6 +293,10 @@ module host_port
           16'h0018: begin
             mdio_command_valid <= 1'b1;
             mdio_command       <= f_data32;
+          end
+          16'h001C, 16'h001D, 16'h001E, 16'h001F: begin
+            rx_delay_target[f_addr16[1:0]] <= f_data32[6:0];
+            rx_delay_write[f_addr16[1:0]]  <= 1'b1;
           end
           default: ;
         endcase
@@ -324,6 +337,9 @@ module host_port
           16'h0014: reg_rdata <= trace_index;
           16'h0015: reg_rdata <= {27'd0, trace_ring};
           16'h0019: reg_rdata <= {14'd0, mdio_no_response, mdio_busy, mdio_read_data};
+          16'h001C, 16'h001D, 16'h001E, 16'h001F:
+            reg_rdata <= {15'd0, rx_delay_moving[f_addr16[1:0]], 1'b0, rx_delay_taps[f_addr16[1:0]],
+                          1'b0, rx_delay_target[f_addr16[1:0]]};
           default:  reg_rdata <= '0;
         endcase
       end

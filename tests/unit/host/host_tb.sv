@@ -66,6 +66,8 @@ module host_tb;
   logic [31:0] mdio_command;
   logic        mdio_busy = 1'b0, mdio_no_response = 1'b0;
   logic [15:0] mdio_read_data = '0;
+  logic [3:0][6:0] rx_delay_target, rx_delay_taps = '0;
+  logic [3:0]  rx_delay_write, rx_delay_moving = '0;
 
   host_port dut (.*);
 

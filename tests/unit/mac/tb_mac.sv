@@ -65,7 +65,7 @@ module tb_mac;
     .tx_clk, .tx_rst_n, .txd_rise, .txd_fall, .txctl_rise, .txctl_fall,
     .core_clk, .core_rst_n,
     .rx_avail, .rx_rd(rx_rd || stray_rd), .rx_data, .rx_sop, .rx_eop, .rx_bytes, .rx_len,
-    .rx_in_reset, .rx_link_up, .rx_event_valid, .rx_event_code,
+    .rx_in_reset, .rx_link_up, .rx_hold(1'b0), .rx_event_valid, .rx_event_code,
     .tx_wr(tx_wr || stray_wr), .tx_data(stray_wr ? {8{16'hBAD0}} : tx_data),
     .tx_sop(tx_sop || stray_wr), .tx_eop(tx_eop || stray_wr), .tx_bytes(stray_wr ? 4'd0 : tx_bytes),
     .tx_free, .tx_in_reset, .tx_link_up

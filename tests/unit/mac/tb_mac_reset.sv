@@ -28,7 +28,7 @@ module tb_mac_reset;
     .tx_clk, .tx_rst_n, .txd_rise, .txd_fall, .txctl_rise, .txctl_fall,
     .core_clk, .core_rst_n,
     .rx_avail, .rx_rd(1'b0), .rx_data, .rx_sop, .rx_eop, .rx_bytes, .rx_len,
-    .rx_in_reset, .rx_link_up, .rx_event_valid, .rx_event_code,
+    .rx_in_reset, .rx_link_up, .rx_hold(1'b0), .rx_event_valid, .rx_event_code,
     .tx_wr(1'b0), .tx_data(128'h0), .tx_sop(1'b0), .tx_eop(1'b0), .tx_bytes(4'h0),
     .tx_free, .tx_in_reset, .tx_link_up
   );
