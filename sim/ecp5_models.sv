@@ -268,7 +268,7 @@ module DELAYF #(
 
   task automatic fault(input string what);
     faults++;
-    fault_text = $sformatf("%m: %s at %0t", what, $realtime);
+    fault_text = $sformatf("%m: %s", what);
     $display("DELAYF %s", fault_text);
     #0.001 $fatal(1, "DELAYF control sequence violated");
   endtask

@@ -256,6 +256,9 @@ USB PLL feedback to      lock qualifier              asserted asynchronously, re
 usb_clk                                              tw_sync in the USB domain
 rx_clk[p] to core        clock alive toggle          tw_sync, one bit changing every 4 receive
                                                      cycles (32 ns, 1.6 core cycles)
+core to rx_clk[p]        receive delay hold          tw_sync in the receive MAC, a level held
+                                                     for at least 272 core cycles (Receive
+                                                     delay)
 mdio pin to core         MDIO read data              tw_sync, taken 400 ns after MDC rises,
                                                      away from every change of a PHY within
                                                      its delay (PHY management)
@@ -293,6 +296,10 @@ through a synchronizer in each domain. The path from the USB PLL feedback to
 usb_clk is the release of the USB domain reset after the PLL has locked. In
 nextpnr's reports the oscillator domain is named clocks.osc_logic_clk, after
 its clock buffer.
+
+The receive delay hold adds one path to each core_clk to rx_clk pair. The
+check bounds it with the rest of the pair, and the figures above were taken
+before it was added.
 
 Bridge FIFO flush
 -----------------

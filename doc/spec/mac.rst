@@ -212,7 +212,9 @@ toward the register's value.
 
 1. A write to a port's register holds that port as link down. Frames
    arriving in the hold are cut and counted as for a loss of link (port
-   counters 5 and 13), and the other ports run on.
+   counters 5 and 13), and the other ports run on. The transmit side of
+   the port sees the link down too, so egress drops the frames queued for
+   it (port counter 11).
 2. After 16 cycles the controller sets DIRECTION (0 for more delay, 1 for
    less), raises MOVE 2 cycles later for 4 cycles and lowers it. The cells
    take the step as MOVE falls. DIRECTION is held from 2 cycles before MOVE

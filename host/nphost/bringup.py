@@ -1,11 +1,4 @@
-"""Board bring-up: the receive delay of a port found by a sweep under traffic.
-
-The link partner must send frames on the port for the whole sweep. At each setting the delay
-register is written, the move is waited for, and the port's counters are read before and after
-a dwell. A setting is good when frames arrive whole and no receive error or link change is
-counted. The middle of the widest run of good settings is set at the end (Interface,
-receive delay registers; Specification, Receive delay).
-"""
+"""Receive delay of a port found by a sweep under traffic (Specification, Receive delay)."""
 import time
 from dataclasses import dataclass
 
@@ -100,7 +93,7 @@ def sweep_delay(host, port, step=8, dwell=20e-6, wait=time.sleep, minimum_frames
         before = read_counts(host, port)
         wait(dwell)
         after = read_counts(host, port)
-        counts = {name: after[name] - before[name] for name in COUNTERS}
+        counts = {name: (after[name] - before[name]) % (1 << 36) for name in COUNTERS}
         good = (link and counts["frames"] >= minimum_frames
                 and not any(counts[name] for name in ERRORS))
         table.append(Setting(taps, link, counts, good))

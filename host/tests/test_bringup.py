@@ -48,7 +48,7 @@ class FakePort:
         if address == 0x000C:
             return self.high
         base = bringup.PORT_COUNTERS + 32 * self.port
-        value = self.counters[address - base]
+        value = self.counters[address - base] % (1 << 36)
         self.high = value >> 32
         return value & 0xFFFFFFFF
 
@@ -86,8 +86,12 @@ class Sweep(unittest.TestCase):
         table = [bringup.Setting(t, True, {}, t in (0, 1, 5, 6, 7, 9)) for t in range(10)]
         self.assertEqual(bringup.widest_window(table), (5, 7))
 
-    def test_counters_across_the_high_word(self):
-        device = FakePort(1, counter_base=(1 << 32) - 5)
+    def test_counters_across_the_high_word_and_the_wrap(self):
+        for base in ((1 << 32) - 5, (1 << 36) - 5):
+            self.counts_from(base)
+
+    def counts_from(self, base):
+        device = FakePort(1, counter_base=base)
         chosen, table = bringup.sweep_delay(device, 1, step=16, wait=device.wait)
         self.assertEqual(chosen, 80)
         self.assertTrue(all(s.counts["frames"] in (0, 30) for s in table))

@@ -3,7 +3,9 @@ bring-up sweep of one port finds the sampling window of the testbench's timing."
 import os
 from collections import defaultdict
 
-from harness import US, Bench, read_cycles
+import pytest
+
+from harness import ROOT, US, Bench, build, read_cycles
 from nphost import bringup
 from nphost.compiler import compile as compile_rules
 from nphost.gen import Generator
@@ -121,3 +123,20 @@ def test_bringup_sweep(simulator, run_dir):
     assert not errors, errors
     assert after["frames"] - before["frames"] >= 30
     assert all(after[name] == before[name] for name in after if name != "frames")
+
+
+def test_planted_sequence_fault(tmp_path, run_dir):
+    """MOVE raised one cycle after DIRECTION changes must stop the run with an error."""
+    source = open(os.path.join(ROOT, "rtl", "top", "rx_delay.sv")).read()
+    planted = source.replace("STEP_RISE = 4'd2", "STEP_RISE = 4'd1")
+    assert planted != source
+    (tmp_path / "rx_delay.sv").write_text(planted)
+    bench = Bench(build(str(tmp_path)), run_dir)
+    bench.start()
+    bench.host.write_register(0x001C, 60)
+    with pytest.raises(RuntimeError):
+        bench.sim.advance(20 * US)
+    bench.sim.close()
+    errors = open(os.path.join(run_dir, "errors.txt")).read()
+    assert "receive delay: " in errors and "port[0].pins" in errors, errors
+    assert "MOVE rose too soon after DIRECTION changed" in errors, errors

@@ -71,6 +71,11 @@ module host_tb;
 
   host_port dut (.*);
 
+  int delay_writes [4] = '{0, 0, 0, 0};
+
+  always @(posedge clk)
+    for (int p = 0; p < 4; p++) if (rx_delay_write[p]) delay_writes[p]++;
+
   // cpu returns and discards as the cpu path takes them
   int          cpu_requests = 0, cpu_discards = 0;
   logic [63:0] cpu_tag_seen;
@@ -953,8 +958,9 @@ module host_tb;
     check_reg(16'h0013, {28'd0, trace_status}, "trace status");
     check_reg(16'h0014, trace_index, "trace write index");
     check_reg(16'h0015, 32'd20, "trace ring size");
+    for (int p = 0; p < 4; p++) check_reg(16'(16'h001C + p), 32'd81, "receive delay reset value");
     begin
-      logic [15:0] unused [$] = '{16'h0003, 16'h000D, 16'h000F, 16'h0016, 16'h001F, 16'h0041,
+      logic [15:0] unused [$] = '{16'h0003, 16'h000D, 16'h000F, 16'h0016, 16'h001B, 16'h0041,
                                   16'h00FF, 16'h0800};
       foreach (unused[i]) check_reg(unused[i], 32'd0, "unused or write-only address");
     end
@@ -997,6 +1003,16 @@ module host_tb;
     reg_write(16'h0015, 32'd21); check_reg(16'h0015, 32'd20, "trace ring size clamp");
     reg_write(16'h0015, 32'd9);  check_reg(16'h0015, 32'd9, "trace ring size");
     if (trace_ring != 5'd9) fail("trace ring size output");
+    rx_delay_taps[1] = 7'd100;
+    rx_delay_moving[1] = 1'b1;
+    reg_write(16'h001D, 32'hFFFF_FF85);
+    check_reg(16'h001D, {15'd0, 1'b1, 1'b0, 7'd100, 1'b0, 7'h05}, "receive delay 1");
+    check_reg(16'h001C, 32'd81, "receive delay 0 untouched");
+    if (rx_delay_target != {7'd81, 7'd81, 7'h05, 7'd81} || delay_writes[1] != 1 ||
+        delay_writes[0] + delay_writes[2] + delay_writes[3] != 0)
+      fail("receive delay outputs or write pulses");
+    rx_delay_taps[1] = 7'd0;
+    rx_delay_moving[1] = 1'b0;
     reg_write(16'h0000, 32'h0); check_reg(16'h0000, 32'h4E50_0100, "id after a write");
     reg_write(16'h0002, 32'h55); check_reg(16'h0002, 32'd0, "generation after a write");
     reg_write(16'h000C, 32'hF); check_reg(16'h000C, 32'd0, "counter high after a write");

@@ -20,6 +20,7 @@ Trace record).
 | `nphost.plan` | `plan(current, target) -> Plan`, the atomic order of an image change, tree relocation |
 | `nphost.check` | image lookups through the model's engines and merge, `compare` |
 | `nphost.gen` | frame builders, random frames of every parser case, random rule sets and keys |
+| `nphost.bringup` | `sweep_delay(host, port, step)`: the receive delay sweep of one port under traffic and the middle of its widest good window |
 
 ## Framing
 
@@ -97,6 +98,20 @@ callback calls `Host.feed(data)`. Every call that expects an answer raises `Devi
 Events and discarded messages collect in `Host.events` and `Host.discarded`, and the tags of sync
 replies in `Host.sync_replies`. Messages decoded before a sync reply stay in their queues,
 although bytes read out of alignment can form one.
+
+## Receive delay bring-up
+
+`bringup.sweep_delay(host, port, step=8, dwell=20e-6, wait=time.sleep, minimum_frames=1)`
+finds the receive delay of one port while its link partner sends frames. It writes each setting
+from 0 to 127 taps in steps of `step` (127 always included), waits until the delay register's
+moving bit clears and the port's link is up again, and reads the port counters before and after
+a dwell that `wait` lets pass. A setting is good when the link came up, at least
+`minimum_frames` good frames arrived and none of the FCS error, runt, oversize, cut, RX_ER,
+loss-of-link and wrong-mode counters moved. The middle of the longest run of good settings, the
+lower run on a tie, is then set. It returns the taps chosen and one `Setting(taps, link, counts,
+good)` per setting, which `format_table` prints, and raises `BringupError` when no setting is
+good or a move does not end. A frame whose preamble is misread is counted nowhere, so a setting
+far outside the window can show no error and no frame, which is why frames are required.
 
 ## Updates
 

@@ -51,6 +51,9 @@ takes.
 | Model | Behaviour |
 |---|---|
 | receive PHY | RGMII with the clock delay inside the PHY, so every data change lies midway between two RXC edges; 125 MHz with its own offset, moving linearly between two values within ±100 ppm; preamble of seven 0x55 and the SFD; frames as given, with their FCS; at least 12 byte times of gap; in-band status between frames 0xD (link, 1000 Mb/s, full duplex) or the nibble set by `inband`, on both edges, and 0x0 while the link is down; frames are sent at gigabit timing whatever the nibble, and a frame is `cut` in rx.txt when the first byte after it is a status other than 0xD, as the MAC then cuts it; link loss and clock stop on command, at once or 30 bytes into the next frame |
+| receive clock network | RXC reaches the receive I/O registers 2.1 ns after the PHY's edge, within the 1.6 to 2.6 ns that the interface budget assumes; `tb_top.sv` lays the delay on the RXC pin, which has no other load |
+| receive delay cells | `DELAYF` of `sim/ecp5_models.sv`: a tap count of 0 to 127, DEL_VALUE at the start and while LOADN is low, one step as MOVE falls (DIRECTION 0 adds a tap, 1 removes one, taken at that edge), CFLAG at the end of the range and no wrap; the input delayed by 25 ps a tap; the control sequence of the specification (Receive delay) checked with its times 5% short, any violation an error line followed by the end of the run |
+| receive sampling | `IDDRX1F` of `sim/ecp5_models.sv`: a data change within 1.153 ns before or 1.015 ns after an RXC edge gives a random bit; the window is the cell's setup and hold (0.353, 0.215) widened by the 0.8 ns either way that an RGMII source may place its changes off the middle, which the PHY model does not do. With the clock network delay above, a port samples correctly from 45 to 117 taps, whose middle is the start value of 81 |
 | transmit monitor | samples TXD and TX_CTL on both TXC edges, checks seven 0x55, the SFD, TX_ER never set, the FCS and a gap of at least 12 byte times, and writes every frame with its port and start time |
 | USB chip | synchronous 245 FIFO mode at 60 MHz (offset on command): RXF#, TXE# and D change 5 ns after CLKOUT rises; a byte is read on a rising edge with RD# and OE# low while RXF# is low, and written with WR# low while TXE# is low; D is driven only while OE# is low; random stalls of RXF# and TXE# on command; one byte lost in either direction on command; reports RD# without OE#, a read of an empty FIFO and both sides driving the bus |
 | SDRAM | `sdram_model` of the SDRAM unit tests (256 Mbit x32, CAS latency 3, burst of eight), which checks every command timing, setup and hold at its pins, the initialization sequence and the refresh interval; the board adds 3.0 ns of clock-to-pad and 0.5 ns of trace to every FPGA output, the clock pin included, and 0.5 ns to the read data; any timing fault of the model, bus contention at either end or a lost clock edge ends the run with an error; `+sdram_report=FILE` writes its refresh figures at the end of the run and `+sdram_dump=FILE +sdram_dump_words=N` its memory from word 0 (record r of the trace ring is words 8r to 8r + 7) |
@@ -96,6 +99,7 @@ in picoseconds.
 | `arm frame P POINT` | port P starts no frame once reset point POINT enters reset, cuts the frame then on the wire, and starts its next frame in the first cycle after the point's release; an error if the port has no frame then |
 | `arm usb POINT` | the bytes sent after the command wait in the chip, and RXF# falls for them in the first cycle after reset point POINT releases; an error if there are none |
 | `status` | frames queued and frames transmitted per port, chip buffer, errors, core cycles, frame-store cells free and in flight |
+| `taps P` | answers `ok` and the tap counts of port P's RXD0 to RXD3 and RX_CTL delay cells |
 | `quit` | closes the output files |
 
 `+sdram_refresh_from=NS +sdram_refresh_until=NS` holds the SDRAM controller's refresh request
@@ -103,7 +107,8 @@ high between the two times, so the trace FIFO fills at line rate. events.txt kin
 the trace unit's inputs: 20 the record FIFO's ready (a = level), 21 the trace control register
 (a = value), 22 a packet outcome and 23 a fault handed to the unit, each with b = the unit's
 cycle count. Kind 44 is a byte lost by `usbdrop`, with a = 0 toward the host or 1 toward the
-device and b = the byte.
+device and b = the byte. Kind 45 is a tap count of a receive delay cell as it changes, with a = 8 x port
++ cell (cell 4 is RX_CTL) and b = the taps; each cell also reports its start value at time 0.
 
 Reset points are the eight domain resets (0 to 3 receive, 4 transmit, 5 core, 6 memory, 7 USB,
 as in the domain reset register), the write sides of the four receive bridges (8 to 11), the
