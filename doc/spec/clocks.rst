@@ -297,9 +297,13 @@ usb_clk is the release of the USB domain reset after the PLL has locked. In
 nextpnr's reports the oscillator domain is named clocks.osc_logic_clk, after
 its clock buffer.
 
-The receive delay hold adds one path to each core_clk to rx_clk pair. The
-check bounds it with the rest of the pair, and the figures above were taken
-before it was added.
+The receive delay hold adds one path to each core_clk to rx_clk pair, and
+the figures above were taken before it was added. nextpnr also times the
+DIRECTION and MOVE inputs of the delay cells against the clock of their I/O
+cell and reports them in the same pairs. The cells take these inputs without
+that clock, while the port is held, so they need no bound of their own. The
+longest path of a pair may then be one of these nets, which still bounds the
+hold's path from above.
 
 Bridge FIFO flush
 -----------------
