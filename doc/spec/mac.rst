@@ -209,12 +209,13 @@ The receive delay controller sits beside the I/O cells in the top level and
 runs on core_clk. It moves one port at a time and at most one tap per step,
 toward the register's value.
 
-1. A write to a port's register holds that port as link down. Frames
-   arriving in the hold are cut and counted as for a loss of link (port
-   counters 5 and 13), and the other ports run on. The transmit side of
+1. A write to a port's register holds that port as link down. A frame that
+   overlaps the hold in any part is cut and counted in port counter 5, the
+   hold counts once in port counter 13 as a loss of link, and the other
+   ports run on. The transmit side of
    the port sees the link down too, so egress drops the frames queued for
    it (port counter 11).
-2. After 16 cycles the controller sets DIRECTION (0 for more delay, 1 for
+2. At least 16 cycles after the write the controller sets DIRECTION (0 for more delay, 1 for
    less), raises MOVE 2 cycles later for 4 cycles and lowers it. The cells
    take the step as MOVE falls. DIRECTION is held from 2 cycles before MOVE
    rises to 2 cycles after it falls, and MOVE stays low for at least 4
@@ -223,7 +224,8 @@ toward the register's value.
    (5.12 us) and then releases the hold. The link comes up again with the
    next in-band status byte.
 
-LOADN is held high except in a board reset. The register reads back the
+The controller resets with the board reset only, so a core reset never cuts
+a step. LOADN is held high except in a board reset. The register reads back the
 value written, the taps that the cells hold and a moving bit that is set from
 the write to the release of the hold. A write while the port moves changes
 the target, and the port stays held until the new value is reached.
