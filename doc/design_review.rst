@@ -8,7 +8,10 @@ specification, and the last column names the test or run that covers it.
 "Not yet covered" means that the test does not exist yet. The second set of
 rows comes from a later review of the plan and the specification, and the
 third from the review of the changed tree node format and the shared tree
-image, made from the requirements and the changed chapters alone.
+image, made from the requirements and the changed chapters alone. The fourth
+set comes from the review of the remark action, the rule byte counters, the
+statistics reset and the receive delay, made in the same way from the
+interface and specification text before their implementation was read.
 
 First review
 ------------
@@ -274,3 +277,105 @@ Tree node format and shared image
      - Top level: test_ecc_single (single errors injected into committed
        tree words under traffic, the corrected rows written back without a
        host commit).
+
+Remark, byte counters and receive delay
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A frame of a remark rule (DSCP 46) is held behind an outstanding CPU
+       packet of its domain, and a commit sets the rule's DSCP to 10 before
+       the CPU packet returns or times out. Nothing in the text carries the
+       rewrite from the lookup to egress, and the merge still takes action 3
+       as an error.
+     - high
+     - The merge dispatches a remark as a bypass with its rewrite kind and
+       DSCP, which travel in the arrival, in the hold entry's generation
+       field while the frame is held and in the egress descriptor (Dispatch,
+       Remark fields).
+     - test_remark_held_behind_cpu; test_remark_held_commit_return and
+       test_remark_held_commit_timeout; the reorder unit bench's rewrite
+       check of every descriptor.
+   * - X2
+     - The data path text says frames leave unmodified, and no chapter says
+       where the rewrite is made, although the FCS of a 65-byte frame spans
+       beats 3 and 4 and four frames interleave.
+     - low
+     - The data path text and the egress rewrite stage of the dispatch
+       chapter give the place, the per-port state and the FCS correction.
+     - Rewrite unit bench (frames of 64 to 1,522 bytes on four interleaved
+       ports, RTL and yosys netlist); test_remark_line_rate.
+   * - X3
+     - A delay write 100 bytes into a 1,522-byte frame holds the port for
+       5.7 us, less than the frame, so the frame is not cut.
+     - medium
+     - The receive MAC cuts any frame that overlaps the hold in any part.
+     - MAC unit bench, hold inside a long frame.
+   * - X4
+     - A core reset while MOVE is high leaves the cells one tap away from
+       the count that the register reads back.
+     - medium
+     - The controller resets with the board reset only, so a step always
+       completes, and the core reset moves the port back to 81 through the
+       register.
+     - test_delay_core_reset; test_delay_core_reset_in_step.
+   * - X5
+     - The held port's transmit side also reads link down, so a delay write
+       drops the frames queued for that port, which the text did not say.
+     - low
+     - Stated in the specification (Receive delay): egress drops them and
+       counts them in port counter 11.
+     - test_delay_move_line_rate.
+   * - X6
+     - With three frames in one hold, or none, the count of loss-of-link
+       events is not stated.
+     - low
+     - One count of port counter 13 a hold, one of counter 5 a cut frame.
+     - MAC unit bench, holds with zero, one and three frames.
+   * - X7
+     - A clear that the host library did not make (a board or core reset)
+       makes its next difference modulo 2^36 a huge increment.
+     - medium
+     - No change in the device. The library restarts its totals at the
+       clears it makes and on request after a reset, and a clear it did not
+       see is listed in the known issues of the README.
+     - host/tests/test_counters.py.
+   * - X8
+     - A statistics reset that starts while a counter's read-modify-write is
+       in flight lets the old count survive the sweep.
+     - low
+     - Increments pending, merged or in flight when the clear arrives are
+       dropped with those of the sweep.
+     - Stats unit bench, clears in traffic and a second clear in a sweep;
+       test_statistics_reset_around_frame_end.
+   * - X9
+     - Whether counter 0x0041 counts a non-IP remark packet that is later
+       dropped is not stated.
+     - low
+     - Counted when the dispatcher takes the packet, whatever its path.
+     - test_remark_kinds.
+   * - X10
+     - A hit on a rule whose action word is not valid: is it counted in the
+       rule's counters?
+     - low
+     - A packet with the error flag is counted in no rule counter (interface,
+       Rule counters).
+     - test_ecc_tables (a double error in a winning action word, every
+       counter compared with the model).
+   * - X11
+     - Bytes 30 to 34 changed by the CRC generator pattern leave FCS(D)
+       unchanged, so the claim that any other change leaves a wrong FCS is
+       false as worded.
+     - low
+     - Reworded: the frame leaves with a wrong FCS exactly when it would
+       have without the rewrite.
+     - tests/python/test_remark_spec.py (damaged frames against the
+       reference).
