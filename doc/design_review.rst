@@ -299,8 +299,8 @@ Remark, byte counters and receive delay
      - high
      - The merge dispatches a remark as a bypass with its rewrite kind and
        DSCP, which travel in the arrival, in the hold entry's generation
-       field while the frame is held and in the egress descriptor (Dispatch,
-       Remark fields).
+       field while the frame is held and in the egress descriptor (dispatch
+       chapter, Egress).
      - test_remark_held_behind_cpu; test_remark_held_commit_return and
        test_remark_held_commit_timeout; the reorder unit bench's rewrite
        check of every descriptor.
