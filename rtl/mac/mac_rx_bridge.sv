@@ -250,21 +250,32 @@ module mac_rx_bridge (
     else if (commit_valid) write_core <= commit_core;
   end
 
-  assign rx_avail    = !read_stop && write_core != read;
+  // The pointer compare and the increment are registered ahead, because the
+  // pop comes from the core's arbiter, which decides from the rx_avail of all
+  // four ports in the same cycle, and drives the block's read address.
+  logic       pending;
+  logic [9:0] read_plus;
+
+  assign rx_avail    = !read_stop && pending;
   assign rx_in_reset = read_stop;
 
-  wire       pop       = rx_rd && rx_avail;
-  wire [9:0] read_next = read + 10'(pop);
+  wire       pop        = rx_rd && rx_avail;
+  wire [9:0] read_next  = pop ? read_plus : read;
+  wire [9:0] write_next = read_clear ? 10'd0 : commit_valid ? commit_core : write_core;
 
   assign ram_raddr = read_next[8:0];
 
   always_ff @(posedge core_clk) begin
     if (read_clear) begin
       read      <= '0;
+      read_plus <= 10'd1;
       read_gray <= '0;
+      pending   <= 1'b0;
     end else begin
       read      <= read_next;
+      read_plus <= read_next + 1'b1;
       read_gray <= read_next ^ (read_next >> 1);
+      pending   <= write_next != read_next;
     end
   end
 
