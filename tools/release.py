@@ -20,6 +20,7 @@ BUILD = Path("build")
 OUT = BUILD / "release"
 SEEDS = ("seed1", "seed2", "seed3", "seed4")
 COVERAGE_TARGET = 90.0
+REGISTERS = Path("doc/interface_registers.rst")
 TOOLS = (["yosys", "-V"], ["nextpnr-ecp5", "--version"], ["ecppack", "--version"],
          ["verilator", "--version"], ["iverilog", "-V"], ["rumur", "--version"])
 
@@ -201,11 +202,35 @@ def parse_bitstream(text, since):
     options = re.search(r"ecppack (.*?) --input", text)
     if not options:
         problems.append("no ecppack command in the log")
+
+    # the USERCODE as ecpunpack decodes it from the packed file, against the id register
+    usercode = re.search(r"set USERCODE to (0x[0-9a-fA-F]{8})", unpack or "")
+    if unpack is not None and not usercode:
+        problems.append("ecpunpack decoded no USERCODE")
+    usercode = usercode.group(1).upper().replace("0X", "0x") if usercode else None
+    try:
+        image_id = register_reset(REGISTERS, "Control and status", "0x0000")
+    except ValueError as error:
+        image_id = None
+        problems.append(str(error))
+    if usercode and image_id and int(usercode, 16) != int(image_id, 16):
+        problems.append(f"USERCODE {usercode} is not the id register's {image_id}")
+
     figures = {"bytes": size, "frames": int(frames.group(1)) if frames else None,
-               "options": options.group(1) if options else None}
+               "options": options.group(1) if options else None, "usercode": usercode, "id": image_id}
     figures["summary"] = (f"{number(size)} bytes ({figures['options']}), "
-                          f"{number(figures['frames'])} frames decoded again")
+                          f"{number(figures['frames'])} frames decoded again, USERCODE {usercode}")
     return figures, problems
+
+
+def register_reset(path, section, address):
+    from spec_tables import section_rows
+    rows = section_rows(str(path), section, ValueError)
+    header = rows[0]
+    for row in rows[1:]:
+        if row[header.index("Address")] == address:
+            return row[header.index("Reset")]
+    raise ValueError(f"{path}: no register at {address} in {section}")
 
 
 def parse_sim_long(text, since):
@@ -379,6 +404,17 @@ def git(*args):
     return subprocess.run(["git", *args], capture_output=True, text=True)
 
 
+def installed():
+    """Stop before anything starts unless the install step finds every tool and module."""
+    script = Path(".ci") / "install"
+    if not script.is_file():
+        sys.exit(f"release.py: no {script} in this checkout, so the tools and python modules "
+                 f"of the release cannot be checked")
+    result = subprocess.run(["bash", str(script), "--check"], capture_output=True, text=True)
+    if result.returncode:
+        sys.exit("release.py: the release cannot start:\n" + (result.stdout + result.stderr).strip())
+
+
 def tool_versions():
     versions = {}
     for command in TOOLS:
@@ -500,6 +536,8 @@ def main(argv):
             if name not in selected:
                 selected.add(name)
                 pending += plan[name].needs
+
+    installed()
 
     # clean checkout and empty build folder
     commit = git("rev-parse", "HEAD")

@@ -21,6 +21,9 @@ def checkout(tmp_path, edit=None):
     folder = tmp_path / "checkout"
     shutil.copytree(CASES, folder)
     (folder / ".gitignore").write_text("/build\n")
+    for name in (".ci/install", "doc/interface_registers.rst"):
+        (folder / name).parent.mkdir(exist_ok=True)
+        shutil.copy2(ROOT / name, folder / name)
     if edit:
         edit(folder)
     git(folder, "init", "-q")
@@ -65,6 +68,7 @@ def test_clean_run_passes(tmp_path):
     assert targets["sim-equiv"]["figures"]["cycles"] == 14214080
     assert targets["sim-long"]["figures"]["mission"]["delivered"] == 80000
     assert targets["bitstream"]["figures"]["bytes"] == 1285737
+    assert targets["bitstream"]["figures"]["usercode"] == "0x4E500101"
     assert targets["model"]["figures"]["models"]["order_pipeline"]["states"] == 3603964
     assert "EQUIV_CASES=not test_planted_fault_caught and not test_full_ring_wrap" in (folder / targets["sim-equiv"]["log"]).read_text()
     summary = (folder / "build" / "release" / "summary.md").read_text()
@@ -95,6 +99,9 @@ def test_clean_run_passes(tmp_path):
      "sim-fourstate", "planted X was not caught"),
     (replace("output/unpack.log", "reading 13294 config frames", "read nothing"), "bitstream",
      "no configuration frames"),
+    (replace("output/unpack.log", "0x4e500101", "0x00000000"), "bitstream",
+     "USERCODE 0x00000000 is not the id register's 0x4E500101"),
+    (replace("output/unpack.log", "set USERCODE", "set CTRL0"), "bitstream", "decoded no USERCODE"),
     (replace("output/mission.json", '"delivered": 80000,\n', ""), "sim-long", "no delivered"),
     (replace("Makefile", "\tcp $(OUTPUT)/mission.json", "\t: $(OUTPUT)/mission.json"), "sim-long",
      "summary.json missing"),
@@ -169,3 +176,18 @@ def test_selection_runs_its_needs_and_is_no_release(tmp_path):
     ran = sorted(name for name, entry in record["targets"].items() if entry["result"] == "pass")
     assert ran == ["lint", "netlist", "sim-netlist", "synth"]
     assert record["targets"]["pnr"] == {"result": "not run", "reason": "not selected"}
+
+
+@pytest.mark.parametrize("edit, message", [
+    (replace(".ci/install", 'fpga_tools="yosys', 'fpga_tools="rumur-missing yosys'),
+     "install: missing tools: rumur-missing"),
+    (replace(".ci/install", 'modules="pytest:', 'modules="pytest_missing:a:b pytest:'),
+     "install: missing python modules for python3: pytest_missing"),
+    (lambda folder: (folder / ".ci" / "install").unlink(), "no .ci/install in this checkout"),
+])
+def test_missing_install_stops_the_release(tmp_path, edit, message):
+    folder = checkout(tmp_path, edit)
+    result, record = release(folder)
+    assert result.returncode == 1 and record is None
+    assert message in result.stderr, result.stderr
+    assert not (folder / "build").exists()

@@ -19,8 +19,17 @@ doc/design_review.rst.
 This runs `tests/run.py`, which runs pytest over `tests/` and `host/tests/`
 and closes with a line `N passed, N failed`. A skipped test counts as failed.
 With pytest-xdist installed the tests run on up to eight workers
-(`TEST_WORKERS` sets the number). `.ci/run` installs what the tests need and
-calls the same command.
+(`TEST_WORKERS` sets the number). `.ci/run` runs `.ci/install` and then the
+same command.
+
+On a new machine, run `.ci/install` once as root (or with sudo) before
+`make test` or `make release`. It installs what the tests and the release
+run or import and is missing: rumur, the compilers, make, git, and pytest,
+pytest-xdist, docutils and PyYAML for `python3` (through pip, or through apt
+for the distribution's own interpreter). Yosys with read_slang, nextpnr-ecp5,
+Project Trellis, Verilator 5 and Icarus Verilog must already be installed;
+it checks for them. `.ci/install --check` installs nothing, and
+`make release` refuses to start while it reports anything missing.
 
 ## Layout
 
@@ -57,8 +66,8 @@ calls the same command.
 | `make sim-netlist` | the short top-level cases on the core's netlist from the image's synthesis, with the probed nets read from an RTL copy of the core |
 | `make sim-equiv` | every top-level case and long run replayed on the core RTL and on the core's netlist from the image's synthesis, compared cycle by cycle |
 | `make sim-fourstate` | the four-state reset run in Icarus on the core's netlist from the image, every core flip-flop starting unknown, and its planted X |
-| `make bitstream` | ecppack of the committed seed's routed configuration into build/bitstream/napier.bit, compressed, for a master SPI boot at 38.8 MHz, then decoded again with ecpunpack |
-| `make release` | every full-size target from a clean checkout and an empty build folder, side by side on `RELEASE_JOBS` cores (12), with one summary in build/release |
+| `make bitstream` | ecppack of the committed seed's routed configuration into build/bitstream/napier.bit, compressed, for a master SPI boot at 38.8 MHz, then decoded again with ecpunpack, which reads back its USERCODE |
+| `make release` | every full-size target from a clean checkout and an empty build folder, side by side on `RELEASE_JOBS` cores (12), with one summary in build/release; it stops first if `.ci/install --check` finds a tool or module missing, and fails the bitstream unless its USERCODE equals the id register's reset value |
 
 Stages are redone when the content of their inputs changes. `build/` holds
 every result and is not committed.
