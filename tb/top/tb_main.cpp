@@ -629,6 +629,14 @@ int main(int argc, char** argv) {
     } else if (command == "usbgap") {
       in >> usb.read_gap >> usb.write_gap;
       printf("ok\n");
+    } else if (command == "usbhold") {
+      // one more than asked, since the count drops once before the flags are set
+      int empty = 0, full = 0;
+      in >> empty >> full;
+      if (empty > 0) usb.read_hold = std::max(usb.read_hold, empty + 1);
+      if (full > 0) usb.write_hold = std::max(usb.write_hold, full + 1);
+      tb_event(45, empty, full);
+      printf("ok\n");
     } else if (command == "link") {
       int port, up;
       in >> port >> up;

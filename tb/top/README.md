@@ -90,6 +90,7 @@ in picoseconds.
 | `link P 0/1`, `clock P 0/1` | link down or up, receive clock stopped or running |
 | `cut P link/clock` | loses the link or the clock 30 bytes into the next frame of port P |
 | `usbgap R W` | chance per cycle of a stall of RXF# (R) or TXE# (W) |
+| `usbhold E F` | holds RXF# high (FIFO empty toward the device) for E cycles of CLKOUT and TXE# high (FIFO full toward the host) for F cycles, from the next cycle; 0 leaves a flag alone |
 | `usbdrop todevice N` | the chip lets the device read N more bytes, counted from the command and including those already queued, and then loses the next one, which the FPGA never sees |
 | `usbdrop tohost N` | the chip keeps the next N bytes that the device writes and loses the one after them, which the device sees taken; one loss waits in each direction, and a later command replaces it |
 | `inband P NIBBLE` | port P sends NIBBLE (0 to 15, decimal or 0x hex) as its in-band status while its link is up, from the next status byte on |
@@ -103,7 +104,7 @@ high between the two times, so the trace FIFO fills at line rate. events.txt kin
 the trace unit's inputs: 20 the record FIFO's ready (a = level), 21 the trace control register
 (a = value), 22 a packet outcome and 23 a fault handed to the unit, each with b = the unit's
 cycle count. Kind 44 is a byte lost by `usbdrop`, with a = 0 toward the host or 1 toward the
-device and b = the byte.
+device and b = the byte. Kind 45 is a `usbhold` command, with a = E and b = F.
 
 Reset points are the eight domain resets (0 to 3 receive, 4 transmit, 5 core, 6 memory, 7 USB,
 as in the domain reset register), the write sides of the four receive bridges (8 to 11), the
