@@ -14,7 +14,8 @@ from nphost.compiler import TABLE_TREE, diff
 from nphost.compiler import compile as compile_rules
 from nphost.framing import TO_DEVICE, TO_HOST
 from nphost.rules import Rule, RuleSet
-from npmodel.order import DESC_DIRECT, DESC_HELD, DESC_RETURNED
+from npmodel.order import (DESC_DIRECT, DESC_HELD, DESC_RETURNED, DROP_CPU_QUEUE,
+                           DROP_EGRESS_FULL, DROP_HOLD_OVERFLOW, DROP_RULE)
 from npmodel.trace import KIND_GAP, RUN, STOP
 from trace_check import (compare, expected_capture, read_dump, read_part, sdram_report,
                          simulator_args)
@@ -39,6 +40,8 @@ TRACE_LOST = 0x003B
 REMARK_UNCHANGED = 0x0041
 USB_HOLD_EVENT = 45
 REFRESH_PS = 7500 * 1000
+DROP_NAMES = {DROP_RULE: "rule", DROP_CPU_QUEUE: "cpu_queue", DROP_HOLD_OVERFLOW: "hold_overflow",
+              DROP_EGRESS_FULL: "egress_full"}
 READOUT = 256
 MESSAGE_GROUPS = {0xA0: "cpu frames", 0x20: "cpu returns", 0x21: "cpu returns",
                   0x10: "updates", 0x11: "updates", 0x12: "updates", 0x13: "updates",
@@ -398,9 +401,9 @@ def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, 
                        and any(k.startswith("ipv6") for k in remarked)):
         failures.append(f"remarked packets {dict(remarked)}")
     delivered = sum(len(checker.tx[port]) for port in range(4))
-    predicted = dict(dispatch_drops=paths["drop"],
-                     egress_full=sum(replay.port_counter(p, "egress_full") for p in range(4)),
-                     returned_frame_drops=replay.counter("returned_frame_drops"),
+    reasons = Counter(DROP_NAMES.get(outcome.reason, outcome.reason)
+                      for outcome in checker.replayed if outcome and outcome.path == "drop")
+    predicted = dict(reasons, returned_frame_drops=replay.counter("returned_frame_drops"),
                      discards=replay.counter("discards_matched"))
     if delivered + sum(predicted.values()) != 4 * frames_per_port:
         failures.append(f"{delivered} frames delivered and {predicted} predicted drops for "
@@ -451,13 +454,16 @@ def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, 
     rates = {direction: sum(groups.values()) / seconds / 1e6
              for direction, groups in bridge.items()}
     commanded = [event for event in checker.events if event[1] == USB_HOLD_EVENT]
+    # the bridge's FIFO toward the host takes bytes from the core through a TXE# hold, so only
+    # the hold of RXF# shows at the core's port as a pause
     pauses = {name: longest_pause(checker.cycles, name, first, last) * CORE_PS / US
               for name in ("usbi", "usbo")}
     hold_us = hold_cycles * USB_CLOCK_PS / US
     if len(commanded) != len(holds):
         failures.append(f"{len(holds)} USB holds commanded, {len(commanded)} seen by the chip")
-    if holds and min(pauses.values()) < hold_us:
-        failures.append(f"longest pauses of the USB bytes {pauses} us, holds of {hold_us:.1f} us")
+    if holds and pauses["usbi"] < hold_us:
+        failures.append(f"longest pause of the bytes from the host {pauses['usbi']:.2f} us, "
+                        f"holds of {hold_us:.1f} us")
 
     summary = dict(
         check.counts, failures=len(failures), frames=4 * frames_per_port, seeds=SEEDS,
