@@ -42,7 +42,10 @@ domain to the per-port egress queues. The egress bus interleaves beats of up
 to four frames, one per port, into the transmit bridges, and each transmit
 MAC starts a frame only when the whole frame is in its bridge.
 
-Frames are stored and forwarded with their FCS and leave unmodified. A frame
+Frames are stored and forwarded with their FCS. A frame leaves as it was
+received, unless its packet's rule is a remark rule, in which case egress
+rewrites its DSCP (and the IPv4 header checksum) and corrects its FCS on the
+way to the transmit bridge (interface, Remarked frames). A frame
 is counted in 64-byte cells wherever it is stored, so a 65-byte frame takes
 two cells.
 
@@ -193,40 +196,31 @@ power up to zero, which is an empty table. A read and a write to the same
 address in one cycle are not allowed, and the behavioural model stops the
 simulation on one.
 
-==========================================  =========  ======================  ===
-Memory                                      Unit       Organization            EBR
-==========================================  =========  ======================  ===
-receive bridge FIFOs                        MAC        512 x 144 per port      16
-transmit bridge FIFOs                       MAC        512 x 72 per port       8
-context ring                                lookup     512 x 144               4
-action table                                lookup     2,048 x 72              8
-tree nodes, one image on both ports         lookup     2,048 x 144             16
-flow table                                  lookup     3,072 x 144             24
-destination table                           lookup     6,144 x 72              24
-to-host queue and returned frames           dispatch   2,048 x 128             16
-frame store                                 dispatch   2,048 x 128             16
-domain state and hold entries               ingress,   4,096 domains, 1,024    14
-                                            dispatch   hold slots
-trace record FIFO                           trace      512 x 288               8
-update staging and host message FIFOs       host port  256 words and frames    8
-rule packet counters                        stats      2,048 x 36              4
-port and global counters                    stats      512 x 36                1
-==========================================  =========  ======================  ===
+The table below is counted in the image's synthesized netlist by
+tools/utilization.py (``make utilization``), whose block RAM cells keep the
+path of their memory in their names. It is generated and names its commit.
 
-The plan's total is 167 EBR of 208, 80% of the device. The requirements
-estimate 148. The difference comes from the receive FIFO width (derived under
-Rates), the domain state and the action table. The later byte counters add 4
-EBR.
+.. include:: spec/memories.rst
 
-The built image uses 181 EBR (third full-device run). The lookup unit keeps a
-second copy of the context ring (4 EBR) so that issue and merge each have a
+The image uses 183 of the device's 208 blocks (88%), against 148 in the
+requirements' estimate. The plan's own table summed to 167 while its text gave
+181, the count of the flat image of the third full-device run. The image keeps
+the core as a module for the equivalence runs, which keeps two blocks that
+flat synthesis drops (core hierarchy run record), hence 183. The lookup unit
+keeps a second copy of the context ring so that issue and merge each have a
 read port, because one port shared by both fell to 9.5 cycles a packet once a
-backlog formed. The reorder's tables take 22 EBR where the plan gave 14 with
-the tagger's sequence table, mostly the domain state of 4,096 words of 46 bits
-(12 EBR); the dispatch chapter gives the breakdown. The reorder's domain
-state, hold entries, links and timeout FIFO carry eight check bits each in
-those same blocks. Its free list of slots carries none, because one more bit
-would take a second block.
+backlog formed. Both copies together take 6 blocks, since synthesis drops the
+bits of the ring rows that no reader uses. The reorder's tables take 22 blocks
+where the plan gave 14 with the tagger's sequence table, mostly the domain
+state of 4,096 words of 46 bits (12 blocks), and the dispatch chapter gives the
+breakdown. The reorder's domain state, hold entries, links and timeout FIFO
+carry eight check bits each in those same blocks. Its free list of slots
+carries none, because one more bit would take a second block.
+
+The later change adds a rule byte counter memory of 2,048 words of 36 bits
+(4 blocks) beside the packet counters, and its egress descriptor queue is
+expected to grow by one block, which would bring the image to 188 of 208
+(90%). Neither is in the image counted here.
 
 Every table word is a (72,64) SECDED codeword. The hash probes correct a
 single error in a pipeline stage before the key compare. The walkers use the
@@ -250,13 +244,29 @@ Each counter is incremented by a read-modify-write, and increments that
 arrive in one cycle for one counter memory are queued in the order they
 arrive. A host read of a counter is served in a cycle without a pending
 increment to that memory, so it returns the value before or after an
-increment, never a torn value, and no increment is lost. The addresses are
-in the interface document.
+increment, never a torn value, and no increment is lost outside a statistics
+reset. The addresses are in the interface document.
 
 Each rule has a packet counter and a byte counter of 36 bits, in two
 memories of 2,048 words that are read and written at the same address in
 the same cycles. A host read of a packet counter reads both, which gives the
-paired byte count of the interface document.
+paired byte count of the interface document. A direct read of a byte counter
+is served in the same way and latches no pair.
+
+A rule is counted when the dispatcher takes a packet without an engine
+error, with the frame length from the packet's context. The increment reads
+both memories in one cycle and writes them back in the next. Packets of one
+rule in consecutive cycles are merged into one increment of at most 16
+packets, so the merged byte sum takes 15 bits (16 x 2,047, the largest
+length field). When the merge cap splits a run, the next increment of that
+rule reads in the cycle of the previous write, so both written values are
+forwarded to it instead. The merge unit of the lookup issues a packet at most
+every seven cycles (a start, five steps and the decision), so in the core
+the merge never holds more than one packet. A host read of a rule counter
+takes a cycle in which no increment reads the rule memories.
+
+Both adds of the rule memories are 36 bits wide and run from the block RAM
+output to its write data in one cycle.
 
 =============================================  ==============  ===========
 Load on one rule                               Increment       Wrap
@@ -270,7 +280,29 @@ A 1,522-byte frame takes 1,542 byte times on the wire with its preamble and
 gap, so a port carries 81,064 of them a second. The host library keeps a
 64-bit total of every counter it reads and adds the difference to the last
 read modulo 2^36, so no count is lost while every counter is read at least
-once every 139 s.
+once every 139 s. A later read is reported, because a whole wrap may be
+missing from its total.
+
+Statistics reset
+~~~~~~~~~~~~~~~~
+
+A core reset and bit 9 of the domain reset register start the same sweep. For
+2,048 cycles every word of the two rule memories and of the port and global
+memory is written with zero, with no other access to them. An increment that
+reaches the statistics unit in the cycle of the clear or during the sweep is
+dropped, as are the increments the unit had summed or merged but not yet
+written. The first increment counted is one that reaches the unit in the
+cycle after the sweep. A host read waits for the end of the sweep. The clear
+also zeroes the counter high register and the paired byte count. A second
+clear during a sweep starts the sweep again.
+
+After a core reset the ingress unit reads no frame until the sweep has ended,
+which the tagger's longer sweep (4,096 cycles) covers anyway. After a
+statistics reset the datapath runs on. It takes nothing back from the
+statistics unit, and the increments of the sweep are dropped inside the unit,
+so the only effect of the clear on traffic is the count that the interface
+gives up. Each per-source sum is zeroed through the sweep, so it cannot
+overflow however long the sweep lasts.
 
 Trace
 -----
@@ -295,15 +327,54 @@ Floorplan
 
 The PHYs sit at 2.5 V in banks 6 and 7 on the left edge of the device, and the
 SDRAM and the USB bridge at 3.3 V in banks 2 and 3 on the right
-(interface pins). The MACs, their I/O cells and their bridges therefore lie
+(interface, Pins). The MACs, their I/O cells and their bridges therefore lie
 along the left edge, the trace unit and the SDRAM controller along the right,
 and the core between them. nextpnr's static placer places every cell but the
 eight block RAMs of the transmit FIFOs, which constraints/placement.py
 locates in row 70 at columns 8 to 24, beside the ports, before placement.
 Left to the placer, one of those blocks was put across the device on four of
 twelve routed seeds, and the read enable path from that block missed tx_clk
-(runs/pnr-fourth.md, runs/pnr-fifth.md). The placement of the committed seed
-is drawn in runs/placement.png.
+(runs/pnr-fourth.md, runs/pnr-fifth.md).
+
+The placement of the committed seed of the release run is drawn in
+runs/placement.png by tools/placement_png.py, which ``make pnr`` runs on
+seed 1. Each pixel square is one tile, column 0 at the left edge and row 0 at
+the top, and takes the colour of the unit that owns most of its cells. White
+tiles hold no cell. The table is the legend, read back from the committed
+picture with ``tools/placement_png.py --legend runs/placement.png``. The
+columns and rows are those of the middle 90% of each colour's tiles, so a few
+stray cells do not stretch them.
+
+==========  ===========================================  =====  ==========  ==========
+Colour      Units                                        Tiles  Columns     Rows
+==========  ===========================================  =====  ==========  ==========
+red         RGMII MACs, bridges and I/O cells            849    9 to 42     35 to 75
+orange      ingress: arbiter, parser, tagger             580    39 to 68    29 to 55
+vermilion   tree walkers                                 964    70 to 114   28 to 53
+pink        lookup: ring, probes, tree nodes, merge,     1194   64 to 114   8 to 57
+            action table
+blue        dispatcher and reorder                       750    51 to 85    64 to 91
+dark blue   CPU path and packet buffer                   418    21 to 84    64 to 87
+sky blue    egress queues and frame store                189    20 to 50    70 to 91
+yellow      statistics                                   540    36 to 81    53 to 69
+teal        host port and update engine                  339    56 to 115   40 to 77
+violet      trace capture and readout                    157    76 to 116   62 to 81
+lilac       trace FIFO and SDRAM controller with its     297    85 to 126   54 to 78
+            pins
+green       USB FIFO bridge                              76     94 to 126   38 to 63
+grey        rest of the core (MDIO master, glue)         207    17 to 97    47 to 92
+dark grey   clocks, resets and the rest of the top       129    0 to 124    17 to 80
+            level
+==========  ===========================================  =====  ==========  ==========
+
+The ports take the left third of the device between rows 35 and 75, beside
+their pins, with the ingress unit to their right. The lookup unit fills the
+upper right quarter, with the tree walkers in the lower half of it. The
+dispatcher, reorder, CPU path and egress queues take the lower half from the
+ports to the middle. The trace unit, its FIFO and the SDRAM controller lie at
+the lower right beside banks 2 and 3, and the USB bridge at the right edge
+above them. The host port spans the middle to the right, between the USB
+bridge and the tables that it writes.
 
 Configuration
 -------------
@@ -318,6 +389,8 @@ no multi-boot. Bitstreams are build products and are not committed.
 ================  ==========================================================
 ecppack option    Reason
 ================  ==========================================================
+``--usercode``    the id register's value (0x4E500101), so that the image
+                  can be identified over JTAG without configuring it
 ``--compress``    the bitstream shrinks to 55%, and the load time with it
 ``--freq 38.8``   the master clock reads the flash at 38.8 MHz instead of
                   the default 2.4 MHz
@@ -340,12 +413,17 @@ and writes every block RAM in use with zeros, so the tables start empty. The
 configuration text of the committed seed of the sixth full-device place and
 route holds 181 block RAM initializations, all zero.
 
+The Makefile reads the USERCODE from the IMAGE_ID constant of the host port,
+so the id register and the bitstream cannot disagree.
+
 ``make bitstream`` fails when seed 1's configuration or the stamp of its last
-successful run is missing, when ecppack fails, or when ecpunpack cannot decode
-the packed file, which checks the CRC of every frame. It never starts place
-and route. The figures below are from the configuration of seed 1 of the sixth
-full-device place and route (RTL of commit c6d2335), packed with ecppack
-1.4-12-ge821bcb. No device has been configured with it.
+successful run is missing, when the IMAGE_ID constant cannot be read, when
+ecppack fails, when ecpunpack cannot decode the packed file, which checks the
+CRC of every frame, or when the USERCODE that ecpunpack reports differs from
+the id register. It never starts place and route. The figures below are from
+the configuration of seed 1 of the sixth full-device place and route (RTL of
+commit c6d2335), packed with ecppack 1.4-12-ge821bcb before the USERCODE was
+set. No device has been configured with it.
 
 ==========================  ============  ==============  ================
 Options                     Size (bytes)  Frames decoded  Load at 38.8 MHz

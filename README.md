@@ -66,8 +66,8 @@ it checks for them. `.ci/install --check` installs nothing, and
 | `make sim-netlist` | the short top-level cases on the core's netlist from the image's synthesis, with the probed nets read from an RTL copy of the core |
 | `make sim-equiv` | every top-level case and long run replayed on the core RTL and on the core's netlist from the image's synthesis, compared cycle by cycle |
 | `make sim-fourstate` | the four-state reset run in Icarus on the core's netlist from the image, every core flip-flop starting unknown, and its planted X |
-| `make bitstream` | ecppack of the committed seed's routed configuration into build/bitstream/napier.bit, compressed, for a master SPI boot at 38.8 MHz, then decoded again with ecpunpack, which reads back its USERCODE |
-| `make release` | every full-size target from a clean checkout and an empty build folder, side by side on `RELEASE_JOBS` cores (12), with one summary in build/release; it stops first if `.ci/install --check` finds a tool or module missing, and fails the bitstream unless its USERCODE equals the id register's reset value |
+| `make bitstream` | ecppack of the committed seed's routed configuration into build/bitstream/napier.bit, compressed, for a master SPI boot at 38.8 MHz, with the id register's value as USERCODE, then decoded again with ecpunpack and its USERCODE checked |
+| `make release` | every full-size target from a clean checkout and an empty build folder, side by side on `RELEASE_JOBS` cores (12), with one summary in build/release; it stops first if `.ci/install --check` finds a tool or module missing, and its summary gives the USERCODE decoded from the bitstream against the id register's reset value |
 
 Stages are redone when the content of their inputs changes. `build/` holds
 every result and is not committed.
