@@ -199,9 +199,11 @@ def parse_bitstream(text, since):
     frames = re.search(r"reading (\d+) config frames", unpack or "")
     if unpack is not None and not frames:
         problems.append("ecpunpack read no configuration frames")
-    options = re.search(r"ecppack (.*?) --input", text)
+    # make echoes the command with its continuation lines
+    options = re.search(r"ecppack (.*?)--input", text, re.S)
     if not options:
         problems.append("no ecppack command in the log")
+    options = " ".join(options.group(1).replace("\\\n", " ").split()) if options else None
 
     # the USERCODE as ecpunpack decodes it from the packed file, against the id register
     usercode = re.search(r"set USERCODE to (0x[0-9a-fA-F]{8})", unpack or "")
@@ -217,7 +219,7 @@ def parse_bitstream(text, since):
         problems.append(f"USERCODE {usercode} is not the id register's {image_id}")
 
     figures = {"bytes": size, "frames": int(frames.group(1)) if frames else None,
-               "options": options.group(1) if options else None, "usercode": usercode, "id": image_id}
+               "options": options, "usercode": usercode, "id": image_id}
     figures["summary"] = (f"{number(size)} bytes ({figures['options']}), "
                           f"{number(figures['frames'])} frames decoded again, USERCODE {usercode}")
     return figures, problems

@@ -69,6 +69,7 @@ def test_clean_run_passes(tmp_path):
     assert targets["sim-long"]["figures"]["mission"]["delivered"] == 80000
     assert targets["bitstream"]["figures"]["bytes"] == 1285737
     assert targets["bitstream"]["figures"]["usercode"] == "0x4E500101"
+    assert targets["bitstream"]["figures"]["options"] == "--compress --freq 38.8 --usercode $((0x4E500101))"
     assert targets["model"]["figures"]["models"]["order_pipeline"]["states"] == 3603964
     assert "EQUIV_CASES=not test_planted_fault_caught and not test_full_ring_wrap" in (folder / targets["sim-equiv"]["log"]).read_text()
     summary = (folder / "build" / "release" / "summary.md").read_text()

@@ -16,7 +16,9 @@ pnr:
 
 bitstream:
 	mkdir -p build/bitstream
-	@echo "python3 tools/stage.py bitstream -- ecppack --compress --freq 38.8 --usercode 1313865985 --input build/pnr/seed1/napier.config"
+	@printf '%s\n' 'python3 tools/stage.py bitstream -- \' \
+	  '  ecppack --compress --freq 38.8 --usercode $$((0x4E500101)) \' \
+	  '    --input build/pnr/seed1/napier.config --bit build/bitstream/napier.bit'
 	head -c 1285737 /dev/zero > build/bitstream/napier.bit
 	cp $(OUTPUT)/unpack.log build/bitstream/unpack.log
 

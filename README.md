@@ -214,4 +214,4 @@ search, documents and tests, not the RTL.
 21. A core reset during an MDIO write can leave ones in a PHY register, so the
     host waits for busy to clear before a core reset.
 22. The transmit bridge stores tx_sop but never reads it, so a fault on that
-    core output reaches no pin. The bitstream's USERCODE is left at zero.
+    core output reaches no pin.
