@@ -10,6 +10,7 @@ from cpu_host import Answer, CpuChecker
 from harness import CORE_PS, US, Bench, Checker
 from mission_traffic import port_flows, port_network, port_schedule, wire_ps
 from nphost import plan
+from nphost.counters import RULE_BYTES, read_rule
 from nphost.compiler import TABLE_TREE, diff
 from nphost.compiler import compile as compile_rules
 from nphost.framing import TO_DEVICE, TO_HOST
@@ -267,7 +268,7 @@ class Tables:
 
 def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, cpu_per_port=1,
             late_every=16, discard_every=16, rebuilds=(0.3, 0.6, 0.85), hold_period=1000 * US,
-            hold_cycles=2400, usb_gap=0.01, remark=False):
+            hold_cycles=2400, usb_gap=0.01, paired=True, remark=False):
     started = time.monotonic()
     records = 4 * frames_per_port + 4096
     bench = Bench(simulator, run_dir, args=simulator_args(run_dir, refresh_window=refresh_window,
@@ -301,7 +302,7 @@ def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, 
     # a plain commit moves one flow between CPU and bypass and replaces the oldest filler rule;
     # a rebuild changes the shape of the IPv6 rules as well, which the tree takes in staged
     # rows and one switch. Both go over the same host port as the CPU frames.
-    changes, holds, step = [], [], 0
+    changes, holds, pairs, step = [], [], [], 0
     events = schedule(begin, end, interval, rebuilds, hold_period, hold_cycles)
     planned = len(events) + 6 * len(rebuilds) + bench.model.generation
     if planned > 250:
@@ -326,6 +327,15 @@ def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, 
             statuses, tree_words, switched_to = tables.rebuild(rules)
         else:
             statuses = tables.commit(rules)
+            # one rule's packet and byte counts from one moment, a different rule each time
+            counted = sorted(rule.number for rule in rules if rule.number < FILLER_RULE
+                             or rule.number >= NARROW_RULE)
+            rule = counted[step * 7 % len(counted)]
+            if paired:
+                pairs.append((rule, *read_rule(bench.host, rule)))
+            else:
+                pairs.append((rule, *(bench.read_counters([base + rule])[base + rule]
+                                      for base in (0x1000, RULE_BYTES))))
         changes.append(dict(kind=kind, flow=flow, action=action, sent=sent_at, done=bench.sim.now,
                             transactions=len(statuses), words=sum(n for n, _ in statuses),
                             tree_words=tree_words, switch_generation=switched_to,
@@ -343,7 +353,9 @@ def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, 
     oldest = read_part(bench.host, 0, part)
     newest = read_part(bench.host, index - part, part)
     numbers |= {FILLER_RULE + n for n in range(step + FILLERS)}
-    values = bench.read_counters(Checker.counter_addresses(numbers))
+    addresses = Checker.counter_addresses(numbers)
+    values = bench.read_counters(addresses + [RULE_BYTES + number for number in sorted(numbers | {0})
+                                              if RULE_BYTES + number not in addresses])
     simulated = bench.sim.now
     result = bench.finish()
     simulation_wall = time.monotonic() - started
@@ -408,6 +420,24 @@ def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, 
     if delivered + sum(predicted.values()) != 4 * frames_per_port:
         failures.append(f"{delivered} frames delivered and {predicted} predicted drops for "
                         f"{4 * frames_per_port} frames sent")
+
+    # rule byte counters at the end, and each pair read while the ports ran against the
+    # packets of its rule in dispatch order
+    octets, sums = Counter(), defaultdict(lambda: [0])
+    for packet, sent, ctx, decision in checker.packets:
+        if not decision.error:
+            octets[decision.rule] += len(sent.frame)
+            sums[decision.rule].append(sums[decision.rule][-1] + len(sent.frame))
+    wrong = {number: (values[RULE_BYTES + number], octets[number]) for number in numbers | {0}
+             if values[RULE_BYTES + number] != octets[number]}
+    if wrong:
+        failures.append(f"{len(wrong)} rule byte counters differ (read, model): "
+                        f"{dict(list(wrong.items())[:5])}")
+    torn = [(rule, packets, octets_read) for rule, packets, octets_read in pairs
+            if packets >= len(sums[rule]) or sums[rule][packets] != octets_read]
+    if torn or len(pairs) < 4:
+        failures.append(f"{len(torn)} of {len(pairs)} rule pairs read in traffic are not the "
+                        f"counts of one moment: {torn[:5]}")
 
     # timeouts, late returns and discards of the CPU path
     order = {name: replay.counter(name) for name in ("timeouts", "late_returns",
@@ -484,6 +514,9 @@ def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, 
                   for change in rebuilt],
         ipv6_rule_packets=dict(shapes),
         commit_words=sum(change["words"] for change in changes),
+        pairs_read=len(pairs), pairs_moving=sum(1 for rule, packets, _ in pairs
+                                                if 0 < packets < len(sums[rule]) - 1),
+        rule_bytes=sum(octets.values()),
         commits_a_second=round(sum(1 for done in tables.done if begin <= done <= end)
                                / ((end - begin) / 1e12)),
         fewest_in_window=fewest, window_us=window / US,
@@ -509,7 +542,7 @@ def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, 
     return summary
 
 
-SHORT = dict(frames_per_port=800, interval=20 * US, rebuilds=(0.25,), hold_period=150 * US,
+SHORT = dict(frames_per_port=1000, interval=20 * US, rebuilds=(0.2,), hold_period=150 * US,
              hold_cycles=600)
 
 
@@ -528,13 +561,15 @@ if LONG:
 
 
 # bad inputs that the mission checks must catch: a commit every 400 us, the SDRAM controller
-# held in refresh for 100 us of traffic, two CPU flows a port, no late return, no rebuild
+# held in refresh for 120 us of traffic, two CPU flows a port, no late return, no rebuild, and
+# rule counters read as two counters instead of a pair
 PLANTED = [
     ("slow_updates", dict(interval=400 * US, rebuilds=()), r"commits in the sparsest"),
     ("trace_stall", dict(refresh_window=(480 * US, 600 * US)), r"trace lost"),
     ("cpu_share", dict(cpu_per_port=2), r"CPU share"),
     ("no_late_return", dict(late_every=0), r"without a timeout and a late return"),
     ("no_rebuild", dict(rebuilds=()), r"IPv6 rules of one shape only"),
+    ("unpaired_reads", dict(paired=False), r"not the counts of one moment"),
 ]
 
 if LONG:
