@@ -10,7 +10,6 @@ from cpu_host import Answer, CpuChecker
 from harness import CORE_PS, US, Bench, Checker
 from mission_traffic import port_flows, port_network, port_schedule, wire_ps
 from nphost import plan
-from nphost.counters import RULE_BYTES, read_rule
 from nphost.compiler import TABLE_TREE, diff
 from nphost.compiler import compile as compile_rules
 from nphost.framing import TO_DEVICE, TO_HOST
@@ -332,10 +331,10 @@ def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, 
                              or rule.number >= NARROW_RULE)
             rule = counted[step * 7 % len(counted)]
             if paired:
-                pairs.append((rule, *read_rule(bench.host, rule)))
+                pairs.append((rule, *bench.read_pair(rule)))
             else:
                 pairs.append((rule, *(bench.read_counters([base + rule])[base + rule]
-                                      for base in (0x1000, RULE_BYTES))))
+                                      for base in (0x1000, 0x2000))))
         changes.append(dict(kind=kind, flow=flow, action=action, sent=sent_at, done=bench.sim.now,
                             transactions=len(statuses), words=sum(n for n, _ in statuses),
                             tree_words=tree_words, switch_generation=switched_to,
@@ -353,9 +352,7 @@ def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, 
     oldest = read_part(bench.host, 0, part)
     newest = read_part(bench.host, index - part, part)
     numbers |= {FILLER_RULE + n for n in range(step + FILLERS)}
-    addresses = Checker.counter_addresses(numbers)
-    values = bench.read_counters(addresses + [RULE_BYTES + number for number in sorted(numbers | {0})
-                                              if RULE_BYTES + number not in addresses])
+    values = bench.read_counters(Checker.counter_addresses(numbers))
     simulated = bench.sim.now
     result = bench.finish()
     simulation_wall = time.monotonic() - started
@@ -421,18 +418,12 @@ def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, 
         failures.append(f"{delivered} frames delivered and {predicted} predicted drops for "
                         f"{4 * frames_per_port} frames sent")
 
-    # rule byte counters at the end, and each pair read while the ports ran against the
-    # packets of its rule in dispatch order
-    octets, sums = Counter(), defaultdict(lambda: [0])
+    # each rule pair read while the ports ran against the packets of its rule in dispatch
+    # order; the checker compares every counter at the end
+    sums = defaultdict(lambda: [0])
     for packet, sent, ctx, decision in checker.packets:
         if not decision.error:
-            octets[decision.rule] += len(sent.frame)
             sums[decision.rule].append(sums[decision.rule][-1] + len(sent.frame))
-    wrong = {number: (values[RULE_BYTES + number], octets[number]) for number in numbers | {0}
-             if values[RULE_BYTES + number] != octets[number]}
-    if wrong:
-        failures.append(f"{len(wrong)} rule byte counters differ (read, model): "
-                        f"{dict(list(wrong.items())[:5])}")
     torn = [(rule, packets, octets_read) for rule, packets, octets_read in pairs
             if packets >= len(sums[rule]) or sums[rule][packets] != octets_read]
     if torn or len(pairs) < 4:
@@ -516,7 +507,7 @@ def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, 
         commit_words=sum(change["words"] for change in changes),
         pairs_read=len(pairs), pairs_moving=sum(1 for rule, packets, _ in pairs
                                                 if 0 < packets < len(sums[rule]) - 1),
-        rule_bytes=sum(octets.values()),
+        rule_bytes=sum(sums[rule][-1] for rule in sums),
         commits_a_second=round(sum(1 for done in tables.done if begin <= done <= end)
                                / ((end - begin) / 1e12)),
         fewest_in_window=fewest, window_us=window / US,
