@@ -52,7 +52,6 @@ rx_event_valid     1      out  core_clk    one pulse per receive event
 rx_event_code      3      out  core_clk    event code, valid with rx_event_valid
 tx_wr              1      in   core_clk    writes one beat
 tx_data            128    in   core_clk    beat, byte i in bits 8i+7:8i
-tx_sop             1      in   core_clk    first beat of a frame
 tx_eop             1      in   core_clk    last beat of a frame
 tx_bytes           4      in   core_clk    valid bytes in the eop beat, 0 meaning 16
 tx_free            10     out  core_clk    free 64-bit rows in the transmit bridge
@@ -212,7 +211,9 @@ toward the register's value.
 
 1. A write to a port's register holds that port as link down. Frames
    arriving in the hold are cut and counted as for a loss of link (port
-   counters 5 and 13), and the other ports run on.
+   counters 5 and 13), and the other ports run on. The transmit side of
+   the port sees the link down too, so egress drops the frames queued for
+   it (port counter 11).
 2. After 16 cycles the controller sets DIRECTION (0 for more delay, 1 for
    less), raises MOVE 2 cycles later for 4 cycles and lowers it. The cells
    take the step as MOVE falls. DIRECTION is held from 2 cycles before MOVE
@@ -255,7 +256,7 @@ Bits   Contents
 66:64  index of the last valid byte, on the last row
 69:67  zero
 70     last row of the frame
-71     first row of the frame
+71     zero
 =====  ===============================================
 
 ``tx_free`` is the number of rows not yet written or pending, taken from the

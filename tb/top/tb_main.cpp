@@ -641,7 +641,7 @@ int main(int argc, char** argv) {
       in >> empty >> full;
       if (empty > 0) usb.read_hold = std::max(usb.read_hold, empty + 1);
       if (full > 0) usb.write_hold = std::max(usb.write_hold, full + 1);
-      tb_event(45, empty, full);
+      tb_event(46, empty, full);
       printf("ok\n");
     } else if (command == "link") {
       int port, up;
@@ -744,6 +744,22 @@ int main(int argc, char** argv) {
       top->backdoor_value = value;
       top->backdoor_count = top->backdoor_count + 1;
       printf("ok\n");
+    } else if (command == "taps") {
+      // taps P: the tap counts of the port's RXD0 to RXD3 and RX_CTL delay cells
+      int port = -1;
+      in >> port;
+      if (port < 0 || port > 3) {
+        printf("error taps %d\n", port);
+      } else {
+        printf("ok");
+        for (int cell = 0; cell < 5; cell++) {
+          int bit = 35 * port + 7 * cell;
+          uint64_t word = top->delay_taps[bit / 32];
+          if (bit % 32 > 25) word |= (uint64_t)top->delay_taps[bit / 32 + 1] << 32;
+          printf(" %d", (int)((word >> (bit % 32)) & 127));
+        }
+        printf("\n");
+      }
     } else if (command == "quit") {
       settle_rx();
       flush_files();

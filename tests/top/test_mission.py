@@ -38,7 +38,7 @@ USB_CLOCK_PS = 1e12 / 60e6
 TRACE_CONTROL, TRACE_RULE, TRACE_POST, TRACE_STATUS, TRACE_INDEX, TRACE_RING = range(0x10, 0x16)
 TRACE_LOST = 0x003B
 REMARK_UNCHANGED = 0x0041
-USB_HOLD_EVENT = 45
+USB_HOLD_EVENT = 46
 REFRESH_PS = 7500 * 1000
 DROP_NAMES = {DROP_RULE: "rule", DROP_CPU_QUEUE: "cpu_queue", DROP_HOLD_OVERFLOW: "hold_overflow",
               DROP_EGRESS_FULL: "egress_full"}
@@ -62,7 +62,7 @@ def remark_dscp(flow):
     return (flow.dscp + 23) % 64
 
 
-def mission_rules(flows, cpu_flows, narrow, first_filler, remark=True):
+def mission_rules(flows, cpu_flows, narrow, first_filler):
     """Every IPv4 flow by its five-tuple in the flow table. The IPv6 flows of a port share one
     tree rule on its /64, and those that are switched or remarked have a tree rule of their
     own, on the destination alone or, narrowed, with the protocol and destination port under
@@ -82,7 +82,7 @@ def mission_rules(flows, cpu_flows, narrow, first_filler, remark=True):
         number = (NARROW_RULE if narrow and flow.version == 6 else FLOW_RULE) + flow.number
         if flow.number in cpu_flows:
             rules.append(flow.rule(number, "cpu", out, narrow=narrow))
-        elif remark and local in REMARKED:
+        elif local in REMARKED:
             rules.append(flow.rule(number, "remark", out, set_dscp=remark_dscp(flow),
                                    narrow=narrow))
         else:
@@ -267,7 +267,7 @@ class Tables:
 
 def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, cpu_per_port=1,
             late_every=16, discard_every=16, rebuilds=(0.3, 0.6, 0.85), hold_period=1000 * US,
-            hold_cycles=2400, usb_gap=0.01, paired=True, remark=False):
+            hold_cycles=2400, usb_gap=0.01, paired=True):
     started = time.monotonic()
     records = 4 * frames_per_port + 4096
     bench = Bench(simulator, run_dir, args=simulator_args(run_dir, refresh_window=refresh_window,
@@ -280,7 +280,7 @@ def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, 
     flows = mission_flows()
     cpu_flows, moves = switch_plan(int(length // interval) + 1, cpu_per_port)
     narrow = False
-    rules = mission_rules(flows, cpu_flows, narrow, 0, remark)
+    rules = mission_rules(flows, cpu_flows, narrow, 0)
     numbers = {rule.number for rule in rules}
     tables = Tables(bench, rules)
 
@@ -319,7 +319,7 @@ def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, 
         tree_words, switched_to = 0, None
         if kind == "rebuild":
             narrow = not narrow
-        rules = mission_rules(flows, cpu_flows, narrow, step + 1, remark)
+        rules = mission_rules(flows, cpu_flows, narrow, step + 1)
         numbers |= {rule.number for rule in rules}
         sent_at = bench.sim.now
         if kind == "rebuild":
@@ -392,7 +392,7 @@ def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, 
         flow = flow_of[sent.index]
         path = outcome.path if outcome else "none"
         kinds_seen[flow.kind] += 1
-        if path == "bypass" and flow.number % FLOWS_PER_PORT in REMARKED and remark:
+        if path == "bypass" and flow.number % FLOWS_PER_PORT in REMARKED:
             remarked[flow.kind] += 1
         if flow.version == 6 and decision.rule >= FLOW_RULE:
             shapes["narrow" if decision.rule >= NARROW_RULE else "destination"] += 1
@@ -406,8 +406,8 @@ def mission(simulator, run_dir, frames_per_port, interval, refresh_window=None, 
         failures.append("no flow changed between bypass and the CPU while it sent")
     if len(kinds_seen) != 8:
         failures.append(f"packets of {len(kinds_seen)} of the 8 kinds: {dict(kinds_seen)}")
-    if remark and not (any(k.startswith("ipv4") for k in remarked)
-                       and any(k.startswith("ipv6") for k in remarked)):
+    if not (any(k.startswith("ipv4") for k in remarked)
+            and any(k.startswith("ipv6") for k in remarked)):
         failures.append(f"remarked packets {dict(remarked)}")
     delivered = sum(len(checker.tx[port]) for port in range(4))
     reasons = Counter(DROP_NAMES.get(outcome.reason, outcome.reason)
