@@ -91,7 +91,7 @@ search, documents and tests, not the RTL.
 | Bypass at line rate on four ports, and the mission run | every long case passes: 13 of 13, the mission run 80,000 of 80,000 minimum frames delivered, 806,105 checks, 1,405 CPU frames returned, 134 commits, 80,000 trace records equal to the model with none lost | `make sim-long` in the release run, runs/mission.md |
 | Per-flow order across bypass and CPU paths, timeouts, late returns and hold limits | every decision, queue write and timeout of the image equal to the model's reorder replayed cycle by cycle; review rows R1 to R4, S1, S3, S4 pass on the image and the model | tests/top, runs/top-sim.md |
 | Every table change atomic, whatever its size | a change of 1,053 words (1,307 written, the tree rebuilt, 75 hash entries moved) under line-rate traffic on four ports, each packet equal to the old or the new image as its generation says; a held change; the same change in plain batches is caught | tests/top/test_atomic_update.py, runs/atomic-update.md |
-| A few thousand updates a second at no line-rate cost | 9,970 commits a second through the mission run with no frame lost | runs/mission.md |
+| A few thousand updates a second at no line-rate cost | 10,966 commits a second through the mission run, three tree rebuilds among them, at least 8 in every 1 ms; no frame lost to an update | runs/mission.md |
 | Reset of each domain alone in traffic, with a transfer in the first cycle after its release | all eight domains under line-rate traffic on four ports with a busy host port; aimed transfers land in cycle 1 (receive, core, USB), 2 and 7 (memory) | tests/top/test_resets.py, doc/spec/clocks.rst, runs/resets.md |
 | Host message alignment restored without a board reset | after a USB, host port or core reset with bytes in flight both ways, and after a lost byte each way, the sync exchange realigns both streams and a commit and a readback succeed | tests/top/test_resync.py, host/tests/test_sync.py, doc/interface.rst (Host port, Alignment) |
 | A port whose PHY reports another speed or half duplex is taken as link down | 100 and 10 Mb/s, half duplex and a link bit cleared on one port: its frames are cut and counted, the other three run at line rate | tests/top/test_inband.py, doc/spec/mac.rst |
@@ -199,8 +199,12 @@ search, documents and tests, not the RTL.
 17. A receive reset reads the port's link as down until the next in-band
     status byte; the in-band status is read from the rising-edge nibble only,
     and a change from one wrong speed to another raises no second event.
-18. The mission run carries one seed of 64-byte IPv4 TCP traffic with no USB
-    stalls, discards, timeouts or tree-rebuilding commits (runs/mission.md).
+18. The mission run's frames are all well-formed and of the least size, its
+    tree rebuilds switch without a hold, and its 8-bit generation limits it to
+    about 250 commits. A TXE# hold of the USB chip is counted by the chip
+    model but not seen at the core. At line rate an egress port whose input
+    runs faster than its transmit clock drops CPU returns and released frames
+    at the egress cap (49 of 80,000 frames in the run, runs/mission.md).
 19. The netlist smoke test checks the image's core netlist at its ports; the
     testbench's internal probes read an RTL copy beside it, because many
     probed nets do not survive the image's synthesis. The four-state run

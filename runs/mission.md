@@ -2,125 +2,206 @@
 
 The mission run (`test_mission` in tests/top/test_mission.py, mark `long`, part of `make
 sim-long`) drives the whole image with everything the slice must do at once. Each of the four
-ports receives 20,000 minimum frames back to back, with the receive clocks drifting between
-+100 and -100 ppm, the oscillator at +15 ppm and the USB clock at -40 ppm. A port carries 50
-IPv4 TCP flows in turn, each in an order domain of its own and matched by an exact five-tuple
-rule of the flow table, which outranks a tree rule on the ingress port. One flow a port at a
-time has the CPU action. The host software on the USB port returns every CPU frame to the
-flow's egress port 30 to 90 us after reading it, which is longer than the 34 us between two
-frames of a flow, so returns overtake one another and later frames of a flow are held.
+ports receives 20,000 frames back to back, each at the least size its headers allow, with the
+receive clocks drifting between +100 and -100 ppm, the oscillator at +15 ppm and the USB clock at
+-40 ppm.
 
-A commit every 100 us of traffic moves one flow between the CPU and bypass and replaces one of
-sixteen flow-table rules for UDP flows that are never sent, three rule changes in about seven
-table words. The commits go through `nphost.device.Host` on the same USB port as the CPU
-frames, and the host waits for each status before the next. The trace capture runs from before
-the first frame to the end, into the full ring of 2^20 records in the SDRAM model, which
-checks every command timing and every refresh interval.
+## Traffic
 
-The checker compares every packet's lookup, path, hold and egress order with the model and the
-cycle replay of the reorder, every frame on the wire and at the host bit for bit, and every
-counter. The trace records are taken from the SDRAM model's memory file through the testbench
+A port carries 50 flows, drawn with a generator seed of its own (31 to 34 for ports 0 to 3, in
+tests/top/mission_traffic.py). Each flow is IPv4 or IPv6, TCP or UDP, with or without an 802.1Q
+tag, and every one of the eight kinds appears on every port. The flows of a port take turns in
+an order drawn from its seed, so each sends a fiftieth of the port's frames. A frame is numbered
+in its IPv4 identification and TCP sequence, UDP payload or IPv6 flow label and UDP checksum, so
+no two frames are equal.
+
+| Kind | Length | Frames |
+|---|---|---|
+| IPv4 TCP or UDP, untagged or tagged | 64 | 44,000 |
+| IPv6 UDP | 66 | 10,800 |
+| IPv6 UDP, tagged | 70 | 7,600 |
+| IPv6 TCP | 78 | 8,800 |
+| IPv6 TCP, tagged | 82 | 8,800 |
+
+## Rules and updates
+
+Every IPv4 flow is matched by an exact five-tuple rule of the flow table. The IPv6 flows of a
+port share one tree rule on the port's destination /64, and the IPv6 flows that are switched or
+remarked have a tree rule of their own on their destination. Each rule sends its flow to the port
+after its ingress port. Ten flows a port take turns on the CPU path, one at a time, and four
+flows a port have the remark action with a DSCP other than the one they carry.
+
+A plain commit every 100 us of traffic moves one flow between the CPU and bypass and replaces one
+of sixteen flow-table rules for UDP flows that are never sent. Three times in the run (at 30, 60
+and 85% of the traffic) the commit also changes the shape of the IPv6 flows' own rules, from the
+destination alone to the destination, protocol and destination port under other rule numbers, and
+back. The compiler then builds another tree, and `nphost.plan` places it in free rows, so the
+change is sent as staged transactions and one switch (hold off). Its cleanup transactions follow
+one after each later plain commit, because they write only rows and action words that the new
+tables never reach. The commits go through `nphost.device.Host` on the same USB port as the CPU
+frames, and the host waits for each status before the next.
+
+After each plain commit the host reads one rule's packet counter and paired byte count (packet
+counter, counter high, 0x000F, counter high), a different rule each time.
+
+## CPU path and the USB chip
+
+The CPU hold timeout is set to 12,500 core cycles (250 us). The host software returns most CPU
+frames to the flow's egress port 30 to 90 us after reading them, longer than a flow's 34 to 40 us
+between frames, so returns overtake one another and later frames of a flow are held. One CPU
+frame in sixteen is kept 290 to 330 us and returned after its packet has timed out, and another
+one in sixteen is discarded.
+
+The USB chip model stalls RXF# and TXE# at random, with a chance of 0.01 per cycle for each, for
+1 to 8 cycles. Once every 1,000 us of traffic it also holds its FIFO for 2,400 cycles of its
+60 MHz clock (40 us), by the testbench command `usbhold`: full toward the host (TXE# high), empty
+toward the device (RXF# high), and both, in turn.
+
+## Checks
+
+The trace capture runs from before the first frame to the end, into the full ring of 2^20 records
+in the SDRAM model, which checks every command timing and every refresh interval. The checker
+compares every packet's lookup, path, hold and egress order with the model and the cycle replay
+of the reorder, every frame on the wire with the model's bytes (remarked frames rewritten), every
+frame at the host bit for bit, and every counter: global, port, rule packet and rule byte
+counters over the host port with their pairs, and all 2,048 rule counters of both memories
+through the testbench backdoor. The trace records are taken from the SDRAM model's memory file
 and compared with the trace model, and the first and last 256 records are also read over the
-host port. The run also fails if a record is lost, if any 1 ms of traffic holds fewer than
-three commits, if more than 2% of packets take the CPU path, if no flow goes to the CPU and
-back while it sends, if no frame is held behind a CPU packet, or if the bridge does not carry
-CPU frames, returns, commits and their status while the ports run.
+host port.
+
+The run also fails if:
+
+- a trace record is lost, or the records written are not one for each packet and each fault;
+- fewer than 1% or more than 2% of packets take the CPU path;
+- the run has no timeout with a late return, or no discard;
+- a rule pair read while the ports run is not the rule's packet count with the bytes of exactly
+  those packets in dispatch order;
+- any 1 ms of traffic holds fewer than three commits;
+- a rebuild's switch generation is not seen by a packet, or no IPv6 packet is decided by each
+  shape of rules;
+- packets of any of the eight kinds, or remarked packets over IPv4 and over IPv6, are missing;
+- no flow goes to the CPU and back while it sends, or no frame is held behind a CPU packet;
+- the frames delivered and the drops the replay predicts do not add up to the frames sent;
+- the chip did not see every `usbhold`, or the core sees no pause of the bytes from the host as
+  long as the hold.
 
 ## Result
 
-Run on the work tree on top of 93d6387, with the uncommitted changes of the other units of the
-time in it (simulator build `obj-caa84415a85d9178`, Verilator 5.046). `TBTOP_LONG=1 python3 -m
-pytest -m long -k "not planted" tests/top/test_mission.py` passed in 153 s of wall time, 121 s
-of it in the simulation. `make sim-long` on the same build then passed all eleven long cases in
-1,927 s, the mission run among them with the same figures in 122 s. A last run on the work tree
-as it stood later (build `obj-b220456b6df97144`) gave the same figures again, with one check
-more (806,100).
+Run on commit e5a2060 (this branch with main at db86f2e merged in, later main commits change
+documents only; Verilator 5.046, simulator build `obj-8bd2ecf041e6d155`):
+`TBTOP_LONG=1 python3 -m pytest -v -p no:cacheprovider -n 1 tests/top/test_mission.py -k "test_mission
+and not planted and not short"`. It passed in 449 s of wall time, 405 s of it in the simulation,
+with a peak of 0.93 GB. The six planted runs shared the machine for its first 3.5 minutes, and
+the same run took 254 s alone on the branch before the remark RTL was merged.
 
 ```
-1 passed, 4 deselected in 153.48s (0:02:33)
-"checks": 806099, "packets": 80000, "cycle_entries": 245615, "failures": 0
-"trace": {"status": 4, "index": 80000, "written": 80000, "lost": 0, "gaps": 0, "host_read": 512}
-"sdram": {"checked_refreshes": 1922, "max_checked_gap_ns": 7600.0, "refresh_limit_ns": 7812.5, "errors": 0}
+1 passed, 7 deselected in 449.25s (0:07:29)
+"checks": 806450, "packets": 80000, "cycle_entries": 245892, "backdoor_rules": 2048, "failures": 0
+"trace": {"status": 4, "index": 80176, "written": 80176, "lost": 0, "gaps": 0, "faults": 176, "host_read": 512}
+"sdram": {"checked_refreshes": 2134, "max_checked_gap_ns": 7599.9, "refresh_limit_ns": 7812.5, "errors": 0}
 ```
 
 | Figure | Value |
 |---|---|
-| frames sent, delivered | 80,000, 80,000 |
-| drops predicted by the model (dispatch, egress queue, returned frames) | 0 |
-| CPU packets, share | 1,405, 1.76% |
-| frames on the wire from bypass, returned by the host | 78,595, 1,405 |
-| frames held behind a CPU packet of their flow | 97 |
-| returns sent ahead of an earlier CPU packet of their flow | 188 |
-| flows sent to the CPU and back in mid-life, path changes | 63, 134 |
-| commits, table words | 134, 942 |
-| commits a second over 13.44 ms of traffic, fewest in any 1 ms | 9,970, 9 |
-| rule changes a second | 29,910 |
-| commit round trip at the host | 4 to 8 us |
-| generation changes seen by the packets | 135 |
-| trace records written, lost, gap records | 80,000, 0, 0 |
-| SDRAM refresh intervals checked, longest | 1,922, 7.60 us |
-| simulated time | 14.57 ms (traffic from 0.377 to 13.817 ms) |
+| frames sent, delivered | 80,000, 79,864 |
+| dropped at a full egress queue (port 3), as the replay predicts | 49 |
+| CPU packets, share | 1,397, 1.75% |
+| CPU packets returned in time, timed out and returned late, discarded | 1,222, 88, 87 |
+| frames held behind a CPU packet of their flow | 349 |
+| returns sent ahead of an earlier CPU packet of their flow | 265 |
+| remarked packets over IPv4, over IPv6, left unchanged (0x0041) | 3,596, 2,799, 0 |
+| flows sent to the CPU and back in mid-life, path changes | 60, 239 |
+| updates, commits, table words | 142, 157, 4,231 |
+| tree rebuilds, tree words staged or switched | 3, 580, 452 and 580 |
+| transactions up to each rebuild's switch, switch generations | 4, 3 and 4, generations 50, 97 and 139 |
+| IPv6 packets decided by destination rules, by narrowed rules | 5,595, 4,005 |
+| commits a second over 14.32 ms of traffic, fewest in any 1 ms | 10,966, 8 |
+| update round trip at the host, with the pair read after it | 6 to 290 us (the longest a rebuild) |
+| rule pairs read in traffic, of them inside their rule's traffic | 139, 136 |
+| bytes counted in rule counters | 5,468,800 |
+| USB holds of 40 us: full, empty, both | 5, 5, 4 |
+| longest pause of the bytes from the host at the core | 57.8 us |
+| generation changes seen by the packets | 158 |
+| trace records written (packets and faults), lost, gap records | 80,176 (80,000 and 176), 0, 0 |
+| simulated time | 16.16 ms (traffic from 0.447 to 14.764 ms) |
 
-Every packet's lookup and path, every hold and release, and the order of every port's frames
-equal the model's, and so does each of the 80,000 trace records. The record FIFO never
-refused a record.
+Every packet's lookup and path, every hold and release, the order of every port's frames, every
+frame on the wire with its remark rewrite and every counter equal the model's, and so does each
+of the 80,176 trace records. The record FIFO never refused a record.
 
 The bridge figures count whole messages at the core's USB port between the first and the last
-frame taken from a receive bridge (13,440 us). The bus of the 245 FIFO carries both directions,
+frame taken from a receive bridge (14,317 us). The bus of the 245 FIFO carries both directions,
 so the shares are of its 60 MB/s in all.
 
-| Direction | CPU path | Updates | Total | Rate | Share of 60 MB/s |
+| Direction | CPU path | Updates and counter reads | Total | Rate | Share of 60 MB/s |
 |---|---|---|---|---|---|
-| to the device | 106,020 bytes of returns | 14,796 bytes (begin, writes, commit) | 120,816 bytes | 8.99 MB/s | 15.0% |
-| to the host | 108,185 bytes of CPU frames | 938 bytes of commit status | 109,123 bytes | 8.12 MB/s | 13.5% |
-| both | 214,205 bytes | 15,734 bytes | 229,939 bytes | 17.11 MB/s | 28.5% |
+| to the device | 105,429 bytes of returns and discards | 64,454 bytes | 169,883 bytes | 11.87 MB/s | 19.8% |
+| to the host | 113,127 bytes of CPU frames | 5,547 bytes | 118,674 bytes | 8.29 MB/s | 13.8% |
+| both | 218,556 bytes | 70,001 bytes | 288,557 bytes | 20.16 MB/s | 33.6% |
 
-That is 43% of the 40 MB/s that the specification expects in practice. The CPU path uses about
-half of its 16 MB/s in each direction, and the updates 1.2 MB/s in both.
+The 49 drops are all on port 3, whose frames come from port 2. That port's receive clock runs
+30 to 100 ppm above the oscillator's +15 ppm, so port 3 never has a spare frame time. Each CPU
+packet taken out of the stream leaves a frame time unused, and its return and the frames held
+behind it come back later as extra frames, so port 3's queue of never-held frames grows until it
+reaches the egress cap of 64 cells. The other ports' receive clocks fall below the transmit clock
+for part of the run, which drains their queues. The model and the image agree on every one of
+these drops, and none is caused by an update.
 
-## Changes to the run
+## Changes from the first mission run
 
-The first full run committed one action word every 100 us and returned CPU frames 12 to 28 us
-after reading them. It passed, but a flow's next frame came 34 us later, so nearly every CPU
-packet was back before its flow sent again, and the next run, with the same host delay, found
-one frame held in the whole run. Order across the two paths was hardly exercised. The host
-delay was raised to 30 to 90 us, and every commit was given a flow-table insertion and removal
-so that entries move under traffic. The run now fails if no frame is held.
+| | First mission run | This run |
+|---|---|---|
+| traffic | one seed, 64-byte IPv4 TCP | four seeds, 64 to 82 bytes, eight kinds |
+| CPU answers | returned 30 to 90 us after arrival | the same, and one in sixteen late, one in sixteen discarded |
+| timeout | 1 ms | 250 us |
+| USB chip | no stalls | random stalls and 40 us holds every 1 ms |
+| commits | plain, 7 words | plain, and three tree rebuilds |
+| remark, byte counters | none | four remark flows a port, pairs read in traffic, every byte counter at the end |
+| checks | 806,099 | 806,450 |
+| frames delivered | 80,000 of 80,000 | 79,864 of 80,000 (87 discarded, 49 egress full) |
+| CPU share, frames held | 1.76%, 97 | 1.75%, 349 |
+| commits a second, fewest in 1 ms | 9,970, 9 | 10,966, 8 |
+| bridge load, both directions | 17.11 MB/s (28.5%) | 20.16 MB/s (33.6%) |
+| wall time | 153 s | 449 s (254 s alone) |
 
-| | First run | Filler rules added | Final run |
-|---|---|---|---|
-| table words a commit | 1 | 7.0 | 7.0 |
-| host delay | 12 to 28 us | 12 to 28 us | 30 to 90 us |
-| frames held behind a CPU packet | not counted | 1 | 97 |
-| update bytes to the device | 3,484 | 14,796 | 14,796 |
-| checks | 725,937 | 806,095 | 806,099 |
-| wall time | 141 s | 163 s | 153 s |
-| result | pass | pass | pass |
+Three faults of the test itself were found on the way. The first long run counted the 49
+egress-full drops twice, as dispatch drops and as egress drops, because the replay gives them a
+drop outcome, so the count now goes by the replay's drop reason. The same run required a pause
+of the bytes to the host as long as a TXE# hold, but the USB bridge's FIFO keeps taking bytes from
+the core through the hold (the longest pause was 36.9 us against 40 us), so only the RXF# hold
+is measured at the core and the TXE# holds are counted by the chip model. The `usbhold` event
+was first numbered 45, which the receive delay cells took on the same day, so it is now 46.
 
 ## Planted faults
 
-`test_mission_planted` (mark `long`) makes the short run of 400 frames a port with one bad input
-each and passes only if the run fails with the given report. All three were caught on the
+`test_mission_planted` (mark `long`) makes the short run of 1,000 frames a port with one bad
+input each, and passes only if the run fails with the given report. All six were caught on the
 final test file.
 
-| Bad input | Report |
-|---|---|
-| a commit every 400 us | `0 commits in the sparsest 134 us of traffic`, and no flow changed path, no frame held, no update bytes on the bridge |
-| SDRAM controller held in refresh from 420 to 520 us (`+sdram_refresh_from`) | `trace lost 85 records, model 85, 1 gap records`, `1516 records written for 1600 packets` |
-| two CPU flows a port | `CPU share 0.0387` |
+| Run | Bad input | First reports |
+|---|---|---|
+| slow_updates | a commit every 400 us, no rebuild | no flow changed between bypass and the CPU, `0 commits in the sparsest 358 us of traffic`, one shape of IPv6 rules, no frame held |
+| trace_stall | SDRAM controller held in refresh from 480 to 600 us | `trace lost 171 records, model 171, 2 gap records` |
+| cpu_share | two CPU flows a port | `CPU share 0.0387` |
+| no_late_return | every CPU frame answered in time | `CPU path without a timeout and a late return` |
+| no_rebuild | no rebuild | `packets on the IPv6 rules of one shape only: {'destination': 480}` |
+| unpaired_reads | the rule's packet counter and then its byte counter read on their own | `2 of 33 rule pairs read in traffic are not the counts of one moment` |
 
-`test_mission_short` makes the run in CI with 400 frames a port and a commit every 25 us
-(1,600 packets, 30 to the CPU, 5 held, 10 commits, 16,475 checks, 12 s).
+`test_mission_short` makes the run in CI with 1,000 frames a port, a commit every 20 us, one
+rebuild, USB holds of 600 cycles every 150 us and the same CPU answers.
 
 ## Not checked
 
 The generation is 8 bits in the image and the model, and the checker requires it never to
-decrease, so one run can take at most 255 commits after reset. The mission run takes 137
-with the initial load, and a longer run at this rate needs a checker that follows the wrap.
-The commits are small and sent one at a time. Tree rebuilds and changes of more than 256 words
-are left to the atomic update cases. The host returns every CPU frame well inside the 1 ms
-timeout, so the run has no discard, timeout or late return, and the USB chip model runs
-without stalls. Only 512 of the 80,000 trace records were read over the host port. The trace
-model takes the cycle of every outcome and the record FIFO's ready from the run. The traffic
-is one drift profile of 64-byte IPv4 TCP frames. The flow table decides every packet, the tree
-rules under it match on the ingress port only, and the destination table holds no rule.
+decrease, so one run takes at most 255 commits after reset. The run takes 158, and a longer run
+at this rate needs a checker that follows the wrap. The rebuilds switch in one transaction
+without a hold. Held switches and changes over 1,000 words are left to the atomic update cases.
+
+Every frame is well-formed and of the least size its headers allow, so the run has no
+fragment, malformed header, non-IP or double-tagged frame, and the remark-unchanged counter
+stays at zero. The destination table holds no rule. There is one drift profile. The CPU path
+has no late discard, hold overflow, CPU-queue drop or returned-frame drop, and the counters
+stay far from their 36-bit wrap. The statistics reset and the receive delay registers are not
+used. A TXE# hold is counted by the chip model but not measured at the core. Only 512 of the
+80,176 trace records were read over the host port, and the trace model takes the cycle of every
+outcome and the record FIFO's ready from the run.
