@@ -674,7 +674,7 @@ t_pll_residual         USB PLL residual: reference route less the feedback   -0.
                        bridge's I/O cells, static phase offset
 t_pclk_network         PCLK pin buffer to an I/O register clock through the  1.6       2.6       the FPGA data sheet's primary clock delay from
                        primary clock network                                                     a PCLK pin (tCO less the I/O cell's own delay)
-t_delay_step           DELAYG delay per tap                                  0.025     0.025     the FPGA data sheet's input delay step
+t_delay_step           DELAYF delay per tap                                  0.025     0.025     the FPGA data sheet's input delay step
 t_buffer_setting       output pad buffer of a pin whose drive and slew are   -1.0      1.0       the FPGA data sheet's output delay adders for
                        not 8 mA and slow, less the database's figure                             drive and slew
 t_rgmii_setup          RXD and RX_CTL valid before RXC at the FPGA pins      1.2       1.2       RGMII TsetupR with the PHY's internal delay
@@ -696,7 +696,7 @@ The PHY delays RXC by about 2 ns (assumption of every RGMII budget), so at the
 FPGA pins RXD and RX_CTL are valid from t_rgmii_setup before to t_rgmii_hold
 after each RXC edge. RXC reaches the IDDRX1F cells through the primary clock
 network, dclk = pad + t_pclk_network after the pin, while the data reaches
-them through its pad buffer and a DELAYG of n taps, pad + n t_delay_step. With
+them through its pad buffer and a DELAYF of n taps, pad + n t_delay_step. With
 s the clock arrival less the data arrival, capture needs
 
 −t_rgmii_setup + tSU ≤ s ≤ t_rgmii_hold − tH,
