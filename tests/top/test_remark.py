@@ -1,4 +1,5 @@
 import os
+import shutil
 import struct
 import sys
 import time
@@ -7,7 +8,7 @@ from collections import Counter
 
 import pytest
 from cpu_host import Answer
-from harness import US, Bench, remark_action
+from harness import ROOT, US, Bench, build, remark_action
 from nphost.compiler import compile as compile_rules
 from nphost.compiler import diff
 from nphost.gen import Generator, ethernet, ipv4, tcp, udp
@@ -261,3 +262,113 @@ def test_remark_frame_store_damage(simulator, run_dir):
     assert len(bad) == 2, len(bad)
     for frame in bad:
         assert frame[-4:] != struct.pack("<I", zlib.crc32(frame[:-4]))
+
+
+HELD_TIMEOUT = 5_000
+COMMIT_SETTLE = 10 * US
+
+
+def wire_dscp(frame):
+    """Source port and DSCP of an untagged IPv4 UDP frame."""
+    return int.from_bytes(frame[34:36], "big"), frame[15] >> 2
+
+
+def commit_while_held(simulator, run_dir, release):
+    """A remark frame on rule 11 (DSCP 46) held behind a CPU packet of its order domain while a
+    commit changes rule 11 to DSCP 10, the CPU packet then returned or left to time out. Frames
+    looked up before the commit leave with 46, held ones too, and those looked up after it
+    with 10, held behind the same CPU packet or not."""
+    started = time.monotonic()
+    bench = Bench(simulator, run_dir)
+    bench.start()
+    rules = held_rules()
+    before = remarked(compile_rules(rules), {11: 46})
+    after = remarked(compile_rules(rules), {11: 10})
+    bench.load(before)
+    if release == "timeout":
+        bench.write_register(0x0004, HELD_TIMEOUT)
+        bench.attach_cpu(lambda received: None)
+    else:
+        bench.attach_cpu(lambda received: Answer("return", 80 * US, 1))
+
+    # domain of 10.20.0.1 and 10.30.0.2 on port 0: the CPU packet, then remarked and plain
+    # frames in turn; a direct remarked flow on port 2
+    source = iter(range(6000, 7000))
+    at = bench.sim.now + 2 * US
+
+    def batch(port, src, dst, dports, at):
+        lines = []
+        for dport in dports:
+            frame = ethernet(ipv4(src, dst, 17, udp(next(source), dport), dscp=7), 0x0800)
+            lines.append(bench.send(port, frame, not_before=at))
+            at += 2 * wire_time(frame)
+        return lines, at
+
+    lines, at = batch(0, "10.20.0.1", "10.30.0.2", [1000, 2000, 3000, 2000, 3000, 2000], at)
+    bench.queue(lines)
+    bench.sim.advance(COMMIT_SETTLE)
+    generation = bench.host.read_register(0x0002)
+    words = diff(before, after)
+    assert len(words) == 1 and words[0][0] == 3, words
+    bench.commit(words)
+    committed = bench.sim.now
+    assert bench.host.read_register(0x0002) == generation + 1
+
+    lines, at = batch(0, "10.20.0.1", "10.30.0.2", [2000, 3000, 2000], committed + 2 * US)
+    direct, _ = batch(2, "10.21.0.1", "10.31.0.2", [2000, 2000, 3000], committed + 2 * US)
+    bench.queue(lines + direct)
+    # the drain's quiet time is shorter than the timeout
+    if release == "timeout":
+        bench.cpu.run_until(committed + HELD_TIMEOUT * 20_000 + 20 * US)
+    bench.drain()
+    checker, values = finish(bench, run_dir, [r.number for r in rules], started=started)
+    if release == "timeout":
+        assert (values[0x0025], values[0x0027]) == (1, 0), values
+    else:
+        assert (values[0x0025], values[0x0027]) == (0, 1), values
+
+    left = {}
+    for start, state, frame in checker.tx[1]:
+        sport, dscp = wire_dscp(frame)
+        left[sport] = (start, dscp)
+    seen = Counter()
+    for packet, sent, ctx, decision in checker.packets:
+        if decision.rule != 11:
+            continue
+        sport = int.from_bytes(sent.frame[34:36], "big")
+        start, dscp = left[sport]
+        if packet["generation"] == generation:
+            # looked up before the commit, and still in the hold when it was applied
+            kind = "held" if sent.port == 0 else "direct"
+            assert kind == "held" and start > committed and dscp == 46, (sport, start, dscp)
+        else:
+            assert packet["generation"] == generation + 1 and dscp == 10, (sport, dscp)
+            kind = "held after" if sent.port == 0 and start > committed + 10 * US else "after"
+        seen[kind] += 1
+    assert seen == Counter({"held": 3, "held after": 2, "after": 2}), seen
+    changed, on_remark = rewritten(checker)
+    assert on_remark == 7 and changed == 7
+
+
+@pytest.mark.parametrize("release", ["return", "timeout"])
+def test_remark_commit_while_held(simulator, run_dir, release):
+    commit_while_held(simulator, run_dir, release)
+
+
+if LONG:
+    @pytest.mark.long
+    @pytest.mark.parametrize("release", ["return", "timeout"])
+    def test_remark_commit_while_held_planted(run_dir, release):
+        """A copy of the reorder whose held frames take DSCP 10, the value of the rule after
+        the commit, must fail the case."""
+        path = os.path.join(ROOT, "rtl", "core", "egress", "reorder.sv")
+        text = open(path).read()
+        good = "rewrite: rewrite_t'(en.gen)"
+        assert text.count(good) == 1, good
+        overlay = os.path.join(run_dir, "planted_rtl")
+        shutil.rmtree(overlay, ignore_errors=True)
+        os.makedirs(overlay)
+        with open(os.path.join(overlay, "reorder.sv"), "w") as planted:
+            planted.write(text.replace(good, "rewrite: rewrite_t'({en.gen[7:6], 6'd10})"))
+        with pytest.raises(AssertionError, match="tx port 1"):
+            commit_while_held(build(overlay), run_dir, release)

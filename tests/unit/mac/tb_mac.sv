@@ -60,12 +60,18 @@ module tb_mac;
   // stray transfers offered while a side is in reset must be ignored
   logic         stray_rd = 0, stray_wr = 0;
 
+  // receive delay hold, a core_clk register in the top level
+  logic         rx_hold = 0;
+  bit           hold_request;
+
+  always @(negedge core_clk) rx_hold <= hold_request;
+
   rgmii_mac_port dut (
     .rx_clk, .rx_rst_n, .rxd_ddr_rise, .rxd_ddr_fall, .rxctl_rise, .rxctl_fall,
     .tx_clk, .tx_rst_n, .txd_rise, .txd_fall, .txctl_rise, .txctl_fall,
     .core_clk, .core_rst_n,
     .rx_avail, .rx_rd(rx_rd || stray_rd), .rx_data, .rx_sop, .rx_eop, .rx_bytes, .rx_len,
-    .rx_in_reset, .rx_link_up, .rx_hold(1'b0), .rx_event_valid, .rx_event_code,
+    .rx_in_reset, .rx_link_up, .rx_hold, .rx_event_valid, .rx_event_code,
     .tx_wr(tx_wr || stray_wr), .tx_data(stray_wr ? {8{16'hBAD0}} : tx_data),
     .tx_eop(tx_eop || stray_wr), .tx_bytes(stray_wr ? 4'd0 : tx_bytes),
     .tx_free, .tx_in_reset, .tx_link_up
@@ -164,6 +170,30 @@ module tb_mac;
   // every committed frame still queued may be lost in a flush
   always @(posedge rx_in_reset) foreach (rx_expected[i]) rx_expected[i].maybe = 1;
 
+  // a frame sent whole with the hold requested from data byte rise to byte fall
+  task automatic rx_send_hold(Frame f, int rise = -1, int fall = -1, int gap = 12);
+    repeat (7) rx_cycle(8'h55, 1'b1, 1'b0);
+    rx_cycle(8'hD5, 1'b1, 1'b0);
+    foreach (f.data[i]) begin
+      if (i == rise) hold_request = 1;
+      if (i == fall) hold_request = 0;
+      rx_cycle(f.data[i], 1'b1, 1'b0);
+    end
+    rx_idle(gap);
+  endtask
+
+  task automatic check_hold(string phase, int cut, int losses, int delivered, int start_count[8]);
+    int expected[8];
+    expected = '{1, 0, 0, 0, cut, 0, 0, 0};
+    check_events(phase, expected, start_count);
+    if (link_losses - losses != 1)
+      fail($sformatf("%s: %0d losses of link for one hold", phase, link_losses - losses));
+    if (rx_delivered - delivered != 1)
+      fail($sformatf("%s: %0d frames delivered, only the one after the hold expected", phase,
+                     rx_delivered - delivered));
+    if (!rx_link_up) fail($sformatf("%s: rx_link_up low after the hold", phase));
+  endtask
+
   // core reader, whole frames at one beat a cycle
   bit          reader_on = 1;
   bit          reading;
@@ -226,6 +256,18 @@ module tb_mac;
   end
 
   always @(posedge core_clk) if (core_rst_n && rx_event_valid) event_count[rx_event_code]++;
+
+  // losses of link as the core counts them
+  int   link_losses;
+  logic link_was_up;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) link_was_up <= 0;
+    else begin
+      if (link_was_up && !rx_link_up) link_losses++;
+      link_was_up <= rx_link_up;
+    end
+  end
 
   // good frame events count exactly the frames the core has read whole, from
   // the last core reset on, whatever the flushes dropped
@@ -386,7 +428,7 @@ module tb_mac;
   initial begin
     int start_count[8];
     int expected[8];
-    int delivered;
+    int delivered, losses;
     int len, preamble, gap;
     Frame f;
 
@@ -535,6 +577,48 @@ module tb_mac;
     expected = '{138, 0, 0, 0, 0, 12, 0, 0};
     check_events("overflow", expected, start_count);
     if (rx_delivered - delivered != 138) fail($sformatf("overflow: %0d of 138 frames delivered", rx_delivered - delivered));
+
+    // receive delay hold: a frame that overlaps it in any part is cut, and the hold is one
+    // loss of link however many frames it cuts
+    $display("%0t phase: receive hold", $realtime);
+    start_count = event_count;
+    delivered = rx_delivered;
+    losses = link_losses;
+    fork
+      rx_idle(400);
+      begin
+        wait_core(20);
+        hold_request = 1;
+        wait_core(284);
+        hold_request = 0;
+      end
+    join
+    rx_send(make_frame(64), 1);
+    drain();
+    check_taken("receive hold, idle");
+    check_hold("receive hold, idle", 0, losses, delivered, start_count);
+
+    // raised 100 bytes into a 1,522-byte frame for the 284 cycles of a one-tap move
+    start_count = event_count;
+    delivered = rx_delivered;
+    losses = link_losses;
+    rx_send_hold(make_frame(1522), 100, 100 + 284 * 20 / 8);
+    rx_send(make_frame(64), 1);
+    drain();
+    check_taken("receive hold, one frame");
+    check_hold("receive hold, one frame", 1, losses, delivered, start_count);
+
+    // raised in the first frame and dropped in the third
+    start_count = event_count;
+    delivered = rx_delivered;
+    losses = link_losses;
+    rx_send_hold(make_frame(64), 30);
+    rx_send_hold(make_frame(200));
+    rx_send_hold(make_frame(64), -1, 30);
+    rx_send(make_frame(64), 1);
+    drain();
+    check_taken("receive hold, three frames");
+    check_hold("receive hold, three frames", 3, losses, delivered, start_count);
 
     // receive reset alone in mid-frame, then a frame from the first cycle after it
     $display("%0t phase: receive reset", $realtime);

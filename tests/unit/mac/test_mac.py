@@ -121,3 +121,19 @@ def test_mac_port_catches_unchecked_speed(tmp_path):
                             "wire status_ok = data[0];")
     code, output = run(binary, "+ppm=100")
     assert code != 0 and "rx_link_up high with the PHY at 100 Mb/s" in output, output
+
+
+def test_mac_port_catches_hold_not_kept(tmp_path):
+    # the hold read only at the frame end, as before, lets a frame that the hold left before
+    # its end through
+    binary = planted_binary(tmp_path, "mac_rx.sv", "if (hold) held <= 1'b1;", ";")
+    code, output = run(binary, "+ppm=100")
+    assert code != 0 and "receive hold, one frame: 0 events of code 4, expected 1" in output, output
+
+
+def test_mac_port_catches_link_up_in_hold(tmp_path):
+    # status bytes between the frames of a hold bring the link up again, so a hold over
+    # three frames counts three losses of link
+    binary = planted_binary(tmp_path, "mac_rx.sv", "if (hold) begin", "if (hold && !status) begin")
+    code, output = run(binary, "+ppm=100")
+    assert code != 0 and "receive hold, three frames: 3 losses of link for one hold" in output, output
