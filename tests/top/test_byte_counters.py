@@ -1,10 +1,12 @@
 import os
 import random
+import shutil
+from collections import Counter
 import time
 
 import pytest
 
-from harness import COUNTER_MASK, US, Bench, Checker, fcs
+from harness import COUNTER_MASK, ROOT, US, Bench, Checker, build, fcs
 from nphost.compiler import compile as compile_rules
 from nphost.gen import Generator
 from nphost.rules import Rule, RuleSet
@@ -255,3 +257,148 @@ def test_core_reset_clears_counters(simulator, run_dir):
     bench.drain()
     checker, values = finish(bench, run_dir, numbers, started=started)
     assert values[0x1001] == 10 and values[0x2001] == 640
+
+
+# the reset is written this many ns after port 0's frame starts on the wire; its last byte
+# reaches the core from about 12 cycles before the core reads the frame's last row to 55
+# after it, which spans every count the frame makes (receive, dispatch and transmit)
+CLEAR_DELAYS = range(150, 1650, 100)
+CLEAR_DELAYS_LONG = range(150, 1650, 10)
+FRAME_COUNTERS = [0x0020, 0x003C, 0x1001, 0x2001] + \
+    [0x0100 + c for c in range(15)] + [0x0120 + c for c in range(15)]
+
+
+def clear_offsets(run_dir, count):
+    """Cycles from the core reading the last row of each frame of port 0 to the last byte of
+    each statistics reset at the core's USB port."""
+    from harness import read_cycles
+    from nphost.framing import RegisterWrite
+    cycles = read_cycles(os.path.join(run_dir, "cycles.txt"))
+    ends = [cycle for cycle, name, values in cycles if name == "rxend" and values[0] == 0]
+    usb = [(cycle, values[0]) for cycle, name, values in cycles if name == "usbi"]
+    stream = bytes(value for _, value in usb)
+    message = RegisterWrite(0x0003, STATISTICS_RESET).encode()
+    lasts, at = [], stream.find(message)
+    while at >= 0:
+        lasts.append(usb[at + len(message) - 1][0])
+        at = stream.find(message, at + 1)
+    assert len(ends) >= count and len(lasts) == count, (len(ends), len(lasts))
+    return [last - end for last, end in zip(lasts, ends)]
+
+
+def clear_once(bench, generator, delay):
+    """One frame on port 0 and a statistics reset written delay ns after its start: the
+    counters that the frame touches and every rule counter in memory that do not read 0."""
+    at = bench.sim.now + 5 * US
+    bench.queue([bench.send(0, frame, not_before=at) for frame in minimum_frames(generator, 1)])
+    bench.sim.run(at + delay * 1000)
+    bench.host.write_register(0x0003, STATISTICS_RESET)
+    # the reads wait for the end of the sweep
+    values = bench.read_counters(FRAME_COUNTERS)
+    memory = bench.read_backdoor()
+    survived = {f"0x{address:04X}": value for address, value in values.items() if value}
+    survived.update({f"rule {rule}": pair for rule, pair in memory.items() if any(pair)})
+    return survived
+
+
+def clear_at_frame_end(simulator, run_dir, delays, every=None):
+    """A statistics reset written at cycle offsets around the end of one frame on port 0 with
+    the other ports idle: after each sweep every counter that the frame touches reads 0, and so
+    does every rule counter in memory. Then four ports of traffic: every counter counts exactly
+    those frames, and port counter 0 of the four ports adds up to 0x003C. With every, the
+    offsets that the steps skipped are tried again between their neighbours."""
+    started = time.monotonic()
+    bench = Bench(simulator, run_dir)
+    bench.start()
+    rules = port_rules()
+    bench.load(compile_rules(rules))
+    generator = Generator(seed=48)
+    survivors = []
+    delays = list(delays)
+    for delay in delays:
+        survived = clear_once(bench, generator, delay)
+        if survived:
+            survivors.append((delay, survived))
+    for attempt in range(60 if every else 0):
+        offsets = clear_offsets(run_dir, len(delays))
+        missing = sorted(set(every) - set(offsets))
+        if not missing:
+            break
+        below = max((d for d, o in zip(delays, offsets) if o < missing[0]), default=delays[0])
+        above = min((d for d, o in zip(delays, offsets) if o > missing[0]), default=delays[-1])
+        below, above = min(below, above), max(below, above)
+        delays.append(below + 1 + 3 * attempt % max(1, above - below - 1))
+        survived = clear_once(bench, generator, delays[-1])
+        if survived:
+            survivors.append((delays[-1], survived))
+    offsets = clear_offsets(run_dir, len(delays))
+    assert not survivors, [(offsets[delays.index(d)], d, s) for d, s in survivors]
+    assert min(offsets) <= -10 and max(offsets) >= 50, offsets
+    swept = bench.sim.now
+
+    generator = Generator(seed=49)
+    bench.queue([bench.send(port, frame) for port in range(4)
+                 for frame in minimum_frames(generator, 20)])
+    bench.drain()
+    values = bench.read_counters(Checker.counter_addresses([r.number for r in rules]))
+    result = bench.finish()
+    checker = Checker(bench, *result)
+    check = checker.run(None)
+    assert not check.failures, checker.fail_summary()
+
+    # the counts of the frames after the last sweep, from the model's decisions
+    want = Counter()
+    for packet, sent, ctx, decision in checker.packets:
+        if packet["time"] < swept:
+            continue
+        length = len(sent.frame)
+        want[0x0100 + 32 * sent.port] += 1
+        want[0x0100 + 32 * sent.port + 1] += length
+        want[0x003C] += 1
+        want[0x1000 + decision.rule] += 1
+        want[0x2000 + decision.rule] += length
+        assert decision.path == "bypass"
+        want[0x0020] += 1
+        want[0x0100 + 32 * decision.port + 8] += 1
+        want[0x0100 + 32 * decision.port + 9] += length
+    assert want[0x003C] == 80
+    differ = {f"0x{address:04X}": (value, want[address]) for address, value in values.items()
+              if value != want[address]}
+    assert not differ, differ
+    assert sum(values[0x0100 + 32 * port] for port in range(4)) == values[0x003C]
+    memory = {rule: pair for rule, pair in bench.backdoor.items() if any(pair)}
+    assert memory == {r.number: (want[0x1000 + r.number], want[0x2000 + r.number])
+                      for r in rules}, memory
+    with open(os.path.join(run_dir, "offsets.txt"), "w") as file:
+        file.write(" ".join(str(offset) for offset in sorted(set(offsets))) + "\n")
+    return time.monotonic() - started
+
+
+def test_statistics_reset_at_frame_end(simulator, run_dir):
+    clear_at_frame_end(simulator, run_dir, CLEAR_DELAYS)
+
+
+if LONG:
+    @pytest.mark.long
+    def test_statistics_reset_at_frame_end_every_cycle(simulator, run_dir):
+        """As above with the reset moved 10 ns at a time, so that every cycle offset from 12
+        before the frame's last row to 55 after it is written at least once."""
+        clear_at_frame_end(simulator, run_dir, CLEAR_DELAYS_LONG, every=range(-12, 56))
+        offsets = open(os.path.join(run_dir, "offsets.txt")).read().split()
+        assert set(range(-12, 56)) <= {int(offset) for offset in offsets}, offsets
+
+    @pytest.mark.long
+    def test_statistics_reset_at_frame_end_planted(run_dir):
+        """A copy of the counter unit that keeps the increments pending in the sweep and adds
+        them after it must fail the case."""
+        path = os.path.join(ROOT, "rtl", "core", "stats", "stats.sv")
+        text = open(path).read()
+        good = "if (halt) pending[i] <= '0;"
+        assert text.count(good) == 1, good
+        overlay = os.path.join(run_dir, "planted_rtl")
+        shutil.rmtree(overlay, ignore_errors=True)
+        os.makedirs(overlay)
+        with open(os.path.join(overlay, "stats.sv"), "w") as planted:
+            planted.write(text.replace(good, ""))
+        with pytest.raises(AssertionError, match="0x0100"):
+            clear_at_frame_end(build(overlay), run_dir, CLEAR_DELAYS)

@@ -1,13 +1,16 @@
 import os
+import shutil
 import time
 from collections import defaultdict
 
-from harness import US, Bench
+import pytest
+
+from harness import ROOT, US, Bench, build
 from nphost import bringup
 from nphost.compiler import compile as compile_rules
 from nphost.gen import Generator
 from nphost.rules import Rule, RuleSet
-from test_top import DRIFT, finish, minimum_frames, port_rules, wire_time
+from test_top import DRIFT, LONG, finish, minimum_frames, port_rules, wire_time
 
 CORE_PS = 20_000
 START_TAPS = 81
@@ -223,3 +226,98 @@ def test_bringup_sweep_line_rate(simulator, run_dir):
         assert values[0x0100 + 32 * port] == 1200 and values[0x0100 + 32 * port + 8] == 1200
     late = [sent for sent in checker.lost[3] if sent.end > swept]
     assert not late, f"{len(late)} frames of port 3 lost after the sweep"
+
+
+# the reset message follows the delay write by these gaps, which place the core reset from
+# 7 cycles before the step's MOVE fall to 7 after it
+RESET_GAPS = range(340, 630, 10)
+
+
+def core_reset_after(bench, gap):
+    """A core reset written gap ps after the bytes that the host has queued, without a wait."""
+    bench.sim.advance(gap)
+    bench.host.write_register(0x0003, 1 << 5)
+    bench.sim.advance(2 * US)
+    bench.model.reset_core()
+    bench.snapshots = {0: bench.model.tables.copy()}
+    bench.epochs.append((bench.sim.now, bench.snapshots))
+
+
+def reset_in_step(simulator, run_dir, port=2):
+    """A one-tap delay write to port 2, up and down, then a core reset at every cycle of the
+    12-cycle step and one either side: afterwards the cells hold the taps that [14:8] reads,
+    and the register has moved the port back to 81."""
+    started = time.monotonic()
+    bench = Bench(simulator, run_dir)
+    bench.start()
+    rules = port_rules()
+    bench.load(compile_rules(rules))
+    writes = []
+    for target in (START_TAPS - 1, START_TAPS + 1):
+        for gap in RESET_GAPS:
+            written = bench.sim.now
+            bench.host.write_register(REGISTER + port, target)
+            core_reset_after(bench, gap * 1000)
+            for _ in range(400):
+                state = delay_state(bench, port)
+                if not state[2]:
+                    break
+            taps = cell_taps(bench, port)
+            assert taps == [state[1]] * 5 and state == (START_TAPS, START_TAPS, 0), \
+                f"target {target}, gap {gap} ns: cells {taps}, register {state}"
+            writes.append((written, target))
+    bench.sim.advance(60 * US)
+    generator = Generator(seed=55)
+    bench.queue([bench.send(p, frame) for p in range(4) for frame in minimum_frames(generator, 20)])
+    bench.drain()
+    checker, values = finish(bench, run_dir, [r.number for r in rules], started=started)
+
+    # where each reset fell against the step's MOVE fall, and the steps the cells took
+    events = [tuple(int(word) for word in line.split())
+              for line in open(os.path.join(run_dir, "events.txt"))]
+    resets = [at for at, kind, point, _ in events if kind == 40 and point == 5]
+    steps = steps_of(run_dir, since=writes[0][0])
+    assert sorted(steps) == [(port, cell) for cell in range(5)], sorted(steps)
+    for cell in range(1, 5):
+        assert steps[port, cell] == steps[port, 0], cell
+    offsets = {START_TAPS - 1: set(), START_TAPS + 1: set()}
+    bounds = [at for at, _ in writes[1:]] + [bench.sim.now]
+    for (written, target), bound in zip(writes, bounds):
+        reset = next(at for at in resets if at > written)
+        taken = [(at, taps) for at, taps in steps[port, 0] if written < at < bound]
+        if not taken:
+            offsets[target].add(None)
+            continue
+        assert [taps for _, taps in taken] == [target, START_TAPS], (written, taken)
+        offsets[target].add(round((reset - taken[0][0]) / CORE_PS))
+    # a reset in each of the 12 cycles of the step, and one before the step is decided
+    for target, seen in offsets.items():
+        assert None in seen and set(range(-6, 6)) <= seen, (target, sorted(seen, key=str))
+    with open(os.path.join(run_dir, "offsets.txt"), "w") as file:
+        for target, seen in offsets.items():
+            file.write(f"{target} {sorted(seen, key=lambda o: -99 if o is None else o)}\n")
+
+
+def test_delay_core_reset_in_step(simulator, run_dir):
+    reset_in_step(simulator, run_dir)
+
+
+if LONG:
+    @pytest.mark.long
+    def test_delay_core_reset_in_step_planted(run_dir):
+        """A copy of the top level whose delay controller resets with the core domain while
+        LOADN stays on the board reset cuts the step, and the case must fail."""
+        path = os.path.join(ROOT, "rtl", "top", "napier_top.sv")
+        text = open(path).read()
+        controller = "rx_delay receive_delay (\n    .clk(core_clk), .rst_n(core_por_n),"
+        loadn = ".delay_loadn(rx_delay_loadn),"
+        assert text.count(controller) == 1 and text.count(loadn) == 1
+        overlay = os.path.join(run_dir, "planted_rtl")
+        shutil.rmtree(overlay, ignore_errors=True)
+        os.makedirs(overlay)
+        with open(os.path.join(overlay, "napier_top.sv"), "w") as planted:
+            planted.write(text.replace(controller, controller.replace("core_por_n", "core_rst_n"))
+                          .replace(loadn, ".delay_loadn(core_por_n),"))
+        with pytest.raises((AssertionError, RuntimeError),
+                           match="DELAYF control sequence violated|cells"):
+            reset_in_step(build(overlay), run_dir)
