@@ -301,9 +301,9 @@ Remark, byte counters and receive delay
        DSCP, which travel in the arrival, in the hold entry's generation
        field while the frame is held and in the egress descriptor (dispatch
        chapter, Egress).
-     - test_remark_held_behind_cpu; test_remark_held_commit_return and
-       test_remark_held_commit_timeout; the reorder unit bench's rewrite
-       check of every descriptor.
+     - test_remark_held_behind_cpu; test_remark_commit_while_held (released
+       by a return and by a timeout); the reorder unit bench's rewrite check
+       of every descriptor.
    * - X2
      - The data path text says frames leave unmodified, and no chapter says
        where the rewrite is made, although the FCS of a 65-byte frame spans
@@ -318,7 +318,9 @@ Remark, byte counters and receive delay
        5.7 us, less than the frame, so the frame is not cut.
      - medium
      - The receive MAC cuts any frame that overlaps the hold in any part.
-     - MAC unit bench, hold inside a long frame.
+     - MAC unit bench (receive hold phase: a hold from byte 100 of a
+       1,522-byte frame to byte 810), and its planted copy without the
+       sticky cut.
    * - X4
      - A core reset while MOVE is high leaves the cells one tap away from
        the count that the register reads back.
@@ -326,7 +328,8 @@ Remark, byte counters and receive delay
      - The controller resets with the board reset only, so a step always
        completes, and the core reset moves the port back to 81 through the
        register.
-     - test_delay_core_reset; test_delay_core_reset_in_step.
+     - test_delay_core_reset; test_delay_core_reset_in_step (a core reset
+       at every cycle offset of a step, both directions).
    * - X5
      - The held port's transmit side also reads link down, so a delay write
        drops the frames queued for that port, which the text did not say.
@@ -339,7 +342,8 @@ Remark, byte counters and receive delay
        events is not stated.
      - low
      - One count of port counter 13 a hold, one of counter 5 a cut frame.
-     - MAC unit bench, holds with zero, one and three frames.
+     - MAC unit bench (receive hold phase: holds with zero, one and three
+       frames, one loss of link each).
    * - X7
      - A clear that the host library did not make (a board or core reset)
        makes its next difference modulo 2^36 a huge increment.
@@ -355,7 +359,8 @@ Remark, byte counters and receive delay
      - Increments pending, merged or in flight when the clear arrives are
        dropped with those of the sweep.
      - Stats unit bench, clears in traffic and a second clear in a sweep;
-       test_statistics_reset_around_frame_end.
+       test_statistics_reset_at_frame_end (15 offsets around a frame end,
+       every cycle in the long variant).
    * - X9
      - Whether counter 0x0041 counts a non-IP remark packet that is later
        dropped is not stated.
