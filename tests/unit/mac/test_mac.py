@@ -10,16 +10,20 @@ BINARY = os.path.join(BUILD, "Vtb_mac")
 RESET = os.path.join(BUILD, "tb_mac_reset.vvp")
 RAM = {kind: os.path.join(BUILD, f"ram_{kind}.vvp") for kind in ("behav", "ecp5")}
 
+# workers that start together build one tree, one at a time
+os.makedirs(BUILD, exist_ok=True)
+MAKE = ["flock", os.path.join(BUILD, "build.lock"), "make", "-C", HERE, f"BUILD={BUILD}"]
+
 
 @pytest.fixture(scope="module")
 def binary():
-    subprocess.run(["make", "-C", HERE, f"BUILD={BUILD}", BINARY], check=True, capture_output=True)
+    subprocess.run(MAKE + [BINARY], check=True, capture_output=True)
     return BINARY
 
 
 @pytest.fixture(scope="module")
 def reset_image():
-    subprocess.run(["make", "-C", HERE, f"BUILD={BUILD}", RESET], check=True, capture_output=True)
+    subprocess.run(MAKE + [RESET], check=True, capture_output=True)
     return RESET
 
 
@@ -51,7 +55,7 @@ def test_mac_port_reset_check_catches_unknown(reset_image):
 
 @pytest.mark.parametrize("kind", ["behav", "ecp5"])
 def test_ram_output_register(kind):
-    subprocess.run(["make", "-C", HERE, f"BUILD={BUILD}", RAM[kind]], check=True, capture_output=True)
+    subprocess.run(MAKE + [RAM[kind]], check=True, capture_output=True)
     code, output = run("vvp", "-n", RAM[kind])
     assert code == 0 and "PASS" in output, output
     code, output = run("vvp", "-n", RAM[kind], "+plant")
