@@ -31,6 +31,11 @@ FLOW_FILES = ["constraints/napier.lpf", "constraints/pins.csv", "constraints/ban
               "constraints/clocks.csv", "Makefile"]
 
 PYTEST = [sys.executable, "-m", "pytest", "-q", "-x", "-p", "no:cacheprovider"]
+
+# receive delay writes: one port moved under traffic, a target changed mid-move, a core reset
+RX_DELAY = ["tests/top/test_rx_delay_dev.py::test_register_moves_one_port",
+            "tests/top/test_receive_delay.py::test_delay_write_while_moving",
+            "tests/top/test_receive_delay.py::test_delay_core_reset"]
 CHECKS = {
     "unit-egress": PYTEST + ["tests/unit/egress/test_egress_unit.py::test_egress_unit[1]"],
     "unit-host": PYTEST + ["tests/unit/host/test_host_unit.py::test_host_unit[1]"],
@@ -43,14 +48,23 @@ CHECKS = {
     "unit-clock_reset": ["sh", "tests/unit/clock_reset/run.sh"],
     "unit-usb_bridge": ["sh", "tests/unit/usb_bridge/run.sh"],
     "unit-walker": ["make", "-s", "-C", "tests/unit/walker", "ecc", "walker"],
+    "unit-rewrite": PYTEST + ["tests/unit/rewrite/test_rewrite_unit.py::test_rewrite_unit",
+                              "tests/unit/egress/test_egress_unit.py::test_egress_unit[1]"],
     "top-short": PYTEST + ["tests/top/test_top.py::test_mix"],
+    "top-rx-delay": PYTEST + RX_DELAY,
+    "mac-rx-delay": PYTEST + ["tests/unit/mac/test_mac.py::test_mac_port[100]"] + RX_DELAY,
+    "top-remark": PYTEST + ["tests/top/test_remark.py::test_remark_kinds",
+                            "tests/top/test_remark.py::test_remark_held_behind_cpu",
+                            "tests/top/test_remark.py::test_remark_line_rate"],
     "pinplan": [sys.executable, "tools/pinplan.py", "--check"],
     "constraints": [sys.executable, "tools/check_constraints.py"],
 }
 
 # the fastest check that sees each file, first match wins
 CHECK_FOR = [
+    (r"rtl/core/egress/egress_rewrite\.sv", "unit-rewrite"),
     (r"rtl/core/egress/(fstore|dispatch|egress)\.sv", "unit-egress"),
+    (r"rtl/core/lookup/lookup_merge\.sv", "top-remark"),
     (r"rtl/core/host/.*", "unit-host"),
     (r"rtl/core/stats/.*", "unit-stats"),
     (r"rtl/core/lookup/.*", "unit-lookup"),
@@ -58,7 +72,9 @@ CHECK_FOR = [
     (r"rtl/core/tree_walker\.sv|rtl/core/ecc_secded\.sv", "unit-walker"),
     (r"rtl/core/trace/trace_capture\.sv", "unit-trace"),
     (r"rtl/core/trace/trace_readout\.sv|rtl/mem/.*", "unit-sdram"),
+    (r"rtl/mac/(mac_rx|rgmii_mac_port)\.sv", "mac-rx-delay"),
     (r"rtl/mac/.*", "unit-mac"),
+    (r"rtl/top/(rx_delay|rgmii_io)\.sv", "top-rx-delay"),
     (r"rtl/top/clock_reset\.sv", "unit-clock_reset"),
     (r"rtl/top/usb_fifo_bridge\.sv", "unit-usb_bridge"),
     (r"rtl/.*", "top-short"),
@@ -598,7 +614,8 @@ def run_check(check, folder, log):
     for name in ("BUILD_DIR", "CONTROLLER_RTL", "CAPTURE_RTL", "MAC_BUILD", "TBTOP_OVERLAY",
                  "TBTOP_COVERAGE", "TBTOP_LONG"):
         environment.pop(name, None)
-    lock = TOP_LOCK if check == "top-short" else threading.Lock()
+    # top-level checks share the simulator cache and its run folders
+    lock = TOP_LOCK if any(part.startswith("tests/top/") for part in command) else threading.Lock()
     with lock:
         try:
             result = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=600,

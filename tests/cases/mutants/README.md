@@ -71,9 +71,20 @@ rows.
 | unit-mac | `test_mac_port[100]` |
 | unit-clock_reset, unit-usb_bridge | the unit's `run.sh` |
 | unit-walker | `make -C tests/unit/walker ecc walker` |
+| unit-rewrite | the rewrite unit's three seeds, then the first seed of the egress unit |
 | top-short | `tests/top/test_top.py::test_mix` |
+| top-rx-delay | the receive delay cases `test_register_moves_one_port`, `test_delay_write_while_moving` and `test_delay_core_reset` |
+| mac-rx-delay | `test_mac_port[100]`, then the cases of top-rx-delay |
+| top-remark | `test_remark_kinds`, `test_remark_held_behind_cpu` and `test_remark_line_rate` |
 | pinplan | `tools/pinplan.py --check` |
 | constraints | `tools/check_constraints.py` |
+
+The MAC unit bench holds its receive hold input low, so the MAC files that
+carry the hold (mac_rx.sv, rgmii_mac_port.sv) also run the top-level cases
+that move a receive delay. lookup_merge.sv goes to the remark cases, which
+are the only ones to dispatch a remark action. Checks that run top-level
+cases share the simulator cache and its run folders, so they run one at a
+time.
 
 ## Running
 
