@@ -128,3 +128,112 @@ post-reset traffic of the bench no longer ran long enough to see that. The
 frame store now checks the ring invariant (tail = head + count) in
 simulation on every cycle, and `tools/mutants.py run M001` reports it
 caught by the egress bench again (20.3 s; the clean copy passes in 18.1 s).
+
+## Draw over the remark, byte counter and receive delay change
+
+The change that added the DSCP remark action, the rule byte counters and
+the receive delay registers starts after commit 60a9815. Its lines were
+drawn on their own, after the checks of the new files were set.
+
+### Checks of the new files
+
+Before the draw, egress_rewrite.sv and rx_delay.sv fell to the top-short
+check, whose mixed traffic neither remarks a frame nor writes a delay
+register. Four checks were added to tools/mutants.py.
+
+| File | Check | Cases |
+|---|---|---|
+| rtl/core/egress/egress_rewrite.sv | unit-rewrite | rewrite unit seeds 1 to 3, then egress unit seed 1 |
+| rtl/top/rx_delay.sv, rtl/top/rgmii_io.sv | top-rx-delay | one port moved under traffic, a target changed mid-move, a core reset with two ports moved |
+| rtl/mac/mac_rx.sv, rtl/mac/rgmii_mac_port.sv | mac-rx-delay | `test_mac_port[100]`, then the cases of top-rx-delay |
+| rtl/core/lookup/lookup_merge.sv | top-remark | `test_remark_kinds`, `test_remark_held_behind_cpu`, `test_remark_line_rate` |
+
+rtl/core/stats/stats.sv stays with unit-stats, whose bench covers the byte
+counters, the clear and a core reset. The MAC unit bench ties its receive
+hold low, so the hold logic of the MAC is seen only by the top-level cases.
+The lookup unit bench does not build on this commit (its testbench lacks
+the new `disp_rewrite` and `disp_remark_plain` ports), so lookup_merge.sv
+goes to the remark cases. Checks that run top-level cases now share the
+top lock, because they share the simulator cache and its run folders.
+
+Each new check was seen to fail on a planted copy. mac-rx-delay and
+top-remark, which no draw reached, were run from a scratch table with
+`MUTANTS_TABLE` and `MUTANTS_FROM=HEAD`.
+
+| Fault | Check | Outcome |
+|---|---|---|
+| mac_rx.sv:83 `link <= ~(1'b0)` under the hold | mac-rx-delay | caught: `assert 0 in [1, 1, 1, 1, 1]` (the link bit never read down during the move) |
+| the same | unit-mac | survived, 1 passed in 40.6 s |
+| lookup_merge.sv:310 `disp_rewrite.dscp <= '0` | top-remark | caught: `tx port 0: 7 frames, model 7, first difference at frame 0` |
+
+### Draws
+
+    tools/mutants.py draw --seed 2 --rtl 4 --flow 1 --since 60a9815
+    tools/mutants.py draw --seed 3 --rtl 2 --since 60a9815
+    tools/mutants.py draw --seed 4 --rtl 1 --since 60a9815
+
+The pool since 60a9815 held 259 RTL lines in 12 files (egress_rewrite.sv
+86, stats.sv 60, rx_delay.sv 45) and 4 flow lines in napier.lpf and
+pins.csv. Each draw was committed before any of its rows ran: seed 2 at
+10:59:12 UTC (SHA-256 e336eab7ba6e6bb3…), seed 3 at 11:04:14 and seed 4 at
+11:05:50. Seeds 3 and 4 replace the three rows found equivalent.
+
+| Row | Line | Operator | Fault | Check | Status |
+|---|---|---|---|---|---|
+| M005 | rx_delay.sv:90 | reset-delete | hold counter keeps its value through reset | top-rx-delay | equivalent |
+| M006 | egress_rewrite.sv:249 | const-inc | tx_eop resets to 1 | unit-rewrite | equivalent |
+| M007 | rx_delay.sv:22 | const-dec | a tap step 11 core cycles long instead of 12 | top-rx-delay | caught |
+| M008 | stats.sv:39 | reset-delete | sweep address keeps its value through reset | unit-stats | caught |
+| M009 | napier.lpf:404 | io-type | button_n set to LVCMOS25 | pinplan | caught |
+| M010 | stats.sv:97 | reset-delete | pair read flag keeps its value through reset | unit-stats | equivalent |
+| M011 | egress_rewrite.sv:51 | if-not | FCS difference matrix takes the term of byte 25 at every other offset | unit-rewrite | caught |
+| M012 | stats.sv:78 | const-inc | global and port counter reads decoded as misses | unit-stats | caught |
+
+### Runs
+
+All rows ran with `MUTANTS_FROM=HEAD tools/mutants.py run --record --jobs 2`.
+The clean copies passed: top-rx-delay in 87.9 s, unit-rewrite in 54.9 s,
+unit-stats in 25.2 s and pinplan in 0.1 s.
+
+| Row | Outcome | Seconds | What the check reported |
+|---|---|---|---|
+| M005 | survived | 90.3 | 3 passed |
+| M006 | survived | 58.0 | 4 passed |
+| M007 | caught | 95.6 | `assert 220000 >= ((12 * 20000) - 1000)`, steps 11 core cycles apart |
+| M008 | caught | 29.2 | `ERROR 128594: read during the sweep: 0xffffffffffffffff` after the bench's core reset |
+| M009 | caught | 0.1 | `napier.lpf is not what the pin plan generates` |
+| M010 | survived | 19.3 | 1 passed |
+| M011 | caught | 9.2 | `ERROR frame 8 (byte 75 flipped, tag 0, kind 2, dscp 47, length 89): byte 85 differs` |
+| M012 | caught | 24.5 | `ERROR 2262: read of 0x002c gave 0x000000000, outside 0x000000001 to 0x00000000e` |
+
+The three survivors are equivalent, and their arguments are in the table.
+Each deletes or changes the reset value of a register that is always
+written before it is read. The hold counter of rx_delay.sv is loaded with
+zero in IDLE, the reset state, and read only in states entered through a
+state that also zeroes it. tx_eop of the rewrite stage is read only with
+tx_wr, which stays low until the edge that loads tx_eop from the stage. The
+pair flag of stats.sv is read only with read_pending, which a read request
+sets on the edge that loads the flag. No row failed to build and no line
+was gone.
+
+The CI test passed with the new rows:
+
+    MUTANTS_JOBS=2 python3 -m pytest -q tests/flow/test_mutants.py
+    19 passed in 227.57s (0:03:47)
+    python3 -m pytest -q tests/flow/test_mutants.py
+    19 passed in 410.17s (0:06:50)
+
+The second run is the one CI makes, with one copy at a time on one worker.
+The nine live rows and six unplanted checks take 410 s, against 185 s for
+the first four rows. About half of the increase is the two builds of the
+top-level simulator for top-rx-delay (about 65 s each on three cores).
+
+### Not covered
+
+The new constraint settings in constraints/io_settings.csv are outside the
+flow pool, so no draw reaches them, and the flow lines new since 60a9815
+are only two LPF and two pin plan lines. Rows on lookup files other than
+lookup_merge.sv still name unit-lookup, which fails on an unplanted copy
+until its testbench takes the new ports. reorder.sv, np_pkg.sv and
+napier_core.sv stay with top-short, whose traffic remarks no frame, so a
+row on their remark lines would survive there.
