@@ -202,11 +202,14 @@ path of their memory in their names. It is generated and names its commit.
 
 .. include:: spec/memories.rst
 
-The image uses 183 of the device's 208 blocks (88%), against 148 in the
+The image uses 188 of the device's 208 blocks (90%), against 148 in the
 requirements' estimate. The plan's own table summed to 167 while its text gave
 181, the count of the flat image of the third full-device run. The image keeps
 the core as a module for the equivalence runs, which keeps two blocks that
-flat synthesis drops (core hierarchy run record), hence 183. The lookup unit
+flat synthesis drops (core hierarchy run record), hence 183 before the later
+change. The later change adds the rule byte counters, 2,048 words of 36 bits
+(4 blocks) beside the packet counters, and widens the egress descriptor
+queue from 22 to 30 bits (one more block), hence 188. The lookup unit
 keeps a second copy of the context ring so that issue and merge each have a
 read port, because one port shared by both fell to 9.5 cycles a packet once a
 backlog formed. Both copies together take 6 blocks, since synthesis drops the
@@ -216,11 +219,6 @@ state of 4,096 words of 46 bits (12 blocks), and the dispatch chapter gives the
 breakdown. The reorder's domain state, hold entries, links and timeout FIFO
 carry eight check bits each in those same blocks. Its free list of slots
 carries none, because one more bit would take a second block.
-
-The later change adds a rule byte counter memory of 2,048 words of 36 bits
-(4 blocks) beside the packet counters, and its egress descriptor queue is
-expected to grow by one block, which would bring the image to 188 of 208
-(90%). Neither is in the image counted here.
 
 Every table word is a (72,64) SECDED codeword. The hash probes correct a
 single error in a pipeline stage before the key compare. The walkers use the
