@@ -22,6 +22,8 @@ module lookup_tb;
   context_t             disp_ctx;
   logic [GEN_W-1:0]     disp_gen;
   engine_result_t [2:0] disp_engines;
+  rewrite_t             disp_rewrite;
+  logic                 disp_remark_plain;
   logic                 upd_req = 1'b0, upd_grant, upd_we = 1'b0, upd_bump_gen = 1'b0;
   logic [1:0]           upd_table = '0;
   logic [12:0]          upd_addr = '0;
@@ -49,6 +51,7 @@ module lookup_tb;
     int path, port, rule, error, no_match;
     logic [41:0] engines;
     int counts [8];
+    int rewrite_kind, dscp, remark_plain;
   } expect_t;
   expect_t      expected [MAX_PACKETS * MAX_GENS];
   int           gens;
@@ -68,6 +71,7 @@ module lookup_tb;
   int    errors = 0;
   int    seed = 1;
   int    corrupt = 0;
+  int    corrupt_remark = 0;
   int    stall = 30;
   int    gaps = 1;
   int    rate = 0;
@@ -79,6 +83,7 @@ module lookup_tb;
     if (!$value$plusargs("case=%s", dir)) $fatal(1, "no +case");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("corrupt=%d", corrupt));
+    void'($value$plusargs("corrupt_remark=%d", corrupt_remark));
     void'($value$plusargs("stall=%d", stall));
     void'($value$plusargs("gaps=%d", gaps));
     void'($value$plusargs("rate=%d", rate));
@@ -115,10 +120,11 @@ module lookup_tb;
     for (int p = 0; p < packets; p++)
       for (int g = 0; g < gens; g++) begin
         expect_t e;
-        code = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h", e.path, e.port, e.rule,
+        code = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", e.path, e.port, e.rule,
                        e.error, e.no_match, e.engines, e.counts[0], e.counts[1], e.counts[2],
-                       e.counts[3], e.counts[4], e.counts[5], e.counts[6], e.counts[7]);
-        if (code != 14) $fatal(1, "expected.hex: bad line");
+                       e.counts[3], e.counts[4], e.counts[5], e.counts[6], e.counts[7],
+                       e.rewrite_kind, e.dscp, e.remark_plain);
+        if (code != 17) $fatal(1, "expected.hex: bad line");
         expected[p * MAX_GENS + g] = e;
       end
     $fclose(fd);
@@ -146,6 +152,19 @@ module lookup_tb;
       for (int g = 0; g < gens; g++)
         expected[corrupt * MAX_GENS + g].rule ^= 1;
       $display("corrupting the expected rule of packet %0d", corrupt);
+    end
+
+    // a wrong expected DSCP for the first remark packet of generation 1 must fail the run
+    if (corrupt_remark != 0) begin
+      int p;
+      p = 0;
+      while (p < packets && expected[p * MAX_GENS + 1].rewrite_kind == 0 &&
+             expected[p * MAX_GENS + 1].remark_plain == 0)
+        p++;
+      if (p == packets) $fatal(1, "no remark packet to corrupt");
+      for (int g = 0; g < gens; g++)
+        expected[p * MAX_GENS + g].dscp ^= 1;
+      $display("corrupting the expected DSCP of packet %0d", p);
     end
   endtask
 
@@ -350,6 +369,7 @@ module lookup_tb;
   int last_gen = 0;
   int seen_gens [MAX_GENS];
   int ties = 0, matched = 0, errored = 0;
+  int remarked [3] = '{0, 0, 0};
   always @(posedge clk)
     if (rst_n && disp_valid && disp_ready) begin
       expect_t e;
@@ -371,6 +391,12 @@ module lookup_tb;
             fail($sformatf("packet %0d gen %0d: path %0d port %0d rule %0d error %0d no match %0d engines %h, expected %0d %0d %0d %0d %0d %h",
                            received, g, disp_path, disp_port, disp_rule, disp_error, disp_no_match,
                            disp_engines, e.path, e.port, e.rule, e.error, e.no_match, e.engines));
+          if ($isunknown({disp_rewrite, disp_remark_plain}) || int'(disp_rewrite.kind) != e.rewrite_kind ||
+              int'(disp_rewrite.dscp) != e.dscp || int'(disp_remark_plain) != e.remark_plain)
+            fail($sformatf("packet %0d gen %0d: rewrite kind %0d dscp %0d plain %0d, expected %0d %0d %0d",
+                           received, g, disp_rewrite.kind, disp_rewrite.dscp, disp_remark_plain,
+                           e.rewrite_kind, e.dscp, e.remark_plain));
+          remarked[e.rewrite_kind] += e.rewrite_kind != 0 || e.remark_plain != 0;
           for (int i = 0; i < 8; i++) predicted[i] += e.counts[i];
           no_match_predicted += e.no_match;
           error_predicted    += e.error;
@@ -415,6 +441,8 @@ module lookup_tb;
              writebacks_by_table[0], writebacks_by_table[1], writebacks_by_table[2], writebacks_by_table[3], applied);
     $display("matched %0d, errors %0d, several engines valid %0d, longest drain %0d cycles",
              matched, errored, ties, longest_drain);
+    $display("remark IPv4 %0d, IPv6 %0d, unchanged %0d", remarked[1], remarked[2], remarked[0]);
+    if (remarked[0] == 0 || remarked[1] == 0 || remarked[2] == 0) fail("a remark kind was not exercised");
     if (rate != 0) begin
       $display("line rate from packet %0d: largest lag %0d cycles, ring peak %0d, %0d cycles with the ring full",
                rate_first, rate_lag, ring_peak, ring_full);

@@ -12,13 +12,15 @@ import sys
 root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 sys.path.insert(0, os.path.join(root, 'model'))
 
-from npmodel import ecc  # noqa: E402
+from npmodel import ecc, remark  # noqa: E402
 from npmodel.engines import LookupInfo, dest_probe, flow_probe, walk  # noqa: E402
 from npmodel.merge import ActionInfo, PATH_CODES, merge  # noqa: E402
 from npmodel.packet import parse  # noqa: E402
 from npmodel.tables import (ACTION, DEST, DEST_HALF, FLOW, FLOW_HALF, TREE, TREE_ROWS, Tables,  # noqa: E402
                             action_word, dest_rows, dest_word, flow_rows, flow_words, node_words)
 
+
+REWRITE_KINDS = {remark.IPV4: 1, remark.IPV6: 2, None: 0}
 
 
 # frames
@@ -120,6 +122,32 @@ def build_tree(rng, rules, pools, depth_limit=12):
     return header_base, rows
 
 
+def make_contexts(rng, flows, addresses, count):
+    contexts = []
+    for _ in range(count):
+        kind = rng.random()
+        if kind < 0.45:
+            src, dst, proto, sport, dport = rng.choice(flows)
+            frame = ipv4_frame(rng, src, dst, proto, sport, dport,
+                               vlan=rng.choice([None, None, rng.randrange(4096)]))
+        elif kind < 0.6:
+            frame = ipv4_frame(rng, rng.getrandbits(32), rng.choice(addresses), rng.choice([6, 17, 1]),
+                               rng.randrange(65536), rng.randrange(65536))
+        elif kind < 0.68:
+            src, dst, proto, sport, dport = rng.choice(flows)
+            fragment = rng.choice([0x2000, 0x0010, 0x2020])
+            frame = ipv4_frame(rng, src, dst, proto, sport, dport, fragment=fragment)
+        elif kind < 0.8:
+            frame = ipv6_frame(rng)
+        elif kind < 0.9:
+            frame = ethernet(rng, rng.choice([0x0806, 0x88CC]), bytes(40), None, 64)
+        else:
+            frame = ipv4_frame(rng, rng.getrandbits(32), rng.getrandbits(32), 6, 1, 2)
+            frame = frame[:14] + bytes([0x43]) + frame[15:]
+        contexts.append(parse(frame, rng.randrange(4)))
+    return contexts
+
+
 def flip(rng, bits):
     value = 0
     for bit in rng.sample(range(72), bits):
@@ -146,9 +174,8 @@ def main():
     commits = []
     words = []
     for rule in range(1, 2048):
-        roll = rng.random()
-        valid = roll > 0.02
-        action = 3 if 0.02 < roll < 0.03 else rng.choice([0, 0, 1, 2])
+        valid = rng.random() > 0.02
+        action = rng.choice([0, 0, 1, 2, 3])
         data = action_word(action, port=rng.randrange(4), priority=rng.randrange(6),
                            dscp=rng.randrange(64), valid=valid)
         words.append((ACTION, rule, ecc.encode(data)))
@@ -188,6 +215,8 @@ def main():
         words.append((DEST, row, ecc.encode(dest_word(address, rng.choice(rules)))))
     commits.append(words)
 
+    contexts = make_contexts(rng, flows, addresses, args.packets)
+
     # later commits, each a small change with ecc faults
     staged_image = Tables()
     for table, addr, codeword in words:
@@ -197,8 +226,23 @@ def main():
         words = []
         for _ in range(rng.randrange(4, 12)):
             rule = rng.choice(rules)
-            data = action_word(rng.choice([0, 1, 2]), port=rng.randrange(4), priority=rng.randrange(6))
+            data = action_word(rng.choice([0, 1, 2, 3]), port=rng.randrange(4), priority=rng.randrange(6),
+                               dscp=rng.randrange(64))
             words.append((ACTION, rule, ecc.encode(data)))
+        # the winning rules of a few IPv4, IPv6 and other packets turned into remarks, so that
+        # every rewrite kind is seen whatever the random actions gave
+        for kind in (remark.IPV4, remark.IPV6, None):
+            picks = [i for i, ctx in enumerate(contexts) if remark.rewrite_kind(ctx.flags) == kind]
+            for index in rng.sample(picks, 3):
+                ctx = contexts[index]
+                walked, _ = walk(staged_image, index % 2, ctx)
+                decision = merge(staged_image, ctx, walked, flow_probe(staged_image, ctx),
+                                 dest_probe(staged_image, ctx))
+                if decision.rule == 0:
+                    continue
+                data, _ = ecc.decode(staged_image.action[decision.rule])
+                data = data & ~0x3F003 | rng.randrange(64) << 12 | 3
+                words.append((ACTION, decision.rule, ecc.encode(data)))
         flow_list = list(flow_rows_used)
         for row in rng.sample(flow_list, 3):
             data1, _ = ecc.decode(staged_image.read_word(FLOW, 2 * row + 1))
@@ -212,7 +256,8 @@ def main():
             bits = 1 if (number + table) % 2 else 2
             words.append((table, addr, staged_image.read_word(table, addr) ^ flip(rng, bits)))
         # tree fault on a row near the top so walks of both walkers cross it
-        row = rng.choice([0, 4 * header_base] + sorted(tree)[2:8])
+        near_top = [row for ctx in rng.sample(contexts, 3) for row in walk(staged_image, 0, ctx)[1].rows[1:4]]
+        row = rng.choice([0, 4 * header_base] + near_top)
         bits = 1 if number < 4 else 2
         word = rng.randrange(2)
         pair = [staged_image.read_word(TREE, 2 * row), staged_image.read_word(TREE, 2 * row + 1)]
@@ -235,30 +280,6 @@ def main():
         for table, addr, codeword in words:
             image.write_codeword(table, addr, codeword)
         images.append(image)
-
-    # contexts
-    contexts = []
-    for _ in range(args.packets):
-        kind = rng.random()
-        if kind < 0.45:
-            src, dst, proto, sport, dport = rng.choice(flows)
-            frame = ipv4_frame(rng, src, dst, proto, sport, dport,
-                               vlan=rng.choice([None, None, rng.randrange(4096)]))
-        elif kind < 0.6:
-            frame = ipv4_frame(rng, rng.getrandbits(32), rng.choice(addresses), rng.choice([6, 17, 1]),
-                               rng.randrange(65536), rng.randrange(65536))
-        elif kind < 0.68:
-            src, dst, proto, sport, dport = rng.choice(flows)
-            fragment = rng.choice([0x2000, 0x0010, 0x2020])
-            frame = ipv4_frame(rng, src, dst, proto, sport, dport, fragment=fragment)
-        elif kind < 0.8:
-            frame = ipv6_frame(rng)
-        elif kind < 0.9:
-            frame = ethernet(rng, rng.choice([0x0806, 0x88CC]), bytes(40), None, 64)
-        else:
-            frame = ipv4_frame(rng, rng.getrandbits(32), rng.getrandbits(32), 6, 1, 2)
-            frame = frame[:14] + bytes([0x43]) + frame[15:]
-        contexts.append(parse(frame, rng.randrange(4)))
 
     with open(os.path.join(args.out, 'contexts.hex'), 'w') as handle:
         for ctx in contexts:
@@ -286,10 +307,13 @@ def main():
                         engines |= (result.valid << 13 | result.error << 12 | result.rule) << 14 * position
                 tree_single = len(tree_info.singles)
                 tree_double = int(tree_info.double_words > 0)
+                rewrite = REWRITE_KINDS[remark.rewrite_kind(ctx.flags)] if decision.remark else 0
+                dscp = decision.dscp if decision.remark else 0
                 fields = [PATH_CODES[decision.path], decision.port, decision.rule, int(decision.error),
                           int(decision.no_match), engines, tree_single, tree_double,
                           flow_info.single_words, flow_info.double_words, dest_info.single_words,
-                          dest_info.double_words, action_info.single_words, action_info.double_words]
+                          dest_info.double_words, action_info.single_words, action_info.double_words,
+                          rewrite, dscp, int(remark.unchanged(decision, ctx.flags))]
                 handle.write(' '.join(f'{value:x}' for value in fields) + '\n')
 
     # commits: table, address, codeword, last flag
@@ -339,7 +363,7 @@ def main():
         for result in results:
             if result is not None and result.valid and not result.error and result.rule:
                 data, status = ecc.decode(tables.action[result.rule])
-                if status != 'double' and data >> 18 & 1 and data & 3 != 3:
+                if status != 'double' and data >> 18 & 1:
                     priorities.append(data >> 4 & 0xFF)
         if len(priorities) > 1 and priorities.count(max(priorities)) > 1:
             ties += 1

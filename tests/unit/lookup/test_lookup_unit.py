@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 
 import pytest
@@ -26,3 +27,9 @@ def test_lookup_unit(seed, plusargs):
 def test_lookup_unit_catches_wrong_rule():
     code, output = run("1", "2000", "+corrupt=100")
     assert code != 0 and "packet 100" in output and "FAIL" in output, output
+
+
+def test_lookup_unit_catches_wrong_rewrite():
+    code, output = run("1", "2000", "+corrupt_remark=1")
+    packet = re.search(r"corrupting the expected DSCP of packet (\d+)", output)
+    assert code != 0 and packet and f"packet {packet.group(1)} gen" in output and "FAIL" in output, output
