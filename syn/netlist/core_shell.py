@@ -132,6 +132,9 @@ def resolve(ast, names):
             unknown.append(name)
             continue
         net = ".".join(parts[:index + 1])
+        if "$[" in member["type"]:
+            sys.exit(f"probe {name}: {net} is a memory, which the shell cannot copy from the rtl; "
+                     "the testbench reaches memories through core_backdoor")
         nets[net], fields = types.read(member["type"])
         width, lsb = nets[net], 0
         for field in parts[index + 1:]:
@@ -176,6 +179,147 @@ def renamed(text, name, source):
     if count != 1:
         sys.exit(f"{source} has no module napier_core")
     return text
+
+
+# memories that core_backdoor reaches, with their word widths; every one is 2,048 words deep
+BACKDOOR = {"counters.rule_ram.mem": 36, "counters.byte_ram.mem": 36, "frame_store.data_ram.mem": 128}
+CELL = re.compile(r"^  DP16KD #\((.*?)\n  \) \\(\S+)  \((.*?)\n  \);", re.S | re.M)
+
+
+def memory_cells(netlist):
+    """Per backdoor memory, the names of its DP16KD cells in the netlist, lane 9 x k + l of a word
+    on DIA l of cell k, and the word address on ADA3 to ADA13 as the cell's row in 9-bit mode."""
+    found = {memory: {} for memory in BACKDOOR}
+    for parameters, name, pins in CELL.findall(netlist):
+        memory, _, place = name.rpartition(".")
+        memory, _, row = memory.rpartition(".")
+        if memory not in BACKDOOR:
+            continue
+        width = re.search(r"\.DATA_WIDTH_A\(32'd(\d+)\)", parameters)
+        if row != "0" or not width or width.group(1) != "9":
+            sys.exit(f"backdoor memory {memory}: cell {name} is not one 2,048 x 9 column")
+        connected = dict(re.findall(r"\.(\w+)\(([^()]*)\)", pins))
+        if any(connected.get(f"ADA{bit}") != "1'h0" for bit in range(3)) or \
+                any(connected.get(f"ADA{bit}", "1'h0").startswith("1'h") for bit in range(3, 14)):
+            sys.exit(f"backdoor memory {memory}: cell {name} is not addressed on ADA3 to ADA13")
+        found[memory][int(place)] = (name, connected)
+
+    cells = {}
+    for memory, width in BACKDOOR.items():
+        columns = -(-width // 9)
+        if sorted(found[memory]) != list(range(columns)):
+            sys.exit(f"backdoor memory {memory}: cells {sorted(found[memory])} in the netlist, "
+                     f"expected 0 to {columns - 1}")
+        nets = set()
+        for column, (name, connected) in found[memory].items():
+            for lane in range(9):
+                bit = 9 * column + lane
+                data = re.fullmatch(r"(\S+) \[(\d+)\]", connected.get(f"DIA{lane}", ""))
+                if bit < width and (not data or int(data.group(2)) != bit):
+                    sys.exit(f"backdoor memory {memory}: word bit {bit} is not on DIA{lane} of {name}")
+                if data:
+                    nets.add(data.group(1))
+        if len(nets) != 1:
+            sys.exit(f"backdoor memory {memory}: write data from {sorted(nets)}")
+        cells[memory] = [found[memory][column][0] for column in range(columns)]
+    return cells
+
+
+def word(cells, memory, index, gates):
+    """A memory word as the concatenation of its cells' rows."""
+    return "{" + ", ".join(f"{gates}.\\{cells[memory][column]} .mem[{index}]"
+                           for column in reversed(range(len(cells[memory])))) + "}"
+
+
+def writes(cells, gates, rtl):
+    """Case items of the write requests 1 to 3 of tb/top/core_backdoor.sv on the rtl core under
+    rtl and, unless gates is None, on the block RAM cells of the netlist under gates."""
+    rule, byte, store = BACKDOOR
+    lines = ["        4'd1: begin"]
+    if gates is not None:
+        lines.append("          case (value[6:0])")
+        for bit in range(BACKDOOR[store]):
+            cell = f"{gates}.\\{cells[store][bit // 9]} .mem[row][{bit % 9}]"
+            lines.append(f"            7'd{bit}: {cell} <= !{cell};")
+        lines += ["            default: ;", "          endcase"]
+    lines += [f"          {rtl}.{store}[row][value[6:0]] <= !{rtl}.{store}[row][value[6:0]];", "        end"]
+    for kind, memory in ((2, rule), (3, byte)):
+        lines.append(f"        4'd{kind}: begin")
+        if gates is not None:
+            lines.append(f"          {word(cells, memory, 'row', gates)} <= "
+                         f"{9 * len(cells[memory])}'(value[35:0]);")
+        lines += [f"          {rtl}.{memory}[row] <= value[35:0];", "        end"]
+    return lines
+
+
+def backdoor(name, reads, items):
+    lines = [f"module {name} (",
+             "  input  logic        clk,",
+             "  input  logic [31:0] count,",
+             "  input  logic [3:0]  kind,",
+             "  input  logic [15:0] address,",
+             "  input  logic [63:0] value",
+             ");",
+             ""] + reads + [
+             "  logic [31:0] seen = '0;",
+             "  wire  [10:0] row = address[10:0];",
+             "",
+             "  always @(posedge clk)",
+             "    if (count != seen) begin",
+             "      seen <= count;",
+             "      case (kind)"] + items + [
+             "        default: ;",
+             "      endcase",
+             "    end",
+             "",
+             "endmodule",
+             ""]
+    return "\n".join(lines)
+
+
+def netlist_backdoor(cells):
+    """core_backdoor of the netlist build: the requests served on the netlist's block RAM cells and
+    on the rtl copy together, every word that a request reads compared between the two."""
+    gates, rtl = "tb_top.dut.core.gates", "tb_top.dut.core.shadow"
+    rule, byte, store = BACKDOOR
+    stored = 9 * len(cells[store])
+    reads = ['  import "DPI-C" function void tb_counter(input int rule, input longint packets, input longint bytes);',
+             '  import "DPI-C" function void tb_error(input string what);',
+             "",
+             "  logic [35:0] packets, bytes;",
+             f"  logic [{stored - 1}:0] stored;",
+             ""]
+    items = ["        4'd0:",
+             "          for (int r = 0; r < 2048; r++) begin",
+             f"            packets = 36'({word(cells, rule, 'r', gates)});",
+             f"            bytes   = 36'({word(cells, byte, 'r', gates)});",
+             "            tb_counter(r, longint'(packets), longint'(bytes));",
+             f"            if (packets !== {rtl}.{rule}[r] || bytes !== {rtl}.{byte}[r])",
+             '              tb_error($sformatf("backdoor: rule %0d counters %0h %0h in the netlist, %0h %0h in the rtl copy",',
+             f"                                 r, packets, bytes, {rtl}.{rule}[r], {rtl}.{byte}[r]));",
+             "          end"]
+    flip = writes(cells, gates, rtl)
+    check = [f"          stored = {word(cells, store, 'row', gates)};",
+             f"          if (stored[{BACKDOOR[store] - 1}:0] !== {rtl}.{store}[row])",
+             '            tb_error($sformatf("backdoor: frame-store row %0d %0h in the netlist, %0h in the rtl copy",',
+             f"                               row, stored[{BACKDOOR[store] - 1}:0], {rtl}.{store}[row]));"]
+    return backdoor("core_backdoor", reads, items + flip[:1] + check + flip[1:])
+
+
+def equiv_backdoor(cells):
+    """Write requests replayed from a recording on both cores of the equivalence bench, the
+    netlist's part only in its mapped build."""
+    rtl_only = writes(cells, None, "equiv_top.rtl")
+    both = writes(cells, "equiv_top.mapped", "equiv_top.rtl") if cells else rtl_only
+    return backdoor("equiv_backdoor", [], ["`ifdef EQUIV_MAPPED"] + both + ["`else"] + rtl_only + ["`endif"])
+
+
+def replace(path, text):
+    """Written only when changed and then by a rename, since a testbench build may be reading it."""
+    if not path.exists() or path.read_text() != text:
+        partial = path.with_name(f"{path.name}.{os.getpid()}")
+        partial.write_text(text)
+        os.replace(partial, path)
 
 
 def shell_command(args):
@@ -224,17 +368,17 @@ def shell_command(args):
     includes = ([f"// cell models {digest[:16]}", "`define NO_INCLUDES"] +
                 [f'`include "{model}"' for model in models] + ["`undef NO_INCLUDES"])
 
-    # written only when changed and then by a rename, since a testbench build may be reading it
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     target = out / "napier_core.sv"
-    text = ("\n".join(includes) + "\n\n" + renamed(netlist, "napier_core_gates", args.netlist) + "\n" +
-            renamed(rtl, "napier_core_shadow", args.rtl) + "\n" + "\n".join(lines))
-    if not target.exists() or target.read_text() != text:
-        partial = out / f"napier_core.sv.{os.getpid()}"
-        partial.write_text(text)
-        os.replace(partial, target)
+    replace(target, "\n".join(includes) + "\n\n" + renamed(netlist, "napier_core_gates", args.netlist) +
+            "\n" + renamed(rtl, "napier_core_shadow", args.rtl) + "\n" + "\n".join(lines))
     print(f"{target}: netlist as napier_core_gates, {len(table['probes'])} probes from the rtl copy")
+
+    cells = memory_cells(netlist)
+    replace(out / "core_backdoor.sv", netlist_backdoor(cells))
+    print(f"{out / 'core_backdoor.sv'}: " +
+          ", ".join(f"{memory} on {len(names)} cells" for memory, names in cells.items()))
 
 
 def main():

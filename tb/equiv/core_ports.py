@@ -81,7 +81,8 @@ def bind(found):
 def replay_top(found):
     inputs = [name for direction, _, name in found if direction == "input"]
     outputs = [name for direction, _, name in found if direction == "output"]
-    lines = ["module equiv_top (clk, inputs, rtl_outputs, mapped_outputs, port_widths);", "",
+    lines = ["module equiv_top (clk, inputs, rtl_outputs, mapped_outputs, port_widths, backdoor_count,",
+             "                   backdoor_kind, backdoor_address, backdoor_value);", "",
              "  import np_pkg::*;", ""]
     for _, kind, name in found:
         if name in inputs:
@@ -97,6 +98,10 @@ def replay_top(found):
               "  input  logic [INPUT_BITS-1:0]  inputs;",
               "  output logic [OUTPUT_BITS-1:0] rtl_outputs, mapped_outputs;",
               f"  output logic [{16 * len(found) - 1}:0]        port_widths;",
+              "  input  logic [31:0]            backdoor_count;",
+              "  input  logic [3:0]             backdoor_kind;",
+              "  input  logic [15:0]            backdoor_address;",
+              "  input  logic [63:0]            backdoor_value;",
               "",
               f"  assign {concat(inputs, 'in_')} = inputs;",
               f"  assign rtl_outputs = {concat(outputs, 'rtl_')};",
@@ -112,6 +117,9 @@ def replay_top(found):
         return [f"  {module} {side} ("] + [",\n".join(connections)] + ["  );"]
 
     lines += instance("napier_core", "rtl")
+    lines += ["", "  equiv_backdoor backdoor (", "    .clk(clk),", "    .count(backdoor_count),",
+              "    .kind(backdoor_kind),", "    .address(backdoor_address),", "    .value(backdoor_value)",
+              "  );"]
     lines += ["", "`ifdef EQUIV_MAPPED", ""]
     lines += instance("napier_core_mapped", "mapped")
     lines += ["", f"  assign mapped_outputs = {concat(outputs, 'mapped_')};", "", "`else", "",

@@ -13,6 +13,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = ROOT / "tb" / "equiv"
+sys.path.insert(0, str(ROOT / "syn" / "netlist"))
+from core_shell import equiv_backdoor, memory_cells  # noqa: E402
 
 
 def rtl_sources():
@@ -61,7 +63,8 @@ def build(mapped=None, overlay=None, defines=(), optimize=False, jobs=3):
     key = hashlib.sha256()
     key.update(subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout.encode())
     key.update(" ".join(options).encode())
-    for path in sources + extra + [mapped] + [HERE / "core_ports.py", HERE / "equiv_main.cpp"]:
+    for path in sources + extra + [mapped] + [HERE / "core_ports.py", HERE / "equiv_main.cpp",
+                                              ROOT / "syn" / "netlist" / "core_shell.py"]:
         if path:
             key.update((ROOT / path).read_bytes())
     folder = ROOT / "build" / "equiv" / f"obj-{key.hexdigest()[:16]}"
@@ -77,14 +80,17 @@ def build(mapped=None, overlay=None, defines=(), optimize=False, jobs=3):
                    cwd=ROOT, check=True)
 
     # the netlist's module takes another name so that both cores fit in one model
-    netlist = []
+    netlist, cells = [], None
     if mapped:
         text = Path(mapped).read_text()
         if not re.search(r"^module napier_core\s*\(", text, re.M):
             sys.exit(f"{mapped}: no module napier_core")
+        cells = memory_cells(text)
         text = re.sub(r"^module napier_core(\s*\()", r"module napier_core_mapped\1", text, count=1, flags=re.M)
         (folder / "napier_core_mapped.v").write_text(text)
         netlist = [str(folder / "napier_core_mapped.v")]
+    (folder / "equiv_backdoor.sv").write_text(equiv_backdoor(cells))
+    netlist.append(str(folder / "equiv_backdoor.sv"))
 
     command = ["verilator", "-j", str(jobs)] + options + ["-CFLAGS", f"-std=c++17 -I{folder}",
                                                           "-Mdir", str(folder), "-o", "Vequiv_top"]

@@ -73,6 +73,35 @@ static std::vector<Port> layout(const std::vector<std::string>& names, const std
   return ports;
 }
 
+// a write into a core memory that the testbench made at the edge of the given time
+struct Request {
+  unsigned long long time;
+  int kind, address;
+  unsigned long long value;
+};
+
+static std::vector<Request> read_requests(const std::string& path) {
+  std::ifstream file(path);
+  if (!file) fail("cannot open " + path);
+  std::vector<Request> requests;
+  std::string line;
+  while (std::getline(file, line)) {
+    Request request;
+    if (sscanf(line.c_str(), "%llu %d %d %llx", &request.time, &request.kind, &request.address, &request.value) != 4)
+      fail(path + ": cannot read '" + line + "'");
+    if (!requests.empty() && request.time <= requests.back().time) fail(path + ": two requests at one edge");
+    requests.push_back(request);
+  }
+  return requests;
+}
+
+static void request(Vequiv_top& model, const Request& request) {
+  model.backdoor_kind = request.kind;
+  model.backdoor_address = request.address;
+  model.backdoor_value = request.value;
+  model.backdoor_count = model.backdoor_count + 1;
+}
+
 // outputs of one model for one cycle
 struct Sample {
   std::vector<uint32_t> rtl, mapped;
@@ -184,6 +213,12 @@ int main(int argc, char** argv) {
   }
   if (!rst_n || !por_n) fail("the core has no rst_n or por_n input");
 
+  // the testbench's writes into core memories, made at the edge of their time on both cores
+  std::vector<Request> requests = read_requests(std::string(path) + ".backdoor");
+  std::size_t next_request = 0;
+  zeros.backdoor_count = 0;
+  ones.backdoor_count = 0;
+
   // replay: inputs of the cycle, outputs compared before the edge, then the edge
   std::vector<uint32_t> record(2 + in_words + out_words), known(out_words);
   Sample low{std::vector<uint32_t>(out_words), std::vector<uint32_t>(out_words)}, high = low;
@@ -244,6 +279,13 @@ int main(int argc, char** argv) {
       }
     }
 
+    if (next_request < requests.size() && requests[next_request].time < time)
+      fail("backdoor request at " + std::to_string(requests[next_request].time) + " ps falls on no edge");
+    if (next_request < requests.size() && requests[next_request].time == time) {
+      request(zeros, requests[next_request]);
+      request(ones, requests[next_request]);
+      next_request++;
+    }
     zeros.clk = 1;
     ones.clk = 1;
     zeros.eval();
@@ -254,6 +296,7 @@ int main(int argc, char** argv) {
   ones.final();
 
   if (!stopped && file.gcount() != 0) fail("recording ends inside a record");
+  if (!stopped && next_request < requests.size()) fail("backdoor request after the last record");
   if (reset_cycle < 0) fail("no cycle of the recording has rst_n and por_n low");
   printf("EQUIV RESET first reset edge at cycle %ld, compared from cycle %ld\n", reset_cycle, reset_cycle + 1);
   for (std::size_t p = 0; p < outputs.size(); p++)

@@ -11,27 +11,28 @@ print:
 MK
 )
 
-# files of the overlay folder stand in for the RTL files of the same name
-if [ -n "$overlay" ]; then
-  replaced=""
-  for file in $sources; do
+tb_sources="tests/unit/sdram/sdram_model.sv tb/top/mdio_phy.sv tb/top/tb_top.sv tb/top/tb_main.cpp"
+tb_sources="$tb_sources tb/top/core_recorder.sv tb/top/core_backdoor.sv"
+
+# files of the overlay folder stand in for the RTL and testbench files of the same name
+overlaid() {
+  for file in "$@"; do
     name=$(basename "$file")
-    if [ -f "$overlay/$name" ]; then
-      replaced="$replaced $overlay/$name"
+    if [ -n "$overlay" ] && [ -f "$overlay/$name" ]; then
       echo "overlay: $overlay/$name replaces $file" >&2
+      echo "$overlay/$name"
     else
-      replaced="$replaced $file"
+      echo "$file"
     fi
   done
-  sources=$replaced
-fi
+}
+sources=$(overlaid $sources)
+tb_sources=$(overlaid $tb_sources)
 
 # line coverage goes into a build of its own
 coverage=""
 [ -n "${TBTOP_COVERAGE:-}" ] && coverage="--coverage-line -CFLAGS -DTB_COVERAGE"
 
-tb_sources="tests/unit/sdram/sdram_model.sv tb/top/mdio_phy.sv tb/top/tb_top.sv tb/top/tb_main.cpp"
-tb_sources="$tb_sources tb/top/core_recorder.sv"
 tb="$tb_sources tb/top/build.sh"
 tb="$tb tb/equiv/core_ports.py"
 # one build at a time, since test workers ask for the same simulator together

@@ -5,7 +5,8 @@ import sys
 # verilator_coverage --annotate marks each line with coverage points by its count,
 # with a leading % where the count is below the minimum
 MARK = re.compile(r"^([ %~+-])(\d+)\s")
-TESTBENCH = {"tb_top.sv", "ecp5_models.sv", "sdram_model.sv", "mdio_phy.sv", "core_recorder.sv", "core_bind.sv"}
+TESTBENCH = {"tb_top.sv", "ecp5_models.sv", "sdram_model.sv", "mdio_phy.sv", "core_recorder.sv", "core_bind.sv",
+             "core_backdoor.sv"}
 
 
 def summarize(folder):

@@ -250,30 +250,14 @@ module tb_top (
       tb_event(6, int'(answer_tag[31:0]), int'(answer_tag[63:32]));
   end
 
-  // backdoor into core memories, one request per change of backdoor_count, served on the
-  // next core clock: 0 reports every rule counter through tb_counter, 1 inverts bit
-  // backdoor_value of frame-store row backdoor_address, 2 and 3 load a rule's packet or
-  // byte counter, which the test does only while no packet of that rule is counted
-  import "DPI-C" function void tb_counter(input int rule, input longint packets, input longint bytes);
-
-  logic [31:0] backdoor_seen = '0;
-
-  always @(posedge dut.core_clk)
-    if (backdoor_count != backdoor_seen) begin
-      backdoor_seen <= backdoor_count;
-      case (backdoor_kind)
-        4'd0:
-          for (int r = 0; r < 2048; r++)
-            tb_counter(r, longint'(dut.core.counters.rule_ram.mem[r]),
-                       longint'(dut.core.counters.byte_ram.mem[r]));
-        4'd1:
-          dut.core.frame_store.data_ram.mem[backdoor_address[10:0]][backdoor_value[6:0]] <=
-            !dut.core.frame_store.data_ram.mem[backdoor_address[10:0]][backdoor_value[6:0]];
-        4'd2: dut.core.counters.rule_ram.mem[backdoor_address[10:0]] <= backdoor_value[35:0];
-        4'd3: dut.core.counters.byte_ram.mem[backdoor_address[10:0]] <= backdoor_value[35:0];
-        default: ;
-      endcase
-    end
+  // backdoor into core memories, in a module of its own so that the netlist shell can replace it
+  core_backdoor backdoor (
+    .clk     (dut.core_clk),
+    .count   (backdoor_count),
+    .kind    (backdoor_kind),
+    .address (backdoor_address),
+    .value   (backdoor_value)
+  );
 
   // core cycle probe: events at the core ports and at the reorder's ports, by core cycle
   import "DPI-C" function void tb_cycle(input string line);
