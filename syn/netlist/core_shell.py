@@ -327,6 +327,7 @@ def shell_command(args):
     rtl = Path(args.rtl).read_text()
     table = json.loads(Path(args.table).read_text())
     found = ports(args.rtl)
+    cells = memory_cells(netlist)
 
     # the rtl port list, up to the first line that closes it
     header = rtl[rtl.index("module napier_core"):]
@@ -375,7 +376,6 @@ def shell_command(args):
             "\n" + renamed(rtl, "napier_core_shadow", args.rtl) + "\n" + "\n".join(lines))
     print(f"{target}: netlist as napier_core_gates, {len(table['probes'])} probes from the rtl copy")
 
-    cells = memory_cells(netlist)
     replace(out / "core_backdoor.sv", netlist_backdoor(cells))
     print(f"{out / 'core_backdoor.sv'}: " +
           ", ".join(f"{memory} on {len(names)} cells" for memory, names in cells.items()))

@@ -56,6 +56,18 @@ def test_unknown_probe_is_refused(tmp_path):
         result.stdout + result.stderr
 
 
+def test_memory_probe_is_refused(tmp_path):
+    # memories are reached through core_backdoor, whose netlist version the shell writes
+    testbench = tmp_path / "tb_top.sv"
+    text = (ROOT / "tb" / "top" / "tb_top.sv").read_text()
+    probe = "dut.core.egress_bus.done_take"
+    assert probe in text
+    testbench.write_text(text.replace(probe, "dut.core.counters.rule_ram.mem[0][0]", 1))
+    result = probes(testbench, tmp_path)
+    output = result.stdout + result.stderr
+    assert result.returncode != 0 and "counters.rule_ram.mem is a memory" in output, output
+
+
 def netlist_is_mapped():
     result = run("make", "-s", "netlist-mapped")
     assert result.returncode == 0, result.stdout[-4000:] + result.stderr[-4000:]
@@ -80,6 +92,18 @@ def shell_refuses_netlist_without_core(tmp_path):
     assert result.returncode != 0 and "has no module napier_core" in result.stderr, result.stderr
 
 
+def shell_refuses_netlist_without_backdoor_cell(tmp_path):
+    netlist = (NETLIST / "napier_core_mapped.v").read_text()
+    cell = "\\counters.byte_ram.mem.0.3 "
+    assert cell in netlist
+    (tmp_path / "napier_core_mapped.v").write_text(netlist.replace(cell, "\\counters.byte_ram.mem.0.4 "))
+    result = run(sys.executable, "syn/netlist/core_shell.py", "shell",
+                 "--netlist", str(tmp_path / "napier_core_mapped.v"),
+                 "--table", str(NETLIST / "probes.json"), "--out", str(tmp_path / "overlay"))
+    assert result.returncode != 0 and "counters.byte_ram.mem: cells [0, 1, 2, 4]" in result.stderr, \
+        result.stderr
+
+
 def minimal_on_netlist(tmp_path):
     env = dict(os.environ, TBTOP_OVERLAY=str(NETLIST / "overlay"), TBTOP_RUNS=str(tmp_path))
     result = run(sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider",
@@ -92,4 +116,5 @@ if ENABLED:
     test_netlist_is_mapped = netlist_is_mapped
     test_check_refuses_cells_without_model = check_refuses_cells_without_model
     test_shell_refuses_netlist_without_core = shell_refuses_netlist_without_core
+    test_shell_refuses_netlist_without_backdoor_cell = shell_refuses_netlist_without_backdoor_cell
     test_minimal_on_netlist = minimal_on_netlist

@@ -33,6 +33,12 @@ core by a bind statement that `tb/equiv/core_ports.py` writes into the build fol
 list of `napier_core.sv`, so a port added to the core is recorded without a change here. Without
 the plusarg the recorder opens no file and writes nothing.
 
+The writes of the `flip` and `preload` commands change core memories without a port, so
+`core_backdoor.sv` writes each one to `core.rec.backdoor` beside the recording, one line per
+write: the time of the edge that makes it in ps, the command kind (1 flip, 2 and 3 preload), the
+address and the value in hex. The replay makes the same writes at the same edges on both of its
+cores and fails a recording without this file.
+
 | Part | Contents |
 |---|---|
 | first line | `napier_core ports P I O`: the number of ports besides clk, the input bits and the output bits |
@@ -104,6 +110,11 @@ in picoseconds.
 | `status` | frames queued and frames transmitted per port, chip buffer, errors, core cycles, frame-store cells free and in flight |
 | `taps P` | answers `ok` and the tap counts of port P's RXD0 to RXD3 and RX_CTL delay cells |
 | `quit` | closes the output files |
+
+`counters`, `flip` and `preload` are served by `core_backdoor.sv`. On the core's netlist
+(`make sim-netlist`) the shell writes a module of that name which serves them on the netlist's
+DP16KD cells and on the RTL copy together, and reports a testbench error for every counter word
+or flipped frame-store row that differs between the two.
 
 `+sdram_refresh_from=NS +sdram_refresh_until=NS` holds the SDRAM controller's refresh request
 high between the two times, so the trace FIFO fills at line rate. events.txt kinds 20 to 23 are
