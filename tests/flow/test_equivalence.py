@@ -90,14 +90,21 @@ def test_unusable_input_fails(synthesis, recordings, tmp_path):
     result = run(sys.executable, "tb/equiv/equiv.py", "--mapped", str(tmp_path / "none.v"), str(recordings[0]))
     assert result.returncode != 0 and "none.v" in result.stdout + result.stderr, result.stdout + result.stderr
 
-    # a recording that is not there, one cut inside a record, and one with a port renamed
+    # a recording that is not there, one cut inside a record, one with a port renamed, one without
+    # its file of backdoor writes and one whose last backdoor write comes after its last record
     data = recordings[0].read_bytes()
     header_end = data.index(b"records\n") + len(b"records\n")
     (tmp_path / "cut.rec").write_bytes(data[:header_end + 4002])
     (tmp_path / "renamed.rec").write_bytes(data[:header_end].replace(b" rst_n ", b" rst_x ", 1) +
                                            data[header_end:])
+    (tmp_path / "orphan.rec").write_bytes(data)
+    (tmp_path / "late.rec").write_bytes(data)
+    for name in ("cut.rec", "renamed.rec"):
+        (tmp_path / f"{name}.backdoor").write_text("")
+    (tmp_path / "late.rec.backdoor").write_text("999999999999999 2 1 5\n")
     cases = {"none.rec": "cannot open", "cut.rec": "recording ends inside a record",
-             "renamed.rec": "input rst_x is rst_n here"}
+             "renamed.rec": "input rst_x is rst_n here", "orphan.rec": "orphan.rec.backdoor",
+             "late.rec": "backdoor request after the last record"}
     result = run(sys.executable, "tb/equiv/equiv.py", "--mapped", mapped,
                  *(str(tmp_path / name) for name in cases))
     report = result.stdout + result.stderr
