@@ -60,11 +60,15 @@ def build(mapped=None, overlay=None, defines=(), optimize=False, jobs=3):
     options += ["-DEQUIV_MAPPED", "-DNO_INCLUDES"] if mapped else []
     options += [f"-D{define}" for define in defines]
 
+    # the testbench's memory writes, on the netlist's block RAM cells too in a mapped build
+    text = Path(mapped).read_text() if mapped else None
+    backdoor = equiv_backdoor(memory_cells(text) if mapped else None)
+
     key = hashlib.sha256()
+    key.update(backdoor.encode())
     key.update(subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout.encode())
     key.update(" ".join(options).encode())
-    for path in sources + extra + [mapped] + [HERE / "core_ports.py", HERE / "equiv_main.cpp",
-                                              ROOT / "syn" / "netlist" / "core_shell.py"]:
+    for path in sources + extra + [mapped] + [HERE / "core_ports.py", HERE / "equiv_main.cpp"]:
         if path:
             key.update((ROOT / path).read_bytes())
     folder = ROOT / "build" / "equiv" / f"obj-{key.hexdigest()[:16]}"
@@ -80,16 +84,14 @@ def build(mapped=None, overlay=None, defines=(), optimize=False, jobs=3):
                    cwd=ROOT, check=True)
 
     # the netlist's module takes another name so that both cores fit in one model
-    netlist, cells = [], None
+    netlist = []
     if mapped:
-        text = Path(mapped).read_text()
         if not re.search(r"^module napier_core\s*\(", text, re.M):
             sys.exit(f"{mapped}: no module napier_core")
-        cells = memory_cells(text)
         text = re.sub(r"^module napier_core(\s*\()", r"module napier_core_mapped\1", text, count=1, flags=re.M)
         (folder / "napier_core_mapped.v").write_text(text)
         netlist = [str(folder / "napier_core_mapped.v")]
-    (folder / "equiv_backdoor.sv").write_text(equiv_backdoor(cells))
+    (folder / "equiv_backdoor.sv").write_text(backdoor)
     netlist.append(str(folder / "equiv_backdoor.sv"))
 
     command = ["verilator", "-j", str(jobs)] + options + ["-CFLAGS", f"-std=c++17 -I{folder}",
