@@ -10,9 +10,12 @@ packets=${2:-2000}
 mkdir -p "$build"
 cd "$root"
 
-python3 tests/unit/lookup/make_case.py --seed "$seed" --packets "$packets" --out "$build/case_$seed"
+# each run writes its own case, and runs that start together verilate one at a time
+case_dir=$(mktemp -d "$build/case_$seed.XXXXXX")
+trap 'rm -rf "$case_dir"' EXIT
+python3 tests/unit/lookup/make_case.py --seed "$seed" --packets "$packets" --out "$case_dir"
 
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module lookup_tb -Mdir "$build/obj" \
+flock "$build/build.lock" verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module lookup_tb -Mdir "$build/obj" \
   rtl/core/np_pkg.sv rtl/core/ecc_secded.sv rtl/tech/behav/tw_ram_sdp.sv rtl/tech/behav/tw_ram_dp.sv \
   rtl/core/tree_walker.sv \
   rtl/core/lookup/lookup_pkg.sv rtl/core/lookup/lookup_fifo.sv rtl/core/lookup/lookup_ring.sv \
@@ -21,4 +24,4 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module lo
   tests/unit/lookup/lookup_tb.sv > "$build/verilate.log" 2>&1 \
   || { tail -20 "$build/verilate.log"; exit 1; }
 
-"$build/obj/Vlookup_tb" +case="$build/case_$seed" +seed="$seed" "$@"
+"$build/obj/Vlookup_tb" +case="$case_dir" +seed="$seed" "$@"
