@@ -151,10 +151,14 @@ search, documents and tests, not the RTL.
    image has none. Removing the mode would take 228 blocks against the
    device's 208 (runs/block-ram-order.md).
 5. The RGMII receive margins (0.34 and 0.33 ns) hold only for the assumed
-   25 ps tap step and a clock network delay of 1.6 to 2.6 ns; the 81-tap
-   delay is fixed and must be derived again from the device data sheet, or
-   made settable through a register. The PHY delay register is assumed at
-   address 0x14 because the requirements name no PHY.
+   25 ps tap step and a clock network delay of 1.6 to 2.6 ns, which no data
+   sheet at hand gives. Each port's delay is now set by the host (registers
+   0x001C to 0x001F, 81 taps after a board reset), and `nphost.bringup`
+   sweeps it under traffic and sets the middle of the good window, but no
+   board has run the sweep, so the window and the covered range of 51 to 127
+   taps rest on the same assumptions (the specification, Interface timing,
+   RGMII receive). The PHY delay register is assumed at address 0x14 because
+   the requirements name no PHY.
 6. nextpnr gives the clocks that reach block RAM, PLL or logic inputs eight
    clock networks and skips further ones without an error. Images before
    commit 2fc19f9 had no route on core_clk and mem_clk (shown on two earlier
@@ -191,8 +195,11 @@ search, documents and tests, not the RTL.
     trace record, and no top-level case compares trace records with ECC
     errors injected.
 15. That a loss of PLL lock leaves the update engine's configuration-reset
-    state intact is not shown, since the PLL model cannot lose lock, and the
-    simulation models pass the input delays through without delay.
+    state intact is not shown, since the PLL model cannot lose lock. The
+    DELAYF model delays its input by the assumed 25 ps a tap and the IDDRX1F
+    model takes a random bit inside the cell's setup and hold, so the
+    simulated capture window rests on the same assumed figures as the
+    receive budget.
 16. The trace unit takes each packet's outcome cycle from the simulation, and
     top-level overflow is reached only by holding the SDRAM controller in
     refresh from the testbench.
@@ -207,7 +214,12 @@ search, documents and tests, not the RTL.
     at the egress cap (49 of 80,000 frames in the run, runs/mission.md).
 19. The netlist smoke test checks the image's core netlist at its ports; the
     testbench's internal probes read an RTL copy beside it, because many
-    probed nets do not survive the image's synthesis. The four-state run
+    probed nets do not survive the image's synthesis. The testbench's
+    counter reads, counter preloads and frame-store bit flips reach the
+    netlist's block RAM cells and the RTL copy together, which must agree
+    word for word (tb/top/README.md). One short case, the planted delay
+    control fault, builds a simulator of its own and runs on the RTL only.
+    The four-state run
     checks the core's outputs only. The equivalence replay simulates two
     states without timing, leaves out the full ring wrap (about 9 million
     cycles, run by sim-long), and costs CI about nine minutes cold on one

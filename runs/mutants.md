@@ -233,7 +233,8 @@ top-level simulator for top-rx-delay (about 65 s each on three cores).
 The new constraint settings in constraints/io_settings.csv are outside the
 flow pool, so no draw reaches them, and the flow lines new since 60a9815
 are only two LPF and two pin plan lines. Rows on lookup files other than
-lookup_merge.sv still name unit-lookup, which fails on an unplanted copy
-until its testbench takes the new ports. reorder.sv, np_pkg.sv and
+lookup_merge.sv name unit-lookup, which failed on an unplanted copy when this
+draw was made and passes since its testbench takes the new ports (full
+`make test` on 2d61046, test_lookup_unit passed). reorder.sv, np_pkg.sv and
 napier_core.sv stay with top-short, whose traffic remarks no frame, so a
 row on their remark lines would survive there.
