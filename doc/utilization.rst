@@ -49,10 +49,12 @@ Top level and core glue                       napier_top and napier_core outside
 Against the estimate
 --------------------
 
-The image stays under the requirements' 48,000 LUTs. It takes 183 block RAMs
+The image stays under the requirements' 48,000 LUTs. It takes 188 block RAMs
 against the estimated 148. The result merge, dispatch queues and packet buffer
-take 47 where 16 were estimated, because the frame store (18) and the packet
+take 48 where 16 were estimated, because the frame store (18) and the packet
 buffer (18) hold whole frames, and the receive bridges take 24 against 16
-because every port also has a transmit FIFO of two blocks. The host port and
-the statistics take fewer. The per-memory figures are in the specification
+because every port also has a transmit FIFO of two blocks. The parser takes 6
+against 4, the tagger and reorder 26 against 24 and the statistics 9 against
+8, the last since the rule byte counters added four blocks. The host port takes
+3 against 8. The per-memory figures are in the specification
 (Memories and ECC).
