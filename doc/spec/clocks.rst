@@ -327,6 +327,11 @@ rx_clk[p] to core        clock alive toggle          tw_sync, one bit changing e
 core to rx_clk[p]        receive delay hold          tw_sync in the receive MAC, a level held
                                                      for at least 272 core cycles (Receive
                                                      delay)
+core to delay cells      DIRECTION, MOVE, LOADN      none, the DELAYF cells take them without a
+                                                     clock and only while the port is held;
+                                                     DIRECTION settles 2 core cycles before
+                                                     MOVE rises, and MOVE is high for 4
+                                                     (Receive delay)
 mdio pin to core         MDIO read data              tw_sync, taken 400 ns after MDC rises,
                                                      away from every change of a PHY within
                                                      its delay (PHY management)
@@ -339,23 +344,23 @@ the first stage, stays under one destination period.
 nextpnr reports the longest path between every pair of clocks, which bounds
 every crossing of that pair. tools/crossings.py compares each with one period
 of the faster clock, as constrained, so pairs with usb_clk are held to
-8.33 ns. The figures below come from the committed seed of the I/O timing run
-(place-and-route record of that run).
+8.33 ns. The figures below come from the committed seed of the release 1.1
+run (release 1.1 record).
 
 ==================  =================  ==========  ==========
 From                To                 Longest     Bound
 ==================  =================  ==========  ==========
-core_clk            mem_clk            2.55 ns     10.00 ns
-core_clk            rx_clk[0..3]       2.68 ns     8.00 ns
-core_clk            tx_clk             1.68 ns     8.00 ns
-core_clk            usb_clk            2.29 ns     8.33 ns
-mem_clk             core_clk           1.31 ns     10.00 ns
-rx_clk[0..3]        core_clk           1.87 ns     8.00 ns
-tx_clk              core_clk           1.39 ns     8.00 ns
-usb_clk             core_clk           1.17 ns     8.33 ns
-USB PLL feedback    usb_clk            2.26 ns     8.33 ns
-osc_25m             rx_clk[0..3]       6.81 ns     8.00 ns
-osc_25m             any other domain   3.17 ns     8.00 ns
+core_clk            mem_clk            4.57 ns     10.00 ns
+core_clk            rx_clk[0..3]       5.06 ns     8.00 ns
+core_clk            tx_clk             1.91 ns     8.00 ns
+core_clk            usb_clk            2.20 ns     8.33 ns
+mem_clk             core_clk           1.13 ns     10.00 ns
+rx_clk[0..3]        core_clk           1.86 ns     8.00 ns
+tx_clk              core_clk           1.33 ns     8.00 ns
+usb_clk             core_clk           1.29 ns     8.33 ns
+USB PLL feedback    usb_clk            3.08 ns     8.33 ns
+osc_25m             rx_clk[0..3]       6.65 ns     8.00 ns
+osc_25m             any other domain   4.05 ns     8.00 ns
 ==================  =================  ==========  ==========
 
 Every pair is within its bound. The longest paths, from the oscillator domain,
@@ -365,13 +370,13 @@ usb_clk is the release of the USB domain reset after the PLL has locked. In
 nextpnr's reports the oscillator domain is named clocks.osc_logic_clk, after
 its clock buffer.
 
-The receive delay hold adds one path to each core_clk to rx_clk pair, and
-the figures above were taken before it was added. nextpnr also times the
-DIRECTION and MOVE inputs of the delay cells against the clock of their I/O
-cell and reports them in the same pairs. The cells take these inputs without
-that clock, while the port is held, so they need no bound of their own. The
-longest path of a pair may then be one of these nets, which still bounds the
-hold's path from above.
+Each core_clk to rx_clk pair holds the receive hold of its port (the MAC's
+hold flop to its synchronizer) and the DIRECTION and MOVE inputs of the
+port's delay cells, which nextpnr times against the clock of their I/O cell.
+On the committed seed the longest path of every such pair is a DIRECTION or
+MOVE net, 4.32 to 5.06 ns, so these bound the hold's path from above. The
+cells take DIRECTION and MOVE without that clock, while the port is held, so
+they need no bound of their own.
 
 Bridge FIFO flush
 -----------------
@@ -820,8 +825,8 @@ routing in an earlier routed image of that design.
 Results
 ~~~~~~~
 
-tools/io_timing.py on the committed seed of the I/O timing run
-(place-and-route record of that run).
+tools/io_timing.py on the committed seed of the release 1.1 run (release 1.1
+record).
 
 ======================================  ===========================  ==========
 Interface                               Check                        Margin
@@ -830,7 +835,7 @@ USB, D, RXF#, TXE#                      setup at the falling edge    1.46 ns
 USB, D, RXF#, TXE#                      hold at the falling edge     7.20 ns
 USB, RD#, WR#, OE#, SIWU#, D            setup at the chip            1.32 ns
 USB, RD#, WR#, OE#, SIWU#, D            hold at the chip             5.72 ns
-USB, input register to bridge logic     within half a period         1.93 ns
+USB, input register to bridge logic     within half a period         2.38 ns
 SDRAM, commands and write data          setup at the SDRAM           3.22 ns
 SDRAM, first write word                 setup behind the enable      3.08 ns
 SDRAM, commands and write data          hold at the SDRAM            2.41 ns
@@ -838,17 +843,17 @@ SDRAM, read data                        setup at the capture edge    2.37 ns
 SDRAM, read data                        hold at the capture edge     2.63 ns
 RGMII 0 to 3, RXD and RX_CTL            setup at the IDDRX1F         0.34 ns
 RGMII 0 to 3, RXD and RX_CTL            hold at the IDDRX1F          0.33 ns
-MDIO, write                             setup at the PHY             223.23 ns
-MDIO, write                             hold at the PHY              228.55 ns
-MDIO, read                              setup at the sample          82.99 ns
-MDIO, read                              hold at the sample           93.50 ns
+MDIO, write                             setup at the PHY             220.88 ns
+MDIO, write                             hold at the PHY              226.58 ns
+MDIO, read                              setup at the sample          82.05 ns
+MDIO, read                              hold at the sample           92.44 ns
 ======================================  ===========================  ==========
 
 The routed design gives the USB PLL's CLKOS phase (1.25 ns after the
 feedback), the SDRAM clock's 6 ns after mem_clk and 81 taps on every receive
 input. The fabric routes of MDC and MDIO add the flop's clock-to-output and
-the route to the pad, 5.45 to 5.61 ns for MDC and 5.66 to 5.83 ns for MDIO
+the route to the pad, 5.69 to 5.85 ns for MDC and 5.93 to 6.10 ns for MDIO
 data. nextpnr leaves the net from the MDIO enable flop to its inverter out of
 its report, so the enable is bounded by the longest path from core_clk to any
-pin, 10.52 ns. The route from the MDIO pad to the first synchronizer stage is
-4.61 ns, and usb_clk reached 156.1 MHz against its 120 MHz constraint.
+pin, 11.10 ns. The route from the MDIO pad to the first synchronizer stage is
+4.32 ns, and usb_clk reached 168.1 MHz against its 120 MHz constraint.
