@@ -334,7 +334,7 @@ Left to the placer, one of those blocks was put across the device on four of
 twelve routed seeds, and the read enable path from that block missed tx_clk
 (runs/pnr-fourth.md, runs/pnr-fifth.md).
 
-The placement of the committed seed of the release run is drawn in
+The placement of the committed seed of the release 1.1 run is drawn in
 runs/placement.png by tools/placement_png.py, which ``make pnr`` runs on
 seed 1. Each pixel square is one tile, column 0 at the left edge and row 0 at
 the top, and takes the colour of the unit that owns most of its cells. White
@@ -346,33 +346,34 @@ stray cells do not stretch them.
 ==========  ===========================================  =====  ==========  ==========
 Colour      Units                                        Tiles  Columns     Rows
 ==========  ===========================================  =====  ==========  ==========
-red         RGMII MACs, bridges and I/O cells            849    9 to 42     35 to 75
-orange      ingress: arbiter, parser, tagger             580    39 to 68    29 to 55
-vermilion   tree walkers                                 964    70 to 114   28 to 53
-pink        lookup: ring, probes, tree nodes, merge,     1194   64 to 114   8 to 57
+orange      ingress: arbiter, parser, tagger             569    36 to 61    23 to 51
+vermilion   tree walkers                                 975    64 to 110   20 to 49
+pink        lookup: ring, probes, tree nodes, merge,     1204   52 to 110   6 to 56
             action table
-blue        dispatcher and reorder                       750    51 to 85    64 to 91
-dark blue   CPU path and packet buffer                   418    21 to 84    64 to 87
-sky blue    egress queues and frame store                189    20 to 50    70 to 91
-yellow      statistics                                   540    36 to 81    53 to 69
-teal        host port and update engine                  339    56 to 115   40 to 77
-violet      trace capture and readout                    157    76 to 116   62 to 81
-lilac       trace FIFO and SDRAM controller with its     297    85 to 126   54 to 78
+blue        dispatcher and reorder                       1352   34 to 93    50 to 90
+dark blue   CPU path and packet buffer                   400    31 to 106   61 to 88
+sky blue    egress queues and frame store                593    4 to 49     70 to 89
+teal        host port and update engine                  266    67 to 108   39 to 76
+yellow      statistics                                   87     62 to 109   56 to 78
+violet      trace capture and readout                    79     68 to 113   54 to 75
+grey        rest of the core (MDIO master, glue)         251    28 to 101   47 to 90
+red         RGMII MACs, bridges and I/O cells            896    6 to 40     35 to 72
+lilac       trace FIFO and SDRAM controller with its     322    87 to 124   49 to 73
             pins
-green       USB FIFO bridge                              76     94 to 126   38 to 63
-grey        rest of the core (MDIO master, glue)         207    17 to 97    47 to 92
-dark grey   clocks, resets and the rest of the top       129    0 to 124    17 to 80
+green       USB FIFO bridge                              77     75 to 126   37 to 60
+dark grey   clocks, resets and the rest of the top       150    0 to 122    29 to 81
             level
 ==========  ===========================================  =====  ==========  ==========
 
-The ports take the left third of the device between rows 35 and 75, beside
+The ports take the left third of the device between rows 35 and 72, beside
 their pins, with the ingress unit to their right. The lookup unit fills the
-upper right quarter, with the tree walkers in the lower half of it. The
-dispatcher, reorder, CPU path and egress queues take the lower half from the
-ports to the middle. The trace unit, its FIFO and the SDRAM controller lie at
-the lower right beside banks 2 and 3, and the USB bridge at the right edge
-above them. The host port spans the middle to the right, between the USB
-bridge and the tables that it writes.
+upper right, with the tree walkers in the lower part of it. The dispatcher
+and reorder take the lower middle, with the CPU path and packet buffer among
+them, and the egress queues and frame store lie at the lower left, under the
+ports. The trace unit, its FIFO and the SDRAM controller lie at the right
+beside banks 2 and 3, and the USB bridge at the right edge above them. The
+host port and the statistics lie between the walkers and the trace unit,
+close to the tables that the host port writes.
 
 Configuration
 -------------
@@ -408,8 +409,8 @@ so they are left to the configuration logic.
 
 Configuration loads every flip-flop with its REGSET value (Configuration reset)
 and writes every block RAM in use with zeros, so the tables start empty. The
-configuration text of the committed seed of the sixth full-device place and
-route holds 181 block RAM initializations, all zero.
+configuration text of the committed seed of the release 1.1 place and route
+holds 188 block RAM initializations, all zero.
 
 The Makefile reads the USERCODE from the IMAGE_ID constant of the host port,
 so the id register and the bitstream cannot disagree.
