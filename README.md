@@ -74,52 +74,102 @@ every result and is not committed.
 
 ## Status
 
-Figures come from the commits and runs named in each row; the run records
-are in runs/. The RTL of the image is that of commit 23bcf33, and the
-release run (runs/release-1.0.md) was made on that commit from a clean
-checkout with an empty build folder. Later commits change the compiler's
-search, documents and tests, not the RTL.
+Release 1.1 is commit 2d61046. Its release run (runs/release-1.1.md) was made
+on that commit from a new clone with an empty build folder, and every figure
+below names the run that made it. The release holds the requirements' later
+change, per-rule byte counters and the DSCP remark action, and receive delays
+that the host sets. Release 1.0 (commit 23bcf33, runs/release-1.0.md) held
+neither. Commits after 2d61046 add the statistics unit's out-of-context flow
+(runs/stats-ooc.md) and change run records and documents, not the RTL,
+constraints, flows or tests that the release ran.
 
-### Met
+### Sign-off list, release 1.1
 
-| Target | Figure | Source |
-|---|---|---|
-| Every clock met on the committed seed and on one of three others, hold too, all four reported | all four seeds meet every clock with no hold violation; core_clk 52.7 to 57.1 MHz, tx_clk 156.8 to 167.0, receive clocks 165.4 to 192.2, mem_clk 137.1 to 147.8, usb_clk 153.5 to 169.6 against 120; all eleven clock networks routed | release run on 23bcf33, runs/release-1.0.md |
-| Tree walk loop in one 50 MHz cycle on the full device | every core_clk path of all four seeds under 18.98 ns; the worst are receive bridge reads crossing the core boundary and the staging RAM to the destination table address, not the walk loop | runs/release-1.0.md |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 23 pairs met, the longest 5.70 ns (board reset release into rgmii2_rxc) against 8 ns | doc/spec/clocks.rst, tools/crossings.py, runs/release-1.0.md |
-| Each external interface has a timing budget, its assumed figures marked | smallest margins on seed 1: USB outputs 1.32 ns (0.17 before), USB inputs 1.46, SDRAM read 2.37 and 2.63, RGMII receive 0.34 and 0.33 on the assumed 25 ps tap, MDIO read 83.0 | tools/io_timing.py in `make pnr`, doc/spec/clocks.rst, runs/io-timing.md, runs/release-1.0.md |
-| Bypass at line rate on four ports, and the mission run | every long case passes: 13 of 13, the mission run 80,000 of 80,000 minimum frames delivered, 806,105 checks, 1,405 CPU frames returned, 134 commits, 80,000 trace records equal to the model with none lost | `make sim-long` in the release run, runs/mission.md |
-| Per-flow order across bypass and CPU paths, timeouts, late returns and hold limits | every decision, queue write and timeout of the image equal to the model's reorder replayed cycle by cycle; review rows R1 to R4, S1, S3, S4 pass on the image and the model | tests/top, runs/top-sim.md |
-| Every table change atomic, whatever its size | a change of 1,053 words (1,307 written, the tree rebuilt, 75 hash entries moved) under line-rate traffic on four ports, each packet equal to the old or the new image as its generation says; a held change; the same change in plain batches is caught | tests/top/test_atomic_update.py, runs/atomic-update.md |
-| A few thousand updates a second at no line-rate cost | 10,966 commits a second through the mission run, three tree rebuilds among them, at least 8 in every 1 ms; no frame lost to an update | runs/mission.md |
-| Reset of each domain alone in traffic, with a transfer in the first cycle after its release | all eight domains under line-rate traffic on four ports with a busy host port; aimed transfers land in cycle 1 (receive, core, USB), 2 and 7 (memory) | tests/top/test_resets.py, doc/spec/clocks.rst, runs/resets.md |
-| Host message alignment restored without a board reset | after a USB, host port or core reset with bytes in flight both ways, and after a lost byte each way, the sync exchange realigns both streams and a commit and a readback succeed | tests/top/test_resync.py, host/tests/test_sync.py, doc/interface.rst (Host port, Alignment) |
-| A port whose PHY reports another speed or half duplex is taken as link down | 100 and 10 Mb/s, half duplex and a link bit cleared on one port: its frames are cut and counted, the other three run at line rate | tests/top/test_inband.py, doc/spec/mac.rst |
-| Reset in a commit's write phase leaves no partial transaction (review S5) | a board reset at the first word of a 220-word commit: all 220 words written again after the core's release, plain and held | tests/top/test_resets.py, runs/resets.md |
-| MDIO master | clause 22 at 2.083 MHz, PHY registers read and written through the host port, reset in mid-transfer as specified | tests/top/test_mdio.py, tests/unit/mdio, runs/mdio.md |
-| Trace triggers, readout after the stop, gap on overflow, refresh during capture | rule, port and sequence-fault triggers, a wrapped ring read by the host and an overflow gap record equal to the trace model; a full 2^20 ring wrapped at line rate | tests/top/test_trace.py, runs/trace-top.md |
-| Tables carry ECC | every lookup table (72,64) SECDED; the reorder's tables eight check bits each | doc/spec/order.rst, runs/reorder-ecc.md |
-| Tree walker out of context, 67 MHz | 75.9 to 78.6 MHz on three seeds, both walkers on one node memory | runs/walker-ooc.md |
-| Tree capacity bars | ipv6-dst 568 (bar 219), acl-ipv4 93 (bar 48), random 52 (bar 48), least of five seeds; acl-ipv6 63, above the earlier acl-ipv4 figure of 24 (see Open) | runs/tree-capacity.md |
-| Order protocol model-checked before its RTL | two Rumur models, no error: messages 3,456,319 states in 231 s, pipeline 3,603,964 states in 102 s | `make model` in the release run, runs/model-checking.md |
-| Every pin with its pin and I/O standard | 129 pins, checked against the device database; USB CLKOUT on the PLL input W25 | tools/pinplan.py, doc/interface_pins.rst |
-| Rule compiler equal to a linear matcher | every capacity class at its capacity, 20,000 keys a class, and the review's IPv4/IPv6 and absent-port cases on every build attempt, no mismatch; the RTL walkers equal to the matcher on a compiled set of every class at its capacity | tests/python, tests/unit/walker, runs/tree-capacity.md |
-| Line coverage of 90% by the top-level testbench | 97.3% of the RTL lines with coverage points (3,376 of 3,469), 99 short cases | `make sim-coverage` in the release run |
-| CI from a clean checkout within about 20 minutes | `.ci/run` in a new clone with an empty HOME: 1,090 passed, 0 failed in 9 min 24 s on eight workers | commit a12663b |
-| CI plants faults and catches each | four rows, one in the constraints, each caught | runs/mutants.md |
-| Core domain cycle-equivalent to the RTL with behavioural memories | every core output bit compared each cycle between the core RTL and the napier_core module of the image's synthesis (the netlist that is placed): 108 recordings of every short case and every long run but the full ring wrap, 6,218,560 cycles, none differs; a longer read latency, swapped 36-bit halves and an inverted netlist flip-flop are caught | `make sim-equiv`, tests/flow/test_equivalence.py, runs/equivalence.md |
-| Smoke test on the synthesized netlist | all 99 short top-level cases pass on the image's core netlist, probed nets read from an RTL copy beside it | `make sim-netlist` in the release run, runs/netlist-and-fourstate.md |
-| Four-state run shows no unknown control output after reset | 157,472 checks over 40 us in Icarus, no X or Z, on the image's core netlist with yosys's ECP5 cell models and every core flip-flop starting unknown; a planted X is caught | `make sim-fourstate` in the release run, runs/netlist-and-fourstate.md |
-| The bitstream packs | 1,325,375 bytes compressed for a master SPI boot at 38.8 MHz, 13,294 frames decoded again | `make bitstream` in the release run, the specification (Configuration) |
+| Target | State | Figure | Run |
+|---|---|---|---|
+| CI lints, runs the self-checking top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks), synthesizes the whole design and packs it | met | 1,226 passed, 0 failed in 18 min 36 s on eight workers, with four release targets sharing the machine | `.ci/run` in a new clone with an empty HOME on 883dd67 |
+| Full-length runs in Verilator show the stated rates | met | 23 long cases pass, among them line rate on four ports, the remark and byte counter runs and the full trace ring wrap; the mission run: 80,000 minimum frames over IPv4 and IPv6, tagged and untagged, TCP and UDP, from four generator seeds, USB stalls and 40 us FIFO holds, 1,397 CPU packets (1.75%) with 88 timeouts returned late, 157 commits (10,966 a second, three tree rebuilds), remark and byte counters in use; 79,864 frames delivered and 136 drops as the model predicts, 806,450 checks, 80,176 trace records with none lost | sim-long in the release run, runs/mission.md |
+| Every clock met, hold too, on the committed seed and at least one of three others, all four reported, no allow-fail option | met | all four seeds meet every clock with no hold violation: core_clk 56.8 to 59.1 MHz, mem_clk 130.8 to 149.6, tx_clk 142.6 to 158.5, receive clocks 155.0 to 187.5, usb_clk 137.9 to 168.1 against 120; 37,523 LUT4, 23,837 flip-flops and 188 block RAMs placed | pnr in the release run |
+| Every port has its pin and I/O standard | met | 129 pins in five banks, each with ball, bank, standard, drive, slew and pull, checked against the Trellis I/O and tile databases; a bitstream of every pin decoded again with its settings | tools/pinplan.py, tests/flow/test_pin_settings.py, doc/interface_pins.rst |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 23 pairs met, the tightest 6.65 of 8 ns (board reset release into rgmii1_rxc); the receive delay's DIRECTION and MOVE nets the longest core_clk to receive clock paths, 4.32 to 5.06 ns | pnr in the release run, doc/spec/clocks.rst (Clock crossings) |
+| Each external interface has a timing budget, its assumed figures marked | met | smallest margins on seed 1: RGMII receive 0.34 and 0.33 ns on the assumed 25 ps tap, USB outputs 1.32, USB inputs 1.46, SDRAM read 2.37 and 2.63, MDIO read 82.05 | tools/io_timing.py in the release run, doc/spec/clocks.rst (Interface timing) |
+| The testbench covers 90% of the RTL's lines | met | 96.8% of the RTL lines with coverage points (3,612 of 3,732), 122 short cases | sim-coverage in the release run |
+| Its smoke test passes on the synthesized netlist | met | all 122 short top-level cases pass on the image's core netlist, probed nets read from an RTL copy beside it | sim-netlist in the release run |
+| A short four-state run shows no unknown control output after reset | met | 157,472 checks over 40 us in Icarus on the image's core netlist, every core flip-flop starting unknown, no X or Z; a planted X caught | sim-fourstate in the release run |
+| The bitstream packs | met | 1,372,793 bytes compressed for a master SPI boot at 38.8 MHz, 13,294 frames decoded again, USERCODE 0x4E500101 equal to the id register | bitstream in the release run |
+| Hand-off: pin and bank plan, clock and reset plan, floorplan | met | see Hand-off below | doc/interface_pins.rst, doc/spec/clocks.rst (Clock and reset plan), doc/spec.rst (Floorplan) |
+| What is seen at the ports and registers specified fully enough to verify from, with the outcome wherever requests meet on one address or resource | met | ports, messages, registers, table formats, the action word and the remark, and the collision table | doc/interface.rst, doc/interface_registers.rst, doc/interface_collisions.rst |
+| CI plants at least three faults, one in constraints or flow settings, and catches each | met | 12 rows drawn, 9 caught (two in the LPF), 3 shown equivalent and kept | tests/flow/test_mutants.py, runs/mutants.md |
+| Order protocol model-checked before its RTL | met | two Rumur models, no error: messages 3,456,319 states in 276 s, pipeline 3,603,964 states in 97 s | model in the release run, runs/model-checking.md |
+| Core domain cycle-equivalent to the RTL with behavioural memories | met | every core output bit compared each cycle between the core RTL and the napier_core module of the image's synthesis: 136 recordings of every short case and every long run but the full ring wrap, 9,399,727 cycles, none differs | sim-equiv in the release run, runs/equivalence.md |
+| Every packet takes exactly one path, order within a flow across both paths, timeouts released and counted | met | every packet's path, hold, release and egress order equal to the model in every top-level case; the mission run with 88 timeouts returned late and 87 discards | tests/top, sim-long in the release run |
+| Every table change atomic, a few thousand updates a second at no line-rate cost | met | a 1,053-word change under line-rate traffic; 10,966 commits a second through the mission run with three tree rebuilds, none losing a frame | tests/top/test_atomic_update.py, runs/atomic-update.md, runs/mission.md |
+| Tables carry ECC, 64 data and 8 check bits | met | every lookup table (72,64) SECDED, the reorder's tables eight check bits each | doc/spec/order.rst, runs/reorder-ecc.md |
+| Reset of each domain alone in traffic, with a transfer in the first cycle after its release | met | all eight domains under line-rate traffic with a busy host port | tests/top/test_resets.py, runs/resets.md |
+| Tree walk loop in one 50 MHz cycle on a full device | met | every core_clk path of all four seeds under 17.60 ns; the worst are the staging RAM to the destination table's address (seeds 1 and 4) and a receive link flag through the arbiter into a receive bridge (seeds 2 and 3), not the walk loop | pnr in the release run |
+| Later change: per-rule byte counters | met | 36-bit packet and byte counters for rules 0 to 2,047, read as a consistent pair; four ports of minimum frames on one rule, mixed lengths, reads in traffic, a wrap, statistics and core resets; every rule's counters compared with the model at the end of every top-level case | tests/top/test_byte_counters.py, doc/interface_registers.rst |
+| Later change: DSCP remark | met | IPv4 with and without options, checksum edge values, IPv6, single-tagged IPv4 and IPv6, non-IP frames counted in 0x0041, remarked frames held behind a CPU packet, DSCP commits in traffic, frame-store damage leaving a wrong FCS; every frame on the wire equal to the model's bytes | tests/top/test_remark.py, tests/unit/rewrite, doc/interface.rst (Action word, Remarked frames) |
+| Receive delays set from the host | met in simulation | each port's delay cells moved through 0x001C to 0x001F with the port held, the other three at line rate; the bring-up sweep in nphost.bringup; no board run | tests/top/test_receive_delay.py, tests/top/test_rx_delay_dev.py, doc/spec/mac.rst (Receive delay) |
+| Review of the later change | done | 11 rows (X1 to X11), each with its case | doc/design_review.rst |
 
 ### Open
 
 | Target | State |
 |---|---|
 | acl-ipv6 tree capacity at least the acl-ipv4 figure after the change | 63 against 93, least of five seeds; both ACL classes run out of rows (runs/tree-capacity.md) |
-| Units out of context, a third above their clocks | met by the walker (75.9 to 78.6 MHz) and lookup (70.7 to 74.3), ingress, dispatch and reorder, the MAC and the counters; missed by the trace unit's mem_clk, 114.6 to 126.2 MHz against 133, limited in the SDRAM controller, while the full device meets 100 MHz at 137.1 to 147.8 (runs/*-ooc.md, runs/release-1.0.md) |
-| Later change: per-rule byte counters and DSCP remark | not built |
-| Block RAM within the plan's 167 | the image uses 183 of 208 (181 flat; the core kept as a module keeps two trace memory blocks that flat synthesis drops) |
+| Units out of context, a third above their clocks | met by the walker (75.9 to 78.6 MHz), lookup (70.7 to 74.3), ingress, the dispatch path with the remark rewrite (68.9 to 72.8), the MAC and the statistics unit with the byte counters (88.2 to 91.9); missed by the trace unit's mem_clk, 114.6 to 126.2 MHz against 133, limited at the write port of the word FIFO in tw_async_fifo (known issue 27), while the full device meets 100 MHz at 130.8 to 149.6 (runs/*-ooc.md, runs/release-1.1.md) |
+| Block RAM within the plan's 167 | the image uses 188 of 208, against 148 in the requirements' estimate; the byte counters add four and the widened egress descriptor one to release 1.0's 183 (doc/utilization.rst, doc/spec/memories.rst) |
+
+### Units
+
+Per-unit figures from `make utilization` on the RTL of this release,
+generated into doc/utilization_table.rst by tools/utilization.py. LUTs count
+two for every carry cell. The per-unit synthesis keeps every unit as a module,
+so it holds more logic than the image, whose own synthesis gives 30,131
+LUT4, 2,311 carry cells, 23,979 flip-flops and 188 block RAMs.
+
+| Unit | Count | LUTs, estimate | LUTs | Flip-flops | Block RAM, estimate | Block RAM |
+|---|---|---|---|---|---|---|
+| RGMII MAC with speed bridge | 4 | 8,000 | 3,372 | 3,912 | 16 | 24 |
+| Parser and packet context | 1 | 4,500 | 3,009 | 3,583 | 4 | 6 |
+| Tree walker | 2 | 7,000 | 6,520 | 3,514 | 16 | 16 |
+| Hash probe | 2 | 6,000 | 5,867 | 2,311 | 48 | 48 |
+| Result merge, dispatch queues, packet buffer | 1 | 5,000 | 7,607 | 5,836 | 16 | 48 |
+| Ingress tagger and egress reorder | 1 | 6,000 | 3,964 | 2,054 | 24 | 26 |
+| Trace capture with SDRAM controller | 1 | 4,500 | 2,073 | 1,721 | 8 | 8 |
+| Host port, register bus, table-update engine | 1 | 4,000 | 2,353 | 1,037 | 8 | 3 |
+| Rule and port statistics | 1 | 3,000 | 4,398 | 1,096 | 8 | 9 |
+| Clocks and resets | | | 254 | 170 | | 0 |
+| Top level and core glue | | | 426 | 179 | | 0 |
+| Total | | 48,000 | 39,843 | 25,413 | 148 | 188 |
+
+### Hand-off
+
+| Document | Contents |
+|---|---|
+| doc/interface_pins.rst | pin and bank plan: each bank's VCCIO, every pin's ball, bank, standard, drive, slew and pull with the reason, the unused balls of the used banks, and the board connections of the PHYs, SDRAM, USB chip, oscillator and configuration flash |
+| doc/spec/clocks.rst | clock and reset plan (every clock's source, frequency, PLL settings, phase and network, every reset's source, synchronizer and release order), clock crossings and interface budgets |
+| doc/spec.rst (Floorplan), runs/placement.png | where each unit is placed on the committed seed of the release run, with the picture's legend |
+| doc/utilization.rst | LUTs, flip-flops and block RAMs of each unit against the requirements' estimate |
+| doc/spec/memories.rst | every memory of the image with its blocks, generated from the image's netlist |
+| doc/bringup.rst | building and programming the image, the first host session, and what to read when a port shows no traffic |
+
+### Release 1.0 beside 1.1
+
+| Figure | Release 1.0 (23bcf33) | Release 1.1 (2d61046) |
+|---|---|---|
+| Release run, wall time | 65 min | 3 h 25 min |
+| core_clk, four seeds | 52.7 to 57.1 MHz | 56.8 to 59.1 MHz |
+| tx_clk, mem_clk, usb_clk | 156.8 to 167.0, 137.1 to 147.8, 153.5 to 169.6 MHz | 142.6 to 158.5, 130.8 to 149.6, 137.9 to 168.1 MHz |
+| LUT4, flip-flops, block RAM placed | 34,522, 22,844, 183 | 37,523, 23,837, 188 |
+| tightest crossing | 5.70 of 8 ns | 6.65 of 8 ns |
+| smallest interface margins | RGMII 0.34 and 0.33, USB 1.32 ns | the same |
+| short cases, line coverage | 99, 97.3% (3,376 of 3,469) | 122, 96.8% (3,612 of 3,732) |
+| netlist smoke test | 99 passed | 122 passed |
+| equivalence replay | 108 recordings, 6,218,560 cycles, none differs | 136 recordings, 9,399,727 cycles, none differs |
+| mission run | 80,000 minimum IPv4 TCP frames of one seed, 134 commits, no stalls or timeouts | 80,000 minimum frames of eight kinds from four seeds, USB stalls, timeouts, three rebuilds, remark; 157 commits |
+| bitstream | 1,325,375 bytes, USERCODE not set | 1,372,793 bytes, USERCODE 0x4E500101 |
+| CI | 1,090 passed in 9 min 24 s | 1,226 passed in 18 min 36 s |
 
 ## Known issues
 
@@ -143,13 +193,13 @@ search, documents and tests, not the RTL.
    ones, which the 120 MHz usb_clk constraint covers, and drops one MDIO net
    from its report, so that enable path is bounded by the worst core-to-pin
    path.
-4. In the 36-bit block RAM mode every block of the image (64 of 183) is
+4. In the 36-bit block RAM mode every block of the image (66 of 188) is
    wired as yosys has wired it since the mode was added, with the half
    written on DIA read on DOA; a third-party board measurement agrees, but no
    vendor document or board run of this project confirms it. A PDPW16KD
    instantiated by hand would be lowered by nextpnr the other way round; the
-   image has none. Removing the mode would take 228 blocks against the
-   device's 208 (runs/block-ram-order.md).
+   image has none. Removing the mode would have taken 228 blocks against the
+   device's 208 at release 1.0 (runs/block-ram-order.md).
 5. The RGMII receive margins (0.34 and 0.33 ns) hold only for the assumed
    25 ps tap step and a clock network delay of 1.6 to 2.6 ns, which no data
    sheet at hand gives. Each port's delay is now set by the host (registers
@@ -169,8 +219,9 @@ search, documents and tests, not the RTL.
    clock network.
 7. Keeping napier_core as a module costs 388 LUT4, 121 flip-flops and two
    block RAMs against flat synthesis, and the worst core paths now cross the
-   core boundary; core_clk is 52.7 to 57.1 MHz against 56.5 to 64.6 on the
-   flat sixth run (runs/core-hierarchy.md). yosys's read_slang marks
+   core boundary; core_clk is 56.8 to 59.1 MHz in release 1.1 (52.7 to 57.1
+   in release 1.0) against 56.5 to 64.6 on the flat sixth run
+   (runs/core-hierarchy.md). yosys's read_slang marks
    --keep-hierarchy as experimental.
 8. The message model of the order protocol runs in 231 to 276 s against a
    five-minute limit, so the release runs it alone first. The pipeline model
@@ -229,3 +280,37 @@ search, documents and tests, not the RTL.
     costs at least 546 us, in which CPU frames wait.
 21. A core reset during an MDIO write can leave ones in a PHY register, so the
     host waits for busy to clear before a core reset.
+22. After a statistics reset in traffic, the checker bounds the rule's packet
+    count between the packets dispatched after the sweep's end and those
+    dispatched after the register write, and requires the byte count to be
+    exactly the bytes of that many last packets; the model does not place
+    the sweep, so the packet at which counting restarts is not predicted
+    (tests/top/test_byte_counters.py).
+23. The host library keeps 64-bit totals across wraps and across the clears
+    that it makes. A board or core reset that it does not see makes its next
+    difference modulo 2^36 a large false increment unless the host calls
+    `restart()` after such a reset (review row X7).
+24. The 2.5 V outputs (RGMII transmit, MDC, MDIO) carry no drive setting,
+    because nextpnr 0.11.1 writes the drive of 3.3 V pins only, and no pin
+    has on-die termination, which nextpnr refuses in 2.5 and 3.3 V banks.
+    The board terminates every line that needs it, and the budgets give
+    those pins an assumed buffer spread (doc/interface_pins.rst).
+25. The planted-fault pool does not reach constraints/io_settings.csv, and a
+    row on the remark lines of reorder.sv, np_pkg.sv or napier_core.sv would
+    be checked by the short top-level cases, whose traffic remarks no frame,
+    so it could survive there (runs/mutants.md).
+26. Seed 3 of the release 1.1 run took 103 minutes to route against 18 to 32
+    for the other seeds, because its placement holds 14% more wire (353,125
+    against 304,702 to 323,791 in the placer's estimate), so the
+    place-and-route target takes about two hours.
+27. The trace unit misses mem_clk at 133 MHz out of context (114.6 and 126.2
+    MHz on two seeds of the last run, runs/trace-top.md), limited at the
+    write port of the word FIFO in tw_async_fifo, where the synchronized Gray
+    pointer is decoded, subtracted and compared in the cycle of the write. A
+    copy that registers the decoded pointer met 134.8 to 141.4 MHz but is not
+    in the RTL (runs/trace-ooc.md). The full device meets 100 MHz at 130.8 to
+    149.6 MHz on all four seeds.
+28. The image takes 188 block RAMs against 148 in the requirements' estimate
+    and 167 in the plan, because the frame store and packet buffer hold whole
+    frames and every port has a transmit FIFO (doc/utilization.rst). 20 of
+    the device's 208 blocks are left.

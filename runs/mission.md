@@ -94,6 +94,11 @@ and not planted and not short"`. It passed in 449 s of wall time, 405 s of it in
 with a peak of 0.93 GB. The six planted runs shared the machine for its first 3.5 minutes, and
 the same run took 254 s alone on the branch before the remark RTL was merged.
 
+The release 1.1 run repeated it on 2d61046, whose RTL differs only in the receive bridge's
+registered pointer compare, as part of `make sim-long`. It gave the same figures (806,450 checks, 79,864 of 80,000 frames delivered, 1,397
+CPU packets, 157 commits, 80,176 trace records, none lost) in 719 s of wall time, 663 s of it
+in the simulation, on a machine shared with the other release targets.
+
 ```
 1 passed, 7 deselected in 449.25s (0:07:29)
 "checks": 806450, "packets": 80000, "cycle_entries": 245892, "backdoor_rules": 2048, "failures": 0
