@@ -37,6 +37,10 @@ Info: Max frequency for clock 'clk': 91.91 MHz (PASS at 67.00 MHz)
 | flip-flops | 1,096 |
 | DP16KD | 9 |
 
+The flow fails when a seed misses its clock. With the constraint in stats.py raised to 150 MHz
+for one run (`SEEDS=1`, not committed), it printed `seed 1: Max frequency for clock 'clk':
+91.91 MHz (FAIL, exit 1` and exited with status 1.
+
 ## Not covered
 
 The unit's inputs come straight from the ports of the wrapper, so the paths from the
