@@ -87,7 +87,7 @@ constraints, flows or tests that the release ran.
 
 | Target | State | Figure | Run |
 |---|---|---|---|
-| CI lints, runs the self-checking top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks), synthesizes the whole design and packs it | met | 1,226 passed, 0 failed in 18 min 36 s on eight workers, with four release targets sharing the machine | `.ci/run` in a new clone with an empty HOME on 883dd67 |
+| CI lints, runs the self-checking top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks), synthesizes the whole design and packs it | met | 1,226 passed, 0 failed in 18 min 47 s on eight workers | `.ci/run` in a new clone with an empty HOME on 11a37b9 |
 | Full-length runs in Verilator show the stated rates | met | 23 long cases pass, among them line rate on four ports, the remark and byte counter runs and the full trace ring wrap; the mission run: 80,000 minimum frames over IPv4 and IPv6, tagged and untagged, TCP and UDP, from four generator seeds, USB stalls and 40 us FIFO holds, 1,397 CPU packets (1.75%) with 88 timeouts returned late, 157 commits (10,966 a second, three tree rebuilds), remark and byte counters in use; 79,864 frames delivered and 136 drops as the model predicts, 806,450 checks, 80,176 trace records with none lost | sim-long in the release run, runs/mission.md |
 | Every clock met, hold too, on the committed seed and at least one of three others, all four reported, no allow-fail option | met | all four seeds meet every clock with no hold violation: core_clk 56.8 to 59.1 MHz, mem_clk 130.8 to 149.6, tx_clk 142.6 to 158.5, receive clocks 155.0 to 187.5, usb_clk 137.9 to 168.1 against 120; 37,523 LUT4, 23,837 flip-flops and 188 block RAMs placed | pnr in the release run |
 | Every port has its pin and I/O standard | met | 129 pins in five banks, each with ball, bank, standard, drive, slew and pull, checked against the Trellis I/O and tile databases; a bitstream of every pin decoded again with its settings | tools/pinplan.py, tests/flow/test_pin_settings.py, doc/interface_pins.rst |
@@ -169,7 +169,7 @@ LUT4, 2,311 carry cells, 23,979 flip-flops and 188 block RAMs.
 | equivalence replay | 108 recordings, 6,218,560 cycles, none differs | 136 recordings, 9,399,727 cycles, none differs |
 | mission run | 80,000 minimum IPv4 TCP frames of one seed, 134 commits, no stalls or timeouts | 80,000 minimum frames of eight kinds from four seeds, USB stalls, timeouts, three rebuilds, remark; 157 commits |
 | bitstream | 1,325,375 bytes, USERCODE not set | 1,372,793 bytes, USERCODE 0x4E500101 |
-| CI | 1,090 passed in 9 min 24 s | 1,226 passed in 18 min 36 s |
+| CI | 1,090 passed in 9 min 24 s | 1,226 passed in 18 min 47 s |
 
 ## Known issues
 
