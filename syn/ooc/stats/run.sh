@@ -4,15 +4,18 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${OUT:-$root/build/stats/ooc}
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 
+# the core's sources, elaborated as in the image, so the unit keeps the core's counter map
+files=$(printf 'print:\n\t@echo $(RTL_PKG) $(TECH_ECP5) $(RTL_CORE)\n' |
+  make -s --no-print-directory -C "$root" -f syn/files.mk -f - print)
+unit='stats$napier_core.counters'
+
+cd "$root"
 yosys -q -l "$out/synth.log" -p "\
-  read_slang -D SYNTHESIS \
-    $root/rtl/core/np_pkg.sv \
-    $root/rtl/tech/ecp5/tw_ram_sdp.sv \
-    $root/rtl/core/stats/stats.sv \
-    $here/stats_ooc.sv \
-    --top stats_ooc; \
-  synth_ecp5 -nowidelut -top stats_ooc -json $out/stats.json; \
+  read_slang -D SYNTHESIS --keep-hierarchy $files --top napier_core; \
+  hierarchy -top $unit; \
+  synth_ecp5 -nowidelut -top $unit -json $out/stats.json; \
   tee -q -o $out/synth_stat.txt stat"
 
 # one core per seed, three seeds side by side

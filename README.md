@@ -117,7 +117,7 @@ constraints, flows or tests that the release ran.
 | Target | State |
 |---|---|
 | acl-ipv6 tree capacity at least the acl-ipv4 figure after the change | 63 against 93, least of five seeds; both ACL classes run out of rows (runs/tree-capacity.md) |
-| Units out of context, a third above their clocks | met by the walker (75.9 to 78.6 MHz), lookup (70.7 to 74.3), ingress, the dispatch path with the remark rewrite (68.9 to 72.8), the MAC and the statistics unit with the byte counters (88.2 to 91.9); missed by the trace unit's mem_clk, 114.6 to 126.2 MHz against 133, limited at the write port of the word FIFO in tw_async_fifo (known issue 27), while the full device meets 100 MHz at 130.8 to 149.6 (runs/*-ooc.md, runs/release-1.1.md) |
+| Units out of context, a third above their clocks | met by the walker (75.9 to 78.6 MHz), lookup (70.7 to 74.3), ingress, the dispatch path with the remark rewrite (68.9 to 72.8), the MAC and the statistics unit with the byte counters (87.6 to 92.2); missed by the trace unit's mem_clk, 114.6 to 126.2 MHz against 133, limited at the write port of the word FIFO in tw_async_fifo (known issue 27), while the full device meets 100 MHz at 130.8 to 149.6 (runs/*-ooc.md, runs/release-1.1.md) |
 | Block RAM within the plan's 167 | the image uses 188 of 208, against 148 in the requirements' estimate; the byte counters add four and the widened egress descriptor one to release 1.0's 183 (doc/utilization.rst, doc/spec/memories.rst) |
 
 ### Units
