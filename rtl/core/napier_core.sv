@@ -369,6 +369,8 @@ module napier_core
     for (int p = 0; p < PORTS; p++) begin
       wide[GLOBALS + PER_PORT * p + 1] = 1'b1;
       wide[GLOBALS + PER_PORT * p + 9] = 1'b1;
+      wide[GLOBALS + PER_PORT * p + 11] = 1'b1;
+      wide[GLOBALS + PER_PORT * p + 12] = 1'b1;
     end
     return wide;
   endfunction
@@ -464,8 +466,13 @@ module napier_core
       ev_valid[b + 9]  = sent[p];
       ev_amount[b + 9] = sent_length;
       ev_valid[b + 10] = order_events.queue_full[p];
-      ev_valid[b + 11] = order_events.link_down[p] || flushed_link[p];
-      ev_valid[b + 12] = order_events.in_reset[p] || flushed[p];
+
+      // the reorder and egress can both drop a frame of one port in one cycle
+      ev_valid[b + 11]  = order_events.link_down[p] || flushed_link[p];
+      ev_amount[b + 11] = 11'(order_events.link_down[p]) + 11'(flushed_link[p]);
+      ev_valid[b + 12]  = order_events.in_reset[p] || flushed[p];
+      ev_amount[b + 12] = 11'(order_events.in_reset[p]) + 11'(flushed[p]);
+
       ev_valid[b + 13] = link_was_up[p] && !rx_link_up[p];
       ev_valid[b + 14] = rx_event_valid[p] && rx_event_code[p] == 3'd7;
     end

@@ -444,7 +444,11 @@ class Bench:
                                  engines=int(w[12], 16), flags=int(w[13])))
         tx = defaultdict(list)
         for line in open(os.path.join(out, "tx.txt")):
-            port, start, state, data = line.split()
+            # a frame cut by a transmit reset right after its SFD has no data field
+            fields = line.split()
+            if len(fields) == 3:
+                fields.append("")
+            port, start, state, data = fields
             tx[int(port)].append((int(start), state, bytes.fromhex(data)))
         errors = open(os.path.join(out, "errors.txt")).read().splitlines()
         events = [tuple(int(w) for w in line.split())
