@@ -341,6 +341,14 @@ Multi-bit values cross only as Gray codes. A Gray pointer or flush state is
 seen correctly as long as the skew between its bits, from the source flops to
 the first stage, stays under one destination period.
 
+Every level that crosses leaves a flip-flop and reaches the first stage with
+no logic between, because a gate over several flops can pulse when two of
+them change together and the far clock can take the pulse. tools/sync_inputs.py
+checks this on the image's synthesis in ``make synth``. It traces the D input
+of every tw_sync and mac_sync first stage to its driver and fails unless that
+is a flip-flop, an I/O register, a constant, a PLL or clock buffer output, or
+a pin.
+
 nextpnr reports the longest path between every pair of clocks, which bounds
 every crossing of that pair. tools/crossings.py compares each with one period
 of the faster clock, as constrained, so pairs with usb_clk are held to

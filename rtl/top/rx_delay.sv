@@ -84,16 +84,22 @@ module rx_delay #(
     wire changed = write[p] || target[p] != taps[p];
     wire busy    = stepping && who == WHO_W'(p);
 
+    // the hold is a flip-flop of its own, because it crosses into the receive clock
+    // and a gate over the state bits can glitch when two of them change together
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        state[p] <= IDLE;
-        count[p] <= '0;
+        state[p]  <= IDLE;
+        count[p]  <= '0;
+        moving[p] <= 1'b0;
       end else begin
         count[p] <= count[p] + 1'b1;
         case (state[p])
           IDLE: begin
             count[p] <= '0;
-            if (changed) state[p] <= WAIT;
+            if (changed) begin
+              state[p]  <= WAIT;
+              moving[p] <= 1'b1;
+            end
           end
           WAIT:
             if (count[p] == HOLD_WAIT) state[p] <= MOVE;
@@ -103,12 +109,13 @@ module rx_delay #(
           end
           default:
             if (changed) state[p] <= MOVE;
-            else if (count[p] == SETTLE_WAIT) state[p] <= IDLE;
+            else if (count[p] == SETTLE_WAIT) begin
+              state[p]  <= IDLE;
+              moving[p] <= 1'b0;
+            end
         endcase
       end
     end
-
-    assign moving[p] = state[p] != IDLE;
   end
 
   assign loadn = rst_n;

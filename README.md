@@ -57,7 +57,7 @@ it checks for them. `.ci/install --check` installs nothing, and
 |---|---|
 | `make test` | the CI suite |
 | `make lint` | Verilator lint of the whole image with the simulation models |
-| `make synth` | Yosys synthesis of the image (`synth_ecp5`) |
+| `make synth` | Yosys synthesis of the image (`synth_ecp5`), then the check that every synchronizer's first stage is fed from a flip-flop, a constant or a pin (tools/sync_inputs.py) |
 | `make pack` | nextpnr-ecp5 packing for the device |
 | `make pnr` | place and route on four seeds side by side, then the summary, the crossing bounds and the interface budgets of seed 1 |
 | `make model` | the Rumur order-protocol models |
