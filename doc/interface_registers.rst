@@ -16,7 +16,9 @@ Address  Name                Type  Reset        Description
 0x0001   status              RO    --           [3:0] link up per port, [7:4] receive
                                                 clock present per port, [8] PLL lock,
                                                 [16:9] domain in reset (as
-                                                domain reset bits 7 to 0)
+                                                domain reset bits 7 to 0), a
+                                                receive domain also while its
+                                                clock is missing
 0x0002   generation          RO    0            [7:0] table generation, incremented
                                                 by every applied commit that does
                                                 not hold (Transactions)

@@ -177,13 +177,15 @@ Domain resets
 Each domain has its own active-low reset. It is asserted asynchronously when
 the board reset is asserted or the host requests a reset of that domain, and
 it is released through a two-stage tw_sync clocked by the domain's own clock.
-A domain whose clock is missing (a receive port without a PHY clock) stays in
-reset until the clock returns. The USB domain is also held in reset while the
-USB PLL is out of lock, as it is when the chip stops CLKOUT, and for 16 cycles
-of the PLL's feedback clock after it locks, and the core sees that in bit 7
-of domain_in_reset. The clock and reset testbench stops CLKOUT
-and checks that the USB domain alone goes into reset and leaves it only after
-the PLL has locked again.
+A receive domain is also held in reset while the receive clock monitor finds
+its clock missing (rx_clk_alive[p] low), so a frame cut by a stopped RXC is
+flushed and reported as cut when the clock returns. The USB domain is also
+held in reset while the USB PLL is out of lock, as it is when the chip stops
+CLKOUT, and for 16 cycles of the PLL's feedback clock after it locks, and the
+core sees that in bit 7 of domain_in_reset. The clock and reset testbench
+stops CLKOUT and checks that the USB domain alone goes into reset and leaves it
+only after the PLL has locked again. It also stops one receive clock and checks
+that its receive domain alone is held until the clock returns.
 
 The host requests a reset by writing the domain reset register. The core turns
 each written bit into a one-cycle pulse on domain_reset_req, and clock_reset
@@ -220,8 +222,10 @@ Receive clock monitor
 Each receive domain toggles bit 2 of a free-running counter, a level that
 changes every 32 ns. The core synchronizes it and counts core cycles without a
 change. rx_clk_alive[p] falls after 64 core cycles (1.28 us) without one and
-rises again at the next change. A host reset of a receive domain stops the
-toggle for at most 18 core cycles, so it never reads as a lost clock.
+rises again at the next change. It starts low at the board reset and holds
+rx_rst_n[p] while it is low. The counter has a reset of its own, the board
+reset released through a tw_sync on the receive clock, so neither a host reset
+nor the hold it causes stops the toggle that ends the hold.
 
 Clock and reset plan
 --------------------
@@ -268,8 +272,9 @@ Reset              Asserted by                           Released through       
 board reset        PLL out of lock, button_n low         tw_sync on osc_logic_clk, then  first, 2^16 oscillator cycles
 (board_ready)                                            a 2^16-cycle counter            after lock and button
 phy_reset_n        board reset                           board_ready itself              with board_ready
-rx_rst_n[p]        board reset, host request bit p       tw_sync on rx_clk[p]            2 receive cycles after
-                                                                                         board_ready, when RXC runs
+rx_rst_n[p]        board reset, host request bit p,      tw_sync on rx_clk[p]            2 receive cycles after
+                   receive clock p missing                                               board_ready, once the monitor
+                                                                                         sees RXC run
 tx_rst_n           board reset, host request bit 4       tw_sync on tx_clk               2 tx_clk cycles after
                                                                                          board_ready
 mem_rst_n          board reset, host request bit 6       tw_sync on mem_clk              2 mem_clk cycles after
@@ -318,6 +323,9 @@ osc_25m to core          configuration reset         asserted by configuration o
                                                      through tw_sync
 core to all              host reset requests         registered, asserted asynchronously,
                                                      released through tw_sync in each domain
+core to rx_clk[p]        receive clock missing       rx_clk_alive[p], registered, asserted
+                                                     asynchronously, released through tw_sync
+                                                     in the receive domain
 all to core              domain in reset             tw_sync per bit, each bit a slow level
 PLL to core              lock                        tw_sync, slow level
 USB PLL feedback to      lock qualifier              asserted asynchronously, released through

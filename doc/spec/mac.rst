@@ -368,7 +368,7 @@ core_rst_n        Both bridges flush. A frame being received is discarded with e
                   being sent ends with TX_ER. Every frame in both FIFOs is discarded.
 tx_rst_n          The transmit MAC drops TX_EN at once, cutting the frame on the
                   line. The transmit bridge flushes and its frames are discarded.
-receive clock     The top level must hold rx_rst_n asserted while the receive clock
+receive clock     The top level holds rx_rst_n asserted while the receive clock
 lost              is missing. The frame in progress is then never committed and is
                   reported as event 4 when the clock returns and the reset ends.
                   rx_link_up falls about 350 ns after the clock stops.
@@ -519,5 +519,6 @@ Known limits
   dropped without an event.
 * The in-band status is read from the rising-edge nibble only. The
   falling-edge nibble of a status byte is not compared with it.
-* The receive clock watch needs the top level to hold ``rx_rst_n`` while the
-  clock is missing. The MAC cannot detect a stopped clock by itself.
+* The MAC cannot detect a stopped clock by itself. The top level holds
+  ``rx_rst_n`` while the clock is missing (clocks chapter, Receive clock
+  monitor).

@@ -169,9 +169,17 @@ module clock_reset #(
 
   assign domain_clk = {usb_clk, mem_clk, core_clk, tx_clk, rx_clk};
 
-  // the usb domain is also held while its pll is out of lock, as when the chip stops CLKOUT
+  // the usb domain is also held while its pll is out of lock, as when the chip stops CLKOUT,
+  // and a receive domain while its clock is missing. Every term is a flip-flop and they meet
+  // in an AND, so two of them changing together can pulse the reset only toward release,
+  // which is cleared again before the second synchronizer stage takes it.
+  logic [7:0] clock_present;
+
+  assign clock_present = {4'hf, rx_clk_alive};
+
   for (genvar d = 0; d < 8; d++) begin : domain_reset
-    assign domain_arst_n[d] = board_ready && !host_reset[d] && (d != USB || usb_settle[4]);
+    assign domain_arst_n[d] = board_ready && !host_reset[d] && (d != USB || usb_settle[4]) &&
+                              clock_present[d];
     tw_sync release_sync (.clk(domain_clk[d]), .rst_n(domain_arst_n[d]), .d(1'b1), .q(domain_rst_n[d]));
   end
 
@@ -190,16 +198,20 @@ module clock_reset #(
 
   assign domain_in_reset = ~domain_in_reset_n;
 
-  // receive clock monitor: a toggle every four receive cycles, watched from the core
+  // receive clock monitor: a toggle every four receive cycles, watched from the core. The
+  // divider has a reset of its own from the board reset, because rx_rst_n is held while the
+  // monitor finds the clock missing and must not stop it from seeing the clock return.
   for (genvar p = 0; p < 4; p++) begin : clock_monitor
     logic [2:0] divider;
-    logic       toggle_seen, toggle_last;
+    logic       monitor_rst_n, toggle_seen, toggle_last;
     logic [$clog2(ALIVE_TIMEOUT+1)-1:0] quiet;
     localparam int QW = $clog2(ALIVE_TIMEOUT + 1);
 
-    always_ff @(posedge rx_clk[p] or negedge rx_rst_n[p]) begin
-      if (!rx_rst_n[p]) divider <= '0;
-      else              divider <= divider + 1'b1;
+    tw_sync monitor_reset (.clk(rx_clk[p]), .rst_n(board_ready), .d(1'b1), .q(monitor_rst_n));
+
+    always_ff @(posedge rx_clk[p] or negedge monitor_rst_n) begin
+      if (!monitor_rst_n) divider <= '0;
+      else                divider <= divider + 1'b1;
     end
 
     tw_sync toggle_sync (.clk(core_clk), .rst_n(core_board_rst_n), .d(divider[2]), .q(toggle_seen));

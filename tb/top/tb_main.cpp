@@ -132,6 +132,7 @@ struct PhyRx {
   bool link = true;
   int down_for = 0;
   int cut_pending = 0;
+  size_t cut_at = 30;
   bool clock_level = false;
   std::deque<Frame> queue;
   Frame current;
@@ -178,8 +179,9 @@ struct PhyRx {
   }
 
   void produce_byte(ps_t now) {
-    // a loss asked for in mid-frame strikes 30 bytes into the next frame
-    if (cut_pending && in_frame && position == 30) {
+    // a loss asked for in mid-frame strikes 30 bytes into the next frame, preamble included,
+    // or the given number of bytes after its SFD
+    if (cut_pending && in_frame && position == cut_at) {
       int kind = cut_pending;
       cut_pending = 0;
       drop_link(now);
@@ -651,13 +653,17 @@ int main(int argc, char** argv) {
       printf("ok\n");
     } else if (command == "cut") {
       int port;
+      long after_sfd;
       std::string kind;
       in >> port >> kind;
+      if (!(in >> after_sfd)) after_sfd = 0;
       rx[port & 3].cut_pending = kind == "clock" ? 2 : 1;
+      rx[port & 3].cut_at = after_sfd > 0 ? 8 + (size_t)after_sfd : 30;
       printf("ok\n");
     } else if (command == "clock") {
-      int port, on;
+      int port, on, down;
       in >> port >> on;
+      if (!(in >> down)) down = 16;
       PhyRx& phy = rx[port & 3];
       if (!on) {
         phy.running = false;
@@ -665,9 +671,10 @@ int main(int argc, char** argv) {
         phy.drop_link(context_p->time());
         phy.link = true;
       } else if (!phy.running) {
-        // a PHY whose clock comes back reports link down for a while first
+        // a PHY whose clock comes back reports link down for a while first, unless told
+        // that its link stayed up
         phy.running = true;
-        phy.down_for = 16;
+        phy.down_for = std::max(down, 0);
         phy.phase = 0;
         phy.edge = context_p->time() + 4000;
       }

@@ -177,10 +177,18 @@ module tb_clock_reset;
       $error("receive clocks alive %b with port 2 stopped", rx_clk_alive);
       errors++;
     end
+    if (rst_of !== 8'hFB) begin
+      $error("port 2 stopped: resets %b, expected its receive domain alone", rst_of);
+      errors++;
+    end
     rx_running[2] = 1;
     #500;
     if (rx_clk_alive !== 4'hF) begin
       $error("receive clocks alive %b after port 2 restarted", rx_clk_alive);
+      errors++;
+    end
+    if (rst_of !== 8'hFF) begin
+      $error("port 2 restarted: resets %b, expected none", rst_of);
       errors++;
     end
 

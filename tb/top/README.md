@@ -96,8 +96,8 @@ in picoseconds.
 | `load PATH` | a file of `frame` lines |
 | `ppm WHICH START END RAMP` | frequency offset of port 0 to 3, `osc` or `usb`, moving from START to END over RAMP |
 | `phase P T` | first receive clock edge of port P |
-| `link P 0/1`, `clock P 0/1` | link down or up, receive clock stopped or running |
-| `cut P link/clock` | loses the link or the clock 30 bytes into the next frame of port P |
+| `link P 0/1`, `clock P 0/1 [D]` | link down or up, receive clock stopped or running; a clock that comes back first sends D status bytes of link down (16 unless given, 0 for a link that stayed up) |
+| `cut P link/clock [N]` | loses the link or the clock 30 bytes into the next frame of port P, preamble included, or N bytes after the SFD of the next frame longer than N bytes |
 | `usbgap R W` | chance per cycle of a stall of RXF# (R) or TXE# (W) |
 | `usbhold E F` | holds RXF# high (FIFO empty toward the device) for E cycles of CLKOUT and TXE# high (FIFO full toward the host) for F cycles, from the next cycle; 0 leaves a flag alone |
 | `usbdrop todevice N` | the chip lets the device read N more bytes, counted from the command and including those already queued, and then loses the next one, which the FPGA never sees |
