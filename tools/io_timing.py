@@ -345,18 +345,20 @@ def budgets(routed, report, device, a, lpf):
         raise BudgetError("the usb pll feedback is not routed to CLKFB")
     phase, period = pll_phase(routed, usb, "CLKOS", lpf_frequency(lpf, "usb_clkout"))
     routed_figure("usb pll CLKOS phase after CLKOP (feedback)", phase, phase)
-    bridge = {io_clock(routed, f"usb_d[{i}]", ["input", "falling", "output"]) for i in range(8)}
+    bridge = {io_clock(routed, f"usb_d[{i}]", ["input", "falling", "output", "enable"]) for i in range(8)}
     for pin in ("usb_rxf_n", "usb_txe_n"):
         bridge.add(io_clock(routed, pin, ["input", "falling"]))
     for pin in ("usb_rd_n", "usb_wr_n", "usb_oe_n", "usb_siwu_n"):
         bridge.add(io_clock(routed, pin, ["output"]))
     if len(bridge) != 1:
         raise BudgetError(f"the usb I/O registers sit on clocks {sorted(map(str, bridge))}")
-    usb_inputs = [f"usb_d[{i}]" for i in range(8)] + ["usb_rxf_n", "usb_txe_n"]
-    usb_outputs = [f"usb_d[{i}]" for i in range(8)] + ["usb_rd_n", "usb_wr_n", "usb_oe_n", "usb_siwu_n"]
+    usb_data = [f"usb_d[{i}]" for i in range(8)]
+    usb_inputs = usb_data + ["usb_rxf_n", "usb_txe_n"]
+    usb_outputs = usb_data + ["usb_rd_n", "usb_wr_n", "usb_oe_n", "usb_siwu_n"]
     clkout_pad = buffer("usb CLKOUT pad buffer", ["usb_clkout"], "PAD", "PADDI")
     usb_in = buffer("usb input pad buffers", usb_inputs, "PAD", "PADDI")
     usb_out = buffer("usb output pad buffers", usb_outputs, "PADDO", "PAD")
+    usb_enable = buffer("usb data pad buffers, enable", usb_data, "PADDT", "PAD")
     board, valid = need("t_board"), need("t_chip_valid")
     setup, hold, residual = need("t_chip_setup"), need("t_chip_hold"), need("t_pll_residual")
     clock = (board[0] + clkout_pad[0] + residual[0] + phase, board[1] + clkout_pad[1] + residual[1] + phase)
@@ -367,6 +369,9 @@ def budgets(routed, report, device, a, lpf):
            period + valid[0] + board[0] + usb_in[0] - (clock[1] + half + ireg_hold))
     margin("USB", "RD#, WR#, OE#, SIWU#, D setup at the chip",
            period - setup[1] - (clock[1] + oreg[1] + usb_out[1] + board[1]))
+    # the enable rises with WR# in the first cycle of a write turn, so the first byte waits for it
+    margin("USB", "first write byte setup behind the enable",
+           period - setup[1] - (clock[1] + tsreg[1] + usb_enable[1] + board[1]))
     margin("USB", "RD#, WR#, OE#, SIWU#, D hold at the chip",
            clock[0] + oreg[0] + usb_out[0] + board[0] - hold[1])
     net = str(next(iter(bridge))).replace("$glbnet$", "")

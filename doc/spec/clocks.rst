@@ -783,15 +783,22 @@ hold 0.285 behind the pad buffer) the four limits on c are
 Limit                    Condition                         c
 =======================  ================================  =========
 output setup at chip     c + 3.542 + 0.5 ≤ 16.667 − 8.0    ≤ 4.625
+output enable at chip    c + 3.681 + 0.5 ≤ 16.667 − 8.0    ≤ 4.486
 output hold at chip      c + 3.012 + 0.5 ≥ 0               ≥ −3.512
 input setup, falling     c + 8.333 ≥ 7.15 + 0.5 + 1.433    ≥ 0.750
 input hold, falling      c + 8.333 + 0.285 ≤ 19.123        ≤ 10.505
 =======================  ================================  =========
 
-so c must lie between 0.750 and 4.625, whose middle is 2.69. Without φ, c runs
+so c must lie between 0.750 and 4.486, whose middle is 2.62. Without φ, c runs
 from 0.96 to 2.06, and a phase of six eighths of a VCO period (φ = 1.25) moves
 it to 2.21 to 3.31. The output setup then keeps 1.32 and the input setup
-1.46, the other two limits several ns.
+1.46, the other limits more.
+
+The data enable is the tristate register of each D pin's I/O cell. It rises on
+the same edge as WR# in the first cycle of a write turn, so a released pin is
+driven 0.898 + 2.783 = 3.681 after that edge at the latest (tristate register
+to PADDT, then PADDT to the pad), 0.139 later than the data, and the first
+byte of a write turn keeps 1.18 of setup at the chip.
 
 The falling-edge input registers leave half a period, 8.33 ns, to the logic
 behind them. nextpnr times them as rising-edge registers, so usb_clk is
@@ -850,6 +857,7 @@ Interface                               Check                        Margin
 USB, D, RXF#, TXE#                      setup at the falling edge    1.46 ns
 USB, D, RXF#, TXE#                      hold at the falling edge     7.20 ns
 USB, RD#, WR#, OE#, SIWU#, D            setup at the chip            1.32 ns
+USB, first write byte                   setup behind the enable      1.18 ns
 USB, RD#, WR#, OE#, SIWU#, D            hold at the chip             5.72 ns
 USB, input register to bridge logic     within half a period         2.38 ns
 SDRAM, commands and write data          setup at the SDRAM           3.22 ns

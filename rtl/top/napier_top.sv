@@ -139,7 +139,7 @@ module napier_top (
 
   // usb fifo chip
   logic [7:0] usb_d_out;
-  logic       usb_d_oe;
+  logic [7:0] usb_d_release;
   logic       usb_rx_valid, usb_rx_ready, usb_tx_valid, usb_tx_ready, usb_in_reset;
   logic [7:0] usb_rx_data, usb_tx_data;
   logic       bridge_rx_valid, bridge_rx_ready, bridge_tx_valid, bridge_tx_ready;
@@ -148,12 +148,12 @@ module napier_top (
   logic [7:0] usb_d_in;
 
   for (genvar i = 0; i < 8; i++) begin : usb_data_pad
-    BB pad (.I(usb_d_out[i]), .T(!usb_d_oe), .O(usb_d_in[i]), .B(usb_d[i]));
+    BB pad (.I(usb_d_out[i]), .T(usb_d_release[i]), .O(usb_d_in[i]), .B(usb_d[i]));
   end
 
   usb_fifo_bridge usb (
     .usb_clk(usb_clk), .usb_rst_n(usb_rst_n),
-    .pad_d_in(usb_d_in), .pad_d_out(usb_d_out), .pad_d_oe(usb_d_oe),
+    .pad_d_in(usb_d_in), .pad_d_out(usb_d_out), .pad_d_release(usb_d_release),
     .pad_rxf_n(usb_rxf_n), .pad_txe_n(usb_txe_n), .pad_rd_n(usb_rd_n), .pad_wr_n(usb_wr_n),
     .pad_oe_n(usb_oe_n), .pad_siwu_n(usb_siwu_n),
     .core_clk(core_clk), .core_rst_n(core_rst_n),

@@ -7,7 +7,7 @@ module usb_fifo_bridge #(
   input  logic       usb_rst_n,
   input  logic [7:0] pad_d_in,
   output logic [7:0] pad_d_out,
-  output logic       pad_d_oe,
+  output logic [7:0] pad_d_release,
   input  logic       pad_rxf_n,
   input  logic       pad_txe_n,
   output logic       pad_rd_n,
@@ -78,7 +78,7 @@ module usb_fifo_bridge #(
   logic [7:0] pending_byte;
   localparam int CW = $clog2(WRITE_TURN + 1);
   logic [CW-1:0] count;
-  logic rd_n, wr_n, siwu_n, d_oe;
+  logic rd_n, wr_n, siwu_n;
   logic rd_n_next, wr_n_next, oe_n_next, siwu_n_next, d_oe_next;
 
   logic room, read_wanted, write_wanted, took_byte, accepted, refill;
@@ -164,18 +164,17 @@ module usb_fifo_bridge #(
     if (!usb_rst_n) begin
       rd_n <= 1'b1;
       wr_n <= 1'b1;
-      d_oe <= 1'b0;
     end else begin
       rd_n <= rd_n_next;
       wr_n <= wr_n_next;
-      d_oe <= d_oe_next;
     end
   end
 
-  assign siwu_n   = siwu_n_next;
-  assign pad_d_oe = d_oe;
+  assign siwu_n = siwu_n_next;
 
-  // output registers in the I/O cells
+  // output registers in the I/O cells. Each data pin has its own enable register, which
+  // holds the tristate control itself (high releases the pin), so the turn onto the bus
+  // depends on no fabric route.
 
   OFS1P3BX rd_reg   (.PD(usb_arst), .D(rd_n_next),   .SP(1'b1), .SCLK(usb_clk), .Q(pad_rd_n));
   OFS1P3BX wr_reg   (.PD(usb_arst), .D(wr_n_next),   .SP(1'b1), .SCLK(usb_clk), .Q(pad_wr_n));
@@ -185,6 +184,8 @@ module usb_fifo_bridge #(
   for (genvar i = 0; i < 8; i++) begin : data_out
     OFS1P3DX d_reg (.CD(usb_arst), .D(refill ? device_byte[i] : pending_byte[i]), .SP(1'b1),
                     .SCLK(usb_clk), .Q(pad_d_out[i]));
+    OFS1P3BX enable_reg (.PD(usb_arst), .D(!d_oe_next), .SP(1'b1), .SCLK(usb_clk),
+                         .Q(pad_d_release[i]));
   end
 
 endmodule

@@ -48,7 +48,7 @@ module tb_top (
   // the chip drives the bus only while OE# is low
   assign usb_d = chip_d_oe ? chip_d : 8'bz;
   assign usb_d_seen = usb_d;
-  assign fpga_d_oe  = dut.usb_d_oe;
+  assign fpga_d_oe  = dut.usb_d_release != 8'hff;
 
   // RXC reaches the receive I/O registers through the primary clock network 2.1 ns after the
   // PHY's edge, inside the 1.6 to 2.6 ns of the interface budget. The delay is laid on the pin,

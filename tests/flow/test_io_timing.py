@@ -1,5 +1,6 @@
 """The interface budget passes a sound routed design and fails each broken one."""
 import json
+import os
 import shutil
 import subprocess
 import sys
@@ -12,6 +13,7 @@ sys.path.insert(0, str(ROOT / "tests" / "cases" / "io_timing"))
 from design import Design  # noqa: E402
 
 TOOL = ROOT / "tools" / "io_timing.py"
+TIMING = Path(os.environ.get("TRELLIS_TIMING", "/usr/local/share/trellis/database/ECP5/timing/speed_7/cells.json"))
 
 
 def check(folder, design, spec=None):
@@ -27,6 +29,7 @@ def test_sound_design_passes(tmp_path):
     result = check(tmp_path, Design())
     assert result.returncode == 0, result.stdout + result.stderr
     assert "| USB | RD#, WR#, OE#, SIWU#, D setup at the chip | 1.32 | met |" in result.stdout
+    assert "| USB | first write byte setup behind the enable | 1.18 | met |" in result.stdout
     assert "| SDRAM | read data setup at the second mem_clk edge | 2.37 | met |" in result.stdout
     assert "| RGMII 0 | RXD, RX_CTL hold | 0.33 | met |" in result.stdout
     assert "FAIL" not in result.stdout
@@ -34,6 +37,21 @@ def test_sound_design_passes(tmp_path):
 
 def drop_input_register(design):
     design.cells["sdram_dq[5]$tr_io$IOL"]["parameters"].pop("FF.INREGMODE")
+
+
+def drop_usb_enable_register(design):
+    design.cells["usb_d[6]$tr_io$IOL"]["parameters"].pop("TSREG.OUTREGMODE")
+
+
+def usb_enable_in_fabric(design):
+    flop = design.net("usb_d_oe")
+    release = design.net("usb_d_release")
+    design.cell("usb_d_oe_flop", "TRELLIS_FF", {"Q": flop}, {"Q": "output"})
+    design.cell("usb_d_oe_inverter", "TRELLIS_COMB", {"A": flop, "F": release},
+                {"A": "input", "F": "output"})
+    for i in range(8):
+        design.cells[f"usb_d[{i}]$tr_io$IOL"]["parameters"].pop("TSREG.OUTREGMODE")
+        design.cells[f"usb_d[{i}]$tr_io"]["connections"]["T"] = [release]
 
 
 def rising_usb_capture(design):
@@ -94,6 +112,8 @@ def undetailed_report(design):
 
 CASES = [
     (drop_input_register, "sdram_dq[5]: I/O cell has FF.INREGMODE"),
+    (drop_usb_enable_register, "usb_d[6]: I/O cell has TSREG.OUTREGMODE 'None', expected FF (enable)"),
+    (usb_enable_in_fabric, "usb_d[0]: I/O cell has TSREG.OUTREGMODE 'None', expected FF (enable)"),
     (rising_usb_capture, "usb_rxf_n: I/O cell has CLKIMUX"),
     (feedback_before_buffer, "feedback does not pass through a clock buffer"),
     (feedback_unrouted, "the usb pll feedback is not routed to CLKFB"),
@@ -139,6 +159,18 @@ def test_widened_assumption_fails(tmp_path):
         result.stdout
 
 
+def test_late_enable_fails(tmp_path):
+    spec = tmp_path / "clocks.rst"
+    text = (ROOT / "doc" / "spec" / "clocks.rst").read_text()
+    row = "t_chip_setup           USB chip input setup before CLKOUT rises (RD#, WR#,   8.0       8.0 "
+    assert text.count(row) == 1
+    spec.write_text(text.replace(row, row.replace("8.0       8.0 ", "9.25      9.25")))
+    result = check(tmp_path, Design(), spec)
+    assert result.returncode == 1, result.stdout
+    assert "| USB | RD#, WR#, OE#, SIWU#, D setup at the chip | 0.07 | met |" in result.stdout, result.stdout
+    assert "| USB | first write byte setup behind the enable | -0.07 | FAIL |" in result.stdout, result.stdout
+
+
 def test_missing_table_fails(tmp_path):
     spec = tmp_path / "clocks.rst"
     shutil.copy(ROOT / "doc" / "spec" / "clocks.rst", spec)
@@ -156,3 +188,20 @@ def test_missing_database_fails(tmp_path):
                              str(tmp_path / "report.json"), "--timing", str(tmp_path / "none.json")],
                             capture_output=True, text=True, timeout=120)
     assert result.returncode == 1 and "cannot read" in result.stdout, result.stdout
+
+
+def test_missing_enable_delay_fails(tmp_path):
+    cells = json.loads(TIMING.read_text())
+    buffer = cells["PIO:IOTYPE=LVCMOS33"]
+    cells["PIO:IOTYPE=LVCMOS33"] = [e for e in buffer if e.get("from_pin") != "PADDT"]
+    assert len(cells["PIO:IOTYPE=LVCMOS33"]) == len(buffer) - 1
+    (tmp_path / "cells.json").write_text(json.dumps(cells))
+    design = Design()
+    (tmp_path / "routed.json").write_text(json.dumps(design.routed()))
+    (tmp_path / "report.json").write_text(json.dumps(design.report()))
+    result = subprocess.run([sys.executable, str(TOOL), str(tmp_path / "routed.json"),
+                             str(tmp_path / "report.json"), "--timing", str(tmp_path / "cells.json")],
+                            capture_output=True, text=True, timeout=120)
+    assert result.returncode == 1, result.stdout
+    assert "no delay PADDT to PAD in PIO:IOTYPE=LVCMOS33" in result.stdout, result.stdout
+    assert "first write byte" not in result.stdout, result.stdout

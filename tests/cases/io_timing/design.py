@@ -82,7 +82,7 @@ class Design:
         usb_in = {"FF.INREGMODE": "FF", "CLKIMUX": "INV"}
         usb_out = {"OUTREG.OUTREGMODE": "FF"}
         for i in range(8):
-            self.pin(f"usb_d[{i}]", {**usb_in, **usb_out}, self.clock["usb_clk"])
+            self.pin(f"usb_d[{i}]", {**usb_in, **usb_out, "TSREG.OUTREGMODE": "FF"}, self.clock["usb_clk"])
         for signal in ("usb_rxf_n", "usb_txe_n"):
             self.pin(signal, usb_in, self.clock["usb_clk"])
         for signal in ("usb_rd_n", "usb_wr_n", "usb_oe_n", "usb_siwu_n"):

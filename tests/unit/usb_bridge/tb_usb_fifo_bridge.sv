@@ -17,17 +17,22 @@ module tb_usb_fifo_bridge;
 
   wire  [7:0] pad_d;
   logic [7:0] d_out, chip_d;
+  logic [7:0] d_release;
   logic       d_oe, chip_drive;
   logic       rxf_n = 1, txe_n = 1, rd_n, wr_n, oe_n, siwu_n;
 
   logic       usb_rx_valid, usb_rx_ready = 0, usb_tx_valid = 0, usb_tx_ready, usb_in_reset;
   logic [7:0] usb_rx_data, usb_tx_data = 0;
 
-  assign pad_d = d_oe ? d_out : 8'hzz;
+  for (genvar i = 0; i < 8; i++) begin : fpga_pad
+    assign pad_d[i] = d_release[i] ? 1'bz : d_out[i];
+  end
+
+  assign d_oe = d_release != 8'hff;
   assign pad_d = chip_drive ? chip_d : 8'hzz;
 
   usb_fifo_bridge dut (
-    .usb_clk(usb_clk), .usb_rst_n(usb_rst_n), .pad_d_in(pad_d), .pad_d_out(d_out), .pad_d_oe(d_oe),
+    .usb_clk(usb_clk), .usb_rst_n(usb_rst_n), .pad_d_in(pad_d), .pad_d_out(d_out), .pad_d_release(d_release),
     .pad_rxf_n(rxf_n), .pad_txe_n(txe_n), .pad_rd_n(rd_n), .pad_wr_n(wr_n), .pad_oe_n(oe_n),
     .pad_siwu_n(siwu_n),
     .core_clk(core_clk), .core_rst_n(core_rst_n),
@@ -89,6 +94,10 @@ module tb_usb_fifo_bridge;
   always @(posedge chip_clk) begin
     if (d_oe && !oe_n) begin
       $error("bus driven from both sides");
+      errors++;
+    end
+    if (d_release != 8'h00 && d_release != 8'hff) begin
+      $error("data pins enabled apart: %b", d_release);
       errors++;
     end
   end
