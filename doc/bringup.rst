@@ -54,7 +54,7 @@ reads or writes a register of the interface document (Registers).
 #. Align the message streams with the sync exchange (interface, Host port,
    Alignment). A timeout here means no byte crosses the bridge. Check
    CLKOUT at the USB PLL input (W25) and the USB chip's FIFO mode.
-#. Read the id register (0x0000). It must return 0x4E500101.
+#. Read the id register (0x0000). It must return 0x4E500102.
 #. Read the status register (0x0001). Bit 8 (PLL lock) must be 1 and bits
    16:9 (domains in reset) all 0. Bits 7:4 show which ports have a receive
    clock.

@@ -9,7 +9,7 @@ Control and status
 =======  ==================  ====  ===========  ====================================
 Address  Name                Type  Reset        Description
 =======  ==================  ====  ===========  ====================================
-0x0000   id                  RO    0x4E500101   identifies the image: [31:16]
+0x0000   id                  RO    0x4E500102   identifies the image: [31:16]
                                                 0x4E50, [15:8] major and [7:0]
                                                 minor release; the bitstream's
                                                 USERCODE holds the same value

@@ -388,7 +388,7 @@ no multi-boot. Bitstreams are build products and are not committed.
 ================  ==========================================================
 ecppack option    Reason
 ================  ==========================================================
-``--usercode``    the id register's value (0x4E500101), so that the image
+``--usercode``    the id register's value (0x4E500102), so that the image
                   can be identified over JTAG without configuring it
 ``--compress``    the bitstream shrinks to 55%, and the load time with it
 ``--freq 38.8``   the master clock reads the flash at 38.8 MHz instead of

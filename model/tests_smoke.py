@@ -554,7 +554,7 @@ def check_remark_slice() -> None:
     model.ingress(frame, 0, 2148)
     assert model.counter('packets_read') == 1 and model.rule_byte_counter(7) == len(frame)
     model.reset_core(3000)
-    assert model.rule_byte_counter(7) == 0 and model.read_register(0x0000) == 0x4E500101
+    assert model.rule_byte_counter(7) == 0 and model.read_register(0x0000) == 0x4E500102
     assert COUNTER_MASK == (1 << 36) - 1
 
 

@@ -68,8 +68,8 @@ def test_clean_run_passes(tmp_path):
     assert targets["sim-equiv"]["figures"]["cycles"] == 14214080
     assert targets["sim-long"]["figures"]["mission"]["delivered"] == 80000
     assert targets["bitstream"]["figures"]["bytes"] == 1285737
-    assert targets["bitstream"]["figures"]["usercode"] == "0x4E500101"
-    assert targets["bitstream"]["figures"]["options"] == "--compress --freq 38.8 --usercode $((0x4E500101))"
+    assert targets["bitstream"]["figures"]["usercode"] == "0x4E500102"
+    assert targets["bitstream"]["figures"]["options"] == "--compress --freq 38.8 --usercode $((0x4E500102))"
     assert targets["model"]["figures"]["models"]["order_pipeline"]["states"] == 3603964
     assert "EQUIV_CASES=not test_planted_fault_caught and not test_full_ring_wrap" in (folder / targets["sim-equiv"]["log"]).read_text()
     summary = (folder / "build" / "release" / "summary.md").read_text()
@@ -100,8 +100,8 @@ def test_clean_run_passes(tmp_path):
      "sim-fourstate", "planted X was not caught"),
     (replace("output/unpack.log", "reading 13294 config frames", "read nothing"), "bitstream",
      "no configuration frames"),
-    (replace("output/unpack.log", "0x4e500101", "0x00000000"), "bitstream",
-     "USERCODE 0x00000000 is not the id register's 0x4E500101"),
+    (replace("output/unpack.log", "0x4e500102", "0x00000000"), "bitstream",
+     "USERCODE 0x00000000 is not the id register's 0x4E500102"),
     (replace("output/unpack.log", "set USERCODE", "set CTRL0"), "bitstream", "decoded no USERCODE"),
     (replace("output/mission.json", '"delivered": 80000,\n', ""), "sim-long", "no delivered"),
     (replace("Makefile", "\tcp $(OUTPUT)/mission.json", "\t: $(OUTPUT)/mission.json"), "sim-long",

@@ -67,7 +67,7 @@ def test_host_register_and_readback():
     """Interface, Host port: register read and table readback answered by tag."""
     link = ModelLink()
     host = Host(link, timeout=1.0)
-    assert host.read_register(0x0000) == 0x4E500101
+    assert host.read_register(0x0000) == 0x4E500102
     host.write_words([(2, 40, 0x1234)])
     data = host.read_table(2, 40)
     assert (data.data, data.status) == (0x1234, 0)

@@ -238,7 +238,7 @@ def test_host_reset_discards_staging():
 def test_register_reset_values():
     """Interface, Registers: reset values of the control registers."""
     model = Slice()
-    expected = {0x0000: 0x4E500101, 0x0002: 0, 0x0004: 50_000, 0x0005: 128, 0x0006: 192, 0x0007: 64,
+    expected = {0x0000: 0x4E500102, 0x0002: 0, 0x0004: 50_000, 0x0005: 128, 0x0006: 192, 0x0007: 64,
                 0x0008: 0, 0x0009: 0, 0x000A: 0, 0x000B: 0, 0x000C: 0, 0x000F: 0, 0x0015: 0, 0x00FF: 0}
     assert {address: model.read_register(address) for address in expected} == expected
 

@@ -23,7 +23,7 @@ RX_BRIDGE, USB_FIFO, TX_BRIDGE, TRACE_FIFO, SDRAM = 8, 12, 13, 17, 18
 TX, CORE, MEMORY, USB = 4, 5, 6, 7
 
 # registers the host keeps reading while a reset runs, with the value each must return
-BUSY_READS = {0x0000: 0x4E500101, 0x0004: 50_000, 0x0005: 128, 0x0006: 192, 0x0007: 64}
+BUSY_READS = {0x0000: 0x4E500102, 0x0004: 50_000, 0x0005: 128, 0x0006: 192, 0x0007: 64}
 
 
 def minimum_frames(generator, count):
@@ -326,7 +326,7 @@ def test_usb_reset(simulator, run_dir):
     bench.model.reset_host()
     bench.sim.advance(30 * US)
     reply = bench.host._wait(lambda: bench.host.replies.pop(tag, None), "identity")
-    assert reply.data == 0x4E500101
+    assert reply.data == 0x4E500102
     bench.drain()
     case.replies(lost_allowed=True)
     case.finish()
@@ -452,7 +452,7 @@ def press_in_write_phase(bench, seen):
     bench.sim.advance(200 * US)
     bench.host.decoder = framing.Decoder("to_host")
     bench.host.replies.clear()
-    assert bench.host.read_register(0x0000) == 0x4E500101
+    assert bench.host.read_register(0x0000) == 0x4E500102
     return pressed
 
 

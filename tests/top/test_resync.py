@@ -525,7 +525,7 @@ def test_over_long_length(simulator, run_dir):
         tag = 40 + number
         link.send(data + framing.RegisterRead(0x0000, tag).encode())
         reply = host._wait(lambda: host.replies.pop(tag, None), "register data")
-        assert reply.data == 0x4E500101
+        assert reply.data == 0x4E500102
         host._wait(lambda: True if len(host.events) > events else None, "event")
         event = host.events[-1]
         length = int.from_bytes(data[1:3], "little")
@@ -537,7 +537,7 @@ def test_over_long_length(simulator, run_dir):
     # a burst of bad headers: each event is sent or counted as dropped
     events = len(host.events)
     link.send(bytes([0x55, 0xFF, 0xFF]) * 10)
-    assert host.read_register(0x0000) == 0x4E500101
+    assert host.read_register(0x0000) == 0x4E500102
     bench.sim.advance(20 * US)
     host.poll()
     values, cycles = finish_plain(bench, run_dir)
@@ -566,7 +566,7 @@ def test_sync_reply_tags(simulator, run_dir):
     link.send(bytes(IDLE_RUN_TO_DEVICE) + framing.Sync(0x2468ACE0).encode()
               + framing.RegisterRead(0x0000, 77).encode())
     reply = host._wait(lambda: host.replies.pop(77, None), "register data")
-    assert reply.data == 0x4E500101 and host.sync_replies[-1] == 0x2468ACE0
+    assert reply.data == 0x4E500102 and host.sync_replies[-1] == 0x2468ACE0
     values, cycles = finish_plain(bench, run_dir)
     assert values[DISCARDED] == 0
 
@@ -577,7 +577,7 @@ def test_sync_reply_tags(simulator, run_dir):
     replies = [n for n, m in enumerate(out) if isinstance(m, framing.SyncReply)]
     assert [out[n].tag for n in replies] == tags + [0x13579BDF, 0x2468ACE0]
     assert kinds[replies[3] - 1] == "TraceData", kinds[replies[3] - 3:replies[3] + 1]
-    assert out[replies[4] + 1] == framing.RegisterData(77, 0x4E500101)
+    assert out[replies[4] + 1] == framing.RegisterData(77, 0x4E500102)
     decoder = framing.Decoder("to_host")
     position = 0
     for tag in tags + [0x13579BDF, 0x2468ACE0]:

@@ -558,7 +558,7 @@ def test_core_reset_in_traffic(simulator, run_dir, gap):
     bench.queue(lines)
     bench.sim.advance(60 * US + 170_000)
     bench.core_reset()
-    assert bench.host.read_register(0x0000) == 0x4E500101
+    assert bench.host.read_register(0x0000) == 0x4E500102
     assert bench.host.read_register(0x0002) == 0
     bench.drain()
     checker, values = finish(bench, run_dir, [r.number for r in rules], started=started,
@@ -605,7 +605,7 @@ def test_registers_and_messages(simulator, run_dir):
     bench.load(image)
 
     # control registers, with the clamping of the interface
-    assert host.read_register(0x0000) == 0x4E500101
+    assert host.read_register(0x0000) == 0x4E500102
     assert host.read_register(0x0001) & 0x1FF == 0x1FF
     assert host.read_register(0x0002) == model.generation
     for address, value in ((0x0004, 0), (0x0004, 2_000_000), (0x0004, 12345),

@@ -128,7 +128,7 @@ module host_port
   localparam logic [7:0] EVENT_DISCARDED = 8'd1;
 
   // id register and bitstream usercode
-  localparam logic [31:0] IMAGE_ID = 32'h4E50_0101;
+  localparam logic [31:0] IMAGE_ID = 32'h4E50_0102;
 
   // a longer length is read as a misaligned header and only its three bytes are dropped
   localparam logic [15:0] LONGEST_PAYLOAD = 16'd1531;

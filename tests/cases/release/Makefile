@@ -17,7 +17,7 @@ pnr:
 bitstream:
 	mkdir -p build/bitstream
 	@printf '%s\n' 'python3 tools/stage.py bitstream -- \' \
-	  '  ecppack --compress --freq 38.8 --usercode $$((0x4E500101)) \' \
+	  '  ecppack --compress --freq 38.8 --usercode $$((0x4E500102)) \' \
 	  '    --input build/pnr/seed1/napier.config --bit build/bitstream/napier.bit'
 	head -c 1285737 /dev/zero > build/bitstream/napier.bit
 	cp $(OUTPUT)/unpack.log build/bitstream/unpack.log

@@ -656,7 +656,7 @@ module host_tb;
     if (m.kind != 8'hC0 || m.payload.size() != 5)
       fail($sformatf("%s: reply 0x%02h of %0d bytes, expected an event", what, m.kind,
                      m.payload.size()));
-    check_reg(16'h0000, 32'h4E50_0101, {what, ", then id"});
+    check_reg(16'h0000, 32'h4E50_0102, {what, ", then id"});
     if (n_discarded != discarded + 1)
       fail($sformatf("%s: %0d messages counted as discarded, expected 1", what,
                      n_discarded - discarded));
@@ -688,7 +688,7 @@ module host_tb;
     quiet(10);
     if (cpu_requests != requests + 2 || cpu_discards != 1 || cpu_tag_seen != tag)
       fail("CPU discard not passed on");
-    check_reg(16'h0000, 32'h4E50_0101, "after the CPU messages");
+    check_reg(16'h0000, 32'h4E50_0102, "after the CPU messages");
 
     // a cpu frame message offered while a read waits for its reply
     send(8'h02, '{8'h00, 8'h00, 8'h5A});
@@ -731,7 +731,7 @@ module host_tb;
     message_t m;
     receive(m, what);
     if (m.kind != 8'h81 || m.payload.size() != 5 || m.payload[0] != tag ||
-        le32(m.payload, 1) != 32'h4E50_0101)
+        le32(m.payload, 1) != 32'h4E50_0102)
       fail($sformatf("%s: reply 0x%02h of %0d bytes", what, m.kind, m.payload.size()));
   endtask
 
@@ -818,7 +818,7 @@ module host_tb;
     tag = 32'hC0DE_0001;
     send_sync(tag);
     expect_sync(tag, "sync");
-    check_reg(16'h0000, 32'h4E50_0101, "id after a sync");
+    check_reg(16'h0000, 32'h4E50_0102, "id after a sync");
 
     // a cpu frame message in progress is completed before the run, and the
     // next one waits for the sync reply
@@ -884,7 +884,7 @@ module host_tb;
       end
       if (m.kind != 8'h83 || le32(m.payload, 0) != tag || m.idles != 32776)
         fail($sformatf("sync after a lost byte: reply 0x%02h, %0d idle bytes", m.kind, m.idles));
-      check_reg(16'h0000, 32'h4E50_0101, "id after a sync that restored alignment");
+      check_reg(16'h0000, 32'h4E50_0102, "id after a sync that restored alignment");
       check_reg(16'h0011, 32'h0000_0ABC, "trace rule untouched by the misaligned bytes");
     end
 
@@ -947,7 +947,7 @@ module host_tb;
     quiet(5);
 
     // reset values and read-only registers
-    check_reg(16'h0000, 32'h4E50_0101, "id");
+    check_reg(16'h0000, 32'h4E50_0102, "id");
     check_reg(16'h0001, {15'd0, domain_in_reset, pll_lock, clk_alive, link_up}, "status");
     domain_in_reset = 8'hA5; link_up = 4'hC; clk_alive = 4'h3; pll_lock = 1'b0;
     check_reg(16'h0001, {15'd0, 8'hA5, 1'b0, 4'h3, 4'hC}, "status");
@@ -1016,7 +1016,7 @@ module host_tb;
       fail("receive delay outputs or write pulses");
     rx_delay_taps[1] = 7'd0;
     rx_delay_moving[1] = 1'b0;
-    reg_write(16'h0000, 32'h0); check_reg(16'h0000, 32'h4E50_0101, "id after a write");
+    reg_write(16'h0000, 32'h0); check_reg(16'h0000, 32'h4E50_0102, "id after a write");
     reg_write(16'h0002, 32'h55); check_reg(16'h0002, 32'd0, "generation after a write");
     reg_write(16'h000C, 32'hF); check_reg(16'h000C, 32'd0, "counter high after a write");
     reg_write(16'h0016, 32'h1234); check_reg(16'h0016, 32'd0, "unused address after a write");
@@ -1110,7 +1110,7 @@ module host_tb;
             fail($sformatf("trace read: record byte %0d is 0x%02h", i, m.payload[4 + i]));
             break;
           end
-      check_reg(16'h0000, 32'h4E50_0101, "id after a trace read");
+      check_reg(16'h0000, 32'h4E50_0102, "id after a trace read");
     end
     $display("discarded messages: %0d errors", errors);
 
@@ -1413,7 +1413,7 @@ module host_tb;
       fail("core reset case: not inside the write phase");
     do_reset(0);
     // a register read offered in the first cycle after the reset, during the rewrite
-    check_reg(16'h0000, 32'h4E50_0101, "id read in the first cycle after a core reset");
+    check_reg(16'h0000, 32'h4E50_0102, "id read in the first cycle after a core reset");
     wait_windows(first_window + 1);
     if (windows.size() != first_window + 1) fail("core reset in the write phase: not one window after it");
     else check_window(windows[first_window], body, "core reset in the write phase");
