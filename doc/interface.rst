@@ -193,8 +193,8 @@ results until the first commit.
 
 The two words of a tree row are written together: word 0 and word 1 of one
 row follow each other in a transaction, in either order. A tree word whose
-partner is not the next tree write of the transaction is dropped and counted
-(counter 0x003D). The host library always writes tree rows whole.
+partner is not the next table write of the transaction, of any table, is
+dropped and counted (counter 0x003D). The host library always writes tree rows whole.
 
 Flow entry
 ~~~~~~~~~~
@@ -459,7 +459,8 @@ Transactions
 ~~~~~~~~~~~~
 
 A transaction is a begin, up to 256 table writes and a commit that repeats
-the transaction number and gives the word count. The update engine stages
+the transaction number and gives the number of table writes staged, which
+leaves out a discarded write. The update engine stages
 the writes and applies them in one window between lookups, so every packet
 sees the whole old or the whole new set of tables. A begin while a
 transaction is open discards the open one and counts it as aborted.

@@ -1,7 +1,8 @@
 Every counter is 36 bits wide and wraps. A read of a counter returns bits
 [31:0] and latches bits [35:32] into the counter high register, so the two
 halves always come from one value. A core domain reset clears every counter.
-Unused addresses read as zero and ignore writes.
+Unused addresses read as zero and ignore writes. Bits outside a register's
+fields read as zero and ignore writes.
 
 Control and status
 ~~~~~~~~~~~~~~~~~~
@@ -32,13 +33,20 @@ Address  Name                Type  Reset        Description
                                                 (1 ms), 1 to 275,000; larger
                                                 writes are clamped to 275,000
                                                 and 0 is taken as 1
-0x0005   domain hold limit   RW    128          cells one domain may hold, 0 to 128
-0x0006   total hold limit    RW    192          cells all domains may hold, 0 to 192
+0x0005   domain hold limit   RW    128          cells one domain may hold, 0 to
+                                                128; larger writes are clamped to
+                                                128
+0x0006   total hold limit    RW    192          cells all domains may hold, 0 to
+                                                192; larger writes are clamped to
+                                                192
 0x0007   egress cap          RW    64           cells of never-held frames in each
-                                                port's egress queue, 0 to 64
-0x0008   inject control      RW    0            [0] arm; the next table word
-                                                applied by a commit is stored XOR the
-                                                inject pattern, then [0] clears
+                                                port's egress queue, 0 to 64;
+                                                larger writes are clamped to 64
+0x0008   inject control      RW    0            [0] arm; the first table write of
+                                                the next applied commit is stored
+                                                XOR the inject pattern (a tree row
+                                                with that word flipped), then [0]
+                                                clears
 0x0009   inject pattern 0    RW    0            codeword bits [31:0] to flip
 0x000A   inject pattern 1    RW    0            codeword bits [63:32] to flip
 0x000B   inject pattern 2    RW    0            [7:0] codeword bits [71:64] to flip
@@ -65,7 +73,8 @@ Address  Name                Type  Reset        Description
 0x0015   trace ring size     RW    20           [4:0] log2 of the records in the
                                                 ring, 6 to 20, taken at the start of
                                                 a capture; smaller writes are taken
-                                                as 6 and larger ones as 20
+                                                as 6 and larger ones as 20, and
+                                                read back as taken
 0x0018   MDIO command        WO    --           [31:30] clause 22 opcode, 1 write,
                                                 2 read, [29:25] PHY address,
                                                 [24:20] register, [15:0] write
@@ -135,7 +144,9 @@ Port counters
 The counter c of port p is at 0x0100 + 32 x p + c. A receive frame is counted
 when the core reads its last row from the receive bridge, so a frame that a
 flush drops is counted in no receive counter, and counter 0 of the four ports
-adds up to 0x003C.
+adds up to 0x003C. Counters 8 and 9 count a frame when egress has read its
+last beat. A transmit reset discards the frames then in the rewrite stage or
+the transmit bridge without another count.
 
 ===  ==========================================================
 c    Counter

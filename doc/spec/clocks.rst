@@ -466,7 +466,9 @@ egress of a port whose receive domain they reset.
 
 A frame that the flush of a receive bridge drops is counted in no receive
 counter. That is every committed frame the core has not yet read whole and
-every frame that begins on the wire while the bridge is stopped. The good
+every frame that begins on the wire while the bridge is stopped, except one
+whose first byte arrives in the cycle after the flush ends, which is counted
+as an overflow. The good
 frame event of a frame is raised when the core reads its last row, so the
 receive frame and byte counters of a port count exactly the frames the core
 has taken, and the receive frame counters of the four ports add up to the

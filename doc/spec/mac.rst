@@ -141,8 +141,10 @@ Before the first byte of each row the bridge checks that the row is free.
 The free count is taken from the synchronized read pointer and lags the core
 by a few cycles, so it is never larger than the truth. In the one
 cycle after a commit or a flush the count is stale, and a frame whose first
-byte arrives in that cycle is refused. This can only happen to a frame sent
-with no preamble and a one-byte gap. A frame that meets a full FIFO is not
+byte arrives in that cycle is refused and counted as an overflow (event 5).
+After a commit this can only happen to a frame sent with no preamble and a
+one-byte gap, and after a flush to a frame whose preamble began before the
+flush ended. A frame that meets a full FIFO is not
 written further and ends with event 5.
 
 Core side
@@ -213,8 +215,10 @@ toward the register's value.
    overlaps the hold in any part is cut and counted in port counter 5, the
    hold counts once in port counter 13 as a loss of link, and the other
    ports run on. The transmit side of
-   the port sees the link down too, so egress drops the frames queued for
-   it (port counter 11).
+   the port sees the link down too, so frames sent to it at once are
+   dropped before they are queued and held or returned frames when they
+   reach the head of its queue (port counter 11). A frame queued to be sent
+   at once before the link fell still leaves.
 2. At least 16 cycles after the write the controller sets DIRECTION (0 for more delay, 1 for
    less), raises MOVE 2 cycles later for 4 cycles and lowers it. The cells
    take the step as MOVE falls. DIRECTION is held from 2 cycles before MOVE
