@@ -27,7 +27,9 @@ lint:
 # read_slang keeps every instance as a module named after its path, and synth_ecp5 flattens all
 # but the core, so that the core's netlist checks simulate the module that is placed. nextpnr
 # flattens it on import. The lock holds back a second make of the same tree, since CI workers
-# start one together. A synchronizer whose first stage is fed through logic fails the target.
+# start one together. A warning in the yosys log, such as an ABC run that aborted and left
+# the mapping of an earlier step, fails the target, as does a synchronizer whose first stage
+# is fed through logic.
 synth:
 	mkdir -p $(BUILD)/synth
 	flock $(BUILD)/synth.lock $(STAGE) synth --in syn/ecp5_cells.sv $(RTL_SYN) --out $(BUILD)/synth/napier.json -- \
@@ -37,6 +39,8 @@ synth:
 	    synth_ecp5 -top napier_top -json $(BUILD)/synth/napier.json; \
 	    select -assert-mod-count 1 napier_core\$$*; \
 	    tee -q -o $(BUILD)/synth/stat.txt stat"
+	test -s $(BUILD)/synth/yosys.log || { echo "synth: no yosys log"; false; }
+	! grep -n -A1 '^Warning' $(BUILD)/synth/yosys.log || { echo "synth: yosys warned"; false; }
 	flock $(BUILD)/synth.lock $(PYTHON) tools/sync_inputs.py $(BUILD)/synth/napier.json \
 	  > $(BUILD)/synth/sync_inputs.txt || { grep -v '^ok' $(BUILD)/synth/sync_inputs.txt; false; }
 

@@ -350,14 +350,22 @@ module napier_core
   // counters
   localparam int GLOBALS    = 34;
   localparam int PER_PORT   = 15;
-  localparam int SOURCES    = GLOBALS + PORTS * PER_PORT;
+  localparam int EGRESS     = GLOBALS + PORTS * PER_PORT;
+  localparam int SOURCES    = EGRESS + 2 * PORTS;
 
+  // the reorder and egress can both drop a frame of one port in one cycle, so egress's
+  // drops are sources of their own, after every other, on the counters of the reorder's.
+  // Two sources of one counter must not be next to each other in the scan, because the
+  // second would read the counter in the cycle in which the first writes it.
   function automatic logic [SOURCES-1:0][8:0] counter_index();
     logic [SOURCES-1:0][8:0] index;
     for (int g = 0; g < GLOBALS; g++) index[g] = 9'(g);
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
       for (int c = 0; c < PER_PORT; c++)
         index[GLOBALS + PER_PORT * p + c] = 9'(64 + 32 * p + c);
+      index[EGRESS + 2 * p]     = 9'(64 + 32 * p + 11);
+      index[EGRESS + 2 * p + 1] = 9'(64 + 32 * p + 12);
+    end
     return index;
   endfunction
 
@@ -369,8 +377,6 @@ module napier_core
     for (int p = 0; p < PORTS; p++) begin
       wide[GLOBALS + PER_PORT * p + 1] = 1'b1;
       wide[GLOBALS + PER_PORT * p + 9] = 1'b1;
-      wide[GLOBALS + PER_PORT * p + 11] = 1'b1;
-      wide[GLOBALS + PER_PORT * p + 12] = 1'b1;
     end
     return wide;
   endfunction
@@ -466,15 +472,12 @@ module napier_core
       ev_valid[b + 9]  = sent[p];
       ev_amount[b + 9] = sent_length;
       ev_valid[b + 10] = order_events.queue_full[p];
-
-      // the reorder and egress can both drop a frame of one port in one cycle
-      ev_valid[b + 11]  = order_events.link_down[p] || flushed_link[p];
-      ev_amount[b + 11] = 11'(order_events.link_down[p]) + 11'(flushed_link[p]);
-      ev_valid[b + 12]  = order_events.in_reset[p] || flushed[p];
-      ev_amount[b + 12] = 11'(order_events.in_reset[p]) + 11'(flushed[p]);
-
+      ev_valid[b + 11] = order_events.link_down[p];
+      ev_valid[b + 12] = order_events.in_reset[p];
       ev_valid[b + 13] = link_was_up[p] && !rx_link_up[p];
       ev_valid[b + 14] = rx_event_valid[p] && rx_event_code[p] == 3'd7;
+      ev_valid[EGRESS + 2 * p]     = flushed_link[p];
+      ev_valid[EGRESS + 2 * p + 1] = flushed[p];
     end
   end
 
