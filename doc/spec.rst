@@ -334,7 +334,7 @@ Left to the placer, one of those blocks was put across the device on four of
 twelve routed seeds, and the read enable path from that block missed tx_clk
 (runs/pnr-fourth.md, runs/pnr-fifth.md).
 
-The placement of the committed seed of the release 1.1 run is drawn in
+The placement of the committed seed of the release 1.2 run is drawn in
 runs/placement.png by tools/placement_png.py, which ``make pnr`` runs on
 seed 1. Each pixel square is one tile, column 0 at the left edge and row 0 at
 the top, and takes the colour of the unit that owns most of its cells. White
@@ -346,34 +346,34 @@ stray cells do not stretch them.
 ==========  ===========================================  =====  ==========  ==========
 Colour      Units                                        Tiles  Columns     Rows
 ==========  ===========================================  =====  ==========  ==========
-orange      ingress: arbiter, parser, tagger             569    36 to 61    23 to 51
-vermilion   tree walkers                                 975    64 to 110   20 to 49
-pink        lookup: ring, probes, tree nodes, merge,     1204   52 to 110   6 to 56
+orange      ingress: arbiter, parser, tagger             589    46 to 90    11 to 32
+vermilion   tree walkers                                 953    89 to 118   15 to 51
+pink        lookup: ring, probes, tree nodes, merge,     1202   47 to 104   23 to 60
             action table
-blue        dispatcher and reorder                       1352   34 to 93    50 to 90
-dark blue   CPU path and packet buffer                   400    31 to 106   61 to 88
-sky blue    egress queues and frame store                593    4 to 49     70 to 89
-teal        host port and update engine                  266    67 to 108   39 to 76
-yellow      statistics                                   87     62 to 109   56 to 78
-violet      trace capture and readout                    79     68 to 113   54 to 75
-grey        rest of the core (MDIO master, glue)         251    28 to 101   47 to 90
-red         RGMII MACs, bridges and I/O cells            896    6 to 40     35 to 72
-lilac       trace FIFO and SDRAM controller with its     322    87 to 124   49 to 73
+blue        dispatcher and reorder                       756    54 to 91    65 to 91
+dark blue   CPU path and packet buffer                   335    25 to 61    66 to 90
+sky blue    egress queues and frame store                577    3 to 44     60 to 89
+teal        host port and update engine                  342    36 to 113   52 to 76
+yellow      statistics                                   100    60 to 117   60 to 82
+violet      trace capture and readout                    695    28 to 104   45 to 74
+grey        rest of the core (MDIO master, glue)         308    27 to 90    20 to 91
+red         RGMII MACs, bridges and I/O cells            917    11 to 46    19 to 76
+lilac       trace FIFO and SDRAM controller with its     304    84 to 124   51 to 74
             pins
-green       USB FIFO bridge                              77     75 to 126   37 to 60
-dark grey   clocks, resets and the rest of the top       150    0 to 122    29 to 81
+green       USB FIFO bridge                              60     109 to 126  39 to 60
+dark grey   clocks, resets and the rest of the top       182    0 to 122    35 to 80
             level
 ==========  ===========================================  =====  ==========  ==========
 
-The ports take the left third of the device between rows 35 and 72, beside
-their pins, with the ingress unit to their right. The lookup unit fills the
-upper right, with the tree walkers in the lower part of it. The dispatcher
-and reorder take the lower middle, with the CPU path and packet buffer among
-them, and the egress queues and frame store lie at the lower left, under the
-ports. The trace unit, its FIFO and the SDRAM controller lie at the right
-beside banks 2 and 3, and the USB bridge at the right edge above them. The
-host port and the statistics lie between the walkers and the trace unit,
-close to the tables that the host port writes.
+The ports take the left side of the device, most of their cells in the upper
+left beside their pins, with the ingress unit across the top and the tree
+walkers at the upper right. The lookup unit fills the middle, with the trace
+capture and readout below it. The dispatcher and reorder take the lower
+middle, with the CPU path and packet buffer to their left, and the egress
+queues and frame store lie at the lower left, under the ports. The trace FIFO
+and the SDRAM controller lie at the right beside banks 2 and 3, and the USB
+bridge at the right edge above them. The host port, the update engine and the
+statistics lie between them and the dispatcher.
 
 Configuration
 -------------
@@ -409,7 +409,7 @@ so they are left to the configuration logic.
 
 Configuration loads every flip-flop with its REGSET value (Configuration reset)
 and writes every block RAM in use with zeros, so the tables start empty. The
-configuration text of the committed seed of the release 1.1 place and route
+configuration text of the committed seed of the release 1.2 place and route
 holds 188 block RAM initializations, all zero.
 
 The Makefile reads the USERCODE from the IMAGE_ID constant of the host port,

@@ -360,39 +360,44 @@ a pin.
 nextpnr reports the longest path between every pair of clocks, which bounds
 every crossing of that pair. tools/crossings.py compares each with one period
 of the faster clock, as constrained, so pairs with usb_clk are held to
-8.33 ns. The figures below come from the committed seed of the release 1.1
-run (release 1.1 record).
+8.33 ns. The figures below come from the committed seed of the release 1.2
+run (release 1.2 record).
 
 ==================  =================  ==========  ==========
 From                To                 Longest     Bound
 ==================  =================  ==========  ==========
-core_clk            mem_clk            4.57 ns     10.00 ns
-core_clk            rx_clk[0..3]       5.06 ns     8.00 ns
+core_clk            mem_clk            6.63 ns     10.00 ns
+core_clk            rx_clk[0..3]       5.23 ns     8.00 ns
 core_clk            tx_clk             1.91 ns     8.00 ns
-core_clk            usb_clk            2.20 ns     8.33 ns
-mem_clk             core_clk           1.13 ns     10.00 ns
-rx_clk[0..3]        core_clk           1.86 ns     8.00 ns
-tx_clk              core_clk           1.33 ns     8.00 ns
-usb_clk             core_clk           1.29 ns     8.33 ns
-USB PLL feedback    usb_clk            3.08 ns     8.33 ns
-osc_25m             rx_clk[0..3]       6.65 ns     8.00 ns
-osc_25m             any other domain   4.05 ns     8.00 ns
+core_clk            usb_clk            1.97 ns     8.33 ns
+mem_clk             core_clk           1.59 ns     10.00 ns
+rx_clk[0..3]        core_clk           1.83 ns     8.00 ns
+tx_clk              core_clk           1.36 ns     8.00 ns
+usb_clk             core_clk           1.30 ns     8.33 ns
+USB PLL feedback    usb_clk            2.59 ns     8.33 ns
+osc_25m             rx_clk[0..3]       7.05 ns     8.00 ns
+osc_25m             tx_clk             5.65 ns     8.00 ns
+osc_25m             mem_clk            7.07 ns     10.00 ns
+osc_25m             core_clk           6.81 ns     20.00 ns
+osc_25m             usb_clk            2.79 ns     8.33 ns
 ==================  =================  ==========  ==========
 
-Every pair is within its bound. The longest paths, from the oscillator domain,
-carry the board reset release, which is asserted asynchronously and released
+Every pair is within its bound. The paths from the oscillator domain carry
+the board reset release, which is asserted asynchronously and released
 through a synchronizer in each domain. The path from the USB PLL feedback to
 usb_clk is the release of the USB domain reset after the PLL has locked. In
 nextpnr's reports the oscillator domain is named clocks.osc_logic_clk, after
-its clock buffer.
+its clock buffer. The longest core_clk to mem_clk path is core_por_n into the
+asynchronous reset of the trace FIFO's power-on reset synchronizer.
 
 Each core_clk to rx_clk pair holds the receive hold of its port (the MAC's
-hold flop to its synchronizer) and the DIRECTION and MOVE inputs of the
-port's delay cells, which nextpnr times against the clock of their I/O cell.
-On the committed seed the longest path of every such pair is a DIRECTION or
-MOVE net, 4.32 to 5.06 ns, so these bound the hold's path from above. The
-cells take DIRECTION and MOVE without that clock, while the port is held, so
-they need no bound of their own.
+hold flop to its synchronizer), the clock monitor's rx_clk_alive into the
+port's reset synchronizer, and the DIRECTION and MOVE inputs of the port's
+delay cells, which nextpnr times against the clock of their I/O cell. On the
+committed seed the longest path of every such pair is a DIRECTION or MOVE
+net, 4.47 to 5.23 ns, so these bound the other two from above. The cells take
+DIRECTION and MOVE without that clock, while the port is held, so they need
+no bound of their own.
 
 Bridge FIFO flush
 -----------------
@@ -850,7 +855,7 @@ routing in an earlier routed image of that design.
 Results
 ~~~~~~~
 
-tools/io_timing.py on the committed seed of the release 1.1 run (release 1.1
+tools/io_timing.py on the committed seed of the release 1.2 run (release 1.2
 record).
 
 ======================================  ===========================  ==========
@@ -861,7 +866,7 @@ USB, D, RXF#, TXE#                      hold at the falling edge     7.20 ns
 USB, RD#, WR#, OE#, SIWU#, D            setup at the chip            1.32 ns
 USB, first write byte                   setup behind the enable      1.18 ns
 USB, RD#, WR#, OE#, SIWU#, D            hold at the chip             5.72 ns
-USB, input register to bridge logic     within half a period         2.38 ns
+USB, input register to bridge logic     within half a period         1.89 ns
 SDRAM, commands and write data          setup at the SDRAM           3.22 ns
 SDRAM, first write word                 setup behind the enable      3.08 ns
 SDRAM, commands and write data          hold at the SDRAM            2.41 ns
@@ -869,17 +874,17 @@ SDRAM, read data                        setup at the capture edge    2.37 ns
 SDRAM, read data                        hold at the capture edge     2.63 ns
 RGMII 0 to 3, RXD and RX_CTL            setup at the IDDRX1F         0.34 ns
 RGMII 0 to 3, RXD and RX_CTL            hold at the IDDRX1F          0.33 ns
-MDIO, write                             setup at the PHY             220.88 ns
-MDIO, write                             hold at the PHY              226.58 ns
-MDIO, read                              setup at the sample          82.05 ns
-MDIO, read                              hold at the sample           92.44 ns
+MDIO, write                             setup at the PHY             222.05 ns
+MDIO, write                             hold at the PHY              226.06 ns
+MDIO, read                              setup at the sample          81.60 ns
+MDIO, read                              hold at the sample           92.89 ns
 ======================================  ===========================  ==========
 
 The routed design gives the USB PLL's CLKOS phase (1.25 ns after the
 feedback), the SDRAM clock's 6 ns after mem_clk and 81 taps on every receive
 input. The fabric routes of MDC and MDIO add the flop's clock-to-output and
-the route to the pad, 5.69 to 5.85 ns for MDC and 5.93 to 6.10 ns for MDIO
+the route to the pad, 5.71 to 5.88 ns for MDC and 5.44 to 5.60 ns for MDIO
 data. nextpnr leaves the net from the MDIO enable flop to its inverter out of
 its report, so the enable is bounded by the longest path from core_clk to any
-pin, 11.10 ns. The route from the MDIO pad to the first synchronizer stage is
-4.32 ns, and usb_clk reached 168.1 MHz against its 120 MHz constraint.
+pin, 9.95 ns. The route from the MDIO pad to the first synchronizer stage is
+4.74 ns, and usb_clk reached 155.2 MHz against its 120 MHz constraint.

@@ -74,50 +74,53 @@ every result and is not committed.
 
 ## Status
 
-Release 1.1 is commit 2d61046. Its release run (runs/release-1.1.md) was made
+Release 1.2 is commit ddbae8a. Its release run (runs/release-1.2.md) was made
 on that commit from a new clone with an empty build folder, and every figure
-below names the run that made it. The release holds the requirements' later
-change, per-rule byte counters and the DSCP remark action, and receive delays
-that the host sets. Release 1.0 (commit 23bcf33, runs/release-1.0.md) held
-neither. Commits after 2d61046 add the statistics unit's out-of-context flow
-(runs/stats-ooc.md) and change run records and documents, not the RTL,
-constraints, flows or tests that the release ran.
+below names the run that made it. Release 1.2 mends four faults of release
+1.1 (commit 2d61046, runs/release-1.1.md): a receive clock that stopped was
+not held as a receive reset, two drops of one port in one cycle counted once,
+the receive delay hold crossed into the receive clock through logic, and the
+USB data enable sat in the fabric outside every interface budget. The id
+register and USERCODE read 0x4E500102. Commits after ddbae8a change run
+records and documents, not the RTL, constraints, flows or tests that the
+release ran.
 
-### Sign-off list, release 1.1
+### Sign-off list, release 1.2
 
 | Target | State | Figure | Run |
 |---|---|---|---|
-| CI lints, runs the self-checking top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks), synthesizes the whole design and packs it | met | 1,226 passed, 0 failed in 18 min 47 s on eight workers | `.ci/run` in a new clone with an empty HOME on 11a37b9 |
+| CI lints, runs the self-checking top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks), synthesizes the whole design and packs it | met | 1,241 passed, 0 failed in 20 min 17 s on four workers | `.ci/run` in a new clone with an empty HOME on ddbae8a |
 | Full-length runs in Verilator show the stated rates | met | 23 long cases pass, among them line rate on four ports, the remark and byte counter runs and the full trace ring wrap; the mission run: 80,000 minimum frames over IPv4 and IPv6, tagged and untagged, TCP and UDP, from four generator seeds, USB stalls and 40 us FIFO holds, 1,397 CPU packets (1.75%) with 88 timeouts returned late, 157 commits (10,966 a second, three tree rebuilds), remark and byte counters in use; 79,864 frames delivered and 136 drops as the model predicts, 806,450 checks, 80,176 trace records with none lost | sim-long in the release run, runs/mission.md |
-| Every clock met, hold too, on the committed seed and at least one of three others, all four reported, no allow-fail option | met | all four seeds meet every clock with no hold violation: core_clk 56.8 to 59.1 MHz, mem_clk 130.8 to 149.6, tx_clk 142.6 to 158.5, receive clocks 155.0 to 187.5, usb_clk 137.9 to 168.1 against 120; 37,523 LUT4, 23,837 flip-flops and 188 block RAMs placed | pnr in the release run |
+| Every clock met, hold too, on the committed seed and at least one of three others, all four reported, no allow-fail option | met | all four seeds meet every clock with no hold violation: core_clk 57.2 to 62.0 MHz, mem_clk 131.6 to 137.9, tx_clk 141.3 to 157.0, receive clocks 143.8 to 194.1, usb_clk 155.2 to 162.9 against 120; 37,836 LUT4, 23,904 flip-flops and 188 block RAMs placed | pnr in the release run |
 | Every port has its pin and I/O standard | met | 129 pins in five banks, each with ball, bank, standard, drive, slew and pull, checked against the Trellis I/O and tile databases; a bitstream of every pin decoded again with its settings | tools/pinplan.py, tests/flow/test_pin_settings.py, doc/interface_pins.rst |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 23 pairs met, the tightest 6.65 of 8 ns (board reset release into rgmii1_rxc); the receive delay's DIRECTION and MOVE nets the longest core_clk to receive clock paths, 4.32 to 5.06 ns | pnr in the release run, doc/spec/clocks.rst (Clock crossings) |
-| Each external interface has a timing budget, its assumed figures marked | met | smallest margins on seed 1: RGMII receive 0.34 and 0.33 ns on the assumed 25 ps tap, USB outputs 1.32, USB inputs 1.46, SDRAM read 2.37 and 2.63, MDIO read 82.05 | tools/io_timing.py in the release run, doc/spec/clocks.rst (Interface timing) |
-| The testbench covers 90% of the RTL's lines | met | 96.8% of the RTL lines with coverage points (3,612 of 3,732), 122 short cases | sim-coverage in the release run |
-| Its smoke test passes on the synthesized netlist | met | all 122 short top-level cases pass on the image's core netlist, probed nets read from an RTL copy beside it | sim-netlist in the release run |
-| A short four-state run shows no unknown control output after reset | met | 157,472 checks over 40 us in Icarus on the image's core netlist, every core flip-flop starting unknown, no X or Z; a planted X caught | sim-fourstate in the release run |
-| The bitstream packs | met | 1,372,793 bytes compressed for a master SPI boot at 38.8 MHz, 13,294 frames decoded again, USERCODE 0x4E500101 equal to the id register | bitstream in the release run |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 23 pairs met, the tightest 7.05 of 8 ns (board reset release into rgmii2_rxc); 108 synchronizers, each first stage fed from a flip-flop, a constant or a pin; the receive delay's DIRECTION and MOVE nets the longest core_clk to receive clock paths, 4.47 to 5.23 ns | pnr and synth in the release run, doc/spec/clocks.rst (Clock crossings) |
+| Each external interface has a timing budget, its assumed figures marked | met | smallest margins on seed 1: RGMII receive 0.34 and 0.33 ns on the assumed 25 ps tap, USB first write byte behind the data enable 1.18, USB outputs 1.32, USB inputs 1.46, SDRAM read 2.37 and 2.63, MDIO read 81.60 | tools/io_timing.py in the release run, doc/spec/clocks.rst (Interface timing) |
+| The testbench covers 90% of the RTL's lines | met | 96.8% of the RTL lines with coverage points (3,618 of 3,739), 126 short cases | sim-coverage in the release run |
+| Its smoke test passes on the synthesized netlist | met | all 126 short top-level cases pass on the image's core netlist, probed nets read from an RTL copy beside it | sim-netlist in the release run |
+| A short four-state run shows no unknown control output after reset | met | 157,406 checks over 40 us in Icarus on the image's core netlist, every core flip-flop starting unknown, no X or Z; a planted X caught | sim-fourstate in the release run |
+| The bitstream packs | met | 1,376,849 bytes compressed for a master SPI boot at 38.8 MHz, 13,294 frames decoded again, USERCODE 0x4E500102 equal to the id register | bitstream in the release run |
 | Hand-off: pin and bank plan, clock and reset plan, floorplan | met | see Hand-off below | doc/interface_pins.rst, doc/spec/clocks.rst (Clock and reset plan), doc/spec.rst (Floorplan) |
 | What is seen at the ports and registers specified fully enough to verify from, with the outcome wherever requests meet on one address or resource | met | ports, messages, registers, table formats, the action word and the remark, and the collision table | doc/interface.rst, doc/interface_registers.rst, doc/interface_collisions.rst |
 | CI plants at least three faults, one in constraints or flow settings, and catches each | met | 12 rows drawn, 9 caught (two in the LPF), 3 shown equivalent and kept | tests/flow/test_mutants.py, runs/mutants.md |
-| Order protocol model-checked before its RTL | met | two Rumur models, no error: messages 3,456,319 states in 276 s, pipeline 3,603,964 states in 97 s | model in the release run, runs/model-checking.md |
-| Core domain cycle-equivalent to the RTL with behavioural memories | met | every core output bit compared each cycle between the core RTL and the napier_core module of the image's synthesis: 136 recordings of every short case and every long run but the full ring wrap, 9,399,727 cycles, none differs | sim-equiv in the release run, runs/equivalence.md |
+| Order protocol model-checked before its RTL | met | two Rumur models, no error: messages 3,456,319 states in 237 s, pipeline 3,603,964 states in 96 s | model in the release run, runs/model-checking.md |
+| Core domain cycle-equivalent to the RTL with behavioural memories | met | every core output bit compared each cycle between the core RTL and the napier_core module of the image's synthesis: 140 recordings of every short case and every long run but the full ring wrap, 9,571,637 cycles, none differs | sim-equiv in the release run, runs/equivalence.md |
 | Every packet takes exactly one path, order within a flow across both paths, timeouts released and counted | met | every packet's path, hold, release and egress order equal to the model in every top-level case; the mission run with 88 timeouts returned late and 87 discards | tests/top, sim-long in the release run |
 | Every table change atomic, a few thousand updates a second at no line-rate cost | met | a 1,053-word change under line-rate traffic; 10,966 commits a second through the mission run with three tree rebuilds, none losing a frame | tests/top/test_atomic_update.py, runs/atomic-update.md, runs/mission.md |
 | Tables carry ECC, 64 data and 8 check bits | met | every lookup table (72,64) SECDED, the reorder's tables eight check bits each | doc/spec/order.rst, runs/reorder-ecc.md |
-| Reset of each domain alone in traffic, with a transfer in the first cycle after its release | met | all eight domains under line-rate traffic with a busy host port | tests/top/test_resets.py, runs/resets.md |
-| Tree walk loop in one 50 MHz cycle on a full device | met | every core_clk path of all four seeds under 17.60 ns; the worst are the staging RAM to the destination table's address (seeds 1 and 4) and a receive link flag through the arbiter into a receive bridge (seeds 2 and 3), not the walk loop | pnr in the release run |
+| Reset of each domain alone in traffic, with a transfer in the first cycle after its release | met | all eight domains under line-rate traffic with a busy host port; a receive clock that stops in mid-frame holds its domain in reset until it returns, with the other ports at line rate | tests/top/test_resets.py, tests/top/test_clock_loss.py, runs/resets.md |
+| Tree walk loop in one 50 MHz cycle on a full device | met | every core_clk path of all four seeds under 17.48 ns; the worst are a transmit bridge's write-busy flag into the frame store's read address (seeds 1 and 2), the staging RAM to the destination table's address (seed 3) and a receive link flag into a receive bridge's address (seed 4), not the walk loop | pnr in the release run |
 | Later change: per-rule byte counters | met | 36-bit packet and byte counters for rules 0 to 2,047, read as a consistent pair; four ports of minimum frames on one rule, mixed lengths, reads in traffic, a wrap, statistics and core resets; every rule's counters compared with the model at the end of every top-level case | tests/top/test_byte_counters.py, doc/interface_registers.rst |
 | Later change: DSCP remark | met | IPv4 with and without options, checksum edge values, IPv6, single-tagged IPv4 and IPv6, non-IP frames counted in 0x0041, remarked frames held behind a CPU packet, DSCP commits in traffic, frame-store damage leaving a wrong FCS; every frame on the wire equal to the model's bytes | tests/top/test_remark.py, tests/unit/rewrite, doc/interface.rst (Action word, Remarked frames) |
-| Receive delays set from the host | met in simulation | each port's delay cells moved through 0x001C to 0x001F with the port held, the other three at line rate; the bring-up sweep in nphost.bringup; no board run | tests/top/test_receive_delay.py, tests/top/test_rx_delay_dev.py, doc/spec/mac.rst (Receive delay) |
+| Receive delays set from the host | met in simulation | each port's delay cells moved through 0x001C to 0x001F with the port held, the other three at line rate; the bring-up sweep in nphost.bringup; the hold crosses into the receive clock from a flip-flop; no board run | tests/top/test_receive_delay.py, tests/top/test_rx_delay_dev.py, doc/spec/mac.rst (Receive delay) |
 | Review of the later change | done | 11 rows (X1 to X11), each with its case | doc/design_review.rst |
+| Every drop counted once | met | two drops of one port in one cycle, by the reorder and by egress, each counted: 60 transmit resets under fan-in line-rate traffic on two seeds and held frames to a port without link, with same-cycle pairs seen in the cycle probe | tests/top/test_drop_counts.py |
 
 ### Open
 
 | Target | State |
 |---|---|
 | acl-ipv6 tree capacity at least the acl-ipv4 figure after the change | 63 against 93, least of five seeds; both ACL classes run out of rows (runs/tree-capacity.md) |
-| Units out of context, a third above their clocks | met by the walker (75.9 to 78.6 MHz), lookup (70.7 to 74.3), ingress, the dispatch path with the remark rewrite (68.9 to 72.8), the MAC and the statistics unit with the byte counters (87.6 to 92.2); missed by the trace unit's mem_clk, 114.6 to 126.2 MHz against 133, limited at the write port of the word FIFO in tw_async_fifo (known issue 27), while the full device meets 100 MHz at 130.8 to 149.6 (runs/*-ooc.md, runs/release-1.1.md) |
+| Units out of context, a third above their clocks | met by the walker (75.9 to 78.6 MHz), lookup (70.7 to 74.3), ingress, the dispatch path with the remark rewrite (68.9 to 72.8), the MAC and the statistics unit with the byte counters (89.5 to 90.3); missed by the trace unit's mem_clk, 114.6 to 126.2 MHz against 133, limited at the write port of the word FIFO in tw_async_fifo (known issue 27), while the full device meets 100 MHz at 131.6 to 137.9 (runs/*-ooc.md, runs/release-1.2.md) |
 | Block RAM within the plan's 167 | the image uses 188 of 208, against 148 in the requirements' estimate; the byte counters add four and the widened egress descriptor one to release 1.0's 183 (doc/utilization.rst, doc/spec/memories.rst) |
 
 ### Units
@@ -125,23 +128,23 @@ constraints, flows or tests that the release ran.
 Per-unit figures from `make utilization` on the RTL of this release,
 generated into doc/utilization_table.rst by tools/utilization.py. LUTs count
 two for every carry cell. The per-unit synthesis keeps every unit as a module,
-so it holds more logic than the image, whose own synthesis gives 30,131
-LUT4, 2,311 carry cells, 23,979 flip-flops and 188 block RAMs.
+so it holds more logic than the image, whose own synthesis gives 30,362
+LUT4, 2,338 carry cells, 24,054 flip-flops and 188 block RAMs.
 
 | Unit | Count | LUTs, estimate | LUTs | Flip-flops | Block RAM, estimate | Block RAM |
 |---|---|---|---|---|---|---|
 | RGMII MAC with speed bridge | 4 | 8,000 | 3,372 | 3,912 | 16 | 24 |
-| Parser and packet context | 1 | 4,500 | 3,009 | 3,583 | 4 | 6 |
-| Tree walker | 2 | 7,000 | 6,520 | 3,514 | 16 | 16 |
-| Hash probe | 2 | 6,000 | 5,867 | 2,311 | 48 | 48 |
-| Result merge, dispatch queues, packet buffer | 1 | 5,000 | 7,607 | 5,836 | 16 | 48 |
-| Ingress tagger and egress reorder | 1 | 6,000 | 3,964 | 2,054 | 24 | 26 |
-| Trace capture with SDRAM controller | 1 | 4,500 | 2,073 | 1,721 | 8 | 8 |
-| Host port, register bus, table-update engine | 1 | 4,000 | 2,353 | 1,037 | 8 | 3 |
-| Rule and port statistics | 1 | 3,000 | 4,398 | 1,096 | 8 | 9 |
-| Clocks and resets | | | 254 | 170 | | 0 |
-| Top level and core glue | | | 426 | 179 | | 0 |
-| Total | | 48,000 | 39,843 | 25,413 | 148 | 188 |
+| Parser and packet context | 1 | 4,500 | 3,001 | 3,583 | 4 | 6 |
+| Tree walker | 2 | 7,000 | 6,300 | 3,514 | 16 | 16 |
+| Hash probe | 2 | 6,000 | 5,242 | 2,311 | 48 | 48 |
+| Result merge, dispatch queues, packet buffer | 1 | 5,000 | 7,580 | 5,836 | 16 | 48 |
+| Ingress tagger and egress reorder | 1 | 6,000 | 4,062 | 2,054 | 24 | 26 |
+| Trace capture with SDRAM controller | 1 | 4,500 | 2,087 | 1,721 | 8 | 8 |
+| Host port, register bus, table-update engine | 1 | 4,000 | 2,239 | 1,044 | 8 | 3 |
+| Rule and port statistics | 1 | 3,000 | 4,704 | 1,152 | 8 | 9 |
+| Clocks and resets | | | 254 | 178 | | 0 |
+| Top level and core glue | | | 438 | 183 | | 0 |
+| Total | | 48,000 | 39,279 | 25,488 | 148 | 188 |
 
 ### Hand-off
 
@@ -154,22 +157,22 @@ LUT4, 2,311 carry cells, 23,979 flip-flops and 188 block RAMs.
 | doc/spec/memories.rst | every memory of the image with its blocks, generated from the image's netlist |
 | doc/bringup.rst | building and programming the image, the first host session, and what to read when a port shows no traffic |
 
-### Release 1.0 beside 1.1
+### Release 1.1 beside 1.2
 
-| Figure | Release 1.0 (23bcf33) | Release 1.1 (2d61046) |
+| Figure | Release 1.1 (2d61046) | Release 1.2 (ddbae8a) |
 |---|---|---|
-| Release run, wall time | 65 min | 3 h 25 min |
-| core_clk, four seeds | 52.7 to 57.1 MHz | 56.8 to 59.1 MHz |
-| tx_clk, mem_clk, usb_clk | 156.8 to 167.0, 137.1 to 147.8, 153.5 to 169.6 MHz | 142.6 to 158.5, 130.8 to 149.6, 137.9 to 168.1 MHz |
-| LUT4, flip-flops, block RAM placed | 34,522, 22,844, 183 | 37,523, 23,837, 188 |
-| tightest crossing | 5.70 of 8 ns | 6.65 of 8 ns |
-| smallest interface margins | RGMII 0.34 and 0.33, USB 1.32 ns | the same |
-| short cases, line coverage | 99, 97.3% (3,376 of 3,469) | 122, 96.8% (3,612 of 3,732) |
-| netlist smoke test | 99 passed | 122 passed |
-| equivalence replay | 108 recordings, 6,218,560 cycles, none differs | 136 recordings, 9,399,727 cycles, none differs |
-| mission run | 80,000 minimum IPv4 TCP frames of one seed, 134 commits, no stalls or timeouts | 80,000 minimum frames of eight kinds from four seeds, USB stalls, timeouts, three rebuilds, remark; 157 commits |
-| bitstream | 1,325,375 bytes, USERCODE not set | 1,372,793 bytes, USERCODE 0x4E500101 |
-| CI | 1,090 passed in 9 min 24 s | 1,226 passed in 18 min 47 s |
+| Release run, wall time | 3 h 25 min | 2 h 0 min |
+| core_clk, four seeds | 56.8 to 59.1 MHz | 57.2 to 62.0 MHz |
+| tx_clk, mem_clk, usb_clk | 142.6 to 158.5, 130.8 to 149.6, 137.9 to 168.1 MHz | 141.3 to 157.0, 131.6 to 137.9, 155.2 to 162.9 MHz |
+| LUT4, flip-flops, block RAM placed | 37,523, 23,837, 188 | 37,836, 23,904, 188 |
+| tightest crossing | 6.65 of 8 ns | 7.05 of 8 ns |
+| smallest interface margins | RGMII 0.34 and 0.33, USB 1.32 ns, the USB data enable not checked | RGMII 0.34 and 0.33, USB 1.18 ns behind the data enable |
+| short cases, line coverage | 122, 96.8% (3,612 of 3,732) | 126, 96.8% (3,618 of 3,739) |
+| netlist smoke test | 122 passed | 126 passed |
+| equivalence replay | 136 recordings, 9,399,727 cycles, none differs | 140 recordings, 9,571,637 cycles, none differs |
+| mission run | 80,000 minimum frames of eight kinds from four seeds, USB stalls, timeouts, three rebuilds, remark; 157 commits | the same figures |
+| bitstream | 1,372,793 bytes, USERCODE 0x4E500101 | 1,376,849 bytes, USERCODE 0x4E500102 |
+| CI | 1,226 passed in 18 min 47 s on eight workers | 1,241 passed in 20 min 17 s on four workers |
 
 ## Known issues
 
@@ -219,8 +222,8 @@ LUT4, 2,311 carry cells, 23,979 flip-flops and 188 block RAMs.
    clock network.
 7. Keeping napier_core as a module costs 388 LUT4, 121 flip-flops and two
    block RAMs against flat synthesis, and the worst core paths now cross the
-   core boundary; core_clk is 56.8 to 59.1 MHz in release 1.1 (52.7 to 57.1
-   in release 1.0) against 56.5 to 64.6 on the flat sixth run
+   core boundary; core_clk is 57.2 to 62.0 MHz in release 1.2 (56.8 to 59.1
+   in release 1.1) against 56.5 to 64.6 on the flat sixth run
    (runs/core-hierarchy.md). yosys's read_slang marks
    --keep-hierarchy as experimental.
 8. The message model of the order protocol runs in 231 to 276 s against a
@@ -299,18 +302,38 @@ LUT4, 2,311 carry cells, 23,979 flip-flops and 188 block RAMs.
     row on the remark lines of reorder.sv, np_pkg.sv or napier_core.sv would
     be checked by the short top-level cases, whose traffic remarks no frame,
     so it could survive there (runs/mutants.md).
-26. Seed 3 of the release 1.1 run took 103 minutes to route against 18 to 32
-    for the other seeds, because its placement holds 14% more wire (353,125
-    against 304,702 to 323,791 in the placer's estimate), so the
-    place-and-route target takes about two hours.
+26. Routing time depends on the seed's placement. Seed 3 of the release 1.1
+    run took 103 minutes to route against 18 to 32 for the other seeds,
+    because its placement held 14% more wire (353,125 against 304,702 to
+    323,791 in the placer's estimate), so the place-and-route target can take
+    about two hours. The four seeds of release 1.2 routed in 12 to 17 minutes.
 27. The trace unit misses mem_clk at 133 MHz out of context (114.6 and 126.2
     MHz on two seeds of the last run, runs/trace-top.md), limited at the
     write port of the word FIFO in tw_async_fifo, where the synchronized Gray
     pointer is decoded, subtracted and compared in the cycle of the write. A
     copy that registers the decoded pointer met 134.8 to 141.4 MHz but is not
-    in the RTL (runs/trace-ooc.md). The full device meets 100 MHz at 130.8 to
-    149.6 MHz on all four seeds.
+    in the RTL (runs/trace-ooc.md). The full device meets 100 MHz at 131.6 to
+    137.9 MHz on all four seeds of release 1.2.
 28. The image takes 188 block RAMs against 148 in the requirements' estimate
     and 167 in the plan, because the frame store and packet buffer hold whole
     frames and every port has a transmit FIFO (doc/utilization.rst). 20 of
     the device's 208 blocks are left.
+29. tools/sync_inputs.py checks the D input of every synchronizer's first
+    stage. The asynchronous resets of the reset synchronizers are gates by
+    design (board_ready with the host requests, the USB lock and the receive
+    clock monitors), each an AND of flip-flops that can pulse only toward
+    release, which is argued in clock_reset and not checked. The check does
+    not confirm that the source flop runs on the clock that the
+    specification names for the crossing.
+30. The USB data enable's budget covers the turn onto the bus in the first
+    cycle of a write turn. The release of D before the chip drives it after
+    OE# falls is not budgeted. Neither the USB nor the SDRAM check confirms
+    the I/O cell's output clock polarity or that the pad's T comes from the
+    enable register.
+31. The drop-count cases rest on fixed seeds (82 and 85 for transmit resets,
+    4 for lost link) and assert from the cycle probe that same-cycle pairs of
+    drops happened, 2 to 8 per run. The link-down case checks drops only and
+    sends nothing out of the port after its link returns.
+32. The receive clock loss case sends the next frame 2 us after RXC returns.
+    The specification gives no bound on how soon after the clock's return a
+    frame is taken, and none is tested.

@@ -97,7 +97,10 @@ the same run took 254 s alone on the branch before the remark RTL was merged.
 The release 1.1 run repeated it on 2d61046, whose RTL differs only in the receive bridge's
 registered pointer compare, as part of `make sim-long`. It gave the same figures (806,450 checks, 79,864 of 80,000 frames delivered, 1,397
 CPU packets, 157 commits, 80,176 trace records, none lost) in 719 s of wall time, 663 s of it
-in the simulation, on a machine shared with the other release targets.
+in the simulation, on a machine shared with the other release targets. The release 1.2 run
+repeated it on ddbae8a, with the receive clock monitor's reset hold, the drop counters' own
+sources and the USB enable registers, and gave the same figures again in 381 s of wall time,
+358 s of it in the simulation.
 
 ```
 1 passed, 7 deselected in 449.25s (0:07:29)

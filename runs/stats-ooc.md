@@ -45,6 +45,25 @@ The flow fails when a seed misses its clock. With the constraint in stats.py rai
 for one run (`SEEDS=1`, not committed), it printed `seed 1: Max frequency for clock 'clk':
 88.69 MHz (FAIL, exit 1` and exited with status 1.
 
+## Rerun on the RTL of release 1.2
+
+Egress's link-down and flush drops are now eight sources of their own on port counters 11
+and 12, so the unit scans 102 sources instead of 94. The same flow on commit ddbae8a gave
+89.94, 89.54 and 90.34 MHz on seeds 1 to 3 against 67, with 3,444 LUT4, 588 CCU2C, 1,152
+flip-flops and 9 DP16KD from yosys. The worst path of seed 1 is still the rule byte
+counter's read-modify-write, 11.12 ns, 7.48 ns of it logic:
+
+```
+Info:   clk-to-q  5.05  5.05 Source byte_ram.mem.0.0.DOB1
+Info:      setup  0.20  11.12 Source byte_ram.mem.0.3.DIA8
+Info: 7.48 ns logic, 3.64 ns routing
+Info: Max frequency for clock 'clk': 89.94 MHz (PASS at 67.00 MHz)
+```
+
+An earlier form of the change, on commit 7ff1efa, added both drops to one source with a
+16-bit pending sum. It gave 90.94, 88.90 and 89.67 MHz in this flow, but in the image's
+synthesis it made ABC9 abort (release 1.2 record).
+
 ## Not covered
 
 The unit's inputs come straight from the ports of the wrapper, so the paths from the
