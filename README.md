@@ -320,9 +320,10 @@ LUT4, 2,338 carry cells, 24,054 flip-flops and 188 block RAMs.
     the device's 208 blocks are left.
 29. tools/sync_inputs.py checks the D input of every synchronizer's first
     stage. The asynchronous resets of the reset synchronizers are gates by
-    design (board_ready with the host requests, the USB lock and the receive
-    clock monitors), each an AND of flip-flops that can pulse only toward
-    release, which is argued in clock_reset and not checked. The check does
+    design (the PLL lock with the button, and board_ready with the host
+    requests, the USB lock and the receive clock monitors). Those of the
+    domain resets are ANDs of flip-flops, which can pulse only toward
+    release, as argued in clock_reset; no check reads them. The check does
     not confirm that the source flop runs on the clock that the
     specification names for the crossing.
 30. The USB data enable's budget covers the turn onto the bus in the first
