@@ -16,13 +16,24 @@ TOOL = ROOT / "tools" / "io_timing.py"
 TIMING = Path(os.environ.get("TRELLIS_TIMING", "/usr/local/share/trellis/database/ECP5/timing/speed_7/cells.json"))
 
 
-def check(folder, design, spec=None):
+def check(folder, design, spec=None, timing=None):
     (folder / "routed.json").write_text(json.dumps(design.routed()))
     (folder / "report.json").write_text(json.dumps(design.report()))
     command = [sys.executable, str(TOOL), str(folder / "routed.json"), str(folder / "report.json")]
     if spec is not None:
         command += ["--spec", str(spec)]
+    if timing is not None:
+        command += ["--timing", str(timing)]
     return subprocess.run(command, capture_output=True, text=True, timeout=120)
+
+
+def spec_with(folder, row, figures, changed):
+    """A copy of the clocks chapter with the figures of one assumed row changed."""
+    spec = folder / "clocks.rst"
+    text = (ROOT / "doc" / "spec" / "clocks.rst").read_text()
+    assert text.count(row) == 1 and row.count(figures) == 1
+    spec.write_text(text.replace(row, row.replace(figures, changed)))
+    return spec
 
 
 def test_sound_design_passes(tmp_path):
@@ -149,22 +160,16 @@ def test_buffer_setting_counts(tmp_path, setting, row):
 
 
 def test_widened_assumption_fails(tmp_path):
-    spec = tmp_path / "clocks.rst"
-    text = (ROOT / "doc" / "spec" / "clocks.rst").read_text()
-    row = "t_pclk_network         PCLK pin buffer to an I/O register clock through the  1.6       2.6 "
-    assert text.count(row) == 1
-    spec.write_text(text.replace(row, row.replace("1.6       2.6 ", "1.0       3.2 ")))
+    spec = spec_with(tmp_path, "t_pclk_network         PCLK pin buffer to an I/O register clock "
+                     "through the  1.6       2.6 ", "1.6       2.6 ", "1.0       3.2 ")
     result = check(tmp_path, Design(), spec)
     assert result.returncode == 1 and "| RGMII 0 | RXD, RX_CTL setup | -0.26 | FAIL |" in result.stdout, \
         result.stdout
 
 
 def test_late_enable_fails(tmp_path):
-    spec = tmp_path / "clocks.rst"
-    text = (ROOT / "doc" / "spec" / "clocks.rst").read_text()
-    row = "t_chip_setup           USB chip input setup before CLKOUT rises (RD#, WR#,   8.0       8.0 "
-    assert text.count(row) == 1
-    spec.write_text(text.replace(row, row.replace("8.0       8.0 ", "9.25      9.25")))
+    spec = spec_with(tmp_path, "t_chip_setup           USB chip input setup before CLKOUT rises "
+                     "(RD#, WR#,   8.0       8.0 ", "8.0       8.0 ", "9.25      9.25")
     result = check(tmp_path, Design(), spec)
     assert result.returncode == 1, result.stdout
     assert "| USB | RD#, WR#, OE#, SIWU#, D setup at the chip | 0.07 | met |" in result.stdout, result.stdout
@@ -181,12 +186,7 @@ def test_missing_table_fails(tmp_path):
 
 
 def test_missing_database_fails(tmp_path):
-    design = Design()
-    (tmp_path / "routed.json").write_text(json.dumps(design.routed()))
-    (tmp_path / "report.json").write_text(json.dumps(design.report()))
-    result = subprocess.run([sys.executable, str(TOOL), str(tmp_path / "routed.json"),
-                             str(tmp_path / "report.json"), "--timing", str(tmp_path / "none.json")],
-                            capture_output=True, text=True, timeout=120)
+    result = check(tmp_path, Design(), timing=tmp_path / "none.json")
     assert result.returncode == 1 and "cannot read" in result.stdout, result.stdout
 
 
@@ -196,12 +196,7 @@ def test_missing_enable_delay_fails(tmp_path):
     cells["PIO:IOTYPE=LVCMOS33"] = [e for e in buffer if e.get("from_pin") != "PADDT"]
     assert len(cells["PIO:IOTYPE=LVCMOS33"]) == len(buffer) - 1
     (tmp_path / "cells.json").write_text(json.dumps(cells))
-    design = Design()
-    (tmp_path / "routed.json").write_text(json.dumps(design.routed()))
-    (tmp_path / "report.json").write_text(json.dumps(design.report()))
-    result = subprocess.run([sys.executable, str(TOOL), str(tmp_path / "routed.json"),
-                             str(tmp_path / "report.json"), "--timing", str(tmp_path / "cells.json")],
-                            capture_output=True, text=True, timeout=120)
+    result = check(tmp_path, Design(), timing=tmp_path / "cells.json")
     assert result.returncode == 1, result.stdout
     assert "no delay PADDT to PAD in PIO:IOTYPE=LVCMOS33" in result.stdout, result.stdout
     assert "first write byte" not in result.stdout, result.stdout
