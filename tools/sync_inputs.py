@@ -98,6 +98,10 @@ def source(cell):
     return ""
 
 
+def submodule(modules, kind):
+    return kind in modules and not modules[kind].body.get("attributes", {}).get("blackbox")
+
+
 def classify(modules, stack, bit):
     """Return (allowed, kind, name, detail) for the driver of bit, following hierarchy and buffers."""
     for _ in range(1000):
@@ -139,7 +143,7 @@ def classify(modules, stack, bit):
         if kind in LOGIC:
             return False, kind, f"{where} driving {prefix}{module.label(bit)}", \
                 f"a gate over {module.fan_in(cell)}"
-        if kind in modules and not modules[kind].body.get("attributes", {}).get("blackbox"):
+        if submodule(modules, kind):
             inner = modules[kind]
             bits = inner.ports.get(port, {}).get("bits", [])
             if index >= len(bits):
@@ -188,7 +192,7 @@ def synchronizers(modules, module, prefix, stack):
             base = cell.get("attributes", {}).get("module", "").split("$")[0]
             if base in STAGES:
                 yield stack, cell_name, base
-        elif kind in modules and not modules[kind].body.get("attributes", {}).get("blackbox"):
+        elif submodule(modules, kind):
             inner = modules[kind]
             yield from synchronizers(modules, inner, f"{prefix}{cell_name}.",
                                      stack + [(inner, f"{prefix}{cell_name}.")])
@@ -200,7 +204,7 @@ def registers(modules, module, prefix):
             yield prefix + net_name, net
     for cell_name, cell in module.cells.items():
         kind = cell["type"]
-        if kind in modules and not modules[kind].body.get("attributes", {}).get("blackbox"):
+        if submodule(modules, kind):
             yield from registers(modules, modules[kind], f"{prefix}{cell_name}.")
 
 
