@@ -94,13 +94,15 @@ Counter c of port p is at 0x0100 + 32 x p + c. Read in this order:
 Reading                                 Meaning and next step
 ======================================  ==========================================================
 status bit 4 + p (receive clock) is 0   no RXC from the PHY for 1.28 us: the PHY is in reset,
-                                        unpowered or not strapped for RGMII
+                                        unpowered or not strapped for RGMII. It also reads 0
+                                        part of the time for a PHY at 10 Mb/s, whose RXC is
+                                        2.5 MHz.
 status bit p (link up) is 0 with the    the in-band status is not link up at 1000 Mb/s full
 clock present                           duplex. Read the PHY's status over MDIO
 counter 13 rises                        the port lost link, or saw a speed or duplex other than
                                         1000 Mb/s full, that many times
-counter 14 is not 0                     the PHY came up at 100 or 10 Mb/s or at half duplex,
-                                        which the port treats as link down
+counter 14 is not 0                     the PHY came up at 100 Mb/s or at half duplex, which
+                                        the port treats as link down
 counter 2 rises with counter 0 flat     frames arrive but fail the FCS: the receive capture is
                                         outside its window. Check the PHY's receive clock delay
                                         (step 4) and sweep the receive delay again (step 6)

@@ -166,7 +166,8 @@ c    Counter
 12   egress drops, transmit domain in reset
 13   loss-of-link events, those for a wrong speed or duplex included
 14   changes of the in-band status to link up at a speed other than
-     1000 Mb/s or at half duplex
+     1000 Mb/s or at half duplex (not at 10 Mb/s, Receive clock
+     monitor)
 ===  ==========================================================
 
 Rule counters

@@ -222,10 +222,14 @@ Receive clock monitor
 Each receive domain toggles bit 2 of a free-running counter, a level that
 changes every 32 ns. The core synchronizes it and counts core cycles without a
 change. rx_clk_alive[p] falls after 64 core cycles (1.28 us) without one and
-rises again at the next change. It starts low at the board reset and holds
-rx_rst_n[p] while it is low. The counter has a reset of its own, the board
-reset released through a tw_sync on the receive clock, so neither a host reset
-nor the hold it causes stops the toggle that ends the hold.
+rises again at the next change. An RXC slower than 3.125 MHz (four cycles in
+1.28 us) therefore reads as missing part of the time. A PHY at 10 Mb/s (RXC
+2.5 MHz) has its receive domain reset every 1.6 us, and its change to 10 Mb/s
+is not counted in port counter 14. rx_clk_alive[p] starts low at the board
+reset and holds rx_rst_n[p] while it is low. The counter has a reset of its
+own, the board reset released through a tw_sync on the receive clock, so
+neither a host reset nor the hold it causes stops the toggle that ends the
+hold.
 
 Clock and reset plan
 --------------------
@@ -289,12 +293,13 @@ usb_rst_n          board reset, host request bit 7, USB  tw_sync on usb_clk, aft
 =================  ====================================  ==============================  ===============================
 
 All domain resets start their release from the same rising edge of
-board_ready, so the transmit and receive domains leave reset first (16 ns),
-then memory (20 ns), USB (33 ns, or later while the USB PLL is still locking)
-and the core (40 ns). No domain waits for another, because every crossing
-stops and flushes while either side is in reset (Bridge FIFO flush). A host
-request (Domain resets) releases one domain alone, through the same
-synchronizer, after its stretch.
+board_ready, so the transmit domain leaves reset first (16 ns), then memory
+(20 ns), USB (33 ns, or later while the USB PLL is still locking) and the core
+(40 ns). A receive domain leaves last, once the clock monitor has seen its RXC
+run (about 140 ns). Apart from that wait no domain waits for another, because
+every crossing stops and flushes while either side is in reset (Bridge FIFO
+flush). A host request (Domain resets) releases one domain alone, through the
+same synchronizer, after its stretch.
 
 Clock crossings
 ---------------
